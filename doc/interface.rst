@@ -217,8 +217,8 @@ Segment table entry
      - clk_acq cycle count of the trigger granule
 
 The timestamp counter is a 40-bit count of clk_acq cycles. It is cleared by
-rst_acq_n and reads 0 at the first edge at which the capture input can
-accept a granule after the reset. A trigger granule's timestamp is the
+rst_acq_n and reads 0 at the edge at which the clk_acq side leaves reset
+(see Resets). A trigger granule's timestamp is the
 counter value at the edge that registers it. So two trigger granules
 registered ``n`` edges apart carry timestamps that differ by exactly ``n``.
 
@@ -290,12 +290,15 @@ nominal figure is A + 8, and a non-zero phase, a first granule in the bank
 that the writer uses, and a table write at the lookup edge each add at most
 one cycle.
 
-A contiguous request (increment 1, or any increment that is not a multiple
-of 8) delivers one word per cycle once its first word has left, while
-capture runs and the other client reads at the same time, as long as
-rdN_ready is high. A request whose granules all lie in one bank (an
-increment that is a multiple of 8) delivers at least seven words in every
-eight cycles while capture runs.
+A contiguous request (increment 1) delivers one word per cycle once its
+first word has left, while capture runs and the other client reads
+contiguously at the same time, as long as rdN_ready is high. With the other
+client idle the same holds for any increment that is not a multiple of 8.
+A request whose granules all lie in one bank (an increment that is a
+multiple of 8) delivers at least seven words in every eight cycles while
+capture runs and the other client is idle. When both clients read the same
+bank at once, each gets a share of it under the rotating priority and no
+rate is promised.
 
 Data returned
 ~~~~~~~~~~~~~
@@ -456,9 +459,10 @@ flight.
    * - both
      - Both of the above.
 
-After rst_acq_n is released, the first granule is accepted and
-rdN_req_ready rises no earlier than the third and no later than the fourth
-clk_acq edge after the release. After rst_cfg_n is released, the AXI port
+After rst_acq_n is released, the clk_acq side leaves reset no earlier than
+the third and no later than the fourth clk_acq edge after the release. From
+that edge the timestamp counter runs and rdN_req_ready is high, and the
+capture input accepts granules once a start has been written. After rst_cfg_n is released, the AXI port
 accepts a transfer no earlier than the third and no later than the fourth
 clk_cfg edge.
 

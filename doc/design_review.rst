@@ -1,0 +1,153 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in
+writing it. Each finding below comes with a case that fails under the plan
+as it then stood. The fixes are part of :doc:`plan` and :doc:`interface`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 29 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - 32 segments of 128 granules, pre 12 and post 16, trigger on every
+       granule. Each 28-granule record restarted at bank 0, so banks 0 to 3
+       took four writes in 28 cycles and a single-bank read of bank 0 fell
+       to 857 per mille.
+     - high
+     - A new segment starts at its base plus the bank after the last one
+       written. The 3-bit start offset is kept in the table entry.
+     - bench run review (single-bank rate in segmented capture with a
+       record length that is not a multiple of 8, and an assertion that
+       each write goes to the next bank)
+   * - R2
+     - 64 segments, pre 0 and post 0, cap_trigger high on five granules in
+       a row. The ring control wrote the table in each cycle with
+       priority, and an idle client's first sample came at 13 cycles or
+       later.
+     - high
+     - The depth bounds keep each record at least eight granules long, so
+       table writes are eight cycles apart and a lookup waits at most one
+       cycle.
+     - bench run review (consecutive triggers at the smallest depths,
+       checked against 12 cycles)
+   * - R3
+     - rst_cfg_n falls 30 ps before the clk_acq edge that samples the
+       configuration. Asynchronously cleared configuration flip-flops change
+       in the setup window, and the ring control and a splitter take
+       different segment counts.
+     - high
+     - Registers that launch into the other domain are reset synchronously
+       by the synchronized reset of their domain. The clk_acq side takes
+       configuration only on a take strobe that resets to 0.
+     - bench run resets (each reset alone in each cycle of a transfer
+       between the clocks), four-state Icarus run
+   * - R4
+     - rst_acq_n alone for 100 cycles. config_regs accepts a table read and
+       axi_rvalid never comes, or a read in flight at the assertion hangs.
+     - medium
+     - The clk_acq reset state is synchronized into clk_cfg, ready stays
+       low for clk_acq addresses during it, and a read in flight ends with
+       SLVERR. A table read has a stated bound of 12 clk_cfg cycles.
+     - bench run resets (AXI read during rst_acq_n alone and in each cycle
+       around its assertion)
+   * - R5
+     - A request for segment 0 in the first cycle after reset, or for a
+       segment above the configured count, reads an unwritten table entry.
+       The SRAM model returns X, which reaches rd0_valid and rd0_last.
+     - medium
+     - Ring control keeps 64 valid flags, cleared by reset and by a start.
+       The splitter masks the segment number and answers an invalid
+       segment with zeros.
+     - bench run resets (request in the first cycle after each reset and
+       above the count), four-state Icarus run
+   * - R6
+     - In shift, a 0 in the second stage of a reset synchronizer drives the
+       internal reset and clears the rest of the chains.
+     - medium
+     - In test_mode the synchronizer is bypassed and the reset pin drives
+       the domain.
+     - scan shift simulation (scripts/scan_shift) through every chain with
+       the pattern 0011
+   * - R7
+     - Increment 8 with an offset of 3 samples. Each output word spans two
+       granules and the rate is at most 500 per mille.
+     - medium
+     - The selected granules form one sample stream, which the merger
+       shifts by the phase, so each word takes one new granule.
+     - bench run review (single-bank rate with a non-zero phase, model
+       comparison for increments 2, 8 and 4,095 at every phase)
+   * - R8
+     - The kit has only sg13g2_xnor2_1 and sg13g2_a22oi_1 of the banned
+       kinds. With 2,000 AOI22 and 300 XNOR instances the replacement alone
+       is about 5,150 changes, 16.6% of 31,000, before any repair.
+     - high
+     - Replacement recipe (a221oi_1 with a common tie low, xor2_1 with the
+       inversion absorbed or an inverter), a change estimate at the first
+       synthesis and a 10% gate before RTL freeze. The frozen flow uses the
+       kit as installed.
+     - first-synthesis record runs/synthesis.rst, changed-instance goal of
+       the ECO sign-off
+   * - R9
+     - With 0.38 mm2 of logic the core at 52% and 3.5:1 is 3,314 um wide,
+       14 um short of four banks with 20 um gaps and a 150 um central gap.
+     - medium
+     - Utilization is counted on the netlist that enters placement. The
+       gaps shrink to 10 um and 115 um first, which fits a core of about
+       3,273 um. "Cells as placed" is defined.
+     - floorplan check script (macros inside the core, gaps, utilization)
+   * - R10
+     - A 4,096-word request is running and a skid entry accepts the next
+       request one cycle later. Its first sample leaves about 4,100 cycles
+       after acceptance, while the figure read about 1 cycle.
+     - medium
+     - No skid entry on the request port. rdN_req_ready rises when the
+       last granule of the current request is issued, and the figure counts
+       to the word after the previous rdN_last.
+     - bench run latency (back-to-back requests on one client)
+   * - R11
+     - The cells key of 62,000 lets synthesis reach twice the estimate in
+       the size check.
+     - not rated
+     - No change. The key is the size check's ceiling, set at twice the
+       estimate because synthesis settings alone move the count by half.
+       The 31,000 target is held by the REORDER_DEPTH rule and the count as
+       placed.
+     - first-synthesis record runs/synthesis.rst, cell count as placed in
+       the README
+   * - R12
+     - 64 segments, one completing every 65 cycles, client 0 from granule 0
+       and client 1 from granule 2. When both offered the same bank the
+       loser issued nothing, after every break in the writer's rotation.
+       The rate was 984 per mille, or 995 with one cap_valid gap in 200
+       cycles, at depth 16 and 24 alike.
+     - high
+     - Each splitter offers its two oldest eligible reads on different
+       banks. The arbiter grants at most one per client, the writer first
+       and then the clients by rotating priority.
+     - bench runs review and workload (rate in segmented capture and with
+       cap_valid gaps), Murphi pipeline model
+   * - R13
+     - A contiguous read at the write front. A granule that enters the
+       input register at the grant edge is in neither pipeline register, its
+       bank is free at the access edge, and the read returns the row content
+       of one lap earlier.
+     - high (wrong data)
+     - The bypass is decided at the bank-access edge against the write and
+       input registers, and its data is aligned with the bank output
+       register.
+     - bench run review (reads 0 to 4 granules behind the writer against
+       the reference model), Murphi pipeline model
+   * - other
+     - SRAM figures were too low (A_DOUT up to 6.73 ns and 5.46 ns, A_DIN
+       hold up to 1.22 ns, A_ADDR hold up to 1.38 ns), and the clock
+       insertion under the fanout limit of 8 is about 2 ns, not under
+       1.5 ns.
+     - low
+     - Figures corrected in the plan.
+     - sign-off timing at the slow and fast corners

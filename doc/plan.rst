@@ -1,0 +1,755 @@
+Plan
+====
+
+Design
+------
+
+The acquisition memory router (``amr``) stores the samples of one
+oscilloscope channel and serves them to two readout clients. It runs on
+clk_acq at 117.5 MHz (8.5106 ns). The capture and trigger block delivers one
+64-bit granule of eight 8-bit samples per cycle, which is 940 MS/s, and the
+router writes it into one of eight single-port SRAM banks of 512 x 64 bits.
+Granule ``g`` is stored in bank ``g mod 8`` at row ``g div 8``. Continuous
+capture therefore writes each bank once every eight cycles and leaves the
+other seven cycles of each bank to the readout. This is the layered
+placement of a vector across memory modules in *Organization of Parallel
+Computers and Superscalar Processors*, section 2.4 (Processor arrays),
+Figure 2.34. A read whose granules all fall in one bank is the column case of
+Figure 2.33 in the same section, and it runs at seven granules in eight
+cycles because the writer takes that bank once in eight.
+
+A readout request names a segment, a signed offset in samples from the
+trigger sample, a length in output words and a granule increment. It follows
+the vector request of *Endpoint Functional Units of a Multiprocessor System
+with Distributed Memory*, Figure 2, which carries a start address, an
+address increment and a vector length. The request splitter turns the
+request into tagged granule reads, the bank arbiter sends them to the banks
+after the capture writer, and the reorder merger returns the words in
+order, shifted to the requested sample phase. A read of a granule that is
+still in the write pipeline is served from that pipeline, in the way the
+read path of *Functional Organization and Operation Algorithms of a Hardware
+Memory Buffer of a Multiprocessor Computer System*, Figure 2, searches the
+write buffer on an address match.
+
+The ports and registers, and everything that can be observed at them, are
+specified in :doc:`interface`.
+
+The design is flat and is signed off as one level (``amr``). At about 31,000
+cells and nine macros one flat run fits the machine. Hardening the two
+identical client paths would add boundary timing and an IR budget split
+between levels, and it would not shorten the run.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 18 10 52
+
+   * - Unit
+     - Module
+     - Clock
+     - Contents
+   * - capture writer
+     - capture_writer
+     - clk_acq
+     - input register, write register, write bus to the banks
+   * - trigger and ring control
+     - ring_control
+     - clk_acq
+     - write pointer, pre- and post-trigger counts, wrap, segment advance,
+       64 segment valid flags, timestamp, table writes
+   * - segment pointer table
+     - segment_table
+     - clk_acq
+     - 64 x 64 SRAM with one port used by the ring control, the two
+       splitters (rotating) and the AXI readback, in that order of priority
+   * - request splitter (2)
+     - request_splitter
+     - clk_acq
+     - request register, start computation, granule read generation, tags,
+       bypass decision
+   * - bank arbiter
+     - bank_arbiter
+     - clk_acq
+     - grant per bank and cycle, writer first, then the clients by rotating
+       priority
+   * - sample bank (8)
+     - sample_bank
+     - clk_acq
+     - 512 x 64 SRAM wrapper and its output register
+   * - return crossbar
+     - return_crossbar
+     - clk_acq
+     - bank outputs and bypass data to the two reorder buffers
+   * - reorder merger (2)
+     - reorder_merger
+     - clk_acq
+     - REORDER_DEPTH x 64 buffer, phase shifter, output stream
+   * - configuration registers
+     - config_regs
+     - clk_cfg
+     - AXI4-Lite slave, depths, segment count, control, status, table
+       readback
+   * - wrappers
+     - sram_512x64, sram_64x64, clock_gate, reset_sync, bit_sync
+     -
+     - kit macros and cells, reset and bit synchronizers
+
+The read path (splitter, arbiter, crossbar, merger and the write-pipeline
+bypass) is the hardest part and is written first.
+
+Pipeline
+--------
+
+Write path
+~~~~~~~~~~
+
+Edges are counted from the edge that registers the granule at the north
+input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edge
+     - Stage
+   * - 0
+     - input register takes cap_valid, cap_data, cap_trigger and
+       cap_trigger_phase
+   * - 1
+     - write register takes the granule with its bank and row from the write
+       pointer
+   * - 2
+     - the selected bank samples the write
+
+The next state of the write pointer (ring wrap, trigger-position compare and
+segment advance) is computed in one cycle by architecture, and the bank and
+row that it selects must reach all eight banks in the following cycle. A new
+segment starts at its base plus the bank after the last one written, and
+this start offset (0 to 7) is kept in the table. The bank rotation therefore
+runs on across segment advances. The depth bounds of :doc:`interface` make
+each record at least eight granules long, so the ring control writes the
+segment table at most once in eight cycles.
+
+Read path
+~~~~~~~~~
+
+Edges are counted from the edge A that accepts the request.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edge
+     - Stage
+   * - A
+     - request register
+   * - A + 1
+     - segment table samples the segment number
+   * - A + 2
+     - table entry registered at the table pins
+   * - A + 3
+     - first granule address, bank, row and sample phase registered
+   * - A + 4
+     - arbiter grant, bank command registered at the center
+   * - A + 5
+     - the bank samples the command (bank-access edge)
+   * - A + 6
+     - bank output register next to the bank
+   * - A + 7
+     - data and tag written into the reorder buffer
+   * - A + 8
+     - first output word in the output register, rdN_valid high after this
+       edge
+
+The splitter issues at most one granule read per cycle and looks ahead only
+as far as it has free reorder entries. rdN_req_ready comes from a register
+and has no skid entry behind it. It falls at the accepting edge and rises at
+the edge at which the splitter issues the last granule read of the request,
+so an accepted request never waits behind another one and back-to-back
+requests see the same latency.
+
+Latency
+~~~~~~~
+
+The first-sample latency is counted with the other client idle and
+rdN_ready high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Contribution
+     - Cycles
+   * - nominal path, edges A to A + 8
+     - 8
+   * - non-zero sample phase, which needs a second granule for the first word
+     - +1
+   * - first granule in the bank that the writer takes at the access edge
+     - +1
+   * - table write by the ring control at the lookup edge
+     - +1
+   * - worst uncontended case
+     - 11
+   * - limit
+     - 12
+
+A second table write cannot follow the first within eight cycles, so a
+lookup waits at most one cycle.
+
+Bypass window
+~~~~~~~~~~~~~
+
+A granule takes two edges from the input register to its bank. For a read
+whose bank-access edge is E, the granule accepted at E - 1 is in the input
+register and reaches its bank at E + 1, and the granule accepted at E - 2 is
+in the write register and reaches its bank at E. Neither is visible to a
+bank read sampled at E. The read address from the splitter is therefore compared
+at E with the addresses held by both registers, and on a match the data of
+that register is taken into the return path, aligned with the bank output
+register at E + 1. Granules accepted at E - 3 or earlier are already in
+their bank.
+
+A granule accepted at E itself is not returned. This gives the rule of
+:doc:`interface` that a read returns the last write accepted before its
+bank-access edge. Note that the comparison must be made at the access edge
+and not at the grant edge E - 1. At the grant edge a granule that enters the
+input register on that same edge is in neither register yet, its bank is
+free at E, and the read would return the row content of one lap earlier.
+
+Arbitration
+~~~~~~~~~~~
+
+The writer has its bank in every cycle in which it writes. Each splitter
+offers its two oldest eligible granule reads, on different banks, and the
+arbiter grants at most one read per client, the writer first and then the
+clients by rotating priority. With three requesters and eight banks a client
+that offers two banks finds one of them free in almost every cycle. Neither
+the writer nor the other client is expected to cost a cycle on contiguous
+readout, also after a gap in cap_valid or a break in the writer's rotation
+at a segment advance. The readout-rate figure and the pipeline model check
+this. A request whose granules all fall in one bank loses that bank to the
+writer once in eight cycles and delivers seven granules in eight cycles.
+
+The granules that a request selects (start, start + increment, and so on)
+form one sample stream, and the merger shifts that stream by the sample
+phase. Each output word therefore takes one new granule at any increment and
+phase.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 22 18
+
+   * - Instances
+     - Macro
+     - Size (um)
+     - Area (mm2)
+   * - bank 0 to 7
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 784.48 x 191.34
+     - 8 x 0.1501
+   * - segment table
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 784.48 x 64.36
+     - 0.0505
+
+The nine macros take 1.251 mm2. Each has all its signal pins on one long
+edge on Metal2. The address and control pins sit near the middle of that
+edge (376 to 408 um from its end) and the 64 data inputs and outputs are
+spread over its whole length. The supply pins (VDD!, VDDARRAY! and VSS!)
+are on Metal4.
+
+The Liberty of the kit at the slow corner (1.08 V, 125 C) gives these
+figures for the 512 x 64 macro, and 5.04 to 5.46 ns clock to A_DOUT for the
+64 x 64.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Arc
+     - Slow corner (fast corner)
+   * - A_CLK to A_DOUT over the slews and loads of the table
+     - 6.31 to 6.73 ns
+   * - A_CLK to A_DOUT at 0.19 ns clock slew and 20 fF
+     - about 6.52 ns
+   * - A_MEN and A_WEN setup
+     - up to 0.97 ns
+   * - A_DIN hold
+     - up to 1.22 ns (0.48 ns)
+   * - A_ADDR hold
+     - up to 1.38 ns (0.64 ns)
+
+With the 5% late derate and 0.25 ns of setup uncertainty a bank read leaves
+8.51 - 0.25 - 1.05 x 6.73 = 1.19 ns of the cycle, and about 1.1 ns after
+the setup time of the capturing flip-flop. That must cover the wire from
+A_DOUT to its register and the clock skew between them. Each A_DOUT
+therefore goes straight into the bank output register, placed within about
+100 um of the pins, and all macro inputs come from registers. The table
+read leaves 8.51 - 0.25 - 1.05 x 5.46 = 2.53 ns, and its outputs are also
+registered at the table pins (edge A + 2).
+
+Hold binds at the banks nearest the center, where the command and write
+registers are close to the macro pins. Banks 1, 2, 5 and 6 have 76 clocked
+inputs each (64 A_DIN, 9 A_ADDR, A_MEN, A_WEN and A_REN), so about 300
+inputs are expected to need hold padding. This count is an estimate until
+the clock tree is built. The fast Liberty of the macros is characterized at
+-55 C while the fast corner of the standard cells is at -40 C, so the
+fast-corner figures at the macro pins are an approximation.
+
+A_BM is tied high (whole-granule writes), A_DLY high, and A_BIST_EN and the
+other BIST inputs low.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline has an aspect ratio of 3.5:1 with its long edges north and
+south against the two neighbors. Starting utilization is defined as
+(standard-cell area + macro area) / core area and is 52%. It is measured on
+the netlist that enters placement, after scan flip-flop replacement and tie
+insertion. The core area is then (1.251 mm2 + logic) / 0.52, its width is
+the square root of 3.5 times the area, and the channel between the bank
+rows is the core height less two bank heights (2 x 191.34 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Logic (mm2)
+     - Core area (mm2)
+     - Core width (um)
+     - Core height (um)
+     - Channel (um)
+     - Cell density outside macros
+   * - 0.40
+     - 3.176
+     - 3,334
+     - 953
+     - 570
+     - 21%
+   * - 0.50
+     - 3.368
+     - 3,433
+     - 981
+     - 598
+     - 24%
+   * - 0.60
+     - 3.560
+     - 3,530
+     - 1,009
+     - 626
+     - 26%
+
+The logic area of 0.40 to 0.60 mm2 is an estimate. The outline is fixed at
+RTL freeze from the measured cell area and joins the limits then. Because
+the macros count at full density in the 52%, the standard cells fill only 21
+to 26% of the area outside them. That leaves room for hold padding, repair
+and the ECO.
+
+Bank rows
+~~~~~~~~~
+
+Column c (0 to 3, west to east) holds bank c in the north row and bank c + 4
+in the south row, each flush with its core edge. North-row banks are placed
+R0 with their pins facing south, and south-row banks MX with their pins
+facing north, so all banks face the channel. Within each half the two
+banks are 20 um apart, and the halves are separated by the central gap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Gaps (um)
+     - Row width (um)
+     - Smallest core at 52%
+   * - planned
+     - 2 x 20 + 150
+     - 3,327.9
+     - logic 0.40 mm2 (3,334 um)
+   * - reduced
+     - 2 x 10 + 115
+     - 3,272.9
+     - logic 0.34 mm2 (3,273 um)
+
+If the core comes out narrower than the planned row, the inter-bank gaps
+shrink to 10 um and the central gap to 115 um first. With logic below
+0.34 mm2 the core is widened to the reduced row, and the starting
+utilization then falls below 52%. The rows are centered in the core.
+
+The central gap is sized by the south edge. Each client has 116 pins, and
+the 232 readout pins at one pin per Metal2 track (0.48 um) take 111.4 um.
+The 71 north pins take 34 um of the same gap. The planned 150 um leaves
+about 39 um of margin, and 115 um is the smallest width that holds the
+pins.
+
+Channel
+~~~~~~~
+
+The channel is 570 to 626 um high and holds all logic. The input and write
+registers, the ring control, the arbiter, the splitters, the segment table,
+the meeting point of the crossbar and the mergers are placed at the center.
+The segment table lies under bank 1 against the central gap, with its pin
+edge on the middle line of the channel and facing the splitters. Each bank
+column holds its bank output registers and the column stage of the return
+crossbar.
+
+The macros block Metal1 to Metal4 and Metal5 runs east and west, so no
+signal crosses a bank from north to south. North and south pins enter
+through the central gap only. The write bus and the return buses run east
+and west along the channel on Metal3 and Metal5. The return crossbar is
+distributed: at each column the bank output registers feed one AND-OR stage
+for each client, and the client buses meet at the center.
+
+::
+
+    north edge        clk_acq, rst_acq_n, cap_* in the central gap
+    +--------+--------+ gap +--------+--------+
+    | bank 0 | bank 1 |     | bank 2 | bank 3 |   R0, pins face south
+    +--------+--------+     +--------+--------+
+     axi_*,  | column logic | center: input and write registers,
+     clk_cfg,|              | ring control, arbiter, splitters,
+     scan_*  | column logic | segment table, crossbar, mergers
+    +--------+--------+     +--------+--------+
+    | bank 4 | bank 5 |     | bank 6 | bank 7 |   MX, pins face north
+    +--------+--------+ gap +--------+--------+
+    south edge        rd0_* (west half), rd1_* (east half) in the central gap
+
+Pin edges
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - Edge
+     - Ports
+     - Place
+   * - north
+     - clk_acq, rst_acq_n, cap_* (71 pins)
+     - central gap, clk_acq at the center
+   * - south
+     - rd0_* (116 pins)
+     - west half of the central gap
+   * - south
+     - rd1_* (116 pins)
+     - east half of the central gap
+   * - west
+     - clk_cfg, rst_cfg_n, axi_*, test_mode, scan_en, scan_in, scan_out
+       (126 pins)
+     - between bank 0 and bank 4, facing the channel
+
+Clocking
+--------
+
+clk_acq enters at the center of the north edge and runs down the central
+gap to the middle of the channel. A buffered trunk runs east and west along
+the middle of the channel with a tap at each bank column, and the tree
+builder builds only below the taps. The SRAM clock pins hang on the register
+tree next to their output registers, and not on a separate macro tree, so a
+bank and its output register see the same clock. The plan figures at the
+slow corner are a skew within 150 ps and an insertion delay of about 2 ns.
+The fanout limit of 8 in the Liberty sets the depth of the tree. Both
+figures are estimates until the tree is built. clk_cfg enters on the west
+edge and serves only the west end of the channel.
+
+clk_cfg is clk_acq divided by two outside the block. Its rising edges
+coincide with every second rising edge of clk_acq at the block pins, and
+chip integration balances the arrivals at the two pins. The SDC creates
+both clocks on their ports with coincident rising edges and times them
+together. There is no asynchronous domain, and the assertion of a reset is
+the only asynchronous event.
+
+A transfer between the two clocks is a one-cycle synchronous path with no
+exception. A path from clk_acq to clk_cfg is tightest when it is launched by
+the clk_acq edge halfway between two clk_cfg edges, and a path from clk_cfg
+to clk_acq is captured by the next clk_acq edge. Both therefore get one
+clk_acq period (8.51 ns). An event from clk_acq to clk_cfg is held for two
+clk_acq cycles or is a level, so that exactly one clk_cfg edge sees it. A
+pulse from clk_cfg is seen by two clk_acq edges, and the clk_acq side must
+act on it once. The short clk_cfg tree and the 2 ns clk_acq tree differ in
+insertion, and the crossing paths carry that difference as skew. Their hold
+is checked at both corners like any other path.
+
+Resets
+------
+
+Each domain has a reset of its own (rst_acq_n for clk_acq, rst_cfg_n for
+clk_cfg). A reset is asserted asynchronously and released through a
+two-stage synchronizer (reset_sync) on the clock of its domain. Registers that
+launch a path into the other domain are reset synchronously by the
+synchronized reset of their domain, on assertion as well as release. These
+are the configuration sources and the take strobe, status, events, table
+readback and handshakes. Both clocks keep running during a reset of either
+domain, and an asynchronous clear of these registers would change them at
+any time relative to the capturing clock. The clk_acq side takes
+configuration only on the take strobe, which resets to 0.
+
+The reset state of clk_acq is brought into clk_cfg through a two-stage
+synchronizer (bit_sync). While it is set, config_regs holds axi_arready low
+for the TABLE and VALID addresses and axi_awready low for CTRL, and a table
+read in flight when the reset asserts ends with SLVERR.
+
+Each reset must be held low for at least 8 clk_acq cycles, which is 4 clk_cfg
+cycles. The length is set by the clk_cfg side seeing a reset of clk_acq.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - clk_cfg edge after assertion
+     - Event
+   * - 1
+     - can miss the asynchronous assertion
+   * - 2
+     - first synchronizer stage takes the reset state
+   * - 3
+     - second stage holds the reset state, and config_regs holds the ready
+       signals low from here
+   * - 4
+     - a table read in flight ends with SLVERR
+
+rst_cfg_n has the same minimum so that one rule serves both pins. After
+release, the first access is possible at the third or fourth edge of the
+domain clock.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop, on one of eight chains. Chains 0 to 6
+are clocked by clk_acq and chain 7 by clk_cfg. No chain mixes clocks, so
+no lockup latch is needed. In shift mode test_mode and scan_en are 1 and
+both clocks run at 40 ns (25 MHz). Only shift is a timed test mode.
+
+In test_mode each reset synchronizer is bypassed and the reset pin drives
+its domain. A 0 shifted through a synchronizer would otherwise reset the
+rest of the chains. The reset pins are held high during a shift.
+
+Each register group with a load enable sits behind a clock_gate wrapper
+(sg13g2_slgcp_1) whose test enable comes from scan_en, so gated
+registers shift. The don't-use list of the platform bars this cell, and the
+flow releases it. No chain may end on the first stage of a synchronizer,
+because the crossing check then fails.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - Layer
+     - Direction
+     - Use
+   * - Metal1
+     - east-west
+     - standard-cell rails
+   * - Metal4
+     -
+     - SRAM supply pins, reached by a macro grid from Metal5
+   * - Metal5
+     - east-west
+     - straps over the channel and over the banks
+   * - TopMetal1
+     - north-south
+     - straps over the whole block, which are its supply pins
+   * - TopMetal2
+     -
+     - left free for the chip
+
+The Metal5 straps cross the SRAMs' Metal4 pins (VDD!, VDDARRAY! and VSS!),
+and VDDARRAY! joins VDD. Metal5 also carries the east-west buses, so the
+strap pitch must leave most of its tracks to signals.
+
+The static IR drop limit is 3% per rail. It is judged with feed points where
+the chip's TopMetal2 straps cross the block's TopMetal1 straps, at the
+pitch stated in :doc:`integration`. The 3% is the share of the block,
+measured from those feed points. The drop of the chip grid above them adds
+to it and is budgeted by chip integration.
+
+Budgets
+-------
+
+Port delays count from the mean clock arrival at the registers of the
+block, so the clock insertion does not reduce them. All ports are driven by
+sg13g2_buf_4 and loaded with 10 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 30 42
+
+   * - Budget
+     - Figure
+     - What is left or how it is held
+   * - clk_acq, clk_cfg
+     - 8.5106 ns, 17.0212 ns
+     - uncertainty 0.25 ns setup, 0.05 ns hold, 5% derate
+   * - cap_* in
+     - 3.4 ns max, 0.1 ns min, clk_acq
+     - 4.86 ns inside, first register near the north gap
+   * - rdN_* in and out
+     - 3.0 ns max, 0.1 ns (in) and 0.0 ns (out) min, clk_acq
+     - 5.26 ns inside, registered outputs at the south gap, skid buffers on
+       the data stream only
+   * - axi_* in and out
+     - 7.7 ns max, clk_cfg
+     - 9.07 ns inside
+   * - other ports
+     - 3.4 ns in, 3.0 ns out
+     -
+   * - SRAM read path
+     - about 1.1 ns after the bank read
+     - wire to the output register and skew
+   * - bank command
+     - one stage from the center, 1.6 mm to the control pins of an outer
+       bank and 2.0 mm to its outermost data pins
+     - 7.29 ns less 5% derate for clock to output, buffers and wire
+   * - return
+     - one stage from a bank output register to the reorder buffer
+     - same reach as the bank command
+   * - first sample
+     - 8 nominal, 11 worst uncontended
+     - limit 12 cycles
+   * - IR drop
+     - 3% per rail
+     - block share, from the feed points
+   * - ECO
+     - changed instances under 15% of the frozen count
+     - 10% gate on the estimate before RTL freeze
+
+The distances are taken for the narrowest core (3,334 um). The control pins
+of bank 0 lie about 1.27 mm along the channel from the center and 0.29 mm
+across it, and its outermost data pins lie 0.39 mm further west. Banks 3,
+4 and 7 are placed symmetrically.
+
+Size
+----
+
+The block is estimated at about 31,000 cells as placed. "Cells as placed" is
+the placed standard-cell count after placement and its timing repair,
+without fill, decap or tap cells. REORDER_DEPTH, the entries of each client's
+reorder buffer, moves the count most. It is planned at 16 and may be set
+from 8 to 24 after trial synthesis. Each step of 8 entries adds 1,024 data
+flip-flops over the two clients. REORDER_DEPTH is set at the first synthesis
+to the value that brings the count nearest to 31,000, and never below the
+depth that the readout rate needs. Below 16 entries contiguous readout may
+fall to seven granules in eight cycles.
+
+The ``cells`` key of the limits is 62,000. It is the size check's ceiling,
+set at twice the estimate because synthesis settings alone move the count by
+half. The 31,000 target is held by the sizing rule above and by the count as
+placed, which the README reports against the target.
+
+Late kit update and ECO
+-----------------------
+
+The frozen database is built and signed off with the kit as installed, with
+no don't-use entry for cells that the update will ban. After sign-off the
+update is derived by script from the installed kit. The banned cells are
+found from their Liberty functions (drive-1 XNOR and four-input AOI), which
+here are sg13g2_xnor2_1 and sg13g2_a22oi_1. Wire capacitance on Metal1 to
+Metal5 rises by 10% in the router's RC and in the extraction rules.
+
+No legal cell replaces either one for one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 55 25
+
+   * - Banned cell
+     - Replacement
+     - Changes per instance
+   * - sg13g2_a22oi_1
+     - sg13g2_a221oi_1 with C1 tied low from a common tie cell, at most 8
+       loads a tie
+     - 2, and one tie cell per 8
+   * - sg13g2_xnor2_1
+     - sg13g2_xor2_1 with the inversion absorbed into the sink, or an added
+       inverter
+     - 3 at most
+
+The ECO changes about 2 x N(a22oi_1) + 3 x N(xnor2_1) instances, plus the
+tie cells and the timing repairs for the added capacitance. This must stay
+under 15% of the frozen count. With 2,000 AOI22 and 300 XNOR instances the
+replacement alone is 4,000 + 900 + 250 = 5,150 changes, 16.6% of 31,000,
+before any repair. Both counts are taken at the first synthesis and the
+estimate is recorded in the first-synthesis record. If it exceeds 10%, the
+widest select structures (reorder read, phase shifter, column crossbar) are
+reconsidered before RTL freeze. The frozen layout keeps setup slack and
+placement room for the ECO.
+
+The ECO runs on the frozen routed database. It applies the replacements,
+repairs timing under the new capacitance, routes incrementally and writes
+``amr_eco``. Its sign-off configuration includes the same locked limits, a
+frozen table on pins, pin order and outline, and goals of its own on banned
+instances, changed instances and macro positions.
+
+Verification
+------------
+
+The specification and a SystemVerilog reference model come before the RTL.
+The self-checking top-level testbench is written from the specification by
+someone other than the author of the RTL. Two Murphi models check the
+protocol before the read-path RTL is written, at the smallest size at which
+requests collide. The message model covers the request, the tagged granule
+reads, the bank grants, the returns and the reorder. The pipeline model
+follows the read path cycle by cycle with the write-pipeline bypass and the
+reorder table. ``make model`` runs them outside CI. The bench runs are
+workload, review, resets and latency. Beside the bench, a scan shift
+simulation (scripts/scan_shift) flushes every chain, and a four-state Icarus
+run checks that no control output is unknown after reset. The bench and the
+models are described in :doc:`verification`.
+
+The testbench prints three figures, which the limits hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 52 18
+
+   * - Figure
+     - Measurement
+     - Limit
+   * - readout_rate_permille
+     - the lower of the two clients, granules transferred in an 800-cycle
+       steady-state window with rdN_ready high, long contiguous requests on
+       both clients while capture runs, in segmented capture and with gaps
+       in cap_valid, times 1000 / 800
+     - at least 1000
+   * - first_sample_cycles
+     - largest latency of a request made while the other client is idle,
+       capture runs and rdN_ready is high, from the accepting edge to the
+       edge after which rdN_valid is high with that request's first word,
+       back-to-back requests included
+     - at most 12
+   * - single_bank_rate_permille
+     - one client, increment a multiple of 8, capture running in ring and in
+       segmented capture, same window rule
+     - at least 875
+
+The window of the rate figures is a multiple of 8 cycles. For a
+back-to-back request the first word is the word after the previous
+request's rdN_last. The limits hold the figures as
+bench_readout_rate_permille, bench_max_first_sample_cycles (the largest
+over all runs) and bench_single_bank_rate_permille.
+
+References
+----------
+
+* *Organization of Parallel Computers and Superscalar Processors*, section
+  2.4 (Processor arrays), Figures 2.33 (skewed placement of a matrix) and
+  2.34 (layered placement of short and long vectors).
+* *Endpoint Functional Units of a Multiprocessor System with
+  Distributed Memory*, Figure 2 (request formats for single and vector
+  memory accesses).
+* *Functional Organization and Operation Algorithms of a
+  Hardware Memory Buffer of a Multiprocessor Computer System*, Figure 2
+  (functional blocks of the buffer, with the search of the write buffer on
+  an address match).
+
+The three documents are in Russian, and their titles are given here in
+English translation.
