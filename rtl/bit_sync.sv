@@ -1,0 +1,28 @@
+`default_nettype none
+
+module bit_sync (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic data_in,
+  output logic data_out
+);
+
+  logic stage_1;
+  logic stage_2;
+
+  // reset used as data so the first stage never sees an asynchronous clear
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_1 <= 1'b0;
+      stage_2 <= 1'b0;
+    end else begin
+      stage_1 <= data_in;
+      stage_2 <= stage_1;
+    end
+  end
+
+  assign data_out = stage_2;
+
+endmodule
+
+`default_nettype wire
