@@ -1,0 +1,263 @@
+`default_nettype none
+
+module reorder_merger #(
+  parameter int DEPTH     = 16,
+  parameter int TAG_WIDTH = 4
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 scan_en,
+
+  input  logic                 alloc_valid,
+  input  logic                 alloc_first,
+  input  logic                 alloc_last,
+  input  logic [2:0]           alloc_phase,
+  output logic [TAG_WIDTH-1:0] alloc_tag,
+  output logic                 entry_available,
+
+  input  logic                 zero_request,
+  input  logic [12:0]          zero_length,
+  output logic                 zero_take,
+
+  input  logic                 return_valid,
+  input  logic [TAG_WIDTH-1:0] return_tag,
+  input  logic [63:0]          return_data,
+
+  output logic                 out_valid,
+  input  logic                 out_ready,
+  output logic [63:0]          out_data,
+  output logic                 out_last
+);
+
+  localparam int COUNT_WIDTH = $clog2(DEPTH + 1);
+
+  // buffer entries
+  logic [DEPTH-1:0][63:0] entry_data;
+  logic [DEPTH-1:0][2:0]  entry_phase;
+  logic [DEPTH-1:0]       entry_first;
+  logic [DEPTH-1:0]       entry_last;
+  logic [DEPTH-1:0]       entry_filled;
+  logic [DEPTH-1:0]       read_select;
+  logic [COUNT_WIDTH-1:0] entry_count;
+
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic        control_clock;
+    logic        data_clock;
+    logic        first;
+    logic        last;
+    logic [2:0]  phase;
+    logic [63:0] data;
+
+    clock_gate u_control_gate (
+      .clk         (clk),
+      .enable      (alloc_valid & (alloc_tag == TAG_WIDTH'(entry))),
+      .test_enable (scan_en),
+      .gated_clk   (control_clock)
+    );
+
+    always_ff @(posedge control_clock) begin
+      first <= alloc_first;
+      last  <= alloc_last;
+      phase <= alloc_phase;
+    end
+
+    clock_gate u_data_gate (
+      .clk         (clk),
+      .enable      (return_valid & (return_tag == TAG_WIDTH'(entry))),
+      .test_enable (scan_en),
+      .gated_clk   (data_clock)
+    );
+
+    always_ff @(posedge data_clock) begin
+      data <= return_data;
+    end
+
+    assign entry_first[entry] = first;
+    assign entry_last[entry]  = last;
+    assign entry_phase[entry] = phase;
+    assign entry_data[entry]  = data;
+  end
+
+  // head entry
+  logic        head_filled;
+  logic        head_first;
+  logic        head_last;
+  logic [2:0]  head_phase;
+  logic [63:0] head_data;
+
+  always_comb begin
+    head_filled = 1'b0;
+    head_first  = 1'b0;
+    head_last   = 1'b0;
+    head_phase  = 3'd0;
+    head_data   = 64'd0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      head_filled = head_filled | (read_select[entry] & entry_filled[entry]);
+      head_first  = head_first | (read_select[entry] & entry_first[entry]);
+      head_last   = head_last | (read_select[entry] & entry_last[entry]);
+      head_phase  = head_phase | ({3{read_select[entry]}} & entry_phase[entry]);
+      head_data   = head_data | ({64{read_select[entry]}} & entry_data[entry]);
+    end
+  end
+
+  // merge step
+  logic        skid_valid;
+  logic        skid_last;
+  logic [63:0] skid_data;
+  logic        zero_active;
+  logic [12:0] zero_remaining;
+  logic [63:0] held;
+  logic        can_push;
+  logic        consume;
+  logic        push;
+  logic        push_last;
+  logic [63:0] push_data;
+  logic [63:0] shifted;
+
+  assign can_push  = ~skid_valid;
+  assign consume   = can_push & head_filled & ~zero_active;
+  assign push      = (can_push & zero_active) | (consume & ~(head_first & (head_phase != 3'd0)));
+  assign push_last = zero_active ? (zero_remaining == 13'd1) : head_last;
+  assign push_data = zero_active ? 64'd0 : shifted;
+
+  // phase shifter, phase 0 takes the new granule whole
+  logic [15:0][7:0] pair;
+
+  assign pair = {head_data, held};
+
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      case (head_phase)
+        3'd1:    shifted[8*lane +: 8] = pair[lane + 1];
+        3'd2:    shifted[8*lane +: 8] = pair[lane + 2];
+        3'd3:    shifted[8*lane +: 8] = pair[lane + 3];
+        3'd4:    shifted[8*lane +: 8] = pair[lane + 4];
+        3'd5:    shifted[8*lane +: 8] = pair[lane + 5];
+        3'd6:    shifted[8*lane +: 8] = pair[lane + 6];
+        3'd7:    shifted[8*lane +: 8] = pair[lane + 7];
+        default: shifted[8*lane +: 8] = pair[lane + 8];
+      endcase
+    end
+  end
+
+  logic held_clock;
+
+  clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (consume),
+    .test_enable (scan_en),
+    .gated_clk   (held_clock)
+  );
+
+  always_ff @(posedge held_clock) begin
+    held <= head_data;
+  end
+
+  // entry bookkeeping
+  logic [DEPTH-1:0] filled_set;
+  logic [DEPTH-1:0] filled_clear;
+
+  always_comb begin
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      filled_set[entry]   = return_valid & (return_tag == TAG_WIDTH'(entry));
+      filled_clear[entry] = consume & read_select[entry];
+    end
+  end
+
+  assign entry_available = entry_count != COUNT_WIDTH'(DEPTH);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_filled <= '0;
+      read_select  <= DEPTH'(1);
+      alloc_tag    <= '0;
+      entry_count  <= '0;
+    end else begin
+      entry_filled <= (entry_filled & ~filled_clear) | filled_set;
+      if (consume) begin
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+      end
+      if (alloc_valid) begin
+        alloc_tag <= (alloc_tag == TAG_WIDTH'(DEPTH - 1)) ? '0 : alloc_tag + 1'b1;
+      end
+      entry_count <= entry_count + COUNT_WIDTH'(alloc_valid) - COUNT_WIDTH'(consume);
+    end
+  end
+
+  // zero words, taken once the buffer is empty so they follow the previous request
+  assign zero_take = zero_request & ~zero_active & (entry_count == '0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      zero_active    <= 1'b0;
+      zero_remaining <= 13'd0;
+    end else if (zero_take) begin
+      zero_active    <= 1'b1;
+      zero_remaining <= zero_length;
+    end else if (zero_active & can_push) begin
+      zero_active    <= zero_remaining != 13'd1;
+      zero_remaining <= zero_remaining - 13'd1;
+    end
+  end
+
+  // output and skid registers, the only loads of out_ready
+  logic out_free;
+  logic out_load;
+  logic skid_load;
+
+  assign out_free  = ~out_valid | out_ready;
+  assign out_load  = out_free & (skid_valid | push);
+  assign skid_load = ~out_free & push;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid  <= 1'b0;
+      out_last   <= 1'b0;
+      skid_valid <= 1'b0;
+      skid_last  <= 1'b0;
+    end else begin
+      if (out_free) begin
+        out_valid <= skid_valid | push;
+      end
+      if (out_load) begin
+        out_last <= skid_valid ? skid_last : push_last;
+      end
+      if (out_free) begin
+        skid_valid <= 1'b0;
+      end else if (push) begin
+        skid_valid <= 1'b1;
+      end
+      if (skid_load) begin
+        skid_last <= push_last;
+      end
+    end
+  end
+
+  logic out_clock;
+  logic skid_clock;
+
+  clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (out_load),
+    .test_enable (scan_en),
+    .gated_clk   (out_clock)
+  );
+
+  always_ff @(posedge out_clock) begin
+    out_data <= skid_valid ? skid_data : push_data;
+  end
+
+  clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_load),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clock)
+  );
+
+  always_ff @(posedge skid_clock) begin
+    skid_data <= push_data;
+  end
+
+endmodule
+
+`default_nettype wire

@@ -1,0 +1,373 @@
+`default_nettype none
+
+module request_splitter #(
+  parameter int TAG_WIDTH = 4
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 scan_en,
+
+  input  logic                 request_valid,
+  output logic                 request_ready,
+  input  logic [5:0]           request_segment,
+  input  logic [15:0]          request_offset,
+  input  logic [12:0]          request_length,
+  input  logic [11:0]          request_increment,
+
+  output logic                 lookup_request,
+  output logic [5:0]           lookup_segment,
+  input  logic                 lookup_grant,
+  input  logic                 result_valid,
+  input  logic                 result_flag,
+  input  logic [5:0]           result_segment,
+  input  logic [2:0]           result_log2,
+  input  logic [11:0]          result_trigger,
+  input  logic [2:0]           result_phase,
+
+  input  logic                 entry_available,
+  input  logic [TAG_WIDTH-1:0] alloc_tag,
+  output logic                 alloc_valid,
+  output logic                 alloc_first,
+  output logic                 alloc_last,
+  output logic [2:0]           alloc_phase,
+  output logic                 zero_request,
+  output logic [12:0]          zero_length,
+  input  logic                 zero_take,
+
+  output logic [1:0]           offer_valid,
+  output logic [1:0][11:0]     offer_address,
+  input  logic                 grant,
+  input  logic                 grant_slot,
+
+  input  logic                 in_write,
+  input  logic [11:0]          in_address,
+  input  logic [63:0]          write_data,
+
+  output logic                 return_valid,
+  output logic [TAG_WIDTH-1:0] return_tag,
+  output logic                 return_bypass,
+  output logic [63:0]          bypass_data
+);
+
+  localparam logic [2:0] IDLE    = 3'd0;
+  localparam logic [2:0] PENDING = 3'd1;
+  localparam logic [2:0] WAIT    = 3'd2;
+  localparam logic [2:0] ACTIVE  = 3'd3;
+  localparam logic [2:0] ZERO    = 3'd4;
+
+  logic [2:0] state;
+  logic       accept;
+
+  assign accept = request_valid & request_ready;
+
+  // request register
+  logic        request_clock;
+  logic [5:0]  held_segment;
+  logic [14:0] held_offset;
+  logic [12:0] held_length;
+  logic [11:0] held_increment;
+
+  clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (request_clock)
+  );
+
+  // offset bit 15 is not needed, a segment spans at most 2**15 samples
+  always_ff @(posedge request_clock) begin
+    held_segment   <= request_segment;
+    held_offset    <= request_offset[14:0];
+    held_length    <= request_length;
+    held_increment <= request_increment;
+  end
+
+  // the table address register loads from the port at the accepting edge
+  assign lookup_request = accept | (state == PENDING);
+  assign lookup_segment = request_ready ? request_segment : held_segment;
+
+  // words to send, length 0 taken as 1 and lengths above 4096 as 4096
+  logic [12:0] word_count;
+
+  always_comb begin
+    if (held_length == 13'd0) begin
+      word_count = 13'd1;
+    end else if (held_length > 13'd4096) begin
+      word_count = 13'd4096;
+    end else begin
+      word_count = held_length;
+    end
+  end
+
+  assign zero_length = word_count;
+
+  // start position in the segment
+  logic [11:0] start_mask;
+  logic [11:0] start_base;
+  logic [14:0] trigger_position;
+  logic [14:0] first_sum;
+  logic [14:0] second_sum;
+  logic [11:0] first_index;
+  logic [11:0] second_index;
+  logic [2:0]  start_phase;
+  logic [12:0] start_count;
+  logic        starting;
+
+  assign start_mask       = 12'hfff >> result_log2;
+  assign start_base       = {6'd0, result_segment} << (4'd12 - {1'b0, result_log2});
+  assign trigger_position = {result_trigger & start_mask, result_phase};
+  assign first_sum        = trigger_position + held_offset;
+  assign second_sum       = trigger_position + held_offset + {held_increment, 3'b000};
+  assign first_index      = first_sum[14:3] & start_mask;
+  assign second_index     = second_sum[14:3] & start_mask;
+  assign start_phase      = first_sum[2:0];
+  assign start_count      = word_count + {12'd0, start_phase != 3'd0};
+  assign starting         = (state == WAIT) & result_valid & result_flag;
+
+  // granule generator
+  logic [11:0] generator_base;
+  logic [11:0] generator_mask;
+  logic [2:0]  generator_phase;
+  logic [11:0] generator_index;
+  logic [12:0] generator_remaining;
+  logic        generator_first;
+
+  logic [11:0] candidate_base;
+  logic [11:0] candidate_index;
+  logic [11:0] candidate_next;
+  logic [12:0] candidate_remaining;
+  logic        candidate_first;
+  logic [2:0]  candidate_phase;
+  logic        candidate_last;
+  logic        slot_space;
+  logic        form;
+
+  assign candidate_base      = starting ? start_base : generator_base;
+  assign candidate_index     = starting ? first_index : generator_index;
+  assign candidate_next      = starting ? second_index : (generator_index + held_increment) & generator_mask;
+  assign candidate_remaining = starting ? start_count : generator_remaining;
+  assign candidate_first     = starting | generator_first;
+  assign candidate_phase     = starting ? start_phase : generator_phase;
+  assign candidate_last      = candidate_remaining == 13'd1;
+
+  logic [1:0] slot_valid;
+
+  assign slot_space = ~slot_valid[1] | grant;
+  assign form       = (starting | (state == ACTIVE)) & entry_available & slot_space;
+
+  assign alloc_valid = form;
+  assign alloc_first = candidate_first;
+  assign alloc_last  = candidate_last;
+  assign alloc_phase = candidate_phase;
+
+  logic shape_clock;
+  logic generator_clock;
+
+  clock_gate u_shape_gate (
+    .clk         (clk),
+    .enable      (starting),
+    .test_enable (scan_en),
+    .gated_clk   (shape_clock)
+  );
+
+  always_ff @(posedge shape_clock) begin
+    generator_base  <= start_base;
+    generator_mask  <= start_mask;
+    generator_phase <= start_phase;
+  end
+
+  clock_gate u_generator_gate (
+    .clk         (clk),
+    .enable      (starting | form),
+    .test_enable (scan_en),
+    .gated_clk   (generator_clock)
+  );
+
+  always_ff @(posedge generator_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      generator_index     <= 12'd0;
+      generator_remaining <= 13'd0;
+      generator_first     <= 1'b0;
+    end else begin
+      generator_index     <= form ? candidate_next : candidate_index;
+      generator_remaining <= candidate_remaining - {12'd0, form};
+      generator_first     <= candidate_first & ~form;
+    end
+  end
+
+  // request state
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state         <= IDLE;
+      request_ready <= 1'b0;
+    end else begin
+      case (state)
+        IDLE: begin
+          request_ready <= ~accept;
+          if (accept) begin
+            state <= lookup_grant ? WAIT : PENDING;
+          end
+        end
+        PENDING: begin
+          if (lookup_grant) begin
+            state <= WAIT;
+          end
+        end
+        WAIT: begin
+          if (result_valid) begin
+            if (!result_flag) begin
+              state <= ZERO;
+            end else if (form & candidate_last) begin
+              state         <= IDLE;
+              request_ready <= 1'b1;
+            end else begin
+              state <= ACTIVE;
+            end
+          end
+        end
+        ACTIVE: begin
+          if (form & candidate_last) begin
+            state         <= IDLE;
+            request_ready <= 1'b1;
+          end
+        end
+        ZERO: begin
+          if (zero_take) begin
+            state         <= IDLE;
+            request_ready <= 1'b1;
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  assign zero_request = state == ZERO;
+
+  // offer queue, oldest in slot 0
+  logic [1:0][11:0]          slot_address;
+  logic [1:0][TAG_WIDTH-1:0] slot_tag;
+  logic [11:0]               slot_0_address;
+  logic [11:0]               slot_1_address;
+  logic [TAG_WIDTH-1:0]      slot_0_tag;
+  logic [TAG_WIDTH-1:0]      slot_1_tag;
+  logic                      stay_0;
+  logic                      stay_1;
+  logic                      move;
+  logic [1:0]                slot_load;
+  logic [11:0]               new_address;
+
+  assign stay_0      = slot_valid[0] & ~(grant & ~grant_slot);
+  assign stay_1      = slot_valid[1] & ~(grant & grant_slot);
+  assign move        = ~stay_0 & stay_1;
+  assign new_address = candidate_base | candidate_index;
+  assign slot_load   = {form & (stay_0 | stay_1), move | (form & ~stay_0 & ~stay_1)};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_valid <= 2'b00;
+    end else begin
+      slot_valid <= {(stay_0 & stay_1) | (form & (stay_0 | stay_1)), stay_0 | stay_1 | form};
+    end
+  end
+
+  logic slot_0_clock;
+  logic slot_1_clock;
+
+  clock_gate u_slot_0_gate (
+    .clk         (clk),
+    .enable      (slot_load[0]),
+    .test_enable (scan_en),
+    .gated_clk   (slot_0_clock)
+  );
+
+  always_ff @(posedge slot_0_clock) begin
+    slot_0_address <= move ? slot_1_address : new_address;
+    slot_0_tag     <= move ? slot_1_tag : alloc_tag;
+  end
+
+  clock_gate u_slot_1_gate (
+    .clk         (clk),
+    .enable      (slot_load[1]),
+    .test_enable (scan_en),
+    .gated_clk   (slot_1_clock)
+  );
+
+  always_ff @(posedge slot_1_clock) begin
+    slot_1_address <= new_address;
+    slot_1_tag     <= alloc_tag;
+  end
+
+  assign slot_address = {slot_1_address, slot_0_address};
+  assign slot_tag     = {slot_1_tag, slot_0_tag};
+
+  // second offer only on another bank
+  assign offer_valid[0]   = slot_valid[0];
+  assign offer_valid[1]   = slot_valid[1] & (slot_address[1][2:0] != slot_address[0][2:0]);
+  assign offer_address[0] = slot_address[0];
+  assign offer_address[1] = slot_address[1];
+
+  // issued read
+  logic                 issue_clock;
+  logic                 issue_valid;
+  logic [11:0]          issue_address;
+  logic [TAG_WIDTH-1:0] issue_tag;
+
+  clock_gate u_issue_gate (
+    .clk         (clk),
+    .enable      (grant),
+    .test_enable (scan_en),
+    .gated_clk   (issue_clock)
+  );
+
+  always_ff @(posedge issue_clock) begin
+    issue_address <= grant_slot ? slot_address[1] : slot_address[0];
+    issue_tag     <= grant_slot ? slot_tag[1] : slot_tag[0];
+  end
+
+  // bypass compare at the bank-access edge. only the input register is compared, because the arbiter
+  // gave the bank of the write register's granule to the writer at the grant edge.
+  logic                 access_valid;
+  logic                 access_hit;
+  logic [TAG_WIDTH-1:0] access_tag;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue_valid   <= 1'b0;
+      access_valid  <= 1'b0;
+      access_hit    <= 1'b0;
+      return_valid  <= 1'b0;
+      return_bypass <= 1'b0;
+    end else begin
+      issue_valid   <= grant;
+      access_valid  <= issue_valid;
+      access_hit    <= issue_valid & in_write & (in_address == issue_address);
+      return_valid  <= access_valid;
+      return_bypass <= access_hit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    access_tag <= issue_tag;
+    return_tag <= access_tag;
+  end
+
+  // the matching granule is in the write register for one cycle after the access edge
+  logic bypass_clock;
+
+  clock_gate u_bypass_gate (
+    .clk         (clk),
+    .enable      (access_hit),
+    .test_enable (scan_en),
+    .gated_clk   (bypass_clock)
+  );
+
+  always_ff @(posedge bypass_clock) begin
+    bypass_data <= write_data;
+  end
+
+endmodule
+
+`default_nettype wire
