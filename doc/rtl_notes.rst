@@ -231,12 +231,15 @@ Tags and reordering
 Entries are allocated in order when a granule is formed, so the tags of
 one client run round the buffer in request order. An entry keeps the first
 and last flags and the sample phase of its granule. A return sets the
-entry's filled flag, and the merger reads the entry at its one-hot read
-pointer when the flag is set and the skid register is free.
+entry's filled flag, and the merger reads the entry at its binary read
+index when the flag is set and the skid register is free. The index counts
+from 0 to REORDER_DEPTH - 1 and wraps to 0.
 
 For each entry the merger forms the word from the 16 bytes of the new
 granule and the previous one (the held register). Phase p takes bytes p to
-p + 7 of the pair. Phase 0 takes the new granule whole. The first granule
+p + 7 of the pair. Phase 0 takes the new granule whole, which is bytes 8
+to 15, so the shifter is a right shift of the pair by 8p bits with phase 0
+counted as 8. The first granule
 of a request with a non-zero phase is only loaded into the held register,
 so each word takes one new granule at any increment and phase.
 
@@ -246,6 +249,44 @@ output and skid registers.
 
 REORDER_DEPTH is the number of entries per client (default 16, legal 8 to
 24). Tags are ``ceil(log2(REORDER_DEPTH))`` bits wide.
+
+Select structures
+-----------------
+
+The wide selects of the read path are written as binary multiplexers, which
+synthesis keeps as multiplexer trees and maps to sg13g2_mux4_1 and
+sg13g2_mux2_1. Written as one-hot AND-OR logic they map mostly to
+sg13g2_a22oi_1, which the late kit update bans, and each of those costs two
+changed instances in the ECO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Select
+     - Structure
+   * - Merger head read
+     - entry fields indexed by the binary read index
+   * - Phase shifter
+     - right shift of the 128-bit pair by 8p bits (p = 8 for phase 0)
+   * - Crossbar column stage
+     - per column and client, bank c + 4 when its flag for the client is
+       set, else bank c
+   * - Crossbar center stage
+     - per client, the column whose bank flag is set, encoded to two bits,
+       with the bypass register taking precedence
+   * - AXI register read
+     - words 0 to 7 indexed by the low three word bits, 0 for higher words
+
+In a cycle without a return the crossbar output carries the data of some
+bank instead of zero. The merger loads an entry only with return_valid,
+when exactly one bank or the bypass holds the client's granule.
+
+The structure survives only if synthesis covers the multiplexer trees
+before generic gate mapping. The synthesis script must therefore run
+``synth`` with ``-noabc``, then ``muxcover -mux4`` and the map in
+``flow/synth_mux4.v``, and only then map the rest with abc. Run with the
+default ``synth``, the generic abc step turns most trees into AND-OR logic
+again.
 
 Decisions
 ---------

@@ -269,18 +269,19 @@ module config_regs (
                         status_done & ~acq_in_reset,
                         status_running & ~acq_in_reset};
 
-  always_comb begin
-    case (read_word)
-      WORD_CTRL:       register_data = {29'd0, config_single, 2'b00};
-      WORD_SEGMENTS:   register_data = {29'd0, config_segments};
-      WORD_PRE_DEPTH:  register_data = {20'd0, config_pre_depth};
-      WORD_POST_DEPTH: register_data = {20'd0, config_post_depth};
-      WORD_STATUS:     register_data = status_word;
-      WORD_VALID_LO:   register_data = segment_valid[31:0];
-      WORD_VALID_HI:   register_data = segment_valid[63:32];
-      default:         register_data = 32'd0;
-    endcase
-  end
+  // the listed registers sit at words 0 to 7, so the low three bits index them
+  logic [7:0][31:0] register_words;
+
+  assign register_words[WORD_CTRL[2:0]]       = {29'd0, config_single, 2'b00};
+  assign register_words[WORD_SEGMENTS[2:0]]   = {29'd0, config_segments};
+  assign register_words[WORD_PRE_DEPTH[2:0]]  = {20'd0, config_pre_depth};
+  assign register_words[WORD_POST_DEPTH[2:0]] = {20'd0, config_post_depth};
+  assign register_words[WORD_STATUS[2:0]]     = status_word;
+  assign register_words[3'd5]                 = 32'd0;
+  assign register_words[WORD_VALID_LO[2:0]]   = segment_valid[31:0];
+  assign register_words[WORD_VALID_HI[2:0]]   = segment_valid[63:32];
+
+  assign register_data = (read_word[9:3] == 7'd0) ? register_words[read_word[2:0]] : 32'd0;
 
   // table readback
   logic table_half;

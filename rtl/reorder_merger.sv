@@ -37,7 +37,7 @@ module reorder_merger #(
   logic [DEPTH-1:0]       entry_first;
   logic [DEPTH-1:0]       entry_last;
   logic [DEPTH-1:0]       entry_filled;
-  logic [DEPTH-1:0]       read_select;
+  logic [TAG_WIDTH-1:0]   read_index;
   logic [COUNT_WIDTH-1:0] entry_count;
 
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
@@ -79,26 +79,19 @@ module reorder_merger #(
   end
 
   // head entry
+  // the entries are read through a binary index, which synthesis keeps as multiplexer trees. a one-hot
+  // and-or read maps to sg13g2_a22oi_1, which the kit update bans.
   logic        head_filled;
   logic        head_first;
   logic        head_last;
   logic [2:0]  head_phase;
   logic [63:0] head_data;
 
-  always_comb begin
-    head_filled = 1'b0;
-    head_first  = 1'b0;
-    head_last   = 1'b0;
-    head_phase  = 3'd0;
-    head_data   = 64'd0;
-    for (int entry = 0; entry < DEPTH; entry++) begin
-      head_filled = head_filled | (read_select[entry] & entry_filled[entry]);
-      head_first  = head_first | (read_select[entry] & entry_first[entry]);
-      head_last   = head_last | (read_select[entry] & entry_last[entry]);
-      head_phase  = head_phase | ({3{read_select[entry]}} & entry_phase[entry]);
-      head_data   = head_data | ({64{read_select[entry]}} & entry_data[entry]);
-    end
-  end
+  assign head_filled = entry_filled[read_index];
+  assign head_first  = entry_first[read_index];
+  assign head_last   = entry_last[read_index];
+  assign head_phase  = entry_phase[read_index];
+  assign head_data   = entry_data[read_index];
 
   // merge step
   logic        skid_valid;
@@ -121,24 +114,10 @@ module reorder_merger #(
   assign push_data = zero_active ? 64'd0 : shifted;
 
   // phase shifter, phase 0 takes the new granule whole
-  logic [15:0][7:0] pair;
+  logic [3:0] shift_bytes;
 
-  assign pair = {head_data, held};
-
-  always_comb begin
-    for (int lane = 0; lane < 8; lane++) begin
-      case (head_phase)
-        3'd1:    shifted[8*lane +: 8] = pair[lane + 1];
-        3'd2:    shifted[8*lane +: 8] = pair[lane + 2];
-        3'd3:    shifted[8*lane +: 8] = pair[lane + 3];
-        3'd4:    shifted[8*lane +: 8] = pair[lane + 4];
-        3'd5:    shifted[8*lane +: 8] = pair[lane + 5];
-        3'd6:    shifted[8*lane +: 8] = pair[lane + 6];
-        3'd7:    shifted[8*lane +: 8] = pair[lane + 7];
-        default: shifted[8*lane +: 8] = pair[lane + 8];
-      endcase
-    end
-  end
+  assign shift_bytes = (head_phase == 3'd0) ? 4'd8 : {1'b0, head_phase};
+  assign shifted     = 64'({head_data, held} >> {shift_bytes, 3'b000});
 
   logic held_clock;
 
@@ -160,7 +139,7 @@ module reorder_merger #(
   always_comb begin
     for (int entry = 0; entry < DEPTH; entry++) begin
       filled_set[entry]   = return_valid & (return_tag == TAG_WIDTH'(entry));
-      filled_clear[entry] = consume & read_select[entry];
+      filled_clear[entry] = consume & (read_index == TAG_WIDTH'(entry));
     end
   end
 
@@ -169,13 +148,13 @@ module reorder_merger #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_filled <= '0;
-      read_select  <= DEPTH'(1);
+      read_index   <= '0;
       alloc_tag    <= '0;
       entry_count  <= '0;
     end else begin
       entry_filled <= (entry_filled & ~filled_clear) | filled_set;
       if (consume) begin
-        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+        read_index <= (read_index == TAG_WIDTH'(DEPTH - 1)) ? '0 : read_index + 1'b1;
       end
       if (alloc_valid) begin
         alloc_tag <= (alloc_tag == TAG_WIDTH'(DEPTH - 1)) ? '0 : alloc_tag + 1'b1;
