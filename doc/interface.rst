@@ -150,15 +150,17 @@ An acquisition starts with a write of 1 to CTRL.START, which hands the
 configuration (SEGMENTS, PRE_DEPTH, POST_DEPTH, SINGLE) to the clk_acq side.
 The configuration registers can be rewritten at any time. The clk_acq side
 uses only the copy taken at the last start, so a change has no effect on a
-running acquisition. A start is refused, and STATUS.CONFIG_ERROR is set,
-when the depths break these bounds:
+running acquisition. A CTRL write that sets START takes the SINGLE bit of the same write. A
+start is refused, and STATUS.CONFIG_ERROR is set, when the depths break
+these bounds:
 
 * ``PRE_DEPTH + POST_DEPTH + 1 >= 8``
 * ``PRE_DEPTH + POST_DEPTH + 1 <= S``
 * ``SEGMENTS <= 6``
 
 The first bound keeps every record at least eight granules long, so the
-ring control writes the segment table at most once in eight cycles.
+ring control writes the segment table at most once in eight cycles. A
+refused start leaves a running acquisition as it was.
 
 A start clears the 64 segment valid flags, sets DONE to 0 and begins
 segment 0. While the acquisition runs, every granule with cap_valid high is
@@ -179,7 +181,9 @@ The trigger sample is sample cap_trigger_phase of that granule. After the
 trigger granule, POST_DEPTH more granules are written, and the record is
 then complete. The ring control writes the segment's entry into the segment
 table, sets the segment's valid flag and starts the next segment with the
-next granule. After segment ``C - 1`` the acquisition continues with
+next granule. The table write takes place at edge ``t + 3``, where ``t`` is
+the edge that accepts the record's last granule, and lookups see the valid
+flag set from that edge on. After segment ``C - 1`` the acquisition continues with
 segment 0, unless CTRL.SINGLE was set at the start, in which case it stops
 and STATUS.DONE is set. A write of 1 to CTRL.STOP stops the acquisition at
 once, and the segment being written gets no table entry.
@@ -250,7 +254,9 @@ The request fields are interpreted as follows:
 
 If the segment's valid flag is clear at the table lookup, the request is
 answered with ``L`` words of zeros, the last with rdN_last high, and no
-memory is read.
+memory is read. For such a request rdN_req_ready rises again at the edge at
+which the last zero word is presented, so that a following request meets
+the same latency as any other.
 
 Otherwise, with ``T`` and ``P`` the trigger granule and phase of the
 segment's entry and ``B = s * S`` its base, the position of the first sample
@@ -290,15 +296,21 @@ nominal figure is A + 8, and a non-zero phase, a first granule in the bank
 that the writer uses, and a table write at the lookup edge each add at most
 one cycle.
 
-A contiguous request (increment 1) delivers one word per cycle once its
-first word has left, while capture runs and the other client reads
-contiguously at the same time, as long as rdN_ready is high. With the other
-client idle the same holds for any increment that is not a multiple of 8.
-A request whose granules all lie in one bank (an increment that is a
-multiple of 8) delivers at least seven words in every eight cycles while
-capture runs and the other client is idle. When both clients read the same
-bank at once, each gets a share of it under the rotating priority and no
-rate is promised.
+A contiguous request (increment 1) sustains one word per cycle while
+capture runs and the other client reads contiguously at the same time, as
+long as rdN_ready is high. With the other client idle the same holds for any
+increment that is not a multiple of 8. A request whose granules all lie in
+one bank (an increment that is a multiple of 8) sustains at least seven
+words in every eight cycles while capture runs and the other client is
+idle. When both clients read the same bank at once, each gets a share of it
+under the rotating priority and no rate is promised.
+
+"Sustains" means over any window of 800 cycles in which the request is
+past its first 64 words. Early in a request a word can follow the previous
+one a cycle late: the splitter forms one read per cycle and has no read in
+hand to offer in place of one whose bank is taken by the writer or the other
+client. After such a conflict it holds a second read, and later conflicts
+cost no cycle.
 
 Data returned
 ~~~~~~~~~~~~~
@@ -313,15 +325,21 @@ it is in its bank, so a read never misses a granule that has been accepted.
 The bank-access edge ``E(k)`` of stream granule ``k`` of a request accepted
 at edge A lies in this window:
 
-* ``E(k) >= A + 5 + k``, because the splitter forms at most one granule
-  address per cycle, the first at edge A + 3.
+* ``E(0) >= A + 5`` and ``E(k) >= A + 4 + k`` for ``k >= 1``, because the
+  splitter forms the first two granule addresses at edge A + 3 and at most
+  one more per cycle after that.
+* ``E(k) = A + 4 + k`` only when granule ``k`` is read in place of granule
+  ``k - 1`` because the bank of granule ``k - 1`` is taken at that edge,
+  by the writer (its write at edge E is the granule accepted at edge
+  ``E - 2``) or by the other client. Otherwise ``E(k) >= A + 5 + k``.
 * ``E(k) <= X - 3``, where ``X`` is the edge after which the first output
   word that uses the granule is presented.
 
 A granule that the writer accepts outside this window is therefore returned
 with a definite value. In particular a read that follows the writer at a
-distance of zero or more granules (granule ``k`` accepted at or before edge
-``A + 4 + k``) always returns the new data. A read ahead of the writer, or
+distance of one granule or more (granule ``k`` accepted at or before edge
+``A + 3 + k``) always returns the new data, and so does one at a distance
+of zero (accepted at edge ``A + 4 + k``) unless it is read early as above. A read ahead of the writer, or
 of a granule that the writer accepts inside the window, returns either the
 older or the newer data, and which one is not specified.
 
@@ -355,6 +373,7 @@ Configuration registers
 Registers are 32 bits wide. Writes take axi_wstrb into account byte by byte.
 Reserved bits read as 0 and are ignored on write. An address that is not
 listed returns SLVERR, with read data 0, and a write to it has no effect.
+A write to a listed read-only register has no effect and returns OKAY.
 
 .. list-table::
    :header-rows: 1

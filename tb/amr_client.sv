@@ -1,0 +1,483 @@
+`timescale 1ns/1ps
+
+module amr_client #(
+  parameter int ID = 0
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  longint       cycle,
+  output logic         req_valid,
+  input  logic         req_ready,
+  output logic [5:0]   req_segment,
+  output logic [15:0]  req_offset,
+  output logic [12:0]  req_length,
+  output logic [11:0]  req_increment,
+  input  logic         valid,
+  input  logic [63:0]  data,
+  input  logic         last,
+  output logic         ready,
+  input  logic         other_busy,
+  output logic         busy
+);
+
+  import amr_model_pkg::*;
+
+  localparam int SLOTS = 64;
+  localparam int H = LOOKUP_MAX;
+  localparam int LATENCY_LIMIT = 12;
+
+  bit verbose = $test$plusargs("verbose");
+
+  // ready behaviour: 0 always high, 1 random, 2 held low
+  int ready_mode = 0;
+  int ready_permille = 700;
+
+  request_t pending [$];
+
+  // outstanding requests, oldest at head
+  longint slot_accept [SLOTS];
+  int slot_field_segment [SLOTS];
+  int slot_field_offset [SLOTS];
+  int slot_field_length [SLOTS];
+  int slot_field_increment [SLOTS];
+  int slot_segment [SLOTS];
+  int slot_words [SLOTS];
+  int slot_granules [SLOTS];
+  bit slot_any_invalid [SLOTS];
+  bit slot_contiguous [SLOTS];
+  bit slot_single_bank [SLOTS];
+  longint slot_ready_back [SLOTS];
+  int slot_hypotheses [SLOTS];
+  bit slot_valid [SLOTS][H];
+  logic [63:0] slot_entry [SLOTS][H];
+  int slot_first [SLOTS][H];
+  int slot_phase [SLOTS][H];
+  int slot_size [SLOTS][H];
+  int slot_base [SLOTS][H];
+  int slot_step [SLOTS][H];
+  int head;
+  int tail;
+
+  // word being emitted from the head request
+  int word;
+  bit alive [H];
+  logic [63:0] carry [H][CANDIDATES];
+  int carry_count [H];
+  longint present_edge [8];
+
+  // output hold check
+  bit held;
+  logic [63:0] held_data;
+  logic held_last;
+
+  // observation state
+  longint ready_low_edge = -1;
+  longint other_busy_edge = -1;
+  longint release_edge = -1;
+  longint accept_edge = -1;
+  bit was_reset = 1'b1;
+
+  // figures
+  int latency_max;
+  int latency_count;
+  longint transfers;
+  longint requests_done;
+  longint words_checked;
+  longint unchecked_granules;
+
+  function automatic int outstanding();
+    return (tail - head + SLOTS) % SLOTS;
+  endfunction
+
+  function automatic void push(int segment, int offset, int length, int increment, longint not_before = -1);
+    request_t request;
+    request.not_before = not_before;
+    request.segment = segment;
+    request.offset = offset;
+    request.length = length;
+    request.increment = increment;
+    pending.push_back(request);
+  endfunction
+
+  function automatic bit idle();
+    return pending.size() == 0 && !req_valid && outstanding() == 0;
+  endfunction
+
+  function automatic string describe(int slot);
+    return $sformatf("request at %0d (segment %0d offset %0d length %0d increment %0d)",
+                     slot_accept[slot], slot_field_segment[slot], slot_field_offset[slot],
+                     slot_field_length[slot], slot_field_increment[slot]);
+  endfunction
+
+  function automatic void error(string text);
+    report_error($sformatf("rd%0d cycle %0d: %s", ID, cycle, text));
+  endfunction
+
+  // new request
+  function automatic void accept(longint clock_edge);
+    int slot;
+    bit valid_list [LOOKUP_MAX];
+    logic [63:0] entry_list [LOOKUP_MAX];
+    int count;
+    int granules;
+    int words;
+    int step;
+    slot = tail;
+    if (outstanding() == SLOTS - 1) begin
+      error("more outstanding requests than the bench tracks");
+      return;
+    end
+    slot_accept[slot] = clock_edge;
+    slot_field_segment[slot] = int'(req_segment);
+    slot_field_offset[slot] = int'($signed(req_offset));
+    slot_field_length[slot] = int'(req_length);
+    slot_field_increment[slot] = int'(req_increment);
+    slot_segment[slot] = int'(req_segment) % segment_count();
+    slot_ready_back[slot] = -1;
+    count = table_candidates(slot_segment[slot], clock_edge + 1 - TABLE_DELAY, clock_edge + 1, valid_list, entry_list);
+    slot_hypotheses[slot] = count;
+    slot_any_invalid[slot] = 1'b0;
+    slot_contiguous[slot] = 1'b1;
+    slot_single_bank[slot] = 1'b1;
+    slot_granules[slot] = 8192;
+    for (int h = 0; h < count; h++) begin
+      slot_valid[slot][h] = valid_list[h];
+      slot_entry[slot][h] = entry_list[h];
+      request_layout(entry_list[h], slot_segment[slot], seg_log2, req_offset, int'(req_length),
+                     int'(req_increment), slot_first[slot][h], slot_phase[slot][h],
+                     slot_size[slot][h], slot_base[slot][h], granules, words, step);
+      slot_step[slot][h] = step;
+      slot_words[slot] = words;
+      if (!valid_list[h])
+        slot_any_invalid[slot] = 1'b1;
+      if (granules < slot_granules[slot])
+        slot_granules[slot] = granules;
+      if (step % 8 == 0)
+        slot_contiguous[slot] = 1'b0;
+      else
+        slot_single_bank[slot] = 1'b0;
+    end
+    if (slot_any_invalid[slot]) begin
+      slot_contiguous[slot] = 1'b0;
+      slot_single_bank[slot] = 1'b0;
+    end
+    if (verbose)
+      $display("rd%0d cycle %0d: accepted %s, %0d table states, first %s", ID, clock_edge, describe(slot), count,
+               slot_valid[slot][0] ? $sformatf("granule %0d phase %0d", slot_base[slot][0] + slot_first[slot][0],
+                                                slot_phase[slot][0]) : "invalid");
+    tail = (tail + 1) % SLOTS;
+  endfunction
+
+  function automatic void begin_request();
+    for (int h = 0; h < H; h++) begin
+      alive[h] = 1'b1;
+      carry_count[h] = -1;
+    end
+    word = 0;
+  endfunction
+
+  // granule bytes phase..7 against word bytes 0..7-phase
+  function automatic int filter_low(input logic [63:0] list [CANDIDATES], input int count,
+                                    input logic [63:0] value, input int phase,
+                                    output logic [63:0] kept_list [CANDIDATES]);
+    int kept;
+    kept_list = list;
+    if (count < 0)
+      return -1;
+    kept = 0;
+    for (int i = 0; i < count; i++) begin
+      if ((list[i] >> (8 * phase)) === (value & ({64{1'b1}} >> (8 * phase)))) begin
+        kept_list[kept] = list[i];
+        kept++;
+      end
+    end
+    return kept;
+  endfunction
+
+  // granule bytes 0..phase-1 against word bytes 8-phase..7
+  function automatic int filter_high(input logic [63:0] list [CANDIDATES], input int count,
+                                     input logic [63:0] value, input int phase,
+                                     output logic [63:0] kept_list [CANDIDATES]);
+    int kept;
+    logic [63:0] mask;
+    kept_list = list;
+    if (count < 0)
+      return -1;
+    mask = {64{1'b1}} >> (64 - 8 * phase);
+    kept = 0;
+    for (int i = 0; i < count; i++) begin
+      if ((list[i] & mask) === (value >> (64 - 8 * phase))) begin
+        kept_list[kept] = list[i];
+        kept++;
+      end
+    end
+    return kept;
+  endfunction
+
+  function automatic logic [63:0] expected_word(int slot, int h, longint clock_edge);
+    logic [63:0] low [CANDIDATES];
+    logic [63:0] high [CANDIDATES];
+    int count;
+    int p;
+    longint accepted;
+    if (!slot_valid[slot][h])
+      return '0;
+    p = slot_phase[slot][h];
+    accepted = slot_accept[slot];
+    count = granule_candidates(stream_address(slot_first[slot][h], slot_size[slot][h], slot_base[slot][h],
+                                              slot_step[slot][h], word),
+                               accepted + 4 + word, clock_edge - 4, low);
+    if (p == 0)
+      return low[0];
+    count = granule_candidates(stream_address(slot_first[slot][h], slot_size[slot][h], slot_base[slot][h],
+                                              slot_step[slot][h], word + 1),
+                               accepted + 5 + word, clock_edge - 4, high);
+    return (low[0] >> (8 * p)) | (high[0] << (64 - 8 * p));
+  endfunction
+
+  function automatic string word_sources(int slot, int h);
+    string text;
+    int address;
+    if (!slot_valid[slot][h])
+      return "segment invalid";
+    address = stream_address(slot_first[slot][h], slot_size[slot][h], slot_base[slot][h], slot_step[slot][h], word);
+    text = $sformatf("phase %0d, %s", slot_phase[slot][h], granule_history(address));
+    if (slot_phase[slot][h] != 0) begin
+      address = stream_address(slot_first[slot][h], slot_size[slot][h], slot_base[slot][h], slot_step[slot][h],
+                               word + 1);
+      text = {text, "; ", granule_history(address)};
+    end
+    return text;
+  endfunction
+
+  // judge one new word of the head request, presented after edge x
+  function automatic void check_word(longint x, logic [63:0] value, logic value_last);
+    int slot;
+    int p;
+    int count;
+    int address;
+    bit any;
+    logic [63:0] list [CANDIDATES];
+    longint accepted;
+    slot = head;
+    accepted = slot_accept[slot];
+    if (value_last !== (word == slot_words[slot] - 1))
+      error($sformatf("%s word %0d of %0d: last is %b", describe(slot), word, slot_words[slot], value_last));
+    any = 1'b0;
+    for (int h = 0; h < slot_hypotheses[slot]; h++) begin
+      if (!alive[h])
+        continue;
+      if (!slot_valid[slot][h]) begin
+        alive[h] = value === 64'd0;
+      end else begin
+        p = slot_phase[slot][h];
+        if (p == 0 || word == 0) begin
+          address = stream_address(slot_first[slot][h], slot_size[slot][h], slot_base[slot][h],
+                                   slot_step[slot][h], word);
+          carry_count[h] = granule_candidates(address, accepted + 4 + word, x - 4, carry[h]);
+        end
+        if (p == 0) begin
+          count = carry_count[h];
+          if (count >= 0) begin
+            alive[h] = 1'b0;
+            for (int i = 0; i < count; i++)
+              if (carry[h][i] === value)
+                alive[h] = 1'b1;
+          end else begin
+            unchecked_granules++;
+          end
+        end else begin
+          count = filter_low(carry[h], carry_count[h], value, p, list);
+          if (count == 0)
+            alive[h] = 1'b0;
+          address = stream_address(slot_first[slot][h], slot_size[slot][h], slot_base[slot][h],
+                                   slot_step[slot][h], word + 1);
+          count = granule_candidates(address, accepted + 5 + word, x - 4, list);
+          count = filter_high(list, count, value, p, carry[h]);
+          carry_count[h] = count;
+          if (count == 0)
+            alive[h] = 1'b0;
+          if (count < 0)
+            unchecked_granules++;
+        end
+      end
+      any |= alive[h];
+    end
+    // after a mismatch the request is judged afresh from the next word, to avoid a cascade
+    if (!any) begin
+      error($sformatf("%s word %0d presented after %0d: data %h, expected %h; %s", describe(slot), word, x, value,
+                      expected_word(slot, 0, x), word_sources(slot, 0)));
+      for (int h = 0; h < H; h++) begin
+        alive[h] = 1'b1;
+        carry_count[h] = -1;
+      end
+    end
+    words_checked++;
+
+    // latency and rate rules
+    if (word == 0) begin
+      if (ready_low_edge < accepted && other_busy_edge < accepted) begin
+        if (x - accepted > LATENCY_LIMIT)
+          error($sformatf("%s first word after %0d cycles", describe(slot), x - accepted));
+        if (x - accepted > latency_max)
+          latency_max = int'(x - accepted);
+        latency_count++;
+      end
+    end else if (ready_low_edge < accepted) begin
+      if (slot_contiguous[slot] && x - present_edge[(word - 1) % 8] != 1)
+        error($sformatf("%s word %0d: %0d cycles after the previous word", describe(slot), word,
+                        x - present_edge[(word - 1) % 8]));
+      if (slot_single_bank[slot] && other_busy_edge < accepted && word >= 7
+          && x - present_edge[(word - 7) % 8] > 8)
+        error($sformatf("%s words %0d to %0d took %0d cycles", describe(slot), word - 7, word,
+                        x - present_edge[(word - 7) % 8]));
+    end
+    present_edge[word % 8] = x;
+
+    // request port must have reopened three edges before the last granule was used
+    if (word == slot_words[slot] - 1 && !slot_any_invalid[slot]) begin
+      if (slot_ready_back[slot] < 0 || slot_ready_back[slot] > x - 2)
+        error($sformatf("%s rd%0d_req_ready not back when the last word came", describe(slot), ID));
+    end
+  endfunction
+
+  function automatic void drop_all();
+    head = 0;
+    tail = 0;
+    held = 1'b0;
+    begin_request();
+  endfunction
+
+  initial begin
+    req_valid = 1'b0;
+    req_segment = '0;
+    req_offset = '0;
+    req_length = '0;
+    req_increment = '0;
+    ready = 1'b1;
+    busy = 1'b0;
+    head = 0;
+    tail = 0;
+    held = 1'b0;
+    latency_max = 0;
+    latency_count = 0;
+    transfers = 0;
+    requests_done = 0;
+    words_checked = 0;
+    unchecked_granules = 0;
+    begin_request();
+  end
+
+  always @(posedge clk) begin
+    longint e;
+    int newest;
+    bit accepted_now;
+    request_t request;
+    e = cycle;
+    accepted_now = 1'b0;
+
+    if (ready !== 1'b1)
+      ready_low_edge = e;
+    if (other_busy)
+      other_busy_edge = e;
+
+    if (rst_n !== 1'b1) begin
+      if (!was_reset)
+        drop_all();
+      was_reset = 1'b1;
+
+      // outputs are judged from the second reset on, since the first starts from an unknown state
+      if (release_edge >= 0 && valid !== 1'b0)
+        error($sformatf("rd%0d_valid is %b during reset", ID, valid));
+      if (release_edge >= 0 && req_ready !== 1'b0)
+        error($sformatf("rd%0d_req_ready is %b during reset", ID, req_ready));
+    end else begin
+      if (was_reset) begin
+        release_edge = e - 1;
+        was_reset = 1'b0;
+      end
+
+      // control outputs known
+      if ($isunknown(req_ready) || $isunknown(valid) || (valid === 1'b1 && $isunknown(last)))
+        error($sformatf("unknown control output: req_ready %b valid %b last %b", req_ready, valid, last));
+
+      // request port after reset
+      if (e - release_edge <= 3 && req_ready === 1'b1)
+        error($sformatf("rd%0d_req_ready high %0d edges after reset release", ID, e - 1 - release_edge));
+      if (e - release_edge == 5 && req_ready !== 1'b1 && accept_edge != e - 1)
+        error($sformatf("rd%0d_req_ready still low four edges after reset release", ID));
+
+      // request port after acceptance
+      if (outstanding() > 0) begin
+        newest = (tail - 1 + SLOTS) % SLOTS;
+        if (req_ready === 1'b1) begin
+          if (e == slot_accept[newest] + 1)
+            error($sformatf("%s rd%0d_req_ready did not fall", describe(newest), ID));
+          else if (!slot_any_invalid[newest] && e <= slot_accept[newest] + slot_granules[newest] + 2)
+            error($sformatf("%s rd%0d_req_ready rose after %0d edges for %0d granules", describe(newest), ID,
+                            e - 1 - slot_accept[newest], slot_granules[newest]));
+          if (slot_ready_back[newest] < 0)
+            slot_ready_back[newest] = e;
+        end
+      end
+
+      // output stream
+      if (held) begin
+        if (valid !== 1'b1 || data !== held_data || last !== held_last)
+          error($sformatf("word not held while rd%0d_ready low: valid %b data %h last %b, held %h %b",
+                          ID, valid, data, last, held_data, held_last));
+      end else if (valid === 1'b1) begin
+        if (outstanding() == 0) begin
+          error($sformatf("word %h with no request outstanding", data));
+        end else begin
+          check_word(e - 1, data, last);
+          word++;
+        end
+      end
+      if (valid === 1'b1 && ready === 1'b1) begin
+        transfers++;
+        if (outstanding() > 0 && word == slot_words[head]) begin
+          head = (head + 1) % SLOTS;
+          requests_done++;
+          begin_request();
+        end
+      end
+      held = valid === 1'b1 && ready !== 1'b1;
+      held_data = data;
+      held_last = last;
+
+      // acceptance
+      if (req_valid && req_ready === 1'b1) begin
+        accept(e);
+        accept_edge = e;
+        accepted_now = 1'b1;
+      end
+    end
+
+    // drive the next request
+    if (accepted_now || !req_valid) begin
+      if (pending.size() > 0 && pending[0].not_before <= e) begin
+        request = pending.pop_front();
+        req_valid <= 1'b1;
+        req_segment <= 6'(request.segment);
+        req_offset <= 16'(request.offset);
+        req_length <= 13'(request.length);
+        req_increment <= 12'(request.increment);
+      end else begin
+        req_valid <= 1'b0;
+        req_segment <= 6'($urandom);
+        req_offset <= 16'($urandom);
+        req_length <= 13'($urandom);
+        req_increment <= 12'($urandom);
+      end
+    end
+
+    case (ready_mode)
+      0: ready <= 1'b1;
+      1: ready <= ($urandom % 1000) < ready_permille;
+      default: ready <= 1'b0;
+    endcase
+    busy <= pending.size() > 0 || (req_valid && !accepted_now) || outstanding() > 0 || accepted_now;
+  end
+
+endmodule
