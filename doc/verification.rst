@@ -18,13 +18,13 @@ Structure
      - Contents
    * - ``tb/amr_model.sv``
      - package ``amr_model_pkg``: acquisition model, memory write history,
-       segment table log, readout arithmetic
+       writer bank log, segment table log, readout arithmetic
    * - ``tb/amr_client.sv``
      - module ``amr_client``: request driver, ready driver and scoreboard of
        one readout client
    * - ``tb/amr_tb.sv``
-     - module ``amr_tb``: clocks, resets, capture driver, AXI4-Lite master,
-       register checks and the runs
+     - module ``amr_tb``: clocks, resets, capture driver, AXI4-Lite master and
+       monitor, register checks and the runs
 
 ``amr_tb`` instantiates the design once as ``dut`` and two ``amr_client``
 instances, one per readout client. clk_acq runs at the period given by
@@ -36,7 +36,8 @@ The capture driver offers one granule of random data per cycle. Gaps in
 cap_valid are inserted periodically or at random, and cap_trigger is driven
 on every granule, at random, or at a chosen granule of each record. Every
 input that is not valid is driven with random values, so the design must
-ignore it.
+ignore it. Most runs begin with one lap of the ring without a trigger, so
+that every granule holds known data before random reads start.
 
 The AXI4-Lite master performs one read and one write at a time and delays
 axi_bready and axi_rready by up to two cycles. Register operations run in
@@ -53,39 +54,61 @@ The model follows the acquisition granule by granule as the capture input is
 registered. It keeps the taken configuration, the write pointer, the bank
 rotation across segment advances and starts, the trigger rule, the post-trigger
 count, the wrap flag and the timestamp. A completed record produces the table
-entry that the design must hold. The valid flags and entries are kept as a log
-of changes with the edge of each change, and the status (running, done,
-segment) is logged the same way.
+entry that the design must hold, logged at edge ``t + 3`` where ``t`` accepts
+the record's last granule. The valid flags and entries are kept as a log of
+changes with the edge of each change, and the status (running, done, segment)
+is logged the same way. A table write still due when rst_acq_n asserts is
+dropped from the log.
+
+A request accepted at edge ``A`` is judged against the table state at edge
+``A + 1``. When the segment's table write falls at ``A + 2`` the state after
+it is accepted as well, and the scoreboard keeps both readings until the
+words decide between them. An AXI table read is judged against any state
+between its acceptance and the edge before axi_rvalid. VALID_LO, VALID_HI and
+STATUS are read through a clock transfer whose delay is not specified, so
+each bit is compared with the states of the last 12 clk_acq edges before the
+read was accepted up to its response.
+
+The timestamp counter reads 0 at the edge at which the clk_acq side leaves
+reset, which is also the edge at which rdN_req_ready rises. The first client
+to see that rise fixes the zero edge, and every timestamp is then compared
+exactly.
+
+Data window
+~~~~~~~~~~~
 
 The memory is modelled as the last eight writes of each granule with the edge
-at which each write was accepted. For stream granule ``k`` of a request
-accepted at edge ``A`` and first used by the word presented after edge ``X``,
-a write accepted at or before ``A + 4 + k`` is certain to be seen and a write
-accepted after ``X - 4`` is certain not to be seen. Each write in between is
-also accepted as the returned value. When a granule has no certain write in
-its history (never written, or written in the last three edges before a
-rst_acq_n) any value is accepted and the granule is counted as unchecked. A
-granule used by two words (non-zero phase) must show the same value in both.
+at which each write was accepted, and the model logs which granule the writer
+accepted at every edge. For stream granule ``k`` of a request accepted at
+edge ``A`` and first used by the word presented after edge ``X``, the bank
+access edge ``E(k)`` lies between a lower bound and ``X - 3``. A write
+accepted before the lower bound is certain to be seen, a write accepted after
+``X - 4`` is certain not to be seen, and each write in between is also
+accepted as the returned value.
 
-Two points that the specification leaves open are modelled with a tolerance:
+The lower bound is ``A + 5`` for granule 0 and ``A + 5 + k`` for the other
+granules, except that granule ``k`` may be read one edge early, at
+``A + 4 + k``, in place of granule ``k - 1`` whose bank is taken at that edge.
+The bench allows the early read only where it can happen:
 
-* The edge of the table write after the last granule of a record is not
-  given. The model allows it to fall up to six edges after that granule
-  (``TABLE_DELAY``), and a request or table read within that window may see
-  either the old or the new entry.
-* The timestamp counter reads 0 at the third or the fourth edge after the
-  release of rst_acq_n. The first timestamp compared after a reset fixes
-  which one, and every later timestamp must then match exactly.
+* the two granules lie in different banks, and
+* the writer writes the bank of granule ``k - 1`` at ``A + 4 + k`` (the
+  granule it accepted at ``A + 2 + k``), or the other client has been busy
+  since ``A - 1``.
 
-A start or stop is passed to the clk_acq side on a clock transfer whose exact
-edge is not specified, so the bench pauses capture from before the CTRL write
-until the write response plus two clk_cfg cycles. The model applies the start
-or stop inside that pause.
+With the other client idle the answer is therefore exact, and a read at the
+write front is judged with one outcome wherever the specification gives one.
+A granule with no certain write in its history (never written, or written in
+the last three edges before a rst_acq_n) accepts any value and is counted as
+unchecked. A granule used by two words (non-zero phase) must show the same
+value in both.
 
 Checks
 ------
 
-The following rules are checked in every cycle of every run.
+The following rules are checked in every cycle of every run. "Qualifying"
+means that rdN_ready has been high and the acquisition running since the
+request was accepted.
 
 .. list-table::
    :header-rows: 1
@@ -93,50 +116,63 @@ The following rules are checked in every cycle of every run.
    * - Output
      - Rule
    * - rdN_data, rdN_last
-     - each word equals the model's word under the data rule; rdN_last is
+     - each word equals the model's word under the data window; rdN_last is
        high with word ``L - 1`` only; an invalid segment gives ``L`` words of
        zeros
    * - rdN_valid
      - no word without an outstanding request; once high, held with the same
        data and last until rdN_ready
-   * - rdN_req_ready
-     - low after the accepting edge; for a valid segment low until at least
-       ``A + n + 2`` and high again no later than three edges before the
-       request's last word; low during rst_acq_n; rises on the third or fourth
-       edge after its release
+   * - rdN_req_ready, request
+     - falls at the accepting edge and at no other edge; for a valid segment
+       rises no earlier than ``A + 3`` (one granule) or ``A + n + 1`` (``n``
+       granules) and no later than three edges before the last word is
+       presented; for an invalid segment rises at the edge at which the last
+       zero word is presented
+   * - rdN_req_ready, reset
+     - low during rst_acq_n; rises on the third or fourth edge after the
+       release, on the same edge for both clients
    * - first word
-     - presented by ``A + 12`` when the other client is idle and rdN_ready
-       has been high since ``A``
-   * - word rate
-     - with rdN_ready high since ``A``, a contiguous request presents a word
-       in every cycle after its first word, and a single-bank request
-       presents at least seven words in every eight cycles while the other
-       client is idle
+     - presented by ``A + 12`` when the other client is idle until then and
+       rdN_ready has been high since ``A``
+   * - early words
+     - in a qualifying request with the other client idle, each of words 1 to
+       63 follows the previous one by at most two edges
+   * - sustained rate
+     - in a qualifying request that lasts long enough to hold an 800-edge
+       window after its 64th word, every such window holds 800 words for
+       increment 1 (other client idle or reading with increment 1) and for
+       other increments that are not a multiple of 8 (other client idle), and
+       at least 700 words for a multiple of 8 (other client idle)
    * - control outputs
      - rdN_req_ready, rdN_valid, rdN_last and every AXI ready, valid and
-       response are never unknown after the first reset
+       response code are never unknown after the first reset
    * - AXI handshake
-     - axi_awready equals axi_wready while both valids are high; axi_bvalid
-       and axi_rvalid are held with their response and data until accepted;
-       every ready and valid is low during rst_cfg_n
+     - axi_awready equals axi_wready while both valids are high, and neither
+       stays high in the cycle after a write is accepted; axi_bvalid and
+       axi_rvalid come only with a transfer outstanding and are held with
+       their response and data until accepted; every ready and valid is low
+       during rst_cfg_n
    * - AXI responses
-     - OKAY with the model's value for listed registers, SLVERR with data 0
-       for unlisted addresses, a table read answered within 12 clk_cfg
-       cycles
+     - OKAY with the model's value for listed registers, OKAY with no effect
+       for writes to read-only registers, SLVERR with data 0 for unlisted
+       addresses, a table read answered within 12 clk_cfg cycles
    * - registers
      - reset values, byte strobes, reserved bits, CONFIG_ERROR on a refused
-       start, STATUS against the model's state in the window of the read,
-       VALID_LO and VALID_HI bits that did not change in that window, table
-       entries exactly
+       start, SINGLE taken from the START write, STATUS against the model,
+       VALID_LO and VALID_HI bits that did not change in the read's window,
+       table entries exactly
 
 Runs
 ----
 
 The runs are listed in ``design.json`` and are started by
 ``signoff run signoff/amr.toml --only design,bench``. Every run ends with
-``BENCH PASS`` or ``BENCH FAIL``. A watchdog ends a run that exceeds its
-cycle budget, and a run stops after 20 errors
-(``+errors=N`` changes the limit, ``+verbose`` lists every request).
+``BENCH PASS`` or ``BENCH FAIL`` and a line with the counts of exact,
+two-outcome and unchecked granules and of rate windows checked. A watchdog
+ends a run that exceeds its cycle budget. A run stops after 20 errors
+(``+errors=N`` changes the limit, ``+verbose`` lists every request), except
+the workload and latency runs, which mute further messages and carry on so
+that their figures are always printed.
 
 .. list-table::
    :header-rows: 1
@@ -145,18 +181,20 @@ cycle budget, and a run stops after 20 errors
      - Contents
      - Findings
    * - ``+test=workload``
-     - both clients read 4,096-word contiguous requests from segment 0 of
-       64, starting at granules 0 and 2, while a record completes every 65
-       granules and cap_valid has a gap every 200 cycles; then two clients
-       with phases 3 and 5; single-bank reads (increment 8 and 16, phase 3)
-       in 32 segments of 128 granules with pre 12, post 16 and a trigger on
-       every granule (29-granule records), and in the ring; 60 short
-       back-to-back requests with capture running
+     - both clients read 4,096-word contiguous requests from segment 0 of 64,
+       starting at granules 0 and 2, while a record completes every 65
+       granules and cap_valid has a gap every 200 cycles; then both clients
+       contiguous with phases 3 and 5 on segments 1 and 2; single-bank reads
+       (increment 8 and 16, phase 3) in 32 segments of 128 granules with pre
+       12, post 16 and a trigger on every granule (29-granule records), and
+       in the ring; 60 short back-to-back requests with capture running
      - R1, R7, R12
    * - ``+test=latency``
-     - 120 back-to-back requests on one client at a time with the other
-       idle; 64 segments at pre 0 and post 7 with a trigger on every granule,
-       requests aimed at the segments being completed
+     - requests alternating between recorded segments and segments without
+       a record, back to back on one client; 120 back-to-back requests on one
+       client at a time with the other idle; 64 segments at pre 0 and post 7
+       with a trigger on every granule, requests aimed at the segments being
+       completed
      - R2, R10
    * - ``+test=stream``
      - zeros from segments without a record; lengths 1, 0, 4,096, 4,097
@@ -170,17 +208,22 @@ cycle budget, and a run stops after 20 errors
        on, a stall on the last word, random stalls on long and odd requests
      -
    * - ``+test=front``
-     - a 48-word contiguous read whose granule ``k`` is accepted by the
-       writer at edge ``A + 4 + k - d`` for ``d`` from 0 to 4 (exact) and for
-       ``d`` of -1 and -2 (old or new), phases 0 and 5, on each client and on
-       both at once
+     - after one lap of the ring, a 48-word contiguous read whose granule
+       ``k`` is accepted by the writer at edge ``A + 4 + k - d`` for ``d``
+       from -2 to 4, phases 0 and 5, on each client and on both at once,
+       first without gaps and then with random gaps in cap_valid; without
+       gaps every granule at ``d`` of 1 to 4, and at ``d`` of 0 with one
+       client, must be judged with one outcome
      - R13
    * - ``+test=axi``
      - reset values, byte strobes, byte addresses, unlisted addresses,
-       writes to read-only registers, refused and boundary starts, START
-       without byte 0, single acquisition to DONE with all 64 entries read
-       back, stop inside a record, restart, table readback while the table is
-       written every eight cycles and both splitters look up
+       writes to read-only registers at reset, while running and after a
+       single acquisition, refused and boundary starts, two refused starts
+       while running with capture going on, START without byte 0, single
+       acquisition to DONE with all 64 entries read back, START with and
+       without SINGLE against the register, stop inside a record, restart,
+       table readback while the table is written every eight cycles and both
+       splitters look up
      - R4
    * - ``+test=reset_acq``
      - rst_acq_n for 8, 9 and 25 cycles in mid-traffic with requests waiting
@@ -210,7 +253,8 @@ cycle budget, and a run stops after 20 errors
        edge, then checked and read out
      - R3, R5
 
-The bench prints these figures.
+Figures
+-------
 
 .. list-table::
    :header-rows: 1
@@ -220,24 +264,34 @@ The bench prints these figures.
      - Measured as
    * - ``FIGURE readout_rate_permille``
      - workload
-     - lower of the two clients and of the two pairs of requests: words in
-       an 800-cycle window starting on a multiple of 8, times 1000 / 800
+     - lower of the two clients and of the two pairs of contiguous requests:
+       words transferred in an 800-cycle window starting on a multiple of 8,
+       200 cycles after the requests were made, times 1000 / 800
    * - ``FIGURE single_bank_rate_permille``
      - workload
      - lower of segmented capture and ring, same window
    * - ``FIGURE first_sample_cycles``
      - workload, latency
      - largest ``X - A`` over the requests that qualify for the first-word
-       rule in that run
+       rule while the acquisition runs
+
+The rate figures are printed as soon as their windows close. If a request
+never ends, the run reports it, clears the design with rst_acq_n and goes on
+to the next measurement. If the watchdog ends a run, the first-sample figure
+is printed with the age of any qualifying request still waiting for its
+first word.
 
 Not checked
 -----------
 
-* The edge at which rdN_req_ready rises after a request to an invalid
-  segment, since such a request reads no granule. Only its fall and the
-  latency of the next request are checked.
-* The response to a write to a read-only register, which may be OKAY or
-  SLVERR. The register must keep its value.
+* The exact edge at which rdN_req_ready rises after a request to a valid
+  segment, because the edge at which the splitter issues its last read is
+  not visible. Only the bounds in the table above are checked.
+* That a request loses at most one cycle to a bank conflict. The
+  specification explains the early lost cycle, but promises only the rate
+  over the 800-cycle windows.
+* Rates while the other client runs a request that is not contiguous, and
+  requests too short to hold a window after their 64th word.
 * STATUS.CONFIG_ERROR after rst_acq_n alone until the next start, and the
   STATUS segment number while the acquisition is stopped.
 * scan_out, test_mode and scan_en. Both test inputs are held at 0. The scan

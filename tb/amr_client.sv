@@ -17,7 +17,9 @@ module amr_client #(
   input  logic         last,
   output logic         ready,
   input  logic         other_busy,
-  output logic         busy
+  input  logic         other_irregular,
+  output logic         busy,
+  output logic         irregular
 );
 
   import amr_model_pkg::*;
@@ -25,6 +27,8 @@ module amr_client #(
   localparam int SLOTS = 64;
   localparam int H = LOOKUP_MAX;
   localparam int LATENCY_LIMIT = 12;
+  localparam int WINDOW = 800;
+  localparam int EARLY_WORDS = 64;
 
   bit verbose = $test$plusargs("verbose");
 
@@ -47,6 +51,9 @@ module amr_client #(
   bit slot_contiguous [SLOTS];
   bit slot_single_bank [SLOTS];
   longint slot_ready_back [SLOTS];
+  bit slot_all_invalid [SLOTS];
+  bit slot_first_seen [SLOTS];
+  int slot_step_any [SLOTS];
   int slot_hypotheses [SLOTS];
   bit slot_valid [SLOTS][H];
   logic [63:0] slot_entry [SLOTS][H];
@@ -63,7 +70,7 @@ module amr_client #(
   bit alive [H];
   logic [63:0] carry [H][CANDIDATES];
   int carry_count [H];
-  longint present_edge [8];
+  longint present_edge [4096];
 
   // output hold check
   bit held;
@@ -73,6 +80,9 @@ module amr_client #(
   // observation state
   longint ready_low_edge = -1;
   longint other_busy_edge = -1;
+  longint other_irregular_edge = -1;
+  longint stopped_edge = -1;
+  logic previous_req_ready = 1'b0;
   longint release_edge = -1;
   longint accept_edge = -1;
   bit was_reset = 1'b1;
@@ -80,10 +90,14 @@ module amr_client #(
   // figures
   int latency_max;
   int latency_count;
+  int latency_running_max;
   longint transfers;
   longint requests_done;
   longint words_checked;
   longint unchecked_granules;
+  longint exact_granules;
+  longint open_granules;
+  longint windows_checked;
 
   function automatic int outstanding();
     return (tail - head + SLOTS) % SLOTS;
@@ -134,9 +148,12 @@ module amr_client #(
     slot_field_increment[slot] = int'(req_increment);
     slot_segment[slot] = int'(req_segment) % segment_count();
     slot_ready_back[slot] = -1;
-    count = table_candidates(slot_segment[slot], clock_edge + 1 - TABLE_DELAY, clock_edge + 1, valid_list, entry_list);
+    slot_first_seen[slot] = 1'b0;
+    // a table write at A + 1 or before is seen, one at A + 3 or later is not, one at A + 2 either way
+    count = table_candidates(slot_segment[slot], clock_edge + 1, clock_edge + 2, valid_list, entry_list);
     slot_hypotheses[slot] = count;
     slot_any_invalid[slot] = 1'b0;
+    slot_all_invalid[slot] = 1'b1;
     slot_contiguous[slot] = 1'b1;
     slot_single_bank[slot] = 1'b1;
     slot_granules[slot] = 8192;
@@ -147,14 +164,17 @@ module amr_client #(
                      int'(req_increment), slot_first[slot][h], slot_phase[slot][h],
                      slot_size[slot][h], slot_base[slot][h], granules, words, step);
       slot_step[slot][h] = step;
+      slot_step_any[slot] = step;
       slot_words[slot] = words;
       if (!valid_list[h])
         slot_any_invalid[slot] = 1'b1;
+      else
+        slot_all_invalid[slot] = 1'b0;
       if (granules < slot_granules[slot])
         slot_granules[slot] = granules;
-      if (step % 8 == 0)
+      if (step != 1)
         slot_contiguous[slot] = 1'b0;
-      else
+      if (step % 8 != 0)
         slot_single_bank[slot] = 1'b0;
     end
     if (slot_any_invalid[slot]) begin
@@ -214,40 +234,133 @@ module amr_client #(
     return kept;
   endfunction
 
+  function automatic int granule_of(int slot, int h, int k);
+    return stream_address(slot_first[slot][h], slot_size[slot][h], slot_base[slot][h], slot_step[slot][h], k);
+  endfunction
+
+  // Writes accepted at or before this edge are certainly seen by stream granule k. Granule k can
+  // be read one edge early (A + 4 + k) only in place of granule k - 1 whose bank is taken then,
+  // by the writer or by the other client.
+  function automatic longint sure_edge(int slot, int h, int k);
+    longint accepted;
+    int bank;
+    int previous_bank;
+    int writer;
+    accepted = slot_accept[slot];
+    if (k == 0)
+      return accepted + 4;
+    bank = granule_of(slot, h, k) % 8;
+    previous_bank = granule_of(slot, h, k - 1) % 8;
+    if (bank == previous_bank)
+      return accepted + 4 + k;
+    if (other_busy_edge >= accepted - 1)
+      return accepted + 3 + k;
+    writer = writer_bank(accepted + 4 + k);
+    if (writer == previous_bank || writer == -2)
+      return accepted + 3 + k;
+    return accepted + 4 + k;
+  endfunction
+
+  function automatic int candidates_of(int slot, int h, int k, longint x, output logic [63:0] list [CANDIDATES]);
+    int count;
+    count = granule_candidates(granule_of(slot, h, k), sure_edge(slot, h, k), x - 4, list);
+    if (count > 1)
+      open_granules++;
+    else if (count == 1)
+      exact_granules++;
+    return count;
+  endfunction
+
   function automatic logic [63:0] expected_word(int slot, int h, longint clock_edge);
     logic [63:0] low [CANDIDATES];
     logic [63:0] high [CANDIDATES];
-    int count;
     int p;
-    longint accepted;
     if (!slot_valid[slot][h])
       return '0;
     p = slot_phase[slot][h];
-    accepted = slot_accept[slot];
-    count = granule_candidates(stream_address(slot_first[slot][h], slot_size[slot][h], slot_base[slot][h],
-                                              slot_step[slot][h], word),
-                               accepted + 4 + word, clock_edge - 4, low);
+    void'(granule_candidates(granule_of(slot, h, word), sure_edge(slot, h, word), clock_edge - 4, low));
     if (p == 0)
       return low[0];
-    count = granule_candidates(stream_address(slot_first[slot][h], slot_size[slot][h], slot_base[slot][h],
-                                              slot_step[slot][h], word + 1),
-                               accepted + 5 + word, clock_edge - 4, high);
+    void'(granule_candidates(granule_of(slot, h, word + 1), sure_edge(slot, h, word + 1), clock_edge - 4, high));
     return (low[0] >> (8 * p)) | (high[0] << (64 - 8 * p));
   endfunction
 
   function automatic string word_sources(int slot, int h);
     string text;
-    int address;
     if (!slot_valid[slot][h])
       return "segment invalid";
-    address = stream_address(slot_first[slot][h], slot_size[slot][h], slot_base[slot][h], slot_step[slot][h], word);
-    text = $sformatf("phase %0d, %s", slot_phase[slot][h], granule_history(address));
-    if (slot_phase[slot][h] != 0) begin
-      address = stream_address(slot_first[slot][h], slot_size[slot][h], slot_base[slot][h], slot_step[slot][h],
-                               word + 1);
-      text = {text, "; ", granule_history(address)};
-    end
+    text = $sformatf("phase %0d, %s", slot_phase[slot][h], granule_history(granule_of(slot, h, word)));
+    if (slot_phase[slot][h] != 0)
+      text = {text, "; ", granule_history(granule_of(slot, h, word + 1))};
     return text;
+  endfunction
+
+  // Lowest count of words in any 800-edge window after the 64th word, -1 when the request
+  // is too short to hold such a window.
+  function automatic int window_minimum(int words, output longint where);
+    longint first_edge;
+    longint last_edge;
+    int lowest;
+    int upper;
+    int lower;
+    where = -1;
+    if (words <= EARLY_WORDS)
+      return -1;
+    first_edge = present_edge[EARLY_WORDS - 1];
+    last_edge = present_edge[words - 1];
+    if (last_edge - first_edge < WINDOW)
+      return -1;
+    lowest = WINDOW;
+    upper = EARLY_WORDS;
+    lower = EARLY_WORDS;
+    for (longint t = first_edge; t + WINDOW <= last_edge; t++) begin
+      while (upper < words && present_edge[upper] <= t + WINDOW)
+        upper++;
+      while (lower < words && present_edge[lower] <= t)
+        lower++;
+      if (upper - lower < lowest) begin
+        lowest = upper - lower;
+        where = t + 1;
+      end
+    end
+    return lowest;
+  endfunction
+
+  // rates promised while capture runs and rdN_ready has stayed high since acceptance
+  function automatic void check_rate(int slot, longint x);
+    longint accepted;
+    longint where;
+    int lowest;
+    bit other_idle;
+    bit other_contiguous;
+    accepted = slot_accept[slot];
+    if (slot_any_invalid[slot] || ready_low_edge >= accepted || stopped_edge >= accepted)
+      return;
+    other_idle = other_busy_edge < accepted;
+    other_contiguous = other_irregular_edge < accepted;
+
+    // early words may come a cycle late, never more
+    if (word > 0 && word < EARLY_WORDS && other_idle && x - present_edge[word - 1] > 2)
+      error($sformatf("%s word %0d: %0d cycles after the previous word", describe(slot), word,
+                      x - present_edge[word - 1]));
+    if (word != slot_words[slot] - 1)
+      return;
+
+    if (slot_contiguous[slot] && other_contiguous || !slot_single_bank[slot] && other_idle) begin
+      lowest = window_minimum(slot_words[slot], where);
+      if (lowest >= 0) begin
+        windows_checked++;
+        if (lowest < WINDOW)
+          error($sformatf("%s: %0d words in the 800 edges from %0d", describe(slot), lowest, where));
+      end
+    end else if (slot_single_bank[slot] && other_idle) begin
+      lowest = window_minimum(slot_words[slot], where);
+      if (lowest >= 0) begin
+        windows_checked++;
+        if (lowest < WINDOW * 7 / 8)
+          error($sformatf("%s: %0d words in the 800 edges from %0d", describe(slot), lowest, where));
+      end
+    end
   endfunction
 
   // judge one new word of the head request, presented after edge x
@@ -255,7 +368,6 @@ module amr_client #(
     int slot;
     int p;
     int count;
-    int address;
     bit any;
     logic [63:0] list [CANDIDATES];
     longint accepted;
@@ -271,11 +383,8 @@ module amr_client #(
         alive[h] = value === 64'd0;
       end else begin
         p = slot_phase[slot][h];
-        if (p == 0 || word == 0) begin
-          address = stream_address(slot_first[slot][h], slot_size[slot][h], slot_base[slot][h],
-                                   slot_step[slot][h], word);
-          carry_count[h] = granule_candidates(address, accepted + 4 + word, x - 4, carry[h]);
-        end
+        if (p == 0 || word == 0)
+          carry_count[h] = candidates_of(slot, h, word, x, carry[h]);
         if (p == 0) begin
           count = carry_count[h];
           if (count >= 0) begin
@@ -290,9 +399,7 @@ module amr_client #(
           count = filter_low(carry[h], carry_count[h], value, p, list);
           if (count == 0)
             alive[h] = 1'b0;
-          address = stream_address(slot_first[slot][h], slot_size[slot][h], slot_base[slot][h],
-                                   slot_step[slot][h], word + 1);
-          count = granule_candidates(address, accepted + 5 + word, x - 4, list);
+          count = candidates_of(slot, h, word + 1, x, list);
           count = filter_high(list, count, value, p, carry[h]);
           carry_count[h] = count;
           if (count == 0)
@@ -314,31 +421,68 @@ module amr_client #(
     end
     words_checked++;
 
-    // latency and rate rules
+    // first word
     if (word == 0) begin
+      slot_first_seen[slot] = 1'b1;
       if (ready_low_edge < accepted && other_busy_edge < accepted) begin
         if (x - accepted > LATENCY_LIMIT)
           error($sformatf("%s first word after %0d cycles", describe(slot), x - accepted));
         if (x - accepted > latency_max)
           latency_max = int'(x - accepted);
+        if (stopped_edge < accepted && x - accepted > latency_running_max)
+          latency_running_max = int'(x - accepted);
         latency_count++;
       end
-    end else if (ready_low_edge < accepted) begin
-      if (slot_contiguous[slot] && x - present_edge[(word - 1) % 8] != 1)
-        error($sformatf("%s word %0d: %0d cycles after the previous word", describe(slot), word,
-                        x - present_edge[(word - 1) % 8]));
-      if (slot_single_bank[slot] && other_busy_edge < accepted && word >= 7
-          && x - present_edge[(word - 7) % 8] > 8)
-        error($sformatf("%s words %0d to %0d took %0d cycles", describe(slot), word - 7, word,
-                        x - present_edge[(word - 7) % 8]));
     end
-    present_edge[word % 8] = x;
+    present_edge[word] = x;
+    check_rate(slot, x);
 
-    // request port must have reopened three edges before the last granule was used
-    if (word == slot_words[slot] - 1 && !slot_any_invalid[slot]) begin
-      if (slot_ready_back[slot] < 0 || slot_ready_back[slot] > x - 2)
-        error($sformatf("%s rd%0d_req_ready not back when the last word came", describe(slot), ID));
+    // request port: back three edges before the last word, or with the last zero word
+    if (word == slot_words[slot] - 1) begin
+      if (slot_all_invalid[slot]) begin
+        if (slot_ready_back[slot] != x)
+          error($sformatf("%s rd%0d_req_ready rose at %0d, the last zero word came after %0d", describe(slot), ID,
+                          slot_ready_back[slot], x));
+      end else if (!slot_any_invalid[slot]) begin
+        if (slot_ready_back[slot] < 0 || slot_ready_back[slot] > x - 3)
+          error($sformatf("%s rd%0d_req_ready rose at %0d, the last word came after %0d", describe(slot), ID,
+                          slot_ready_back[slot], x));
+      end else if (slot_ready_back[slot] < 0 || slot_ready_back[slot] > x) begin
+        error($sformatf("%s rd%0d_req_ready rose at %0d, the last word came after %0d", describe(slot), ID,
+                        slot_ready_back[slot], x));
+      end
     end
+  endfunction
+
+  // age of the oldest qualifying request still waiting for its first word
+  function automatic int waiting_latency(longint now);
+    int longest;
+    int slot;
+    longest = 0;
+    for (int i = 0; i < outstanding(); i++) begin
+      slot = (head + i) % SLOTS;
+      if (!slot_first_seen[slot] && ready_low_edge < slot_accept[slot] && other_busy_edge < slot_accept[slot]
+          && now - slot_accept[slot] > longest)
+        longest = int'(now - slot_accept[slot]);
+    end
+    return longest;
+  endfunction
+
+  // The splitter forms granule 0 and 1 at A + 3 and one more per edge after that, so the last
+  // read cannot be issued earlier.
+  function automatic int earliest_issue(int granules);
+    return granules < 2 ? 3 : granules + 1;
+  endfunction
+
+  // another request than a contiguous one is reading memory
+  function automatic bit reads_irregular();
+    int slot;
+    for (int i = 0; i < outstanding(); i++) begin
+      slot = (head + i) % SLOTS;
+      if (!slot_contiguous[slot] && !slot_all_invalid[slot])
+        return 1'b1;
+    end
+    return 1'b0;
   endfunction
 
   function automatic void drop_all();
@@ -356,12 +500,17 @@ module amr_client #(
     req_increment = '0;
     ready = 1'b1;
     busy = 1'b0;
+    irregular = 1'b0;
     head = 0;
     tail = 0;
     held = 1'b0;
     latency_max = 0;
     latency_count = 0;
+    latency_running_max = 0;
     transfers = 0;
+    exact_granules = 0;
+    open_granules = 0;
+    windows_checked = 0;
     requests_done = 0;
     words_checked = 0;
     unchecked_granules = 0;
@@ -380,11 +529,16 @@ module amr_client #(
       ready_low_edge = e;
     if (other_busy)
       other_busy_edge = e;
+    if (other_irregular)
+      other_irregular_edge = e;
+    if (!running || in_reset)
+      stopped_edge = e;
 
     if (rst_n !== 1'b1) begin
       if (!was_reset)
         drop_all();
       was_reset = 1'b1;
+      previous_req_ready = 1'b0;
 
       // outputs are judged from the second reset on, since the first starts from an unknown state
       if (release_edge >= 0 && valid !== 1'b0)
@@ -410,16 +564,19 @@ module amr_client #(
       // request port after acceptance
       if (outstanding() > 0) begin
         newest = (tail - 1 + SLOTS) % SLOTS;
-        if (req_ready === 1'b1) begin
+        if (req_ready === 1'b1 && slot_ready_back[newest] < 0) begin
+          slot_ready_back[newest] = e - 1;
           if (e == slot_accept[newest] + 1)
             error($sformatf("%s rd%0d_req_ready did not fall", describe(newest), ID));
-          else if (!slot_any_invalid[newest] && e <= slot_accept[newest] + slot_granules[newest] + 2)
+          else if (!slot_any_invalid[newest] && e - 1 < slot_accept[newest] + earliest_issue(slot_granules[newest]))
             error($sformatf("%s rd%0d_req_ready rose after %0d edges for %0d granules", describe(newest), ID,
                             e - 1 - slot_accept[newest], slot_granules[newest]));
-          if (slot_ready_back[newest] < 0)
-            slot_ready_back[newest] = e;
         end
       end
+      if (previous_req_ready === 1'b1 && req_ready !== 1'b1 && accept_edge != e - 1)
+        error($sformatf("rd%0d_req_ready fell with no request accepted", ID));
+      if (req_ready === 1'b1 && previous_req_ready !== 1'b1 && e - release_edge <= 6 && !note_awake(e - 1))
+        error($sformatf("rd%0d_req_ready rose at %0d after reset, apart from the other client", ID, e - 1));
 
       // output stream
       if (held) begin
@@ -445,6 +602,7 @@ module amr_client #(
       held = valid === 1'b1 && ready !== 1'b1;
       held_data = data;
       held_last = last;
+      previous_req_ready = req_ready;
 
       // acceptance
       if (req_valid && req_ready === 1'b1) begin
@@ -478,6 +636,7 @@ module amr_client #(
       default: ready <= 1'b0;
     endcase
     busy <= pending.size() > 0 || (req_valid && !accepted_now) || outstanding() > 0 || accepted_now;
+    irregular <= reads_irregular();
   end
 
 endmodule

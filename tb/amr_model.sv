@@ -9,10 +9,8 @@ package amr_model_pkg;
   localparam int TABLE_LOG = 8;
   localparam int STATUS_LOG = 32;
   localparam int LOOKUP_MAX = 4;
-
-  // The edge of a table write after the last granule of its record is not fixed by the
-  // specification. The model lets it fall up to this many edges late and accepts either entry.
-  localparam int TABLE_DELAY = 6;
+  localparam int TABLE_WRITE_DELAY = 3;
+  localparam int WRITER_LOG = 16384;
 
   typedef struct {
     int segment;
@@ -59,6 +57,11 @@ package amr_model_pkg;
   bit zero_known;
   bit zero_late;
   bit in_reset;
+  longint awake_edge;
+
+  // granule accepted at each recent edge, for the writer's bank at edge + 2
+  longint writer_edge [WRITER_LOG];
+  int writer_address [WRITER_LOG];
 
   // memory as written, newest first in a ring per granule
   logic [63:0] write_data [GRANULES][HISTORY];
@@ -105,6 +108,15 @@ package amr_model_pkg;
       table_count[s]++;
   endfunction
 
+  // a table write that was still due when rst_acq_n asserted never happens
+  function automatic void drop_pending_writes(longint clock_edge);
+    for (int s = 0; s < SEGMENT_MAX; s++)
+      while (table_count[s] > 1 && table_edge[s][table_head[s]] > clock_edge) begin
+        table_head[s] = (table_head[s] + TABLE_LOG - 1) % TABLE_LOG;
+        table_count[s]--;
+      end
+  endfunction
+
   function automatic void clear_valid(longint clock_edge);
     for (int s = 0; s < SEGMENT_MAX; s++)
       if (table_valid[s][table_head[s]])
@@ -142,7 +154,10 @@ package amr_model_pkg;
     zero_known = 1'b0;
     zero_late = 1'b0;
     zero_edge = 0;
+    awake_edge = -1;
     records = 0;
+    for (int i = 0; i < WRITER_LOG; i++)
+      writer_edge[i] = -1;
     log_status(0);
   endfunction
 
@@ -162,6 +177,7 @@ package amr_model_pkg;
     segment = 0;
     next_bank = 0;
     in_reset = 1'b1;
+    drop_pending_writes(clock_edge);
     clear_valid(clock_edge);
     log_status(clock_edge);
   endfunction
@@ -171,6 +187,19 @@ package amr_model_pkg;
     zero_edge = clock_edge + 3;
     zero_known = 1'b0;
     zero_late = 1'b0;
+    awake_edge = -1;
+  endfunction
+
+  // The clk_acq side leaves reset at the edge at which rdN_req_ready rises, and the timestamp
+  // reads 0 at that edge, so the first client to see the rise fixes the zero edge.
+  function automatic bit note_awake(longint clock_edge);
+    if (awake_edge >= 0)
+      return clock_edge == awake_edge;
+    awake_edge = clock_edge;
+    zero_edge = clock_edge;
+    zero_late = 1'b0;
+    zero_known = 1'b1;
+    return 1'b1;
   endfunction
 
   // Compare a timestamp taken from the design. The first comparison after a reset fixes
@@ -269,7 +298,7 @@ package amr_model_pkg;
     entry[15] = written > seg_size;
     entry[18:16] = 3'(start_offset);
     entry[63:24] = 40'(trigger_time);
-    log_table(segment, clock_edge, 1'b1, entry);
+    log_table(segment, clock_edge + TABLE_WRITE_DELAY, 1'b1, entry);
     records++;
     if (segment == segment_count() - 1 && single) begin
       running = 1'b0;
@@ -287,6 +316,8 @@ package amr_model_pkg;
       return;
     address = pointer;
     store(address, clock_edge, data);
+    writer_edge[clock_edge % WRITER_LOG] = clock_edge;
+    writer_address[clock_edge % WRITER_LOG] = address;
     next_bank = (address + 1) % 8;
     pointer = base + (address - base + 1) % seg_size;
     if (!triggered && trigger && written >= pre_depth) begin
@@ -306,6 +337,19 @@ package amr_model_pkg;
     end else begin
       written++;
     end
+  endfunction
+
+  // Bank that the writer takes at an edge, -1 for none and -2 when the log no longer reaches back.
+  function automatic int writer_bank(longint clock_edge);
+    longint accepted;
+    accepted = clock_edge - 2;
+    if (accepted < 0)
+      return -1;
+    if (writer_edge[accepted % WRITER_LOG] == accepted)
+      return writer_address[accepted % WRITER_LOG] % 8;
+    if (writer_edge[accepted % WRITER_LOG] > accepted)
+      return -2;
+    return -1;
   endfunction
 
   // Values a granule read may return. Writes accepted at or before sure_edge are certain, those

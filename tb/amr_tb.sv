@@ -15,6 +15,7 @@ module amr_tb;
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
   localparam int TABLE_READ_LIMIT = 12;
+  localparam int STATUS_WINDOW = 12;
   localparam int AXI_WAIT = 400;
   localparam int RESET_MIN = 8;
 
@@ -134,6 +135,8 @@ module amr_tb;
   longint cycle;
   logic client0_busy;
   logic client1_busy;
+  logic client0_irregular;
+  logic client1_irregular;
 
   amr_client #(.ID(0)) client0 (
     .clk           (clk_acq),
@@ -149,8 +152,10 @@ module amr_tb;
     .data          (rd0_data),
     .last          (rd0_last),
     .ready         (rd0_ready),
-    .other_busy    (client1_busy),
-    .busy          (client0_busy)
+    .other_busy      (client1_busy),
+    .other_irregular (client1_irregular),
+    .busy            (client0_busy),
+    .irregular       (client0_irregular)
   );
 
   amr_client #(.ID(1)) client1 (
@@ -167,8 +172,10 @@ module amr_tb;
     .data          (rd1_data),
     .last          (rd1_last),
     .ready         (rd1_ready),
-    .other_busy    (client0_busy),
-    .busy          (client1_busy)
+    .other_busy      (client0_busy),
+    .other_irregular (client0_irregular),
+    .busy            (client1_busy),
+    .irregular       (client1_irregular)
   );
 
   // clocks, clk_cfg rising on every even clk_acq edge
@@ -281,6 +288,9 @@ module amr_tb;
   logic axi_rvalid_held;
   logic [31:0] axi_rdata_held;
   logic [1:0] axi_rresp_held;
+  bit axi_write_taken;
+  int axi_writes_open;
+  int axi_reads_open;
 
   always @(posedge clk_cfg) begin
     if (first_reset_done) begin
@@ -291,15 +301,35 @@ module amr_tb;
           error($sformatf("AXI response during rst_cfg_n: b %b r %b", axi_bvalid, axi_rvalid));
         axi_bvalid_held = 1'b0;
         axi_rvalid_held = 1'b0;
+        axi_write_taken = 1'b0;
+        axi_writes_open = 0;
+        axi_reads_open = 0;
       end else begin
         if ($isunknown({axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid}))
           error("unknown AXI control output");
+        if (axi_bvalid === 1'b1 && $isunknown(axi_bresp) || axi_rvalid === 1'b1 && $isunknown(axi_rresp))
+          error("unknown AXI response code");
         if (axi_awvalid && axi_wvalid && axi_awready !== axi_wready)
           error($sformatf("axi_awready %b and axi_wready %b differ", axi_awready, axi_wready));
+        if (axi_write_taken && (axi_awready === 1'b1 || axi_wready === 1'b1))
+          error($sformatf("write ready held a second cycle: aw %b w %b", axi_awready, axi_wready));
         if (axi_bvalid_held && (axi_bvalid !== 1'b1 || axi_bresp !== axi_bresp_held))
           error("write response not held");
         if (axi_rvalid_held && (axi_rvalid !== 1'b1 || axi_rdata !== axi_rdata_held || axi_rresp !== axi_rresp_held))
           error("read response not held");
+        if (axi_bvalid === 1'b1 && axi_writes_open == 0)
+          error("axi_bvalid with no write accepted");
+        if (axi_rvalid === 1'b1 && axi_reads_open == 0)
+          error("axi_rvalid with no read accepted");
+        axi_write_taken = axi_awvalid && axi_wvalid && axi_awready === 1'b1 && axi_wready === 1'b1;
+        if (axi_write_taken)
+          axi_writes_open++;
+        if (axi_arvalid && axi_arready === 1'b1)
+          axi_reads_open++;
+        if (axi_bvalid === 1'b1 && axi_bready === 1'b1)
+          axi_writes_open--;
+        if (axi_rvalid === 1'b1 && axi_rready === 1'b1)
+          axi_reads_open--;
         axi_bvalid_held = axi_bvalid === 1'b1 && axi_bready !== 1'b1;
         axi_bresp_held = axi_bresp;
         axi_rvalid_held = axi_rvalid === 1'b1 && axi_rready !== 1'b1;
@@ -309,14 +339,34 @@ module amr_tb;
     end
   end
 
-  // watchdog
+  // first-word latency still due when a run ends early, counting requests that wait for it
+  bit figure_latency_due;
+
+  function automatic int first_sample_max();
+    return client0.latency_running_max > client1.latency_running_max ? client0.latency_running_max
+                                                                      : client1.latency_running_max;
+  endfunction
+
+  task automatic print_due_figures();
+    int waiting;
+    if (figure_latency_due) begin
+      waiting = client0.waiting_latency(cycle) > client1.waiting_latency(cycle) ? client0.waiting_latency(cycle)
+                                                                                  : client1.waiting_latency(cycle);
+      print_figure("first_sample_cycles", waiting > first_sample_max() ? waiting : first_sample_max());
+      figure_latency_due = 1'b0;
+    end
+  endtask
+
+  // Runs that print figures carry on past the error limit with the messages muted, so that a
+  // failing run still shows its figures.
   always @(posedge clk_acq) begin
     if (cycle > cycle_limit) begin
       $display("ERROR watchdog: %s still running at cycle %0d", test_name, cycle);
+      print_due_figures();
       $display("BENCH FAIL");
       $finish;
     end
-    if (errors >= error_limit) begin
+    if (errors >= error_limit && !figure_latency_due) begin
       $display("stopped after %0d errors", errors);
       $display("BENCH FAIL");
       $finish;
@@ -326,6 +376,7 @@ module amr_tb;
   // AXI master
   longint axi_accept_edge;
   longint axi_response_edge;
+  longint axi_first_valid_edge;
 
   // Inputs change at the falling edge of clk_acq. A nonblocking assignment in a task called
   // from an initial block is executed as a blocking one by Verilator, which would race the design.
@@ -465,6 +516,7 @@ module amr_tb;
       axi_rready = axi_rvalid === 1'b1 && delay == 0;
     end
     axi_response_edge = cycle;
+    axi_first_valid_edge = first_valid;
     drive_point();
     axi_rready = 1'b0;
     if (!dropped && address >= TABLE && address < TABLE + 12'h200
@@ -531,7 +583,7 @@ module amr_tb;
     logic [31:0] value;
     longint first;
     read_register_body(STATUS, value);
-    first = since >= 0 ? since : axi_accept_edge - TABLE_DELAY - 6;
+    first = since >= 0 ? since : axi_accept_edge - STATUS_WINDOW;
     if (value[31:14] !== '0 || value[7:4] !== '0)
       error($sformatf("%s: STATUS %h has reserved bits set", what, value));
     if (value[3] !== acq_in_reset)
@@ -552,7 +604,7 @@ module amr_tb;
     for (int half = 0; half < 2; half++) begin
       read_register_body(half == 0 ? VALID_LO : VALID_HI, value);
       for (int b = 0; b < 32; b++)
-        if (valid_stable(32 * half + b, axi_accept_edge - TABLE_DELAY - 6, axi_response_edge, flag)
+        if (valid_stable(32 * half + b, axi_accept_edge - STATUS_WINDOW, axi_response_edge, flag)
             && value[b] !== flag)
           error($sformatf("%s: valid flag of segment %0d reads %b, expected %b", what, 32 * half + b, value[b], flag));
     end
@@ -567,7 +619,8 @@ module amr_tb;
     bit match;
     for (int half = 0; half < 2; half++) begin
       read_register_body(TABLE + 12'(8 * s + 4 * half), value);
-      count = table_candidates(s, axi_accept_edge - TABLE_DELAY - 6, axi_response_edge, valid_list, entry_list);
+      // the table port serves the read between its acceptance and axi_rvalid
+      count = table_candidates(s, axi_accept_edge, axi_first_valid_edge - 1, valid_list, entry_list);
       match = 1'b0;
       for (int i = 0; i < count && !match; i++)
         match = table_half_matches(value, valid_list[i], entry_list[i], half);
@@ -594,25 +647,29 @@ module amr_tb;
   endtask
 
   // Capture is paused across a start or stop, so the exact edge at which the clk_acq side
-  // acts on it does not matter to the model.
-  task automatic start_acquisition_body();
+  // acts on it does not matter to the model. A start that the depths refuse changes nothing,
+  // so capture runs on through it.
+  task automatic start_acquisition_body(input int single_bit);
     bit saved;
     bit accepted;
-    bit was_running;
+    bit refused;
+    bit single_run;
     longint taken_edge;
     saved = capture_on;
-    capture_on = 1'b0;
-    wait_acq(4);
-    was_running = running;
-    write_register_body(CTRL, {29'd0, shadow_single, 2'b01});
+    single_run = single_bit < 0 ? shadow_single : single_bit[0];
+    refused = !depths_allowed(int'(shadow_segments), int'(shadow_pre), int'(shadow_post));
+    if (!refused) begin
+      capture_on = 1'b0;
+      wait_acq(4);
+    end
+    write_register_body(CTRL, {29'd0, single_run, 2'b01});
     wait_cfg(2);
     taken_edge = cycle;
-    accepted = start(taken_edge, int'(shadow_segments), int'(shadow_pre), int'(shadow_post), shadow_single);
+    accepted = refused ? 1'b0 : start(taken_edge, int'(shadow_segments), int'(shadow_pre), int'(shadow_post),
+                                      single_run);
     shadow_config_error = !accepted;
     config_error_known = 1'b1;
     check_status_body(accepted ? "after start" : "after refused start", 1'b0, accepted ? taken_edge : -1);
-    if (!accepted && running != was_running)
-      error("model state changed on a refused start");
     capture_on = saved;
   endtask
 
@@ -702,7 +759,7 @@ module amr_tb;
         OP_CHECK_TABLE: check_table_entry_body(operation_argument[0], operation_text);
         OP_CONFIGURE: configure_body(operation_argument[0], operation_argument[1], operation_argument[2],
                                      operation_argument[3] != 0);
-        OP_START: start_acquisition_body();
+        OP_START: start_acquisition_body(operation_argument[0]);
         OP_STOP: stop_acquisition_body();
         default: ;
       endcase
@@ -780,8 +837,8 @@ module amr_tb;
     operation(OP_CONFIGURE, '0, '0, 4'hF, "", log2_count, pre, post, int'(single_run));
   endtask
 
-  task automatic start_acquisition();
-    operation(OP_START);
+  task automatic start_acquisition(input int single_bit = -1);
+    operation(OP_START, '0, '0, 4'hF, "", single_bit);
   endtask
 
   task automatic stop_acquisition();
@@ -842,6 +899,18 @@ module amr_tb;
     return offset_to(s, $urandom % size, $urandom % 8);
   endfunction
 
+  // One lap of the ring with no trigger, so that every granule holds known data and random
+  // reads are judged instead of being counted as unchecked.
+  task automatic fill_memory();
+    configure(0, 2048, 2047, 1'b0);
+    set_capture(TRIGGER_NONE, 0, 0, -1, 0, 0);
+    capture_on = 1'b1;
+    start_acquisition();
+    while (written < GRANULES)
+      @(posedge clk_acq);
+    stop_acquisition();
+  endtask
+
   // random short requests on both clients, with segment numbers above the count
   task automatic readout_probe(input int count, input int longest = 24);
     for (int i = 0; i < count; i++) begin
@@ -887,6 +956,23 @@ module amr_tb;
     $display("FIGURE %s %0d", name, value);
   endtask
 
+  // Wait for both clients to finish. A request that never ends is reported and cleared by
+  // rst_acq_n, so that the run can still measure and print its figures.
+  task automatic settle(input int limit);
+    longint deadline;
+    deadline = cycle + limit;
+    @(posedge clk_acq);
+    while ((!client0.idle() || !client1.idle() || client0_busy || client1_busy) && cycle < deadline)
+      @(posedge clk_acq);
+    if (cycle >= deadline) begin
+      error($sformatf("requests still outstanding after %0d cycles, cleared by rst_acq_n", limit));
+      client0.pending.delete();
+      client1.pending.delete();
+      pulse_reset(1'b1, 1'b0, RESET_MIN);
+      wait_acq(8);
+    end
+  endtask
+
   // sustained readout, single-bank rate and first-sample latency
   task automatic run_workload();
     int count0;
@@ -902,18 +988,22 @@ module amr_tb;
     capture_on = 1'b1;
     start_acquisition();
     wait_records(3);
-    wait_acq(TABLE_DELAY + 4);
+    wait_acq(TABLE_WRITE_DELAY + 2);
     client0.push(0, offset_to(0, 0, 0), 4096, 1);
     client1.push(0, offset_to(0, 2, 0), 4096, 1);
     wait_acq(200);
     measure_window(count0, count1);
     lowest = count0 < count1 ? count0 : count1;
     $display("two clients on segment 0 from granules 0 and 2: %0d and %0d words in 800 cycles", count0, count1);
-    wait_idle();
+    settle(6000);
 
-    // same with sample phases and different segments
+    // same with sample phases 3 and 5 on two other segments
+    if (!running) begin
+      start_acquisition();
+      wait_records(3);
+    end
     client0.push(1, offset_to(1, 9, 3), 2048, 1);
-    client1.push(2, offset_to(2, 50, 5), 2048, 4095);
+    client1.push(2, offset_to(2, 50, 5), 2048, 1);
     wait_acq(200);
     measure_window(count0, count1);
     $display("two clients on segments 1 and 2 with phases 3 and 5: %0d and %0d words in 800 cycles", count0, count1);
@@ -921,15 +1011,15 @@ module amr_tb;
       lowest = count0;
     if (count1 < lowest)
       lowest = count1;
-    wait_idle();
     print_figure("readout_rate_permille", permille(lowest));
+    settle(3000);
 
     // one bank, 32 segments of 128 granules, records of 29 granules
     configure(5, 12, 16, 1'b0);
     set_capture(TRIGGER_EVERY, 0, 0, -1, 0, 0);
     start_acquisition();
     wait_records(4);
-    wait_acq(TABLE_DELAY + 4);
+    wait_acq(TABLE_WRITE_DELAY + 2);
     for (int s = 0; s < 4; s++)
       check_table_entry(s, "segmented capture");
     client0.push(1, offset_to(1, 5, 3), 1000, 8);
@@ -937,7 +1027,7 @@ module amr_tb;
     measure_window(count0, count1);
     single_segmented = permille(count0);
     $display("one bank in segmented capture: %0d words in 800 cycles", count0);
-    wait_idle();
+    settle(2000);
 
     // one bank in the ring
     configure(0, 16, 16, 1'b0);
@@ -945,14 +1035,14 @@ module amr_tb;
     start_acquisition();
     wait_records(1);
     trigger_mode = TRIGGER_NONE;
-    wait_acq(TABLE_DELAY + 4);
+    wait_acq(TABLE_WRITE_DELAY + 2);
     client1.push(0, offset_to(0, 100, 0), 1000, 16);
     wait_acq(100);
     measure_window(count0, count1);
     single_ring = permille(count1);
     $display("one bank in the ring: %0d words in 800 cycles", count1);
-    wait_idle();
     print_figure("single_bank_rate_permille", single_segmented < single_ring ? single_segmented : single_ring);
+    settle(2000);
 
     // first word latency, back to back on one client while capture runs
     configure(3, 10, 20, 1'b0);
@@ -961,12 +1051,11 @@ module amr_tb;
     wait_records(8);
     for (int i = 0; i < 30; i++)
       client0.push($urandom % 64, int'(16'($urandom)), 1 + $urandom % 12, $urandom % 4096);
-    wait_idle();
+    settle(2000);
     for (int i = 0; i < 30; i++)
       client1.push($urandom % 64, int'(16'($urandom)), 1 + $urandom % 12, $urandom % 4096);
-    wait_idle();
-    print_figure("first_sample_cycles",
-                      client0.latency_max > client1.latency_max ? client0.latency_max : client1.latency_max);
+    settle(2000);
+    print_due_figures();
   endtask
 
   function automatic int pick_increment();
@@ -984,11 +1073,27 @@ module amr_tb;
   // latency of back-to-back requests with the other client idle
   task automatic run_latency();
     cycle_limit = 30000;
+    fill_memory();
     configure(3, 10, 20, 1'b0);
     set_capture(TRIGGER_RANDOM, 0, 50, -1, 0, 30);
     capture_on = 1'b1;
+
+    // requests behind a request to a segment without a record
     start_acquisition();
-    wait_records(10);
+    wait_records(2);
+    wait_acq(TABLE_WRITE_DELAY + 2);
+    for (int n = 0; n < 2; n++) begin
+      for (int i = 0; i < 12; i++) begin
+        int target;
+        target = i % 2 ? 5 + $urandom % 3 : $urandom % 2;
+        if (n == 0)
+          client0.push(target, random_offset(target), 1 + $urandom % 8, pick_increment());
+        else
+          client1.push(target, random_offset(target), 1 + $urandom % 8, pick_increment());
+      end
+      wait_idle();
+    end
+    wait_records(8);
     for (int n = 0; n < 2; n++) begin
       for (int i = 0; i < 60; i++) begin
         if (n == 0)
@@ -1020,8 +1125,7 @@ module amr_tb;
       end
       wait_idle();
     end
-    print_figure("first_sample_cycles",
-                      client0.latency_max > client1.latency_max ? client0.latency_max : client1.latency_max);
+    print_due_figures();
   endtask
 
   // increments, phases, lengths, offsets and segment masking
@@ -1042,6 +1146,7 @@ module amr_tb;
     int size;
     int s;
     cycle_limit = 60000;
+    fill_memory();
     configure(2, 20, 40, 1'b0);
     set_capture(TRIGGER_RANDOM, 0, 30, -1, 0, 50);
     capture_on = 1'b1;
@@ -1055,7 +1160,7 @@ module amr_tb;
     client1.push(62, 0, 3, 0);
     wait_idle();
     wait_records(4);
-    wait_acq(TABLE_DELAY + 4);
+    wait_acq(TABLE_WRITE_DELAY + 2);
 
     // lengths 1, 0 and above 4096
     client0.push(0, offset_to(0, 3, 0), 1, 1);
@@ -1076,7 +1181,7 @@ module amr_tb;
         configure(pass == 1 ? 0 : 6, 20, 40, 1'b0);
         start_acquisition();
         wait_records(pass == 1 ? 2 : 8);
-        wait_acq(TABLE_DELAY + 4);
+        wait_acq(TABLE_WRITE_DELAY + 2);
       end
       size = GRANULES >> seg_log2;
 
@@ -1133,13 +1238,14 @@ module amr_tb;
   task automatic run_stalls();
     int size;
     cycle_limit = 40000;
+    fill_memory();
     configure(1, 100, 150, 1'b0);
     set_capture(TRIGGER_RANDOM, 0, 20, -1, 0, 20);
     capture_on = 1'b1;
     start_acquisition();
     size = GRANULES >> seg_log2;
     wait_records(2);
-    wait_acq(TABLE_DELAY + 4);
+    wait_acq(TABLE_WRITE_DELAY + 2);
 
     // a long stall fills the reorder buffer, the other client runs on
     client0.ready_mode = 2;
@@ -1185,39 +1291,81 @@ module amr_tb;
 
   // contiguous reads that follow the writer at 0 to 4 granules, and two ahead of it
   task automatic run_front();
-    int planned;
-    cycle_limit = 20000;
+    cycle_limit = 30000;
     configure(0, 8, 8, 1'b0);
     set_capture(TRIGGER_AT, 12, 0, -1, 0, 0);
     capture_on = 1'b1;
     start_acquisition();
     wait_records(1);
     trigger_mode = TRIGGER_NONE;
-    wait_acq(TABLE_DELAY + 4);
-    for (int distance = -2; distance <= 4; distance++) begin
-      for (int phase = 0; phase < 8; phase += 5) begin
-        for (int who = 0; who < 3; who++) begin
-          longint accept_at;
-          longint base_edge;
-          int address;
-          wait_idle();
-          @(negedge clk_acq);
-          // cycle already counts the next edge, the one that writes the model's pointer
-          base_edge = cycle;
-          accept_at = base_edge + 8;
-          address = (pointer + int'(accept_at + 4 - distance - base_edge)) % GRANULES;
-          if (who != 1)
-            client0.push(0, offset_to(0, address, phase), 48, 1, accept_at - 1);
-          if (who != 0)
-            client1.push(0, offset_to(0, address, phase), 48, 1, accept_at - 1);
-          wait_idle();
-          if (who != 1 && client0.accept_edge != accept_at)
-            error($sformatf("rd0 front request accepted at %0d, planned %0d", client0.accept_edge, accept_at));
-          if (who != 0 && client1.accept_edge != accept_at)
-            error($sformatf("rd1 front request accepted at %0d, planned %0d", client1.accept_edge, accept_at));
+
+    // one whole lap first, so that a read ahead of the writer meets older data
+    while (written <= GRANULES)
+      @(posedge clk_acq);
+
+    // Without gaps the data is unique at distances 1 to 4, and at distance 0 while the other
+    // client is idle. The second pass adds gaps, where the bench decides each early read itself.
+    for (int pass = 0; pass < 2; pass++) begin
+      gap_permille = pass == 0 ? 0 : 150;
+      for (int distance = -2; distance <= 4; distance++) begin
+        for (int phase = 0; phase < 8; phase += 5) begin
+          for (int who = 0; who < 3; who++) begin
+            longint accept_at;
+            longint base_edge;
+            longint open_before;
+            int address;
+            wait_idle();
+            @(negedge clk_acq);
+            // cycle already counts the next edge, the one that writes the model's pointer
+            base_edge = cycle;
+            accept_at = base_edge + 8;
+            address = (pointer + int'(accept_at + 4 - distance - base_edge)) % GRANULES;
+            open_before = client0.open_granules + client1.open_granules;
+            if (who != 1)
+              client0.push(0, offset_to(0, address, phase), 48, 1, accept_at - 1);
+            if (who != 0)
+              client1.push(0, offset_to(0, address, phase), 48, 1, accept_at - 1);
+            wait_idle();
+            if (who != 1 && client0.accept_edge != accept_at)
+              error($sformatf("rd0 front request accepted at %0d, planned %0d", client0.accept_edge, accept_at));
+            if (who != 0 && client1.accept_edge != accept_at)
+              error($sformatf("rd1 front request accepted at %0d, planned %0d", client1.accept_edge, accept_at));
+            if (pass == 0 && (distance > 0 || distance == 0 && who != 2)
+                && client0.open_granules + client1.open_granules != open_before)
+              error($sformatf("front read at distance %0d, phase %0d, clients %0d: %0d granules with two outcomes",
+                              distance, phase, who, client0.open_granules + client1.open_granules - open_before));
+          end
         end
       end
     end
+    gap_permille = 0;
+  endtask
+
+  // writes of all ones to the read-only registers, then the state must be unchanged
+  task automatic write_read_only(input string what);
+    logic [1:0] response;
+    bit dropped;
+    logic [11:0] address;
+    for (int i = 0; i < 7; i++) begin
+      case (i)
+        0: address = STATUS;
+        1: address = VALID_LO;
+        2: address = VALID_HI;
+        3: address = TABLE;
+        4: address = TABLE + 12'h004;
+        5: address = TABLE + 12'h028;
+        default: address = TABLE + 12'h1FC;
+      endcase
+      axi_write(address, 32'hFFFF_FFFF, 4'hF, response, dropped);
+      if (dropped || response !== OKAY)
+        error($sformatf("%s: write to read-only %h: response %b", what, address, response));
+    end
+    check_configuration({what, ", after writes to read-only registers"});
+    check_status({what, ", after writes to read-only registers"});
+    check_valid_flags({what, ", after writes to read-only registers"});
+    check_table_entry(0, {what, ", after writes to read-only registers"});
+    check_table_entry(5, {what, ", after writes to read-only registers"});
+    check_table_entry(63, {what, ", after writes to read-only registers"});
   endtask
 
   // register access, responses, configuration errors and table readback
@@ -1234,6 +1382,7 @@ module amr_tb;
     check_valid_flags("reset value");
     check_table_entry(0, "reset value");
     check_table_entry(63, "reset value");
+    fill_memory();
 
     // read and write under random byte strobes
     for (int i = 0; i < 8; i++) begin
@@ -1268,17 +1417,8 @@ module amr_tb;
     end
     check_configuration("after writes to unlisted addresses");
 
-    // read-only registers ignore writes, with either response
-    for (int i = 0; i < 5; i++) begin
-      logic [11:0] address;
-      address = i == 0 ? STATUS : (i == 1 ? VALID_LO : (i == 2 ? VALID_HI : (i == 3 ? TABLE + 12'h028 : TABLE + 12'h02C)));
-      axi_write(address, 32'hFFFF_FFFF, 4'hF, response, dropped);
-      if (dropped || (response !== OKAY && response !== SLVERR))
-        error($sformatf("write to read-only %h: response %b", address, response));
-    end
-    check_status("after writes to read-only registers");
-    check_valid_flags("after writes to read-only registers");
-    check_table_entry(5, "after writes to read-only registers");
+    // read-only registers ignore writes and answer OKAY
+    write_read_only("at reset");
 
     // depth bounds
     set_capture(TRIGGER_EVERY, 0, 0, -1, 0, 0);
@@ -1290,10 +1430,23 @@ module amr_tb;
     configure(6, 31, 32, 1'b0);
     start_acquisition();
     wait_records(3);
-    configure(7, 0, 7, 1'b0);
-    start_acquisition();
-    wait_records(1);
-    check_valid_flags("after a refused start");
+
+    // refused starts leave the running acquisition as it was
+    for (int i = 0; i < 2; i++) begin
+      if (i == 0)
+        configure(7, 0, 7, 1'b0);
+      else
+        configure(6, 40, 30, 1'b1);
+      start_acquisition();
+      wait_records(2);
+      wait_acq(TABLE_WRITE_DELAY + 2);
+      check_status("after a refused start while running");
+      check_valid_flags("after a refused start while running");
+      for (int s = 0; s < 6; s++)
+        check_table_entry(s, "after a refused start while running");
+      readout_probe(10);
+    end
+    write_read_only("while running");
     configure(0, 0, 7, 1'b0);
     start_acquisition();
     wait_records(2);
@@ -1313,12 +1466,28 @@ module amr_tb;
     start_acquisition();
     while (!done)
       @(posedge clk_acq);
-    wait_acq(TABLE_DELAY + 10);
+    wait_acq(TABLE_WRITE_DELAY + 8);
     check_status("after a single acquisition");
     check_valid_flags("after a single acquisition");
     for (int s = 0; s < 64; s++)
       check_table_entry(s, "after a single acquisition");
+    write_read_only("after a single acquisition");
     readout_probe(20);
+
+    // the start takes SINGLE from its own write, not from the register before it
+    configure(2, 5, 10, 1'b0);
+    start_acquisition(1);
+    check_configuration("after a start with SINGLE");
+    while (!done)
+      @(posedge clk_acq);
+    wait_acq(TABLE_WRITE_DELAY + 8);
+    check_status("after a start with SINGLE");
+    configure(2, 5, 10, 1'b1);
+    start_acquisition(0);
+    check_configuration("after a start without SINGLE");
+    wait_records(6);
+    check_status("after a start without SINGLE");
+    check_valid_flags("after a start without SINGLE");
 
     // stop inside a record, stop when stopped, restart while running
     configure(2, 30, 30, 1'b0);
@@ -1328,7 +1497,7 @@ module amr_tb;
     while (written < 10 || triggered)
       @(posedge clk_acq);
     stop_acquisition();
-    wait_acq(TABLE_DELAY + 10);
+    wait_acq(TABLE_WRITE_DELAY + 8);
     check_valid_flags("after stop");
     for (int s = 0; s < 4; s++)
       check_table_entry(s, "after stop");
@@ -1430,6 +1599,7 @@ module amr_tb;
     bit dropped;
     int outcome [3];
     cycle_limit = 60000;
+    fill_memory();
     configure(3, 20, 20, 1'b0);
     set_capture(TRIGGER_RANDOM, 0, 40, -1, 0, 30);
     capture_on = 1'b1;
@@ -1461,7 +1631,7 @@ module amr_tb;
     configure(3, 5, 11, 1'b0);
     start_acquisition();
     wait_records(3);
-    wait_acq(TABLE_DELAY + 4);
+    wait_acq(TABLE_WRITE_DELAY + 2);
     for (int s = 0; s < 3; s++)
       check_table_entry(s, "after rst_acq_n and start");
     readout_probe(16);
@@ -1552,6 +1722,7 @@ module amr_tb;
     logic [1:0] response;
     bit dropped;
     cycle_limit = 40000;
+    fill_memory();
     configure(2, 15, 25, 1'b0);
     set_capture(TRIGGER_RANDOM, 0, 40, -1, 0, 30);
     capture_on = 1'b1;
@@ -1604,6 +1775,7 @@ module amr_tb;
     int started [2];
     int stopped;
     cycle_limit = 80000;
+    fill_memory();
     set_capture(TRIGGER_EVERY, 0, 0, -1, 0, 0);
     started = '{0, 0};
 
@@ -1653,7 +1825,7 @@ module amr_tb;
           wait_records(20);
         else
           wait_acq(40);
-        wait_acq(TABLE_DELAY + 4);
+        wait_acq(TABLE_WRITE_DELAY + 2);
         check_status("after a reset during a start");
         check_valid_flags("after a reset during a start");
         for (int s = 0; s < 3; s++)
@@ -1701,7 +1873,7 @@ module amr_tb;
     start_acquisition();
     while (!done)
       @(posedge clk_acq);
-    wait_acq(TABLE_DELAY + 4);
+    wait_acq(TABLE_WRITE_DELAY + 2);
     for (int offset = 0; offset < 28; offset++) begin
       longint clock_edge;
       int s;
@@ -1723,6 +1895,7 @@ module amr_tb;
   // resets from a random state of acquisition, readout and configuration
   task automatic run_reset_random();
     cycle_limit = 60000;
+    fill_memory();
     for (int episode = 0; episode < 8; episode++) begin
       int log2_count;
       int size;
@@ -1799,6 +1972,10 @@ module amr_tb;
     scan_in = '0;
     axi_bvalid_held = 1'b0;
     axi_rvalid_held = 1'b0;
+    axi_write_taken = 1'b0;
+    axi_writes_open = 0;
+    axi_reads_open = 0;
+    figure_latency_due = test_name == "workload" || test_name == "latency";
     initial_reset();
 
     case (test_name)
@@ -1817,9 +1994,12 @@ module amr_tb;
 
     wait_idle();
     wait_acq(20);
-    $display("%s: %0d cycles, rd0 %0d requests %0d words, rd1 %0d requests %0d words, %0d granules unchecked",
-             test_name, cycle, client0.requests_done, client0.words_checked, client1.requests_done,
-             client1.words_checked, client0.unchecked_granules + client1.unchecked_granules);
+    $display("%s: %0d cycles, rd0 %0d requests %0d words, rd1 %0d requests %0d words", test_name, cycle,
+             client0.requests_done, client0.words_checked, client1.requests_done, client1.words_checked);
+    $display("granules read: %0d exact, %0d with two outcomes, %0d unchecked; %0d rate windows checked",
+             client0.exact_granules + client1.exact_granules, client0.open_granules + client1.open_granules,
+             client0.unchecked_granules + client1.unchecked_granules,
+             client0.windows_checked + client1.windows_checked);
     if (errors == 0)
       $display("BENCH PASS");
     else
