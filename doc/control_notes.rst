@@ -138,6 +138,13 @@ stop only and leaves CONFIG_ERROR unchanged. SINGLE is written by every CTRL
 write with byte 0 enabled. SEGMENTS stores all three bits, so 7 can be read
 back, and a start with it is refused.
 
+SINGLE and config_start are written at the same clk_cfg edge, so a CTRL
+write that sets START hands the SINGLE bit of the same write to the clk_acq
+side, which takes it with the start. A refused start raises no
+config_start, so a running acquisition goes on with its taken
+configuration. The refused write still updates the SINGLE bit that CTRL
+reads back.
+
 A write to a listed read-only address (STATUS, VALID_LO, VALID_HI, TABLE) is
 answered with OKAY and has no effect.
 

@@ -239,7 +239,10 @@ Request
 A request is accepted at the edge at which rdN_req_valid and rdN_req_ready
 are both high (edge A). rdN_req_ready is driven from a register. It is low
 while rst_acq_n is applied, falls at edge A, and rises again at the edge at
-which the splitter issues the last granule read of the accepted request.
+which the splitter issues the last granule read of the accepted request, or
+later while 10 or more reorder entries of the client are in use (which
+happens only after rdN_ready has been held low), so that a new request
+never waits behind a backlog of earlier words.
 There is no queue in front of the splitter, so an accepted request never
 waits behind another one.
 
@@ -306,11 +309,10 @@ idle. When both clients read the same bank at once, each gets a share of it
 under the rotating priority and no rate is promised.
 
 "Sustains" means over any window of 800 cycles in which the request is
-past its first 64 words. Early in a request a word can follow the previous
-one a cycle late: the splitter forms one read per cycle and has no read in
-hand to offer in place of one whose bank is taken by the writer or the other
-client. After such a conflict it holds a second read, and later conflicts
-cost no cycle.
+past its first 64 words. Each of words 1 to 3 of a request can follow the
+previous word a cycle late. The merger builds up that slack on purpose, so
+that a read pushed back later by the writer or the other client costs no
+cycle at the output.
 
 Data returned
 ~~~~~~~~~~~~~

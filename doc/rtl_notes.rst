@@ -15,13 +15,14 @@ port mapping and no other logic. Everything in the read path runs on
 clk_acq and is reset by the synchronized rst_acq_n.
 
 The splitter registers the request, looks the segment up, computes the
-first granule and the sample phase, and then forms one granule address per
-cycle. Each formed granule is given a reorder entry, whose index is its
-tag, and waits in a two-slot offer queue until the arbiter grants it. The
-tag goes with the read to the bank and comes back with the data, which is
-written into that entry. The merger reads the entries in tag order, joins
-each granule with the previous one to apply the sample phase, and drives
-the output stream.
+first granule and the sample phase, and forms the first two granule
+addresses together. After that it forms one granule address per cycle.
+Each formed granule is given a reorder entry, whose index is its tag, and
+waits in a two-slot offer queue until the arbiter grants it. The tag goes
+with the read to the bank and comes back with the data, which is written
+into that entry. The merger reads the entries in tag order, joins each
+granule with the previous one to apply the sample phase, and drives the
+output stream.
 
 Instance names
 --------------
@@ -66,7 +67,7 @@ the table or at the first bank.
      - table entry register at the macro pins, with the flag, segment and
        count that travel beside the read
    * - A + 3
-     - first granule address and tag in offer slot 0, reorder entry
+     - granules 0 and 1 in offer slots 0 and 1, two reorder entries
        allocated
    * - A + 4
      - arbiter grant, bank command register at the center, address and tag
@@ -80,14 +81,50 @@ the table or at the first bank.
    * - A + 8
      - first word in the output register, rdN_valid high
 
-Granule k is formed no earlier than edge A + 3 + k, so its bank-access edge
-is no earlier than A + 5 + k. A word leaves the merger no earlier than
-three edges after the bank-access edge of the newest granule it uses.
+Granule k (k >= 1) is formed no earlier than edge A + 2 + k, so its
+bank-access edge E(k) is no earlier than A + 4 + k. Slot 1 is granted
+only when the bank of slot 0 is taken at that edge, and only while slot 1
+holds the direct successor of slot 0. Granule k is therefore read at
+A + 4 + k only in place of granule k - 1, and otherwise at A + 5 + k or
+later. Granule 0 is read at A + 5 or later. A word leaves the merger no
+earlier than three edges after the bank-access edge of the newest granule
+it uses.
 
-Each of the following adds one cycle to the first word: a non-zero phase
-(the first word needs two granules), a first granule in the bank that the
-writer takes at A + 5, and a table write or the other client's lookup at
-edge A.
+Each of the following adds at most one cycle to the first word: a
+non-zero phase (the first word needs two granules), a first granule in
+the bank that the writer takes at A + 5 (granule 1 is then read at A + 5
+and granule 0 at A + 6), and a table write or the other client's lookup
+at edge A.
+
+Segment table edges
+-------------------
+
+Edges here are counted from the edge t that registers the last granule of
+a record in the capture input register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - t + 1
+     - ring control raises table_write and sets the segment's valid flag
+   * - t + 2
+     - the write owns the table command register, so no lookup is loaded
+   * - t + 3
+     - the 64 x 64 macro is written
+   * - t + 3 or later
+     - a lookup command loaded here samples the flag as set, and its read
+       at the next edge returns the new entry
+
+A lookup reads the macro one edge after its command is loaded and samples
+the flag at the command edge. A lookup that would read at t + 3 meets the
+write, waits one edge and returns the new entry. One that reads at t + 2
+sees the flag and the entry as they were before. A request accepted at
+edge A loads its command at A and reads at A + 1, so it sees a write at or
+before A + 1, does not see one at A + 3 or later, and does not see one at
+A + 2. This falls inside the specification, which allows either outcome at
+A + 2. A waiting lookup costs its request one cycle.
 
 Internal interfaces
 -------------------
@@ -137,22 +174,32 @@ Splitter and merger
    * - Signal
      - From
      - Meaning
-   * - entry_available
+   * - entry_available, pair_available
      - merger
-     - fewer than REORDER_DEPTH entries are allocated
+     - at least one or at least two entries are free
    * - alloc_valid, alloc_tag
      - splitter, merger
      - a granule is formed at the coming edge and takes entry alloc_tag
-   * - alloc_first, alloc_last, alloc_phase[2:0]
+   * - alloc_pair, pair_tag
+     - splitter, merger
+     - a second granule is formed at the same edge and takes entry
+       pair_tag, the one after alloc_tag
+   * - alloc_first, alloc_last, pair_last, alloc_phase[2:0]
      - splitter
-     - the granule is the first or the last of its request, and the
-       request's sample phase
+     - the first granule is the first or the last of its request, the
+       second is the last, and the request's sample phase
+   * - backlog_low
+     - merger
+     - fewer than 10 entries are allocated (see Request port)
    * - zero_request, zero_length[12:0]
      - splitter
      - a request to an invalid segment is waiting, with its word count
    * - zero_take
      - merger
      - the merger takes the zero request at the coming edge
+   * - zero_done
+     - merger
+     - the last zero word enters the output register at the coming edge
    * - return_valid, return_tag
      - splitter
      - the crossbar carries the data of entry return_tag in this cycle
@@ -169,7 +216,10 @@ Splitter, arbiter and banks
    * - offer_valid[1:0], offer_address[1:0]
      - splitter
      - slot 0 holds the oldest waiting read, slot 1 the next one, offered
-       only when it is on another bank
+       only when it is on another bank and directly follows slot 0
+   * - offer_urgent
+     - splitter
+     - slot 1 has already been read ahead of slot 0
    * - grant, grant_slot
      - arbiter
      - one read of the client is granted, and from which slot
@@ -195,13 +245,20 @@ Bank arbitration
 In each cycle the writer takes the bank of the granule in the input
 register (in_address modulo 8, when in_write is 1), because that granule
 is in the write register after the grant edge and in its bank one edge
-later. Each client then offers up to two reads on different banks. The
-client with priority takes its oldest offer that is not on the writer's
-bank, unless that would leave the other client without a bank while its
-second offer would not. In that case it takes the second offer, so both
-clients are served. The other client takes its oldest offer that is left.
-Priority passes to the other client after each cycle in which the
-priority client is granted.
+later. Each client offers up to two reads on different banks, and each
+client is granted at most one read. The slot 0 offers are served first. If
+both are on one free bank, a client whose slot 0 is overdue (offer_urgent)
+wins, and otherwise the priority client. A client without a slot 0 grant
+then takes its slot 1 offer if that bank is free of the writer and of the
+other client's slot 0 grant. If both clients reach this step on one bank,
+the priority client wins. Priority passes to the other client after each
+cycle in which the priority client is granted.
+
+Slot 0 goes first because a contiguous read that is pushed out of its
+bank by the other client's read ahead sits on the bank that the writer
+takes next, and would then lose a second cycle. Serving the oldest reads
+first also separates two clients that read the same banks in step, after
+which neither delays the other again.
 
 A request whose granules all lie in one bank offers only slot 0 and loses
 the cycle in which the writer has that bank, which gives seven granules in
@@ -228,8 +285,9 @@ that edge can have its address.
 Tags and reordering
 -------------------
 
-Entries are allocated in order when a granule is formed, so the tags of
-one client run round the buffer in request order. An entry keeps the first
+Entries are allocated in order when a granule is formed, two at once for
+the first two granules of a request, so the tags of one client run round
+the buffer in request order. An entry keeps the first
 and last flags and the sample phase of its granule. A return sets the
 entry's filled flag, and the merger reads the entry at its binary read
 index when the flag is set and the skid register is free. The index counts
@@ -246,6 +304,44 @@ so each word takes one new granule at any increment and phase.
 The output register is followed by one skid register. The merger writes a
 word only while the skid register is empty, so rdN_ready steers only the
 output and skid registers.
+
+Stream slack
+------------
+
+The first word of a request leaves as soon as its granules are in. Each
+of words 1 to 3 then waits until one more cycle without a word has passed
+since the first word, so the stream settles three cycles behind its reads
+and each of those words is at most one cycle late. The cycles count
+whatever their cause, so a word that is late because of a read conflict
+adds no further delay. Words 4 onward leave as soon as they are in.
+
+The slack is needed because a read can be pushed back after the stream
+has started. When the writer's bank matches the bank of a contiguous
+stream, the stream reads slot 1 first and slot 0 one cycle later, and the
+delayed granule must not delay its word. When both clients read the same
+banks in step and the writer meets them, one client can go up to two
+cycles without a grant before the two streams separate. With three words
+in hand none of this reaches the output, so a contiguous stream past its
+first words keeps one word per cycle. A request whose granules all lie in
+one bank is not helped, because its reads wait for the bank itself.
+
+Request port
+------------
+
+rdN_req_ready falls at the accepting edge and rises at the edge at which
+the last read of the request is granted, when the offer queue is empty.
+It waits longer only while 10 or more entries are allocated. That happens
+only after rdN_ready has been held low, when the buffer can hold nearly
+REORDER_DEPTH words of the request. Without the wait, the next request's
+first word would queue behind them and miss the 12-cycle limit. In an
+unbroken stream 9 entries or fewer are allocated when the last read is
+granted, so the wait does not apply there.
+
+For a request to an invalid segment the splitter hands the word count to
+the merger, which takes it once all entries are free, so the zeros follow
+the previous request's last word. rdN_req_ready rises at the edge at which
+the last zero word enters the output register, directly or from the skid
+register (zero_done).
 
 REORDER_DEPTH is the number of entries per client (default 16, legal 8 to
 24). Tags are ``ceil(log2(REORDER_DEPTH))`` bits wide.
@@ -264,6 +360,10 @@ changed instances in the ECO.
 
    * - Select
      - Structure
+   * - Bank row and client
+     - per client the row of the granted slot, then per bank that of the
+       client granted there, then the writer's row when the writer has the
+       bank
    * - Merger head read
      - entry fields indexed by the binary read index
    * - Phase shifter
@@ -297,20 +397,19 @@ Decisions
    * - Item
      - Decision
    * - When rdN_req_ready rises
-     - At the edge at which the last granule of the request is formed into
-       the offer queue, and for an invalid segment at the edge at which the
-       merger takes the zero request.
+     - At the edge at which the last read of the request is granted (see
+       Request port), and for an invalid segment at the edge at which the
+       last zero word is presented.
    * - Invalid segment
      - The merger takes a zero request only when all the client's entries
        are free, so the zeros follow the previous request's last word.
    * - Valid flag and table write
-     - The flag is sampled at the edge that loads the table read command.
-       The ring control's write owns the port at the edge after its flag is
-       set, so a lookup that sees the flag set reads the new entry. The
-       table write is counted at the edge at which the macro is written,
-       two edges after the flag is set. A lookup loaded at edge A
-       then sees a write at or before A + 1 and does not see one at A + 2
-       or later.
+     - The table write is counted at the edge at which the macro is
+       written (t + 3). See Segment table edges.
+   * - Read ahead
+     - Slot 1 is offered only while it directly follows slot 0, so a
+       granule is read early only in place of its predecessor. After slot 1
+       has been read, slot 0 must go next and is marked overdue.
    * - Segment count
      - The count taken at the lookup edge is carried with the entry, so a
        start during a request changes neither its mask nor its base.

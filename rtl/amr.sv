@@ -255,16 +255,23 @@ module amr #(
   assign rd1_last      = out_last[1];
 
   logic [1:0]                entry_available;
+  logic [1:0]                pair_available;
+  logic [1:0]                backlog_low;
   logic [1:0][TAG_WIDTH-1:0] alloc_tag;
+  logic [1:0][TAG_WIDTH-1:0] pair_tag;
   logic [1:0]                alloc_valid;
+  logic [1:0]                alloc_pair;
   logic [1:0]                alloc_first;
   logic [1:0]                alloc_last;
+  logic [1:0]                pair_last;
   logic [1:0][2:0]           alloc_phase;
   logic [1:0]                zero_request;
   logic [1:0][12:0]          zero_length;
   logic [1:0]                zero_take;
+  logic [1:0]                zero_done;
   logic [1:0][1:0]           offer_valid;
   logic [1:0][1:0][11:0]     offer_address;
+  logic [1:0]                offer_urgent;
   logic [1:0]                grant;
   logic [1:0]                grant_slot;
   logic [1:0]                return_valid;
@@ -296,16 +303,23 @@ module amr #(
       .result_trigger    (result_entry[11:0]),
       .result_phase      (result_entry[14:12]),
       .entry_available   (entry_available[client]),
+      .pair_available    (pair_available[client]),
+      .backlog_low       (backlog_low[client]),
       .alloc_tag         (alloc_tag[client]),
+      .pair_tag          (pair_tag[client]),
       .alloc_valid       (alloc_valid[client]),
+      .alloc_pair        (alloc_pair[client]),
       .alloc_first       (alloc_first[client]),
       .alloc_last        (alloc_last[client]),
+      .pair_last         (pair_last[client]),
       .alloc_phase       (alloc_phase[client]),
       .zero_request      (zero_request[client]),
       .zero_length       (zero_length[client]),
       .zero_take         (zero_take[client]),
+      .zero_done         (zero_done[client]),
       .offer_valid       (offer_valid[client]),
       .offer_address     (offer_address[client]),
+      .offer_urgent      (offer_urgent[client]),
       .grant             (grant[client]),
       .grant_slot        (grant_slot[client]),
       .in_write          (in_write),
@@ -325,14 +339,20 @@ module amr #(
       .rst_n           (acq_rst_n),
       .scan_en         (scan_en),
       .alloc_valid     (alloc_valid[client]),
+      .alloc_pair      (alloc_pair[client]),
       .alloc_first     (alloc_first[client]),
       .alloc_last      (alloc_last[client]),
+      .pair_last       (pair_last[client]),
       .alloc_phase     (alloc_phase[client]),
       .alloc_tag       (alloc_tag[client]),
+      .pair_tag        (pair_tag[client]),
       .entry_available (entry_available[client]),
+      .pair_available  (pair_available[client]),
+      .backlog_low     (backlog_low[client]),
       .zero_request    (zero_request[client]),
       .zero_length     (zero_length[client]),
       .zero_take       (zero_take[client]),
+      .zero_done       (zero_done[client]),
       .return_valid    (return_valid[client]),
       .return_tag      (return_tag[client]),
       .return_data     (return_data[client]),
@@ -360,6 +380,7 @@ module amr #(
     .in_address    (in_address),
     .offer_valid   (offer_valid),
     .offer_address (offer_address),
+    .offer_urgent  (offer_urgent),
     .grant         (grant),
     .grant_slot    (grant_slot),
     .bank_enable   (bank_enable),

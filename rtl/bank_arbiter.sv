@@ -10,6 +10,7 @@ module bank_arbiter (
 
   input  logic [1:0][1:0]       offer_valid,
   input  logic [1:0][1:0][11:0] offer_address,
+  input  logic [1:0]            offer_urgent,
   output logic [1:0]            grant,
   output logic [1:0]            grant_slot,
 
@@ -19,28 +20,6 @@ module bank_arbiter (
   output logic [7:0][8:0]       bank_address,
   output logic [7:0]            bank_client
 );
-
-  // the priority client takes its second offer when its first would leave the other client without a bank.
-  // result: high grant, high slot, low grant, low slot
-  function automatic logic [3:0] arbitrate(input logic [1:0] high_free, input logic [1:0] low_free,
-                                           input logic [1:0][1:0] same_bank);
-    logic [1:0] low_served;
-    logic [1:0] low_blocked;
-    logic       high_second;
-    logic       high_first;
-    logic       low_first;
-    logic       low_second;
-
-    low_served[0] = (low_free[0] & ~same_bank[0][0]) | (low_free[1] & ~same_bank[0][1]);
-    low_served[1] = (low_free[0] & ~same_bank[1][0]) | (low_free[1] & ~same_bank[1][1]);
-    high_second = high_free[1] & (~high_free[0] | (~low_served[0] & low_served[1]));
-    high_first  = high_free[0] & ~high_second;
-    low_blocked[0] = (high_first & same_bank[0][0]) | (high_second & same_bank[1][0]);
-    low_blocked[1] = (high_first & same_bank[0][1]) | (high_second & same_bank[1][1]);
-    low_first  = low_free[0] & ~low_blocked[0];
-    low_second = ~low_first & low_free[1] & ~low_blocked[1];
-    return {high_first | high_second, high_second, low_first | low_second, low_second};
-  endfunction
 
   // writer first
   logic [7:0] writer_bank;
@@ -61,29 +40,32 @@ module bank_arbiter (
     end
   end
 
-  // bank matches between the clients' offers, seen from either client
-  logic [1:0][1:0] same_bank_0;
-  logic [1:0][1:0] same_bank_1;
-
-  for (genvar slot_0 = 0; slot_0 < 2; slot_0++) begin : g_match
-    for (genvar slot_1 = 0; slot_1 < 2; slot_1++) begin : g_pair
-      assign same_bank_0[slot_0][slot_1] = offer_bank[0][slot_0] == offer_bank[1][slot_1];
-      assign same_bank_1[slot_1][slot_0] = same_bank_0[slot_0][slot_1];
-    end
-  end
-
-  // both outcomes are formed and the priority register picks one
+  // slot 0 offers go before slot 1 offers, so a read ahead never displaces the other client's oldest
+  // read. a displaced oldest read of a contiguous stream sits on the writer's next bank and would lose
+  // two cycles. between two slot 0 offers on one bank an overdue one wins, else the priority client.
   logic       priority_client;
-  logic [3:0] first_high;
-  logic [3:0] second_high;
+  logic       first_clash;
+  logic       first_winner;
+  logic [1:0] first_grant;
+  logic [1:0] second_open;
+  logic       second_clash;
+  logic [1:0] second_grant;
 
-  assign first_high  = arbitrate(offer_free[0], offer_free[1], same_bank_0);
-  assign second_high = arbitrate(offer_free[1], offer_free[0], same_bank_1);
+  assign first_clash  = offer_free[0][0] & offer_free[1][0] & (offer_bank[0][0] == offer_bank[1][0]);
+  assign first_winner = (offer_urgent[0] != offer_urgent[1]) ? offer_urgent[1] : priority_client;
 
-  assign grant[0]      = priority_client ? second_high[1] : first_high[3];
-  assign grant_slot[0] = priority_client ? second_high[0] : first_high[2];
-  assign grant[1]      = priority_client ? second_high[3] : first_high[1];
-  assign grant_slot[1] = priority_client ? second_high[2] : first_high[0];
+  assign first_grant[0] = offer_free[0][0] & ~(first_clash & first_winner);
+  assign first_grant[1] = offer_free[1][0] & ~(first_clash & ~first_winner);
+
+  assign second_open[0] = ~first_grant[0] & offer_free[0][1] & ~(first_grant[1] & (offer_bank[0][1] == offer_bank[1][0]));
+  assign second_open[1] = ~first_grant[1] & offer_free[1][1] & ~(first_grant[0] & (offer_bank[1][1] == offer_bank[0][0]));
+  assign second_clash   = second_open[0] & second_open[1] & (offer_bank[0][1] == offer_bank[1][1]);
+
+  assign second_grant[0] = second_open[0] & ~(second_clash & priority_client);
+  assign second_grant[1] = second_open[1] & ~(second_clash & ~priority_client);
+
+  assign grant      = first_grant | second_grant;
+  assign grant_slot = second_grant;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -94,30 +76,30 @@ module bank_arbiter (
   end
 
   // bank commands
-  logic [1:0][1:0]      take;
-  logic [7:0]           read_bank;
-  logic [7:0]           next_client;
-  logic [7:0][8:0]      next_address;
+  // the rows are chosen by binary selects, first per client by the granted slot and then per bank by
+  // client. an and-or select over the four offers maps to sg13g2_a22oi_1, which the kit update bans.
+  logic [1:0][2:0] granted_bank;
+  logic [1:0][8:0] granted_row;
+  logic [7:0]      read_bank;
+  logic [7:0]      next_client;
+  logic [7:0][8:0] next_address;
 
-  assign take[0] = {grant[0] & grant_slot[0], grant[0] & ~grant_slot[0]};
-  assign take[1] = {grant[1] & grant_slot[1], grant[1] & ~grant_slot[1]};
+  for (genvar client = 0; client < 2; client++) begin : g_granted
+    assign granted_bank[client] = grant_slot[client] ? offer_bank[client][1] : offer_bank[client][0];
+    assign granted_row[client]  = grant_slot[client] ? offer_address[client][1][11:3] : offer_address[client][0][11:3];
+  end
 
   for (genvar bank = 0; bank < 8; bank++) begin : g_select
-    logic [3:0] hit;
+    logic       client_0_hit;
+    logic       client_1_hit;
     logic [8:0] read_row;
 
-    assign hit[0] = take[0][0] & (offer_bank[0][0] == 3'(bank));
-    assign hit[1] = take[0][1] & (offer_bank[0][1] == 3'(bank));
-    assign hit[2] = take[1][0] & (offer_bank[1][0] == 3'(bank));
-    assign hit[3] = take[1][1] & (offer_bank[1][1] == 3'(bank));
+    assign client_0_hit = grant[0] & (granted_bank[0] == 3'(bank));
+    assign client_1_hit = grant[1] & (granted_bank[1] == 3'(bank));
+    assign read_row     = client_1_hit ? granted_row[1] : granted_row[0];
 
-    assign read_row = ({9{hit[0]}} & offer_address[0][0][11:3]) |
-                      ({9{hit[1]}} & offer_address[0][1][11:3]) |
-                      ({9{hit[2]}} & offer_address[1][0][11:3]) |
-                      ({9{hit[3]}} & offer_address[1][1][11:3]);
-
-    assign read_bank[bank]    = hit != 4'b0000;
-    assign next_client[bank]  = hit[2] | hit[3];
+    assign read_bank[bank]    = client_0_hit | client_1_hit;
+    assign next_client[bank]  = client_1_hit;
     assign next_address[bank] = writer_bank[bank] ? in_address[11:3] : read_row;
   end
 

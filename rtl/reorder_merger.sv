@@ -9,15 +9,21 @@ module reorder_merger #(
   input  logic                 scan_en,
 
   input  logic                 alloc_valid,
+  input  logic                 alloc_pair,
   input  logic                 alloc_first,
   input  logic                 alloc_last,
+  input  logic                 pair_last,
   input  logic [2:0]           alloc_phase,
   output logic [TAG_WIDTH-1:0] alloc_tag,
+  output logic [TAG_WIDTH-1:0] pair_tag,
   output logic                 entry_available,
+  output logic                 pair_available,
+  output logic                 backlog_low,
 
   input  logic                 zero_request,
   input  logic [12:0]          zero_length,
   output logic                 zero_take,
+  output logic                 zero_done,
 
   input  logic                 return_valid,
   input  logic [TAG_WIDTH-1:0] return_tag,
@@ -39,25 +45,35 @@ module reorder_merger #(
   logic [DEPTH-1:0]       entry_filled;
   logic [TAG_WIDTH-1:0]   read_index;
   logic [COUNT_WIDTH-1:0] entry_count;
+  logic [TAG_WIDTH-1:0]   following_tag;
+
+  // a pair takes alloc_tag and pair_tag
+  assign pair_tag      = (alloc_tag == TAG_WIDTH'(DEPTH - 1)) ? '0 : alloc_tag + 1'b1;
+  assign following_tag = (pair_tag == TAG_WIDTH'(DEPTH - 1)) ? '0 : pair_tag + 1'b1;
 
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
     logic        control_clock;
     logic        data_clock;
+    logic        alloc_hit;
+    logic        pair_hit;
     logic        first;
     logic        last;
     logic [2:0]  phase;
     logic [63:0] data;
 
+    assign alloc_hit = alloc_valid & (alloc_tag == TAG_WIDTH'(entry));
+    assign pair_hit  = alloc_pair & (pair_tag == TAG_WIDTH'(entry));
+
     clock_gate u_control_gate (
       .clk         (clk),
-      .enable      (alloc_valid & (alloc_tag == TAG_WIDTH'(entry))),
+      .enable      (alloc_hit | pair_hit),
       .test_enable (scan_en),
       .gated_clk   (control_clock)
     );
 
     always_ff @(posedge control_clock) begin
-      first <= alloc_first;
-      last  <= alloc_last;
+      first <= alloc_first & ~pair_hit;
+      last  <= pair_hit ? pair_last : alloc_last;
       phase <= alloc_phase;
     end
 
@@ -101,14 +117,22 @@ module reorder_merger #(
   logic [12:0] zero_remaining;
   logic [63:0] held;
   logic        can_push;
+  logic        started;
+  logic [1:0]  words_sent;
+  logic [1:0]  slack;
+  logic        word_due;
   logic        consume;
   logic        push;
   logic        push_last;
   logic [63:0] push_data;
   logic [63:0] shifted;
 
+  // the first word leaves as soon as it can. each of words 1 to 3 then waits for one more cycle without a
+  // word, so the stream runs three cycles behind its reads. that slack absorbs reads that the writer or
+  // the other client pushes back, which would otherwise cost a cycle late in a long request.
   assign can_push  = ~skid_valid;
-  assign consume   = can_push & head_filled & ~zero_active;
+  assign word_due  = ~started | (slack == 2'd3) | (slack > words_sent);
+  assign consume   = can_push & head_filled & ~zero_active & word_due;
   assign push      = (can_push & zero_active) | (consume & ~(head_first & (head_phase != 3'd0)));
   assign push_last = zero_active ? (zero_remaining == 13'd1) : head_last;
   assign push_data = zero_active ? 64'd0 : shifted;
@@ -144,6 +168,11 @@ module reorder_merger #(
   end
 
   assign entry_available = entry_count != COUNT_WIDTH'(DEPTH);
+  assign pair_available  = entry_count < COUNT_WIDTH'(DEPTH - 1);
+
+  // at most nine words ahead of a new request, together with the output and skid registers, leave its
+  // first word inside the twelve cycles of the first-sample limit
+  assign backlog_low = entry_count < COUNT_WIDTH'(10);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -156,10 +185,33 @@ module reorder_merger #(
       if (consume) begin
         read_index <= (read_index == TAG_WIDTH'(DEPTH - 1)) ? '0 : read_index + 1'b1;
       end
-      if (alloc_valid) begin
-        alloc_tag <= (alloc_tag == TAG_WIDTH'(DEPTH - 1)) ? '0 : alloc_tag + 1'b1;
+      if (alloc_pair) begin
+        alloc_tag <= following_tag;
+      end else if (alloc_valid) begin
+        alloc_tag <= pair_tag;
       end
-      entry_count <= entry_count + COUNT_WIDTH'(alloc_valid) - COUNT_WIDTH'(consume);
+      entry_count <= entry_count + COUNT_WIDTH'(alloc_valid) + COUNT_WIDTH'(alloc_pair) - COUNT_WIDTH'(consume);
+    end
+  end
+
+  // slack of the running request
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      started    <= 1'b0;
+      words_sent <= 2'd0;
+      slack      <= 2'd0;
+    end else if (push & ~zero_active) begin
+      started <= ~head_last;
+      if (!started || head_last) begin
+        words_sent <= 2'd0;
+      end else if (words_sent != 2'd3) begin
+        words_sent <= words_sent + 2'd1;
+      end
+      if (!started) begin
+        slack <= 2'd0;
+      end
+    end else if (started && slack != 2'd3) begin
+      slack <= slack + 2'd1;
     end
   end
 
@@ -183,17 +235,24 @@ module reorder_merger #(
   logic out_free;
   logic out_load;
   logic skid_load;
+  logic zero_end;
+  logic skid_zero_end;
 
   assign out_free  = ~out_valid | out_ready;
   assign out_load  = out_free & (skid_valid | push);
   assign skid_load = ~out_free & push;
 
+  // the last zero word is presented when it enters the output register, directly or from the skid register
+  assign zero_end  = zero_active & can_push & (zero_remaining == 13'd1);
+  assign zero_done = out_free & (skid_valid ? skid_zero_end : zero_end);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      out_valid  <= 1'b0;
-      out_last   <= 1'b0;
-      skid_valid <= 1'b0;
-      skid_last  <= 1'b0;
+      out_valid     <= 1'b0;
+      out_last      <= 1'b0;
+      skid_valid    <= 1'b0;
+      skid_last     <= 1'b0;
+      skid_zero_end <= 1'b0;
     end else begin
       if (out_free) begin
         out_valid <= skid_valid | push;
@@ -207,7 +266,8 @@ module reorder_merger #(
         skid_valid <= 1'b1;
       end
       if (skid_load) begin
-        skid_last <= push_last;
+        skid_last     <= push_last;
+        skid_zero_end <= zero_end;
       end
     end
   end

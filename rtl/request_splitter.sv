@@ -25,17 +25,24 @@ module request_splitter #(
   input  logic [2:0]           result_phase,
 
   input  logic                 entry_available,
+  input  logic                 pair_available,
+  input  logic                 backlog_low,
   input  logic [TAG_WIDTH-1:0] alloc_tag,
+  input  logic [TAG_WIDTH-1:0] pair_tag,
   output logic                 alloc_valid,
+  output logic                 alloc_pair,
   output logic                 alloc_first,
   output logic                 alloc_last,
+  output logic                 pair_last,
   output logic [2:0]           alloc_phase,
   output logic                 zero_request,
   output logic [12:0]          zero_length,
   input  logic                 zero_take,
+  input  logic                 zero_done,
 
   output logic [1:0]           offer_valid,
   output logic [1:0][11:0]     offer_address,
+  output logic                 offer_urgent,
   input  logic                 grant,
   input  logic                 grant_slot,
 
@@ -54,6 +61,8 @@ module request_splitter #(
   localparam logic [2:0] WAIT    = 3'd2;
   localparam logic [2:0] ACTIVE  = 3'd3;
   localparam logic [2:0] ZERO    = 3'd4;
+  localparam logic [2:0] SENDING = 3'd5;
+  localparam logic [2:0] FLUSH   = 3'd6;
 
   logic [2:0] state;
   logic       accept;
@@ -109,6 +118,7 @@ module request_splitter #(
   logic [14:0] second_sum;
   logic [11:0] first_index;
   logic [11:0] second_index;
+  logic [11:0] third_index;
   logic [2:0]  start_phase;
   logic [12:0] start_count;
   logic        starting;
@@ -120,6 +130,7 @@ module request_splitter #(
   assign second_sum       = trigger_position + held_offset + {held_increment, 3'b000};
   assign first_index      = first_sum[14:3] & start_mask;
   assign second_index     = second_sum[14:3] & start_mask;
+  assign third_index      = (first_sum[14:3] + {held_increment[10:0], 1'b0}) & start_mask;
   assign start_phase      = first_sum[2:0];
   assign start_count      = word_count + {12'd0, start_phase != 3'd0};
   assign starting         = (state == WAIT) & result_valid & result_flag;
@@ -134,30 +145,48 @@ module request_splitter #(
 
   logic [11:0] candidate_base;
   logic [11:0] candidate_index;
-  logic [11:0] candidate_next;
   logic [12:0] candidate_remaining;
   logic        candidate_first;
   logic [2:0]  candidate_phase;
   logic        candidate_last;
-  logic        slot_space;
+  logic [11:0] following_index;
+  logic [1:0]  slot_valid;
+  logic        stay_0;
+  logic        stay_1;
   logic        form;
+  logic        form_pair;
+  logic        form_end;
 
   assign candidate_base      = starting ? start_base : generator_base;
   assign candidate_index     = starting ? first_index : generator_index;
-  assign candidate_next      = starting ? second_index : (generator_index + held_increment) & generator_mask;
   assign candidate_remaining = starting ? start_count : generator_remaining;
   assign candidate_first     = starting | generator_first;
   assign candidate_phase     = starting ? start_phase : generator_phase;
   assign candidate_last      = candidate_remaining == 13'd1;
 
-  logic [1:0] slot_valid;
+  assign stay_0 = slot_valid[0] & ~(grant & ~grant_slot);
+  assign stay_1 = slot_valid[1] & ~(grant & grant_slot);
 
-  assign slot_space = ~slot_valid[1] | grant;
-  assign form       = (starting | (state == ACTIVE)) & entry_available & slot_space;
+  // the first two granules are formed together when the queue is empty, then one per cycle
+  assign form      = (starting | (state == ACTIVE)) & entry_available & ~(stay_0 & stay_1);
+  assign form_pair = starting & (start_count != 13'd1) & pair_available & ~stay_0 & ~stay_1;
+  assign form_end  = form & (form_pair ? (start_count == 13'd2) : candidate_last);
+
+  always_comb begin
+    if (form_pair) begin
+      following_index = third_index;
+    end else if (starting) begin
+      following_index = form ? second_index : first_index;
+    end else begin
+      following_index = (generator_index + held_increment) & generator_mask;
+    end
+  end
 
   assign alloc_valid = form;
+  assign alloc_pair  = form_pair;
   assign alloc_first = candidate_first;
   assign alloc_last  = candidate_last;
+  assign pair_last   = start_count == 13'd2;
   assign alloc_phase = candidate_phase;
 
   logic shape_clock;
@@ -189,13 +218,16 @@ module request_splitter #(
       generator_remaining <= 13'd0;
       generator_first     <= 1'b0;
     end else begin
-      generator_index     <= form ? candidate_next : candidate_index;
-      generator_remaining <= candidate_remaining - {12'd0, form};
+      generator_index     <= following_index;
+      generator_remaining <= candidate_remaining - {12'd0, form} - {12'd0, form_pair};
       generator_first     <= candidate_first & ~form;
     end
   end
 
   // request state
+  // rdN_req_ready rises when the last read of the request is granted. it waits longer only when the
+  // output has been held and the merger still has more words in hand than the next request's first
+  // word could wait for. an invalid segment holds it until the last zero word is presented.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state         <= IDLE;
@@ -217,22 +249,31 @@ module request_splitter #(
           if (result_valid) begin
             if (!result_flag) begin
               state <= ZERO;
-            end else if (form & candidate_last) begin
-              state         <= IDLE;
-              request_ready <= 1'b1;
+            end else if (form_end) begin
+              state <= FLUSH;
             end else begin
               state <= ACTIVE;
             end
           end
         end
         ACTIVE: begin
-          if (form & candidate_last) begin
+          if (form_end) begin
+            state <= FLUSH;
+          end
+        end
+        FLUSH: begin
+          if (!stay_0 && !stay_1 && backlog_low) begin
             state         <= IDLE;
             request_ready <= 1'b1;
           end
         end
         ZERO: begin
           if (zero_take) begin
+            state <= SENDING;
+          end
+        end
+        SENDING: begin
+          if (zero_done) begin
             state         <= IDLE;
             request_ready <= 1'b1;
           end
@@ -253,23 +294,24 @@ module request_splitter #(
   logic [11:0]               slot_1_address;
   logic [TAG_WIDTH-1:0]      slot_0_tag;
   logic [TAG_WIDTH-1:0]      slot_1_tag;
-  logic                      stay_0;
-  logic                      stay_1;
   logic                      move;
   logic [1:0]                slot_load;
   logic [11:0]               new_address;
+  logic [11:0]               pair_address;
+  logic                      skipped;
 
-  assign stay_0      = slot_valid[0] & ~(grant & ~grant_slot);
-  assign stay_1      = slot_valid[1] & ~(grant & grant_slot);
-  assign move        = ~stay_0 & stay_1;
-  assign new_address = candidate_base | candidate_index;
-  assign slot_load   = {form & (stay_0 | stay_1), move | (form & ~stay_0 & ~stay_1)};
+  assign move         = ~stay_0 & stay_1;
+  assign new_address  = candidate_base | candidate_index;
+  assign pair_address = start_base | second_index;
+  assign slot_load    = {(form & (stay_0 | stay_1)) | form_pair, move | (form & ~stay_0 & ~stay_1)};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_valid <= 2'b00;
+      skipped    <= 1'b0;
     end else begin
-      slot_valid <= {(stay_0 & stay_1) | (form & (stay_0 | stay_1)), stay_0 | stay_1 | form};
+      slot_valid <= {(stay_0 & stay_1) | (form & (stay_0 | stay_1)) | form_pair, stay_0 | stay_1 | form};
+      skipped    <= stay_0 & (skipped | (grant & grant_slot));
     end
   end
 
@@ -296,18 +338,20 @@ module request_splitter #(
   );
 
   always_ff @(posedge slot_1_clock) begin
-    slot_1_address <= new_address;
-    slot_1_tag     <= alloc_tag;
+    slot_1_address <= form_pair ? pair_address : new_address;
+    slot_1_tag     <= form_pair ? pair_tag : alloc_tag;
   end
 
   assign slot_address = {slot_1_address, slot_0_address};
   assign slot_tag     = {slot_1_tag, slot_0_tag};
 
-  // second offer only on another bank
+  // slot 1 is offered only on another bank and only while it follows slot 0 directly. once it has been
+  // read ahead, slot 0 must go next, so a granule is read early only in place of its predecessor.
   assign offer_valid[0]   = slot_valid[0];
-  assign offer_valid[1]   = slot_valid[1] & (slot_address[1][2:0] != slot_address[0][2:0]);
+  assign offer_valid[1]   = slot_valid[1] & ~skipped & (slot_address[1][2:0] != slot_address[0][2:0]);
   assign offer_address[0] = slot_address[0];
   assign offer_address[1] = slot_address[1];
+  assign offer_urgent     = skipped;
 
   // issued read
   logic                 issue_clock;
