@@ -440,6 +440,10 @@ splitters, and completes (axi_rvalid high) within 12 clk_cfg cycles of its
 acceptance. STATUS bits 1:0 and 13:8 read 0 while the clk_acq side is in
 reset.
 
+axi_rdata and axi_rresp come from registers that rst_cfg_n sets to 0 and
+OKAY. They hold the last read response until the next one, including while
+axi_rvalid is low.
+
 Write and read channels are independent. A write is accepted when both
 axi_awvalid and axi_wvalid are high, and axi_awready and axi_wready are then
 high together for one cycle. A start or stop is passed to the clk_acq side
