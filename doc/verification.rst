@@ -133,7 +133,9 @@ request was accepted.
        release, on the same edge for both clients
    * - first word
      - presented by ``A + 12`` when the other client is idle until then and
-       rdN_ready has been high since ``A``
+       rdN_ready has been high since ``A``; for a valid segment also by
+       ``A + 9``, one edge later for a non-zero phase and one more when a
+       table write falls at ``A + 1`` or ``A + 2``
    * - early words
      - in a qualifying request with the other client idle, each of words 1 to
        63 follows the previous one by at most two edges
@@ -152,6 +154,10 @@ request was accepted.
        axi_rvalid come only with a transfer outstanding and are held with
        their response and data until accepted; every ready and valid is low
        during rst_cfg_n
+   * - AXI read data
+     - axi_rdata and axi_rresp keep the last read response in every clk_cfg
+       cycle with axi_rvalid low, and read 0 and OKAY from the second clk_cfg
+       edge of a rst_cfg_n until the next response
    * - AXI responses
      - OKAY with the model's value for listed registers, OKAY with no effect
        for writes to read-only registers, SLVERR with data 0 for unlisted
@@ -161,6 +167,15 @@ request was accepted.
        start, SINGLE taken from the START write, STATUS against the model,
        VALID_LO and VALID_HI bits that did not change in the read's window,
        table entries exactly
+
+The first-word bound of ``A + 9`` includes the cycle that the writer can cost
+in every case, because the bench does not decide whether the writer holds the
+first granule's bank at the access edge. A table write counts for any segment,
+since it holds the port at the lookup, and a write dropped by rst_acq_n still
+counts. At increment 2 with the writer on the first granule's bank at
+``A + 5`` the writer reaches the second granule's bank at ``A + 7``, so a
+splitter that offers only one granule read at ``A + 3`` loses a second cycle
+there and is caught by this bound with a non-zero phase.
 
 Runs
 ----
@@ -213,7 +228,8 @@ that their figures are always printed.
        from -2 to 4, phases 0 and 5, on each client and on both at once,
        first without gaps and then with random gaps in cap_valid; without
        gaps every granule at ``d`` of 1 to 4, and at ``d`` of 0 with one
-       client, must be judged with one outcome
+       client, must be judged with one outcome; then increment 2 at ``d``
+       from 0 to 2 and phases 0, 3 and 6, one client at a time
      - R13
    * - ``+test=axi``
      - reset values, byte strobes, byte addresses, unlisted addresses,

@@ -27,6 +27,7 @@ module amr_client #(
   localparam int SLOTS = 64;
   localparam int H = LOOKUP_MAX;
   localparam int LATENCY_LIMIT = 12;
+  localparam int LATENCY_NOMINAL = 8;
   localparam int WINDOW = 800;
   localparam int EARLY_WORDS = 64;
 
@@ -363,6 +364,25 @@ module amr_client #(
     end
   endfunction
 
+  // The nominal first word grows by one cycle for each of a non-zero phase, the writer on the first
+  // granule's bank and a table write at the lookup. The writer's cycle is always allowed.
+  function automatic int first_word_allowance(int slot);
+    longint accepted;
+    int allowance;
+    bit phased;
+    accepted = slot_accept[slot];
+    phased = 1'b0;
+    for (int h = 0; h < slot_hypotheses[slot]; h++)
+      if (slot_phase[slot][h] != 0)
+        phased = 1'b1;
+    allowance = LATENCY_NOMINAL + 1;
+    if (phased)
+      allowance++;
+    if (table_written(accepted + 1, accepted + 2))
+      allowance++;
+    return allowance;
+  endfunction
+
   // judge one new word of the head request, presented after edge x
   function automatic void check_word(longint x, logic [63:0] value, logic value_last);
     int slot;
@@ -427,6 +447,9 @@ module amr_client #(
       if (ready_low_edge < accepted && other_busy_edge < accepted) begin
         if (x - accepted > LATENCY_LIMIT)
           error($sformatf("%s first word after %0d cycles", describe(slot), x - accepted));
+        else if (!slot_any_invalid[slot] && x - accepted > first_word_allowance(slot))
+          error($sformatf("%s first word after %0d cycles, %0d allowed", describe(slot), x - accepted,
+                          first_word_allowance(slot)));
         if (x - accepted > latency_max)
           latency_max = int'(x - accepted);
         if (stopped_edge < accepted && x - accepted > latency_running_max)

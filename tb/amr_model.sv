@@ -11,6 +11,7 @@ package amr_model_pkg;
   localparam int LOOKUP_MAX = 4;
   localparam int TABLE_WRITE_DELAY = 3;
   localparam int WRITER_LOG = 16384;
+  localparam int TABLE_WRITE_LOG = 8;
 
   typedef struct {
     int segment;
@@ -76,6 +77,10 @@ package amr_model_pkg;
   longint table_edge [SEGMENT_MAX][TABLE_LOG];
   int table_head [SEGMENT_MAX];
   int table_count [SEGMENT_MAX];
+
+  // edges of the latest table writes by the ring control, any segment
+  longint table_write_edge [TABLE_WRITE_LOG];
+  int table_write_head;
 
   // status as a log of changes
   bit status_running [STATUS_LOG];
@@ -143,6 +148,9 @@ package amr_model_pkg;
       table_entry[s][0] = '0;
       table_edge[s][0] = 0;
     end
+    for (int i = 0; i < TABLE_WRITE_LOG; i++)
+      table_write_edge[i] = -1;
+    table_write_head = 0;
     status_head = 0;
     status_count = 0;
     reset_configuration();
@@ -299,6 +307,8 @@ package amr_model_pkg;
     entry[18:16] = 3'(start_offset);
     entry[63:24] = 40'(trigger_time);
     log_table(segment, clock_edge + TABLE_WRITE_DELAY, 1'b1, entry);
+    table_write_head = (table_write_head + 1) % TABLE_WRITE_LOG;
+    table_write_edge[table_write_head] = clock_edge + TABLE_WRITE_DELAY;
     records++;
     if (segment == segment_count() - 1 && single) begin
       running = 1'b0;
@@ -420,6 +430,14 @@ package amr_model_pkg;
       count++;
     end
     return count;
+  endfunction
+
+  // A write dropped by rst_acq_n stays in this log, which only widens the latency allowance.
+  function automatic bit table_written(longint first_edge, longint last_edge);
+    for (int i = 0; i < TABLE_WRITE_LOG; i++)
+      if (table_write_edge[i] >= first_edge && table_write_edge[i] <= last_edge)
+        return 1'b1;
+    return 1'b0;
   endfunction
 
   function automatic bit valid_stable(int s, longint first_edge, longint last_edge, output bit value);

@@ -288,6 +288,9 @@ module amr_tb;
   logic axi_rvalid_held;
   logic [31:0] axi_rdata_held;
   logic [1:0] axi_rresp_held;
+  logic [31:0] axi_rdata_last;
+  logic [1:0] axi_rresp_last;
+  int cfg_reset_edges;
   bit axi_write_taken;
   int axi_writes_open;
   int axi_reads_open;
@@ -299,6 +302,14 @@ module amr_tb;
           error($sformatf("AXI ready during rst_cfg_n: aw %b w %b ar %b", axi_awready, axi_wready, axi_arready));
         if (axi_bvalid !== 1'b0 || axi_rvalid !== 1'b0)
           error($sformatf("AXI response during rst_cfg_n: b %b r %b", axi_bvalid, axi_rvalid));
+
+        // read data registers, cleared by the first clk_cfg edge inside the reset
+        cfg_reset_edges++;
+        if (cfg_reset_edges >= 2 && (axi_rdata !== '0 || axi_rresp !== OKAY))
+          error($sformatf("read data %h response %b during rst_cfg_n", axi_rdata, axi_rresp));
+        axi_rdata_last = '0;
+        axi_rresp_last = OKAY;
+
         axi_bvalid_held = 1'b0;
         axi_rvalid_held = 1'b0;
         axi_write_taken = 1'b0;
@@ -321,6 +332,17 @@ module amr_tb;
           error("axi_bvalid with no write accepted");
         if (axi_rvalid === 1'b1 && axi_reads_open == 0)
           error("axi_rvalid with no read accepted");
+
+        // read data registers hold the last response while axi_rvalid is low
+        cfg_reset_edges = 0;
+        if (axi_rvalid === 1'b1) begin
+          axi_rdata_last = axi_rdata;
+          axi_rresp_last = axi_rresp;
+        end else if (axi_rdata !== axi_rdata_last || axi_rresp !== axi_rresp_last) begin
+          error($sformatf("read data %h response %b with axi_rvalid low, last response %h %b", axi_rdata,
+                          axi_rresp, axi_rdata_last, axi_rresp_last));
+        end
+
         axi_write_taken = axi_awvalid && axi_wvalid && axi_awready === 1'b1 && axi_wready === 1'b1;
         if (axi_write_taken)
           axi_writes_open++;
@@ -1339,6 +1361,31 @@ module amr_tb;
       end
     end
     gap_permille = 0;
+
+    // Increment 2 with the writer on the first granule's bank at A + 5, one client at a time. The
+    // writer then reaches the second granule's bank two edges later, so a splitter that forms the
+    // second read late loses a second cycle and misses the first-word bound.
+    for (int distance = 0; distance <= 2; distance++) begin
+      for (int phase = 0; phase < 8; phase += 3) begin
+        for (int who = 0; who < 2; who++) begin
+          longint accept_at;
+          longint base_edge;
+          int address;
+          wait_idle();
+          @(negedge clk_acq);
+          base_edge = cycle;
+          accept_at = base_edge + 8;
+          address = (pointer + int'(accept_at + 4 - distance - base_edge)) % GRANULES;
+          if (who == 0)
+            client0.push(0, offset_to(0, address, phase), 48, 2, accept_at - 1);
+          else
+            client1.push(0, offset_to(0, address, phase), 48, 2, accept_at - 1);
+          wait_idle();
+          if (who == 0 && client0.accept_edge != accept_at || who == 1 && client1.accept_edge != accept_at)
+            error($sformatf("rd%0d increment 2 request accepted late, planned %0d", who, accept_at));
+        end
+      end
+    end
   endtask
 
   // writes of all ones to the read-only registers, then the state must be unchanged
@@ -1975,6 +2022,9 @@ module amr_tb;
     axi_write_taken = 1'b0;
     axi_writes_open = 0;
     axi_reads_open = 0;
+    axi_rdata_last = '0;
+    axi_rresp_last = OKAY;
+    cfg_reset_edges = 0;
     figure_latency_due = test_name == "workload" || test_name == "latency";
     initial_reset();
 
