@@ -1,0 +1,113 @@
+FLOW_HOME ?= /opt/orfs/flow
+override NUM_CORES := 4
+
+WORK := $(CURDIR)/build/amr
+RESULTS := $(WORK)/results
+REPORTS := $(WORK)/reports
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(WORK) RESULTS_DIR=$(RESULTS) LOG_DIR=$(WORK)/logs REPORTS_DIR=$(REPORTS) \
+	OBJECTS_DIR=$(WORK)/objects NUM_CORES=$(NUM_CORES)
+RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)
+
+.PHONY: liberty synth floorplan global_place place cts route final check_floorplan check_floorplan_fault \
+	early ci model clean
+
+# The kit's SRAM views give A_DOUT a max_capacitance of 6.4e-14 under a picofarad unit, which stops
+# repair_design (RSZ-0169). The flow reads copies that carry the table's own limit, 0.064 pF.
+KIT_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+MACRO_LIBS := $(foreach macro,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist,\
+	$(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C,$(WORK)/lib/$(macro)_$(corner).lib))
+
+$(WORK)/lib/%.lib: $(KIT_LIB)/%.lib
+	mkdir -p $(@D)
+	sed 's/max_capacitance *: *"6.4e-14"/max_capacitance : 0.064/' $< > $@
+
+liberty: $(MACRO_LIBS)
+
+# stages
+synth: liberty
+	$(ORFS) synth
+	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.v
+	awk -f scripts/cell_counts.awk $(REPORTS)/synth_stat.txt | tee $(REPORTS)/synth_counts.txt
+
+floorplan: synth
+	$(ORFS) floorplan
+
+global_place: floorplan
+	$(ORFS) $(RESULTS)/3_3_place_gp.odb
+	AMR_CHECK_ODB=3_3_place_gp.odb AMR_MODE=func $(RUN)/flow/check_setup.tcl RUN_LOG_NAME_STEM=3_3_check_func
+	AMR_CHECK_ODB=3_3_place_gp.odb AMR_MODE=shift $(RUN)/flow/check_setup.tcl RUN_LOG_NAME_STEM=3_3_check_shift
+	AMR_CHECK_ODB=3_3_place_gp.odb $(RUN)/flow/report_paths.tcl RUN_LOG_NAME_STEM=3_3_paths
+
+place: global_place
+	$(ORFS) place
+	AMR_CHECK_ODB=3_place.odb $(RUN)/flow/report_paths.tcl RUN_LOG_NAME_STEM=3_5_paths
+
+cts: place
+	$(ORFS) cts
+	AMR_CHECK_ODB=4_cts.odb AMR_PROPAGATED=1 $(RUN)/flow/report_paths.tcl RUN_LOG_NAME_STEM=4_paths
+
+route: cts
+	$(ORFS) route
+
+final: route
+	$(ORFS) finish
+
+# floorplan and scan targets on the placed design
+CHECK_ODB ?= 3_3_place_gp.odb
+CHECK = AMR_CHECK_ODB=$(CHECK_ODB) $(RUN)/scripts/check_floorplan.tcl
+
+check_floorplan:
+	$(CHECK) RUN_LOG_NAME_STEM=check_floorplan
+
+# The same check on a copy with planted faults must fail, and name each fault.
+check_floorplan_fault:
+	! AMR_FAULT=$(CURDIR)/tests/cases/floorplan_fault.tcl $(CHECK) RUN_LOG_NAME_STEM=check_floorplan_fault
+	grep -q 'FAIL macros: .*bank.2.* is MX, expected R0' $(WORK)/logs/check_floorplan_fault.log
+	grep -q 'FAIL pins: cap_valid is off its place on the north edge' $(WORK)/logs/check_floorplan_fault.log
+	grep -q 'FAIL scan: chain 7 holds .* clocked by clk_acq' $(WORK)/logs/check_floorplan_fault.log
+	grep -q 'FAIL layers: the design routes on Metal2 to TopMetal2' $(WORK)/logs/check_floorplan_fault.log
+
+early: global_place
+	signoff run signoff/amr.toml --early $(RESULTS)/3_3_place_gp.odb
+
+ci:
+	signoff run signoff/amr.toml --only lock,design,bench
+	$(MAKE) global_place
+	$(MAKE) check_floorplan check_floorplan_fault
+	$(MAKE) early
+
+model:
+	$(MAKE) -C model
+
+clean:
+	rm -rf $(WORK)
+
+# scan shift and four-state checks
+.PHONY: scan_shift scan_shift_fault xcheck xcheck_fault
+
+SCAN_ODB ?= $(RESULTS)/3_place.odb
+SCAN_CHAINS = $(REPORTS)/scan_chains.txt
+
+scan_shift:
+	scripts/scan_shift $(SCAN_ODB) $(SCAN_CHAINS) build/checks/scan_shift
+
+# Chain 5 with two scan inputs swapped must fail, and no other chain.
+scan_shift_fault:
+	! AMR_FAULT=$(CURDIR)/tests/cases/scan_shift_fault.tcl scripts/scan_shift $(SCAN_ODB) $(SCAN_CHAINS) build/checks/scan_shift_fault
+	grep -q '^FAIL chain 5:' build/checks/scan_shift_fault/sim.log
+	test $$(grep -c '^PASS chain' build/checks/scan_shift_fault/sim.log) -eq 7
+
+xcheck:
+	scripts/xcheck . build/checks/xcheck
+
+# The RTL copy's rd0_valid and rd1_valid register has no reset, and the check must name both outputs.
+xcheck_fault:
+	rm -rf build/checks/xcheck_fault_source
+	mkdir -p build/checks/xcheck_fault_source
+	cp -r design.json rtl build/checks/xcheck_fault_source
+	patch -s -p1 -d build/checks/xcheck_fault_source < tests/cases/xcheck_fault.patch
+	! scripts/xcheck build/checks/xcheck_fault_source build/checks/xcheck_fault
+	grep -q '^FAIL rd0_valid unknown' build/checks/xcheck_fault/sim.log
+	grep -q '^FAIL rd1_valid unknown' build/checks/xcheck_fault/sim.log

@@ -1,0 +1,80 @@
+export DESIGN_NAME = amr
+export DESIGN_NICKNAME = amr
+export PLATFORM = ihp-sg13g2
+
+export AMR_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+AMR_FLOW = $(AMR_ROOT)/flow
+
+BANK_MACRO = RM_IHPSG13_1P_512x64_c2_bm_bist
+TABLE_MACRO = RM_IHPSG13_1P_64x64_c2_bm_bist
+
+# libraries
+# The SRAM views are run-time copies with a corrected A_DOUT max_capacitance, made by the Makefile.
+export AMR_LIB_DIR ?= $(WORK_HOME)/lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(BANK_MACRO).lef $(PLATFORM_DIR)/lef/$(TABLE_MACRO).lef
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(BANK_MACRO).gds $(PLATFORM_DIR)/gds/$(TABLE_MACRO).gds
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(AMR_LIB_DIR)/$(BANK_MACRO)_slow_1p08V_125C.lib \
+                        $(AMR_LIB_DIR)/$(TABLE_MACRO)_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(AMR_LIB_DIR)/$(BANK_MACRO)_fast_1p32V_m55C.lib \
+                        $(AMR_LIB_DIR)/$(TABLE_MACRO)_fast_1p32V_m55C.lib
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                       $(AMR_LIB_DIR)/$(BANK_MACRO)_typ_1p20V_25C.lib \
+                       $(AMR_LIB_DIR)/$(TABLE_MACRO)_typ_1p20V_25C.lib
+export LIB_FILES = $(SLOW_LIB_FILES)
+export CORNERS = slow fast
+
+# a FOOTPRINT_TCL would otherwise make the platform load its pad views
+export LOAD_ADDITIONAL_FILES = 0
+
+# sg13g2_slgcp_1 is the clock gate that the RTL instantiates, so it leaves the platform's list
+override export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+
+# synthesis
+export VERILOG_FILES ?= $(addprefix $(AMR_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(AMR_ROOT)/design.json))
+export SYNTH_SCRIPT = $(AMR_FLOW)/synth.tcl
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(AMR_FLOW)/flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 8510
+
+# floorplan
+export AMR_UTILIZATION = 52
+export AMR_ASPECT_RATIO = 3.5
+export AMR_CORE_MARGIN = 7.68 7.56
+export AMR_HALO = 4.0
+export AMR_MOUTH_DEPTH = 10.0
+export PRE_FLOORPLAN_TCL = $(AMR_FLOW)/outline.tcl
+export MAKE_TRACKS = $(AMR_FLOW)/tracks.tcl
+export FASTROUTE_TCL = $(AMR_FLOW)/layers.tcl
+export FOOTPRINT_TCL = $(AMR_FLOW)/pins.tcl
+# outline.tcl has already removed the synthesis buffers, and this skips the floorplan's repair_timing
+export REMOVE_ABC_BUFFERS = 1
+export MACRO_PLACEMENT_TCL = $(AMR_FLOW)/macros.tcl
+export TAPCELL_TCL = $(AMR_FLOW)/rows.tcl
+export PDN_TCL = $(AMR_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(AMR_FLOW)/check_grid.tcl
+
+# placement
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(AMR_FLOW)/scan_stitch.tcl
+export AMR_SYNC_FIRST_STAGE = *stage_1*
+
+# clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export AMR_SDC_FILE = $(SDC_FILE)
+export POST_CTS_TCL = $(AMR_FLOW)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.05
+export TNS_END_PERCENT = 100
+
+# routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(AMR_FLOW)/layers.tcl
+
+# finishing
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

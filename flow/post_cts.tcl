@@ -1,0 +1,13 @@
+# Port budgets count from the built tree's mean arrival, so the constraints are read again before timing repair.
+set ::clock_tree_built 1
+read_sdc $::env(AMR_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
