@@ -70,13 +70,16 @@ check_floorplan_fault:
 	grep -q 'FAIL layers: the design routes on Metal2 to TopMetal2' $(WORK)/logs/check_floorplan_fault.log
 
 early: global_place
-	signoff run signoff/amr.toml --early $(RESULTS)/3_3_place_gp.odb
+	signoff run signoff/amr.toml --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/early
 
+# CI: function and mutants, the flow through global placement with its checks, and the early sign-off
 ci:
-	signoff run signoff/amr.toml --only lock,design,bench
+	signoff run signoff/amr.toml --only lock,design,bench,mutants --out build/signoff/ci_function -j 4
 	$(MAKE) global_place
 	$(MAKE) check_floorplan check_floorplan_fault
 	$(MAKE) early
+	$(MAKE) xcheck xcheck_fault
+	$(MAKE) scan_shift scan_shift_fault SCAN_ODB=$(RESULTS)/3_3_place_gp.odb
 
 model:
 	$(MAKE) -C model
@@ -111,3 +114,17 @@ xcheck_fault:
 	! scripts/xcheck build/checks/xcheck_fault_source build/checks/xcheck_fault
 	grep -q '^FAIL rd0_valid unknown' build/checks/xcheck_fault/sim.log
 	grep -q '^FAIL rd1_valid unknown' build/checks/xcheck_fault/sim.log
+
+# layout picture and cell count of a stage's database
+.PHONY: picture cells
+PICTURE_ODB ?= $(RESULTS)/3_place.odb
+
+picture:
+	mkdir -p build/pictures
+	echo "read_db $(PICTURE_ODB)" > build/pictures/write_def.tcl
+	echo "write_def build/pictures/layout.def" >> build/pictures/write_def.tcl
+	openroad -no_splash -exit build/pictures/write_def.tcl
+	$(PYTHON_EXE) scripts/layout_png.py build/pictures/layout.def build/pictures/layout.png
+
+cells:
+	AMR_ODB=$(PICTURE_ODB) openroad -no_splash -exit scripts/cells_as_placed.tcl

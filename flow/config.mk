@@ -59,7 +59,7 @@ export POST_PDN_TCL = $(AMR_FLOW)/check_grid.tcl
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(AMR_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(AMR_FLOW)/post_global_place.tcl
 export AMR_SYNC_FIRST_STAGE = *stage_1*
 
 # clock tree

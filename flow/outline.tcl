@@ -18,12 +18,12 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr {$cell_area + $area}]
 
-  # the floorplan gives every tie load its own tie cell
+  # placement ends with a tie cell for every eight tied pins
   if {[$master getName] in {sg13g2_tiehi sg13g2_tielo}} {
     foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
         set loads [expr {[llength [[$iterm getNet] getITerms]] - 1}]
-        set cell_area [expr {$cell_area + ($loads - 1) * $area}]
+        set cell_area [expr {$cell_area + (($loads + 7) / 8 - 1) * $area}]
       }
     }
   }

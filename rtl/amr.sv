@@ -1,7 +1,7 @@
 `default_nettype none
 
 module amr #(
-  parameter int REORDER_DEPTH = 16
+  parameter int REORDER_DEPTH = 24
 ) (
   input  logic        clk_acq,
   input  logic        rst_acq_n,

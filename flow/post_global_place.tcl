@@ -1,0 +1,2 @@
+source $::env(AMR_ROOT)/flow/scan_stitch.tcl
+source $::env(AMR_ROOT)/flow/ties.tcl
