@@ -1,5 +1,6 @@
 FLOW_HOME ?= /opt/orfs/flow
 override NUM_CORES := 4
+PYTHON_EXE ?= /opt/eda/bin/python3
 
 WORK := $(CURDIR)/build/amr
 RESULTS := $(WORK)/results
