@@ -403,8 +403,11 @@ The macros block Metal1 to Metal4 and Metal5 runs east and west, so no
 signal crosses a bank from north to south. North and south pins enter
 through the central gap only. The write bus and the return buses run east
 and west along the channel on Metal3 and Metal5. The return crossbar is
-distributed: at each column the bank output registers feed one AND-OR stage
-for each client, and the client buses meet at the center.
+distributed: at each column a 2:1 multiplexer for each client picks the
+north or south bank output register, and a 4:1 multiplexer for each client
+at the center picks the column. The selects are binary so that synthesis
+covers them with multiplexer cells rather than the four-input AOI cells that
+the late kit update bans.
 
 ::
 
@@ -638,7 +641,9 @@ from 8 to 24 after trial synthesis. Each step of 8 entries adds 1,024 data
 flip-flops over the two clients. REORDER_DEPTH is set at the first synthesis
 to the value that brings the count nearest to 31,000, and never below the
 depth that the readout rate needs. Below 16 entries contiguous readout may
-fall to seven granules in eight cycles.
+fall to seven granules in eight cycles. The first synthesis placed well
+below the estimate at 16 entries, so REORDER_DEPTH is 24, the nearest legal
+value (runs/synthesis.rst).
 
 The ``cells`` key of the limits is 62,000. It is the size check's ceiling,
 set at twice the estimate because synthesis settings alone move the count by

@@ -343,7 +343,7 @@ the previous request's last word. rdN_req_ready rises at the edge at which
 the last zero word enters the output register, directly or from the skid
 register (zero_done).
 
-REORDER_DEPTH is the number of entries per client (default 16, legal 8 to
+REORDER_DEPTH is the number of entries per client (default 24, legal 8 to
 24). Tags are ``ceil(log2(REORDER_DEPTH))`` bits wide.
 
 Select structures
