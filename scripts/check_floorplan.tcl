@@ -29,13 +29,24 @@ if {abs($aspect / $::env(AMR_ASPECT_RATIO) - 1) > 0.01} {
   fail "outline: aspect ratio [format %.3f $aspect], expected $::env(AMR_ASPECT_RATIO)"
 }
 
-# Utilization counts cells and macros on the netlist that entered placement, before placement buffered it.
+# Utilization counts cells and macros on the netlist that entered placement, before placement buffered it,
+# with one tie cell for every eight tied pins as placement leaves them.
 set start_db [odb::dbDatabase_create]
 odb::read_db $start_db $::env(RESULTS_DIR)/2_floorplan.odb
 set area 0.0
+set tie_pins {}
 foreach inst [[[$start_db getChip] getBlock] getInsts] {
   set master [$inst getMaster]
-  set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  set cell_area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master getName] in {sg13g2_tiehi sg13g2_tielo}} {
+    dict incr tie_pins [$master getName]
+    dict set tie_area [$master getName] $cell_area
+    continue
+  }
+  set area [expr {$area + $cell_area}]
+}
+dict for {name pins} $tie_pins {
+  set area [expr {$area + ($pins + 7) / 8 * [dict get $tie_area $name]}]
 }
 set utilization [expr {100.0 * $area / ($width * $height)}]
 set narrowest [row_width {*}[lindex $::bank_gaps end]]
