@@ -52,7 +52,7 @@ proc share_ties {block master_name pin_name fanout band_height} {
     set group [lrange $ordered $first [expr {$first + $fanout - 1}]]
     set name "tie_${pin_name}_$count"
     set inst [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block "${name}_net"]
     [$inst findITerm $pin_name] connect $net
     set sum_x 0
     set sum_y 0
