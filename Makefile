@@ -130,3 +130,8 @@ picture:
 
 cells:
 	AMR_ODB=$(PICTURE_ODB) openroad -no_splash -exit scripts/cells_as_placed.tcl
+
+# feed points of the static IR drop, from the floorplan's grid
+.PHONY: feed_points
+feed_points:
+	AMR_ODB=$(RESULTS)/2_floorplan.odb AMR_FEED_POINTS=signoff/power_sources.toml openroad -no_splash -exit scripts/feed_points.tcl

@@ -1,4 +1,4 @@
-include = "signoff/amr.limits.toml"
+include = ["signoff/amr.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 related_clocks = [["clk_acq", "clk_cfg"]]
