@@ -135,3 +135,14 @@ cells:
 .PHONY: feed_points
 feed_points:
 	AMR_ODB=$(RESULTS)/2_floorplan.odb AMR_FEED_POINTS=signoff/power_sources.toml openroad -no_splash -exit scripts/feed_points.tcl
+
+# whole sign-off of the routed design, then the project's own checks; every step runs, and any failure fails the target
+.PHONY: signoff
+signoff: final
+	status=0; \
+	signoff run signoff/amr.toml --out build/signoff/amr -j 8 || status=1; \
+	$(MAKE) check_floorplan CHECK_ODB=6_final.odb || status=1; \
+	$(MAKE) scan_shift SCAN_ODB=$(RESULTS)/6_final.odb || status=1; \
+	$(MAKE) xcheck || status=1; \
+	$(MAKE) cells PICTURE_ODB=$(RESULTS)/6_final.odb || status=1; \
+	exit $$status
