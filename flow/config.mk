@@ -55,6 +55,15 @@ export TAPCELL_TCL = $(AMR_FLOW)/rows.tcl
 export PDN_TCL = $(AMR_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(AMR_FLOW)/check_grid.tcl
 
+# parasitics and repair
+# The platform allows only resizes within one cell footprint, which left weak drivers on long nets
+# (slews up to 3.8 ns in the first routed run), so any drive strength may be chosen.
+export LAYER_PARASITICS_FILE = $(AMR_FLOW)/set_rc.tcl
+override export MATCH_CELL_FOOTPRINT = 0
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+export SETUP_SLACK_MARGIN = 0.1
+
 # placement
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1

@@ -1,0 +1,310 @@
+Protocol models
+===============
+
+The ordering and replay rules of the read path are checked by two Murphi
+models, which rumur compiles into explicit-state verifiers. The message model
+(``model/messages.m``) follows the messages between the units of the read
+path with no notion of time. The pipeline model (``model/read_pipeline.m``)
+follows the read path one clk_acq edge per rule, with the write-pipeline
+bypass and the reorder table. Both run at the smallest size at which the two
+clients and the writer meet on one bank.
+
+Both are run by::
+
+   make model
+
+which calls ``make -C model``. Each ``*.m`` file is compiled with
+``rumur --threads 4`` and ``cc -O2 -mcx16 -lpthread`` into its own verifier
+in ``build/model/``, next to its log. A model fails when its verifier reports
+an error, when the log holds no verdict, or when it runs for more than 600 s.
+Every model is run, one result line is printed per model, and the make fails
+if any line reads FAIL. The models are not part of CI.
+
+Message model
+-------------
+
+Units and messages
+~~~~~~~~~~~~~~~~~~
+
+Each client has a splitter, a reorder buffer with its merger, and a sink
+that takes the output words. The segment table, the bank arbiter and the
+banks serve both clients. A message that its receiver does not expect in its
+present state is an error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Message
+     - From, to
+     - Expected when
+   * - request
+     - client, splitter
+     - rdN_req_ready is high, which the model requires to imply an idle
+       splitter
+   * - lookup and table answer
+     - splitter, segment table, splitter
+     - the splitter is waiting for its lookup, and only one lookup per
+       splitter is outstanding
+   * - allocation
+     - splitter, reorder buffer
+     - the entry at the allocation pointer is free
+   * - offer and grant
+     - splitter, arbiter, splitter
+     - slot 0 holds the oldest waiting read, slot 1 the next one on another
+       bank, and slot 1 is not offered once it has been read ahead
+   * - granule read
+     - arbiter, bank
+     - no read with the same client and tag is in flight
+   * - return from the bank or the write pipeline
+     - bank or splitter, reorder buffer
+     - the entry of the return's tag has a read outstanding, and the return
+       carries that entry's request and granule
+   * - zero request and zero done
+     - splitter, merger, splitter
+     - the splitter has an invalid-segment answer, every entry is free, and
+       zero done arrives only while the splitter waits for it
+   * - word
+     - merger, client
+     - the word belongs to the oldest open request and follows the previous
+       word
+
+The arbiter cycle is one rule. In it the writer takes a bank or none, and the
+two clients are granted by the rules of the bank arbiter: writer first, slot
+0 offers before slot 1 offers, an overdue slot 0 before the priority client,
+at most one grant per client, and the priority passing on after the priority
+client is granted. Every other message is delivered on its own, in any
+order, so returns reach the reorder buffer in any order and at any delay.
+
+Size
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Model
+     - Design
+   * - clients
+     - 2
+     - 2
+   * - banks
+     - 2
+     - 8
+   * - reorder entries per client (DEPTH)
+     - 2
+     - REORDER_DEPTH, 16
+   * - backlog limit for rdN_req_ready (BACKLOG)
+     - 2 entries in use
+     - 10 entries in use
+   * - request length
+     - 1 or 2 words, 1 to 3 granules
+     - 1 to 4,096 words
+   * - open requests per client
+     - client 0: 2, client 1: 1
+     - not limited
+   * - writer
+     - keeps a bank for up to 2 arbiter cycles, then leaves it free for at
+       least 2
+     - takes each bank one cycle in eight
+
+A request has a length of 1 or 2 words and a phase of zero or not. A request
+with phase zero reads its granules from one bank, and one with a non-zero
+phase reads one more granule than it has words, on alternating banks. Client
+1 sends requests of at most two granules. The table answer is valid or
+invalid at each lookup, and the ring control may take the table port in any
+cycle, but not twice in a row while a lookup waits.
+
+Checks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - Check in the model
+   * - expected messages
+     - an assertion at each receiver, as in the table above
+   * - ownership
+     - invariant "tag owned by one read": an entry waits for data exactly
+       when one offer slot or one read in flight holds its tag, and no tag is
+       held twice. Invariant "entries in use lie between head and
+       allocation".
+   * - data
+     - a return carries the request and granule of the entry it fills, a
+       word with a non-zero phase joins two consecutive granules of one
+       request, and a word is zero exactly when its request found an invalid
+       segment
+   * - order
+     - words leave in request order, in word order, and rdN_last is high
+       exactly on the final word of each request
+   * - rdN_req_ready
+     - invariant "ready only with an idle splitter", so no request waits in
+       front of the splitter
+   * - deadlock
+     - rumur's deadlock detection: every reachable state has a move to
+       another state
+   * - starvation at the banks
+     - an offered oldest read goes at most 4 arbiter cycles without a grant
+
+Every unit other than the arbiter moves a message or a word forward in each
+of its rules. Together with the bound on the arbiter and the rule that the
+ring control cannot take the table port twice while a lookup waits, the
+deadlock check means that every accepted request completes once the client
+takes its words and every pending message is eventually delivered. A rumur
+``liveness`` property would state this directly, but its proof step does not
+finish within the time limit at this size, so it is not used.
+
+What the model leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Time. Latency, the pipeline stages, the stream slack of words 1 to 3 and
+  the first-word limit of 12 cycles are left to the pipeline model and the
+  testbench.
+* Data values and the bypass window. A return from the write pipeline differs
+  from a bank return only in its route. Whether a read sees the newest write
+  is checked by the pipeline model.
+* Pairs. The splitter forms one granule per step, while the RTL forms the
+  first two granules of a request at one edge.
+* Segment arithmetic (offset, increment, base and segment count), the AXI
+  readback at the table port, resets and a start during a request.
+* Requests of more than two words, a third open request on client 0 and a
+  second one on client 1. A request with phase zero always stays on one bank
+  and one with a non-zero phase always alternates, so the other two
+  combinations are not modelled.
+
+Decisions
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Decision
+   * - Request numbering
+     - Requests are numbered from the oldest open request of the client,
+       and every number moves down when that request completes, so states
+       that differ only in the count of past requests are merged.
+   * - In-flight reads
+     - A read in flight is kept under its client and tag. A second read with
+       the same tag while one is in flight is an error when it is granted.
+   * - Backlog
+     - The RTL waits at 10 of 16 entries. With 2 entries the model waits
+       while both are in use, which keeps the wait reachable.
+   * - Writer
+     - With two banks, a writer that could return to a bank after one free
+       cycle would hold that bank two cycles in three, far from the real
+       one in eight (see Findings). The model requires two free cycles
+       after each hold.
+   * - Idle fields
+     - Fields without meaning in the present state are undefined, among
+       them the splitter's request once it is idle, the serial number once
+       its last read is granted, free entries, empty slots and empty
+       registers.
+
+Findings
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 35 25
+
+   * - Counterexample
+     - Outcome
+     - Testbench case
+   * - Client 0 reads a granule, and its last read is granted, so
+       rdN_req_ready rises while the return is still in flight. The next
+       request finds an invalid segment, and the return arrives while the
+       splitter holds the zero request.
+     - Correct behaviour. The merger takes the zero request only when every
+       entry is free, so the zeros follow the earlier words. The model's
+       own assertion was wrong and was removed.
+     - a request to an invalid segment accepted directly after a valid
+       request, with rdN_ready high and with it held low
+   * - Both clients read bank 0. The writer takes bank 0, returns to it
+       after one free cycle, and repeats. In each free cycle client 1 has an
+       overdue read on bank 0 (read ahead while the writer held its bank),
+       which wins although client 0 holds the priority, and the priority
+       does not pass because client 0 is not granted. Client 0's oldest read
+       is never granted.
+     - No change to the design. The overdue rule does not move the priority,
+       so the fairness of the arbiter depends on the writer leaving a bank
+       free for at least two cycles after it writes, which the real writer
+       does (seven cycles). The model's writer was limited accordingly.
+     - both clients reading one bank while capture runs, with the grant
+       wait of each client's oldest read recorded
+   * - With that writer, client 0's oldest read on bank 0 loses one cycle to
+       client 1 under the priority, two to the writer, and one more to an
+       overdue read of client 1.
+     - The bound is 4 cycles without a grant. The verifier fails when the
+       limit is set to 3 and passes at 4.
+     - as above
+
+Pipeline model
+--------------
+
+The pipeline model advances the whole read path of client 0 by one clk_acq
+edge in each rule, from the request register through the table lookup, the
+offer slots, the grant, the bank access, the bank output register with the
+write-pipeline bypass and the reorder entries to the output and skid
+registers. Client 1 is abstract: at each edge it may claim any bank that the
+writer leaves and ask for the table port, and where it meets client 0 it may
+go first, but not twice in a row while client 0 waits. Granule addresses are
+counted from the write pointer, and sample data is reduced to whether a read
+returns the newest granule accepted at its address.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Model
+   * - banks, rows
+     - 2 banks, 4 granules
+   * - reorder entries
+     - 2
+   * - request length
+     - 1 or 2 words, phase zero or not, increment 1 or 2
+   * - clients
+     - client 0 in full, client 1 abstract
+
+It checks that no read meets another read or the writer on one bank, that a
+read never returns a stale granule, that entries are not reused, that words
+leave in order with rdN_last on the final word, that the first word is
+presented within 12 edges with client 1 idle, that an offered read goes
+at most 3 edges without a grant, and that a client holding work moves a word
+within 14 edges.
+
+.. note::
+
+   Place for the pipeline model's own account: what it leaves out, what
+   had to be decided, and its counterexamples. Its figures under Results
+   were read from a run of ``make model`` and must be replaced when the
+   model changes.
+
+Results
+-------
+
+The results below come from ``make model`` with 4 threads per verifier.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Time
+     - Result
+   * - messages
+     - 20,560,192
+     - 240 s
+     - PASS
+   * - read_pipeline
+     - 4,949,244
+     - 101 s
+     - PASS
+   * - read_messages
+     - 1,539,469
+     - 5 s
+     - PASS
+
+The pipeline figures belong to the file as it stood at that run. The model
+``read_messages.m`` (one client with three banks and three reorder entries)
+is run by the same make target and is not described in this document.
