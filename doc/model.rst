@@ -246,11 +246,19 @@ The pipeline model advances the whole read path of client 0 by one clk_acq
 edge in each rule, from the request register through the table lookup, the
 offer slots, the grant, the bank access, the bank output register with the
 write-pipeline bypass and the reorder entries to the output and skid
-registers. Client 1 is abstract: at each edge it may claim any bank that the
-writer leaves and ask for the table port, and where it meets client 0 it may
-go first, but not twice in a row while client 0 waits. Granule addresses are
-counted from the write pointer, and sample data is reduced to whether a read
-returns the newest granule accepted at its address.
+registers. Client 0 follows the splitter, the bank arbiter and the merger as
+built: the two-slot offer queue with its overdue flag, allocation when a
+granule is formed, the input-register bypass, the held register and the
+slack on word 1, the skid register and the zero-word handshake.
+
+Client 1 is reduced to what client 0 can see of it: a bank claim on any
+edge, an overdue slot 0 that stays on its bank, a priority that passes to
+client 0 once client 1 has been granted while client 0 waits, and at most
+one table win while client 0 waits. The two clients are identical, so this
+covers every behaviour of a real client 1. Granule addresses are counted
+from the write pointer, and sample data is reduced to whether a read
+returns the newest granule accepted before its bank-access edge. That
+reduction is exact because the read path never computes on sample data.
 
 .. list-table::
    :header-rows: 1
@@ -262,23 +270,72 @@ returns the newest granule accepted at its address.
    * - reorder entries
      - 2
    * - request length
-     - 1 or 2 words, phase zero or not, increment 1 or 2
+     - 1 or 2 words, any phase, increment 1 or 2
    * - clients
-     - client 0 in full, client 1 abstract
+     - client 0 in full, client 1 reduced
+   * - writer
+     - never captures on three edges in a row
 
 It checks that no read meets another read or the writer on one bank, that a
-read never returns a stale granule, that entries are not reused, that words
-leave in order with rdN_last on the final word, that the first word is
-presented within 12 edges with client 1 idle, that an offered read goes
-at most 3 edges without a grant, and that a client holding work moves a word
-within 14 edges.
+read never returns a stale granule, that granule ``k`` is read no earlier
+than ``A + 4 + k`` and at ``A + 4 + k`` only in place of granule ``k - 1``
+(granule 0 no earlier than ``A + 5``), that entries are not reused and
+returns reach only entries that wait for them, that words leave in order
+with rdN_last on the final word, that the first word is presented by
+``A + 12`` with client 1 idle, that an offered slot 0 goes at most 3 edges
+without a grant, and that, with rdN_ready high and client 1 idle, at most
+12 edges pass without a word while client 0 has work. Each bound fails one
+step lower. Progress is checked as these bounded safety properties, because
+rumur's liveness proof ran at about 2,000 states per second against 11
+million states.
 
-.. note::
+The model reaches ``A + 12`` rather than the 11 of the plan because of its
+size: with 2 banks a single-bank request can lose its first two granules to
+the writer, and with 2 entries a back-to-back request finds both entries in
+use at ``A + 3``. Neither happens with 8 banks and 24 entries.
 
-   Place for the pipeline model's own account: what it leaves out, what
-   had to be decided, and its counterexamples. Its figures under Results
-   were read from a run of ``make model`` and must be replaced when the
-   model changes.
+The writer limit was needed to keep client 0 from starving, as in the
+message model: with a bank taken by the writer every other cycle, the
+overdue rule lets client 1 win without passing the priority. The real
+writer leaves each bank free for seven cycles in eight.
+
+Left out: segment and offset arithmetic, table contents and the timing of
+the valid flag, the AXI readback at the table port, resets, clk_cfg and a
+start during a request, the 10-entry backlog rule (out of reach with 2
+entries), the slack on words 2 and 3, and rates.
+
+Each check was seen to fail on a planted fault in a scratch copy: the
+bypass compare removed or moved to the write register ("stale granule
+returned"), the early-read window of ``A + 5 + k``, ready raised before the
+offer queue is empty, a write into a full skid register, the zero request
+taken before the entries are free, writer-first dropped, and a wrong tag.
+Two planted faults survive as expected, the urgency rule and the "other
+bank" condition on slot 1, because they cost only rate, which a safety
+model of this size does not measure.
+
+Message model at three banks
+----------------------------
+
+``model/read_messages.m`` is the message model for one client with three
+banks and three reorder entries. With two banks granule ``k + 2`` always
+shares the bank of granule ``k``, so the rule that slot 1 is not offered
+once it has been read ahead cannot be exercised there. At three banks a
+planted fault in that rule fails.
+
+Counterexamples for the bench
+-----------------------------
+
+The models suggest these bench cases: a read granted at the edge at which
+its granule is registered at the capture input, with capture idle before
+and with two captures in a row; an early read of granule 1 when client 1
+takes the bank of granule 0 at ``A + 4``; rdN_req_ready held low until the
+last grant while slot 0 is delayed; rdN_ready toggled until the skid
+register fills; an invalid-segment request accepted while the returns of
+the previous request are in flight; both clients reading one bank while
+capture runs, with the wait of each oldest read recorded; and the latency
+corner of a single-bank request with a non-zero phase, a table write at
+``A + 1`` and the writer on the first granule's bank (first word by
+``A + 11``).
 
 Results
 -------
@@ -305,6 +362,4 @@ The results below come from ``make model`` with 4 threads per verifier.
      - 5 s
      - PASS
 
-The pipeline figures belong to the file as it stood at that run. The model
-``read_messages.m`` (one client with three banks and three reorder entries)
-is run by the same make target and is not described in this document.
+The figures come from the files as committed.

@@ -1,0 +1,823 @@
+-- One rule is one clk_acq edge. The model keeps two banks of two rows, two
+-- reorder entries and requests of up to two words, the smallest size at
+-- which the writer and both clients meet on one bank and a granule is read
+-- ahead of its predecessor.
+
+-- Client 0 is modelled in full. Client 1 is reduced to its offers at the
+-- bank arbiter, which are free on every edge except that an overdue slot 0
+-- stays on its bank, and to its table lookups, which may go first at most
+-- once while client 0 waits, as the rotating priority allows. This covers
+-- every behaviour of a real splitter, and the clients are identical, so
+-- what holds for client 0 holds for both.
+
+-- Granule addresses are counted from the write pointer, so the granule in the
+-- input register is at 0 and the one in the write register at GRANULES - 1,
+-- and every stored address moves down by one when the pointer advances.
+-- Sample data is reduced to whether a read returns the newest granule
+-- accepted before its bank-access edge.
+
+const
+  BANKS: 2;
+  GRANULES: 4;
+  DEPTH: 2;
+  MAX_WORDS: 2;
+  MAX_GRANULES: 3;
+  NONE: 3;
+  AGE_LIMIT: 5;
+  WAIT_LIMIT: 3;
+  LATENCY_LIMIT: 12;
+  PROGRESS_LIMIT: 12;
+
+type
+  bank_t: 0..BANKS - 1;
+  offer_t: 0..BANKS;
+  granule_t: 0..GRANULES - 1;
+  tag_t: 0..DEPTH - 1;
+  words_t: 1..MAX_WORDS;
+  index_t: 0..MAX_GRANULES - 1;
+  count_t: 0..MAX_GRANULES;
+
+  request_t: record
+    found: boolean;
+    start: granule_t;
+    increment: granule_t;
+    words: words_t;
+    shifted: boolean;
+  end;
+
+  label_t: record
+    serial: boolean;
+    index: index_t;
+    words: words_t;
+  end;
+
+  stage_t: enum { idle, lookup, table_read, table_entry, active, flush, zero, sending };
+
+  splitter_t: record
+    stage: stage_t;
+    request: request_t;
+    serial: boolean;
+    age: 0..AGE_LIMIT;
+    formed: count_t;
+    first: count_t;
+    skipped: boolean;
+    base: tag_t;
+    wait: 0..WAIT_LIMIT;
+    yielded: boolean;
+  end;
+
+  read_t: record
+    valid: boolean;
+    address: granule_t;
+    hit: boolean;
+    fresh: boolean;
+    tag: tag_t;
+  end;
+
+  entry_state_t: enum { free, allocated, filled };
+
+  entry_t: record
+    state: entry_state_t;
+    first: boolean;
+    last: boolean;
+    shifted: boolean;
+    label: label_t;
+  end;
+
+  word_t: record
+    valid: boolean;
+    last: boolean;
+    zero_end: boolean;
+    label: label_t;
+  end;
+
+  zero_t: record
+    active: boolean;
+    label: label_t;
+  end;
+
+  port_t: record
+    valid: boolean;
+    request: request_t;
+  end;
+
+  arbitration_t: record
+    grant: count_t;
+    take_0: boolean;
+    take_1: boolean;
+    other_take_0: boolean;
+    other_take_1: boolean;
+    tie: boolean;
+  end;
+
+  latency_t: record
+    active: boolean;
+    serial: boolean;
+    cycles: 0..LATENCY_LIMIT;
+  end;
+
+  state_t: record
+    port: port_t;
+    ready: boolean;
+    splitter: splitter_t;
+    command: read_t;
+    access: read_t;
+    returned: read_t;
+    entries: array [tag_t] of entry_t;
+    head: tag_t;
+    held: label_t;
+    started: boolean;
+    slack: boolean;
+    zero: zero_t;
+    output: word_t;
+    skid: word_t;
+    expect_serial: boolean;
+    expect_index: index_t;
+    latency: latency_t;
+    quiet: 0..PROGRESS_LIMIT;
+    input: boolean;
+    write: boolean;
+    other_overdue: offer_t;
+    ring_wrote: boolean;
+  end;
+
+var
+  s: state_t;
+
+function bank(g: granule_t): bank_t;
+begin
+  return g % BANKS;
+end;
+
+function total(r: request_t): count_t;
+begin
+  if r.shifted then
+    return r.words + 1;
+  end;
+  return r.words;
+end;
+
+function granule(r: request_t; i: index_t): granule_t;
+begin
+  return (r.start + i * r.increment) % GRANULES;
+end;
+
+function moved(g: granule_t; advance: boolean): granule_t;
+begin
+  if advance then
+    return (g + GRANULES - 1) % GRANULES;
+  end;
+  return g;
+end;
+
+function allocated_entries(x: state_t): 0..DEPTH;
+var
+  n: 0..DEPTH;
+begin
+  n := 0;
+  for t: tag_t do
+    if x.entries[t].state != free then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+function drained(x: state_t): boolean;
+begin
+  return !x.port.valid & x.splitter.stage = idle & !x.command.valid & !x.access.valid & !x.returned.valid
+    & allocated_entries(x) = 0 & !x.zero.active & !x.output.valid & !x.skid.valid;
+end;
+
+function holds_serial(x: state_t; serial: boolean): boolean;
+begin
+  if x.output.valid then
+    if x.output.label.serial = serial then
+      return true;
+    end;
+  end;
+  if x.skid.valid then
+    if x.skid.label.serial = serial then
+      return true;
+    end;
+  end;
+  for t: tag_t do
+    if x.entries[t].state != free then
+      if x.entries[t].label.serial = serial then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+-- offer queue: slot 0 holds the oldest ungranted granule, slot 1 the next
+-- formed one, and granule first + 1 has been read when skipped is set
+function slot_0(x: state_t): count_t;
+begin
+  if (x.splitter.stage = active | x.splitter.stage = flush) & x.splitter.first < x.splitter.formed then
+    return x.splitter.first;
+  end;
+  return NONE;
+end;
+
+function slot_1(x: state_t): count_t;
+var
+  i: count_t;
+begin
+  if slot_0(x) = NONE then
+    return NONE;
+  end;
+  i := x.splitter.first + 1;
+  if x.splitter.skipped then
+    i := i + 1;
+  end;
+  if i < x.splitter.formed then
+    return i;
+  end;
+  return NONE;
+end;
+
+-- slot 1 is offered on another bank while it follows slot 0 directly
+function offer_1(x: state_t): count_t;
+begin
+  if slot_1(x) = NONE | x.splitter.skipped then
+    return NONE;
+  end;
+  if bank(granule(x.splitter.request, slot_1(x))) = bank(granule(x.splitter.request, slot_0(x))) then
+    return NONE;
+  end;
+  return slot_1(x);
+end;
+
+-- The writer takes its bank, then slot 0 offers are served, then slot 1
+-- offers. Between two slot 0 offers on one bank an overdue one wins. Other
+-- meetings go by the rotating priority, which the model reduces to this:
+-- client 1 may win such a tie unless it has been granted a read while
+-- client 0 waited, because client 0 then holds the priority until its own
+-- next grant.
+function arbitrate(x: state_t; other_0: offer_t; other_1: offer_t; other_wins: boolean): arbitration_t;
+var
+  r: arbitration_t;
+  busy: array [bank_t] of boolean;
+  offer_0: count_t;
+  offer_1_index: count_t;
+  bank_0: bank_t;
+  bank_1: bank_t;
+  client_wins: boolean;
+begin
+  r.tie := false;
+  for b: bank_t do
+    busy[b] := false;
+  end;
+  if x.input then
+    busy[bank(0)] := true;
+  end;
+
+  offer_0 := slot_0(x);
+  offer_1_index := offer_1(x);
+  r.take_0 := false;
+  if offer_0 != NONE then
+    bank_0 := bank(granule(x.splitter.request, offer_0));
+    r.take_0 := !busy[bank_0];
+  end;
+  r.other_take_0 := other_0 != BANKS;
+  if r.other_take_0 then
+    r.other_take_0 := !busy[other_0];
+  end;
+  if r.take_0 & r.other_take_0 then
+    if bank_0 = other_0 then
+      if x.splitter.skipped != (x.other_overdue != BANKS) then
+        client_wins := x.splitter.skipped;
+      else
+        r.tie := true;
+        client_wins := x.splitter.yielded | !other_wins;
+      end;
+      r.take_0 := client_wins;
+      r.other_take_0 := !client_wins;
+    end;
+  end;
+  if r.take_0 then
+    busy[bank_0] := true;
+  end;
+  if r.other_take_0 then
+    busy[other_0] := true;
+  end;
+
+  r.take_1 := false;
+  if !r.take_0 & offer_1_index != NONE then
+    bank_1 := bank(granule(x.splitter.request, offer_1_index));
+    r.take_1 := !busy[bank_1];
+  end;
+  r.other_take_1 := !r.other_take_0 & other_1 != BANKS;
+  if r.other_take_1 then
+    r.other_take_1 := !busy[other_1];
+  end;
+  if r.take_1 & r.other_take_1 then
+    if bank_1 = other_1 then
+      r.tie := true;
+      client_wins := x.splitter.yielded | !other_wins;
+      r.take_1 := client_wins;
+      r.other_take_1 := !client_wins;
+    end;
+  end;
+
+  r.grant := NONE;
+  if r.take_0 then
+    r.grant := offer_0;
+  elsif r.take_1 then
+    r.grant := offer_1_index;
+  end;
+  return r;
+end;
+
+procedure empty_read(var r: read_t);
+begin
+  undefine r;
+  r.valid := false;
+end;
+
+procedure empty_word(var w: word_t);
+begin
+  undefine w;
+  w.valid := false;
+end;
+
+procedure free_entry(var e: entry_t);
+begin
+  undefine e;
+  e.state := free;
+end;
+
+procedure stop_latency();
+begin
+  undefine s.latency;
+  s.latency.active := false;
+end;
+
+procedure allocate(i: index_t);
+var
+  t: tag_t;
+begin
+  t := (s.splitter.base + i) % DEPTH;
+  assert s.entries[t].state = free "reorder entry reused";
+  s.entries[t].state := allocated;
+  s.entries[t].first := i = 0;
+  s.entries[t].last := i = total(s.splitter.request) - 1;
+  s.entries[t].shifted := s.splitter.request.shifted;
+  s.entries[t].label.serial := s.splitter.serial;
+  s.entries[t].label.index := i;
+  s.entries[t].label.words := s.splitter.request.words;
+end;
+
+procedure clock(capture: boolean; ring: boolean; ready: boolean; other_0: offer_t; other_1: offer_t; other_lookup: boolean; other_first: boolean);
+var
+  now: state_t;
+  looked_up: boolean;
+  result: arbitration_t;
+  offer_0: count_t;
+  take_0: boolean;
+  take_1: boolean;
+  grant: count_t;
+  stay_0: boolean;
+  stay_1: boolean;
+  form: boolean;
+  free_entries: 0..DEPTH;
+  t: tag_t;
+  consume: boolean;
+  push: boolean;
+  due: boolean;
+  word: word_t;
+  out_free: boolean;
+  zero_done: boolean;
+  popped: boolean;
+  started: boolean;
+begin
+  now := s;
+
+  -- table port: ring control first, then the splitters
+  looked_up := !ring & now.splitter.stage = lookup & !(other_lookup & other_first);
+  if !ring & now.splitter.stage = lookup & !looked_up then
+    s.splitter.yielded := true;
+  end;
+  s.ring_wrote := ring;
+
+  -- bank arbiter
+  result := arbitrate(now, other_0, other_1, other_first);
+  offer_0 := slot_0(now);
+  take_0 := result.take_0;
+  take_1 := result.take_1;
+  grant := result.grant;
+  if now.splitter.stage = active | now.splitter.stage = flush then
+    if grant != NONE then
+      s.splitter.yielded := false;
+    elsif result.other_take_0 | result.other_take_1 then
+      s.splitter.yielded := true;
+    end;
+    if result.other_take_1 then
+      s.other_overdue := other_0;
+    elsif result.other_take_0 then
+      s.other_overdue := BANKS;
+    end;
+  end;
+  if grant != NONE & (result.other_take_0 | result.other_take_1) then
+    assert result.other_take_0 & bank(granule(now.splitter.request, grant)) != other_0 | result.other_take_1 & bank(granule(now.splitter.request, grant)) != other_1 "two reads on one bank";
+  end;
+
+  -- the writer's bank at the access edge was predicted at the grant
+  if now.command.valid & now.write then
+    assert bank(now.command.address) != bank(GRANULES - 1) "read and write on one bank";
+  end;
+
+  -- request port
+  started := false;
+  if now.ready & now.port.valid then
+    assert now.splitter.stage = idle "request accepted while busy";
+    started := true;
+    s.splitter.stage := lookup;
+    s.splitter.request := now.port.request;
+    s.splitter.serial := !now.splitter.serial;
+    s.splitter.age := 0;
+    s.splitter.yielded := false;
+    s.ready := false;
+    undefine s.port;
+    s.port.valid := false;
+  end;
+
+  -- splitter
+  if now.splitter.stage != idle & now.splitter.age < AGE_LIMIT then
+    s.splitter.age := now.splitter.age + 1;
+  end;
+  free_entries := DEPTH - allocated_entries(now);
+  stay_0 := offer_0 != NONE & !take_0;
+  stay_1 := slot_1(now) != NONE & !take_1;
+  switch now.splitter.stage
+  case lookup:
+    if looked_up then
+      s.splitter.stage := table_read;
+    end;
+  case table_read:
+    s.splitter.stage := table_entry;
+  case table_entry:
+    if !now.splitter.request.found then
+      s.splitter.stage := zero;
+    else
+      s.splitter.formed := 0;
+      s.splitter.first := 0;
+      s.splitter.skipped := false;
+      s.splitter.wait := 0;
+      s.splitter.yielded := false;
+
+      -- the first two granules are formed together
+      if free_entries >= 1 then
+        allocate(0);
+        s.splitter.formed := 1;
+        if total(now.splitter.request) >= 2 & free_entries >= 2 then
+          allocate(1);
+          s.splitter.formed := 2;
+        end;
+      end;
+      if s.splitter.formed = total(now.splitter.request) then
+        s.splitter.stage := flush;
+      else
+        s.splitter.stage := active;
+      end;
+    end;
+  case active, flush:
+    if grant != NONE then
+      s.splitter.wait := 0;
+    elsif offer_0 != NONE then
+      assert now.splitter.wait < WAIT_LIMIT "read waits too long for a bank";
+      s.splitter.wait := now.splitter.wait + 1;
+    end;
+
+    -- granted reads leave the queue
+    if take_0 then
+      if now.splitter.skipped then
+        s.splitter.first := now.splitter.first + 2;
+      else
+        s.splitter.first := now.splitter.first + 1;
+      end;
+    end;
+    s.splitter.skipped := stay_0 & (now.splitter.skipped | take_1);
+
+    -- then one more granule per cycle
+    form := now.splitter.stage = active & free_entries >= 1 & !(stay_0 & stay_1);
+    if form then
+      allocate(now.splitter.formed);
+      s.splitter.formed := now.splitter.formed + 1;
+      if s.splitter.formed = total(now.splitter.request) then
+        s.splitter.stage := flush;
+      end;
+    end;
+
+    -- the last read is granted and the queue is empty, so ready rises
+    if now.splitter.stage = flush & !stay_0 & !stay_1 then
+      s.splitter.base := (now.splitter.base + total(now.splitter.request)) % DEPTH;
+      undefine s.splitter.request;
+      undefine s.splitter.age;
+      undefine s.splitter.formed;
+      undefine s.splitter.first;
+      undefine s.splitter.skipped;
+      undefine s.splitter.wait;
+      undefine s.splitter.yielded;
+      s.splitter.stage := idle;
+      s.ready := true;
+      s.other_overdue := BANKS;
+    end;
+  else
+  end;
+
+  -- granted read
+  empty_read(s.command);
+  if grant != NONE then
+    assert now.splitter.age >= grant + 2 "granule read before its window";
+    assert now.splitter.age >= grant + 3 | take_1 "granule read early without cause";
+    s.command.valid := true;
+    s.command.tag := (now.splitter.base + grant) % DEPTH;
+    s.command.address := moved(granule(now.splitter.request, grant), now.input);
+  end;
+
+  -- bank access, with the input register compared in the cycle before it
+  empty_read(s.access);
+  if now.command.valid then
+    s.access.valid := true;
+    s.access.tag := now.command.tag;
+    s.access.hit := now.input & now.command.address = 0;
+    s.access.fresh := !(now.input & now.command.address = 0) & !(now.write & now.command.address = GRANULES - 1);
+  end;
+
+  -- bank output register or bypass register, then the reorder entry
+  empty_read(s.returned);
+  if now.access.valid then
+    assert now.access.hit | now.access.fresh "stale granule returned";
+    s.returned.valid := true;
+    s.returned.tag := now.access.tag;
+  end;
+  if now.returned.valid then
+    t := now.returned.tag;
+    assert now.entries[t].state = allocated "return to an entry that waits for none";
+    s.entries[t].state := filled;
+  end;
+
+  -- merger: words 1 to 3 of a request each wait for one more empty cycle,
+  -- and with two words at most only word 1 waits
+  t := now.head;
+  due := !now.started | now.slack;
+  consume := !now.skid.valid & now.entries[t].state = filled & !now.zero.active & due;
+  push := false;
+  if now.zero.active & !now.skid.valid then
+    push := true;
+    word.last := now.zero.label.index = now.zero.label.words - 1;
+    word.label := now.zero.label;
+    word.zero_end := word.last;
+  elsif consume then
+    free_entry(s.entries[t]);
+    s.head := (t + 1) % DEPTH;
+    undefine s.held;
+    if now.entries[t].shifted & !now.entries[t].last then
+      s.held := now.entries[t].label;
+    end;
+    if now.entries[t].shifted then
+      if !now.entries[t].first then
+        assert now.held.serial = now.entries[t].label.serial & now.held.index + 1 = now.entries[t].label.index "word from unrelated granules";
+        push := true;
+        word.label := now.held;
+      end;
+    else
+      push := true;
+      word.label := now.entries[t].label;
+    end;
+    word.last := now.entries[t].last;
+    word.zero_end := false;
+  end;
+  word.valid := push;
+  if push & !now.zero.active then
+    s.started := !word.last;
+    s.slack := false;
+  elsif now.started then
+    s.slack := true;
+  end;
+
+  -- zero words for an invalid segment, once the buffer is empty
+  if now.splitter.stage = zero & !now.zero.active & allocated_entries(now) = 0 then
+    s.splitter.stage := sending;
+    s.zero.active := true;
+    s.zero.label.serial := now.splitter.serial;
+    s.zero.label.index := 0;
+    s.zero.label.words := now.splitter.request.words;
+  elsif now.zero.active & !now.skid.valid then
+    if now.zero.label.index = now.zero.label.words - 1 then
+      undefine s.zero;
+      s.zero.active := false;
+    else
+      s.zero.label.index := now.zero.label.index + 1;
+    end;
+  end;
+
+  -- output register and skid register
+  popped := now.output.valid & ready;
+  out_free := !now.output.valid | ready;
+  zero_done := false;
+  if popped then
+    assert now.output.label.serial = now.expect_serial "word of the wrong request";
+    assert now.output.label.index = now.expect_index "word out of order";
+    assert now.output.last = (now.output.label.index = now.output.label.words - 1) "last on the wrong word";
+    if now.output.last then
+      s.expect_serial := !now.expect_serial;
+      s.expect_index := 0;
+    else
+      s.expect_index := now.expect_index + 1;
+    end;
+  end;
+  if out_free then
+    if now.skid.valid then
+      s.output := now.skid;
+      zero_done := now.skid.zero_end;
+      empty_word(s.skid);
+    elsif push then
+      s.output := word;
+      zero_done := word.zero_end;
+    else
+      empty_word(s.output);
+    end;
+  elsif push then
+    s.skid := word;
+  end;
+
+  -- the last zero word is presented, so ready rises
+  if now.splitter.stage = sending & zero_done then
+    undefine s.splitter.request;
+    undefine s.splitter.age;
+    undefine s.splitter.yielded;
+    s.splitter.stage := idle;
+    s.ready := true;
+  end;
+
+  -- first word latency with client 1 idle and the output ready
+  if now.latency.active then
+    if !ready | other_0 != BANKS | other_lookup then
+      stop_latency();
+    else
+      assert now.latency.cycles < LATENCY_LIMIT "first word too late";
+      s.latency.cycles := now.latency.cycles + 1;
+      if s.output.valid & (!now.output.valid | popped) then
+        if s.output.label.serial = now.latency.serial & s.output.label.index = 0 then
+          stop_latency();
+        end;
+      end;
+    end;
+  end;
+
+  -- with the output ready and client 1 idle, a client holding work moves a
+  -- word within PROGRESS_LIMIT edges
+  if popped | !ready | other_0 != BANKS | other_lookup | drained(now) then
+    s.quiet := 0;
+  else
+    assert now.quiet < PROGRESS_LIMIT "no word leaves";
+    s.quiet := now.quiet + 1;
+  end;
+
+  if started & !s.latency.active & !holds_serial(now, s.splitter.serial) then
+    s.latency.active := true;
+    s.latency.serial := s.splitter.serial;
+    s.latency.cycles := 0;
+  end;
+
+  -- the request and client 1's overdue read follow the write pointer
+  if s.splitter.stage != idle then
+    if s.splitter.request.found then
+      s.splitter.request.start := moved(s.splitter.request.start, now.input);
+    end;
+  end;
+  if s.other_overdue != BANKS & now.input then
+    s.other_overdue := (s.other_overdue + BANKS - 1) % BANKS;
+  end;
+
+  -- write pipeline
+  s.write := now.input;
+  s.input := capture;
+end;
+
+startstate
+begin
+  undefine s;
+  s.port.valid := false;
+  s.ready := true;
+  s.splitter.stage := idle;
+  s.splitter.serial := false;
+  s.splitter.base := 0;
+  empty_read(s.command);
+  empty_read(s.access);
+  empty_read(s.returned);
+  for t: tag_t do
+    free_entry(s.entries[t]);
+  end;
+  s.head := 0;
+  s.started := false;
+  s.slack := false;
+  s.zero.active := false;
+  empty_word(s.output);
+  empty_word(s.skid);
+  s.expect_serial := true;
+  s.expect_index := 0;
+  s.latency.active := false;
+  s.quiet := 0;
+  s.input := false;
+  s.write := false;
+  s.other_overdue := BANKS;
+  s.ring_wrote := false;
+end;
+
+-- a request is raised while ready is high, so the port holds it for one edge
+ruleset start: granule_t; increment: 1..2; words: words_t; shifted: boolean do
+  rule "request"
+    s.ready & !s.port.valid
+  ==>
+  begin
+    s.port.valid := true;
+    s.port.request.found := true;
+    s.port.request.start := start;
+    s.port.request.increment := increment;
+    s.port.request.words := words;
+    s.port.request.shifted := shifted;
+  end;
+end;
+
+ruleset words: words_t do
+  rule "request to an invalid segment"
+    s.ready & !s.port.valid
+  ==>
+  begin
+    s.port.valid := true;
+    s.port.request.found := false;
+    s.port.request.words := words;
+  end;
+end;
+
+function tie(x: state_t; other_0: offer_t; other_1: offer_t): boolean;
+var
+  r: arbitration_t;
+begin
+  r := arbitrate(x, other_0, other_1, false);
+  return r.tie;
+end;
+
+-- Capture is never high on three edges in a row, so the writer leaves a bank
+-- free for at least two cycles after writing it. With eight banks it leaves
+-- it free for seven, and with two a writer that came back every second
+-- cycle would hold each bank half the time.
+function capture_allowed(capture: boolean): boolean;
+begin
+  return !(capture & s.input & s.write);
+end;
+
+-- client 1 may already have an overdue read when client 0 starts to issue
+ruleset b: bank_t do
+  rule "client 1 holds an overdue read"
+    s.splitter.stage = table_entry & s.splitter.request.found & s.other_overdue = BANKS
+  ==>
+  begin
+    s.other_overdue := b;
+  end;
+end;
+
+-- While client 0 waits for the table, the ring control writes it at most
+-- every other edge and client 1 may ask for it or win it.
+ruleset capture: boolean; ready: boolean; ring: boolean; other_lookup: boolean; other_first: boolean do
+  rule "edge, lookup"
+    s.splitter.stage = lookup
+    & capture_allowed(capture)
+    & !(ring & s.ring_wrote)
+    & (other_first -> other_lookup & !ring & !s.splitter.yielded)
+  ==>
+  begin
+    clock(capture, ring, ready, BANKS, BANKS, other_lookup, other_first);
+  end;
+end;
+
+-- While client 0 issues, client 1 offers any banks, except that an overdue
+-- slot 0 stays on its bank without a slot 1.
+ruleset capture: boolean; ready: boolean; other_0: offer_t; other_1: offer_t; other_first: boolean do
+  rule "edge, issue"
+    (s.splitter.stage = active | s.splitter.stage = flush)
+    & capture_allowed(capture)
+    & (other_1 != BANKS -> other_0 != BANKS & other_1 != other_0)
+    & (other_0 != BANKS -> slot_0(s) != NONE)
+    & (s.other_overdue != BANKS & other_0 != BANKS -> other_0 = s.other_overdue & other_1 = BANKS)
+    & (other_first -> !s.splitter.yielded & tie(s, other_0, other_1))
+  ==>
+  begin
+    clock(capture, false, ready, other_0, other_1, false, other_first);
+  end;
+end;
+
+ruleset capture: boolean; ready: boolean do
+  rule "edge"
+    s.splitter.stage != lookup & s.splitter.stage != active & s.splitter.stage != flush
+    & capture_allowed(capture)
+  ==>
+  begin
+    clock(capture, false, ready, BANKS, BANKS, false, false);
+  end;
+end;
