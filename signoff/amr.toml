@@ -27,3 +27,27 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and chains are inserted by the flow after synthesis"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the port answers only OKAY (00) and SLVERR (10), so bit 0 of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "registers are 32 bits wide and address bits 1:0 are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_wdata[12]", "axi_wdata[13]", "axi_wdata[14]", "axi_wdata[15]", "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]", "axi_wstrb[2]", "axi_wstrb[3]"]
+reason = "no register has a writable bit above bit 11, so write data bits 31:12 and their byte strobes are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["rd0_req_offset[15]", "rd1_req_offset[15]"]
+reason = "sample positions are taken modulo 8 x S, which divides 2**15, so the offset's sign bit cannot change a position"
+
+[[retimed]]
+registers = ["g_client*.u_splitter.generator_mask*"]
+reason = "every start loads the granule mask's low bits with ones, and synthesis replaces those bits by constants"
