@@ -93,8 +93,11 @@ The bench allows the early read only where it can happen:
 
 * the two granules lie in different banks, and
 * the writer writes the bank of granule ``k - 1`` at ``A + 4 + k`` (the
-  granule it accepted at ``A + 2 + k``), or the other client has been busy
-  since ``A - 1``.
+  granule it accepted at ``A + 2 + k``), or the other client has held a
+  request since ``A - 1`` that can read the bank of granule ``k - 1``.
+
+A request of the other client can read any bank, except that one whose
+increment is a multiple of 8 stays on the bank of its first granule.
 
 With the other client idle the answer is therefore exact, and a read at the
 write front is judged with one outcome wherever the specification gives one.
@@ -139,6 +142,10 @@ request was accepted.
    * - early words
      - in a qualifying request with the other client idle, each of words 1 to
        63 follows the previous one by at most two edges
+   * - shared bank
+     - while both clients read one bank in the workload run, each word after
+       the first follows the previous one by at most 16 edges when rdN_ready
+       has been high since the previous word
    * - sustained rate
      - in a qualifying request that lasts long enough to hold an 800-edge
        window after its 64th word, every such window holds 800 words for
@@ -167,6 +174,12 @@ request was accepted.
        start, SINGLE taken from the START write, STATUS against the model,
        VALID_LO and VALID_HI bits that did not change in the read's window,
        table entries exactly
+
+The shared-bank limit follows from the sharing rule. The writer takes a bank
+at most once in eight cycles, and the priority passes to a waiting client
+once the other client is granted, so a waiting client is granted within
+three cycles. No rate is promised on a shared bank, so the limit is set at
+two writer periods and catches starvation only.
 
 The first-word bound of ``A + 9`` includes the cycle that the writer can cost
 in every case, because the bench does not decide whether the writer holds the
@@ -202,14 +215,24 @@ that their figures are always printed.
        contiguous with phases 3 and 5 on segments 1 and 2; single-bank reads
        (increment 8 and 16, phase 3) in 32 segments of 128 granules with pre
        12, post 16 and a trigger on every granule (29-granule records), and
-       in the ring; 60 short back-to-back requests with capture running
+       in the ring; both clients on one bank with increments 8, 16 and 24
+       and several phases, back to back, without and with gaps in
+       cap_valid, with the longest wait between words printed; 60 short
+       back-to-back requests with capture running
      - R1, R7, R12
    * - ``+test=latency``
-     - requests alternating between recorded segments and segments without
+     - a request to a segment without a record accepted directly behind a
+       short valid request, with rdN_ready high and held low for 30 cycles;
+       requests alternating between recorded segments and segments without
        a record, back to back on one client; 120 back-to-back requests on one
        client at a time with the other idle; 64 segments at pre 0 and post 7
        with a trigger on every granule, requests aimed at the segments being
-       completed
+       completed; a single-bank request with a second one waiting behind it,
+       on the writer's next banks and beside a single-bank read of the other
+       client; the latency corner of a single-bank request with a non-zero
+       phase, a table write at ``A + 1`` and the writer on the first
+       granule's bank at ``A + 5``, ``A + 6`` or ``A + 7``, with the largest
+       first-word delay printed
      - R2, R10
    * - ``+test=stream``
      - zeros from segments without a record; lengths 1, 0, 4,096, 4,097
@@ -220,7 +243,9 @@ that their figures are always printed.
      - R5, R7
    * - ``+test=stalls``
      - rd0_ready low for 400 cycles during a 600-word request while rd1 runs
-       on, a stall on the last word, random stalls on long and odd requests
+       on, a stall on the last word, random stalls on long and odd requests,
+       rdN_ready low for one to three edges in every two to five on a
+       contiguous and a single-bank request
      -
    * - ``+test=front``
      - after one lap of the ring, a 48-word contiguous read whose granule
@@ -229,7 +254,13 @@ that their figures are always printed.
        first without gaps and then with random gaps in cap_valid; without
        gaps every granule at ``d`` of 1 to 4, and at ``d`` of 0 with one
        client, must be judged with one outcome; then increment 2 at ``d``
-       from 0 to 2 and phases 0, 3 and 6, one client at a time
+       from 0 to 2 and phases 0, 3 and 6, one client at a time; then
+       granule ``k`` (0 to 3) registered at the capture input at
+       ``A + 4 + k`` after idle capture and after one or two captures in a
+       row, with capture stopping after it or running on, where every
+       granule must have one outcome; then a read at distance zero while
+       the other client reads the bank of its granule 0 with increment 8,
+       started 1 to 8 edges earlier
      - R13
    * - ``+test=axi``
      - reset values, byte strobes, byte addresses, unlisted addresses,
@@ -297,6 +328,49 @@ to the next measurement. If the watchdog ends a run, the first-sample figure
 is printed with the age of any qualifying request still waiting for its
 first word.
 
+Model counterexamples
+---------------------
+
+Each counterexample and suggested case of the protocol models
+(``doc/model.rst``) is a bench case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model case
+     - Run
+     - Checked
+   * - a read granted at the edge at which its granule is registered at the
+       capture input, capture idle before it or two captures in a row
+     - front
+     - every granule with one outcome, so the write accepted at the grant
+       edge must be returned
+   * - an early read of granule 1 when the other client takes the bank of
+       granule 0
+     - front
+     - granule 1 old or new, every granule whose predecessor is on another
+       bank with one outcome
+   * - rdN_req_ready held low until the last grant while slot 0 is delayed,
+       a second request waiting
+     - latency
+     - the rdN_req_ready bounds on both requests and the data of both
+   * - rdN_ready toggled until the skid register fills
+     - stalls
+     - word order, data and hold
+   * - an invalid segment accepted while the returns of the previous request
+       are in flight (message model)
+     - latency
+     - acceptance before the earlier words have left, zeros after them,
+       rdN_req_ready rising with the last zero word
+   * - both clients on one bank while capture runs, a client's oldest read
+       kept waiting by the overdue rule (message model)
+     - workload
+     - every request completes, at most 16 edges between words
+   * - the latency corner (the models estimate ``A + 11`` at full size)
+     - latency
+     - first word by ``A + 11`` under the bench's allowance and by
+       ``A + 12``
+
 Not checked
 -----------
 
@@ -316,3 +390,6 @@ Not checked
   above). The count of unchecked granules is printed at the end of each run.
 * Two clients reading one granule are not compared with each other, only
   each with the model.
+* Whether a granule was in fact read early, and the edge of a request's last
+  grant. Both are hidden inside the design, so the early-read and the
+  delayed-slot cases are judged by the rules above only.

@@ -69,6 +69,46 @@ standard-cell area of the stage's database.
      -
      - 489,727 um2 entering placement
      - r02_depth24_placement.rst
+   * - r03
+     - 094ce36 (REORDER_DEPTH 24)
+     - clock tree
+     - -0.022
+     - -0.022
+     - +0.044
+     -
+     -
+     -
+     - r03_first_signoff.rst
+   * - r03
+     - 094ce36
+     - sign-off of the routed design
+     - -2.990
+     - 
+     - -0.096
+     - 0
+     - 0 (DRC and router)
+     - 670,978 um2 cells, 57.4% with macros
+     - r03_first_signoff.rst
+   * - r04
+     - f40d4b2 (wire RC scaled, any drive strength)
+     - placed
+     - +0.529
+     - 0
+     - before tree
+     -
+     -
+     -
+     - r04_repair.rst
+   * - r04
+     - f40d4b2
+     - clock tree
+     - +0.256
+     - 0
+     - -0.086
+     -
+     -
+     -
+     - r04_repair.rst
 
 synthesis.rst records the first synthesis: the banned-cell counts, the ECO
 estimate and the choice of REORDER_DEPTH.

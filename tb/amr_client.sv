@@ -18,8 +18,10 @@ module amr_client #(
   output logic         ready,
   input  logic         other_busy,
   input  logic         other_irregular,
+  input  logic [7:0]   other_banks,
   output logic         busy,
-  output logic         irregular
+  output logic         irregular,
+  output logic [7:0]   banks
 );
 
   import amr_model_pkg::*;
@@ -33,9 +35,15 @@ module amr_client #(
 
   bit verbose = $test$plusargs("verbose");
 
-  // ready behaviour: 0 always high, 1 random, 2 held low
+  // ready behaviour: 0 always high, 1 random, 2 held low, 3 low for ready_low edges in every ready_period
   int ready_mode = 0;
   int ready_permille = 700;
+  int ready_period = 2;
+  int ready_low = 1;
+
+  // longest wait for a word inside a request with rdN_ready high, an error above gap_limit if set
+  int gap_limit = 0;
+  int longest_gap = 0;
 
   request_t pending [$];
 
@@ -81,6 +89,7 @@ module amr_client #(
   // observation state
   longint ready_low_edge = -1;
   longint other_busy_edge = -1;
+  longint other_bank_edge [8] = '{default: -1};
   longint other_irregular_edge = -1;
   longint stopped_edge = -1;
   logic previous_req_ready = 1'b0;
@@ -99,6 +108,8 @@ module amr_client #(
   longint exact_granules;
   longint open_granules;
   longint windows_checked;
+  longint accepted_behind;
+  longint first_word_edge = -1;
 
   function automatic int outstanding();
     return (tail - head + SLOTS) % SLOTS;
@@ -142,6 +153,8 @@ module amr_client #(
       error("more outstanding requests than the bench tracks");
       return;
     end
+    if (outstanding() > 0)
+      accepted_behind++;
     slot_accept[slot] = clock_edge;
     slot_field_segment[slot] = int'(req_segment);
     slot_field_offset[slot] = int'($signed(req_offset));
@@ -254,7 +267,7 @@ module amr_client #(
     previous_bank = granule_of(slot, h, k - 1) % 8;
     if (bank == previous_bank)
       return accepted + 4 + k;
-    if (other_busy_edge >= accepted - 1)
+    if (other_bank_edge[previous_bank] >= accepted - 1)
       return accepted + 3 + k;
     writer = writer_bank(accepted + 4 + k);
     if (writer == previous_bank || writer == -2)
@@ -441,8 +454,18 @@ module amr_client #(
     end
     words_checked++;
 
+    // wait inside a request
+    if (word > 0 && ready_low_edge < present_edge[word - 1]) begin
+      if (x - present_edge[word - 1] > longest_gap)
+        longest_gap = int'(x - present_edge[word - 1]);
+      if (gap_limit > 0 && x - present_edge[word - 1] > gap_limit)
+        error($sformatf("%s word %0d: %0d cycles after the previous word with rd%0d_ready high, limit %0d",
+                        describe(slot), word, x - present_edge[word - 1], ID, gap_limit));
+    end
+
     // first word
     if (word == 0) begin
+      first_word_edge = x;
       slot_first_seen[slot] = 1'b1;
       if (ready_low_edge < accepted && other_busy_edge < accepted) begin
         if (x - accepted > LATENCY_LIMIT)
@@ -508,6 +531,26 @@ module amr_client #(
     return 1'b0;
   endfunction
 
+  // Banks that the open requests can read. A request whose increment is a multiple of 8 stays on
+  // the bank of its first granule, since every segment size is a multiple of 8.
+  function automatic logic [7:0] reads_banks();
+    logic [7:0] mask;
+    int slot;
+    mask = '0;
+    for (int i = 0; i < outstanding(); i++) begin
+      slot = (head + i) % SLOTS;
+      for (int h = 0; h < slot_hypotheses[slot]; h++) begin
+        if (!slot_valid[slot][h])
+          continue;
+        if (slot_step[slot][h] % 8 == 0)
+          mask[(slot_base[slot][h] + slot_first[slot][h]) % 8] = 1'b1;
+        else
+          mask = 8'hFF;
+      end
+    end
+    return mask;
+  endfunction
+
   function automatic void drop_all();
     head = 0;
     tail = 0;
@@ -524,6 +567,8 @@ module amr_client #(
     ready = 1'b1;
     busy = 1'b0;
     irregular = 1'b0;
+    banks = '0;
+    accepted_behind = 0;
     head = 0;
     tail = 0;
     held = 1'b0;
@@ -554,6 +599,9 @@ module amr_client #(
       other_busy_edge = e;
     if (other_irregular)
       other_irregular_edge = e;
+    for (int b = 0; b < 8; b++)
+      if (other_banks[b] !== 1'b0)
+        other_bank_edge[b] = e;
     if (!running || in_reset)
       stopped_edge = e;
 
@@ -656,10 +704,12 @@ module amr_client #(
     case (ready_mode)
       0: ready <= 1'b1;
       1: ready <= ($urandom % 1000) < ready_permille;
+      3: ready <= (e + 1) % ready_period >= ready_low;
       default: ready <= 1'b0;
     endcase
     busy <= pending.size() > 0 || (req_valid && !accepted_now) || outstanding() > 0 || accepted_now;
     irregular <= reads_irregular();
+    banks <= reads_banks();
   end
 
 endmodule

@@ -19,6 +19,11 @@ module amr_tb;
   localparam int AXI_WAIT = 400;
   localparam int RESET_MIN = 8;
 
+  // The writer takes a bank at most once in eight cycles and the clients alternate on the rest, so
+  // a client waiting on a shared bank is granted within three cycles. No rate is promised there,
+  // so the limit is set at two writer periods to catch starvation only.
+  localparam int SHARED_GAP_LIMIT = 16;
+
   localparam int TRIGGER_NONE = 0;
   localparam int TRIGGER_EVERY = 1;
   localparam int TRIGGER_AT = 2;
@@ -137,6 +142,8 @@ module amr_tb;
   logic client1_busy;
   logic client0_irregular;
   logic client1_irregular;
+  logic [7:0] client0_banks;
+  logic [7:0] client1_banks;
 
   amr_client #(.ID(0)) client0 (
     .clk           (clk_acq),
@@ -154,8 +161,10 @@ module amr_tb;
     .ready         (rd0_ready),
     .other_busy      (client1_busy),
     .other_irregular (client1_irregular),
+    .other_banks     (client1_banks),
     .busy            (client0_busy),
-    .irregular       (client0_irregular)
+    .irregular       (client0_irregular),
+    .banks           (client0_banks)
   );
 
   amr_client #(.ID(1)) client1 (
@@ -174,8 +183,10 @@ module amr_tb;
     .ready         (rd1_ready),
     .other_busy      (client0_busy),
     .other_irregular (client0_irregular),
+    .other_banks     (client0_banks),
     .busy            (client1_busy),
-    .irregular       (client1_irregular)
+    .irregular       (client1_irregular),
+    .banks           (client1_banks)
   );
 
   // clocks, clk_cfg rising on every even clk_acq edge
@@ -906,6 +917,22 @@ module amr_tb;
       @(posedge clk_acq);
   endtask
 
+  task automatic push_client(input int who, input int segment_number, input int offset, input int length,
+                             input int increment, input longint not_before = -1);
+    if (who == 0)
+      client0.push(segment_number, offset, length, increment, not_before);
+    else
+      client1.push(segment_number, offset, length, increment, not_before);
+  endtask
+
+  function automatic longint accepted_at(input int who);
+    return who == 0 ? client0.accept_edge : client1.accept_edge;
+  endfunction
+
+  function automatic int open_total();
+    return int'(client0.open_granules + client1.open_granules);
+  endfunction
+
   // offset that starts at a given granule and phase of segment s
   function automatic int offset_to(input int s, input int index, input int phase);
     logic [63:0] entry;
@@ -1066,6 +1093,32 @@ module amr_tb;
     print_figure("single_bank_rate_permille", single_segmented < single_ring ? single_segmented : single_ring);
     settle(2000);
 
+    // both clients on one bank while capture runs, without and with gaps in cap_valid
+    client0.gap_limit = SHARED_GAP_LIMIT;
+    client1.gap_limit = SHARED_GAP_LIMIT;
+    client0.longest_gap = 0;
+    client1.longest_gap = 0;
+    for (int pass = 0; pass < 2; pass++) begin
+      int bank;
+      int far;
+      gap_permille = pass == 0 ? 0 : 100;
+      bank = pass == 0 ? 3 : 6;
+      far = (pointer + GRANULES / 2) % GRANULES;
+      far = far - far % 8 + bank;
+      client0.push(0, offset_to(0, far, 0), 300, 8);
+      client1.push(0, offset_to(0, (far + 800) % GRANULES, 3), 300, 16);
+      for (int i = 0; i < 3; i++) begin
+        client0.push(0, offset_to(0, (far + 1600 + 64 * i) % GRANULES, 5 * i % 8), 60, 8 * (i + 1));
+        client1.push(0, offset_to(0, (far + 2400 + 64 * i) % GRANULES, 2 * i), 60, 24);
+      end
+      settle(4000);
+    end
+    gap_permille = 0;
+    client0.gap_limit = 0;
+    client1.gap_limit = 0;
+    $display("two clients on one bank: longest wait between words %0d cycles on rd0, %0d on rd1, limit %0d",
+             client0.longest_gap, client1.longest_gap, SHARED_GAP_LIMIT);
+
     // first word latency, back to back on one client while capture runs
     configure(3, 10, 20, 1'b0);
     set_capture(TRIGGER_RANDOM, 0, 50, -1, 0, 30);
@@ -1092,6 +1145,8 @@ module amr_tb;
     endcase
   endfunction
 
+  int latency_corner;
+
   // latency of back-to-back requests with the other client idle
   task automatic run_latency();
     cycle_limit = 30000;
@@ -1100,10 +1155,49 @@ module amr_tb;
     set_capture(TRIGGER_RANDOM, 0, 50, -1, 0, 30);
     capture_on = 1'b1;
 
-    // requests behind a request to a segment without a record
     start_acquisition();
     wait_records(2);
     wait_acq(TABLE_WRITE_DELAY + 2);
+
+    // An invalid segment accepted straight behind a short valid request whose words are still on
+    // their way. The zeros must follow those words, and rdN_req_ready rises with the last zero word.
+    // Capture pauses meanwhile, so that the segments without a record stay so.
+    capture_on = 1'b0;
+    for (int i = 0; i < 16; i++) begin
+      int who;
+      int empty;
+      int target;
+      longint behind;
+      who = i / 2 % 2;
+      empty = -1;
+      for (int s = 0; s < segment_count(); s++)
+        if (!current_valid(s) && s != segment)
+          empty = s;
+      if (empty < 0) begin
+        error("no segment without a record left for the zero-word requests");
+        break;
+      end
+      target = valid_segment();
+      behind = who == 0 ? client0.accepted_behind : client1.accepted_behind;
+      if (who == 0)
+        client0.ready_mode = i % 2 ? 2 : 0;
+      else
+        client1.ready_mode = i % 2 ? 2 : 0;
+      push_client(who, target, random_offset(target), 1 + i % 3, i % 4 == 3 ? 8 : 1);
+      push_client(who, empty + segment_count() * ($urandom % 8), int'(16'($urandom)), 1 + $urandom % 4,
+                  $urandom % 4096);
+      if (i % 2) begin
+        wait_acq(30);
+        client0.ready_mode = 0;
+        client1.ready_mode = 0;
+      end
+      wait_idle();
+      if ((who == 0 ? client0.accepted_behind : client1.accepted_behind) != behind + 1)
+        error($sformatf("rd%0d zero-word request %0d was not accepted before the earlier words left", who, i));
+    end
+    capture_on = 1'b1;
+
+    // requests behind a request to a segment without a record
     for (int n = 0; n < 2; n++) begin
       for (int i = 0; i < 12; i++) begin
         int target;
@@ -1115,6 +1209,7 @@ module amr_tb;
       end
       wait_idle();
     end
+
     wait_records(8);
     for (int n = 0; n < 2; n++) begin
       for (int i = 0; i < 60; i++) begin
@@ -1147,6 +1242,64 @@ module amr_tb;
       end
       wait_idle();
     end
+
+    // Slot 0 held back by the writer and the other client on one bank, a second request waiting
+    // behind it. rdN_req_ready must stay low until the last granule read of the first one.
+    for (int i = 0; i < 16; i++) begin
+      int who;
+      int s;
+      int bank;
+      longint begin_edge;
+      who = i % 2;
+      s = (segment + 62) % 64;
+      bank = (pointer + 6 + i / 4) % 8;
+      if (i % 4 >= 2) begin
+        push_client(1 - who, s, offset_to(s, bank + 8 * ($urandom % 8), 0), 60, 8);
+        wait_acq(3 + i % 5);
+      end
+      push_client(who, s, offset_to(s, bank + 8 * ($urandom % 8), i % 8 < 4 ? 0 : 3), 3 + i % 6, 8 * (1 + i % 3));
+      push_client(who, s, offset_to(s, $urandom % 64, $urandom % 8), 4, 1);
+      wait_idle();
+    end
+
+    // The latency corner: a single-bank request with a non-zero phase, a table write at A + 1 and
+    // the writer on the bank of the first granule at A + 5, A + 6 or A + 7. The bound is A + 12.
+    latency_corner = 0;
+    for (int i = 0; i < 18; i++) begin
+      int who;
+      int delay;
+      int s;
+      int bank;
+      longint table_edge;
+      longint accept_edge;
+      who = i % 2;
+      delay = i / 2 % 3;
+      wait_idle();
+      @(negedge clk_acq);
+      table_edge = -1;
+      for (int j = 0; j < TABLE_WRITE_LOG; j++)
+        if (table_write_edge[j] > table_edge)
+          table_edge = table_write_edge[j];
+      while (table_edge < cycle + 9)
+        table_edge += 8;
+      accept_edge = table_edge - 1;
+      bank = (pointer + int'(accept_edge + 3 + delay - cycle)) % 8;
+      s = (segment + 62) % 64;
+      push_client(who, s, offset_to(s, bank + 8 * ($urandom % 8), 1 + 3 * (i / 6) % 7), 4, 8 * (1 + i % 2),
+                  accept_edge - 1);
+      wait_idle();
+      if (accepted_at(who) != accept_edge || !table_written(accept_edge + 1, accept_edge + 1)
+          || writer_bank(accept_edge + 5 + delay) != bank) begin
+        error($sformatf("rd%0d latency corner %0d not met: accepted at %0d for %0d, writer bank %0d for %0d", who, i,
+                        accepted_at(who), accept_edge, writer_bank(accept_edge + 5 + delay), bank));
+      end else begin
+        if ((who == 0 ? client0.first_word_edge : client1.first_word_edge) - accept_edge > latency_corner)
+          latency_corner = int'((who == 0 ? client0.first_word_edge : client1.first_word_edge) - accept_edge);
+      end
+    end
+    $display("latency corner: first word at A + %0d at most", latency_corner);
+    if (latency_corner > 12)
+      error($sformatf("latency corner: first word at A + %0d, later than A + 12", latency_corner));
     print_due_figures();
   endtask
 
@@ -1309,7 +1462,25 @@ module amr_tb;
     client1.ready_mode = 0;
     wait_idle();
     client0.ready_mode = 0;
+
+    // rdN_ready low for one to three edges in every two to five, long enough to fill the skid register
+    for (int pattern = 0; pattern < 5; pattern++) begin
+      client0.ready_period = 2 + pattern % 4;
+      client0.ready_low = 1 + pattern % 3 % (client0.ready_period - 1);
+      client1.ready_period = 3;
+      client1.ready_low = 1 + pattern % 2;
+      client0.ready_mode = 3;
+      client1.ready_mode = 3;
+      client0.push(0, offset_to(0, 40 * pattern, 3), 150, 1);
+      client1.push(1, offset_to(1, 8 * pattern + 2, 0), 60, 8);
+      wait_acq(90);
+      client0.ready_mode = 0;
+      client1.ready_mode = 0;
+      wait_idle();
+    end
   endtask
+
+  int early_open;
 
   // contiguous reads that follow the writer at 0 to 4 granules, and two ahead of it
   task automatic run_front();
@@ -1386,6 +1557,78 @@ module amr_tb;
         end
       end
     end
+
+    // Granule k enters the capture input at A + 4 + k, the edge at which its read is granted, after
+    // idle capture and after one or two captures in a row. Capture stops after it or runs on. With
+    // the other client idle every granule has one outcome.
+    for (int target = 0; target < 4; target++) begin
+      for (int lead = 0; lead < 3; lead++) begin
+        for (int after = 0; after < 2; after++) begin
+          for (int phase = 0; phase < 8; phase += 5) begin
+            for (int who = 0; who < 2; who++) begin
+              longint accept_at;
+              longint first_capture;
+              int open_before;
+              capture_on = 1'b0;
+              wait_idle();
+              wait_acq(4);
+              @(negedge clk_acq);
+              accept_at = cycle + 8;
+              first_capture = accept_at + 4 + target - lead;
+              open_before = open_total();
+              push_client(who, 0, offset_to(0, (pointer + lead - target + GRANULES) % GRANULES, phase), 12, 1,
+                          accept_at - 1);
+              while (cycle < first_capture - 1)
+                @(negedge clk_acq);
+              capture_on = 1'b1;
+              if (after == 0) begin
+                while (cycle < first_capture + lead)
+                  @(negedge clk_acq);
+                capture_on = 1'b0;
+              end
+              wait_idle();
+              if (accepted_at(who) != accept_at)
+                error($sformatf("rd%0d grant-edge request accepted at %0d, planned %0d", who, accepted_at(who),
+                                accept_at));
+              if (open_total() != open_before)
+                error($sformatf("rd%0d granule %0d taken at its grant edge after %0d captures: %0d two-outcome granules",
+                                who, target, lead, open_total() - open_before));
+            end
+          end
+        end
+      end
+    end
+
+    // The other client reads the bank of granule 0 with increment 8 while granule 1 is at distance
+    // zero, so granule 1 can be read early in place of granule 0 and may return either value. Every
+    // granule whose predecessor lies in another bank has one outcome.
+    capture_on = 1'b1;
+    wait_acq(16);
+    early_open = 0;
+    for (int lead = 1; lead <= 8; lead++) begin
+      for (int phase = 0; phase < 8; phase += 5) begin
+        for (int who = 0; who < 2; who++) begin
+          longint accept_at;
+          int address;
+          int open_before;
+          wait_idle();
+          @(negedge clk_acq);
+          accept_at = cycle + 12;
+          address = (pointer + int'(accept_at + 4 - cycle)) % GRANULES;
+          open_before = open_total();
+          push_client(1 - who, 0, offset_to(0, (address + GRANULES - 1024) % GRANULES, 0), 32, 8,
+                      accept_at - lead - 1);
+          push_client(who, 0, offset_to(0, address, phase), 16, 1, accept_at - 1);
+          wait_idle();
+          if (accepted_at(who) != accept_at)
+            error($sformatf("rd%0d early-read request accepted at %0d, planned %0d", who, accepted_at(who),
+                            accept_at));
+          early_open += open_total() - open_before;
+        end
+      end
+    end
+    $display("front reads beside the other client on the bank of granule 0: %0d granules with two outcomes",
+             early_open);
   endtask
 
   // writes of all ones to the read-only registers, then the state must be unchanged
