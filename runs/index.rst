@@ -109,6 +109,16 @@ standard-cell area of the stage's database.
      -
      -
      - r04_repair.rst
+   * - r04
+     - f40d4b2
+     - sign-off of the routed design
+     - -0.985
+     - -59.9
+     - -0.116
+     - 0
+     - 0 router markers
+     - 24,306 cells routed
+     - r04_repair.rst
 
 synthesis.rst records the first synthesis: the banned-cell counts, the ECO
 estimate and the choice of REORDER_DEPTH.

@@ -12,35 +12,42 @@ the display and measurement engine (south).
 
 ![placed layout](runs/amr_placed.png)
 
-The picture is the placed database of commit 48703b7 (banks in two rows,
-the segment table in the channel, logic at the centre).
+The picture is the placed database of run r04 (commit f40d4b2): banks in two
+rows, the segment table in the channel, logic at the centre.
+runs/amr_routed.png shows the same run routed and filled.
 
 ## Status
 
-The design is not signed off. The RTL, the testbench and the flow through
-placement are complete at full size. Clock tree, routing and the first
-whole sign-off run are the next work. Figures below come from commit 48703b7
-unless the row names another run.
+The design is not signed off. RTL, testbench, models and the flow to GDS are
+complete at full size, and the whole sign-off runs. Run r04 (commit f40d4b2,
+sign-off recorded in runs/signoff.csv) misses setup by 0.985 ns at the slow
+corner and hold by 0.116 ns at the fast one, and still has slew, capacitance
+and clock-slew misses; signoff/pending lists each with its figure. The late
+kit update (ECO database amr_eco) has not been started. Figures below come
+from r04 unless the row names another source.
 
-| Target | Required | Measured | Run |
+| Target | Required | Measured | Source |
 |---|---|---|---|
-| clk_acq period, slow corner, placed, ideal clocks | 8.5106 ns, WNS within -0.43 ns for placement | WNS +0.069 ns, TNS 0 | placement, runs/r02_depth24_placement.rst |
-| Hold, fast corner | 0 ns after the clock tree | -0.596 ns before the clock tree (repaired after it) | placement, same run |
+| Setup, slow corner, routed | slack 0 at 8.5106 ns | -0.985 ns, 184 endpoints | sign-off r04 |
+| Hold, fast corner, routed | slack 0 | -0.116 ns, 41 endpoints | sign-off r04 |
+| Placed setup (issue gate: within 5% of the period) | at least -0.43 ns | +0.529 ns, TNS 0 | runs/r04_repair.rst |
+| Slew, capacitance, fanout | Liberty's limits | 49, 16 and 3 pins over at the slow corner | sign-off r04 |
+| Clock slew at registers, typical | at most 150 ps | 354 ps (193 of 5,672 pins) | sign-off r04 |
 | Readout rate, both clients | at least 1000 per mille | 1000 | bench run workload |
-| First sample latency | at most 12 cycles | 11 | bench runs workload and latency |
+| First sample latency | at most 12 cycles | 10 | bench, commit 9c5ca5d |
 | Single-bank rate | at least 875 per mille | 875 | bench run workload |
-| Cells as placed | about 31,000 (estimate) | 19,139 | `make cells` on the placed database |
+| Static IR drop | 3% per rail | see runs/signoff.csv (0.26% in r03) | sign-off |
+| DRC, LVS, antennas, routing | clean | LVS, antenna and routing clean; DRC clean in r03 | sign-off |
+| Gate simulation, equivalence, RTL match | pass | pass | sign-off r04 |
+| Coverage, lines and branches | 90% | 99.6% and 98.8% | bench, commit 9c5ca5d |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | bench, commit 9c5ca5d |
+| Cells as placed | about 31,000 (estimate) | 19,705 after placement, 24,306 routed | `make cells` |
 | Starting utilization | 52% | 51.9% | floorplan log |
 | Outline | 3.5:1 | 3,423.36 x 979.02 um core (3.497:1) | floorplan log |
 | ECO change estimate | under 10% at first synthesis | 1,168 (8.2% of synthesized logic cells) | runs/synthesis.rst |
-| Coverage, lines and branches | 90% | 99.6% and 99.2% (depth 16); passed at 24 | signoff --only coverage |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | signoff --only mutants |
-| Setup and hold in every mode, routed | slack 0 | not run yet | |
-| Static IR drop | 3% per rail | not run yet | |
-| DRC and LVS | clean | not run yet | |
+| Murphi models | pass in 5 minutes | pass: 240 s, 101 s, 5 s | doc/model.rst |
 
-Open items stand in signoff/pending once the first whole sign-off run has
-been made. The late kit update (ECO database amr_eco) has not been started.
+The bench figures come from the RTL and do not depend on the layout.
 
 ## Tools
 
