@@ -146,3 +146,21 @@ signoff: final
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) cells PICTURE_ODB=$(RESULTS)/6_final.odb || status=1; \
 	exit $$status
+
+# hand-off views of the final database, after make signoff has extracted its parasitics
+.PHONY: handoff
+HANDOFF = build/handoff
+HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+
+handoff:
+	mkdir -p $(HANDOFF)
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/amr.gds
+	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF)/
+	cp flow/pins/north.txt flow/pins/south.txt flow/pins/west.txt $(HANDOFF)/
+	AMR_ODB=$(RESULTS)/6_final.odb AMR_HANDOFF=$(HANDOFF) AMR_VIEW=lef openroad -no_splash -exit scripts/handoff.tcl
+	AMR_ODB=$(RESULTS)/6_final.odb AMR_HANDOFF=$(HANDOFF) AMR_VIEW=netlist openroad -no_splash -exit scripts/handoff.tcl
+	for corner in $(HANDOFF_CORNERS); do \
+	  cp build/signoff/amr/parasitics/$$corner.spef $(HANDOFF)/amr_$$corner.spef || exit 1; \
+	  AMR_ODB=$(RESULTS)/6_final.odb AMR_HANDOFF=$(HANDOFF) AMR_VIEW=liberty AMR_CORNER=$$corner \
+	    AMR_SPEF=$(HANDOFF)/amr_$$corner.spef openroad -no_splash -exit scripts/handoff.tcl || exit 1; \
+	done

@@ -40,9 +40,10 @@ Pins
      - between banks 0 and 4
      - chip configuration bus, clock divider and test access
 
-The functions of the ports are specified in :doc:`interface`. The flow
-writes one pin order file for each neighbor, for the north edge and for
-the south edge, from the placed pins. Both neighbors must accept these
+The functions of the ports are specified in :doc:`interface`. The pin
+orders are kept in flow/pins/north.txt and flow/pins/south.txt, one for
+each neighbor, and flow/pins/west.txt, and the flow places the pins from
+them. ``make handoff`` copies them with the other views. Both neighbors must accept these
 files, and the pins do not move after that, also not in the ECO. Pin
 layers and positions are given in the LEF.
 
@@ -140,7 +141,7 @@ integration.
 Hand-off views
 --------------
 
-The Makefile builds these views from the signed-off database.
+``make handoff`` builds these views in build/handoff from the final database, after ``make signoff`` has extracted its parasitics.
 
 .. list-table::
    :header-rows: 1

@@ -58,3 +58,9 @@ A further run with the wire capacitance scaled to the maximum-RC extraction
 (1.4), larger margins, a 0.15 ns hold margin and tie groups limited to a
 30 um span was started and had not finished when these figures were
 recorded. The clock tree is still the stock one.
+
+The whole sign-off of r04 ended with 26 checks passed and slack, clocks and
+electrical failed (runs/signoff.csv). DRC (1,475 s, without the density
+rules), LVS, antennas, routing, gate simulation, equivalence and the match
+with the RTL passed. Static IR drop was 0.29% (3.5 mV) at 50.4 mW on the
+workload, and the clock skew over all registers 1.44 ns.

@@ -32,12 +32,12 @@ from r04 unless the row names another source.
 | Hold, fast corner, routed | slack 0 | -0.116 ns, 41 endpoints | sign-off r04 |
 | Placed setup (issue gate: within 5% of the period) | at least -0.43 ns | +0.529 ns, TNS 0 | runs/r04_repair.rst |
 | Slew, capacitance, fanout | Liberty's limits | 49, 16 and 3 pins over at the slow corner | sign-off r04 |
-| Clock slew at registers, typical | at most 150 ps | 354 ps (193 of 5,672 pins) | sign-off r04 |
+| Clock slew at registers, typical | at most 150 ps | 354 ps (193 of 5,672 pins); skew 1.44 ns, insertion 2.68 ns | sign-off r04 |
 | Readout rate, both clients | at least 1000 per mille | 1000 | bench run workload |
 | First sample latency | at most 12 cycles | 10 | bench, commit 9c5ca5d |
 | Single-bank rate | at least 875 per mille | 875 | bench run workload |
-| Static IR drop | 3% per rail | see runs/signoff.csv (0.26% in r03) | sign-off |
-| DRC, LVS, antennas, routing | clean | LVS, antenna and routing clean; DRC clean in r03 | sign-off |
+| Static IR drop | 3% per rail | 0.29% (3.5 mV), 50.4 mW on the workload | sign-off r04 |
+| DRC, LVS, antennas, routing | clean | clean (DRC without the density rules) | sign-off r04 |
 | Gate simulation, equivalence, RTL match | pass | pass | sign-off r04 |
 | Coverage, lines and branches | 90% | 99.6% and 98.8% | bench, commit 9c5ca5d |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | bench, commit 9c5ca5d |
@@ -72,7 +72,7 @@ placed database, the four-state check and the scan shift simulation.
 
 Other targets: `make synth`, `floorplan`, `global_place`, `place`, `cts`,
 `route`, `final` (each restarts from the saved database of the stage before),
-`make model` (the Murphi models, outside CI), `make picture` and `make cells`.
+`make model` (the Murphi models, outside CI), `make picture`, `make cells`, `make signoff` (the whole sign-off run and the project's own checks on the final database, which takes about 40 minutes) and `make handoff` (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC and pin orders in build/handoff).
 Build results go to build/, which may be a link to a cache folder.
 
 ## Documents
