@@ -22,7 +22,7 @@ as it then stood. The fixes are part of :doc:`plan` and :doc:`interface`.
      - high
      - A new segment starts at its base plus the bank after the last one
        written. The 3-bit start offset is kept in the table entry.
-     - bench run review (single-bank rate in segmented capture with a
+     - bench run workload (single-bank rate in segmented capture with a
        record length that is not a multiple of 8, and an assertion that
        each write goes to the next bank)
    * - R2
@@ -34,7 +34,7 @@ as it then stood. The fixes are part of :doc:`plan` and :doc:`interface`.
      - The depth bounds keep each record at least eight granules long, so
        table writes are eight cycles apart and a lookup waits at most one
        cycle.
-     - bench run review (consecutive triggers at the smallest depths,
+     - bench run latency (consecutive triggers at the smallest depths,
        checked against 12 cycles)
    * - R3
      - rst_cfg_n falls 30 ps before the clk_acq edge that samples the
@@ -45,7 +45,7 @@ as it then stood. The fixes are part of :doc:`plan` and :doc:`interface`.
      - Registers that launch into the other domain are reset synchronously
        by the synchronized reset of their domain. The clk_acq side takes
        configuration only on a take strobe that resets to 0.
-     - bench run resets (each reset alone in each cycle of a transfer
+     - bench runs reset_acq, reset_cfg, reset_transfer and reset_random (each reset alone in each cycle of a transfer
        between the clocks), four-state Icarus run
    * - R4
      - rst_acq_n alone for 100 cycles. config_regs accepts a table read and
@@ -54,7 +54,7 @@ as it then stood. The fixes are part of :doc:`plan` and :doc:`interface`.
      - The clk_acq reset state is synchronized into clk_cfg, ready stays
        low for clk_acq addresses during it, and a read in flight ends with
        SLVERR. A table read has a stated bound of 12 clk_cfg cycles.
-     - bench run resets (AXI read during rst_acq_n alone and in each cycle
+     - bench runs axi and reset_acq (AXI read during rst_acq_n alone and in each cycle
        around its assertion)
    * - R5
      - A request for segment 0 in the first cycle after reset, or for a
@@ -64,7 +64,7 @@ as it then stood. The fixes are part of :doc:`plan` and :doc:`interface`.
      - Ring control keeps 64 valid flags, cleared by reset and by a start.
        The splitter masks the segment number and answers an invalid
        segment with zeros.
-     - bench run resets (request in the first cycle after each reset and
+     - bench runs reset_acq, reset_random and stream (request in the first cycle after each reset and
        above the count), four-state Icarus run
    * - R6
      - In shift, a 0 in the second stage of a reset synchronizer drives the
@@ -80,7 +80,7 @@ as it then stood. The fixes are part of :doc:`plan` and :doc:`interface`.
      - medium
      - The selected granules form one sample stream, which the merger
        shifts by the phase, so each word takes one new granule.
-     - bench run review (single-bank rate with a non-zero phase, model
+     - bench runs workload and stream (single-bank rate with a non-zero phase, model
        comparison for increments 2, 8 and 4,095 at every phase)
    * - R8
      - The kit has only sg13g2_xnor2_1 and sg13g2_a22oi_1 of the banned
@@ -130,7 +130,7 @@ as it then stood. The fixes are part of :doc:`plan` and :doc:`interface`.
      - Each splitter offers its two oldest eligible reads on different
        banks. The arbiter grants at most one per client, the writer first
        and then the clients by rotating priority.
-     - bench runs review and workload (rate in segmented capture and with
+     - bench run workload (rate in segmented capture and with
        cap_valid gaps), Murphi pipeline model
    * - R13
      - A contiguous read at the write front. A granule that enters the
@@ -141,7 +141,7 @@ as it then stood. The fixes are part of :doc:`plan` and :doc:`interface`.
      - The bypass is decided at the bank-access edge against the write and
        input registers, and its data is aligned with the bank output
        register.
-     - bench run review (reads 0 to 4 granules behind the writer against
+     - bench run front (reads 0 to 4 granules behind the writer against
        the reference model), Murphi pipeline model
    * - other
      - SRAM figures were too low (A_DOUT up to 6.73 ns and 5.46 ns, A_DIN
