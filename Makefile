@@ -145,6 +145,7 @@ signoff: final
 	$(MAKE) scan_shift SCAN_ODB=$(RESULTS)/6_final.odb || status=1; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) cells PICTURE_ODB=$(RESULTS)/6_final.odb || status=1; \
+	$(MAKE) clock_report || status=1; \
 	exit $$status
 
 # hand-off views of the final database, after make signoff has extracted its parasitics
@@ -164,3 +165,27 @@ handoff:
 	  AMR_ODB=$(RESULTS)/6_final.odb AMR_HANDOFF=$(HANDOFF) AMR_VIEW=liberty AMR_CORNER=$$corner \
 	    AMR_SPEF=$(HANDOFF)/amr_$$corner.spef openroad -no_splash -exit scripts/handoff.tcl || exit 1; \
 	done
+
+# skew and insertion at each corner and mode, from the parasitics that make signoff extracted
+.PHONY: clock_report
+CLOCK_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+CLOCK_SPEF_DIR ?= build/signoff/amr/parasitics
+
+clock_report:
+	status=0; \
+	for mode in func shift; do \
+	  for corner in $(CLOCK_CORNERS); do \
+	    out=$$(AMR_ODB=$(RESULTS)/6_final.odb AMR_SPEF=$(CLOCK_SPEF_DIR)/$$corner.spef AMR_MODE=$$mode AMR_CORNER=$$corner \
+	      openroad -no_splash -exit scripts/clock_report.tcl 2>&1); \
+	    echo "$$out" | grep -E '^(PASS|FAIL) clocks'; \
+	    echo "$$out" | grep -q '^PASS clocks' || status=1; \
+	    echo "$$out" | grep -q '^FAIL clocks' && status=1; \
+	  done; \
+	done; \
+	exit $$status
+
+# Without parasitics the report must fail rather than time an unloaded tree.
+.PHONY: clock_report_fault
+clock_report_fault:
+	! $(MAKE) clock_report CLOCK_SPEF_DIR=build/missing CLOCK_CORNERS=typ_1p20V_25C > build/clock_report_fault.log 2>&1
+	grep -q 'FAIL clocks func typ_1p20V_25C: .*missing' build/clock_report_fault.log
