@@ -32,7 +32,8 @@ from r04 unless the row names another source.
 | Hold, fast corner, routed | slack 0 | -0.116 ns, 41 endpoints | sign-off r04 |
 | Placed setup (issue gate: within 5% of the period) | at least -0.43 ns | +0.529 ns, TNS 0 | runs/r04_repair.rst |
 | Slew, capacitance, fanout | Liberty's limits | 49, 16 and 3 pins over at the slow corner | sign-off r04 |
-| Clock slew at registers, typical | at most 150 ps | 354 ps (193 of 5,672 pins); skew 1.44 ns, insertion 2.68 ns | sign-off r04 |
+| Clock slew at registers, typical | at most 150 ps | 354 ps (193 of 5,672 pins) | sign-off r04 |
+| clk_acq skew, slow corner (plan figure) | within 150 ps | 1.507 ns, insertion 2.818 ns | make clock_report on r04 |
 | Readout rate, both clients | at least 1000 per mille | 1000 | bench run workload |
 | First sample latency | at most 12 cycles | 10 | bench, commit 9c5ca5d |
 | Single-bank rate | at least 875 per mille | 875 | bench run workload |
@@ -72,7 +73,7 @@ placed database, the four-state check and the scan shift simulation.
 
 Other targets: `make synth`, `floorplan`, `global_place`, `place`, `cts`,
 `route`, `final` (each restarts from the saved database of the stage before),
-`make model` (the Murphi models, outside CI), `make picture`, `make cells`, `make signoff` (the whole sign-off run and the project's own checks on the final database, which takes about 40 minutes) and `make handoff` (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC and pin orders in build/handoff).
+`make model` (the Murphi models, outside CI), `make picture`, `make cells`, `make signoff` (the whole sign-off run and the project's own checks on the final database, which takes about 40 minutes) `make clock_report` (skew and insertion at each corner and mode) and `make handoff` (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC and pin orders in build/handoff).
 Build results go to build/, which may be a link to a cache folder.
 
 ## Documents
