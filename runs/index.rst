@@ -119,6 +119,16 @@ standard-cell area of the stage's database.
      - 0 router markers
      - 24,306 cells routed
      - r04_repair.rst
+   * - r05
+     - 5a57d79 with larger scaling and margins (scratch, not adopted)
+     - sign-off timing of the routed design
+     - -2.374
+     - -246.3
+     - -0.086
+     - 0
+     - 0 router markers
+     -
+     - r05_margins.rst
 
 synthesis.rst records the first synthesis: the banned-cell counts, the ECO
 estimate and the choice of REORDER_DEPTH.
