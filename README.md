@@ -30,7 +30,7 @@ from r04 unless the row names another source.
 |---|---|---|---|
 | Setup, slow corner, routed | slack 0 at 8.5106 ns | -0.985 ns, 184 endpoints | sign-off r04 |
 | Hold, fast corner, routed | slack 0 | -0.116 ns, 41 endpoints | sign-off r04 |
-| Placed setup (issue gate: within 5% of the period) | at least -0.43 ns | +0.529 ns, TNS 0 | runs/r04_repair.rst |
+| Placed setup, slow corner, ideal clocks | within 5% of the period (-0.43 ns) | +0.529 ns, TNS 0 | runs/r04_repair.rst |
 | Slew, capacitance, fanout | Liberty's limits | 49, 16 and 3 pins over at the slow corner | sign-off r04 |
 | Clock slew at registers, typical | at most 150 ps | 354 ps (193 of 5,672 pins) | sign-off r04 |
 | clk_acq skew, slow corner (plan figure) | within 150 ps | 1.507 ns, insertion 2.818 ns | make clock_report on r04 |
