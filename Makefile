@@ -117,6 +117,22 @@ xcheck_fault:
 	grep -q '^FAIL rd0_valid unknown' build/checks/xcheck_fault/sim.log
 	grep -q '^FAIL rd1_valid unknown' build/checks/xcheck_fault/sim.log
 
+# reset pins against their synchronizers
+.PHONY: reset_paths reset_paths_fault
+
+reset_paths: liberty
+	AMR_LIB_DIR=$(WORK)/lib scripts/reset_paths $(RESULTS)/1_synth.v constraints/func.sdc build/checks/reset_paths
+
+# Synchronizers cleared straight from the pins must fail and name the clears, the gated D input and
+# the config_start sample on clk_acq. The same netlist with synchronous stages must pass.
+reset_paths_fault: liberty
+	! AMR_LIB_DIR=$(WORK)/lib scripts/reset_paths tests/cases/reset_paths_fault.v tests/cases/reset_paths.sdc build/checks/reset_paths_fault
+	grep -qF 'FAIL rst_acq_n clear pin u_acq_reset.stage_2$$_DFF_PN0_/RESET_B, straight from the pin' build/checks/reset_paths_fault/reset_paths.log
+	grep -qF 'FAIL rst_acq_n data pin u_capture_writer.granule_valid$$_DFF_P_/D, through the clear of u_acq_reset.stage_2$$_DFF_PN0_' build/checks/reset_paths_fault/reset_paths.log
+	grep -qF 'FAIL rst_cfg_n data pin u_ring_control.start_seen$$_DFF_P_/D, through the clear of u_cfg_reset.stage_2$$_DFF_PN0_' build/checks/reset_paths_fault/reset_paths.log
+	grep -qF 'FAIL rst_cfg_n output axi_awready, through the clear of u_cfg_reset.stage_2$$_DFF_PN0_' build/checks/reset_paths_fault/reset_paths.log
+	AMR_LIB_DIR=$(WORK)/lib scripts/reset_paths tests/cases/reset_paths_good.v tests/cases/reset_paths.sdc build/checks/reset_paths_good
+
 # layout picture and cell count of a stage's database
 .PHONY: picture cells
 PICTURE_ODB ?= $(RESULTS)/3_place.odb

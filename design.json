@@ -63,7 +63,8 @@
       "+test=reset_cfg",
       "+test=reset_transfer",
       "+test=reset_random +seed=1",
-      "+test=reset_random +seed=2"
+      "+test=stall_accept",
+      "+test=dual_stream"
     ]
   },
   "spec": "doc/interface.rst",

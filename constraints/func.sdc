@@ -6,6 +6,13 @@ create_clock -name clk_cfg -period 17.0212 [get_ports clk_cfg]
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# the pins of clk_acq and clk_cfg may arrive up to 0.2 ns apart in either direction,
+# so paths between the clocks carry that on top of the uncertainty within a clock
+set_clock_uncertainty -from clk_acq -to clk_cfg -setup 0.45
+set_clock_uncertainty -from clk_cfg -to clk_acq -setup 0.45
+set_clock_uncertainty -from clk_acq -to clk_cfg -hold 0.25
+set_clock_uncertainty -from clk_cfg -to clk_acq -hold 0.25
+
 # derates
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -early -net_delay 0.95

@@ -4,6 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in
 writing it. Each finding below comes with a case that fails under the plan
 as it then stood. The fixes are part of :doc:`plan` and :doc:`interface`.
+Rows R14 to R17 are cases from a second review of the plan, each run as a
+test on the design as it then stood. R15 passed there and changed nothing.
 
 .. list-table::
    :header-rows: 1
@@ -143,6 +145,62 @@ as it then stood. The fixes are part of :doc:`plan` and :doc:`interface`.
        register.
      - bench run front (reads 0 to 4 granules behind the writer against
        the reference model), Murphi pipeline model
+   * - R14
+     - The other client idle, a short request, rdN_ready held low for 25
+       to 31 cycles and two more short requests accepted during the stall.
+       A request accepted a few edges after the stall ends found 7 or 8
+       words ahead of it and presented its first word at A + 15 against
+       the limit of 12. The rule that held rdN_req_ready low while 10 or
+       more reorder entries were in use never saw short requests.
+     - high
+     - rdN_req_ready rises only once the client's backlog, the words not
+       yet transferred with each of a request's first four words counted
+       twice, is 10 or less. A plain word count would need a limit of six
+       and cost idle cycles between back-to-back requests.
+     - bench run stall_accept (requests accepted in each cycle around the
+       end of a stall, and short requests queued behind it)
+   * - R15
+     - Both clients read contiguously with their two oldest reads on the
+       same two banks while the writer takes one of them. One client
+       issues nothing in that cycle, and a splitter issues at most one
+       read per cycle.
+     - medium
+     - No change. The clients are one bank apart afterwards, and the
+       splitter runs up to three granules ahead of the output, so the
+       lost cycle does not reach the output. The bench found at most two
+       lost issue cycles in one request, a margin of one cycle.
+     - bench run dual_stream (every start alignment of both clients
+       against the writer, cap_valid gaps, 800-cycle windows at 1000 per
+       mille)
+   * - R16
+     - rst_cfg_n falls just before a clk_cfg edge during an AXI write.
+       The asynchronously cleared state and address registers feed the
+       take strobe, which can take a false or metastable value one cycle
+       before its own reset, and clk_acq samples it. Zero-delay
+       simulation and static timing without clear-to-output arcs both
+       pass. Status and handshake registers behave the same when
+       rst_acq_n falls.
+     - high
+     - Both edges of each reset pass the two-stage synchronizer on the
+       domain's own clock, and every register of the domain is reset from
+       its second stage. The minimum reset length is 12 clk_acq cycles.
+     - make reset_paths (in functional mode a reset pin reaches only the
+       data pins of first synchronizer stages; it named 4,979 and 165
+       endpoints on the earlier netlist) and bench runs reset_acq,
+       reset_cfg, reset_transfer and reset_random
+   * - R17
+     - clk_cfg comes from a divider outside the block and enters 1.7 mm
+       from clk_acq. The SDC put both edges at time zero with 50 ps of hold
+       uncertainty, so a clk_cfg to clk_acq path with little hold slack
+       fails on the chip when clk_acq arrives 150 ps late.
+     - medium
+     - The integration notes bound the arrival difference between the two
+       pins to 200 ps in either direction, and the SDC adds it to the setup
+       and hold uncertainty between the clocks (0.45 ns and 0.25 ns). On
+       the r04 database this showed five clk_cfg to clk_acq hold misses,
+       the worst -0.086 ns, which the flow now repairs.
+     - sign-off timing in both modes at every corner with the inter-clock
+       uncertainty
    * - other
      - SRAM figures were too low (A_DOUT up to 6.73 ns and 5.46 ns, A_DIN
        hold up to 1.22 ns, A_ADDR hold up to 1.38 ns), and the clock

@@ -82,19 +82,20 @@ clk_acq (117.5 MHz, 8.5106 ns) comes from the capture and trigger block.
 clk_cfg (58.75 MHz, 17.0212 ns) is clk_acq divided by two outside the block.
 Every rising edge of clk_cfg must coincide with a rising edge of clk_acq at
 the block pins, and chip integration balances the arrivals at the two pins.
-The block is signed off with coincident edges at its pins. A difference
-between the two arrivals shifts all paths between the clocks by that
-amount, so it must stay within the hold slack of those paths in the
-block's sign-off timing. Both clocks must run whenever either reset is
-applied.
+The arrival difference between clk_acq and clk_cfg at the block pins must
+stay within 200 ps at every corner, in either direction. The block's SDC
+adds this figure to the setup and hold uncertainty of every path between
+the two clocks, so a difference within it is covered by the block's
+sign-off. Both clocks must run whenever either reset is applied.
 
 Resets
 ------
 
 rst_acq_n resets the clk_acq domain and rst_cfg_n the clk_cfg domain. Both
-are active low, asserted asynchronously and released through a two-stage
-synchronizer inside the block. Each must be held low for at least 8 clk_acq
-cycles (4 clk_cfg cycles) with both clocks running. The reset pins are
+are active low and may change at any time. Both edges pass through a
+two-stage synchronizer inside the block, so the domain enters reset two or
+three clock edges after the pin falls. Each must be held low for at least
+12 clk_acq cycles (6 clk_cfg cycles) with both clocks running. The reset pins are
 timed to the synchronizers with a maximum delay of 8.5 ns and no removal
 check. A reset of one domain alone is allowed, and its effect is given in
 :doc:`interface`. After release the domain accepts its first transfer at

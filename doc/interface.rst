@@ -134,9 +134,10 @@ Clocks
 ------
 
 clk_cfg is derived from clk_acq by a divider outside the block. Every rising
-edge of clk_cfg coincides with a rising edge of clk_acq. Both clocks run
-whenever either reset is applied. There is no asynchronous input apart from
-the assertion of the two resets.
+edge of clk_cfg coincides with a rising edge of clk_acq, and the arrivals
+at the two pins differ by at most 200 ps. Both clocks run whenever either
+reset is applied. The reset pins may change at any time, and both of their
+edges are synchronized inside the block.
 
 Acquisition
 -----------
@@ -165,7 +166,7 @@ refused start leaves a running acquisition as it was.
 A start clears the 64 segment valid flags, sets DONE to 0 and begins
 segment 0. While the acquisition runs, every granule with cap_valid high is
 written to the memory. Granules are never written while it is stopped or
-while rst_acq_n is applied.
+while the clk_acq side is in reset.
 
 Each segment is a ring of ``S`` granules. A segment begins at its base plus
 a start offset equal to the bank that follows the last granule written, so
@@ -238,11 +239,18 @@ Request
 
 A request is accepted at the edge at which rdN_req_valid and rdN_req_ready
 are both high (edge A). rdN_req_ready is driven from a register. It is low
-while rst_acq_n is applied, falls at edge A, and rises again at the edge at
+while the clk_acq side is in reset, falls at edge A, and rises again at the edge at
 which the splitter issues the last granule read of the accepted request, or
-later while 10 or more reorder entries of the client are in use (which
-happens only after rdN_ready has been held low), so that a new request
-never waits behind a backlog of earlier words.
+later, at the first edge after which the client's backlog is 10 or less.
+The backlog grows by ``L + min(L, 4)`` at the edge after a request is
+accepted (``L`` as defined below, also for an invalid segment). It falls
+by 2 at each transfer of one of the first four words of a request and by 1
+at each other transfer, so it counts the words that remain with each of a
+request's first four words twice. Each of those can cost the merger two
+cycles, through the extra granule of a non-zero phase and the slack of the
+words that follow. The backlog limit matters only after rdN_ready has been
+held low. It keeps a new request from waiting behind earlier words, so the
+first-sample limit below holds for every accepted request.
 There is no queue in front of the splitter, so an accepted request never
 waits behind another one.
 
@@ -453,12 +461,20 @@ response shows its effect.
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a two-stage
-synchronizer on its own clock. In test_mode the synchronizers are bypassed
-and the reset pins act directly. Each reset must be held low for at least
-eight clk_acq cycles (four clk_cfg cycles), with both clocks running. This
-lets the clk_cfg side see a clk_acq reset and end a transfer that was in
-flight.
+Each reset pin is sampled by a two-stage synchronizer on its own clock, for
+assertion as well as release. The domain enters reset at the second or
+third rising edge of its clock at which the pin is low, and outputs that
+the reset clears are at their reset values after that edge. A transfer
+accepted before that edge is treated like a transfer in flight when the
+reset asserts. In test_mode the synchronizers are bypassed and the reset
+pins act directly. Each reset must be held low for at least 12 clk_acq
+cycles (6 clk_cfg cycles), with both clocks running. This lets the clk_cfg
+side see a clk_acq reset and end a transfer that was in flight. The clk_cfg
+side samples the rst_acq_n pin through a synchronizer of its own and sees a
+clk_acq reset begin and end up to four clk_acq edges after the clk_acq side
+does, never earlier. A CTRL write accepted in that interval after the
+clk_acq side has entered reset has no effect, and a table read accepted in
+it ends with SLVERR.
 
 .. list-table::
    :header-rows: 1

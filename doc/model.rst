@@ -92,10 +92,10 @@ Size
      - 8
    * - reorder entries per client (DEPTH)
      - 2
-     - REORDER_DEPTH, 16
+     - REORDER_DEPTH, 24
    * - backlog limit for rdN_req_ready (BACKLOG)
      - 2 entries in use
-     - 10 entries in use
+     - a weighted word count of 10 (the model keeps the earlier entry count)
    * - request length
      - 1 or 2 words, 1 to 3 granules
      - 1 to 4,096 words
@@ -301,8 +301,10 @@ writer leaves each bank free for seven cycles in eight.
 
 Left out: segment and offset arithmetic, table contents and the timing of
 the valid flag, the AXI readback at the table port, resets, clk_cfg and a
-start during a request, the 10-entry backlog rule (out of reach with 2
-entries), the slack on words 2 and 3, and rates.
+start during a request, the backlog rule of rdN_req_ready (the model
+holds ready low while its entries are in use, and the design's rule counts
+words not yet transferred, weighted, and is out of reach with 2 entries and
+2-word requests), the slack on words 2 and 3, and rates.
 
 Each check was seen to fail on a planted fault in a scratch copy: the
 bypass compare removed or moved to the write register ("stale granule

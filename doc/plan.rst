@@ -168,7 +168,21 @@ as far as it has free reorder entries. rdN_req_ready comes from a register
 and has no skid entry behind it. It falls at the accepting edge and rises at
 the edge at which the splitter issues the last granule read of the request,
 so an accepted request never waits behind another one and back-to-back
-requests see the same latency.
+requests see the same latency. After rdN_ready has been held low, earlier
+words can still wait in the reorder buffer when the last read is issued.
+rdN_req_ready then stays low until the client's backlog, the remaining
+words with each of a request's first four words counted twice, is 10 or
+less. Each of the first four words of a request can cost the merger two
+cycles, through a phase's extra granule and the slack of the words that
+follow, and every later word one. The words ahead of a new request then
+leave within 10 cycles, and its own first word within two more, so the
+first word comes by A + 12 at the latest. A plain count of words would
+need a limit of six for this, which leaves two or three idle cycles
+between back-to-back requests, because 8 or 9 words are still in flight
+when the last read of a long request is issued with rdN_ready high. The
+earlier rule, which counted reorder entries in use, let short requests
+queue behind a stall, and the first word of the next request then came at
+A + 15.
 
 Latency
 ~~~~~~~
@@ -225,11 +239,14 @@ The writer has its bank in every cycle in which it writes. Each splitter
 offers its two oldest eligible granule reads, on different banks, and the
 arbiter grants at most one read per client, the writer first and then the
 clients by rotating priority. With three requesters and eight banks a client
-that offers two banks finds one of them free in almost every cycle. Neither
-the writer nor the other client is expected to cost a cycle on contiguous
-readout, also after a gap in cap_valid or a break in the writer's rotation
-at a segment advance. The readout-rate figure and the pipeline model check
-this. A request whose granules all fall in one bank loses that bank to the
+that offers two banks finds one of them free in almost every cycle. The
+exception is two contiguous readouts whose two oldest reads fall on the same
+two banks while the writer takes one of them. One client then issues
+nothing in that cycle, and the two clients are one bank apart afterwards.
+The splitter issues up to three granules ahead of the output, so such a
+lost cycle does not reach the output stream. The dual_stream bench run
+found at most two lost issue cycles in one request, so the margin is one
+cycle. A request whose granules all fall in one bank loses that bank to the
 writer once in eight cycles and delivers seven granules in eight cycles.
 
 The granules that a request selects (start, start + increment, and so on)
@@ -392,12 +409,21 @@ Channel
 ~~~~~~~
 
 The channel is 570 to 626 um high and holds all logic. The input and write
-registers, the ring control, the arbiter, the splitters, the segment table,
-the meeting point of the crossbar and the mergers are placed at the center.
-The segment table lies under bank 1 against the central gap, with its pin
-edge on the middle line of the channel and facing the splitters. Each bank
-column holds its bank output registers and the column stage of the return
+registers, the ring control, the arbiter, the splitters, the meeting point
+of the crossbar and the mergers are placed at the center. Each bank column
+holds its bank output registers and the column stage of the return
 crossbar.
+
+The segment table lies at the east end of the channel under bank 3, with
+its pin edge on the middle line of the channel and facing south. The
+macro is as wide as a bank column and no layer crosses it from north to
+south. Under bank 1, where it first lay, it split the channel beside the
+center, and the nets from banks 4 and 5 to the mergers north of it were
+routed round its end, up to 1,300 um for 300 um of distance (run r06). At
+the east end the column stage of banks 3 and 7 sits west of the table, on
+the way to the center. The table's command and result registers sit
+beside it, so the 1.3 mm to the splitters and the ring control is wire
+delay within one cycle.
 
 The macros block Metal1 to Metal4 and Metal5 runs east and west, so no
 signal crosses a bank from north to south. North and south pins enter
@@ -415,9 +441,10 @@ the late kit update bans.
     +--------+--------+ gap +--------+--------+
     | bank 0 | bank 1 |     | bank 2 | bank 3 |   R0, pins face south
     +--------+--------+     +--------+--------+
-     axi_*,  | column logic | center: input and write registers,
-     clk_cfg,|              | ring control, arbiter, splitters,
-     scan_*  | column logic | segment table, crossbar, mergers
+     axi_*,  | column logic | center: input and write      | segment
+     clk_cfg,|              | registers, ring control,      | table
+     scan_*  | column logic | arbiter, splitters, crossbar, | (east end)
+             |              | mergers
     +--------+--------+     +--------+--------+
     | bank 4 | bank 5 |     | bank 6 | bank 7 |   MX, pins face north
     +--------+--------+ gap +--------+--------+
@@ -451,22 +478,37 @@ Clocking
 --------
 
 clk_acq enters at the center of the north edge and runs down the central
-gap to the middle of the channel. A buffered trunk runs east and west along
-the middle of the channel with a tap at each bank column, and the tree
-builder builds only below the taps. The SRAM clock pins hang on the register
-tree next to their output registers, and not on a separate macro tree, so a
-bank and its output register see the same clock. The plan figures at the
-slow corner are a skew within 150 ps and an insertion delay of about 2 ns.
-The fanout limit of 8 in the Liberty sets the depth of the tree. Both
-figures are estimates until the tree is built. clk_cfg enters on the west
-edge and serves only the west end of the channel.
+gap to the middle of the channel. A trunk of sg13g2_buf_16 buffers runs east
+and west along the middle of the channel as a balanced tree. A repeater
+halfway out on each side feeds a node between two bank columns, and each
+node feeds a tap at the center of each of its two bank columns, so every
+segment is at most a quarter column long and every tap sees the same
+delay. Each register and clock gate is moved to the tap of its column, and
+the tree builder builds only below the taps and below every clock gate. A
+column without registers keeps no tap.
+
+The tree builder balances each of those nets on its own. Most registers
+sit behind a clock gate, whose own tree adds about 0.9 ns, so after the
+tree is built the plain registers of each tap, and the whole of clk_cfg,
+are delayed by a chain of buffers until their mean arrival is within one
+stage of the gated registers'. The fanout limit of 8 in the Liberty sets
+the depth of every tree.
+
+The SRAM clock pins are taken off the tree before it is built. Each one is
+then driven by a buffer of the leaf's kind from the parent of the leaf that
+clocks its output register's clock gate. The macro therefore sees the
+clock one clock gate and its tree ahead of its output register. That time
+adds to the read path, where A_DOUT settles up to 6.7 ns after the edge,
+and to the hold margin at A_DIN and A_ADDR, where the macro asks for up to
+1.2 ns of hold at the fast corner. The register arrivals are judged
+against a skew of 150 ps, and the SRAM clock pins are reported apart.
 
 clk_cfg is clk_acq divided by two outside the block. Its rising edges
 coincide with every second rising edge of clk_acq at the block pins, and
 chip integration balances the arrivals at the two pins. The SDC creates
 both clocks on their ports with coincident rising edges and times them
-together. There is no asynchronous domain, and the assertion of a reset is
-the only asynchronous event.
+together. There is no asynchronous domain. The reset pins are sampled by
+synchronizers, so no event inside the block is asynchronous.
 
 A transfer between the two clocks is a one-cycle synchronous path with no
 exception. A path from clk_acq to clk_cfg is tightest when it is launched by
@@ -479,43 +521,59 @@ act on it once. The short clk_cfg tree and the 2 ns clk_acq tree differ in
 insertion, and the crossing paths carry that difference as skew. Their hold
 is checked at both corners like any other path.
 
+The two clock pins are fed from different points of the chip. The clk_cfg
+divider and about 1.5 mm of unshared clock route lie between them, and 5%
+of on-chip variation on that path alone gives about 75 ps. Chip integration
+must keep the arrival difference between the two pins within 200 ps at
+every corner, in either direction. The SDC adds these 200 ps to the setup
+and hold uncertainty of every path between the two clocks, in both
+directions, so a path between them has 0.45 ns of setup and 0.25 ns of hold
+uncertainty. Within one clock the uncertainty stays 0.25 ns and 0.05 ns.
+
 Resets
 ------
 
 Each domain has a reset of its own (rst_acq_n for clk_acq, rst_cfg_n for
-clk_cfg). A reset is asserted asynchronously and released through a
-two-stage synchronizer (reset_sync) on the clock of its domain. Registers that
-launch a path into the other domain are reset synchronously by the
-synchronized reset of their domain, on assertion as well as release. These
-are the configuration sources and the take strobe, status, events, table
-readback and handshakes. Both clocks keep running during a reset of either
-domain, and an asynchronous clear of these registers would change them at
-any time relative to the capturing clock. The clk_acq side takes
-configuration only on the take strobe, which resets to 0.
+clk_cfg). Both edges of a reset pass through a two-stage synchronizer
+(reset_sync) on the clock of its domain, and every register of the domain
+is reset from the synchronizer's second stage. The reset net of a domain is
+therefore launched by a clock edge, and its arrival at clear pins and at the
+data pins of registers with a synchronous reset is timed like any other
+path. An asynchronous assertion would clear the address and state
+registers at slightly different times, and a register that decodes them
+(the take strobe, for example) could take a false or metastable value one
+clock before its own reset, which a clock of the other domain could then
+sample. Registers that launch a path into the other domain (the
+configuration sources and the take strobe, status, events, table readback
+and handshakes) are reset synchronously. Both clocks keep running during a
+reset of either domain. The clk_acq side takes configuration only on the
+take strobe, which resets to 0.
 
 The reset state of clk_acq is brought into clk_cfg through a two-stage
-synchronizer (bit_sync). While it is set, config_regs holds axi_arready low
-for the TABLE and VALID addresses and axi_awready low for CTRL, and a table
-read in flight when the reset asserts ends with SLVERR.
+synchronizer (bit_sync) from the rst_acq_n pin. While it is set, config_regs
+holds axi_arready low for the TABLE and VALID addresses and axi_awready low
+for CTRL, and a table read in flight when the reset asserts ends with
+SLVERR.
 
-Each reset must be held low for at least 8 clk_acq cycles, which is 4 clk_cfg
-cycles. The length is set by the clk_cfg side seeing a reset of clk_acq.
+Each reset must be held low for at least 12 clk_acq cycles, which is 6
+clk_cfg cycles. The length is set by the clk_cfg side seeing a reset of
+clk_acq, with one edge of margin for each synchronizer.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
-   * - clk_cfg edge after assertion
+   * - Domain edge after the pin falls
      - Event
    * - 1
-     - can miss the asynchronous assertion
+     - first synchronizer stage takes the low pin, or misses it
    * - 2
-     - first synchronizer stage takes the reset state
+     - second stage low, the domain is in reset after this edge
    * - 3
-     - second stage holds the reset state, and config_regs holds the ready
-       signals low from here
-   * - 4
-     - a table read in flight ends with SLVERR
+     - latest edge after which the domain is in reset
+   * - 4 to 5 (clk_cfg)
+     - the clk_acq reset is seen by config_regs, and a table read in
+       flight ends with SLVERR
 
 rst_cfg_n has the same minimum so that one rule serves both pins. After
 release, the first access is possible at the third or fourth edge of the

@@ -188,12 +188,18 @@ Splitter and merger
      - splitter
      - the first granule is the first or the last of its request, the
        second is the last, and the request's sample phase
+   * - request_taken, request_words[12:0]
+     - splitter
+     - a request was accepted at the last edge, and its word count (length
+       0 taken as 1, above 4,096 as 4,096), held until the next acceptance
    * - backlog_low
      - merger
-     - fewer than 10 entries are allocated (see Request port)
-   * - zero_request, zero_length[12:0]
+     - the backlog count after the coming edge is 10 or less (see Request
+       port)
+   * - zero_request
      - splitter
-     - a request to an invalid segment is waiting, with its word count
+     - a request to an invalid segment is waiting, with its word count on
+       request_words
    * - zero_take
      - merger
      - the merger takes the zero request at the coming edge
@@ -302,8 +308,8 @@ of a request with a non-zero phase is only loaded into the held register,
 so each word takes one new granule at any increment and phase.
 
 The output register is followed by one skid register. The merger writes a
-word only while the skid register is empty, so rdN_ready steers only the
-output and skid registers.
+word only while the skid register is empty, so rdN_ready reaches the output
+and skid registers and the backlog count but never the merge step.
 
 Stream slack
 ------------
@@ -329,13 +335,48 @@ Request port
 ------------
 
 rdN_req_ready falls at the accepting edge and rises at the edge at which
-the last read of the request is granted, when the offer queue is empty.
-It waits longer only while 10 or more entries are allocated. That happens
-only after rdN_ready has been held low, when the buffer can hold nearly
-REORDER_DEPTH words of the request. Without the wait, the next request's
-first word would queue behind them and miss the 12-cycle limit. In an
-unbroken stream 9 entries or fewer are allocated when the last read is
-granted, so the wait does not apply there.
+the last read of the request is granted, when the offer queue is empty. It
+waits longer while the merger's backlog count is above 10 after that edge.
+
+The backlog count holds the client's accepted words that have not yet been
+transferred, with each of the first four words of a request counted twice.
+A request adds ``L + min(L, 4)`` one edge after its acceptance, where ``L``
+is its word count, and a transfer subtracts 2 for words 0 to 3 of a request
+and 1 for the others. A three-bit counter of transferred words, cleared by
+the transfer of a last word, tells the two apart. The comparison is made on
+the registered count against 10, 11 and 12, and the transfer only selects
+among the results.
+
+The weight follows what the merger spends on a word. It takes one granule
+per cycle, word 0 of a request with a non-zero phase needs a cycle for its
+extra granule, and words 1 to 3 can each wait a cycle for the stream slack.
+Each of the first four words therefore costs at most two cycles and every
+later word one. While rdN_ready is held low the merger stops, so short
+requests accepted during the stall wait in the buffer with none of those
+cycles spent. Counted as plain words, six one-word requests with a non-zero
+phase already take 12 cycles.
+
+The limit of 10 is set by the first-sample limit and by the back-to-back
+case:
+
+* The words ahead of a new request weigh at most 10. From the later of
+  its acceptance edge and the first edge at which rdN_ready is high again,
+  the merger needs at most 10 cycles for them and two for the new
+  request's first word, which is therefore presented no more than 11
+  edges after that point. The words in the output and skid registers
+  count in the weight but cost the merger nothing.
+* When the last read of a long request is granted with rdN_ready high, 8
+  words remain, one for each edge until the last word is transferred
+  (four edges to the output register, three of stream slack and the
+  transfer), or 9 when the writer delayed the request's first granule. A
+  short request still holds some of its doubled words at that edge, which
+  with a word left from the request before it gives up to 10, the most
+  seen in the latency, stream and workload runs. With a limit of 10,
+  rdN_req_ready is therefore not delayed in an unbroken stream.
+
+The first case assumes that the granules ahead (at most 10) and the new
+request's first two fit into the buffer together, which holds for a
+REORDER_DEPTH of 12 or more.
 
 For a request to an invalid segment the splitter hands the word count to
 the merger, which takes it once all entries are free, so the zeros follow
@@ -388,6 +429,32 @@ before generic gate mapping. The synthesis script must therefore run
 default ``synth``, the generic abc step turns most trees into AND-OR logic
 again.
 
+Resets
+------
+
+reset_sync samples its pin with two plain flip-flops on the domain clock,
+for assertion as well as release. The second stage drives the clear pins
+and the synchronous resets of the domain, so the reset net is launched by
+a clock edge and static timing checks it at the clear pins as recovery and
+removal. The domain is in reset from the second edge at which the pin is
+low (the third if the first stage misses it) until the second or third
+edge after the pin rises. In test_mode the pin drives the domain directly.
+The first stage keeps the instance name stage_1, which the scan stitcher
+and the crossing check look for.
+
+The config_regs registers that launch into clk_acq (the start and stop
+pulses, the configuration and the table request) take the reset as data,
+and the AXI ready signals are gated by it. Both see a registered net, so
+their paths are timed like any other.
+
+config_regs samples the rst_acq_n pin through its own bit_sync rather than
+taking the clk_acq side's reset. It sees the clk_acq reset begin and end
+zero to four clk_acq edges after the clk_acq side does and never earlier,
+so a start written after the release always reaches a running clk_acq
+side. A CTRL write accepted in the few edges after the clk_acq side has
+entered reset is lost, which has the same outcome as a write just before
+the reset, and a table read accepted then ends with SLVERR.
+
 Decisions
 ---------
 
@@ -397,9 +464,10 @@ Decisions
    * - Item
      - Decision
    * - When rdN_req_ready rises
-     - At the edge at which the last read of the request is granted (see
-       Request port), and for an invalid segment at the edge at which the
-       last zero word is presented.
+     - At the edge at which the last read of the request is granted, or
+       later while the backlog count is above 10 (see Request port), and
+       for an invalid segment at the edge at which the last zero word is
+       presented.
    * - Invalid segment
      - The merger takes a zero request only when all the client's entries
        are free, so the zeros follow the previous request's last word.

@@ -30,14 +30,16 @@ Structure
 instances, one per readout client. clk_acq runs at the period given by
 ``+period_ns`` (8.5106 ns by default) and clk_cfg at twice that period, with
 its rising edges on the even clk_acq edges. All checks count clk_acq edges
-from the start of simulation.
+from the start of simulation. The reset pins change just after a clk_acq
+edge, so the first edge at which a pin is low is the next one.
 
 The capture driver offers one granule of random data per cycle. Gaps in
-cap_valid are inserted periodically or at random, and cap_trigger is driven
-on every granule, at random, or at a chosen granule of each record. Every
-input that is not valid is driven with random values, so the design must
-ignore it. Most runs begin with one lap of the ring without a trigger, so
-that every granule holds known data before random reads start.
+cap_valid of one or more cycles are inserted periodically, or single gaps at
+random, and cap_trigger is driven on every granule, at random, or at a chosen
+granule of each record. Every input that is not valid is driven with random
+values, so the design must ignore it. Most runs begin with one lap of the ring
+without a trigger, so that every granule holds known data before random reads
+start.
 
 The AXI4-Lite master performs one read and one write at a time and delays
 axi_bready and axi_rready by up to two cycles. Register operations run in
@@ -57,8 +59,14 @@ count, the wrap flag and the timestamp. A completed record produces the table
 entry that the design must hold, logged at edge ``t + 3`` where ``t`` accepts
 the record's last granule. The valid flags and entries are kept as a log of
 changes with the edge of each change, and the status (running, done, segment)
-is logged the same way. A table write still due when rst_acq_n asserts is
-dropped from the log.
+is logged the same way.
+
+When rst_acq_n falls, the model follows the acquisition for three more edges,
+because the clk_acq side enters reset at the second or third edge at which
+the pin is low. Granules accepted in that time are stored as writes that may
+or may not reach their bank. At the third edge the model resets the
+acquisition, clears the valid flags and drops any table write that is still
+due.
 
 A request accepted at edge ``A`` is judged against the table state at edge
 ``A + 1``. When the segment's table write falls at ``A + 2`` the state after
@@ -101,10 +109,10 @@ increment is a multiple of 8 stays on the bank of its first granule.
 
 With the other client idle the answer is therefore exact, and a read at the
 write front is judged with one outcome wherever the specification gives one.
-A granule with no certain write in its history (never written, or written in
-the last three edges before a rst_acq_n) accepts any value and is counted as
-unchecked. A granule used by two words (non-zero phase) must show the same
-value in both.
+A granule with no certain write in its history (never written, or accepted
+between the fall of rst_acq_n and the entry into reset) accepts any value and
+is counted as unchecked. A granule used by two words (non-zero phase) must
+show the same value in both.
 
 Checks
 ------
@@ -131,14 +139,24 @@ request was accepted.
        granules) and no later than three edges before the last word is
        presented; for an invalid segment rises at the edge at which the last
        zero word is presented
+   * - reset entry
+     - the outputs of a domain follow normal operation after the first edge
+       of its clock at which its reset pin is low, may show the reset after
+       the second and show it after the third: rdN_req_ready and rdN_valid
+       low, every AXI ready and valid low, axi_rdata 0 and axi_rresp OKAY
    * - rdN_req_ready, reset
-     - low during rst_acq_n; rises on the third or fourth edge after the
-       release, on the same edge for both clients
+     - rises on the third or fourth edge after the release of rst_acq_n, on
+       the same edge for both clients
    * - first word
      - presented by ``A + 12`` when the other client is idle until then and
        rdN_ready has been high since ``A``; for a valid segment also by
        ``A + 9``, one edge later for a non-zero phase and one more when a
-       table write falls at ``A + 1`` or ``A + 2``
+       table write falls at ``A + 1`` or ``A + 2``, unless an earlier request
+       still outstanding has seen rdN_ready low since its acceptance
+   * - first word after a stall
+     - in the stall_accept run, every request is presented by 12 edges after
+       the later of ``A`` and the last rise of rdN_ready, with the other
+       client idle
    * - early words
      - in a qualifying request with the other client idle, each of words 1 to
        63 follows the previous one by at most two edges
@@ -159,12 +177,11 @@ request was accepted.
      - axi_awready equals axi_wready while both valids are high, and neither
        stays high in the cycle after a write is accepted; axi_bvalid and
        axi_rvalid come only with a transfer outstanding and are held with
-       their response and data until accepted; every ready and valid is low
-       during rst_cfg_n
+       their response and data until accepted
    * - AXI read data
      - axi_rdata and axi_rresp keep the last read response in every clk_cfg
-       cycle with axi_rvalid low, and read 0 and OKAY from the second clk_cfg
-       edge of a rst_cfg_n until the next response
+       cycle with axi_rvalid low, and keep 0 and OKAY after a rst_cfg_n until
+       the next response
    * - AXI responses
      - OKAY with the model's value for listed registers, OKAY with no effect
        for writes to read-only registers, SLVERR with data 0 for unlisted
@@ -190,6 +207,13 @@ counts. At increment 2 with the writer on the first granule's bank at
 splitter that offers only one granule read at ``A + 3`` loses a second cycle
 there and is caught by this bound with a non-zero phase.
 
+Behind a stall of rdN_ready the reorder buffer can still hold up to nine
+granules of the earlier request when the next one is accepted, and the new
+request's first word follows them. The finer bound is therefore not applied to
+such a request, and the limit of ``A + 12`` is. The stall_accept run also
+holds a request accepted while rdN_ready is still low to 12 edges, counted
+from the rise of rdN_ready, because its words cannot leave earlier.
+
 Runs
 ----
 
@@ -199,7 +223,7 @@ The runs are listed in ``design.json`` and are started by
 two-outcome and unchecked granules and of rate windows checked. A watchdog
 ends a run that exceeds its cycle budget. A run stops after 20 errors
 (``+errors=N`` changes the limit, ``+verbose`` lists every request), except
-the workload and latency runs, which mute further messages and carry on so
+the runs that print figures, which mute further messages and carry on so
 that their figures are always printed.
 
 .. list-table::
@@ -273,32 +297,62 @@ that their figures are always printed.
        splitters look up
      - R4
    * - ``+test=reset_acq``
-     - rst_acq_n for 8, 9 and 25 cycles in mid-traffic with requests waiting
-       at both ports; the first record after reset; an 80-cycle rst_acq_n
-       with STATUS, a table read, a VALID read and a CTRL write offered
-       during it; a table read with rst_acq_n asserted at each of 30
-       consecutive edges around it; both resets at 8 cycles with a read
-       offered through them
+     - rst_acq_n for 12, 13 and 25 cycles in mid-traffic with requests
+       waiting at both ports; the first record after reset; an 80-cycle
+       rst_acq_n with STATUS, a table read, a VALID read and a CTRL write
+       offered during it; a table read issued at each of 36 consecutive edges
+       around the fall of rst_acq_n; on each client a request accepted at
+       each edge from three before the fall to three after it, which must be
+       dropped, and the next request accepted as the side leaves reset; both
+       resets at 12 cycles with a read offered through them
      - R3, R4, R5
    * - ``+test=reset_cfg``
-     - rst_cfg_n for 8, 9 and 20 cycles while capture, readout and AXI reads
-       continue; reads and writes offered through rst_cfg_n at both release
-       parities, accepted on the third or fourth clk_cfg edge
+     - rst_cfg_n for 12, 13 and 20 cycles while capture, readout and AXI reads
+       continue; reads and writes offered once the clk_cfg side is in reset
+       and held through the release at both release parities, accepted on
+       the third or fourth clk_cfg edge
      - R3
    * - ``+test=reset_transfer``
-     - each reset at each of 12 edges around a START write that changes the
-       segment count, rst_cfg_n at each of 12 edges around a STOP write, and
-       rst_cfg_n at each of 28 edges around a table read; after each case
-       the run decides from STATUS or VALID_LO whether the start or stop took
-       effect, then checks the flags, entries and readout with segment
-       numbers above the count, so that ring control and both splitters must
-       agree on the segment count
+     - each reset falling at each of 20 edges around a START write that
+       changes the segment count and both depths, and rst_cfg_n at each of 20
+       edges around a STOP write and of 28 edges around a table read, so that
+       the entry into reset falls before the acceptance, in each cycle of the
+       transfer and after it; after each case the run decides from STATUS or
+       VALID_LO whether the start or stop took effect, then checks the flags,
+       entries and readout with segment numbers above the count, so that ring
+       control and both splitters must hold the whole new configuration or
+       the old one; then rst_cfg_n with no transfer at eight edges of both
+       parities, with the acquisition running and stopped and the registers
+       holding other values than the taken ones, after which no start, stop
+       or change of the taken configuration may show
      - R3
-   * - ``+test=reset_random +seed=1``, ``+seed=2``
-     - eight episodes of random configuration, traffic and stalls, each ended
-       by rst_acq_n, rst_cfg_n or both at 8 cycles or longer at a random
-       edge, then checked and read out
+   * - ``+test=reset_random +seed=1``
+     - 16 episodes of random configuration, traffic and stalls, each ended by
+       rst_acq_n, rst_cfg_n or both at 12 cycles or longer at a random edge,
+       then checked and read out
      - R3, R5
+   * - ``+test=stall_accept``
+     - with the other client idle and capture running: a request of 24 to 30
+       words that fills the reorder buffer while rdN_ready is low for 40
+       cycles, with the next request offered from two edges before to three
+       after the rise of rdN_ready; a request of 3 or 9 words, after which
+       rdN_req_ready is high during the stall, with the next request
+       accepted at each edge from four before to four after the rise;
+       stalls of 1 to 30 cycles from before the first word and from the
+       first word on, after requests of 4 to 26 words; four short requests
+       queued behind a stall, offered well before the rise after a short
+       first request and around it after a long one; phases 0 to 7 and
+       increments 1, 2 and 8, on each client; the largest first-word delays
+       are printed
+     - R10
+   * - ``+test=dual_stream``
+     - both clients read 900-word contiguous requests in the ring while
+       capture runs, accepted at the same edge, at every bank distance
+       between the clients (the same banks included) and every distance of
+       client 0 from the writer's bank; cap_valid has gaps of 1, 2, 3, 5 or
+       7 cycles every 29 to 100 cycles, and random single-cycle gaps in half
+       of the pairs
+     - R12
 
 Figures
 -------
@@ -314,19 +368,26 @@ Figures
      - lower of the two clients and of the two pairs of contiguous requests:
        words transferred in an 800-cycle window starting on a multiple of 8,
        200 cycles after the requests were made, times 1000 / 800
+   * -
+     - dual_stream
+     - fewest words in any 800-cycle window of either client after the
+       request's 64th word, over all pairs, times 1000 / 800
    * - ``FIGURE single_bank_rate_permille``
      - workload
      - lower of segmented capture and ring, same window
    * - ``FIGURE first_sample_cycles``
-     - workload, latency
+     - workload, latency, stall_accept
      - largest ``X - A`` over the requests that qualify for the first-word
        rule while the acquisition runs
 
-The rate figures are printed as soon as their windows close. If a request
-never ends, the run reports it, clears the design with rst_acq_n and goes on
-to the next measurement. If the watchdog ends a run, the first-sample figure
-is printed with the age of any qualifying request still waiting for its
-first word.
+The limits take readout_rate_permille from the workload run, and the
+dual_stream figure shows as the lowest over the runs
+(bench_min_readout_rate_permille). A window of fewer than 800 words also fails
+the dual_stream run. The workload's rate figures are printed as soon as their
+windows close. If a request never ends, the run reports it, clears the design
+with rst_acq_n and goes on to the next measurement. If the watchdog ends a
+run, the first-sample figure is printed with the age of any qualifying request
+still waiting for its first word.
 
 Model counterexamples
 ---------------------
@@ -390,6 +451,10 @@ Not checked
   above). The count of unchecked granules is printed at the end of each run.
 * Two clients reading one granule are not compared with each other, only
   each with the model.
+* Which of the two allowed edges a domain enters reset at. A zero-delay
+  simulation cannot show a metastable synchronizer stage or a register that
+  takes a partial reset, so the bench checks only the outcome on both sides
+  of each clock transfer.
 * Whether a granule was in fact read early, and the edge of a request's last
   grant. Both are hidden inside the design, so the early-read and the
   delayed-slot cases are judged by the rules above only.

@@ -266,7 +266,8 @@ module amr #(
   logic [1:0]                pair_last;
   logic [1:0][2:0]           alloc_phase;
   logic [1:0]                zero_request;
-  logic [1:0][12:0]          zero_length;
+  logic [1:0]                request_taken;
+  logic [1:0][12:0]          request_words;
   logic [1:0]                zero_take;
   logic [1:0]                zero_done;
   logic [1:0][1:0]           offer_valid;
@@ -305,6 +306,8 @@ module amr #(
       .entry_available   (entry_available[client]),
       .pair_available    (pair_available[client]),
       .backlog_low       (backlog_low[client]),
+      .request_taken     (request_taken[client]),
+      .request_words     (request_words[client]),
       .alloc_tag         (alloc_tag[client]),
       .pair_tag          (pair_tag[client]),
       .alloc_valid       (alloc_valid[client]),
@@ -314,7 +317,6 @@ module amr #(
       .pair_last         (pair_last[client]),
       .alloc_phase       (alloc_phase[client]),
       .zero_request      (zero_request[client]),
-      .zero_length       (zero_length[client]),
       .zero_take         (zero_take[client]),
       .zero_done         (zero_done[client]),
       .offer_valid       (offer_valid[client]),
@@ -349,8 +351,9 @@ module amr #(
       .entry_available (entry_available[client]),
       .pair_available  (pair_available[client]),
       .backlog_low     (backlog_low[client]),
+      .request_taken   (request_taken[client]),
+      .request_words   (request_words[client]),
       .zero_request    (zero_request[client]),
-      .zero_length     (zero_length[client]),
       .zero_take       (zero_take[client]),
       .zero_done       (zero_done[client]),
       .return_valid    (return_valid[client]),

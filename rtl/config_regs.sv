@@ -66,7 +66,10 @@ module config_regs (
   logic acq_reset_n_seen;
   logic acq_in_reset;
 
-  // no reset on the synchronizer, so it follows the pin through a clk_cfg reset as well
+  // no reset on the synchronizer, so it follows the pin through a clk_cfg reset as well. the clk_acq
+  // side samples the same pin through its own two stages, so this copy enters and leaves reset zero to
+  // four clk_acq edges after that side does and never earlier. a start written after the release
+  // therefore always reaches a running clk_acq side.
   bit_sync u_acq_reset_sync (
     .clk      (clk),
     .rst_n    (1'b1),

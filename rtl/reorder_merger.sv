@@ -19,9 +19,10 @@ module reorder_merger #(
   output logic                 entry_available,
   output logic                 pair_available,
   output logic                 backlog_low,
+  input  logic                 request_taken,
+  input  logic [12:0]          request_words,
 
   input  logic                 zero_request,
-  input  logic [12:0]          zero_length,
   output logic                 zero_take,
   output logic                 zero_done,
 
@@ -35,7 +36,8 @@ module reorder_merger #(
   output logic                 out_last
 );
 
-  localparam int COUNT_WIDTH = $clog2(DEPTH + 1);
+  localparam int COUNT_WIDTH   = $clog2(DEPTH + 1);
+  localparam int BACKLOG_LIMIT = 10;
 
   // buffer entries
   logic [DEPTH-1:0][63:0] entry_data;
@@ -170,10 +172,6 @@ module reorder_merger #(
   assign entry_available = entry_count != COUNT_WIDTH'(DEPTH);
   assign pair_available  = entry_count < COUNT_WIDTH'(DEPTH - 1);
 
-  // at most nine words ahead of a new request, together with the output and skid registers, leave its
-  // first word inside the twelve cycles of the first-sample limit
-  assign backlog_low = entry_count < COUNT_WIDTH'(10);
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_filled <= '0;
@@ -224,14 +222,14 @@ module reorder_merger #(
       zero_remaining <= 13'd0;
     end else if (zero_take) begin
       zero_active    <= 1'b1;
-      zero_remaining <= zero_length;
+      zero_remaining <= request_words;
     end else if (zero_active & can_push) begin
       zero_active    <= zero_remaining != 13'd1;
       zero_remaining <= zero_remaining - 13'd1;
     end
   end
 
-  // output and skid registers, the only loads of out_ready
+  // output and skid registers
   logic out_free;
   logic out_load;
   logic skid_load;
@@ -296,6 +294,41 @@ module reorder_merger #(
   always_ff @(posedge skid_clock) begin
     skid_data <= push_data;
   end
+
+  // words accepted and not yet transferred, each of the first four words of a request counted twice.
+  // those words can cost the merger two cycles each (the extra granule of a non-zero phase and the
+  // slack of words 1 to 3), and the weight keeps a new request's first word inside its latency.
+  logic        transfer;
+  logic        transfer_doubled;
+  logic [2:0]  transfer_index;
+  logic [12:0] doubled_words;
+  logic [12:0] backlog;
+  logic [12:0] backlog_add;
+  logic [12:0] backlog_sub;
+
+  assign transfer         = out_valid & out_ready;
+  assign transfer_doubled = transfer & (transfer_index != 3'd4);
+  assign doubled_words    = (request_words > 13'd4) ? 13'd4 : request_words;
+  assign backlog_add      = request_taken ? request_words + doubled_words : 13'd0;
+  assign backlog_sub      = {11'd0, transfer_doubled, transfer & ~transfer_doubled};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      backlog        <= 13'd0;
+      transfer_index <= 3'd0;
+    end else begin
+      backlog <= backlog + backlog_add - backlog_sub;
+      if (transfer && out_last) begin
+        transfer_index <= 3'd0;
+      end else if (transfer_doubled) begin
+        transfer_index <= transfer_index + 3'd1;
+      end
+    end
+  end
+
+  // count left after the coming edge, compared on the register so that out_ready only selects
+  assign backlog_low = (backlog <= 13'(BACKLOG_LIMIT)) | (transfer & (backlog <= 13'(BACKLOG_LIMIT + 1)))
+                     | (transfer_doubled & (backlog <= 13'(BACKLOG_LIMIT + 2)));
 
 endmodule
 

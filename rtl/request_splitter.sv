@@ -27,6 +27,8 @@ module request_splitter #(
   input  logic                 entry_available,
   input  logic                 pair_available,
   input  logic                 backlog_low,
+  output logic                 request_taken,
+  output logic [12:0]          request_words,
   input  logic [TAG_WIDTH-1:0] alloc_tag,
   input  logic [TAG_WIDTH-1:0] pair_tag,
   output logic                 alloc_valid,
@@ -36,7 +38,6 @@ module request_splitter #(
   output logic                 pair_last,
   output logic [2:0]           alloc_phase,
   output logic                 zero_request,
-  output logic [12:0]          zero_length,
   input  logic                 zero_take,
   input  logic                 zero_done,
 
@@ -108,7 +109,7 @@ module request_splitter #(
     end
   end
 
-  assign zero_length = word_count;
+  assign request_words = word_count;
 
   // start position in the segment
   logic [11:0] start_mask;
@@ -225,14 +226,16 @@ module request_splitter #(
   end
 
   // request state
-  // rdN_req_ready rises when the last read of the request is granted. it waits longer only when the
-  // output has been held and the merger still has more words in hand than the next request's first
-  // word could wait for. an invalid segment holds it until the last zero word is presented.
+  // rdN_req_ready rises when the last read of the request is granted. it waits longer while the merger
+  // holds more untransferred words than a new request's first word can wait behind, as after rdN_ready
+  // has been held low. an invalid segment holds it until the last zero word is presented.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state         <= IDLE;
       request_ready <= 1'b0;
+      request_taken <= 1'b0;
     end else begin
+      request_taken <= accept;
       case (state)
         IDLE: begin
           request_ready <= ~accept;

@@ -10,14 +10,11 @@ module reset_sync (
   logic stage_1;
   logic stage_2;
 
-  always_ff @(posedge clk or negedge reset_n_in) begin
-    if (!reset_n_in) begin
-      stage_1 <= 1'b0;
-      stage_2 <= 1'b0;
-    end else begin
-      stage_1 <= 1'b1;
-      stage_2 <= stage_1;
-    end
+  // both edges of the pin are sampled, so the domain reset is launched by a clock edge and its
+  // assertion is timed as recovery and removal like the release
+  always_ff @(posedge clk) begin
+    stage_1 <= reset_n_in;
+    stage_2 <= stage_1;
   end
 
   // pin drives the reset directly in test mode so scan can control it

@@ -35,11 +35,19 @@ module amr_client #(
 
   bit verbose = $test$plusargs("verbose");
 
-  // ready behaviour: 0 always high, 1 random, 2 held low, 3 low for ready_low edges in every ready_period
+  // ready behaviour: 0 always high, 1 random, 2 held low, 3 low for ready_low edges in every ready_period,
+  // 4 low at the edges from stall_from to stall_until - 1
   int ready_mode = 0;
   int ready_permille = 700;
   int ready_period = 2;
   int ready_low = 1;
+  longint stall_from = -1;
+  longint stall_until = -1;
+
+  // First word counted from the later of acceptance and the last rise of rdN_ready. With
+  // resume_check set, every request of this client is held to the latency limit that way.
+  bit resume_check = 1'b0;
+  int resume_max = 0;
 
   // longest wait for a word inside a request with rdN_ready high, an error above gap_limit if set
   int gap_limit = 0;
@@ -62,6 +70,7 @@ module amr_client #(
   longint slot_ready_back [SLOTS];
   bit slot_all_invalid [SLOTS];
   bit slot_first_seen [SLOTS];
+  bit slot_backlog [SLOTS];
   int slot_step_any [SLOTS];
   int slot_hypotheses [SLOTS];
   bit slot_valid [SLOTS][H];
@@ -88,6 +97,7 @@ module amr_client #(
 
   // observation state
   longint ready_low_edge = -1;
+  longint ready_low_last = -1;
   longint other_busy_edge = -1;
   longint other_bank_edge [8] = '{default: -1};
   longint other_irregular_edge = -1;
@@ -96,6 +106,7 @@ module amr_client #(
   longint release_edge = -1;
   longint accept_edge = -1;
   bit was_reset = 1'b1;
+  int low_edges = 0;
 
   // figures
   int latency_max;
@@ -108,6 +119,7 @@ module amr_client #(
   longint exact_granules;
   longint open_granules;
   longint windows_checked;
+  int rate_lowest = -1;
   longint accepted_behind;
   longint first_word_edge = -1;
 
@@ -155,6 +167,13 @@ module amr_client #(
     end
     if (outstanding() > 0)
       accepted_behind++;
+
+    // earlier words still held back by a stall of rdN_ready
+    slot_backlog[slot] = 1'b0;
+    for (int i = 0; i < outstanding(); i++)
+      if (ready_low_edge >= slot_accept[(head + i) % SLOTS])
+        slot_backlog[slot] = 1'b1;
+
     slot_accept[slot] = clock_edge;
     slot_field_segment[slot] = int'(req_segment);
     slot_field_offset[slot] = int'($signed(req_offset));
@@ -364,6 +383,8 @@ module amr_client #(
       lowest = window_minimum(slot_words[slot], where);
       if (lowest >= 0) begin
         windows_checked++;
+        if (rate_lowest < 0 || lowest < rate_lowest)
+          rate_lowest = lowest;
         if (lowest < WINDOW)
           error($sformatf("%s: %0d words in the 800 edges from %0d", describe(slot), lowest, where));
       end
@@ -402,6 +423,7 @@ module amr_client #(
     int p;
     int count;
     bit any;
+    longint resumed;
     logic [63:0] list [CANDIDATES];
     longint accepted;
     slot = head;
@@ -470,7 +492,7 @@ module amr_client #(
       if (ready_low_edge < accepted && other_busy_edge < accepted) begin
         if (x - accepted > LATENCY_LIMIT)
           error($sformatf("%s first word after %0d cycles", describe(slot), x - accepted));
-        else if (!slot_any_invalid[slot] && x - accepted > first_word_allowance(slot))
+        else if (!slot_any_invalid[slot] && !slot_backlog[slot] && x - accepted > first_word_allowance(slot))
           error($sformatf("%s first word after %0d cycles, %0d allowed", describe(slot), x - accepted,
                           first_word_allowance(slot)));
         if (x - accepted > latency_max)
@@ -478,6 +500,14 @@ module amr_client #(
         if (stopped_edge < accepted && x - accepted > latency_running_max)
           latency_running_max = int'(x - accepted);
         latency_count++;
+      end
+      if (other_busy_edge < accepted) begin
+        resumed = ready_low_last >= accepted ? ready_low_last + 1 : accepted;
+        if (x - resumed > resume_max)
+          resume_max = int'(x - resumed);
+        if (resume_check && x - resumed > LATENCY_LIMIT)
+          error($sformatf("%s first word %0d cycles after %s at %0d", describe(slot), x - resumed,
+                          resumed == accepted ? "acceptance" : $sformatf("rd%0d_ready rose", ID), resumed));
       end
     end
     present_edge[word] = x;
@@ -589,10 +619,12 @@ module amr_client #(
     longint e;
     int newest;
     bit accepted_now;
+    bit entering;
     request_t request;
     e = cycle;
     accepted_now = 1'b0;
 
+    ready_low_last = ready_low_edge;
     if (ready !== 1'b1)
       ready_low_edge = e;
     if (other_busy)
@@ -605,7 +637,12 @@ module amr_client #(
     if (!running || in_reset)
       stopped_edge = e;
 
-    if (rst_n !== 1'b1) begin
+    // The clk_acq side enters reset at the second or third edge at which rst_acq_n is low, so the
+    // outputs seen at the first three such edges may still be those of normal operation.
+    low_edges = rst_n !== 1'b1 ? low_edges + 1 : 0;
+    entering = low_edges > 0 && low_edges <= 3 && release_edge >= 0;
+
+    if (rst_n !== 1'b1 && !entering) begin
       if (!was_reset)
         drop_all();
       was_reset = 1'b1;
@@ -644,13 +681,13 @@ module amr_client #(
                             e - 1 - slot_accept[newest], slot_granules[newest]));
         end
       end
-      if (previous_req_ready === 1'b1 && req_ready !== 1'b1 && accept_edge != e - 1)
+      if (previous_req_ready === 1'b1 && req_ready !== 1'b1 && accept_edge != e - 1 && low_edges != 3)
         error($sformatf("rd%0d_req_ready fell with no request accepted", ID));
       if (req_ready === 1'b1 && previous_req_ready !== 1'b1 && e - release_edge <= 6 && !note_awake(e - 1))
         error($sformatf("rd%0d_req_ready rose at %0d after reset, apart from the other client", ID, e - 1));
 
       // output stream
-      if (held) begin
+      if (held && !(low_edges == 3 && valid === 1'b0)) begin
         if (valid !== 1'b1 || data !== held_data || last !== held_last)
           error($sformatf("word not held while rd%0d_ready low: valid %b data %h last %b, held %h %b",
                           ID, valid, data, last, held_data, held_last));
@@ -705,6 +742,7 @@ module amr_client #(
       0: ready <= 1'b1;
       1: ready <= ($urandom % 1000) < ready_permille;
       3: ready <= (e + 1) % ready_period >= ready_low;
+      4: ready <= e + 1 < stall_from || e + 1 >= stall_until;
       default: ready <= 1'b0;
     endcase
     busy <= pending.size() > 0 || (req_valid && !accepted_now) || outstanding() > 0 || accepted_now;

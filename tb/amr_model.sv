@@ -60,6 +60,9 @@ package amr_model_pkg;
   bit in_reset;
   longint awake_edge;
 
+  // latest edge at which the clk_acq side enters reset after rst_acq_n falls, -1 for none
+  longint entry_due;
+
   // granule accepted at each recent edge, for the writer's bank at edge + 2
   longint writer_edge [WRITER_LOG];
   int writer_address [WRITER_LOG];
@@ -113,7 +116,7 @@ package amr_model_pkg;
       table_count[s]++;
   endfunction
 
-  // a table write that was still due when rst_acq_n asserted never happens
+  // a table write still due when the clk_acq side enters reset never happens
   function automatic void drop_pending_writes(longint clock_edge);
     for (int s = 0; s < SEGMENT_MAX; s++)
       while (table_count[s] > 1 && table_edge[s][table_head[s]] > clock_edge) begin
@@ -159,6 +162,7 @@ package amr_model_pkg;
     segment = 0;
     next_bank = 0;
     in_reset = 1'b1;
+    entry_due = -1;
     zero_known = 1'b0;
     zero_late = 1'b0;
     zero_edge = 0;
@@ -169,16 +173,23 @@ package amr_model_pkg;
     log_status(0);
   endfunction
 
-  // Granules accepted in the last three edges before a reset may still be in the write
-  // pipeline when it asserts, so they may or may not reach their bank.
+  // rst_acq_n falls after this edge. The clk_acq side runs on until it enters reset at the
+  // second or third edge at which the pin is low, and a granule accepted from this edge until
+  // then is still in the write pipeline at that point, so it may or may not reach its bank.
   function automatic void acq_reset(longint clock_edge);
     int index;
     for (int g = 0; g < GRANULES; g++)
       for (int age = 0; age < write_count[g]; age++) begin
         index = (write_head[g] - age + HISTORY) % HISTORY;
-        if (write_edge[g][index] >= clock_edge - 3)
+        if (write_edge[g][index] >= clock_edge)
           write_maybe[g][index] = 1'b1;
       end
+    entry_due = clock_edge + 3;
+  endfunction
+
+  // the clk_acq side is in reset from this edge on
+  function automatic void acq_enter(longint clock_edge);
+    entry_due = -1;
     reset_configuration();
     running = 1'b0;
     done = 1'b0;
@@ -191,6 +202,8 @@ package amr_model_pkg;
   endfunction
 
   function automatic void acq_release(longint clock_edge);
+    if (entry_due >= 0)
+      acq_enter(clock_edge);
     in_reset = 1'b0;
     zero_edge = clock_edge + 3;
     zero_known = 1'b0;
@@ -289,11 +302,11 @@ package amr_model_pkg;
     log_status(clock_edge);
   endfunction
 
-  function automatic void store(int g, longint clock_edge, logic [63:0] data);
+  function automatic void store(int g, longint clock_edge, logic [63:0] data, bit maybe);
     write_head[g] = (write_head[g] + 1) % HISTORY;
     write_data[g][write_head[g]] = data;
     write_edge[g][write_head[g]] = clock_edge;
-    write_maybe[g][write_head[g]] = 1'b0;
+    write_maybe[g][write_head[g]] = maybe;
     if (write_count[g] < HISTORY)
       write_count[g]++;
   endfunction
@@ -322,10 +335,12 @@ package amr_model_pkg;
   // one granule at the capture input, seen at its registering edge
   function automatic void capture(longint clock_edge, bit valid, logic [63:0] data, bit trigger, logic [2:0] phase);
     int address;
+    if (entry_due >= 0 && clock_edge >= entry_due)
+      acq_enter(entry_due);
     if (in_reset || !running || !valid)
       return;
     address = pointer;
-    store(address, clock_edge, data);
+    store(address, clock_edge, data, entry_due >= 0);
     writer_edge[clock_edge % WRITER_LOG] = clock_edge;
     writer_address[clock_edge % WRITER_LOG] = address;
     next_bank = (address + 1) % 8;

@@ -17,7 +17,9 @@ module amr_tb;
   localparam int TABLE_READ_LIMIT = 12;
   localparam int STATUS_WINDOW = 12;
   localparam int AXI_WAIT = 400;
-  localparam int RESET_MIN = 8;
+  localparam int RESET_MIN = 12;
+  localparam int TRANSFER_SWEEP = 20;
+  localparam int DUAL_WORDS = 900;
 
   // The writer takes a bank at most once in eight cycles and the clients alternate on the rest, so
   // a client waiting on a shared bank is granted within three cycles. No rate is promised there,
@@ -211,6 +213,7 @@ module amr_tb;
   // capture and reset driver
   bit capture_on;
   int gap_period;
+  int gap_length;
   int gap_permille;
   int trigger_mode;
   int trigger_at;
@@ -264,7 +267,7 @@ module amr_tb;
     end
     if (e == cfg_assert_edge) begin
       rst_cfg_n <= 1'b0;
-      reset_shadow();
+      cfg_fall_edge = e;
     end
     if (e == cfg_release_edge) begin
       rst_cfg_n <= 1'b1;
@@ -272,7 +275,7 @@ module amr_tb;
     end
 
     gap = !capture_on;
-    if (gap_period > 0 && (e + 1) % gap_period == 0)
+    if (gap_period > 0 && (e + 1) % gap_period < gap_length)
       gap = 1'b1;
     if (gap_permille > 0 && ($urandom % 1000) < gap_permille)
       gap = 1'b1;
@@ -301,26 +304,41 @@ module amr_tb;
   logic [1:0] axi_rresp_held;
   logic [31:0] axi_rdata_last;
   logic [1:0] axi_rresp_last;
-  int cfg_reset_edges;
   bit axi_write_taken;
   int axi_writes_open;
   int axi_reads_open;
 
+  // clk_cfg edges at which rst_cfg_n has been low, this one included, read at a clk_cfg edge
+  longint cfg_fall_edge = -1;
+
+  function automatic int cfg_low_edges();
+    longint first;
+    if (rst_cfg_n === 1'b1)
+      return 0;
+    first = cfg_fall_edge + 1;
+    return int'(cycle / 2 - (first + 1) / 2 + 1);
+  endfunction
+
+  // The clk_cfg side enters reset at the second or third clk_cfg edge at which rst_cfg_n is low.
+  // Outputs seen at the first two such edges are those of normal operation, those seen at the
+  // third may be either, and from the fourth on the side is in reset.
   always @(posedge clk_cfg) begin
+    int low;
+    bit entering;
+    low = cfg_low_edges();
+    entering = low == 3;
     if (first_reset_done) begin
-      if (rst_cfg_n !== 1'b1) begin
+      if (low >= 4) begin
         if (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0)
           error($sformatf("AXI ready during rst_cfg_n: aw %b w %b ar %b", axi_awready, axi_wready, axi_arready));
         if (axi_bvalid !== 1'b0 || axi_rvalid !== 1'b0)
           error($sformatf("AXI response during rst_cfg_n: b %b r %b", axi_bvalid, axi_rvalid));
-
-        // read data registers, cleared by the first clk_cfg edge inside the reset
-        cfg_reset_edges++;
-        if (cfg_reset_edges >= 2 && (axi_rdata !== '0 || axi_rresp !== OKAY))
+        if (axi_rdata !== '0 || axi_rresp !== OKAY)
           error($sformatf("read data %h response %b during rst_cfg_n", axi_rdata, axi_rresp));
+        if (low == 4)
+          reset_shadow();
         axi_rdata_last = '0;
         axi_rresp_last = OKAY;
-
         axi_bvalid_held = 1'b0;
         axi_rvalid_held = 1'b0;
         axi_write_taken = 1'b0;
@@ -335,9 +353,11 @@ module amr_tb;
           error($sformatf("axi_awready %b and axi_wready %b differ", axi_awready, axi_wready));
         if (axi_write_taken && (axi_awready === 1'b1 || axi_wready === 1'b1))
           error($sformatf("write ready held a second cycle: aw %b w %b", axi_awready, axi_wready));
-        if (axi_bvalid_held && (axi_bvalid !== 1'b1 || axi_bresp !== axi_bresp_held))
+        if (axi_bvalid_held && (axi_bvalid !== 1'b1 || axi_bresp !== axi_bresp_held)
+            && !(entering && axi_bvalid === 1'b0))
           error("write response not held");
-        if (axi_rvalid_held && (axi_rvalid !== 1'b1 || axi_rdata !== axi_rdata_held || axi_rresp !== axi_rresp_held))
+        if (axi_rvalid_held && (axi_rvalid !== 1'b1 || axi_rdata !== axi_rdata_held || axi_rresp !== axi_rresp_held)
+            && !(entering && axi_rvalid === 1'b0))
           error("read response not held");
         if (axi_bvalid === 1'b1 && axi_writes_open == 0)
           error("axi_bvalid with no write accepted");
@@ -345,10 +365,12 @@ module amr_tb;
           error("axi_rvalid with no read accepted");
 
         // read data registers hold the last response while axi_rvalid is low
-        cfg_reset_edges = 0;
         if (axi_rvalid === 1'b1) begin
           axi_rdata_last = axi_rdata;
           axi_rresp_last = axi_rresp;
+        end else if (entering && axi_rdata === '0 && axi_rresp === OKAY) begin
+          axi_rdata_last = '0;
+          axi_rresp_last = OKAY;
         end else if (axi_rdata !== axi_rdata_last || axi_rresp !== axi_rresp_last) begin
           error($sformatf("read data %h response %b with axi_rvalid low, last response %h %b", axi_rdata,
                           axi_rresp, axi_rdata_last, axi_rresp_last));
@@ -372,8 +394,15 @@ module amr_tb;
     end
   end
 
-  // first-word latency still due when a run ends early, counting requests that wait for it
+  // figures still due if a run ends early, where the latency also counts requests still waiting for a first word
   bit figure_latency_due;
+  bit figure_rate_due;
+
+  function automatic int window_lowest();
+    if (client0.rate_lowest < 0 || client1.rate_lowest >= 0 && client1.rate_lowest < client0.rate_lowest)
+      return client1.rate_lowest;
+    return client0.rate_lowest;
+  endfunction
 
   function automatic int first_sample_max();
     return client0.latency_running_max > client1.latency_running_max ? client0.latency_running_max
@@ -388,6 +417,12 @@ module amr_tb;
       print_figure("first_sample_cycles", waiting > first_sample_max() ? waiting : first_sample_max());
       figure_latency_due = 1'b0;
     end
+    if (figure_rate_due) begin
+      if (window_lowest() < 0)
+        error("no 800-cycle window of contiguous readout on both clients was measured");
+      print_figure("readout_rate_permille", window_lowest() < 0 ? 0 : permille(window_lowest()));
+      figure_rate_due = 1'b0;
+    end
   endtask
 
   // Runs that print figures carry on past the error limit with the messages muted, so that a
@@ -399,7 +434,7 @@ module amr_tb;
       $display("BENCH FAIL");
       $finish;
     end
-    if (errors >= error_limit && !figure_latency_due) begin
+    if (errors >= error_limit && !figure_latency_due && !figure_rate_due) begin
       $display("stopped after %0d errors", errors);
       $display("BENCH FAIL");
       $finish;
@@ -433,7 +468,7 @@ module amr_tb;
     waited = 0;
     forever begin
       @(posedge clk_cfg);
-      if (rst_cfg_n !== 1'b1) begin
+      if (cfg_low_edges() >= 4) begin
         dropped = 1'b1;
         break;
       end
@@ -461,7 +496,7 @@ module amr_tb;
     waited = 0;
     forever begin
       @(posedge clk_cfg);
-      if (rst_cfg_n !== 1'b1) begin
+      if (cfg_low_edges() >= 4) begin
         dropped = 1'b1;
         break;
       end
@@ -500,7 +535,7 @@ module amr_tb;
     waited = 0;
     forever begin
       @(posedge clk_cfg);
-      if (rst_cfg_n !== 1'b1) begin
+      if (cfg_low_edges() >= 4) begin
         dropped = 1'b1;
         break;
       end
@@ -526,7 +561,7 @@ module amr_tb;
     first_valid = -1;
     forever begin
       @(posedge clk_cfg);
-      if (rst_cfg_n !== 1'b1) begin
+      if (cfg_low_edges() >= 4) begin
         dropped = 1'b1;
         break;
       end
@@ -885,6 +920,7 @@ module amr_tb;
     trigger_permille = permille;
     trigger_phase_value = phase;
     gap_period = period;
+    gap_length = 1;
     gap_permille = gaps;
   endtask
 
@@ -992,7 +1028,7 @@ module amr_tb;
     rst_acq_n = 1'b0;
     rst_cfg_n = 1'b0;
     wait_acq(12);
-    acq_reset(cycle);
+    acq_enter(cycle);
     @(posedge clk_acq);
     acq_release_edge = cycle + 1;
     cfg_release_edge = cycle + 1;
@@ -1817,7 +1853,7 @@ module amr_tb;
     wait_idle();
   endtask
 
-  // an AXI access offered from before a rst_cfg_n and through its release
+  // an AXI access offered once the clk_cfg side is in reset and held through the release
   task automatic held_access_through_reset(input bit acq, input int length, input bit write_access);
     longint at;
     longint release_at;
@@ -1833,6 +1869,8 @@ module amr_tb;
     release_at = at + length;
     while (cycle <= at)
       @(posedge clk_acq);
+    while (cfg_low_edges() < 4)
+      @(posedge clk_cfg);
     drive_point();
     if (write_access) begin
       axi_awvalid = 1'b1;
@@ -1897,7 +1935,7 @@ module amr_tb;
     // mid-traffic, with requests waiting at both ports
     for (int i = 0; i < 3; i++) begin
       int length;
-      length = i == 0 ? RESET_MIN : (i == 1 ? 9 : 25);
+      length = i == 0 ? RESET_MIN : (i == 1 ? RESET_MIN + 1 : 25);
       start_acquisition();
       wait_records(4);
       client0.ready_mode = 1;
@@ -1933,7 +1971,7 @@ module amr_tb;
       fork
         pulse_reset(1'b1, 1'b0, 80);
         begin
-          wait_acq(12);
+          wait_acq(16);
           check_status("during rst_acq_n", 1'b1);
           expect_register(PRE_DEPTH, {20'd0, shadow_pre}, "during rst_acq_n");
           write_register(SEGMENTS, {29'd0, shadow_segments});
@@ -1959,11 +1997,12 @@ module amr_tb;
       check_status("after a long rst_acq_n");
     end
 
-    // a table read in flight at each cycle of the reset assertion
+    // a table read issued at each cycle around the fall of rst_acq_n, from well before it to
+    // after the read's response
     configure(6, 0, 7, 1'b0);
     set_capture(TRIGGER_EVERY, 0, 0, -1, 0, 0);
     outcome = '{0, 0, 0};
-    for (int offset = 0; offset < 30; offset++) begin
+    for (int offset = 0; offset < 36; offset++) begin
       int s;
       int half;
       logic [63:0] entry;
@@ -1977,6 +2016,7 @@ module amr_tb;
       clock_edge = cycle;
       acq_assert_edge = clock_edge + 1 + offset;
       acq_release_edge = clock_edge + 1 + offset + RESET_MIN;
+      wait_cfg(6);
       axi_read(TABLE + 12'(8 * s + 4 * half), value, response, dropped);
       if (dropped)
         error("table read dropped by rst_acq_n");
@@ -1987,12 +2027,44 @@ module amr_tb;
       else if (response === OKAY && table_half_matches(value, 1'b1, entry, half))
         outcome[2]++;
       else
-        error($sformatf("table read with rst_acq_n %0d edges after issue: response %b data %h, entry %h",
-                        offset - 1, response, value, entry));
+        error($sformatf("table read accepted at %0d with rst_acq_n falling after %0d: response %b data %h, entry %h",
+                        axi_accept_edge, acq_assert_edge, response, value, entry));
       while (cycle <= acq_release_edge + 4)
         @(posedge clk_acq);
     end
     $display("table reads around rst_acq_n: %0d SLVERR, %0d empty, %0d served", outcome[0], outcome[1], outcome[2]);
+
+    // A request accepted after rst_acq_n falls, up to the edge at which the clk_acq side enters
+    // reset, is dropped with the requests in flight. The one behind it is accepted as the side
+    // leaves reset.
+    configure(3, 20, 20, 1'b0);
+    set_capture(TRIGGER_RANDOM, 0, 40, -1, 0, 30);
+    for (int lead = -3; lead <= 3; lead++) begin
+      for (int who = 0; who < 2; who++) begin
+        longint fall;
+        int s;
+        start_acquisition();
+        wait_records(2);
+        wait_acq(TABLE_WRITE_DELAY + 2);
+        wait_idle();
+        @(negedge clk_acq);
+        fall = cycle + 10;
+        acq_assert_edge = fall;
+        acq_release_edge = fall + RESET_MIN;
+        s = valid_segment();
+        push_client(who, s, random_offset(s), 8, 1, fall + lead - 1);
+        push_client(who, 1, 0, 3, 1);
+        while (cycle <= fall + 4)
+          @(posedge clk_acq);
+        if (lead < 3 && accepted_at(who) != fall + lead)
+          error($sformatf("rd%0d request planned at %0d around rst_acq_n falling after %0d accepted at %0d", who,
+                          fall + lead, fall, accepted_at(who)));
+        wait_idle();
+        if (accepted_at(who) <= acq_release_edge + 2)
+          error($sformatf("rd%0d request behind a dropped one accepted at %0d, rst_acq_n released after %0d", who,
+                          accepted_at(who), acq_release_edge));
+      end
+    end
 
     // both resets at the minimum length with accesses held through them
     start_acquisition();
@@ -2021,7 +2093,7 @@ module amr_tb;
 
     for (int i = 0; i < 3; i++) begin
       int length;
-      length = i == 0 ? RESET_MIN : (i == 1 ? 9 : 20);
+      length = i == 0 ? RESET_MIN : (i == 1 ? RESET_MIN + 1 : 20);
       configure(2, 15, 25, 1'b0);
       for (int n = 0; n < 16; n++) begin
         client0.push($urandom % 64, random_offset(n % 4), 1 + $urandom % 40, pick_increment());
@@ -2064,15 +2136,16 @@ module amr_tb;
     bit dropped;
     int started [2];
     int stopped;
-    cycle_limit = 80000;
+    longint clock_edge;
+    cycle_limit = 150000;
     fill_memory();
     set_capture(TRIGGER_EVERY, 0, 0, -1, 0, 0);
     started = '{0, 0};
 
-    // start pulse
+    // The write is offered six clk_cfg edges after the reference edge, so the sweep puts the
+    // domain's entry into reset before its acceptance, in each cycle of the transfer and after it.
     for (int kind = 0; kind < 2; kind++) begin
-      for (int offset = 0; offset < 12; offset++) begin
-        longint clock_edge;
+      for (int offset = 0; offset < TRANSFER_SWEEP; offset++) begin
         configure(2, 10, 10, 1'b0);
         capture_on = 1'b1;
         start_acquisition();
@@ -2089,6 +2162,7 @@ module amr_tb;
           cfg_assert_edge = clock_edge + 1 + offset;
           cfg_release_edge = clock_edge + 1 + offset + RESET_MIN;
         end
+        wait_cfg(3);
         axi_write(CTRL, 32'h0000_0001, 4'hF, response, dropped);
         while (cycle <= clock_edge + offset + RESET_MIN + 12)
           @(posedge clk_acq);
@@ -2112,7 +2186,7 @@ module amr_tb;
         config_error_known = 1'b1;
         capture_on = 1'b1;
         if (running)
-          wait_records(20);
+          wait_records(12);
         else
           wait_acq(40);
         wait_acq(TABLE_WRITE_DELAY + 2);
@@ -2123,12 +2197,12 @@ module amr_tb;
         readout_probe(12);
       end
     end
-    $display("start taken in %0d of 12 with rst_acq_n and %0d of 12 with rst_cfg_n", started[0], started[1]);
+    $display("start taken in %0d of %0d with rst_acq_n and %0d of %0d with rst_cfg_n", started[0], TRANSFER_SWEEP,
+             started[1], TRANSFER_SWEEP);
 
     // stop pulse with rst_cfg_n
     stopped = 0;
-    for (int offset = 0; offset < 12; offset++) begin
-      longint clock_edge;
+    for (int offset = 0; offset < TRANSFER_SWEEP; offset++) begin
       configure(2, 10, 10, 1'b0);
       capture_on = 1'b1;
       start_acquisition();
@@ -2139,6 +2213,7 @@ module amr_tb;
       clock_edge = cycle;
       cfg_assert_edge = clock_edge + 1 + offset;
       cfg_release_edge = clock_edge + 1 + offset + RESET_MIN;
+      wait_cfg(3);
       axi_write(CTRL, 32'h0000_0002, 4'hF, response, dropped);
       while (cycle <= clock_edge + offset + RESET_MIN + 12)
         @(posedge clk_acq);
@@ -2154,7 +2229,38 @@ module amr_tb;
       check_valid_flags("after rst_cfg_n during a stop");
       readout_probe(6);
     end
-    $display("stop taken in %0d of 12 with rst_cfg_n", stopped);
+    $display("stop taken in %0d of %0d with rst_cfg_n", stopped, TRANSFER_SWEEP);
+
+    // Without a transfer, rst_cfg_n must neither start nor stop the acquisition nor change the
+    // configuration taken by the clk_acq side. The registers hold other values than the taken
+    // ones, so a false or partial take shows in the records, the flags or the status.
+    for (int offset = 0; offset < 8; offset++) begin
+      for (int state = 0; state < 2; state++) begin
+        configure(2, 10, 10, 1'b0);
+        capture_on = 1'b1;
+        start_acquisition();
+        wait_records(3);
+        if (state == 1)
+          stop_acquisition();
+        configure(5, 9, 14, 1'b0);
+        @(posedge clk_cfg);
+        clock_edge = cycle;
+        cfg_assert_edge = clock_edge + 1 + offset;
+        cfg_release_edge = clock_edge + 1 + offset + RESET_MIN + offset % 3;
+        while (cycle <= cfg_release_edge + 8)
+          @(posedge clk_acq);
+        check_configuration("after rst_cfg_n with no transfer");
+        check_status("after rst_cfg_n with no transfer");
+        check_valid_flags("after rst_cfg_n with no transfer");
+        if (state == 0) begin
+          wait_records(3);
+          wait_acq(TABLE_WRITE_DELAY + 2);
+          for (int back = 1; back <= 3; back++)
+            check_table_entry((segment + 4 - back) % 4, "after rst_cfg_n with no transfer");
+          readout_probe(6);
+        end
+      end
+    end
 
     // table readback cut by rst_cfg_n, then reads that must not see the aborted one
     configure(3, 4, 9, 1'b1);
@@ -2165,13 +2271,13 @@ module amr_tb;
       @(posedge clk_acq);
     wait_acq(TABLE_WRITE_DELAY + 2);
     for (int offset = 0; offset < 28; offset++) begin
-      longint clock_edge;
       int s;
       s = offset % 8;
       @(posedge clk_cfg);
       clock_edge = cycle;
       cfg_assert_edge = clock_edge + 1 + offset;
       cfg_release_edge = clock_edge + 1 + offset + RESET_MIN;
+      wait_cfg(3);
       axi_read(TABLE + 12'(8 * s + 4 * (offset / 8 % 2)), value, response, dropped);
       if (!dropped && (response !== OKAY || !table_half_matches(value, 1'b1, current_entry(s), offset / 8 % 2)))
         error($sformatf("table read of segment %0d before rst_cfg_n: response %b data %h", s, response, value));
@@ -2184,9 +2290,9 @@ module amr_tb;
 
   // resets from a random state of acquisition, readout and configuration
   task automatic run_reset_random();
-    cycle_limit = 60000;
+    cycle_limit = 120000;
     fill_memory();
-    for (int episode = 0; episode < 8; episode++) begin
+    for (int episode = 0; episode < 16; episode++) begin
       int log2_count;
       int size;
       int pre;
@@ -2229,6 +2335,138 @@ module amr_tb;
   endtask
 
 
+  // One request of the client that then stalls rdN_ready, and requests that follow it. The first
+  // request is accepted at edge start, rdN_ready is low from start + stall_at for stall edges, and
+  // the first follower is offered from the edge at which rdN_ready rises plus lead.
+  task automatic stall_case(input int who, input int length, input int phase, input int increment,
+                            input int stall_at, input int stall, input int lead, input int followers);
+    longint start;
+    longint rise;
+    int s;
+    wait_idle();
+    @(negedge clk_acq);
+    start = cycle + 4;
+    rise = start + stall_at + stall;
+    if (who == 0) begin
+      client0.stall_from = start + stall_at;
+      client0.stall_until = rise;
+      client0.ready_mode = 4;
+    end else begin
+      client1.stall_from = start + stall_at;
+      client1.stall_until = rise;
+      client1.ready_mode = 4;
+    end
+    s = valid_segment();
+    push_client(who, alias_of(s), offset_to(s, $urandom % (GRANULES >> seg_log2), phase), length, increment,
+                start - 1);
+    for (int i = 0; i < followers; i++) begin
+      s = valid_segment();
+      push_client(who, s, offset_to(s, $urandom % (GRANULES >> seg_log2), (phase + 3 * i + 1) % 8),
+                  1 + (i + length) % 6, i == 0 ? 1 : pick_increment(), i == 0 ? rise + lead - 1 : -1);
+    end
+    wait_idle();
+    if (accepted_at(who) < rise + lead && followers > 0)
+      error($sformatf("rd%0d request offered from %0d accepted at %0d", who, rise + lead, accepted_at(who)));
+  endtask
+
+  // requests accepted as an rdN_ready stall ends, with the other client idle
+  task automatic run_stall_accept();
+    int lengths [5];
+    cycle_limit = 80000;
+    fill_memory();
+    configure(2, 40, 60, 1'b0);
+    set_capture(TRIGGER_RANDOM, 0, 30, -1, 0, 20);
+    capture_on = 1'b1;
+    start_acquisition();
+    wait_records(4);
+    wait_acq(TABLE_WRITE_DELAY + 2);
+    client0.resume_check = 1'b1;
+    client1.resume_check = 1'b1;
+
+    // a full reorder buffer held for 40 cycles, the next request offered around the rise of rdN_ready
+    lengths = '{24, 25, 26, 27, 30};
+    for (int who = 0; who < 2; who++)
+      for (int n = 0; n < 5; n++)
+        for (int lead = -2; lead <= 3; lead++)
+          stall_case(who, lengths[n], (n + lead + 2) % 8, 1, 2, 40, lead, 2);
+
+    // a short first request leaves rdN_req_ready high, so the next one is accepted in each cycle
+    // from four before to four after the rise of rdN_ready
+    for (int who = 0; who < 2; who++)
+      for (int n = 0; n < 2; n++)
+        for (int lead = -4; lead <= 4; lead++)
+          stall_case(who, n == 0 ? 3 : 9, (lead + 4 + n) % 8, 1, 2, 20, lead, 2);
+
+    // stall lengths from 1 to 30, from before the first word and from the first word on
+    lengths = '{4, 9, 12, 20, 26};
+    for (int who = 0; who < 2; who++)
+      for (int n = 0; n < 5; n++)
+        for (int stall = 1; stall <= 30; stall++)
+          stall_case(who, lengths[n], (stall + n) % 8, n == 3 ? 2 : 1, stall % 2 ? 2 : 9, stall, stall % 3 - 1, 1);
+
+    // Short requests queued behind a stall. After a short first request they are offered well
+    // before the rise of rdN_ready, so several are accepted during the stall.
+    for (int who = 0; who < 2; who++)
+      for (int phase = 0; phase < 8; phase++)
+        stall_case(who, phase % 2 ? 3 : 26, phase, phase % 4 == 2 ? 8 : 1, 2, 24 + phase,
+                   phase % 2 ? -10 - phase : phase % 4 - 2, 4);
+
+    client0.ready_mode = 0;
+    client1.ready_mode = 0;
+    $display("largest first-word delay with rdN_ready high since acceptance: %0d on rd0, %0d on rd1",
+             client0.latency_max, client1.latency_max);
+    $display("largest first-word delay from the later of acceptance and the rise of rdN_ready: %0d on rd0, %0d on rd1",
+             client0.resume_max, client1.resume_max);
+    print_due_figures();
+  endtask
+
+  // Both clients read contiguously while capture runs with gaps. Each pair of requests starts at
+  // one bank distance between the clients and one between client 0 and the writer, and the gaps
+  // then move the writer against both.
+  task automatic run_dual_stream();
+    int gap_periods [8];
+    int gap_lengths [8];
+    cycle_limit = 90000;
+    gap_periods = '{37, 53, 29, 71, 45, 61, 83, 100};
+    gap_lengths = '{1, 2, 1, 3, 1, 5, 1, 7};
+    fill_memory();
+    configure(0, 16, 16, 1'b0);
+    set_capture(TRIGGER_AT, 20, 0, -1, 0, 0);
+    capture_on = 1'b1;
+    start_acquisition();
+    wait_records(1);
+    trigger_mode = TRIGGER_NONE;
+    wait_acq(TABLE_WRITE_DELAY + 2);
+
+    for (int apart = 0; apart < 8; apart++) begin
+      for (int lag = 0; lag < 8; lag++) begin
+        longint accept_at;
+        int front;
+        int first;
+        wait_idle();
+        gap_period = gap_periods[(apart + lag) % 8];
+        gap_length = gap_lengths[(apart + 3 * lag) % 8];
+        gap_permille = lag % 2 ? 10 : 0;
+        @(negedge clk_acq);
+        accept_at = cycle + 8;
+        front = (pointer + int'(accept_at + 3 - cycle)) % GRANULES;
+        first = (front + GRANULES / 2 + lag) % GRANULES;
+        client0.push(0, offset_to(0, first, (apart + lag) % 8), DUAL_WORDS, 1, accept_at - 1);
+        client1.push(0, offset_to(0, (first + GRANULES / 4 + apart) % GRANULES, (3 * apart + lag) % 8), DUAL_WORDS,
+                     1, accept_at - 1);
+        wait_idle();
+        if (client0.accept_edge != accept_at || client1.accept_edge != accept_at)
+          error($sformatf("contiguous pair planned at %0d accepted at %0d and %0d", accept_at, client0.accept_edge,
+                          client1.accept_edge));
+      end
+    end
+    gap_period = 0;
+    gap_permille = 0;
+    $display("lowest 800-cycle window: %0d words on rd0, %0d on rd1, %0d windows checked", client0.rate_lowest,
+             client1.rate_lowest, client0.windows_checked + client1.windows_checked);
+    print_due_figures();
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
@@ -2267,8 +2505,8 @@ module amr_tb;
     axi_reads_open = 0;
     axi_rdata_last = '0;
     axi_rresp_last = OKAY;
-    cfg_reset_edges = 0;
-    figure_latency_due = test_name == "workload" || test_name == "latency";
+    figure_latency_due = test_name == "workload" || test_name == "latency" || test_name == "stall_accept";
+    figure_rate_due = test_name == "dual_stream";
     initial_reset();
 
     case (test_name)
@@ -2282,6 +2520,8 @@ module amr_tb;
       "reset_cfg": run_reset_cfg();
       "reset_transfer": run_reset_transfer();
       "reset_random": run_reset_random();
+      "stall_accept": run_stall_accept();
+      "dual_stream": run_dual_stream();
       default: error($sformatf("unknown test %s", test_name));
     endcase
 
