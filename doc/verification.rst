@@ -82,6 +82,41 @@ reset, which is also the edge at which rdN_req_ready rises. The first client
 to see that rise fixes the zero edge, and every timestamp is then compared
 exactly.
 
+Request backlog
+~~~~~~~~~~~~~~~
+
+Each client keeps the backlog that decides when rdN_req_ready rises. A
+request adds ``L + min(L, 4)`` at the edge after its acceptance edge ``A``,
+with ``L`` the effective length, also for an invalid segment. Each transfer
+takes off 2 when it carries word 0 to 3 of its request and 1 otherwise, with
+the word index taken from the scoreboard. The backlog is cleared together
+with the outstanding requests when the clk_acq side enters reset.
+
+The bench reads the rule as follows. rdN_req_ready rises at the first edge,
+at or after the edge that issues the request's last granule read, whose
+updates leave the backlog at 10 or less. A transfer at that edge counts, so
+a transfer of word 0 from a backlog of 12 lets rdN_req_ready rise at the
+same edge.
+
+The issue edge is internal, so the exact edge is judged only from an edge
+``C`` by which the last read has certainly been issued. The bench sets
+``C = A + 12 + 2 (L + 1)`` for a request that meets all of these conditions:
+
+* every table state that the request may have seen holds a valid segment,
+* the other client is idle from ``A`` until the rise, and
+* ``L + 1``, together with the words not yet presented of the earlier
+  outstanding requests plus one for each of them, is at most 24.
+
+The last condition means that no read waits for a reorder entry, whatever
+rdN_ready does. The figure of 24 is REORDER_DEPTH of the design
+(``doc/plan.rst``), and this is the only check of the bench that rests on a
+design parameter instead of the specification. With the writer as the only
+other user of the banks, a read loses at most one cycle in eight, so ``C``
+leaves a wide margin. When rdN_req_ready is still low after an edge at or
+after ``C`` with the backlog at 10 or less, the bench reports the rise as
+late. Together with the rule that rdN_req_ready is never high while the
+backlog is above 10, this fixes the edge exactly.
+
 Data window
 ~~~~~~~~~~~
 
@@ -139,6 +174,11 @@ request was accepted.
        granules) and no later than three edges before the last word is
        presented; for an invalid segment rises at the edge at which the last
        zero word is presented
+   * - rdN_req_ready, backlog
+     - never high after an edge that leaves the backlog above 10; when the
+       request qualifies for an issue edge ``C``, rises exactly at the first
+       edge at or after ``C`` that leaves the backlog at 10 or less, unless it
+       rose earlier
    * - reset entry
      - the outputs of a domain follow normal operation after the first edge
        of its clock at which its reset pin is low, may show the reset after
@@ -219,8 +259,10 @@ Runs
 
 The runs are listed in ``design.json`` and are started by
 ``signoff run signoff/amr.toml --only design,bench``. Every run ends with
-``BENCH PASS`` or ``BENCH FAIL`` and a line with the counts of exact,
-two-outcome and unchecked granules and of rate windows checked. A watchdog
+``BENCH PASS`` or ``BENCH FAIL``, a line with the counts of exact,
+two-outcome and unchecked granules and of rate windows checked, and a line
+with the number of rdN_req_ready rises judged at their exact edge and how
+many of those the backlog held back. A watchdog
 ends a run that exceeds its cycle budget. A run stops after 20 errors
 (``+errors=N`` changes the limit, ``+verbose`` lists every request), except
 the runs that print figures, which mute further messages and carry on so
@@ -335,13 +377,19 @@ that their figures are always printed.
      - with the other client idle and capture running: a request of 24 to 30
        words that fills the reorder buffer while rdN_ready is low for 40
        cycles, with the next request offered from two edges before to three
-       after the rise of rdN_ready; a request of 3 or 9 words, after which
-       rdN_req_ready is high during the stall, with the next request
-       accepted at each edge from four before to four after the rise;
-       stalls of 1 to 30 cycles from before the first word and from the
-       first word on, after requests of 4 to 26 words; four short requests
-       queued behind a stall, offered well before the rise after a short
-       first request and around it after a long one; phases 0 to 7 and
+       after the rise of rdN_ready; a request of 3 words, after which
+       rdN_req_ready is high during the stall, and one of 9 words, after
+       which the backlog holds it low until the second transfer, with the
+       next request offered at each edge from four before to four after the
+       rise; stalls of 1 to 30 cycles from before the first word and from the
+       first word on, after requests of 4 to 26 words; rdN_ready low for 50
+       cycles from ``A`` after requests of 6 to 16 words, so that the
+       backlog alone decides the rise (exactly 10 with no transfer, and 12
+       or 11 falling to 10 or less at one of words 0 to 3 or at a later
+       word), with phase 0 and increment 1 and with a non-zero phase and
+       increment 8; four short requests queued behind a stall, offered well
+       before the rise after a short first request and around it after a
+       long one; phases 0 to 7 and
        increments 1, 2 and 8, on each client; the largest first-word delays
        are printed
      - R10
@@ -435,9 +483,10 @@ Each counterexample and suggested case of the protocol models
 Not checked
 -----------
 
-* The exact edge at which rdN_req_ready rises after a request to a valid
-  segment, because the edge at which the splitter issues its last read is
-  not visible. Only the bounds in the table above are checked.
+* The exact edge at which rdN_req_ready rises before the edge ``C`` of the
+  request backlog rules, or for a request that does not qualify for ``C``.
+  The edge at which the splitter issues its last read is not visible, so
+  only the bounds in the table above are checked there.
 * That a request loses at most one cycle to a bank conflict. The
   specification explains the early lost cycle, but promises only the rate
   over the 800-cycle windows.

@@ -108,6 +108,15 @@ module amr_client #(
   bit was_reset = 1'b1;
   int low_edges = 0;
 
+  // backlog after the last edge, the weight of a request accepted at that edge, and the newest
+  // request while rdN_req_ready is still low after it
+  int backlog = 0;
+  int backlog_previous = 0;
+  int backlog_due = 0;
+  bit release_open = 1'b0;
+  longint release_accept = -1;
+  longint release_sure = -1;
+
   // figures
   int latency_max;
   int latency_count;
@@ -122,6 +131,8 @@ module amr_client #(
   int rate_lowest = -1;
   longint accepted_behind;
   longint first_word_edge = -1;
+  longint releases_exact;
+  longint releases_backlog;
 
   function automatic int outstanding();
     return (tail - head + SLOTS) % SLOTS;
@@ -154,6 +165,8 @@ module amr_client #(
   // new request
   function automatic void accept(longint clock_edge);
     int slot;
+    int entries;
+    int earlier;
     bit valid_list [LOOKUP_MAX];
     logic [63:0] entry_list [LOOKUP_MAX];
     int count;
@@ -214,6 +227,22 @@ module amr_client #(
       slot_contiguous[slot] = 1'b0;
       slot_single_bank[slot] = 1'b0;
     end
+
+    // With the other client idle, every read of a request whose granules fit into the reorder
+    // buffer beside the words still held for earlier requests is issued by A + 12 + 2 (L + 1).
+    // From that edge on the backlog alone decides when rdN_req_ready rises.
+    backlog_due = backlog_weight(slot_words[slot]);
+    release_open = 1'b1;
+    release_accept = clock_edge;
+    entries = slot_words[slot] + 1;
+    for (int i = 0; i < outstanding(); i++) begin
+      earlier = (head + i) % SLOTS;
+      entries += slot_words[earlier] + 1 - (i == 0 && word > 0 ? word - 1 : 0);
+    end
+    release_sure = -1;
+    if (!slot_any_invalid[slot] && entries <= REORDER_DEPTH)
+      release_sure = clock_edge + 12 + 2 * (slot_words[slot] + 1);
+
     if (verbose)
       $display("rd%0d cycle %0d: accepted %s, %0d table states, first %s", ID, clock_edge, describe(slot), count,
                slot_valid[slot][0] ? $sformatf("granule %0d phase %0d", slot_base[slot][0] + slot_first[slot][0],
@@ -609,6 +638,8 @@ module amr_client #(
     exact_granules = 0;
     open_granules = 0;
     windows_checked = 0;
+    releases_exact = 0;
+    releases_backlog = 0;
     requests_done = 0;
     words_checked = 0;
     unchecked_granules = 0;
@@ -647,6 +678,10 @@ module amr_client #(
         drop_all();
       was_reset = 1'b1;
       previous_req_ready = 1'b0;
+      backlog = 0;
+      backlog_previous = 0;
+      backlog_due = 0;
+      release_open = 1'b0;
 
       // outputs are judged from the second reset on, since the first starts from an unknown state
       if (release_edge >= 0 && valid !== 1'b0)
@@ -681,6 +716,26 @@ module amr_client #(
                             e - 1 - slot_accept[newest], slot_granules[newest]));
         end
       end
+      // rdN_req_ready against the backlog after the previous edge
+      if (req_ready === 1'b1 && backlog > BACKLOG_LIMIT)
+        error($sformatf("rd%0d_req_ready high after edge %0d with a backlog of %0d", ID, e - 1, backlog));
+      if (release_open && req_ready === 1'b1) begin
+        release_open = 1'b0;
+        if (release_sure >= 0 && e - 1 >= release_sure && other_busy_edge < release_accept) begin
+          releases_exact++;
+          if (backlog_previous > BACKLOG_LIMIT)
+            releases_backlog++;
+        end
+      end else if (release_open && release_sure >= 0 && e - 1 >= release_sure && rst_n === 1'b1
+                   && other_busy_edge < release_accept && backlog <= BACKLOG_LIMIT) begin
+        error($sformatf("rd%0d_req_ready low after edge %0d with a backlog of %0d, request accepted at %0d", ID,
+                        e - 1, backlog, release_accept));
+        release_open = 1'b0;
+      end
+      backlog_previous = backlog;
+      backlog += backlog_due;
+      backlog_due = 0;
+
       if (previous_req_ready === 1'b1 && req_ready !== 1'b1 && accept_edge != e - 1 && low_edges != 3)
         error($sformatf("rd%0d_req_ready fell with no request accepted", ID));
       if (req_ready === 1'b1 && previous_req_ready !== 1'b1 && e - release_edge <= 6 && !note_awake(e - 1))
@@ -701,6 +756,7 @@ module amr_client #(
       end
       if (valid === 1'b1 && ready === 1'b1) begin
         transfers++;
+        backlog -= word <= 4 ? 2 : 1;
         if (outstanding() > 0 && word == slot_words[head]) begin
           head = (head + 1) % SLOTS;
           requests_done++;

@@ -12,6 +12,8 @@ package amr_model_pkg;
   localparam int TABLE_WRITE_DELAY = 3;
   localparam int WRITER_LOG = 16384;
   localparam int TABLE_WRITE_LOG = 8;
+  localparam int BACKLOG_LIMIT = 10;
+  localparam int REORDER_DEPTH = 24;
 
   typedef struct {
     int segment;
@@ -516,6 +518,11 @@ package amr_model_pkg;
     first = int'(position / 8);
     phase = int'(position % 8);
     granules = phase == 0 ? words : words + 1;
+  endfunction
+
+  // backlog added by a request of a given word count, its first four words counted twice
+  function automatic int backlog_weight(int words);
+    return words + (words < 4 ? words : 4);
   endfunction
 
   function automatic int stream_address(int first, int size, int segment_base, int step, int k);

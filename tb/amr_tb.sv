@@ -2372,6 +2372,7 @@ module amr_tb;
   // requests accepted as an rdN_ready stall ends, with the other client idle
   task automatic run_stall_accept();
     int lengths [5];
+    int backlog_lengths [8];
     cycle_limit = 80000;
     fill_memory();
     configure(2, 40, 60, 1'b0);
@@ -2390,8 +2391,9 @@ module amr_tb;
         for (int lead = -2; lead <= 3; lead++)
           stall_case(who, lengths[n], (n + lead + 2) % 8, 1, 2, 40, lead, 2);
 
-    // a short first request leaves rdN_req_ready high, so the next one is accepted in each cycle
-    // from four before to four after the rise of rdN_ready
+    // Three words leave rdN_req_ready high during the stall, so the next request is accepted in each
+    // cycle from four before to four after the rise of rdN_ready. After nine words the backlog holds
+    // rdN_req_ready low until the second transfer.
     for (int who = 0; who < 2; who++)
       for (int n = 0; n < 2; n++)
         for (int lead = -4; lead <= 4; lead++)
@@ -2403,6 +2405,16 @@ module amr_tb;
       for (int n = 0; n < 5; n++)
         for (int stall = 1; stall <= 30; stall++)
           stall_case(who, lengths[n], (stall + n) % 8, n == 3 ? 2 : 1, stall % 2 ? 2 : 9, stall, stall % 3 - 1, 1);
+
+    // Every read is issued long before rdN_ready rises, so the backlog alone decides the edge at
+    // which rdN_req_ready rises. Six words give a backlog of exactly 10 without a transfer, and the
+    // other lengths take it from 11 or 12 to 10 or less at one of the first four words or at a
+    // later word.
+    backlog_lengths = '{6, 7, 8, 9, 10, 12, 14, 16};
+    for (int who = 0; who < 2; who++)
+      for (int n = 0; n < 8; n++)
+        for (int shape = 0; shape < 2; shape++)
+          stall_case(who, backlog_lengths[n], shape ? (n + 5) % 8 : 0, shape ? 8 : 1, 0, 50, shape ? -3 : 1, 1);
 
     // Short requests queued behind a stall. After a short first request they are offered well
     // before the rise of rdN_ready, so several are accepted during the stall.
@@ -2533,6 +2545,8 @@ module amr_tb;
              client0.exact_granules + client1.exact_granules, client0.open_granules + client1.open_granules,
              client0.unchecked_granules + client1.unchecked_granules,
              client0.windows_checked + client1.windows_checked);
+    $display("request ready rises at the exact edge: %0d, %0d of them held back by the backlog",
+             client0.releases_exact + client1.releases_exact, client0.releases_backlog + client1.releases_backlog);
     if (errors == 0)
       $display("BENCH PASS");
     else
