@@ -11,7 +11,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 	OBJECTS_DIR=$(WORK)/objects NUM_CORES=$(NUM_CORES)
 RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)
 
-.PHONY: liberty synth floorplan global_place place cts route final check_floorplan check_floorplan_fault \
+.PHONY: liberty synth floorplan global_place place cts route repair final check_floorplan check_floorplan_fault \
 	early ci model clean
 
 # The kit's SRAM views give A_DOUT a max_capacitance of 6.4e-14 under a picofarad unit, which stops
@@ -52,7 +52,12 @@ cts: place
 route: cts
 	$(ORFS) route
 
-final: route
+# repair against extracted parasitics on the routed database, which then stands for the routed stage
+repair: route
+	$(RUN)/flow/repair_routed.tcl RUN_LOG_NAME_STEM=5_4_repair
+	cp $(RESULTS)/5_4_repair.odb $(RESULTS)/5_route.odb
+
+final: repair
 	$(ORFS) finish
 
 # floorplan and scan targets on the placed design
@@ -75,13 +80,14 @@ early: global_place
 
 # CI: function and mutants, the flow through global placement with its checks, and the early sign-off
 ci:
-	signoff run signoff/amr.toml --only lock,design,bench,mutants --out build/signoff/ci_function -j 4
+	signoff run signoff/amr.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function -j 4
 	$(MAKE) global_place
+	$(MAKE) reset_paths reset_paths_fault
 	$(MAKE) check_floorplan check_floorplan_fault
 	$(MAKE) early
 	$(MAKE) xcheck xcheck_fault
 	$(MAKE) scan_shift scan_shift_fault SCAN_ODB=$(RESULTS)/3_3_place_gp.odb
-	@echo "ci: 8 passed, 0 failed"
+	@echo "ci: 10 passed, 0 failed"
 
 model:
 	$(MAKE) -C model
@@ -160,6 +166,7 @@ signoff: final
 	$(MAKE) check_floorplan CHECK_ODB=6_final.odb || status=1; \
 	$(MAKE) scan_shift SCAN_ODB=$(RESULTS)/6_final.odb || status=1; \
 	$(MAKE) xcheck || status=1; \
+	$(MAKE) reset_paths || status=1; \
 	$(MAKE) cells PICTURE_ODB=$(RESULTS)/6_final.odb || status=1; \
 	$(MAKE) clock_report || status=1; \
 	exit $$status

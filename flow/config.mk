@@ -41,6 +41,10 @@ export ABC_CLOCK_PERIOD_IN_PS = 8510
 # floorplan
 export AMR_UTILIZATION = 52
 export AMR_ASPECT_RATIO = 3.5
+# Outline fixed at RTL freeze (commit 7f1d53b): 496,605 um2 of cells and 1,251,308 um2 of macros at
+# 52% and 3.5:1 gave this core, which outline.tcl computed from the synthesized netlist.
+export CORE_AREA = 7.680 7.560 3437.760 986.580
+export DIE_AREA = 0 0 3445.440 994.140
 export AMR_CORE_MARGIN = 7.68 7.56
 export AMR_HALO = 4.0
 export AMR_MOUTH_DEPTH = 10.0
@@ -74,6 +78,7 @@ export AMR_SYNC_FIRST_STAGE = *stage_1*
 # clock tree
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+export PRE_CTS_TCL = $(AMR_FLOW)/clock_trunk.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export AMR_SDC_FILE = $(SDC_FILE)
 export POST_CTS_TCL = $(AMR_FLOW)/post_cts.tcl

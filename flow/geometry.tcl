@@ -50,11 +50,12 @@ proc floorplan_geometry {core} {
     dict set banks [expr {$column + 4}] [list $x $ly MX]
   }
 
-  # the table sits under bank 1 against the corridor, its pin edge near the channel's middle line and
-  # halfway up a routing cell
+  # The table sits at the east end of the channel under bank 3, its pin edge near the channel's middle
+  # line and halfway up a routing cell. No layer crosses it north to south, and under bank 1 it made the
+  # nets between the south banks and the mergers go round it, up to 1 mm further.
   set half [expr {$::routing_cell / 2}]
   set middle [expr {[snap [expr {($ly + $uy) / 2 - $half}] $::routing_cell] + $half}]
-  set table [list [lindex $columns 1] [snap $middle 0.005] R0]
+  set table [list [lindex $columns 3] [snap $middle 0.005] R0]
 
   return [dict create bank_gap $bank_gap center_gap $center_gap gap [list $gap_lx $gap_ux] \
     channel [list [expr {$ly + $::bank_height}] [expr {$uy - $::bank_height}]] banks $banks table $table]

@@ -1,3 +1,6 @@
+source $::env(AMR_ROOT)/flow/sram_clocks.tcl
+source $::env(AMR_ROOT)/flow/clock_balance.tcl
+
 # Port budgets count from the built tree's mean arrival, so the constraints are read again before timing repair.
 set ::clock_tree_built 1
 read_sdc $::env(AMR_SDC_FILE)

@@ -112,23 +112,32 @@ dict set chains 7 [chain_order [dict get $domains clk_cfg]]
 
 # Each synchronizer's second stage follows its first stage, so no chain ends on a first stage and the
 # first stage's output reaches only its own second stage.
+# A second stage in another band of the same clock moves to its first stage's chain.
 set pattern $::env(AMR_SYNC_FIRST_STAGE)
-dict for {chain order} $chains {
-  foreach inst $order {
+foreach chain [dict keys $chains] {
+  foreach inst [dict get $chains $chain] {
     if {![string match $pattern [$inst getName]]} continue
     set seconds [next_stages $inst]
     if {[llength $seconds] != 1} {
       error "scan: synchronizer stage [$inst getName] feeds [llength $seconds] registers, expected one"
     }
     set second [lindex $seconds 0]
-    set index [lsearch -exact $order $second]
-    if {$index < 0} {
+    set home ""
+    foreach other [dict keys $chains] {
+      if {[lsearch -exact [dict get $chains $other] $second] >= 0} {
+        set home $other
+      }
+    }
+    if {$home eq "" || ($home == 7) != ($chain == 7)} {
       error "scan: [$inst getName] and [$second getName] are on different clocks"
     }
-    set order [lreplace $order $index $index]
+    set other_order [dict get $chains $home]
+    set index [lsearch -exact $other_order $second]
+    dict set chains $home [lreplace $other_order $index $index]
+    set order [dict get $chains $chain]
     set order [linsert $order [expr {[lsearch -exact $order $inst] + 1}] $second]
+    dict set chains $chain $order
   }
-  dict set chains $chain $order
 }
 
 # the output of a net's driver, and removal of a tie cell left without loads

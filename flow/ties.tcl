@@ -19,7 +19,12 @@ proc share_ties {block master_name pin_name fanout band_height} {
     if {$net eq "NULL" || [llength [$net getBTerms]] > 0} continue
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} continue
-      set box [[$iterm getInst] getBBox]
+      # a macro's tied pins spread along its edge, so they are placed by the pin itself
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set box [$iterm getBBox]
+      } else {
+        set box [[$iterm getInst] getBBox]
+      }
       lappend pins [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
     lappend old_cells [list $inst $net]
@@ -47,9 +52,27 @@ proc share_ties {block master_name pin_name fanout band_height} {
   }
 
   # one cell for each group, placed at the middle of its pins
+  # a group also ends where the next pin lies more than 30 um from its first pin
+  set span [expr {round(30.0 * $units)}]
+  set groups {}
+  set group {}
+  foreach pin $ordered {
+    if {[llength $group] > 0} {
+      lassign [lindex $group 0] first_iterm first_x first_y
+      lassign $pin iterm x y
+      if {[llength $group] == $fanout || abs($x - $first_x) + abs($y - $first_y) > $span} {
+        lappend groups $group
+        set group {}
+      }
+    }
+    lappend group $pin
+  }
+  if {[llength $group] > 0} {
+    lappend groups $group
+  }
+
   set count 0
-  for {set first 0} {$first < [llength $ordered]} {incr first $fanout} {
-    set group [lrange $ordered $first [expr {$first + $fanout - 1}]]
+  foreach group $groups {
     set name "tie_${pin_name}_$count"
     set inst [odb::dbInst_create $block $master $name]
     set net [odb::dbNet_create $block "${name}_net"]

@@ -109,14 +109,15 @@ if {[dict size $columns] == 4} {
     $west_gap [expr {$gap_ux - $gap_lx}] $gap_lx]
 }
 
-# segment table in the channel against the central gap, pins facing south
-if {$table ne ""} {
+# segment table in the channel under bank 3, pins facing south
+if {$table ne "" && [dict exists $banks 3]} {
   set box [$table getBBox]
   if {[$table getOrient] ne "R0"} {
     fail "macros: [$table getName] is [$table getOrient], expected R0"
   }
-  if {![near [um [$box xMax]] $gap_lx] || [um [$box yMin]] < $ly + $::bank_height || [um [$box yMax]] > $uy - $::bank_height} {
-    fail "macros: [$table getName] is not in the channel beside the central gap"
+  set bank_3 [dict get $banks 3]
+  if {![near [um [$box xMin]] [um [[$bank_3 getBBox] xMin]]] || [um [$box yMin]] < $ly + $::bank_height || [um [$box yMax]] > $uy - $::bank_height} {
+    fail "macros: [$table getName] is not in the channel under bank 3"
   }
 }
 

@@ -20,19 +20,25 @@ read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 read_spef $spef
 
-# The plan's figure for the clk_acq tree, used as the bar for every clock.
+# The plan's skew figure for the registers of the clk_acq tree, used as the bar for every clock.
 set skew_limit 0.150
 set status 0
 foreach clock [get_clocks *] {
   set name [get_name $clock]
+  # SRAM clock pins lead their output registers by design, so they are reported apart
   set arrivals {}
+  set macro_arrivals {}
   foreach pin [all_registers -clock $name -clock_pins] {
     set arrival [get_property $pin arrival_max_rise]
     if {![string is double -strict $arrival]} {
       puts "FAIL clocks $mode $corner: no arrival at [get_full_name $pin]"
       exit 1
     }
-    lappend arrivals $arrival
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+      lappend macro_arrivals $arrival
+    } else {
+      lappend arrivals $arrival
+    }
   }
   if {[llength $arrivals] == 0} {
     puts "FAIL clocks $mode $corner: no clock pin on $name"
@@ -52,7 +58,12 @@ foreach clock [get_clocks *] {
     set verdict FAIL
     set status 1
   }
-  puts [format "%s clocks %s %s %s: %d pins, insertion %.3f ns (%.3f to %.3f), skew %.3f ns (at most %.3f)" \
-    $verdict $mode $corner $name [llength $arrivals] $mean $low $high $skew $skew_limit]
+  set macros ""
+  if {[llength $macro_arrivals] > 0} {
+    set macro_sorted [lsort -real $macro_arrivals]
+    set macros [format ", %d SRAM clock pins %.3f to %.3f ns" [llength $macro_arrivals] [lindex $macro_sorted 0] [lindex $macro_sorted end]]
+  }
+  puts [format "%s clocks %s %s %s: %d register pins, insertion %.3f ns (%.3f to %.3f), skew %.3f ns (at most %.3f)%s" \
+    $verdict $mode $corner $name [llength $arrivals] $mean $low $high $skew $skew_limit $macros]
 }
 exit $status
