@@ -54,6 +54,9 @@ route: cts
 
 # repair against extracted parasitics on the routed database, which then stands for the routed stage
 repair: route
+	$(MAKE) $(RESULTS)/5_4_repair.odb
+
+$(RESULTS)/5_4_repair.odb: $(RESULTS)/5_3_fillcell.odb flow/repair_routed.tcl flow/clock_fanout.tcl
 	$(RUN)/flow/repair_routed.tcl RUN_LOG_NAME_STEM=5_4_repair
 	cp $(RESULTS)/5_4_repair.odb $(RESULTS)/5_route.odb
 

@@ -1,6 +1,17 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 
+# cells as loaded, so that only new and resized ones move in legalization
+set masters_before [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
+# repair_design keeps to the Liberty's fanout limit of 8 only when it is set
+source $::env(AMR_ROOT)/flow/clock_fanout.tcl
+split_clock_buffers 8
+set_max_fanout 8 [current_design]
+
 # Repair against extracted parasitics. The router's estimates miss the 20 ohm vias and the detours of
 # long nets, so the flow closes timing that the extraction then misses. The extraction here takes the
 # rules and via resistances of the kit's technology data, as sign-off does.
@@ -34,12 +45,11 @@ estimate_parasitics -placement
 extract_corners before
 report_state before
 
-set masters_before [dict create]
-foreach inst [[ord::get_db_block] getInsts] {
-  dict set masters_before [$inst getName] [[$inst getMaster] getName]
-}
-
 remove_fillers
+
+# The tree builder can cluster a far register with others, as it did with the clk_cfg reset
+# synchronizer 1 mm from its leaf buffer (193 ps of clock slew). Such leaf wires get a buffer.
+repair_clock_nets -max_wire_length 600
 
 # slew and capacitance first, then setup and hold, each with the flow's margins
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
@@ -71,10 +81,15 @@ foreach net [[ord::get_db_block] getNets] {
 }
 source $::env(FASTROUTE_TCL)
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+repair_antennas -ratio_margin 10
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_route_drc.rpt -verbose 1 -droute_end_iter 64]
 detailed_route {*}$route_args
-if {[repair_antennas]} {
+
+# Each round of diodes is routed again. One round left six nets on SRAM inputs up to a ratio of 344,
+# so the rounds go on until none is left, with a margin against the sign-off deck's rules.
+for {set round 0} {$round < 4 && [check_antennas] > 0} {incr round} {
+  repair_antennas -ratio_margin 10
   detailed_route {*}$route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_antennas.log
@@ -83,7 +98,8 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
+# The database is written ahead of the extraction, which drops the router's patches (and with them
+# the minimum-area fixes) from the wires.
+orfs_write_db $::env(RESULTS_DIR)/5_4_repair.odb
 extract_corners after
 report_state after
-
-orfs_write_db $::env(RESULTS_DIR)/5_4_repair.odb
