@@ -4,7 +4,3 @@ source $::env(AMR_ROOT)/constraints/func.sdc
 # The flow leaves scan_en free, so that timing repair also sees the shift paths into SCD. test_mode stays at 0
 # as in functional operation, because its reset bypass carries no transition in either mode.
 unset_case_analysis [get_ports scan_en]
-
-# repair
-# repair_design keeps to the Liberty's fanout limit of 8 only when it is set
-set_max_fanout 8 [current_design]
