@@ -503,6 +503,11 @@ and to the hold margin at A_DIN and A_ADDR, where the macro asks for up to
 1.2 ns of hold at the fast corner. The register arrivals are judged
 against a skew of 150 ps, and the SRAM clock pins are reported apart.
 
+After routing, the repair stage splits any clock buffer that the tree
+builder left above the fanout limit and buffers clock wires longer than
+600 um. The clk_cfg reset synchronizer sits by its pin at the west edge,
+and its leaf wire of about 1 mm gave 193 ps of clock slew without this.
+
 clk_cfg is clk_acq divided by two outside the block. Its rising edges
 coincide with every second rising edge of clk_acq at the block pins, and
 chip integration balances the arrivals at the two pins. The SDC creates

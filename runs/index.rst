@@ -129,6 +129,46 @@ standard-cell area of the stage's database.
      - 0 router markers
      -
      - r05_margins.rst
+   * - r06
+     - 47ce4e0 with the clock trunk and repair stage (scratch)
+     - routed, extracted, before and after the repair stage
+     - -2.407 / -0.767
+     - -288.0 / -2.4
+     - -0.237 / -0.101
+     - 0
+     - not checked
+     -
+     - r06_clock_trunk.rst
+   * - r07a
+     - 1fe50f9 flow on the RTL before the backlog rule (scratch)
+     - routed, extracted, before and after the repair stage
+     - +0.067 / -0.631
+     - 0 / -0.9
+     - -0.058 / +0.040
+     - 0
+     - not checked
+     -
+     - r08_r09_frozen_signoff.rst
+   * - r08
+     - 1fe50f9 (frozen RTL 7f1d53b)
+     - sign-off of the routed design
+     - +0.559
+     - 0
+     - +0.034
+     - 0
+     - 27,000 minimum-area markers, 6 antenna nets
+     - 692,340 um2 cells
+     - r08_r09_frozen_signoff.rst
+   * - r09
+     - d8a053a (repair stage of r08 again)
+     - sign-off of the routed design
+     - +0.421
+     - 0
+     - +0.017
+     - 0
+     - 0
+     - 693,260 um2 cells
+     - r08_r09_frozen_signoff.rst
 
-synthesis.rst records the first synthesis: the banned-cell counts, the ECO
+rtl_freeze.rst records the RTL freeze and the outline. synthesis.rst records the first synthesis: the banned-cell counts, the ECO
 estimate and the choice of REORDER_DEPTH.
