@@ -137,8 +137,8 @@ module request_splitter #(
   assign starting         = (state == WAIT) & result_valid & result_flag;
 
   // granule generator
-  logic [11:0] generator_base;
-  logic [11:0] generator_mask;
+  logic [11:5] generator_base;
+  logic [11:5] generator_mask;
   logic [2:0]  generator_phase;
   logic [11:0] generator_index;
   logic [12:0] generator_remaining;
@@ -158,7 +158,7 @@ module request_splitter #(
   logic        form_pair;
   logic        form_end;
 
-  assign candidate_base      = starting ? start_base : generator_base;
+  assign candidate_base      = starting ? start_base : {generator_base, 5'd0};
   assign candidate_index     = starting ? first_index : generator_index;
   assign candidate_remaining = starting ? start_count : generator_remaining;
   assign candidate_first     = starting | generator_first;
@@ -179,7 +179,7 @@ module request_splitter #(
     end else if (starting) begin
       following_index = form ? second_index : first_index;
     end else begin
-      following_index = (generator_index + held_increment) & generator_mask;
+      following_index = (generator_index + held_increment) & {generator_mask, 5'h1f};
     end
   end
 
@@ -200,9 +200,10 @@ module request_splitter #(
     .gated_clk   (shape_clock)
   );
 
+  // the segment shift is at most 7, so base bits 4:0 are always zero and mask bits 4:0 always one
   always_ff @(posedge shape_clock) begin
-    generator_base  <= start_base;
-    generator_mask  <= start_mask;
+    generator_base  <= start_base[11:5];
+    generator_mask  <= start_mask[11:5];
     generator_phase <= start_phase;
   end
 

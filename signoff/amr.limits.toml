@@ -95,3 +95,8 @@ max = 12
 [[goal]]
 figure = "bench_single_bank_rate_permille"
 min = 875
+
+# outline, fixed at RTL freeze: 3,445.44 x 994.14 um die at 52% starting utilization and 3.5:1
+[[goal]]
+figure = "die_area_um2"
+max = 3425250

@@ -47,7 +47,3 @@ reason = "no register has a writable bit above bit 11, so write data bits 31:12 
 what = "unread_input"
 names = ["rd0_req_offset[15]", "rd1_req_offset[15]"]
 reason = "sample positions are taken modulo 8 x S, which divides 2**15, so the offset's sign bit cannot change a position"
-
-[[retimed]]
-registers = ["g_client*.u_splitter.generator_mask*"]
-reason = "every start loads the granule mask's low bits with ones, and synthesis replaces those bits by constants"
