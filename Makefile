@@ -48,17 +48,28 @@ place: global_place
 cts: place
 	$(ORFS) cts
 	AMR_CHECK_ODB=4_cts.odb AMR_PROPAGATED=1 $(RUN)/flow/report_paths.tcl RUN_LOG_NAME_STEM=4_paths
+	AMR_CHECK_ODB=4_cts.odb $(RUN)/flow/clock_groups.tcl RUN_LOG_NAME_STEM=4_clock_groups
 
 route: cts
 	$(ORFS) route
 
 # repair against extracted parasitics on the routed database, which then stands for the routed stage
 repair: route
-	$(MAKE) $(RESULTS)/5_4_repair.odb
+	$(MAKE) $(RESULTS)/5_5_eco.odb
 
-$(RESULTS)/5_4_repair.odb: $(RESULTS)/5_3_fillcell.odb flow/repair_routed.tcl flow/clock_fanout.tcl
+$(RESULTS)/5_4_repair.odb: $(RESULTS)/5_3_fillcell.odb flow/repair_routed.tcl flow/extract_corners.tcl
 	$(RUN)/flow/repair_routed.tcl RUN_LOG_NAME_STEM=5_4_repair
-	cp $(RESULTS)/5_4_repair.odb $(RESULTS)/5_route.odb
+
+# rounds of repair on the extracted, routed design until it is clean, each rerouting only what it changed
+$(RESULTS)/5_5_eco.odb: $(RESULTS)/5_4_repair.odb flow/eco_routed.tcl flow/extract_corners.tcl
+	cp $(RESULTS)/5_4_repair.odb $(RESULTS)/5_5_eco.tmp.odb
+	mv $(RESULTS)/5_5_eco.tmp.odb $(RESULTS)/5_5_eco.odb
+	for round in 0 1 2 3; do \
+	  AMR_ECO_ROUND=$$round $(RUN)/flow/eco_routed.tcl RUN_LOG_NAME_STEM=5_5_eco_$$round || exit 1; \
+	  grep -q '^eco: clean' $(WORK)/logs/5_5_eco_$$round.log && break; \
+	done; \
+	grep -q '^eco: clean' $(WORK)/logs/5_5_eco_$$round.log || echo "eco: not clean after round $$round"
+	cp $(RESULTS)/5_5_eco.odb $(RESULTS)/5_route.odb
 
 final: repair
 	$(ORFS) finish
@@ -90,7 +101,9 @@ ci:
 	$(MAKE) early
 	$(MAKE) xcheck xcheck_fault
 	$(MAKE) scan_shift scan_shift_fault SCAN_ODB=$(RESULTS)/3_3_place_gp.odb
-	@echo "ci: 10 passed, 0 failed"
+	$(MAKE) pin_tables_check pin_tables_fault
+	$(MAKE) eco_derive eco_derive_fault
+	@echo "ci: 12 passed, 0 failed"
 
 model:
 	$(MAKE) -C model
@@ -174,23 +187,7 @@ signoff: final
 	$(MAKE) clock_report || status=1; \
 	exit $$status
 
-# hand-off views of the final database, after make signoff has extracted its parasitics
-.PHONY: handoff
-HANDOFF = build/handoff
-HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-
-handoff:
-	mkdir -p $(HANDOFF)
-	cp $(RESULTS)/6_final.gds $(HANDOFF)/amr.gds
-	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF)/
-	cp flow/pins/north.txt flow/pins/south.txt flow/pins/west.txt $(HANDOFF)/
-	AMR_ODB=$(RESULTS)/6_final.odb AMR_HANDOFF=$(HANDOFF) AMR_VIEW=lef openroad -no_splash -exit scripts/handoff.tcl
-	AMR_ODB=$(RESULTS)/6_final.odb AMR_HANDOFF=$(HANDOFF) AMR_VIEW=netlist openroad -no_splash -exit scripts/handoff.tcl
-	for corner in $(HANDOFF_CORNERS); do \
-	  cp build/signoff/amr/parasitics/$$corner.spef $(HANDOFF)/amr_$$corner.spef || exit 1; \
-	  AMR_ODB=$(RESULTS)/6_final.odb AMR_HANDOFF=$(HANDOFF) AMR_VIEW=liberty AMR_CORNER=$$corner \
-	    AMR_SPEF=$(HANDOFF)/amr_$$corner.spef openroad -no_splash -exit scripts/handoff.tcl || exit 1; \
-	done
+include handoff.mk
 
 # skew and insertion at each corner and mode, from the parasitics that make signoff extracted
 .PHONY: clock_report
@@ -215,3 +212,4 @@ clock_report:
 clock_report_fault:
 	! $(MAKE) clock_report CLOCK_SPEF_DIR=build/missing CLOCK_CORNERS=typ_1p20V_25C > build/clock_report_fault.log 2>&1
 	grep -q 'FAIL clocks func typ_1p20V_25C: .*missing' build/clock_report_fault.log
+include eco/derive.mk

@@ -1,8 +1,8 @@
 # The tree builder balances each listed net on its own. A gated register comes 0.5 to 1.2 ns after its
 # clock gate, depending on the size of the gate's tree, a plain register about 0.9 ns before the gated
 # ones of its tap, and clk_cfg about 1.7 ns before clk_acq. Chains of buffers ahead of the clock gates,
-# the plain register trees and clk_cfg bring their mean arrival at the slow corner to within one stage
-# of the 80th percentile of the gated registers.
+# the plain register trees and clk_cfg bring their mean arrival at the slow corner to within half a
+# stage of the latest gate's tree.
 set block [ord::get_db_block]
 set ::amr_delay_master [[ord::get_db] findMaster sg13g2_buf_4]
 set ::amr_delay_count 0
@@ -104,10 +104,53 @@ foreach pin [all_registers -clock_pins] {
   dict set ::amr_clock_pins [[sta::sta_to_db_inst [$pin instance]] getName] $pin
 }
 
-# clock gates of clk_acq and the registers behind each
+# Every gate's tree and every plain register tree of a clock is brought to the mean arrival of the
+# latest one. Each round adds stages where a group lies more than half a stage early, fewer than its
+# deficit needs. The target stays fixed, because a chain also loads the net that feeds it and
+# moved the latest group, which made a moving target climb by 1 ns in 16 rounds.
+proc balance_groups {groups label} {
+  set half_stage 0.055
+  set full_stage 0.13
+  estimate_parasitics -placement
+  set means [lmap group $groups {mean_arrival [lindex $group 2]}]
+  puts "clock balance: $label, [llength $groups] groups, means from [format %.3f [tcl::mathfunc::min {*}$means]]\
+ to [format %.3f [tcl::mathfunc::max {*}$means]] ns"
+  set target [tcl::mathfunc::max {*}$means]
+  for {set round 0} {$round < 16} {incr round} {
+    set added 0
+    set next {}
+    foreach group $groups mean $means {
+      lassign $group kind object sinks
+      set deficit [expr {$target - $mean}]
+      if {$deficit > $half_stage} {
+        set count [expr {max(1, int($deficit / $full_stage))}]
+        if {$kind eq "pin"} {
+          delay_pin $object $count
+        } else {
+          for {set stage 0} {$stage < $count} {incr stage} {
+            set object [delay_net $object]
+          }
+        }
+        incr added $count
+      }
+      lappend next [list $kind $object $sinks]
+    }
+    set groups $next
+    estimate_parasitics -placement
+    set means [lmap group $groups {mean_arrival [lindex $group 2]}]
+    puts "clock balance: $label, round $round, $added buffers"
+    if {$added == 0} {
+      break
+    }
+  }
+  puts "clock balance: $label, group means from [format %.3f [tcl::mathfunc::min {*}$means]] to\
+ [format %.3f [tcl::mathfunc::max {*}$means]] ns"
+}
+
+# clock gates and the registers behind each, by clock
 set cfg_names [lmap pin [all_registers -clock clk_cfg -clock_pins] {[sta::sta_to_db_inst [$pin instance]] getName}]
-set gates {}
-set gated_names {}
+set acq_groups {}
+set cfg_groups {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
     continue
@@ -117,46 +160,39 @@ foreach inst [$block getInsts] {
     continue
   }
   set sinks [clock_sinks $output 1]
-  if {[llength $sinks] == 0 || [lindex $sinks 0] in $cfg_names} {
+  if {[llength $sinks] == 0} {
     continue
   }
-  lappend gates [list $inst $sinks]
-  lappend gated_names {*}$sinks
-}
-
-estimate_parasitics -placement
-set arrivals [lsort -real [lmap name $gated_names {get_property [dict get $::amr_clock_pins $name] arrival_max_rise}]]
-set target [lindex $arrivals [expr {[llength $arrivals] * 8 / 10}]]
-puts "clock balance: [llength $gates] clock gates of clk_acq, gated registers from [format %.3f [lindex $arrivals 0]]\
- to [format %.3f [lindex $arrivals end]] ns, target [format %.3f $target] ns"
-
-# two passes: an estimate from a nominal stage delay, then a correction
-foreach stage_delay {0.11 0.11} {
-  set added 0
-  foreach gate $gates {
-    lassign $gate inst sinks
-    set count [expr {int(($target - [mean_arrival $sinks]) / $stage_delay + 0.3)}]
-    if {$count > 0} {
-      delay_pin [$inst findITerm CLK] $count
-      incr added $count
-    }
+  if {[lindex $sinks 0] in $cfg_names} {
+    lappend cfg_groups [list pin [$inst findITerm CLK] $sinks]
+  } else {
+    lappend acq_groups [list pin [$inst findITerm CLK] $sinks]
   }
-  estimate_parasitics -placement
-  puts "clock balance: $added buffers ahead of clock gates"
 }
 
-# plain registers of each tap
+# plain registers of each tap, and of clk_cfg
 for {set index 0} {$index < 4} {incr index} {
+  # a tap with registers alone gets no separate register tree, and its own net is delayed
   set plain_net [$block findNet clock_tap_${index}_net_regs]
   if {$plain_net eq "NULL"} {
-    puts "clock balance: tap $index has no separate register tree"
-    continue
+    set plain_net [$block findNet clock_tap_${index}_net]
+    if {$plain_net eq "NULL" || [llength [clock_sinks $plain_net 1]] != [llength [clock_sinks $plain_net 0]]} {
+      puts "clock balance: tap $index has no separate register tree"
+      continue
+    }
   }
   set plain [clock_sinks $plain_net 0]
   if {[llength $plain] > 0} {
-    balance $plain_net $target $plain "tap $index"
+    lappend acq_groups [list net $plain_net $plain]
   }
 }
+set plain_net [$block findNet clk_cfg_regs]
+if {$plain_net ne "NULL" && [llength [clock_sinks $plain_net 0]] > 0} {
+  lappend cfg_groups [list net $plain_net [clock_sinks $plain_net 0]]
+}
+
+balance_groups $acq_groups clk_acq
+balance_groups $cfg_groups clk_cfg
 
 # clk_cfg against the whole of clk_acq, delayed at its port
 set acq_names [lmap pin [all_registers -clock clk_acq -clock_pins] {[sta::sta_to_db_inst [$pin instance]] getName}]

@@ -56,6 +56,32 @@ foreach column $columns index {0 1 2 3} {
   lappend tap_nets [trunk_buffer clock_tap_$index $column $trunk_y $parent]
 }
 
+# A clock gate is placed by its enable logic, up to 1 mm from its registers, and then drives a long
+# tree that came 0.6 ns after the rest (the segment table's entry gate in run r10). Each gate moves to
+# the middle of its registers before the taps are assigned, so its tree stays short.
+set moved_gates 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs] == 0} {
+    continue
+  }
+  $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  incr moved_gates
+}
+detailed_placement
+puts "clock trunk: $moved_gates clock gates moved to the middle of their registers"
+
 # Each sink goes to the tap of its column. SRAM clock pins leave the tree here and join the register
 # tree after it is built, beside their output registers' clock gate.
 set ::amr_sram_clocks {}

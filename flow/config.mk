@@ -48,6 +48,9 @@ export DIE_AREA = 0 0 3445.440 994.140
 export AMR_CORE_MARGIN = 7.68 7.56
 export AMR_HALO = 4.0
 export AMR_MOUTH_DEPTH = 10.0
+# The clk_cfg region spans this range east of the core's west edge, in um. It leaves the strip
+# next to the pins to the port buffers, which the detailed placer keeps out of any region.
+export AMR_CFG_REGION = 30 280
 export PRE_FLOORPLAN_TCL = $(AMR_FLOW)/outline.tcl
 export MAKE_TRACKS = $(AMR_FLOW)/tracks.tcl
 export FASTROUTE_TCL = $(AMR_FLOW)/layers.tcl

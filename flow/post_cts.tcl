@@ -1,3 +1,5 @@
+source $::env(AMR_ROOT)/flow/clock_fanout.tcl
+split_clock_buffers 8
 source $::env(AMR_ROOT)/flow/sram_clocks.tcl
 source $::env(AMR_ROOT)/flow/clock_balance.tcl
 

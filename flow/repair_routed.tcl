@@ -8,51 +8,22 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # repair_design keeps to the Liberty's fanout limit of 8 only when it is set
-source $::env(AMR_ROOT)/flow/clock_fanout.tcl
-split_clock_buffers 8
 set_max_fanout 8 [current_design]
 
-# Repair against extracted parasitics. The router's estimates miss the 20 ohm vias and the detours of
-# long nets, so the flow closes timing that the extraction then misses. The extraction here takes the
-# rules and via resistances of the kit's technology data, as sign-off does.
-proc extract_corners {tag} {
-  foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-  }
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/5_4_$tag.spef
-  write_spef $spef
-  # sign-off scales the extracted capacitance by corner, which the SPEF's capacitance unit carries
-  foreach {corner scale} {slow 1.12 fast 0.88} {
-    exec sed "s/^\\*C_UNIT .*/*C_UNIT $scale PF/" $spef > $::env(RESULTS_DIR)/5_4_${tag}_$corner.spef
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_${tag}_$corner.spef
-  }
-}
-
-proc report_state {tag} {
-  puts "repair $tag"
-  report_worst_slack -max -digits 3
-  report_tns -digits 3
-  report_worst_slack -min -digits 3
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
-}
+source $::env(AMR_ROOT)/flow/extract_corners.tcl
 
 # Placement estimates serve the nets that the repair changes, and the extraction all others. Without
 # them the resizer falls back to wire load models (EST-0027) and sees no wire on a new net.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-extract_corners before
+extract_corners 5_4_before
 report_state before
 
 remove_fillers
 
-# The tree builder can cluster a far register with others, as it did with the clk_cfg reset
-# synchronizer 1 mm from its leaf buffer (193 ps of clock slew). Such leaf wires get a buffer.
-repair_clock_nets -max_wire_length 600
-
 # slew and capacitance first, then setup and hold, each with the flow's margins
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+# Twice the flow's capacitance margin, because the route that follows lengthened one net by 37% (r09).
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin [expr {2 * $::env(CAP_MARGIN)}]
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
@@ -101,5 +72,5 @@ check_placement -verbose
 # The database is written ahead of the extraction, which drops the router's patches (and with them
 # the minimum-area fixes) from the wires.
 orfs_write_db $::env(RESULTS_DIR)/5_4_repair.odb
-extract_corners after
+extract_corners 5_4_after
 report_state after

@@ -27,3 +27,5 @@ foreach inst [$block getInsts] {
   set blockage [odb::dbBlockage_create $block $lx $ly $ux $uy]
   $blockage setSoft
 }
+
+source $::env(AMR_ROOT)/flow/clk_cfg_region.tcl
