@@ -93,9 +93,9 @@ Size
    * - reorder entries per client (DEPTH)
      - 2
      - REORDER_DEPTH, 24
-   * - backlog limit for rdN_req_ready (BACKLOG)
-     - 2 entries in use
-     - a weighted word count of 10 (the model keeps the earlier entry count)
+   * - backlog limit for rdN_req_ready (BACKLOG_LIMIT)
+     - 4
+     - 10
    * - request length
      - 1 or 2 words, 1 to 3 granules
      - 1 to 4,096 words
@@ -139,7 +139,8 @@ Checks
        exactly on the final word of each request
    * - rdN_req_ready
      - invariant "ready only with an idle splitter", so no request waits in
-       front of the splitter
+       front of the splitter, and cover "ready held by the backlog", which
+       fails the run unless the backlog holds ready low after a last grant
    * - deadlock
      - rumur's deadlock detection: every reachable state has a move to
        another state
@@ -188,8 +189,24 @@ Decisions
      - A read in flight is kept under its client and tag. A second read with
        the same tag while one is in flight is an error when it is granted.
    * - Backlog
-     - The RTL waits at 10 of 16 entries. With 2 entries the model waits
-       while both are in use, which keeps the wait reachable.
+     - Each client keeps the weighted backlog of :doc:`interface`. It grows
+       by ``L + min(L, 4)`` in the step that accepts a request, which stands
+       for the design's growth at the next edge because the splitter cannot
+       reach its last grant in between. It falls by 2 when the client takes
+       one of the first four words of a request (every word at this size).
+       The limit is scaled from 10 to 4 as derived under Pipeline model.
+   * - Ready
+     - rdN_req_ready rises in the step that grants the last read when the
+       backlog is 4 or less, and otherwise in the step in which the client
+       takes the word that brings it there. A separate release step would
+       also let ready rise at any later time, which the design does not do.
+       With such a step, and without the pointer reset below, the run took
+       358 s.
+   * - Tag pointers
+     - When every entry of a client is free, its head and allocation
+       pointers go back to tag 0. The tags are interchangeable then, and
+       merging the states that differ only in the pointers about halves the
+       state count.
    * - Writer
      - With two banks, a writer that could return to a bank after one free
        cycle would hold that bank two cycles in three, far from the real
@@ -249,7 +266,8 @@ write-pipeline bypass and the reorder entries to the output and skid
 registers. Client 0 follows the splitter, the bank arbiter and the merger as
 built: the two-slot offer queue with its overdue flag, allocation when a
 granule is formed, the input-register bypass, the held register and the
-slack on word 1, the skid register and the zero-word handshake.
+slack on word 1, the skid register, the zero-word handshake and the backlog
+register behind rdN_req_ready.
 
 Client 1 is reduced to what client 0 can see of it: a bank claim on any
 edge, an overdue slot 0 that stays on its bank, a priority that passes to
@@ -275,6 +293,8 @@ reduction is exact because the read path never computes on sample data.
      - client 0 in full, client 1 reduced
    * - writer
      - never captures on three edges in a row
+   * - backlog limit for rdN_req_ready
+     - 4, against 10 in the design
 
 It checks that no read meets another read or the writer on one bank, that a
 read never returns a stale granule, that granule ``k`` is read no earlier
@@ -299,21 +319,48 @@ message model: with a bank taken by the writer every other cycle, the
 overdue rule lets client 1 win without passing the priority. The real
 writer leaves each bank free for seven cycles in eight.
 
+rdN_req_ready follows the backlog rule of :doc:`interface` edge by edge.
+The backlog register grows by ``L + min(L, 4)`` at the edge after a request
+is accepted and falls by 2 or 1 at each transfer, as the merger's transfer
+count decides. At the edge that grants the last read, ready rises if the
+backlog after that edge is at the limit or below. Otherwise the splitter
+waits in a drain stage, and ready rises at the first edge after which the
+backlog is at the limit or below.
+
+The design's limit of 10 is derived in :doc:`plan` from the first-word
+limit, and it lies above the backlog that back-to-back requests leave with
+rdN_ready held high, so only a stall of the output stream holds ready low.
+At the model's size every word is one of the first four of its request.
+The backlog at the last grant reaches 4 while rdN_ready has stayed high
+since the client was last drained, and 8 after a stall (found with cover
+statements on a scratch copy). A limit of 10 is never reached, and with it
+no state holds ready low. The limit is therefore scaled to 4, the largest
+backlog that back-to-back requests leave at this size. The model checks
+that this keeps the design's relation. The assertion "request held by the
+backlog without a stall" fails if the backlog holds ready low although no
+word has waited for rdN_ready since the client was last drained, and the
+cover "ready held by the backlog" fails if no state holds it low.
+
 Left out: segment and offset arithmetic, table contents and the timing of
 the valid flag, the AXI readback at the table port, resets, clk_cfg and a
-start during a request, the backlog rule of rdN_req_ready (the model
-holds ready low while its entries are in use, and the design's rule counts
-words not yet transferred, weighted, and is out of reach with 2 entries and
-2-word requests), the slack on words 2 and 3, and rates.
+start during a request, words past the fourth of a request, whose transfer
+lowers the backlog by 1, the slack on words 2 and 3, and rates.
 
 Each check was seen to fail on a planted fault in a scratch copy: the
 bypass compare removed or moved to the write register ("stale granule
 returned"), the early-read window of ``A + 5 + k``, ready raised before the
 offer queue is empty, a write into a full skid register, the zero request
-taken before the entries are free, writer-first dropped, and a wrong tag.
+taken before the entries are free, writer-first dropped, a wrong tag, a
+backlog limit of 2 ("request held by the backlog without a stall"), and a
+limit of 10 or a plain word count (the cover is not hit). In the message
+model a release that ignores the backlog leaves the cover unhit, and a
+transfer that lowers the backlog by 1 drives it out of its range.
 Two planted faults survive as expected, the urgency rule and the "other
 bank" condition on slot 1, because they cost only rate, which a safety
-model of this size does not measure.
+model of this size does not measure. A third survives as well: with the
+backlog compared on its register, without the transfer at the same edge,
+ready rises one edge late, which is safe. The exact edge is checked by the
+testbench against its own model of the backlog.
 
 Message model at three banks
 ----------------------------
@@ -323,6 +370,12 @@ banks and three reorder entries. With two banks granule ``k + 2`` always
 shares the bank of granule ``k``, so the rule that slot 1 is not offered
 once it has been read ahead cannot be exercised there. At three banks a
 planted fault in that rule fails.
+
+This model leaves out the other client and the writer, which appear only
+as other users of a bank, and the ring control at the table port. It also
+has no backlog and raises rdN_req_ready at the last grant. Its client may
+send the next request at any later time, so every acceptance that the
+backlog rule allows is still explored.
 
 Counterexamples for the bench
 -----------------------------
@@ -349,18 +402,22 @@ The results below come from ``make model`` with 4 threads per verifier.
 
    * - Model
      - States
+     - Rules fired
      - Time
      - Result
    * - messages
-     - 20,560,192
-     - 240 s
+     - 11,471,542
+     - 77,859,977
+     - 153 s
      - PASS
    * - read_pipeline
-     - 4,949,244
-     - 101 s
+     - 5,429,488
+     - 40,349,840
+     - 144 s
      - PASS
    * - read_messages
      - 1,539,469
+     - 5,363,736
      - 5 s
      - PASS
 

@@ -5,7 +5,8 @@ const
   MAX_WORDS: 2;
   MAX_GRANULES: 3;
   SERIALS: 2;
-  BACKLOG: 2;
+  BACKLOG_LIMIT: 4;
+  DOUBLED_WORDS: 4;
   WRITER_HOLD: 2;
   WRITER_GAP: 2;
   WAIT_LIMIT: 4;
@@ -21,6 +22,7 @@ type
   formed_t: 0..MAX_GRANULES;
   serial_t: 0..SERIALS - 1;
   outstanding_t: 0..SERIALS;
+  backlog_t: 0..SERIALS * 2 * MAX_WORDS;
 
   request_t: record
     words: words_t;
@@ -99,6 +101,7 @@ type
   client_state_t: record
     ready: boolean;
     outstanding: outstanding_t;
+    backlog: backlog_t;
     lookup_asked: boolean;
     lookup_answer: boolean;
     lookup_found: boolean;
@@ -119,6 +122,14 @@ var
   writer_bank: writer_t;
   writer_cycles: 0..WRITER_HOLD;
   writer_gap: array [bank_t] of 0..WRITER_GAP;
+
+function weight(words: words_t): 0..2 * MAX_WORDS;
+begin
+  if words > DOUBLED_WORDS then
+    return words + DOUBLED_WORDS;
+  end;
+  return 2 * words;
+end;
 
 function granules(r: request_t): formed_t;
 begin
@@ -166,6 +177,18 @@ begin
   splitter.stage := idle;
   splitter.slots[0].valid := false;
   splitter.slots[1].valid := false;
+end;
+
+-- rdN_req_ready rises with the last grant, or later with the transfer
+-- that brings the backlog down to the limit
+procedure release(c: client_t);
+begin
+  if clients[c].splitter.stage = flush
+     & !clients[c].splitter.slots[0].valid
+     & clients[c].backlog <= BACKLOG_LIMIT then
+    clear_splitter(clients[c].splitter);
+    clients[c].ready := true;
+  end;
 end;
 
 -- output register and skid register
@@ -289,6 +312,7 @@ begin
   for c: client_t do
     clients[c].ready := true;
     clients[c].outstanding := 0;
+    clients[c].backlog := 0;
     clients[c].lookup_asked := false;
     clients[c].lookup_answer := false;
     clients[c].zero_done := false;
@@ -326,6 +350,7 @@ ruleset c: client_t; words: words_t; shifted: boolean; start: bank_t do
     serial := clients[c].outstanding;
     clients[c].outstanding := serial + 1;
     clients[c].ledger[serial].words := words;
+    clients[c].backlog := clients[c].backlog + weight(words);
 
     clients[c].ready := false;
     clients[c].splitter.stage := lookup;
@@ -429,19 +454,6 @@ ruleset c: client_t do
       clients[c].splitter.stage := flush;
       undefine clients[c].splitter.formed;
     end;
-  end;
-end;
-
--- rdN_req_ready rises once the last read is granted and the backlog is low
-ruleset c: client_t do
-  rule "splitter releases the request port"
-    clients[c].splitter.stage = flush
-    & !clients[c].splitter.slots[0].valid
-    & clients[c].merger.used < BACKLOG
-  ==>
-  begin
-    clear_splitter(clients[c].splitter);
-    clients[c].ready := true;
   end;
 end;
 
@@ -564,6 +576,10 @@ ruleset writer: writer_t do
     if !any_offer() then
       writer_rests();
     end;
+
+    for c: client_t do
+      release(c);
+    end;
   end;
 end;
 
@@ -626,6 +642,13 @@ ruleset c: client_t do
     clients[c].merger.entries[head].state := free;
     clients[c].merger.head := next_tag(head);
     clients[c].merger.used := clients[c].merger.used - 1;
+
+    -- with every entry free the tags are interchangeable, so both pointers
+    -- go back to tag 0 to merge states that differ only in tag numbers
+    if clients[c].merger.used = 0 then
+      clients[c].merger.head := 0;
+      clients[c].merger.allocate := 0;
+    end;
   end;
 end;
 
@@ -703,6 +726,12 @@ ruleset c: client_t do
     assert word.zero = !clients[c].ledger[serial].found "zero word for a valid segment or data for an invalid one";
     assert word.last = (word.label.index + 1 = clients[c].ledger[serial].words) "last on the wrong word";
 
+    if clients[c].expect_index < DOUBLED_WORDS then
+      clients[c].backlog := clients[c].backlog - 2;
+    else
+      clients[c].backlog := clients[c].backlog - 1;
+    end;
+
     clients[c].merger.output := clients[c].merger.skid;
     clear_word(clients[c].merger.skid);
     if clients[c].merger.output.valid & clients[c].merger.output.zero & clients[c].merger.output.last then
@@ -716,6 +745,7 @@ ruleset c: client_t do
     else
       clients[c].expect_index := word.label.index + 1;
     end;
+    release(c);
   end;
 end;
 
@@ -744,4 +774,11 @@ invariant "entries in use lie between head and allocation"
 invariant "ready only with an idle splitter"
   forall c: client_t do
     clients[c].ready -> clients[c].splitter.stage = idle
+  end;
+
+cover "ready held by the backlog"
+  exists c: client_t do
+    clients[c].splitter.stage = flush
+    & !clients[c].splitter.slots[0].valid
+    & clients[c].backlog > BACKLOG_LIMIT
   end;

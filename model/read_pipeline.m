@@ -27,6 +27,9 @@ const
   WAIT_LIMIT: 3;
   LATENCY_LIMIT: 12;
   PROGRESS_LIMIT: 12;
+  BACKLOG_LIMIT: 4;
+  DOUBLED_WORDS: 4;
+  BACKLOG_MAX: BACKLOG_LIMIT + 2 * MAX_WORDS;
 
 type
   bank_t: 0..BANKS - 1;
@@ -51,7 +54,7 @@ type
     words: words_t;
   end;
 
-  stage_t: enum { idle, lookup, table_read, table_entry, active, flush, zero, sending };
+  stage_t: enum { idle, lookup, table_read, table_entry, active, flush, drain, zero, sending };
 
   splitter_t: record
     stage: stage_t;
@@ -131,6 +134,10 @@ type
     zero: zero_t;
     output: word_t;
     skid: word_t;
+    taken: boolean;
+    backlog: 0..BACKLOG_MAX;
+    stalled: boolean;
+    transfer_index: 0..DOUBLED_WORDS;
     expect_serial: boolean;
     expect_index: index_t;
     latency: latency_t;
@@ -331,6 +338,14 @@ begin
   return r;
 end;
 
+function weight(words: words_t): 0..2 * MAX_WORDS;
+begin
+  if words > DOUBLED_WORDS then
+    return words + DOUBLED_WORDS;
+  end;
+  return 2 * words;
+end;
+
 procedure empty_read(var r: read_t);
 begin
   undefine r;
@@ -391,6 +406,9 @@ var
   out_free: boolean;
   zero_done: boolean;
   popped: boolean;
+  doubled: boolean;
+  transferred: 0..2;
+  backlog_low: boolean;
   started: boolean;
 begin
   now := s;
@@ -444,8 +462,38 @@ begin
     s.port.valid := false;
   end;
 
+  -- backlog, counted from the edge after a request is accepted and compared
+  -- as it will be after this edge
+  popped := now.output.valid & ready;
+  doubled := popped & now.transfer_index != DOUBLED_WORDS;
+  transferred := 0;
+  if doubled then
+    transferred := 2;
+  elsif popped then
+    transferred := 1;
+  end;
+  backlog_low := now.backlog <= BACKLOG_LIMIT + transferred;
+  s.taken := started;
+  if now.taken then
+    s.backlog := now.backlog + weight(now.splitter.request.words) - transferred;
+  else
+    s.backlog := now.backlog - transferred;
+  end;
+  if popped & now.output.last then
+    s.transfer_index := 0;
+  elsif doubled then
+    s.transfer_index := now.transfer_index + 1;
+  end;
+
+  -- a word has waited for rdN_ready since the client was last drained
+  if drained(now) then
+    s.stalled := false;
+  elsif now.output.valid & !ready then
+    s.stalled := true;
+  end;
+
   -- splitter
-  if now.splitter.stage != idle & now.splitter.age < AGE_LIMIT then
+  if now.splitter.stage != idle & now.splitter.stage != drain & now.splitter.age < AGE_LIMIT then
     s.splitter.age := now.splitter.age + 1;
   end;
   free_entries := DEPTH - allocated_entries(now);
@@ -511,7 +559,7 @@ begin
       end;
     end;
 
-    -- the last read is granted and the queue is empty, so ready rises
+    -- the last read is granted, and ready rises once the backlog is low
     if now.splitter.stage = flush & !stay_0 & !stay_1 then
       s.splitter.base := (now.splitter.base + total(now.splitter.request)) % DEPTH;
       undefine s.splitter.request;
@@ -521,9 +569,19 @@ begin
       undefine s.splitter.skipped;
       undefine s.splitter.wait;
       undefine s.splitter.yielded;
+      s.other_overdue := BANKS;
+      assert backlog_low | s.stalled "request held by the backlog without a stall";
+      if backlog_low then
+        s.splitter.stage := idle;
+        s.ready := true;
+      else
+        s.splitter.stage := drain;
+      end;
+    end;
+  case drain:
+    if backlog_low then
       s.splitter.stage := idle;
       s.ready := true;
-      s.other_overdue := BANKS;
     end;
   else
   end;
@@ -616,7 +674,6 @@ begin
   end;
 
   -- output register and skid register
-  popped := now.output.valid & ready;
   out_free := !now.output.valid | ready;
   zero_done := false;
   if popped then
@@ -685,7 +742,7 @@ begin
   end;
 
   -- the request and client 1's overdue read follow the write pointer
-  if s.splitter.stage != idle then
+  if s.splitter.stage != idle & s.splitter.stage != drain then
     if s.splitter.request.found then
       s.splitter.request.start := moved(s.splitter.request.start, now.input);
     end;
@@ -719,6 +776,10 @@ begin
   s.zero.active := false;
   empty_word(s.output);
   empty_word(s.skid);
+  s.taken := false;
+  s.backlog := 0;
+  s.stalled := false;
+  s.transfer_index := 0;
   s.expect_serial := true;
   s.expect_index := 0;
   s.latency.active := false;
@@ -821,3 +882,6 @@ ruleset capture: boolean; ready: boolean do
     clock(capture, false, ready, BANKS, BANKS, false, false);
   end;
 end;
+
+cover "ready held by the backlog"
+  s.splitter.stage = drain;
