@@ -52,10 +52,15 @@ foreach {inst_name pin_name} $::amr_sram_clocks {
       break
     }
   }
+  # a full parent gives the pin to the next net up, one buffer earlier
   set driver [[$leaf_net getFirstOutput] getInst]
   set parent_net [[$driver findITerm A] getNet]
+  for {set level 0} {$level < 3 && [llength [$parent_net getITerms]] > 8} {incr level} {
+    set driver [[$parent_net getFirstOutput] getInst]
+    set parent_net [[$driver findITerm A] getNet]
+  }
   if {[llength [$parent_net getITerms]] > 8} {
-    error "sram clocks: parent net [$parent_net getName] of $inst_name has no room for another load"
+    error "sram clocks: no net above [$leaf_net getName] of $inst_name has room for another load"
   }
   set name "clock_sram_[string map {. _} [lindex [split $inst_name .] 0]]"
   set buffer [odb::dbInst_create $block [$driver getMaster] $name]
