@@ -12,7 +12,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)
 
 .PHONY: liberty synth floorplan global_place place cts route repair final check_floorplan check_floorplan_fault \
-	early ci model clean
+	early ci model model_fault clean
 
 # The kit's SRAM views give A_DOUT a max_capacitance of 6.4e-14 under a picofarad unit, which stops
 # repair_design (RSZ-0169). The flow reads copies that carry the table's own limit, 0.064 pF.
@@ -103,10 +103,20 @@ ci:
 	$(MAKE) scan_shift scan_shift_fault SCAN_ODB=$(RESULTS)/3_3_place_gp.odb
 	$(MAKE) pin_tables_check pin_tables_fault
 	$(MAKE) eco_derive eco_derive_fault
-	@echo "ci: 12 passed, 0 failed"
+	$(MAKE) model_fault
+	@echo "ci: 13 passed, 0 failed"
 
 model:
 	$(MAKE) -C model
+
+# The pipeline model with a backlog limit of 2 must stop on a request held without a stall.
+model_fault:
+	rm -rf build/model_fault
+	mkdir -p build/model_fault/model
+	cp model/Makefile model/read_pipeline.m build/model_fault/model/
+	patch -s -p1 -d build/model_fault < tests/cases/model_backlog_fault.patch
+	! $(MAKE) -C build/model_fault/model BUILD=$(CURDIR)/build/model_fault/build
+	grep -q 'request held by the backlog without a stall' build/model_fault/build/read_pipeline.log
 
 clean:
 	rm -rf $(WORK)
