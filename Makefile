@@ -65,10 +65,12 @@ $(RESULTS)/5_5_eco.odb: $(RESULTS)/5_4_repair.odb flow/eco_routed.tcl flow/extra
 	cp $(RESULTS)/5_4_repair.odb $(RESULTS)/5_5_eco.tmp.odb
 	mv $(RESULTS)/5_5_eco.tmp.odb $(RESULTS)/5_5_eco.odb
 	for round in 0 1 2 3; do \
-	  AMR_ECO_ROUND=$$round $(RUN)/flow/eco_routed.tcl RUN_LOG_NAME_STEM=5_5_eco_$$round || exit 1; \
-	  grep -q '^eco: clean' $(WORK)/logs/5_5_eco_$$round.log && break; \
-	done; \
-	grep -q '^eco: clean' $(WORK)/logs/5_5_eco_$$round.log || echo "eco: not clean after round $$round"
+	  AMR_ECO_ROUND=$$round AMR_ECO_STEP=check $(RUN)/flow/eco_routed.tcl RUN_LOG_NAME_STEM=5_5_check_$$round || exit 1; \
+	  grep -q '^eco: clean' $(WORK)/logs/5_5_check_$$round.log && break; \
+	  test $$round -lt 3 || { echo "eco: not clean after round $$round"; break; }; \
+	  AMR_ECO_ROUND=$$round AMR_ECO_STEP=repair $(RUN)/flow/eco_routed.tcl RUN_LOG_NAME_STEM=5_5_repair_$$round || exit 1; \
+	  AMR_ECO_ROUND=$$round AMR_ECO_STEP=route $(RUN)/flow/eco_routed.tcl RUN_LOG_NAME_STEM=5_5_route_$$round || exit 1; \
+	done
 	cp $(RESULTS)/5_5_eco.odb $(RESULTS)/5_route.odb
 
 final: repair

@@ -1,80 +1,120 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_5_eco.odb 5_route.sdc
 source $::env(AMR_ROOT)/flow/extract_corners.tcl
 
 # The repair stage judges the design before its final route, so the wires that the route then lays
 # can break what it repaired (one net at 329 fF against 300 in run r09). Each round extracts the
-# routed design and stops if it is clean, or repairs what fails with twice the flow's capacitance
-# margin and routes again. A round is a session of its own, because extraction drops the router's
-# patches from the wires.
-set_max_fanout 8 [current_design]
-set_propagated_clock [all_clocks]
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_5_route_drc.rpt -verbose 1 -droute_end_iter 64]
+# routed design and stops if it is clean, or repairs what fails and reroutes only the nets of new,
+# resized or moved cells. Extraction drops the router's patches, which the detailed router then
+# cannot read back (DRT-1010 on wires that end on macro pins and ports), so each step is a session
+# of its own, and the extraction session writes parasitics only.
+set step $::env(AMR_ECO_STEP)
+set round $::env(AMR_ECO_ROUND)
+set changed_file $::env(RESULTS_DIR)/5_5_changed.txt
 
-proc failures {} {
-  return [list setup [expr {[sta::worst_slack -max] < 0}] hold [expr {[sta::worst_slack -min] < 0}] \
+# extraction and check
+if {$step eq "check"} {
+  load_design 5_5_eco.odb 5_route.sdc
+  set_max_fanout 8 [current_design]
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  extract_corners 5_5_round$round
+  report_state "eco round $round"
+  set found [list setup [expr {[sta::worst_slack -max] < 0}] hold [expr {[sta::worst_slack -min] < 0}] \
     slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
     fanout [sta::max_fanout_violation_count]]
-}
-
-set round $::env(AMR_ECO_ROUND)
-estimate_parasitics -placement
-extract_corners 5_5_round$round
-report_state "eco round $round"
-set found [failures]
-if {[tcl::mathop::+ {*}[dict values $found]] == 0} {
-  puts "eco: clean in round $round"
+  if {[tcl::mathop::+ {*}[dict values $found]] == 0} {
+    puts "eco: clean in round $round"
+  } else {
+    puts "eco round $round: $found"
+  }
   exit
 }
-puts "eco round $round: $found"
 
-set before [dict create]
-foreach inst [[ord::get_db_block] getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+# repair on the extracted parasitics, only new and resized cells move
+if {$step eq "repair"} {
+  load_design 5_5_eco.odb 5_route.sdc
+  set_max_fanout 8 [current_design]
+  set_propagated_clock [all_clocks]
+  set before [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  remove_fillers
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_5_round${round}_$corner.spef
+  }
+
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin [expr {2 * $::env(CAP_MARGIN)}]
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+        && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[string match sg13g2_fill* [[$inst getMaster] getName]]} continue
+    if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      lappend changed $name
+    }
+  }
+  set channel [open $changed_file w]
+  puts $channel [join $changed "\n"]
+  close $channel
+  puts "eco round $round: [llength $changed] cells added, resized or moved"
+  orfs_write_db $::env(RESULTS_DIR)/5_5_eco_repair.odb
+  exit
 }
-remove_fillers
 
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin [expr {2 * $::env(CAP_MARGIN)}]
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-
-# only new and resized cells move
-set locked {}
-foreach inst [[ord::get_db_block] getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# reroute of the nets on changed cells
+load_design 5_5_eco_repair.odb 5_route.sdc
+set block [ord::get_db_block]
+set touched [dict create]
+foreach name [split [string trim [read [open $changed_file]]] "\n"] {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
 
-set changed 0
-foreach inst [[ord::get_db_block] getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    incr changed
-  }
-}
-puts "eco round $round: $changed cells added, resized or moved"
-
-# The router reads back no wire of a routed database here: kept wires gave DRT-1010 on 43 nets that
-# end on macro pins and ports, and with those rerouted as well the first pass still found 293,249
-# violations (minimum area on Metal2, shorts on Metal3) between kept and new wires. Every signal
-# wire therefore goes and the design is routed again, as in the repair stage.
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+# The incremental global router takes up only nets whose pins change within its session, so one
+# pin of each touched net is held off until it has started.
+set held {}
+foreach net [dict values $touched] {
+  if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
+  }
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm ne "" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    $iterm disconnect
+    lappend held $iterm $net
   }
 }
 source $::env(FASTROUTE_TCL)
-global_route -congestion_iterations 30 -verbose
-repair_antennas -ratio_margin 10
+global_route -start_incremental
+foreach {iterm net} $held {
+  $iterm connect $net
+}
+global_route -end_incremental -verbose
+puts "eco round $round: [dict size $touched] nets rerouted"
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_5_route_drc.rpt -verbose 1 -droute_end_iter 64]
 detailed_route {*}$route_args
 for {set antenna_round 0} {$antenna_round < 4 && [check_antennas] > 0} {incr antenna_round} {
   repair_antennas -ratio_margin 10
