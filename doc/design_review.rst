@@ -6,6 +6,9 @@ writing it. Each finding below comes with a case that fails under the plan
 as it then stood. The fixes are part of :doc:`plan` and :doc:`interface`.
 Rows R14 to R17 are cases from a second review of the plan, each run as a
 test on the design as it then stood. R15 passed there and changed nothing.
+Rows R18 to R20 are cases that the first whole sign-off (run r09) showed,
+and the changes to the floorplan, the clock tree and the flow that answer
+them.
 
 .. list-table::
    :header-rows: 1
@@ -201,6 +204,38 @@ test on the design as it then stood. R15 passed there and changed nothing.
        the worst -0.086 ns, which the flow now repairs.
      - sign-off timing in both modes at every corner with the inter-clock
        uncertainty
+   * - R18
+     - The AXI read data register u_config_regs.axi_rdata[31] was clocked
+       0.647 ns after the mean of the clk_cfg port registers (the port skew
+       bar is 0.511 ns). The placer had pulled 80 of the 97 clk_cfg
+       registers 1.25 to 2.5 mm east toward the table readback and status,
+       so the clk_cfg tree spanned the strip (register skew 1.033 ns).
+     - medium
+     - Every clk_cfg register and clock gate is placed in a region 30 to
+       280 um from the west edge. The data crosses the strip within its one
+       clk_acq cycle.
+     - sign-off clocks (port skew), make clock_report
+   * - R19
+     - Clock gates sat next to their enable logic, up to 1 mm from their
+       registers, and the balance ahead of the gates aimed at the 80th
+       percentile of the gated registers. The clk_acq registers spread
+       0.557 ns at the slow corner against the plan's 150 ps, and the
+       repair stage buffered 13 clock wires longer than 600 um.
+     - medium
+     - Each gate moves to the middle of its registers before the tree is
+       built, every gate's tree and plain register tree is delayed to the
+       latest group's mean, and the repair stage leaves the clock alone.
+     - make clock_report at every corner and mode, flow/clock_groups.tcl
+       after the tree
+   * - R20
+     - The repair stage judged g_client[1].u_splitter.held_length[9] within
+       its capacitance limit, and the final route lengthened the net to
+       329.3 fF against 300 fF.
+     - low
+     - The repair stage keeps twice the capacitance margin, and rounds on
+       the extracted, routed design repair and route again until slack,
+       slew, capacitance and fanout are clean.
+     - sign-off electrical and slack, the flow's round log (eco: clean)
    * - other
      - SRAM figures were too low (A_DOUT up to 6.73 ns and 5.46 ns, A_DIN
        hold up to 1.22 ns, A_ADDR hold up to 1.38 ns), and the clock

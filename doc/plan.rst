@@ -487,12 +487,23 @@ delay. Each register and clock gate is moved to the tap of its column, and
 the tree builder builds only below the taps and below every clock gate. A
 column without registers keeps no tap.
 
+Before the taps are assigned, each clock gate is moved to the middle of
+the registers that it clocks. The placer puts a gate next to its enable
+logic, which can be 1 mm from the registers, and the long tree below it
+then came 0.9 ns after the rest of the clock.
+
 The tree builder balances each of those nets on its own. Most registers
-sit behind a clock gate, whose own tree adds about 0.9 ns, so after the
-tree is built the plain registers of each tap, and the whole of clk_cfg,
-are delayed by a chain of buffers until their mean arrival is within one
-stage of the gated registers'. The fanout limit of 8 in the Liberty sets
-the depth of every tree.
+sit behind a clock gate, whose own tree adds about 0.9 ns. After the tree
+is built, every gate's tree and the plain registers of each tap are
+delayed by chains of buffers until their mean arrival is within half a
+stage of the latest one's. The target stays at the latest mean found
+before any chain is added, because a chain also loads the net that feeds
+it. The groups of clk_cfg are balanced the same way among themselves, and
+clk_cfg as a whole is then delayed at its port to the mean arrival of
+clk_acq. The fanout limit of 8 in the Liberty sets the depth of every
+tree, and a clock buffer that the tree builder leaves above it is split
+before the balancing. make cts reports skew and insertion for each tap
+and each clock gate's tree (flow/clock_groups.tcl).
 
 The SRAM clock pins are taken off the tree before it is built. Each one is
 then driven by a buffer of the leaf's kind from the parent of the leaf that
@@ -503,10 +514,16 @@ and to the hold margin at A_DIN and A_ADDR, where the macro asks for up to
 1.2 ns of hold at the fast corner. The register arrivals are judged
 against a skew of 150 ps, and the SRAM clock pins are reported apart.
 
-After routing, the repair stage splits any clock buffer that the tree
-builder left above the fanout limit and buffers clock wires longer than
-600 um. The clk_cfg reset synchronizer sits by its pin at the west edge,
-and its leaf wire of about 1 mm gave 193 ps of clock slew without this.
+Every clk_cfg register and clock gate is placed in a region from 30 to
+280 um east of the core's west edge, across the height of the channel.
+They are found by tracing the clk_cfg port through its clock gates. The
+table readback and the status that config_regs holds come from the east
+end, so without the region the placer pulled 80 of the 97 clk_cfg
+registers 1.25 to 2.5 mm east, and their tree spanned the strip. The
+data now crosses the strip instead of the clock, within the one clk_acq
+cycle that a transfer between the clocks has. The 30 um next to the pins
+are left to the port buffers, because the detailed placer keeps any cell
+outside a region that it does not belong to out of it.
 
 clk_cfg is clk_acq divided by two outside the block. Its rising edges
 coincide with every second rising edge of clk_acq at the block pins, and
@@ -637,6 +654,28 @@ the chip's TopMetal2 straps cross the block's TopMetal1 straps, at the
 pitch stated in :doc:`integration`. The 3% is the share of the block,
 measured from those feed points. The drop of the chip grid above them adds
 to it and is budgeted by chip integration.
+
+Repair after routing
+--------------------
+
+The router's estimates miss the 20 ohm vias and the detours of long nets,
+so the flow ends with two stages on the routed design, each timed with
+parasitics extracted by the kit's rules and scaled per corner as sign-off
+scales them (1.12 slow, 0.88 fast). The repair stage repairs slew,
+capacitance, setup and hold, with twice the flow's capacitance margin,
+and routes again. The final route can still lengthen a net that the
+repair judged within its limit (one net went from within 240 fF to
+329 fF in run r09), so rounds follow, each extracting the routed design
+and stopping when it is clean, or repairing what fails and routing
+again, at most four times. Neither stage touches the clock tree.
+
+Each of these routes is a whole detailed route of every signal net. The
+detailed router of the installed OpenROAD reads back no wire of a routed
+database: kept wires gave DRT-1010 on 43 nets that end on macro pins and
+ports, and with those rerouted too its first pass found 293,249
+violations between the kept and the new wires (minimum area on Metal2,
+shorts on Metal3). A round therefore costs a full detailed route, about
+25 minutes at four threads.
 
 Budgets
 -------
