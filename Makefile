@@ -186,7 +186,8 @@ cells:
 feed_points:
 	AMR_ODB=$(RESULTS)/2_floorplan.odb AMR_FEED_POINTS=signoff/power_sources.toml openroad -no_splash -exit scripts/feed_points.tcl
 
-# whole sign-off of the routed design, then the project's own checks; every step runs, and any failure fails the target
+# whole sign-off of the routed design and the project's own checks, then the late kit update and its
+# sign-off; every step runs, and any failure fails the target
 .PHONY: signoff
 signoff: final
 	status=0; \
@@ -197,6 +198,19 @@ signoff: final
 	$(MAKE) reset_paths || status=1; \
 	$(MAKE) cells PICTURE_ODB=$(RESULTS)/6_final.odb || status=1; \
 	$(MAKE) clock_report || status=1; \
+	$(MAKE) eco_signoff || status=1; \
+	$(MAKE) eco_checks || status=1; \
+	exit $$status
+
+# the project's own checks on the ECO database; the four-state check runs on the RTL, which the
+# update leaves as it is
+.PHONY: eco_checks
+eco_checks:
+	status=0; \
+	$(MAKE) check_floorplan CHECK_ODB=../../amr_eco/results/6_final.odb || status=1; \
+	$(MAKE) scan_shift SCAN_ODB=build/amr_eco/results/6_final.odb || status=1; \
+	$(MAKE) cells PICTURE_ODB=build/amr_eco/results/6_final.odb || status=1; \
+	$(MAKE) clock_report CLOCK_ODB=build/amr_eco/results/6_final.odb CLOCK_SPEF_DIR=build/signoff/amr_eco/parasitics || status=1; \
 	exit $$status
 
 include handoff.mk
@@ -205,12 +219,13 @@ include handoff.mk
 .PHONY: clock_report
 CLOCK_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 CLOCK_SPEF_DIR ?= build/signoff/amr/parasitics
+CLOCK_ODB ?= $(RESULTS)/6_final.odb
 
 clock_report:
 	status=0; \
 	for mode in func shift; do \
 	  for corner in $(CLOCK_CORNERS); do \
-	    out=$$(AMR_ODB=$(RESULTS)/6_final.odb AMR_SPEF=$(CLOCK_SPEF_DIR)/$$corner.spef AMR_MODE=$$mode AMR_CORNER=$$corner \
+	    out=$$(AMR_ODB=$(CLOCK_ODB) AMR_SPEF=$(CLOCK_SPEF_DIR)/$$corner.spef AMR_MODE=$$mode AMR_CORNER=$$corner \
 	      openroad -no_splash -exit scripts/clock_report.tcl 2>&1); \
 	    echo "$$out" | grep -E '^(PASS|FAIL) clocks'; \
 	    echo "$$out" | grep -q '^PASS clocks' || status=1; \
@@ -225,3 +240,4 @@ clock_report_fault:
 	! $(MAKE) clock_report CLOCK_SPEF_DIR=build/missing CLOCK_CORNERS=typ_1p20V_25C > build/clock_report_fault.log 2>&1
 	grep -q 'FAIL clocks func typ_1p20V_25C: .*missing' build/clock_report_fault.log
 include eco/derive.mk
+include eco/eco.mk

@@ -34,6 +34,22 @@ $(ECO_RULES) $(ECO_SET_RC) &: eco/derive_rc.tcl flow/set_rc.tcl $(ECO_KIT_RULES)
 	mkdir -p $(@D)
 	AMR_RULES=$(ECO_KIT_RULES) AMR_RULES_OUT=$(ECO_RULES) AMR_SET_RC=flow/set_rc.tcl AMR_SET_RC_OUT=$(ECO_SET_RC) $(DERIVE_RC)
 
+# Sign-off takes a corner's own rules as given, without the 1.12 and 0.88 by which it scales the kit's
+# nominal rules at the slow and fast corners, so each of those corners gets a copy with the coupling
+# and ground capacitance of every table scaled. Resistance tables stay as they are.
+ECO_CORNER_RULES = $(ECO_BUILD)/rcx_eco_slow.rules $(ECO_BUILD)/rcx_eco_fast.rules
+
+eco_derive: $(ECO_CORNER_RULES)
+
+$(ECO_BUILD)/rcx_eco_slow.rules: ECO_CORNER_SCALE = 1.12
+$(ECO_BUILD)/rcx_eco_fast.rules: ECO_CORNER_SCALE = 0.88
+$(ECO_CORNER_RULES): $(ECO_RULES)
+	awk -v scale=$(ECO_CORNER_SCALE) '/^Metal [0-9]+ / {resistance = ($$3 == "RESOVER")} \
+	  /^DIST count/ {rows = !resistance; print; next} /^END DIST/ {rows = 0} \
+	  rows && NF == 4 {$$2 = sprintf("%g", $$2 * scale); $$3 = sprintf("%g", $$3 * scale); scaled++} {print} \
+	  END {if (!scaled) exit 1}' $< > $@.tmp
+	mv $@.tmp $@
+
 # bad inputs for the derivations, made from the kit's rules and the frozen RC
 $(ECO_FAULTS)/rules_without_metal3.rules: $(ECO_KIT_RULES)
 	mkdir -p $(@D)
