@@ -500,6 +500,62 @@ if {$step eq "repair"} {
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
+  # The resizer left two inputs of the segment table 240 um from their drivers over their slew limit
+  # under the raised capacitance (0.635 ns against 0.595 ns in r11). A macro input above 0.55 ns
+  # gets a buffer of its own beside the pin.
+  set slew_fixes 0
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == input"] {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew] || $slew <= 0.55} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set macro [$iterm getInst]
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+    set y [expr {[$box yMin] <= [[$macro getBBox] yMin] ? [$box yMin] / 1000.0 - 6.0 : [$box yMax] / 1000.0 + 2.0}]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -location [list $x $y] \
+      -buffer_name eco_slew_$slew_fixes -net_name eco_slew_${slew_fixes}_net
+    puts "eco slew: [get_full_name $pin] at [format %.3f $slew] ns gets eco_slew_$slew_fixes"
+    incr slew_fixes
+  }
+
+  # A leaf of the tree builder held a register 560 um from its buffer, whose clock slew then passed
+  # 150 ps at the typical corner under the raised capacitance. A register farther than 400 um from
+  # its leaf buffer gets a copy of that buffer beside it, on the same input net.
+  set clock_fixes 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set source [$net getFirstOutput]
+    if {$source eq "NULL"} continue
+    set driver [$source getInst]
+    if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
+    set input [[$driver findITerm A] getNet]
+    lassign [$driver getLocation] driver_x driver_y
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      if {![[$load getMaster] isSequential] || [[$load getMaster] isBlock]} continue
+      lassign [$load getLocation] x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) <= 400000} continue
+      if {[llength [$input getITerms]] > 8} {
+        puts "eco clock: no room on [$input getName] for a copy beside [$load getName]"
+        continue
+      }
+      set name eco_clock_$clock_fixes
+      set copy [odb::dbInst_create $block [$driver getMaster] $name]
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      set copy_net [odb::dbNet_create $block ${name}_net]
+      $copy_net setSigType CLOCK
+      [$copy findITerm A] connect $input
+      [$copy findITerm X] connect $copy_net
+      $iterm disconnect
+      $iterm connect $copy_net
+      puts "eco clock: [$load getName] [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / 1000}] um from [$driver getName] gets $name"
+      incr clock_fixes
+    }
+  }
+  puts "eco repair: $slew_fixes macro input buffers, $clock_fixes clock buffer copies"
+
   set added {}
   set resized {}
   foreach inst [$block getInsts] {
