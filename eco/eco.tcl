@@ -536,6 +536,10 @@ if {$step eq "repair"} {
       if {![[$load getMaster] isSequential] || [[$load getMaster] isBlock]} continue
       lassign [$load getLocation] x y
       if {abs($x - $driver_x) + abs($y - $driver_y) <= 400000} continue
+      if {[llength [$net getITerms]] <= 2} {
+        puts "eco clock: [$load getName] is the last load of [$driver getName] and stays"
+        continue
+      }
       if {[llength [$input getITerms]] > 8} {
         puts "eco clock: no room on [$input getName] for a copy beside [$load getName]"
         continue
