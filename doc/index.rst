@@ -19,6 +19,7 @@ sets the depths and reads the status.
    verification
    integration
    design_review
+   eco
 
 .. toctree::
    :maxdepth: 1

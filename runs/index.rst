@@ -169,6 +169,36 @@ standard-cell area of the stage's database.
      - 0
      - 693,260 um2 cells
      - r08_r09_frozen_signoff.rst
+   * - r10
+     - d9bcc1a flow, before the gate move (scratch)
+     - detailed placement failed twice (clk_cfg region), then tree stage trials
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r10_r11_closure.rst
+   * - r11
+     - d9bcc1a, then 1309ed5 and 5c4b34e (RTL 086ad5b)
+     - sign-off of the routed design, SIGNOFF PASS
+     - +0.419
+     - 0
+     - +0.008
+     - 0
+     - 0
+     - 723,189 um2 cells
+     - r10_r11_closure.rst
+   * - r11 amr_eco
+     - 9f40737 rounds 1 to 3, 338ad1a round 4
+     - sign-off of the ECO database, SIGNOFF PASS
+     - +0.226
+     - 0
+     - +0.024
+     - 0
+     - 0
+     - 726,947 um2 cells
+     - doc/eco.rst
 
 rtl_freeze.rst records the RTL freeze and the outline. synthesis.rst records the first synthesis: the banned-cell counts, the ECO
 estimate and the choice of REORDER_DEPTH.

@@ -1,0 +1,522 @@
+Late kit update
+===============
+
+The late kit update bans two cells and raises the wire capacitance of
+Metal1 to Metal5 by 10%. It is taken by ECO on the frozen routed database,
+which gives the second database ``amr_eco``. The frozen RTL, scripts and
+database stay as they are. ``make eco`` builds ``amr_eco`` in
+build/amr_eco/results from the frozen 6_final.odb, and ``make eco_signoff``
+signs it off against the same limits.
+
+The update is derived from the installed kit by eco/derive.mk.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Derived file
+     - Content
+   * - banned cells
+     - build/eco/banned_cells.txt
+     - sg13g2_xnor2_1 and sg13g2_a22oi_1
+   * - extraction rules
+     - build/eco/rcx_eco.rules
+     - the kit's rules with Metal1 to Metal5 capacitance raised by 10%
+   * - extraction rules, slow and fast corners
+     - build/eco/rcx_eco_slow.rules, rcx_eco_fast.rules
+     - rcx_eco.rules with all capacitance scaled by 1.12 and 0.88
+   * - router RC
+     - build/eco/set_rc_eco.tcl
+     - flow/set_rc.tcl with Metal1 to Metal5 capacitance raised by 10%
+
+Replacement
+-----------
+
+No legal cell replaces a banned cell one for one. eco/eco.tcl takes each
+replacement from the Liberty functions: a legal cell of the same function
+if there is one, else a cell with one more input that a tie cell holds at
+a constant, else a cell that gives the complement. For the two banned cells
+this gives the recipes of :doc:`plan`.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Banned cell
+     - Function
+     - Replacement
+     - Pins
+   * - sg13g2_a22oi_1
+     - !((A1*A2)+(B1*B2))
+     - sg13g2_a221oi_1, C1 tied low
+     - A1, A2, B1, B2 and Y keep their nets
+   * - sg13g2_xnor2_1
+     - !(A^B)
+     - sg13g2_xor2_1, output complemented
+     - A and B keep their nets, Y becomes X
+
+A replacement keeps the instance's name and place, so sign-off counts it as
+resized. The C1 pins share sg13g2_tielo cells. Each tie takes at most 8 pins
+within 100 um and is placed at their center.
+
+An XOR in place of an XNOR inverts its output net. Where an XNOR takes an
+odd number of its inputs from other replaced XNORs, the inversions cancel
+and its net keeps its polarity. An inverted net is taken up in one of two
+ways:
+
+- If every sink has a twin, each sink is replaced by it. A twin is a legal
+  cell whose function equals the sink's with that input complemented
+  (sg13g2_nor2_1 becomes sg13g2_nor2b_1, for example), at the sink's drive
+  strength where the library has one.
+- Otherwise one sg13g2_inv_1 is placed between the XOR and the sinks, so
+  the original net keeps its polarity and most of its wire. A register,
+  a port, a buffer or delay cell, or a sink without a twin needs the
+  inverter. A delay cell is never swapped for an inverter, to avoid losing
+  the delay of a hold fix.
+
+A replaced XNOR among the sinks stays on the XOR output and absorbs the
+inversion itself.
+
+Flow
+----
+
+Each step is an OpenROAD session of its own that starts from the database
+of the step before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Reads
+     - Writes
+   * - extract_frozen
+     - frozen 6_final.odb
+     - parasitics and timing of the frozen database under the new
+       capacitance
+   * - replace
+     - frozen 6_final.odb
+     - eco_1_replace.odb
+   * - extract_replace
+     - eco_1_replace.odb
+     - parasitics for the first repair
+   * - repair, round N
+     - eco_1_replace.odb or eco_3_route_N-1.odb
+     - eco_2_repair_N.odb
+   * - route, round N
+     - eco_2_repair_N.odb
+     - eco_3_route_N.odb
+   * - extract_route, round N
+     - eco_3_route_N.odb
+     - parasitics, timing and the verdict of the round
+   * - finishing
+     - eco_3_route.odb as 5_route.odb
+     - 6_final.odb, .def, .v, .sdc and .gds, by the flow's own finishing
+       steps
+
+The ECO's router RC and extraction rules take the place of the frozen ones
+in every step (LAYER_PARASITICS_FILE and RCX_RULES). As in sign-off, the
+extracted capacitance is scaled by 1.12 at the slow corner and by 0.88 at
+the fast one. The banned cells are on the don't-use list throughout. Every
+placed cell that kept its master is locked while the design is legalized,
+so only new and changed cells move.
+
+Repair uses the frozen flow's settings: SLEW_MARGIN 20, CAP_MARGIN 20, a
+fanout limit of 8, SETUP_SLACK_MARGIN 0.1 ns and HOLD_SLACK_MARGIN 0.05 ns.
+After the resizer, a macro input whose slew is still above 0.55 ns gets a
+sg13g2_buf_4 beside the pin, and a register farther than 400 um from its
+leaf clock buffer gets a copy of that buffer beside it, on the same input
+net. Both were added after the first ECO of r11, where the resizer left
+two segment table inputs over their slew limit for three rounds and one
+register 562 um from its leaf buffer reached 150.72 ps of clock slew at the
+typical corner. Routing is incremental. Every net whose pins or cells changed in the round
+loses its wire, the global router routes those nets alone, and the detailed
+router routes them among the wires that are kept. Antenna violations get
+diodes and are routed again, for up to four passes. Fill is placed last.
+
+A round is clean when setup and hold slack are not negative at the slow
+and fast corners and no slew, capacitance or fanout limit is exceeded. Up to
+three rounds run, and ``make eco ECO_FIRST_ROUND=N`` starts again at round N
+from the saved databases. The first round repairs with the changed nets
+estimated from placement, which misses the routed load on some of them, so
+a second round is expected.
+
+Three traps of the tools shape the steps:
+
+- Extraction rewrites the wires in the database and drops the router's
+  patches. A database written after an extraction stopped the detailed
+  router with DRT-1010 (non-orthogonal wire) on nets that end on macro pins
+  and ports, which the ECO had not touched. Extraction therefore runs in
+  sessions that write no database. With that, the incremental detailed
+  route read the frozen wires back without an error.
+- Before the route, the old wires of changed nets miss the new pins, and
+  extraction wrote nets without connections that the timer rejected
+  (STA-1670). Those nets are estimated from placement instead.
+- The incremental global router takes up only nets whose pins change
+  between -start_incremental and -end_incremental. One pin of each touched
+  net is disconnected before the start and connected again after it.
+
+Sign-off
+--------
+
+signoff/amr_eco.toml includes the frozen limits and uses the frozen modes,
+macros and listed exceptions. The synthesized netlist is the frozen one,
+because the ECO changes no function. Sign-off takes a project's own rules
+as given at each corner and does not scale them by 1.12 and 0.88 as it
+does the kit's, so the slow and fast corners take the scaled copies and
+the typical corner takes build/eco/rcx_eco.rules. The frozen table holds pins, pin order and outline
+to the frozen database. A goal holds the changed instances,
+100 x (cells_added + cells_removed + cells_resized) / N, to at most 15,
+where N is the frozen count of cells as placed (standard cells without
+fill, decap, tap or antenna cells, ``make cells``). The goal's comment
+states the count in use. ``make eco_signoff`` also runs the update's own
+checks of eco/derive.mk: no banned instance in the ECO database
+(eco_check_banned), and every macro and port at its frozen place
+(eco_check_macros). ``make eco_fault`` gives the replacement a banned cell
+that no legal cell replaces, and the replacement must stop and name it.
+
+Run r11
+-------
+
+The ECO ran on the frozen routed database of run r11 (signed off, commit
+5c4b34e), whose count of cells as placed is 27,558. Rounds 1 to 3 ran with
+commit 9f40737 and left two segment table inputs over their slew limit,
+and the first sign-off found one register over the clock slew limit as
+well (see Flow). Round 4 ran with commit 338ad1a, which added
+the two repairs for them, on the database of round 3. A run of ``make eco``
+at that commit from the frozen database would apply them in round 1 and
+has not been run.
+
+.. list-table:: Banned instances and their replacements
+   :header-rows: 1
+
+   * - Banned cell
+     - Found
+     - Replaced by
+     - Added with it
+   * - sg13g2_a22oi_1
+     - 268
+     - 268 sg13g2_a221oi_1
+     - 47 sg13g2_tielo
+   * - sg13g2_xnor2_1
+     - 248
+     - 248 sg13g2_xor2_1
+     - 164 sg13g2_inv_1, 73 twins on 59 nets
+
+Of the 248 XOR outputs, 25 kept their polarity through another replaced
+XNOR and 223 were inverted, taken up by twins or an inverter.
+
+.. list-table:: Rounds
+   :header-rows: 1
+
+   * - Round
+     - Repair
+     - Nets rerouted
+     - Routed, flow: setup slow, hold fast, limits
+   * - 1
+     - 46 cells added (43 delay cells, 3 buffers), 3 resized
+     - 2,202
+     - +0.196 ns, +0.024 ns, 2 slew pins
+   * - 2
+     - 7 delay cells
+     - 14
+     - +0.196 ns, +0.024 ns, 2 slew pins
+   * - 3
+     - none
+     - none
+     - +0.196 ns, +0.024 ns, 2 slew pins
+   * - 4
+     - 2 buffers at segment table inputs, 10 clock buffer copies
+     - 24
+     - +0.200 ns, +0.024 ns, clean
+
+.. list-table:: Changes against the frozen database
+   :header-rows: 1
+
+   * - Figure
+     - Count
+   * - cells added
+     - 284 (164 inverters, 47 ties, 50 delay cells, 15 buffers, 8 antenna
+       diodes)
+   * - cells removed
+     - 0
+   * - cells resized
+     - 592 (268 sg13g2_a221oi_1, 248 sg13g2_xor2_1, 73 twins, 3 by repair)
+   * - cells moved
+     - 149 by sign-off's count, all of them resized cells that legalization moved; no unchanged cell moved
+   * - nets rerouted
+     - 2,240 by the ECO, 3,055 by sign-off's count, which adds the wires that the detailed router moved around them
+   * - changed instances (sign-off goal, added, removed and resized)
+     - 868 of 27,558, 3.15% (limit 15%); sign-off counts 276 added, without the antenna diodes
+   * - banned instances left
+     - 0 (eco_check_banned on the database and the netlist)
+   * - macros and ports moved
+     - none (eco_check_macros: 9 macros, 431 ports; frozen check: pins,
+       pin order, outline)
+
+.. list-table:: Sign-off before and after the update, mode func
+   :header-rows: 1
+
+   * - Corner
+     - Setup, frozen
+     - Setup, ECO
+     - Hold, frozen
+     - Hold, ECO
+     - Wire capacitance, frozen
+     - Wire capacitance, ECO
+   * - slow_1p08V_125C
+     - +0.419 ns
+     - +0.226 ns
+     - +0.008 ns
+     - +0.096 ns
+     - 523.7 pF
+     - 578.1 pF
+   * - typ_1p20V_25C
+     - +2.382 ns
+     - +2.203 ns
+     - +0.030 ns
+     - +0.061 ns
+     - 467.6 pF
+     - 516.2 pF
+   * - fast_1p32V_m40C
+     - +3.432 ns
+     - +3.322 ns
+     - +0.013 ns
+     - +0.024 ns
+     - 411.5 pF
+     - 454.2 pF
+
+The frozen figures are the sign-off of r11 with the kit's rules, the ECO
+figures the sign-off of amr_eco with the derived rules. The wire
+capacitance rose by 10.4% at every corner. Slew, capacitance and fanout
+pass on both, and the worst clock slew at the typical corner was 137.8 ps
+before and 83.9 ps after, once the far registers had their own leaf
+buffers. Static IR drop on the workload was 0.251% on VDD (3.01 mV) and
+0.123% on VSS at 54.9 mW, against 0.247% and 0.120% at 54.0 mW before.
+
+The whole sign-off of amr_eco passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS amr_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The own checks passed on the ECO database: no banned instance, 9 macros
+and 431 ports at their frozen places, the floorplan and scan targets, and
+the scan shift through all eight chains. The clock report gives a clk_acq
+register skew of 0.467 ns at the slow corner (0.422 ns frozen), the miss
+that signoff/pending keeps for both databases.
+
+
+Trial on run r09
+----------------
+
+The figures below come from a trial of the ECO on the routed database of
+run r09, whose frozen count is 25,832 cells as placed, before the rules
+for each corner and the two added repairs existed. Run r11 above supersedes
+them.
+
+.. list-table:: Banned instances and their replacements
+   :header-rows: 1
+
+   * - Banned cell
+     - Found
+     - Replaced by
+     - Added with it
+   * - sg13g2_a22oi_1
+     - 269
+     - 269 sg13g2_a221oi_1
+     - 43 sg13g2_tielo
+   * - sg13g2_xnor2_1
+     - 241
+     - 241 sg13g2_xor2_1
+     - 155 sg13g2_inv_1, 87 twins
+
+Of the 241 XOR outputs, 22 kept their polarity through another replaced
+XNOR, 64 inverted nets were taken up by 87 twins, and 155 got an inverter.
+
+.. list-table:: Twins
+   :header-rows: 1
+
+   * - Sink
+     - Twin
+     - Instances
+   * - sg13g2_nor2_1
+     - sg13g2_nor2b_1
+     - 29
+   * - sg13g2_nand2_1
+     - sg13g2_nand2b_1
+     - 21
+   * - sg13g2_nand3_1
+     - sg13g2_nand3b_1
+     - 9
+   * - sg13g2_inv_1
+     - sg13g2_buf_1
+     - 9
+   * - sg13g2_nand3_1, all inputs inverted
+     - sg13g2_or3_1
+     - 4
+   * - sg13g2_nor2_2
+     - sg13g2_nor2b_2
+     - 4
+   * - sg13g2_nand2b_1, A_N inverted
+     - sg13g2_nand2_1
+     - 3
+   * - sg13g2_nor2b_1, A inverted
+     - sg13g2_and2_1
+     - 3
+   * - sg13g2_or2_1
+     - sg13g2_nand2b_1
+     - 2
+   * - sg13g2_nand2_2
+     - sg13g2_nand2b_2
+     - 1
+   * - sg13g2_and2_1
+     - sg13g2_nor2b_1
+     - 1
+   * - sg13g2_nand2b_1, B inverted
+     - sg13g2_or2_1
+     - 1
+
+Two rounds ran. The first round's repair added 84 cells (15 buffers and 69
+delay cells for hold) and resized 3, and its route needed one pass of 18
+antenna diodes. The routed first round missed setup by 0.147 ns at the
+slow corner, on reorder buffer inputs behind a sg13g2_a221oi_1 whose
+routed load (87 fF) the placement estimate had missed. The second round
+added 12 cells, resized 2, rerouted 35 nets and was clean.
+
+.. list-table:: Changes against the frozen database (sign-off's frozen figures)
+   :header-rows: 1
+
+   * - Figure
+     - Count
+     - Contents
+   * - cells_added
+     - 294
+     - 155 inverters, 43 ties, 20 buffers, 76 delay cells (and 18 antenna
+       diodes, which sign-off does not count)
+   * - cells_removed
+     - 0
+     -
+   * - cells_resized
+     - 602
+     - 269 sg13g2_a221oi_1, 241 sg13g2_xor2_1, 87 twins, 5 by repair
+   * - cells_moved
+     - 203
+     - all among the resized cells, moved by legalization; no unchanged cell
+       moved
+   * - nets_rerouted
+     - 3,214
+     - 2,285 nets rerouted in round 1 and 35 in round 2, and the wires
+       that the detailed router moved around them
+   * - changed instances
+     - 896, 3.47% of 25,832
+     - limit 15%
+
+.. list-table:: Timing and electrical limits, worst over both modes
+   :header-rows: 1
+
+   * - Database and parasitics
+     - Setup, slow
+     - Hold, fast
+     - Slew, capacitance, fanout
+   * - frozen, kit rules, sign-off of r09
+     - +0.421 ns
+     - +0.017 ns
+     - 1 pin over (329.3 fF against 300 fF)
+   * - frozen, new capacitance, flow
+     - +0.176 ns
+     - +0.013 ns
+     - the same pin over
+   * - replaced, before repair, flow
+     - +0.217 ns
+     - -0.011 ns
+     - the same pin over
+   * - round 1, routed, flow
+     - -0.147 ns (TNS -1.058 ns)
+     - +0.047 ns
+     - none
+   * - round 2, routed, flow
+     - +0.173 ns
+     - +0.050 ns
+     - none
+   * - amr_eco, sign-off
+     - +0.418 ns
+     - +0.046 ns
+     - none
+
+Sign-off of the trial ECO at each corner (mode func; shift gives the same
+hold figures):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup, r09
+     - Setup, ECO
+     - Hold, r09
+     - Hold, ECO
+     - Wire capacitance, r09
+     - Wire capacitance, ECO
+   * - slow_1p08V_125C
+     - +0.421 ns
+     - +0.418 ns
+     - +0.139 ns
+     - +0.178 ns
+     - 488.4 pF
+     - 481.1 pF
+   * - typ_1p20V_25C
+     - +2.315 ns
+     - +2.211 ns
+     - +0.062 ns
+     - +0.101 ns
+     - 436.0 pF
+     - 481.1 pF
+   * - fast_1p32V_m40C
+     - +3.416 ns
+     - +3.257 ns
+     - +0.017 ns
+     - +0.046 ns
+     - 383.7 pF
+     - 481.1 pF
+
+The equal wire capacitance at the three corners shows the unscaled rules
+described under Sign-off. A second sign-off of the timing checks with rules
+for each corner (the ECO rules with all capacitance scaled by 1.12 and 0.88)
+gave 538.8, 481.1 and 423.3 pF, setup +0.186 ns at the slow corner and hold
++0.050 ns at the fast one, close to the flow's figures. Static IR drop on
+the workload was 0.268% on VDD (3.22 mV) and 0.124% on VSS, at 50.7 mW,
+against 0.26% and 0.12% at 49.9 mW for r09. The own checks passed on the
+trial database: no banned
+instance in the database or the netlist, 9 macros and 431 ports at their
+frozen places.
+
+.. list-table:: Run time on 4 threads
+   :header-rows: 1
+
+   * - Step
+     - Time
+   * - extract_frozen, extract_replace, extract_route (each)
+     - 25 to 31 s
+   * - replace
+     - 9 s
+   * - repair (each round)
+     - 24 to 29 s
+   * - route, round 1 (2,285 nets, one antenna pass)
+     - 24 min
+   * - route, round 2 (35 nets)
+     - 9 min
+   * - finishing and GDS
+     - 3 min
+
+What was checked and what was not
+---------------------------------
+
+The whole sign-off of r11's ECO database ran once and passed (runs/index.rst
+and runs/signoff.csv). The four-state check runs on the RTL, which the
+update leaves as it is. The DRC ran the kit's main and extra rules and not
+its density rules, as for the frozen database. The flow's own timing in
+the ECO covers only the slow and fast corners. Rounds 1 to 3 and round 4
+ran at different commits, and a single ``make eco`` from the frozen
+database at the last commit has not been run.
+
+The trial on r09 ran the whole sign-off once as well. Its rtl and clocks
+misses were the frozen r09 database's, since fixed in r11.
+

@@ -12,49 +12,72 @@ the display and measurement engine (south).
 
 ![routed layout](runs/amr_routed.png)
 
-The picture is the routed database of run r09 (commit d8a053a): banks in two
-rows with the central gap for the north and south pins, logic at the
-center of the channel, and the segment table at the east end.
+The picture is the routed frozen database of run r11: banks in two rows
+with the central gap for the north and south pins, logic in the channel,
+the clk_cfg region at the west end (hatched) and the segment table at the
+east end.
 
 ## Status
 
-The design is not signed off. The RTL is frozen (commit 7f1d53b, outline
-3,430.08 x 979.02 um core, runs/rtl_freeze.rst). Run r09 (commit d8a053a)
-is routed to GDS and its whole sign-off has run (runs/r08_r09_frozen_signoff.rst).
-Setup and hold pass in both modes at every corner, as do DRC (without the
-density rules), LVS, antennas,
-routing, IR drop, gate simulation and equivalence. Still open, each with
-its figure in signoff/pending: one net over its capacitance limit, one
-clk_cfg port register over the port skew limit, an error in the rtl
-check's random cycles, the register skew against the plan's 150 ps
-(make clock_report), and the late kit update (ECO level amr_eco), which has
-not been started. Figures below come from r09 unless the row names another
-source.
+Both databases pass sign-off against the same limits. One whole `signoff
+run` on run r11's routed frozen database gave SIGNOFF PASS for level amr,
+and one on its ECO database gave SIGNOFF PASS for level amr_eco. The
+project's own checks pass on both (floorplan and scan targets, scan shift
+through all eight chains, four-state check, reset paths, banned
+instances, macro and pin positions) except the clock report: the clk_acq
+register skew at the slow corner, 0.422 ns (0.467 ns under the update's
+capacitance), misses the plan's 150 ps after three attempts, and stands in
+signoff/pending with its causes (runs/r10_r11_closure.rst).
 
-| Target | Required | Measured | Source |
-|---|---|---|---|
-| Setup, slow corner, routed | slack 0 at 8.5106 ns | +0.421 ns | sign-off r09 |
-| Hold, fast corner, routed | slack 0 | +0.017 ns | sign-off r09 |
-| Slew, capacitance, fanout | Liberty's limits | 1 capacitance pin over (329.3 fF, limit 300 fF) | sign-off r09 |
-| Clock slew at every clock pin, typical | at most 150 ps | passes | sign-off r09 |
-| Port skew at port registers | 0.51 ns (clk_cfg), 0.5 ns (clk_acq) | clk_cfg 0.647 ns at the slow corner, one register | sign-off r09 |
-| Register skew, slow corner (plan figure) | within 150 ps | clk_acq 0.557 ns, clk_cfg 1.033 ns, insertion 2.81 ns | `make clock_report` on r09 |
-| Readout rate, both clients | at least 1000 per mille | 1000 (workload and dual_stream) | bench |
-| First sample latency | at most 12 cycles | 10, and 11 in the latency run | bench |
-| Single-bank rate | at least 875 per mille | 875 | bench |
-| Static IR drop | 3% per rail | 0.26% on VDD (3.18 mV), 0.12% on VSS, at 49.9 mW on the workload | sign-off r09 |
-| DRC, LVS, antennas, routing | clean | clean (DRC without the density rules, which the command did not check) | sign-off r09 |
-| Gate simulation, equivalence | pass | pass | sign-off r09 |
-| Netlist against RTL (rtl check) | pass | error in the random cycles, cause open | sign-off r09 |
-| Coverage, lines and branches | 90% | 99.6% and 98.8% | bench, commit 793fb31 |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | bench, commit 793fb31 |
-| Cells as placed | about 31,000 (estimate) | 25,832 routed (14,681 synthesized logic cells) | `make cells` on r09 |
-| Starting utilization | 52% | 52.1% | floorplan of r08 |
-| Outline | 3.5:1, fixed at RTL freeze | 3,430.08 x 979.02 um core, 3,445.44 x 994.14 um die (3,425,250 um2) | runs/rtl_freeze.rst |
-| ECO change estimate | under 15% of the frozen count | 1,261 (8.6% of synthesized logic cells) | synthesis of the frozen RTL |
-| Murphi models | pass in 5 minutes | pass: 240 s, 101 s, 5 s | doc/model.rst |
+How the figures were made: run r11 started from a clean checkout at commit d9bcc1a and went on
+in the same checkout at commits 1309ed5 and 5c4b34e, which change only
+stages that had not yet run. The ECO's rounds 1 to 3 ran at commit 9f40737
+and its round 4 at commit 338ad1a, on the database of round 3
+(doc/eco.rst). One `make signoff` over both levels from a clean checkout
+of a single commit has not been run, and no release has been made.
 
-The bench figures come from the RTL and do not depend on the layout.
+Figures below are from run r11 unless the row names another source.
+
+| Target | Required | Frozen (amr) | ECO (amr_eco) | Source |
+|---|---|---|---|---|
+| Setup, slow corner, routed | slack 0 at 8.5106 ns | +0.419 ns | +0.226 ns | sign-off r11 |
+| Hold, every corner and mode | slack 0 | +0.008 ns (slow), +0.013 ns (fast) | +0.096 ns (slow), +0.024 ns (fast) | sign-off r11 |
+| Slew, capacitance, fanout | Liberty's limits | pass | pass | sign-off r11 |
+| Clock slew at every clock pin, typical | at most 150 ps | 137.8 ps | 83.9 ps | sign-off r11 |
+| Port skew at port registers | 0.51 ns (clk_cfg), 0.5 ns (clk_acq) | pass, worst 0.186 ns | pass, worst 0.171 ns | sign-off r11 |
+| Register skew, slow corner (plan figure) | within 150 ps | clk_acq 0.422 ns, clk_cfg 0.111 ns, insertion 3.09 ns | clk_acq 0.467 ns, clk_cfg 0.106 ns | `make clock_report` |
+| Readout rate, both clients | at least 1000 per mille | 1000 | same RTL | bench |
+| First sample latency | at most 12 cycles | 10, and 11 in the latency run | same RTL | bench |
+| Single-bank rate | at least 875 per mille | 875 | same RTL | bench |
+| Static IR drop | 3% per rail | 0.247% on VDD (2.96 mV), 0.120% on VSS, at 54.0 mW | 0.251% on VDD (3.01 mV), 0.123% on VSS, at 54.9 mW | sign-off r11 |
+| DRC, LVS, antennas, routing | clean | clean | clean | sign-off r11 |
+| Gate simulation, equivalence, rtl check | pass | pass | pass (against the frozen synthesized netlist and the RTL) | sign-off r11 |
+| Coverage, lines and branches | 90% | 99.6% and 98.8% | same RTL | sign-off r11 |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | same RTL | sign-off r11 |
+| Cells as placed | about 31,000, corrected to about 26,000 | 22,907 after placement, 27,558 routed | 27,834 routed | `make cells` |
+| Outline | 3.5:1, fixed at RTL freeze | 3,430.08 x 979.02 um core, die 3,425,250 um2 | unchanged (frozen check) | sign-off r11 |
+| Banned instances | none | 516 (the update came later) | 0 | eco_check_banned |
+| Changed instances | under 15% of the frozen count | | 868 of 27,558, 3.15% (276 added, 0 removed, 592 resized) | sign-off r11, goal |
+| Macros and pins | do not move | | none moved (9 macros, 431 ports; pins, pin order and outline frozen) | eco_check_macros, frozen check |
+| Murphi models | pass in 5 minutes | pass: 153 s, 144 s, 5 s | same RTL | doc/model.rst |
+
+The planned size was corrected to about 26,000 cells as placed with
+REORDER_DEPTH at its maximum of 24, against the estimate of 31,000. Nothing
+was added to reach the estimate. The routed count is higher because the
+clock balancing adds about 940 delay buffers and the repairs add hold
+buffers.
+
+The DRC rows name the checks that the command ran: the kit's KLayout main
+rules and its extra rules, on the GDS that the flow streamed. The kit's
+density rules did not run. The command runs them only when asked, after
+fill, and the block carries no metal or Activ fill (the flow places filler
+cells only), so they would fail by construction. Fill is left to chip
+integration, where the density windows also cover the neighbours' edges.
+
+The corners are the kit's slow_1p08V_125C, typ_1p20V_25C and
+fast_1p32V_m40C cell views. The kit ships its SRAM views at -55 C for the
+fast corner, so the fast corner reads fast_1p32V_m55C for the nine macros
+beside the cells' -40 C view.
 
 ## Tools
 
@@ -76,12 +99,22 @@ the flow through global placement with its own checks (unconstrained
 endpoints, constraints that match nothing, illegal macros, unconnected
 supplies), the reset path check on the synthesized netlist and its planted
 fault, the floorplan and scan check and its planted faults, `signoff run
---early` on the placed database, the four-state check and the scan shift
-simulation.
+--early` on the placed database, the four-state check, the scan shift
+simulation, the pin tables of the integration notes against the placed
+pins, the derivations of the late kit update with their bad inputs, and the
+Murphi pipeline model on a planted fault. It takes about 12 minutes.
 
 Other targets: `make synth`, `floorplan`, `global_place`, `place`, `cts`,
-`route`, `repair` (repair on extracted parasitics and a new route), `final` (each restarts from the saved database of the stage before),
-`make model` (the Murphi models, outside CI), `make picture`, `make cells`, `make signoff` (the whole sign-off run and the project's own checks on the final database, which takes about 40 minutes), `make reset_paths` (reset pins reach only first synchronizer stages), `make clock_report` (skew and insertion at each corner and mode) and `make handoff` (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC and pin orders in build/handoff).
+`route`, `repair` (repair on extracted parasitics, a new route, and rounds
+that repair what the route broke and reroute only the nets they touched),
+`final` (each restarts from the saved database of the stage before),
+`make signoff` (both levels: the frozen sign-off and the project's own
+checks, then the ECO, its sign-off and the same checks on its database,
+several hours), `make eco` and `make eco_signoff` (the late kit update
+alone), `make handoff` (GDS, LEF, Liberty for each corner, netlist, SPEF,
+SDC and pin orders of both databases in build/handoff), `make model` and
+`make model_fault` (the Murphi models), `make picture`, `make cells`,
+`make reset_paths`, `make clock_report` and `make pin_tables`.
 Build results go to build/, which may be a link to a cache folder.
 
 ## Documents
