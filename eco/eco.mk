@@ -68,7 +68,7 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
 	test -s $@
 
 # whole sign-off of the ECO database and the update's own checks; every step runs, and any failure fails the target
-eco_signoff: eco
+eco_signoff: eco $(ECO_CORNER_RULES)
 	status=0; \
 	signoff run signoff/amr_eco.toml --out build/signoff/amr_eco -j 8 || status=1; \
 	$(MAKE) eco_check_banned || status=1; \
