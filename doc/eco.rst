@@ -136,8 +136,8 @@ A round is clean when setup and hold slack are not negative at the slow
 and fast corners and no slew, capacitance or fanout limit is exceeded. Up to
 three rounds run, and ``make eco ECO_FIRST_ROUND=N`` starts again at round N
 from the saved databases. The first round repairs with the changed nets
-estimated from placement, which misses the routed load on some of them, so
-a second round is expected.
+estimated from placement, which can miss the routed load on some of them,
+so a second round may follow. In run r12 the first round was clean.
 
 Three traps of the tools shape the steps:
 
@@ -173,17 +173,13 @@ checks of eco/derive.mk: no banned instance in the ECO database
 (eco_check_macros). ``make eco_fault`` gives the replacement a banned cell
 that no legal cell replaces, and the replacement must stop and name it.
 
-Run r11
+Run r12
 -------
 
-The ECO ran on the frozen routed database of run r11 (signed off, commit
-5c4b34e), whose count of cells as placed is 27,558. Rounds 1 to 3 ran with
-commit 9f40737 and left two segment table inputs over their slew limit,
-and the first sign-off found one register over the clock slew limit as
-well (see Flow). Round 4 ran with commit 338ad1a, which added
-the two repairs for them, on the database of round 3. A run of ``make eco``
-at that commit from the frozen database would apply them in round 1 and
-has not been run.
+Run r12 is one ``make signoff`` from a clean checkout of commit ad6d2da.
+The ECO ran on the frozen routed database that the same run had just built
+and signed off, whose count of cells as placed is 27,558. Its frozen
+database is the same as that of run r11. One round was clean.
 
 .. list-table:: Banned instances and their replacements
    :header-rows: 1
@@ -204,29 +200,80 @@ has not been run.
 Of the 248 XOR outputs, 25 kept their polarity through another replaced
 XNOR and 223 were inverted, taken up by twins or an inverter.
 
-.. list-table:: Rounds
+.. list-table:: Twins
    :header-rows: 1
 
-   * - Round
-     - Repair
-     - Nets rerouted
-     - Routed, flow: setup slow, hold fast, limits
-   * - 1
-     - 46 cells added (43 delay cells, 3 buffers), 3 resized
-     - 2,202
-     - +0.196 ns, +0.024 ns, 2 slew pins
-   * - 2
-     - 7 delay cells
-     - 14
-     - +0.196 ns, +0.024 ns, 2 slew pins
-   * - 3
+   * - Sink
+     - Twin
+     - Instances
+   * - sg13g2_nor2_1
+     - sg13g2_nor2b_1
+     - 20
+   * - sg13g2_nand2_1
+     - sg13g2_nand2b_1
+     - 19
+   * - sg13g2_inv_1
+     - sg13g2_buf_1
+     - 13
+   * - sg13g2_nand3_1
+     - sg13g2_nand3b_1
+     - 10
+   * - sg13g2_nand3_1, all inputs inverted
+     - sg13g2_or3_1
+     - 4
+   * - sg13g2_nor2b_1, A inverted
+     - sg13g2_and2_1
+     - 2
+   * - sg13g2_nand2_1, both inputs inverted
+     - sg13g2_or2_1
+     - 1
+   * - sg13g2_nand2_2
+     - sg13g2_nand2b_2
+     - 1
+   * - sg13g2_nand2b_1, A_N inverted
+     - sg13g2_nand2_1
+     - 1
+   * - sg13g2_or2_1
+     - sg13g2_nand2b_1
+     - 1
+   * - sg13g2_nor2_1, both inputs inverted
+     - sg13g2_and2_1
+     - 1
+
+.. list-table:: Steps, flow timing at the slow and fast corners
+   :header-rows: 1
+
+   * - Step
+     - Setup, slow
+     - Hold, slow
+     - Hold, fast
+     - Slew, capacitance, fanout
+   * - frozen database, new capacitance
+     - +0.014 ns
+     - +0.020 ns
+     - +0.007 ns
+     - 2 slew pins
+   * - replaced, before repair
+     - +0.525 ns
+     - +0.017 ns
+     - +0.012 ns
+     - 2 slew pins
+   * - round 1, repaired
+     - +0.168 ns
+     - +0.042 ns
+     - +0.024 ns
      - none
+   * - round 1, routed
+     - +0.194 ns
+     - +0.108 ns
+     - +0.023 ns
      - none
-     - +0.196 ns, +0.024 ns, 2 slew pins
-   * - 4
-     - 2 buffers at segment table inputs, 10 clock buffer copies
-     - 24
-     - +0.200 ns, +0.024 ns, clean
+
+The two slew pins of the frozen database under the new capacitance are
+segment table inputs. The repair of round 1 buffered them (2 sg13g2_buf_4),
+gave 10 far registers a copy of their leaf clock buffer, and
+added 43 delay cells for hold. The route took 18 minutes for
+2,226 nets, with 5 antenna diodes for 4 violations in one pass.
 
 .. list-table:: Changes against the frozen database
    :header-rows: 1
@@ -234,18 +281,21 @@ XNOR and 223 were inverted, taken up by twins or an inverter.
    * - Figure
      - Count
    * - cells added
-     - 284 (164 inverters, 47 ties, 50 delay cells, 15 buffers, 8 antenna
+     - 274 (164 inverters, 47 ties, 43 delay cells, 15 buffers, 5 antenna
        diodes)
    * - cells removed
      - 0
    * - cells resized
      - 592 (268 sg13g2_a221oi_1, 248 sg13g2_xor2_1, 73 twins, 3 by repair)
    * - cells moved
-     - 149 by sign-off's count, all of them resized cells that legalization moved; no unchanged cell moved
+     - 149 by sign-off's count, all of them resized cells that
+       legalization moved; no unchanged cell moved
    * - nets rerouted
-     - 2,240 by the ECO, 3,055 by sign-off's count, which adds the wires that the detailed router moved around them
+     - 2,226 by the ECO, 2,991 by sign-off's count, which adds
+       the wires that the detailed router moved around them
    * - changed instances (sign-off goal, added, removed and resized)
-     - 868 of 27,558, 3.15% (limit 15%); sign-off counts 276 added, without the antenna diodes
+     - 861 of 27,558, 3.12% (limit 15%); sign-off counts 269 added, without
+       the antenna diodes
    * - banned instances left
      - 0 (eco_check_banned on the database and the netlist)
    * - macros and ports moved
@@ -264,45 +314,59 @@ XNOR and 223 were inverted, taken up by twins or an inverter.
      - Wire capacitance, ECO
    * - slow_1p08V_125C
      - +0.419 ns
-     - +0.226 ns
+     - +0.233 ns
      - +0.008 ns
-     - +0.096 ns
+     - +0.095 ns
      - 523.7 pF
      - 578.1 pF
    * - typ_1p20V_25C
      - +2.382 ns
-     - +2.203 ns
+     - +2.204 ns
      - +0.030 ns
-     - +0.061 ns
+     - +0.058 ns
      - 467.6 pF
      - 516.2 pF
    * - fast_1p32V_m40C
      - +3.432 ns
-     - +3.322 ns
+     - +3.323 ns
      - +0.013 ns
-     - +0.024 ns
+     - +0.023 ns
      - 411.5 pF
      - 454.2 pF
 
-The frozen figures are the sign-off of r11 with the kit's rules, the ECO
-figures the sign-off of amr_eco with the derived rules. The wire
-capacitance rose by 10.4% at every corner. Slew, capacitance and fanout
-pass on both, and the worst clock slew at the typical corner was 137.8 ps
-before and 83.9 ps after, once the far registers had their own leaf
-buffers. Static IR drop on the workload was 0.251% on VDD (3.01 mV) and
-0.123% on VSS at 54.9 mW, against 0.247% and 0.120% at 54.0 mW before.
+The frozen figures are the sign-off of r12's frozen database with the
+kit's rules, the ECO figures the sign-off of amr_eco with the derived
+rules. The wire capacitance rose by 10.4% at every corner. Slew,
+capacitance and fanout pass on both, and the worst clock slew at the
+typical corner was 137.8 ps before and 87.5 ps after, once the far
+registers had their own leaf buffers. Static IR drop on the workload was
+0.251% on VDD (3.01 mV) and 0.123% on VSS at 54.9 mW, against 0.247% and
+0.120% at 54.0 mW before.
 
-The whole sign-off of amr_eco passed:
+The whole sign-off of amr_eco passed, and so did the release bars on the
+same database:
 
 .. code-block:: text
 
-   SIGNOFF PASS amr_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS amr_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS amr_eco: 31 passed; not applicable: rebuilt, levels, faults    (--release)
 
 The own checks passed on the ECO database: no banned instance, 9 macros
 and 431 ports at their frozen places, the floorplan and scan targets, and
 the scan shift through all eight chains. The clock report gives a clk_acq
-register skew of 0.467 ns at the slow corner (0.422 ns frozen), the miss
+register skew of 0.468 ns at the slow corner (0.422 ns frozen), the miss
 that signoff/pending keeps for both databases.
+
+Run r11
+-------
+
+The first ECO of the frozen database ran on run r11 in four rounds. Rounds
+1 to 3 ran with commit 9f40737 and left two segment table inputs over their
+slew limit, and its first sign-off found one register over the clock slew
+limit as well. Round 4 ran with commit 338ad1a, which added the two repairs
+of Flow, on the database of round 3. It changed 868 instances (3.15%) and
+passed sign-off with setup +0.226 ns and hold +0.024 ns. Run r12 applies
+both repairs in round 1 and supersedes it.
 
 
 Trial on run r09
@@ -310,8 +374,8 @@ Trial on run r09
 
 The figures below come from a trial of the ECO on the routed database of
 run r09, whose frozen count is 25,832 cells as placed, before the rules
-for each corner and the two added repairs existed. Run r11 above supersedes
-them.
+for each corner and the two added repairs existed. Runs r11 and r12 above
+supersede them.
 
 .. list-table:: Banned instances and their replacements
    :header-rows: 1
@@ -509,13 +573,12 @@ frozen places.
 What was checked and what was not
 ---------------------------------
 
-The whole sign-off of r11's ECO database ran once and passed (runs/index.rst
-and runs/signoff.csv). The four-state check runs on the RTL, which the
+The whole sign-off of r12's ECO database and its release bars ran once
+each and passed (runs/index.rst and runs/signoff.csv), in the same run as
+the frozen database's. The four-state check runs on the RTL, which the
 update leaves as it is. The DRC ran the kit's main and extra rules and not
 its density rules, as for the frozen database. The flow's own timing in
-the ECO covers only the slow and fast corners. Rounds 1 to 3 and round 4
-ran at different commits, and a single ``make eco`` from the frozen
-database at the last commit has not been run.
+the ECO covers only the slow and fast corners.
 
 The trial on r09 ran the whole sign-off once as well. Its rtl and clocks
 misses were the frozen r09 database's, since fixed in r11.

@@ -196,19 +196,23 @@ ideal supplies at the feed points, at the power of the bench's workload.
 
    * - Rail
      - Limit
-     - Block, frozen database (run r09, 49.9 mW)
+     - Block, frozen database (run r12, 54.0 mW)
+     - Block, ECO database (run r12, 54.9 mW)
      - Left to the chip grid
    * - VDD
      - 3% (36 mV)
-     - 0.265% (3.18 mV)
-     - 2.73% (32.8 mV)
+     - 0.247% (2.96 mV)
+     - 0.251% (3.01 mV)
+     - 2.74% (32.9 mV)
    * - VSS
      - 3% (36 mV)
-     - 0.121% (1.45 mV)
+     - 0.120% (1.44 mV)
+     - 0.123% (1.48 mV)
      - 2.87% (34.5 mV)
 
 The chip grid must keep its drop from the supply to every feed point over
-the block within the last column. The block's share holds for the feed
+the block within the last column, which leaves room for the larger of the
+two databases' drops. The block's share holds for the feed
 points above and for the workload's power. The ECO database is measured by
 its own sign-off, and its share replaces the frozen one once the chip moves
 to it.

@@ -199,6 +199,39 @@ standard-cell area of the stage's database.
      - 0
      - 726,947 um2 cells
      - doc/eco.rst
+   * - r12a
+     - 776e275, clean checkout (stopped)
+     - sign-off of the routed design started, then stopped, since eco_signoff
+       lacked the per-corner rules in a clean checkout
+     -
+     -
+     -
+     -
+     -
+     -
+     - r12_release.rst
+   * - r12
+     - ad6d2da, clean checkout
+     - ``make signoff``, SIGNOFF PASS and release bars pass, clock report
+       fails
+     - +0.419
+     - 0
+     - +0.013 (+0.008 slow)
+     - 0
+     - 0
+     - 723,189 um2 cells
+     - r12_release.rst
+   * - r12 amr_eco
+     - ad6d2da, same run
+     - ECO in one round, SIGNOFF PASS and release bars pass, clock report
+       fails
+     - +0.233
+     - 0
+     - +0.023
+     - 0
+     - 0
+     - 726,816 um2 cells
+     - r12_release.rst, doc/eco.rst
 
 rtl_freeze.rst records the RTL freeze and the outline. synthesis.rst records the first synthesis: the banned-cell counts, the ECO
 estimate and the choice of REORDER_DEPTH.

@@ -8,58 +8,85 @@ trigger in a 64 x 64 segment table, and serves two readout clients that ask
 for a segment, a signed sample offset, a length and a granule increment. An
 AXI4-Lite port on clk_cfg (58.75 MHz) sets the depths and reads the status.
 The block is a 3.5:1 strip between the capture and trigger block (north) and
-the display and measurement engine (south).
+the display and measurement engine (south). After the frozen design was
+signed off, a late kit update was taken by ECO, which gives a second
+database, amr_eco.
 
 ![routed layout](runs/amr_routed.png)
 
-The picture is the routed frozen database of run r11: banks in two rows
+The picture is the routed frozen database of run r12: banks in two rows
 with the central gap for the north and south pins, logic in the channel,
 the clk_cfg region at the west end (hatched) and the segment table at the
 east end.
 
 ## Status
 
-Both databases pass sign-off against the same limits. One whole `signoff
-run` on run r11's routed frozen database gave SIGNOFF PASS for level amr,
-and one on its ECO database gave SIGNOFF PASS for level amr_eco. The
-project's own checks pass on both (floorplan and scan targets, scan shift
-through all eight chains, four-state check, reset paths, banned
-instances, macro and pin positions) except the clock report: the clk_acq
-register skew at the slow corner, 0.422 ns (0.467 ns under the update's
-capacitance), misses the plan's 150 ps after three attempts, and stands in
-signoff/pending with its causes (runs/r10_r11_closure.rst).
+Release 1.0 is built from run r12, which is one `make signoff` over both
+levels from a clean checkout of commit ad6d2da, with an empty build folder
+and 4 threads for the flow and the ECO.
 
-How the figures were made: run r11 started from a clean checkout at commit d9bcc1a and went on
-in the same checkout at commits 1309ed5 and 5c4b34e, which change only
-stages that had not yet run. The ECO's rounds 1 to 3 ran at commit 9f40737
-and its round 4 at commit 338ad1a, on the database of round 3
-(doc/eco.rst). One `make signoff` over both levels from a clean checkout
-of a single commit has not been run, and no release has been made.
+| Level | Sign-off of run r12 | Release bars (`signoff run --release`) on r12's databases |
+|---|---|---|
+| amr (frozen) | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed |
+| amr_eco (late kit update) | SIGNOFF PASS, 31 passed | SIGNOFF PASS, 31 passed |
 
-Figures below are from run r11 unless the row names another source.
+The project's own checks pass on both databases: floorplan and scan
+targets, scan shift through all eight chains, four-state check, reset
+paths, banned instances, and macro and pin positions.
+
+**The design is not signed off as a whole.** One of the project's own
+checks fails, and it stands in signoff/pending:
+
+- clock_report: the clk_acq register skew at the slow corner is 0.422 ns on
+  the frozen database and 0.468 ns on the ECO database, against the
+  plan's 150 ps. Three attempts are recorded in runs/r10_r11_closure.rst.
+  The step of one delay stage, the spread inside each clock gate's tree and
+  the routed clock wires limit it. Setup, hold, port skew and clock slew
+  pass at every corner with this skew.
+
+Because the clock report fails, `make signoff` in r12 ended with an error
+after every step had run. The frozen database of r12 is the same as that
+of run r11 (the same final netlist and layout picture, and the same
+sign-off figures), so r11's records hold for it. The record of r12 is
+runs/r12_release.rst, runs/signoff.csv was recorded from its databases, and
+`make handoff` built every hand-off view of both databases from it.
+
+## Targets
+
+Every figure below is from run r12 at commit ad6d2da, except the Murphi
+row, which `make model` gave on the same model files (doc/model.rst).
+"Sign-off" is the whole `signoff run` of the level in that run, and the
+named make targets are the project's own checks in the same run. Timing is at the slow corner
+(1.08 V, 125 C) with 5% OCV, and hold at every corner.
 
 | Target | Required | Frozen (amr) | ECO (amr_eco) | Source |
 |---|---|---|---|---|
-| Setup, slow corner, routed | slack 0 at 8.5106 ns | +0.419 ns | +0.226 ns | sign-off r11 |
-| Hold, every corner and mode | slack 0 | +0.008 ns (slow), +0.013 ns (fast) | +0.096 ns (slow), +0.024 ns (fast) | sign-off r11 |
-| Slew, capacitance, fanout | Liberty's limits | pass | pass | sign-off r11 |
-| Clock slew at every clock pin, typical | at most 150 ps | 137.8 ps | 83.9 ps | sign-off r11 |
-| Port skew at port registers | 0.51 ns (clk_cfg), 0.5 ns (clk_acq) | pass, worst 0.186 ns | pass, worst 0.171 ns | sign-off r11 |
-| Register skew, slow corner (plan figure) | within 150 ps | clk_acq 0.422 ns, clk_cfg 0.111 ns, insertion 3.09 ns | clk_acq 0.467 ns, clk_cfg 0.106 ns | `make clock_report` |
-| Readout rate, both clients | at least 1000 per mille | 1000 | same RTL | bench |
-| First sample latency | at most 12 cycles | 10, and 11 in the latency run | same RTL | bench |
-| Single-bank rate | at least 875 per mille | 875 | same RTL | bench |
-| Static IR drop | 3% per rail | 0.247% on VDD (2.96 mV), 0.120% on VSS, at 54.0 mW | 0.251% on VDD (3.01 mV), 0.123% on VSS, at 54.9 mW | sign-off r11 |
-| DRC, LVS, antennas, routing | clean | clean | clean | sign-off r11 |
-| Gate simulation, equivalence, rtl check | pass | pass | pass (against the frozen synthesized netlist and the RTL) | sign-off r11 |
-| Coverage, lines and branches | 90% | 99.6% and 98.8% | same RTL | sign-off r11 |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | same RTL | sign-off r11 |
-| Cells as placed | about 31,000, corrected to about 26,000 | 22,907 after placement, 27,558 routed | 27,834 routed | `make cells` |
-| Outline | 3.5:1, fixed at RTL freeze | 3,430.08 x 979.02 um core, die 3,425,250 um2 | unchanged (frozen check) | sign-off r11 |
-| Banned instances | none | 516 (the update came later) | 0 | eco_check_banned |
-| Changed instances | under 15% of the frozen count | | 868 of 27,558, 3.15% (276 added, 0 removed, 592 resized) | sign-off r11, goal |
-| Macros and pins | do not move | | none moved (9 macros, 431 ports; pins, pin order and outline frozen) | eco_check_macros, frozen check |
-| Murphi models | pass in 5 minutes | pass: 153 s, 144 s, 5 s | same RTL | doc/model.rst |
+| clk_acq setup, mode func | slack 0 at 8.5106 ns (117.5 MHz), 0.25 ns uncertainty | +0.419 ns | +0.233 ns | sign-off |
+| clk_cfg, divided and synchronous | 17.0212 ns (58.75 MHz), no asynchronous crossing | met within the setup figure, 0 crossings | same | sign-off |
+| Hold, every corner and mode, 50 ps uncertainty | slack 0 | +0.008 ns slow, +0.030 ns typical, +0.013 ns fast | +0.095 ns slow, +0.058 ns typical, +0.023 ns fast | sign-off |
+| Scan shift mode at 25 MHz | slack 0 | setup +24.735 ns, hold +0.008 ns | setup +24.399 ns, hold +0.023 ns | sign-off |
+| Port delays (samples and trigger 3.4 ns, requests 3.0 ns, read data 3.0 ns, AXI4-Lite 7.7 ns) | constrained and met | every port constrained, 0 unconstrained endpoints | same | sign-off (sdc, constrained) |
+| Slew, capacitance, fanout | Liberty's limits | 0 pins over | 0 pins over | sign-off |
+| Clock slew at every clock pin, typical | at most 150 ps | 137.8 ps | 87.5 ps | sign-off |
+| Port skew at port registers | 0.5 ns (clk_acq), 0.51 ns (clk_cfg) | worst 0.186 ns | worst 0.170 ns | sign-off |
+| Register skew, slow corner (plan figure) | within 150 ps | **clk_acq 0.422 ns (miss)**, clk_cfg 0.111 ns | **clk_acq 0.468 ns (miss)**, clk_cfg 0.106 ns | `make clock_report` |
+| Readout rate, both clients, with capture running | one granule per cycle (1000 per mille) | 1000 | same RTL | sign-off (bench) |
+| Single-bank request | 7 in 8 (875 per mille) | 875 | same RTL | sign-off (bench) |
+| First sample latency | at most 12 cycles | 10, and 11 at most | same RTL | sign-off (bench) |
+| Static IR drop | 3% per rail | 0.247% VDD (2.96 mV), 0.120% VSS, at 54.0 mW | 0.251% VDD (3.01 mV), 0.123% VSS, at 54.9 mW | sign-off |
+| DRC (main and extra rules), LVS, antennas, routing | clean, no waiver | clean | clean | sign-off |
+| Gate simulation, equivalence, rtl check, crossings | pass | pass | pass | sign-off |
+| Coverage, lines and branches | 90% | 99.6% and 98.8% | same RTL | sign-off |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | same RTL | sign-off |
+| Full scan with clock gating | every flip-flop on a chain | 5,696 flip-flops on 8 chains, shifted through | the same | `make scan_shift`, `make check_floorplan` |
+| Four-state check | no control output unknown after reset | 13 outputs known for 598 cycles | same RTL | `make xcheck` |
+| Cells as placed | about 31,000, corrected to about 26,000 | 27,558 on the final database | 27,827 | `make cells` |
+| Outline, fixed at RTL freeze | 3.5:1, die at most 3,425,250 um2, 52% starting utilization | 3,445.44 x 994.14 um die, 3,425,250 um2 | unchanged | sign-off, `make check_floorplan` |
+| Edges and layers | samples and trigger north, readout south, AXI4-Lite west; signals on Metal1 to Metal5 | met | pins and pin order frozen | `make check_floorplan`, sign-off |
+| Banned instances (late kit update) | none | 516 (before the update) | 0 | `eco_check_banned` |
+| Changed instances | under 15% of the frozen count | | 861 of 27,558, 3.12% (269 added, 0 removed, 592 resized) | sign-off goal |
+| Macros and pins | do not move | | none moved (9 macros, 431 ports) | `eco_check_macros`, sign-off (frozen) |
+| Murphi models | pass in 5 minutes | 153 s, 144 s and 5 s | same RTL | `make model` (doc/model.rst) |
 
 The planned size was corrected to about 26,000 cells as placed with
 REORDER_DEPTH at its maximum of 24, against the estimate of 31,000. Nothing
@@ -73,6 +100,9 @@ density rules did not run. The command runs them only when asked, after
 fill, and the block carries no metal or Activ fill (the flow places filler
 cells only), so they would fail by construction. Fill is left to chip
 integration, where the density windows also cover the neighbours' edges.
+The release bars leave out the extra rules, as the command does for a
+release of over 10,000 cells, so the extra rules passed in the whole
+sign-off of r12 only.
 
 The corners are the kit's slow_1p08V_125C, typ_1p20V_25C and
 fast_1p32V_m40C cell views. The kit ships its SRAM views at -55 C for the
