@@ -181,6 +181,22 @@ picture:
 cells:
 	AMR_ODB=$(PICTURE_ODB) openroad -no_splash -exit scripts/cells_as_placed.tcl
 
+# buffers and delay cells of a routed database by role
+.PHONY: buffer_roles buffer_roles_fault
+ROLES_ODB ?= $(RESULTS)/6_final.odb
+ROLES = AMR_ODB=$(ROLES_ODB) FLOW_HOME=$(FLOW_HOME) openroad -no_splash -exit scripts/buffer_roles.tcl
+
+buffer_roles:
+	$(ROLES)
+
+# A buffer planted on a data net under a name that no role knows must fail the count and be named,
+# and no other cell may fail.
+buffer_roles_fault:
+	mkdir -p build/roles
+	! AMR_FAULT=$(CURDIR)/tests/cases/buffer_roles_fault.tcl $(ROLES) > build/roles/buffer_roles_fault.log 2>&1
+	grep -qF 'FAIL roles: mystery_0 (sg13g2_buf_2) cannot be placed in a role' build/roles/buffer_roles_fault.log
+	test $$(grep -c 'cannot be placed in a role\|network' build/roles/buffer_roles_fault.log) -eq 1
+
 # feed points of the static IR drop, from the floorplan's grid
 .PHONY: feed_points
 feed_points:
@@ -198,6 +214,7 @@ signoff: final
 	$(MAKE) reset_paths || status=1; \
 	$(MAKE) cells PICTURE_ODB=$(RESULTS)/6_final.odb || status=1; \
 	$(MAKE) clock_report || status=1; \
+	$(MAKE) clock_report_eco_rc || status=1; \
 	$(MAKE) eco_signoff || status=1; \
 	$(MAKE) eco_checks || status=1; \
 	exit $$status
@@ -215,7 +232,7 @@ eco_checks:
 
 include handoff.mk
 
-# skew and insertion at each corner and mode, from the parasitics that make signoff extracted
+# skew, leaf delay and clock slew at each corner and mode, from the parasitics that make signoff extracted
 .PHONY: clock_report
 CLOCK_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 CLOCK_SPEF_DIR ?= build/signoff/amr/parasitics
@@ -227,17 +244,44 @@ clock_report:
 	  for corner in $(CLOCK_CORNERS); do \
 	    out=$$(AMR_ODB=$(CLOCK_ODB) AMR_SPEF=$(CLOCK_SPEF_DIR)/$$corner.spef AMR_MODE=$$mode AMR_CORNER=$$corner \
 	      openroad -no_splash -exit scripts/clock_report.tcl 2>&1); \
-	    echo "$$out" | grep -E '^(PASS|FAIL) clocks'; \
+	    code=$$?; \
+	    echo "$$out" | grep -E '^(PASS|FAIL|leaf) |^  '; \
+	    test $$code -eq 0 || status=1; \
 	    echo "$$out" | grep -q '^PASS clocks' || status=1; \
-	    echo "$$out" | grep -q '^FAIL clocks' && status=1; \
+	    echo "$$out" | grep -q '^PASS slew' || status=1; \
+	    echo "$$out" | grep -q '^FAIL' && status=1; \
 	  done; \
 	done; \
 	exit $$status
 
-# Without parasitics the report must fail rather than time an unloaded tree.
+# Without parasitics the report must fail rather than time an unloaded tree. With the widest clk_cfg
+# buffer cut down to sg13g2_buf_1, it must fail the clock slew at the typical corner and name that buffer.
 .PHONY: clock_report_fault
+CLOCK_SLEW_FAULT = build/clockcheck/clock_slew_fault.log
+
 clock_report_fault:
 	! $(MAKE) clock_report CLOCK_SPEF_DIR=build/missing CLOCK_CORNERS=typ_1p20V_25C > build/clock_report_fault.log 2>&1
 	grep -q 'FAIL clocks func typ_1p20V_25C: .*missing' build/clock_report_fault.log
+	mkdir -p $(dir $(CLOCK_SLEW_FAULT))
+	! AMR_FAULT=$(CURDIR)/tests/cases/clock_slew_fault.tcl AMR_ODB=$(CLOCK_ODB) AMR_SPEF=$(CLOCK_SPEF_DIR)/typ_1p20V_25C.spef \
+	  AMR_MODE=func AMR_CORNER=typ_1p20V_25C openroad -no_splash -exit scripts/clock_report.tcl > $(CLOCK_SLEW_FAULT) 2>&1
+	weak=$$(sed -n 's/^clock report: \([^ ]*\) cut down to sg13g2_buf_1.*/\1/p' $(CLOCK_SLEW_FAULT)); test -n "$$weak" && \
+	  sed -n '/^FAIL slew func typ_1p20V_25C clk_cfg: /,/^[^ ]/p' $(CLOCK_SLEW_FAULT) | grep -qF " ns at $$weak/X"
 include eco/derive.mk
 include eco/eco.mk
+
+# The frozen tree under the late kit update's wire capacitance, at the slow corner. The derived slow
+# rules already carry the 1.12 by which sign-off scales the kit's rules there, so the SPEF is read as
+# written.
+.PHONY: clock_report_eco_rc
+CLOCK_ECO_RC = build/clockcheck/eco_rc
+
+clock_report_eco_rc: $(ECO_BUILD)/rcx_eco_slow.rules
+	rm -rf $(CLOCK_ECO_RC)
+	mkdir -p $(CLOCK_ECO_RC)
+	AMR_ODB=$(CLOCK_ODB) AMR_RULES=$(ECO_BUILD)/rcx_eco_slow.rules AMR_SPEF=$(CLOCK_ECO_RC)/slow_1p08V_125C.spef \
+	  openroad -no_splash -exit scripts/extract_spef.tcl > $(CLOCK_ECO_RC)/extract.log 2>&1; \
+	  status=$$?; tail -3 $(CLOCK_ECO_RC)/extract.log; test $$status -eq 0
+	grep -q 'RCX-0045' $(CLOCK_ECO_RC)/extract.log
+	test -s $(CLOCK_ECO_RC)/slow_1p08V_125C.spef
+	$(MAKE) --no-print-directory clock_report CLOCK_SPEF_DIR=$(CLOCK_ECO_RC) CLOCK_CORNERS=slow_1p08V_125C

@@ -11,6 +11,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set box [$inst getBBox]
+  set bank_width [expr {[$box xMax] - [$box xMin]}]
   set center [expr {([$box xMin] + [$box xMax]) / 2}]
   if {$center ni $columns} {
     lappend columns $center
@@ -41,49 +42,40 @@ proc trunk_buffer {name x y input} {
   return $output
 }
 
-# The trunk is a balanced tree along the channel: the middle, two repeaters, a node between each pair
-# of columns, and a tap at each column. Every segment is at most a quarter column long.
+source $::env(AMR_ROOT)/flow/clock_leaves.tcl
 set root_net [$block findNet clk_acq]
-set clock_sinks [$root_net getITerms]
+set clock_sinks [lmap iterm [$root_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+
+# The trunk is a balanced tree along the channel: the middle, two repeaters, a node between each pair
+# of columns, a buffer at each column and a tap at the middle of each half column. Every segment is
+# at most a quarter column long.
 set middle_net [trunk_buffer clock_trunk_middle $middle $trunk_y $root_net]
 set west_repeater [trunk_buffer clock_trunk_west_repeater [expr {($middle + $west_node) / 2}] $trunk_y $middle_net]
 set east_repeater [trunk_buffer clock_trunk_east_repeater [expr {($middle + $east_node) / 2}] $trunk_y $middle_net]
 set west_net [trunk_buffer clock_trunk_west $west_node $trunk_y $west_repeater]
 set east_net [trunk_buffer clock_trunk_east $east_node $trunk_y $east_repeater]
+# One tap for each whole column left the two middle columns' leaves 0.4 ns apart under the tree
+# builder.
 set tap_nets {}
+set taps {}
 foreach column $columns index {0 1 2 3} {
   set parent [expr {$index < 2 ? $west_net : $east_net}]
-  lappend tap_nets [trunk_buffer clock_tap_$index $column $trunk_y $parent]
+  set column_net [trunk_buffer clock_column_$index $column $trunk_y $parent]
+  foreach side {-1 1} half {0 1} {
+    set x [expr {$column + $side * $bank_width / 4}]
+    lappend taps $x
+    lappend tap_nets [trunk_buffer clock_tap_[expr {2 * $index + $half}] $x $trunk_y $column_net]
+  }
+}
+set boundaries {}
+foreach west [lrange $taps 0 end-1] east [lrange $taps 1 end] {
+  lappend boundaries [expr {($west + $east) / 2}]
 }
 
-# A clock gate is placed by its enable logic, up to 1 mm from its registers, and then drives a long
-# tree that came 0.6 ns after the rest (the segment table's entry gate in run r10). Each gate moves to
-# the middle of its registers before the taps are assigned, so its tree stays short.
-set moved_gates 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
-    continue
-  }
-  set xs {}
-  set ys {}
-  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [[$iterm getInst] getLocation] x y
-      lappend xs $x
-      lappend ys $y
-    }
-  }
-  if {[llength $xs] == 0} {
-    continue
-  }
-  $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-  incr moved_gates
-}
 detailed_placement
-puts "clock trunk: $moved_gates clock gates moved to the middle of their registers"
 
-# Each sink goes to the tap of its column. SRAM clock pins leave the tree here and join the register
-# tree after it is built, beside their output registers' clock gate.
+# Each leaf gate goes to the tap of its half column. SRAM clock pins leave the tree here and join the tap
+# tree after it is built, beside the leaf gate of their output register.
 set ::amr_sram_clocks {}
 foreach iterm $clock_sinks {
   set inst [$iterm getInst]
@@ -94,7 +86,7 @@ foreach iterm $clock_sinks {
   }
   set x [lindex [$inst getLocation] 0]
   set index 0
-  foreach boundary [list $west_node $middle $east_node] {
+  foreach boundary $boundaries {
     if {$x > $boundary} {
       incr index
     }
@@ -114,16 +106,14 @@ foreach net $tap_nets {
   }
 }
 
-# the tree builder works only on listed nets, so every gated clock and clk_cfg is listed as well
+# The tree builder works only on listed nets. Below the taps and clk_cfg its sinks are the leaf gates,
+# and the leaf nets are left as they were built.
 set tree_nets [lmap net $tap_nets {$net getName}]
 lappend tree_nets clk_cfg
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
-    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
-  }
-}
-puts "clock trunk: taps at [lmap column $columns {expr {$column / $dbu}}] um, y [expr {$trunk_y / $dbu}] um,\
+puts "clock trunk: taps at [lmap tap $taps {expr {$tap / $dbu}}] um, y [expr {$trunk_y / $dbu}] um,\
  [llength $tree_nets] nets for the tree builder, [expr {[llength $::amr_sram_clocks] / 2}] SRAM clock pins held back"
 
-set ::env(CTS_ARGS) [list -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+# Sink clustering is left off. With it the tree builder drove some leaf gates one buffer nearer the
+# tap than their neighbours, 0.13 ns apart.
+set ::env(CTS_ARGS) [list -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) -repair_clock_nets -clk_nets [join $tree_nets " "]]

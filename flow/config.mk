@@ -79,6 +79,9 @@ export POST_GLOBAL_PLACE_TCL = $(AMR_FLOW)/post_global_place.tcl
 export AMR_SYNC_FIRST_STAGE = *stage_1*
 
 # clock tree
+# A leaf cluster holds at most 8 registers (the fanout limit) within 300 um of half perimeter. At
+# 200 um the clock report gained 30 ps and the design 1,250 cells, mostly clones and enable buffers.
+export AMR_LEAF_SPAN = 300
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export PRE_CTS_TCL = $(AMR_FLOW)/clock_trunk.tcl

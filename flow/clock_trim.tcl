@@ -1,0 +1,133 @@
+# The tree builder balances each tap's tree on its own, and a tap with more leaves is a level deeper.
+# Cells ahead of the earlier taps bring every tap's mean register arrival at the slow corner to the
+# latest one's, and cells ahead of the clk_cfg tree bring clk_cfg to the mean of clk_acq. These are
+# the only delay cells in the tree.
+set block [ord::get_db_block]
+set ::amr_trim_masters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd1_1}
+set ::amr_trim_count 0
+
+proc register_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    if {[$master getName] eq "sg13g2_slgcp_1"} {
+      lappend pins {*}[register_pins [[$inst findITerm GCLK] getNet]]
+    } elseif {[$master isSequential]} {
+      lappend pins [dict get $::amr_clock_pins [$inst getName]]
+    } else {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pins {*}[register_pins [$output getNet]]
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# A trim buffer goes in ahead of the tap, where it drives only the tap's input, so that its delay does
+# not depend on the tap's tree. Each step takes the cell of the list that brings the mean nearest the
+# target, and the trim stops when no cell brings it nearer.
+proc trim_buffer {inst master} {
+  set input [$inst findITerm A]
+  set net [$input getNet]
+  set name clock_trim_$::amr_trim_count
+  incr ::amr_trim_count
+  set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  $buffer setLocation {*}[$inst getLocation]
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create [ord::get_db_block] ${name}_net]
+  $output setSigType CLOCK
+  $input disconnect
+  $input connect $output
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  return $buffer
+}
+
+proc remove_trim {buffer inst} {
+  set input [$inst findITerm A]
+  set net [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm X] getNet]
+  $input disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  $input connect $net
+}
+
+proc trim_to {inst pins target label} {
+  set start [mean_arrival $pins]
+  set added {}
+  for {set stage 0} {$stage < 24} {incr stage} {
+    set error [expr {abs($target - [mean_arrival $pins])}]
+    set best {}
+    foreach master $::amr_trim_masters {
+      set buffer [trim_buffer $inst $master]
+      estimate_parasitics -placement
+      set trial [expr {abs($target - [mean_arrival $pins])}]
+      remove_trim $buffer $inst
+      if {$trial < $error} {
+        set error $trial
+        set best $master
+      }
+    }
+    if {$best eq {}} {
+      break
+    }
+    trim_buffer $inst $best
+    lappend added $best
+  }
+  estimate_parasitics -placement
+  puts [format "clock trim: %s, %d registers from %.3f to %.3f ns against %.3f ns, %s" \
+    $label [llength $pins] $start [mean_arrival $pins] $target [expr {[llength $added] ? [join $added ", "] : "no cells"}]]
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set ::amr_clock_pins [dict create]
+foreach pin [all_registers -clock_pins] {
+  dict set ::amr_clock_pins [[sta::sta_to_db_inst [$pin instance]] getName] $pin
+}
+
+set taps {}
+foreach inst [$block getInsts] {
+  if {[string match clock_tap_* [$inst getName]]} {
+    lappend taps [list $inst [[$inst findITerm X] getNet]]
+  }
+}
+set taps [lsort -command {apply {{a b} {string compare [[lindex $a 0] getName] [[lindex $b 0] getName]}}} $taps]
+set tap_pins [dict create]
+set means {}
+foreach tap $taps {
+  lassign $tap inst net
+  set pins [register_pins $net]
+  dict set tap_pins [$inst getName] $pins
+  lappend means [mean_arrival $pins]
+  puts [format "clock trim: %s, %d registers, mean %.3f ns" [$inst getName] [llength $pins] [lindex $means end]]
+}
+set target [tcl::mathfunc::max {*}$means]
+foreach tap $taps {
+  lassign $tap inst net
+  trim_to $inst [dict get $tap_pins [$inst getName]] $target [$inst getName]
+}
+
+set acq_pins [register_pins [[$block findBTerm clk_acq] getNet]]
+set cfg_net [[$block findBTerm clk_cfg] getNet]
+set cfg_root [[lindex [lmap iterm [$cfg_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getInst]
+trim_to $cfg_root [register_pins $cfg_net] [mean_arrival $acq_pins] clk_cfg
+detailed_placement
