@@ -48,8 +48,13 @@ set clock_sinks [lmap iterm [$root_net getITerms] {expr {[$iterm isInputSignal] 
 
 # The trunk is a balanced tree along the channel: the middle, two repeaters, a node between each pair
 # of columns, a buffer at each column and a tap at the middle of each half column. Every segment is
-# at most a quarter column long.
-set middle_net [trunk_buffer clock_trunk_middle $middle $trunk_y $root_net]
+# at most a quarter column long. A root buffer next to the pin drives the 490 um down the central
+# gap, which the port drove at 0.199 ns of slew at the slow corner.
+set pin_box [[lindex [[$block findBTerm clk_acq] getBPins] 0] getBBox]
+set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set root_y [expr {[[$block getCoreArea] yMax] - 20 * $dbu}]
+set root_output [trunk_buffer clock_trunk_root $root_x $root_y $root_net]
+set middle_net [trunk_buffer clock_trunk_middle $middle $trunk_y $root_output]
 set west_repeater [trunk_buffer clock_trunk_west_repeater [expr {($middle + $west_node) / 2}] $trunk_y $middle_net]
 set east_repeater [trunk_buffer clock_trunk_east_repeater [expr {($middle + $east_node) / 2}] $trunk_y $middle_net]
 set west_net [trunk_buffer clock_trunk_west $west_node $trunk_y $west_repeater]
