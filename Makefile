@@ -181,6 +181,16 @@ picture:
 cells:
 	AMR_ODB=$(PICTURE_ODB) openroad -no_splash -exit scripts/cells_as_placed.tcl
 
+# delay and slew of the leaf stages from the Liberty tables, at each corner
+.PHONY: leaf_sizing
+leaf_sizing:
+	mkdir -p build/leaf_sizing
+	for corner in $(CLOCK_CORNERS); do \
+	  AMR_CORNER=$$corner AMR_OUT=build/leaf_sizing sta -no_splash -exit scripts/leaf_sizing.tcl > build/leaf_sizing/$$corner.log 2>&1 || exit 1; \
+	  grep -q 'sg13g2_buf_8 .* spread 1 to 8 registers' build/leaf_sizing/$$corner.log || exit 1; \
+	  grep -v '^Warning' build/leaf_sizing/$$corner.log; \
+	done
+
 # buffers and delay cells of a routed database by role
 .PHONY: buffer_roles buffer_roles_fault
 ROLES_ODB ?= $(RESULTS)/6_final.odb
@@ -228,7 +238,31 @@ eco_checks:
 	$(MAKE) scan_shift SCAN_ODB=build/amr_eco/results/6_final.odb || status=1; \
 	$(MAKE) cells PICTURE_ODB=build/amr_eco/results/6_final.odb || status=1; \
 	$(MAKE) clock_report CLOCK_ODB=build/amr_eco/results/6_final.odb CLOCK_SPEF_DIR=build/signoff/amr_eco/parasitics || status=1; \
+	$(MAKE) eco_clock_cells || status=1; \
 	exit $$status
+
+# clock cells of the frozen database against the ECO database's: the update must change none
+.PHONY: eco_clock_cells eco_clock_cells_fault
+ECO_CLOCK_FROZEN ?= $(RESULTS)/6_final.odb
+ECO_CLOCK_ECO ?= build/amr_eco/results/6_final.odb
+ECO_CLOCK = AMR_FROZEN_ODB=$(ECO_CLOCK_FROZEN) openroad -no_splash -exit scripts/eco_clock_cells.tcl
+ECO_CLOCK_FAULT_LOG = build/ecoclock/fault/eco_clock_cells_fault.log
+
+eco_clock_cells:
+	mkdir -p build/ecoclock
+	AMR_ECO_ODB=$(ECO_CLOCK_ECO) AMR_OUT=build/ecoclock $(ECO_CLOCK)
+
+# The frozen database against itself must pass, and with one clock buffer resized in memory it must
+# fail on that buffer alone.
+eco_clock_cells_fault:
+	mkdir -p build/ecoclock/fault
+	AMR_ECO_ODB=$(ECO_CLOCK_FROZEN) AMR_OUT=build/ecoclock/fault $(ECO_CLOCK) > build/ecoclock/fault/eco_clock_cells_same.log 2>&1
+	grep -q '^PASS eco clock cells: [1-9][0-9]* clock cells, none changed' build/ecoclock/fault/eco_clock_cells_same.log
+	! AMR_ECO_ODB=$(ECO_CLOCK_FROZEN) AMR_OUT=build/ecoclock/fault AMR_FAULT=$(CURDIR)/tests/cases/eco_clock_cells_fault.tcl \
+	  $(ECO_CLOCK) > $(ECO_CLOCK_FAULT_LOG) 2>&1
+	name=$$(sed -n 's/^fault: resized \([^ ]*\) from .*/\1/p' $(ECO_CLOCK_FAULT_LOG)); \
+	test -n "$$name" && grep -qF "  resized $$name from" $(ECO_CLOCK_FAULT_LOG)
+	grep -q '^FAIL eco clock cells: 1 of [0-9]* changed (0 added, 0 removed, 1 resized, 0 moved, 0 rewired)' $(ECO_CLOCK_FAULT_LOG)
 
 include handoff.mk
 

@@ -5,8 +5,13 @@ read_db $::env(RESULTS_DIR)/$::env(AMR_CHECK_ODB)
 set ::clock_tree_built 1
 read_sdc $::env(AMR_ROOT)/constraints/func.sdc
 set_propagated_clock [all_clocks]
-source $::env(LAYER_PARASITICS_FILE)
-estimate_parasitics -placement
+# a routed database is read with the slow corner's extracted parasitics where they are given
+if {[info exists ::env(AMR_SPEF)]} {
+  read_spef -corner slow $::env(AMR_SPEF)
+} else {
+  source $::env(LAYER_PARASITICS_FILE)
+  estimate_parasitics -placement
+}
 
 set ::gate_cell sg13g2_slgcp_1
 set ::above [dict create]
