@@ -6,9 +6,11 @@ writing it. Each finding below comes with a case that fails under the plan
 as it then stood. The fixes are part of :doc:`plan` and :doc:`interface`.
 Rows R14 to R17 are cases from a second review of the plan, each run as a
 test on the design as it then stood. R15 passed there and changed nothing.
-Rows R18 to R20 are cases that the first whole sign-off (run r09) showed,
+Rows S1 to S3 are cases that the first whole sign-off (run r09) showed,
 and the changes to the floorplan, the clock tree and the flow that answer
-them.
+them. Rows R18 to R22 are cases from a review of the release 1.1 clock
+tree, worked from the Liberty tables at about 0.1 to 0.15 ns of input slew
+and 2 fF of wire a register, before the tree was built.
 
 .. list-table::
    :header-rows: 1
@@ -204,7 +206,7 @@ them.
        the worst -0.086 ns, which the flow now repairs.
      - sign-off timing in both modes at every corner with the inter-clock
        uncertainty
-   * - R18
+   * - S1
      - The AXI read data register u_config_regs.axi_rdata[31] was clocked
        0.647 ns after the mean of the clk_cfg port registers (the port skew
        bar is 0.511 ns). The placer had pulled 80 of the 97 clk_cfg
@@ -215,7 +217,7 @@ them.
        280 um from the west edge. The data crosses the strip within its one
        clk_acq cycle.
      - sign-off clocks (port skew), make clock_report
-   * - R19
+   * - S2
      - Clock gates sat next to their enable logic, up to 1 mm from their
        registers, and the balance ahead of the gates aimed at the 80th
        percentile of the gated registers. The clk_acq registers spread
@@ -227,7 +229,7 @@ them.
        latest group's mean, and the repair stage leaves the clock alone.
      - make clock_report at every corner and mode, flow/clock_groups.tcl
        after the tree
-   * - R20
+   * - S3
      - The repair stage judged g_client[1].u_splitter.held_length[9] within
        its capacitance limit, and the final route lengthened the net to
        329.3 fF against 300 fF.
@@ -244,3 +246,78 @@ them.
      - low
      - Figures corrected in the plan.
      - sign-off timing at the slow and fast corners
+
+Release 1.1 clock tree
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 29 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R18
+     - A clone of sg13g2_slgcp_1 drives 6 registers (24.5 to 32.5 fF). Its
+       GCLK slew is 170 to 219 ps at the slow corner against 150 ps, and the
+       cell reaches 150 ps at about 22 fF.
+     - high
+     - Every gate drives one sg13g2_buf_8, which drives a cluster of at most
+       8 registers. The leaf is sized at the slow corner (the plan's leaf
+       table).
+     - make clock_report (slew at every pin of the clock network, every
+       corner and mode, on the final layout), sign-off clocks, make
+       leaf_sizing
+   * - R19
+     - Two clones of one gate driving 2 and 6 registers differ by 90 ps at
+       the slow corner, and a plain register on sg13g2_buf_1 at 20 fF is
+       38 ps earlier than a clone at the same load, which leaves about
+       20 ps of the 150 ps for the trunk and tap trees.
+     - high
+     - A leaf buffer under every gate (1 to 8 registers then differ by
+       about 20 ps), and the plain registers behind an always-enabled
+       sg13g2_slgcp_1 and the same leaf buffer. Clusters are also held to
+       300 um of half perimeter, since the placed wire dominates the load.
+     - make clock_report (leaf delay spread and register skew at every
+       corner and mode), flow/clock_groups.tcl after the tree
+   * - R20
+     - A leaf at 146 ps at the typical corner reads 152 ps after the late
+       kit update. The gate is not resized, so the ECO would have to
+       re-cluster and add clones against the 15% goal.
+     - high
+     - The leaf is sized with the 10% margin (54 ps at the slow corner for
+       8 registers), and the frozen tree is checked at the slow corner with
+       the derived extraction rules before its sign-off. The ECO changes no
+       clock cell.
+     - make clock_report_eco_rc, the ECO database's sign-off and make
+       clock_report on it, the ECO's change list
+   * - R21
+     - Release 1.0 reaches its taps at 2.0 to 2.2 ns at the slow corner, and
+       the leaf stages add 0.2 to 0.35 ns, so the insertion is about 2.3 to
+       2.6 ns, not about 2 ns.
+     - medium
+     - The plan states about 2.5 ns, and the port and crossing budgets are
+       checked at that insertion.
+     - sign-off port budgets, port skew and setup in both modes at every
+       corner
+   * - R22
+     - The SRAM clock pins lead their output registers by one leaf stage by
+       design, which reads as more than 150 ps of skew on every SRAM path in
+       a measure over timing paths.
+     - low
+     - No change. make clock_report judges the register clock pins and
+       reports the SRAM clock pins apart.
+     - make clock_report
+
+On run r14, the release 1.1 database, the leaf stage spread 0.133 ns at
+the slow corner (0.080 ns typical, 0.047 ns fast) against the review's
+20 ps, because the placed wire of a cluster of up to 300 um dominates its
+load (R19). The slew at the register clock pins reached 112 ps at the slow
+corner, and the one pin over 150 ps there is the input of the segment
+table's SRAM clock driver, 0.154 ns, 0.165 ns with the late kit update's
+capacitance (R18, R20). The ECO changed no clock cell (R20). The insertion
+came to 2.263 ns at the slow corner, and every port budget and crossing
+passed at it (R21). The register skew of 0.227 ns stays open, with its
+causes in runs/r13_r15_clock_tree.rst.

@@ -480,39 +480,139 @@ Clocking
 clk_acq enters at the center of the north edge and runs down the central
 gap to the middle of the channel. A trunk of sg13g2_buf_16 buffers runs east
 and west along the middle of the channel as a balanced tree. A repeater
-halfway out on each side feeds a node between two bank columns, and each
-node feeds a tap at the center of each of its two bank columns, so every
-segment is at most a quarter column long and every tap sees the same
-delay. Each register and clock gate is moved to the tap of its column, and
-the tree builder builds only below the taps and below every clock gate. A
-column without registers keeps no tap.
+halfway out on each side feeds a node between two bank columns, each node
+feeds a buffer at the center of each of its two bank columns, and each
+column buffer feeds a tap at the middle of each half of its column, so
+every segment is at most a quarter column long and every tap sees the same
+delay. A root buffer next to the pin drives the 490 um down the central
+gap, which the port alone drove at 0.199 ns of slew at the slow corner. Every register then sees the same stages: trunk, the tree below its
+tap, a clock gate and one leaf buffer.
 
-Before the taps are assigned, each clock gate is moved to the middle of
-the registers that it clocks. The placer puts a gate next to its enable
-logic, which can be 1 mm from the registers, and the long tree below it
-then came 0.9 ns after the rest of the clock.
+Leaf stage. Every register sits in a cluster of at most 8 registers (the
+Liberty's fanout limit) whose half perimeter is at most 300 um. Each
+cluster is driven by one sg13g2_buf_8 at its center, and that buffer is the
+only load of an sg13g2_slgcp_1. The registers of an RTL clock gate are
+split into clusters by halving the set across its longer side, the gate
+keeps the first cluster and a clone of the gate, with the same enable and
+test enable, takes each of the others. The registers that have no gate in
+the RTL are clustered the same way behind an sg13g2_slgcp_1 whose enable
+and test enable are tied high, so that the two kinds of leaf track at every
+corner. The clones are made in the flow after placement
+(flow/clock_leaves.tcl). Equivalence takes a clock gate as an enable, so a
+clone needs no entry, and each clone keeps its test enable on the scan
+enable net of the original.
 
-The tree builder balances each of those nets on its own. Most registers
-sit behind a clock gate, whose own tree adds about 0.9 ns. After the tree
-is built, every gate's tree and the plain registers of each tap are
-delayed by chains of buffers until their mean arrival is within half a
-stage of the latest one's. The target stays at the latest mean found
-before any chain is added, because a chain also loads the net that feeds
-it. The groups of clk_cfg are balanced the same way among themselves, and
-clk_cfg as a whole is then delayed at its port to the mean arrival of
-clk_acq. The fanout limit of 8 in the Liberty sets the depth of every
-tree, and a clock buffer that the tree builder leaves above it is split
-before the balancing. make cts reports skew and insertion for each tap
-and each clock gate's tree (flow/clock_groups.tcl).
+sg13g2_slgcp_1 exists in drive 1 only and is never resized, and its GCLK
+slew passes 150 ps at about 22 fF at the slow corner, so it never drives a
+cluster directly. The leaf buffer was chosen from the Liberty tables
+(scripts/leaf_sizing.tcl, make leaf_sizing) for a gate that drives the
+buffer over 2 fF of wire and a buffer that drives 1 to 8 registers with
+2 fF of wire each, at 0.15 ns of input slew. The figures for 8 registers
+are at the kit's wire capacitance and, in brackets, at 10% more, as the late
+kit update has it.
 
-The SRAM clock pins are taken off the tree before it is built. Each one is
-then driven by a buffer of the leaf's kind from the parent of the leaf that
-clocks its output register's clock gate. The macro therefore sees the
-clock one clock gate and its tree ahead of its output register. That time
-adds to the read path, where A_DOUT settles up to 6.7 ns after the edge,
-and to the hold margin at A_DIN and A_ADDR, where the macro asks for up to
-1.2 ns of hold at the fast corner. The register arrivals are judged
-against a skew of 150 ps, and the SRAM clock pins are reported apart.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 20 22 20
+
+   * - Corner, leaf buffer
+     - Gate to register, 8 registers
+     - Slew at the register, 8 registers
+     - Spread from 1 to 8 registers
+     - Gate and buffer
+   * - slow, sg13g2_buf_4
+     - 0.371 ns (0.375)
+     - 85 ps (88)
+     - 43 ps (44)
+     - too slow a slope at 8 registers with longer wire
+   * - slow, sg13g2_buf_8
+     - 0.358 ns (0.360)
+     - 52 ps (54)
+     - 20 ps (21)
+     - chosen
+   * - slow, sg13g2_buf_16
+     - 0.407 ns (0.409)
+     - 41 ps (41)
+     - 10 ps
+     - the gate's delay grows by 40 ps
+   * - typical, sg13g2_buf_8
+     - 0.241 ns (0.243)
+     - 35 ps (36)
+     - 14 ps (14)
+     -
+   * - fast, sg13g2_buf_8
+     - 0.167 ns (0.168)
+     - 24 ps (24)
+     - 9 ps (10)
+     -
+
+A placed cluster carries more wire than the table's 2 fF a register, and
+the tree stage measured a gate-to-register delay of 0.30 to 0.45 ns at the
+slow corner over all registers. A span of 200 um in place of 300 um
+narrowed that by about 50 ps but added about 1,250 cells, mostly clones and
+the buffers that their enable nets then need. The slew at a register stays
+far below 150 ps at every corner with the 10% margin, so the ECO of the late
+kit update has no reason to touch a clock cell.
+
+Tap trees. The tree builder builds one tree below each tap and one below the
+clk_cfg port, and its sinks there are the clock pins of the leaf gates only.
+It builds them of sg13g2_buf_16, which takes about 10 mW of the 15.2 mW of
+clock power. Trees of sg13g2_buf_8 (run r15) spread the registers over
+0.388 ns at the slow corner once routed, against 0.227 ns, and put 20
+clock pins over 150 ps of slew, so the tree builder keeps its choice.
+Sink clustering is off: with it, the builder drove some leaf gates one
+buffer nearer the tap than their neighbours (0.13 ns at the slow corner).
+With one tap for each whole column the two middle columns, which hold
+about 250 leaf gates each, spread their leaves over 0.4 ns, and half-column
+taps brought every tap's leaves within about 0.1 ns. The SRAM clock pins
+are taken off the tree before it is built. Each one is then driven from the
+tap tree by a buffer of the leaf net's own driver kind, beside the leaf
+gate of the register that takes its A_DOUT[0], so a macro sees the clock
+one leaf stage (a gate and its buffer, about 0.3 ns at the slow corner)
+ahead of its output register. That lead adds to the read path, where
+A_DOUT settles up to 6.7 ns after the edge, and is much smaller than the
+1.8 ns of release 1.0, which the read path had to spare.
+
+Trims. The taps' trees differ in depth and load, so each tap's mean
+register arrival at the slow corner is brought to the latest tap's by cells
+ahead of the tap (flow/clock_trim.tcl). Each step inserts the cell of
+sg13g2_buf_1, sg13g2_buf_2, sg13g2_buf_4 and sg13g2_dlygate4sd1_1 that
+brings the mean nearest the target, and the trim stops when no cell brings
+it nearer. A trim cell drives only the tap's input, so its delay does not
+depend on the tap's tree. The clk_cfg tree is trimmed the same way at its
+root to the mean arrival of clk_acq. These trims are the only delay cells
+in the tree, and the trim step prints them. make cts reports each tap, each
+clock gate with its clones, the plain registers, the leaf spread and the
+SRAM clock pins at the slow corner (flow/clock_groups.tcl).
+
+The register arrivals are judged against a skew of 150 ps at every corner
+and mode on the routed, extracted database (make clock_report), with the
+leaf delay spread and the worst slew over every pin of the clock network at
+each corner. make clock_report_eco_rc repeats the report on the frozen
+database at the slow corner with the late kit update's extraction rules,
+and make eco_clock_cells checks that the ECO changed no clock cell. The
+SRAM clock pins are reported apart.
+
+The insertion was planned at about 2.5 ns at the slow corner: the trunk
+reaches the taps at about 1.1 ns, the tap trees add about 1.1 ns and the
+leaf stage about 0.35 ns. The extracted tree is faster than the placement
+estimate that the trims use, and run r14 measured 2.263 ns (2.183 to
+2.410) with clk_cfg at 2.527 ns. The port budgets count from the mean
+arrival, so they do not move with the insertion, and the crossings between
+the clocks see the difference of the two trees, 0.26 ns in r14, within the
+setup and hold slack that sign-off measured.
+
+Run r14 leaves two misses of the plan's figures. The clk_acq registers
+spread 0.227 ns at the slow corner (0.153 ns typical, 0.100 ns fast). The
+leaf stage accounts for 0.133 ns of it, because a cluster's placed wire
+varies with its span, and the leaf gates of one tap spread by up to 0.12 ns
+in the tree builder's last level, whose buffers drive clusters of leaf
+gates of different extent. The SRAM clock driver of the segment table is
+placed beside the macro's clock pin, far from the driver of its input net,
+and that net's slew reads 0.154 ns at the slow corner (0.165 ns with the
+late kit update's capacitance). Placing that driver next to the driver of
+its input net, so that it drives the wire to the pin, is the fix that
+follows.
 
 Every clk_cfg register and clock gate is placed in a region from 30 to
 280 um east of the core's west edge, across the height of the channel.
@@ -539,9 +639,9 @@ to clk_acq is captured by the next clk_acq edge. Both therefore get one
 clk_acq period (8.51 ns). An event from clk_acq to clk_cfg is held for two
 clk_acq cycles or is a level, so that exactly one clk_cfg edge sees it. A
 pulse from clk_cfg is seen by two clk_acq edges, and the clk_acq side must
-act on it once. The short clk_cfg tree and the 2 ns clk_acq tree differ in
-insertion, and the crossing paths carry that difference as skew. Their hold
-is checked at both corners like any other path.
+act on it once. The clk_cfg tree is trimmed to the mean insertion of
+clk_acq, and the crossing paths carry what remains as skew. Their hold is
+checked at every corner like any other path.
 
 The two clock pins are fed from different points of the chip. The clk_cfg
 divider and about 1.5 mm of unshared clock route lie between them, and 5%

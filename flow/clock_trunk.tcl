@@ -119,8 +119,6 @@ puts "clock trunk: taps at [lmap tap $taps {expr {$tap / $dbu}}] um, y [expr {$t
  [llength $tree_nets] nets for the tree builder, [expr {[llength $::amr_sram_clocks] / 2}] SRAM clock pins held back"
 
 # Sink clustering is left off. With it the tree builder drove some leaf gates one buffer nearer the
-# tap than their neighbours, 0.13 ns apart. Its own choice, sg13g2_buf_16 at every level, took
-# 10 mW of the 15.2 mW of clock power in run r13, so the tap trees are built of sg13g2_buf_8.
+# tap than their neighbours, 0.13 ns apart.
 set ::env(CTS_ARGS) [list -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -distance_between_buffers $::env(CTS_BUF_DISTANCE) -repair_clock_nets -clk_nets [join $tree_nets " "] \
-  -buf_list sg13g2_buf_8]
+  -distance_between_buffers $::env(CTS_BUF_DISTANCE) -repair_clock_nets -clk_nets [join $tree_nets " "]]

@@ -232,6 +232,41 @@ standard-cell area of the stage's database.
      - 0
      - 726,816 um2 cells
      - r12_release.rst, doc/eco.rst
+   * - r13
+     - 6f7f9d9, clean checkout (leaf gates and buffers, half-column taps)
+     - ``make signoff`` through the frozen sign-off and the ECO; SIGNOFF
+       FAIL on record only, clock report fails (skew 0.237 ns, one pin
+       0.199 ns of slew)
+     - +0.220
+     - 0
+     - +0.027
+     - 0
+     - 0
+     - 656,303 um2 cells
+     - r13_r15_clock_tree.rst
+   * - r14
+     - 59a8a48, clean checkout (root buffer), release 1.1
+     - ``make signoff``; SIGNOFF FAIL on record only before the figures
+       were recorded; clock report fails (skew 0.227 ns, one pin 0.154 ns
+       of slew)
+     - +0.288
+     - 0
+     - +0.022
+     - 0
+     - 0
+     - 656,802 um2 cells
+     - r13_r15_clock_tree.rst
+   * - r15
+     - 1e03587, clean checkout (tap trees of sg13g2_buf_8, reverted)
+     - routed, stopped in the frozen sign-off; clock report fails (skew
+       0.388 ns, 20 pins over 150 ps of slew)
+     -
+     -
+     -
+     -
+     -
+     -
+     - r13_r15_clock_tree.rst
 
 rtl_freeze.rst records the RTL freeze and the outline. synthesis.rst records the first synthesis: the banned-cell counts, the ECO
 estimate and the choice of REORDER_DEPTH.

@@ -2,18 +2,18 @@ name,figure,value
 amr,bench_first_sample_cycles,10
 amr,bench_readout_rate_permille,1000
 amr,bench_single_bank_rate_permille,875
-amr,cell_area_um2,723189
+amr,cell_area_um2,656802
 amr,core_area_um2,3.35812e+06
 amr,die_area_um2,3.42525e+06
 amr,excepted_endpoints,0
 amr,exceptions,6
-amr,hold_slack_ns,0.007573
+amr,hold_slack_ns,0.021841
 amr,period_ns,8.5106
-amr,power_mw,53.9974
-amr,setup_slack_ns,0.419218
+amr,power_mw,52.2695
+amr,setup_slack_ns,0.288201
 amr,synth_cells,15575
-amr,timed_endpoints,25288
-amr,wire_length_um,2.92773e+06
+amr,timed_endpoints,26910
+amr,wire_length_um,2.94402e+06
 amr_eco,bench_first_sample_cycles,10
 amr_eco,bench_readout_rate_permille,1000
 amr_eco,bench_single_bank_rate_permille,875

@@ -1,5 +1,5 @@
-r13 and r14: the clock tree with a gate and a leaf buffer at every cluster
-==========================================================================
+r13 to r15: the clock tree with a gate and a leaf buffer at every cluster
+=========================================================================
 
 Release 1.0 (run r12) met every sign-off limit, but its clk_acq registers
 spread 0.422 ns at the slow corner against the plan's 150 ps. Each of the
@@ -133,3 +133,117 @@ r12's (setup, power, cell area and timed endpoints moved by more than
 2%). Its ECO changed 816 instances (3.12%) and no clock cell. The frozen
 sign-off and the clock report were read, and the ECO database's sign-off
 was stopped before it ran, since r14 followed.
+
+r14
+---
+
+Run r14 is ``make signoff`` from a clean checkout of commit 59a8a48 (the
+root buffer and the checks of the ECO's clock cells), with an empty build
+folder, on 4 threads. Its frozen database is the release 1.1 database. The
+root buffer took the slew at clock_trunk_middle/A from 0.199 to 0.072 ns
+at the slow corner (0.056 ns at the root's own input), and the leaves and
+taps came out as in r13.
+
+.. code-block:: text
+
+   SIGNOFF FAIL amr (not signed off): 28 passed; failed: record; not applicable: lock, frozen, rebuilt, levels, faults
+   FAIL clocks func slow_1p08V_125C clk_acq: 5599 register pins, insertion 2.263 ns (2.183 to 2.410), skew 0.227 ns (at most 0.150), 9 SRAM clock pins 1.932 to 2.017 ns
+   leaf func slow_1p08V_125C clk_acq: 5599 registers, clock gate to register 0.296 to 0.429 ns, spread 0.133 ns
+   FAIL slew func slow_1p08V_125C clk_acq: 1 of 10472 pins over 0.150 ns, worst 0.154 ns at clock_sram_u_segment_table/A
+   FAIL clocks func typ_1p20V_25C clk_acq: 5599 register pins, insertion 1.438 ns (1.389 to 1.542), skew 0.153 ns (at most 0.150), 9 SRAM clock pins 1.230 to 1.308 ns
+   PASS clocks func fast_1p32V_m40C clk_acq: 5599 register pins, insertion 0.983 ns (0.949 to 1.049), skew 0.100 ns (at most 0.150), 9 SRAM clock pins 0.842 to 0.917 ns
+   PASS clocks func slow_1p08V_125C clk_cfg: 97 register pins, insertion 2.527 ns (2.489 to 2.557), skew 0.069 ns (at most 0.150)
+   cells_as_placed 26202 (flops 5696, buffers and delay cells 8224, ties 2257), 85% of the estimate of 31000
+
+The record check failed because runs/signoff.csv still held r12's figures
+(cell area, power and timed endpoints moved by more than 2%). The figures
+were then recorded from r14's databases by runs of their own with
+``--record``, and the release bars ran on the same databases.
+
+The slew miss at clock_sram_u_segment_table/A comes from sram_clocks.tcl,
+which places an SRAM's clock driver beside the macro's pin, 300 um or so
+from the tree buffer that drives its input net, so that net carries the
+long wire. At the slow corner with the late kit update's capacitance
+(make clock_report_eco_rc) it reads 0.165 ns, and two leaf pins reach
+0.150 ns. The driver belongs next to the driver of its input net. The fix
+was found after r14 had been routed and is not in release 1.1.
+
+r15
+---
+
+Run r15 (commit 1e03587) built the tap trees of sg13g2_buf_8 to cut the
+clock power, after the tree stage had shown 0.220 ns against 0.195 ns.
+Routed and extracted, it was much worse, and it was stopped after its
+frozen sign-off had extracted parasitics:
+
+.. code-block:: text
+
+   FAIL clocks func slow_1p08V_125C clk_acq: 5599 register pins, insertion 2.381 ns (2.241 to 2.629), skew 0.388 ns (at most 0.150), 9 SRAM clock pins 1.973 to 2.127 ns
+   FAIL slew func slow_1p08V_125C clk_acq: 20 of 10474 pins over 0.150 ns, worst 0.208 ns at clock_sram_u_segment_table/A
+   FAIL slew func typ_1p20V_25C clk_acq: 1 of 10474 pins over 0.150 ns, worst 0.152 ns at clock_sram_u_segment_table/A
+
+The smaller buffer drives the same long branches of the half-column
+trees, and the routed wire slows the far branches more than the placement
+estimate showed. The commit was reverted, and the tree builder keeps
+sg13g2_buf_16.
+
+Before and after
+----------------
+
+Frozen databases, sign-off and the project's checks of r12 and r14. Skew
+and insertion are over the clk_acq register clock pins (make
+clock_report), slack is sign-off's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - r12 (release 1.0)
+     - r14 (release 1.1)
+   * - clk_acq skew, slow, typical, fast
+     - 0.422, 0.264, 0.191 ns
+     - 0.227, 0.153, 0.100 ns
+   * - clk_acq insertion, slow (range)
+     - 3.093 ns (2.889 to 3.311)
+     - 2.263 ns (2.183 to 2.410)
+   * - clk_cfg skew, slow
+     - 0.111 ns
+     - 0.069 ns
+   * - gate to register, slow
+     - 0.473 to 1.237 ns
+     - 0.296 to 0.429 ns
+   * - worst clock-network slew, slow
+     - 0.283 ns, 63 pins over 150 ps
+     - 0.154 ns, 1 pin over
+   * - cells as placed
+     - 27,558
+     - 26,202
+   * - buffers and delay cells
+     - 10,418
+     - 8,224
+   * - clock cells (trunk, trees, chains, leaves, trims, dummy loads,
+       SRAM drivers, gates and clones, clock ties)
+     - 3,944
+     - 2,570
+   * - hold buffers
+     - 802
+     - 354
+   * - balancing chains, trims
+     - 964, 0
+     - 0, 20
+   * - power_mw, clock_power_mw
+     - 54.00, 16.97 mW
+     - 52.27, 15.20 mW
+   * - setup, slow, func
+     - +0.419 ns
+     - +0.288 ns
+   * - hold, slow, typical, fast
+     - +0.008, +0.030, +0.013 ns
+     - +0.128, +0.103, +0.022 ns
+   * - port skew
+     - 0.186 ns
+     - 0.058 ns
+   * - flow run time, 4 threads
+     - 76 min
+     - 65 min
