@@ -17,16 +17,16 @@ amr,wire_length_um,2.94402e+06
 amr_eco,bench_first_sample_cycles,10
 amr_eco,bench_readout_rate_permille,1000
 amr_eco,bench_single_bank_rate_permille,875
-amr_eco,cell_area_um2,726816
-amr_eco,changed_instances_pct,3.12432
+amr_eco,cell_area_um2,659280
+amr_eco,changed_instances_pct,3.07228
 amr_eco,core_area_um2,3.35812e+06
 amr_eco,die_area_um2,3.42525e+06
 amr_eco,excepted_endpoints,0
 amr_eco,exceptions,6
-amr_eco,hold_slack_ns,0.02261
+amr_eco,hold_slack_ns,0.042436
 amr_eco,period_ns,8.5106
-amr_eco,power_mw,54.9147
-amr_eco,setup_slack_ns,0.232747
+amr_eco,power_mw,53.1991
+amr_eco,setup_slack_ns,0.180726
 amr_eco,synth_cells,15575
-amr_eco,timed_endpoints,25288
-amr_eco,wire_length_um,2.93491e+06
+amr_eco,timed_endpoints,26910
+amr_eco,wire_length_um,2.94746e+06
