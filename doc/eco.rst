@@ -583,3 +583,97 @@ the ECO covers only the slow and fast corners.
 The trial on r09 ran the whole sign-off once as well. Its rtl and clocks
 misses were the frozen r09 database's, since fixed in r11.
 
+
+Run r14 (release 1.1)
+---------------------
+
+Run r14 took the update again, with the same scripts, on the frozen
+database of the release 1.1 clock tree, whose count of cells as placed is
+26,202. Two rounds ran: the first left two fanout violations on
+placement buffers (place19634 at 16 loads and place18312 at 10), and the
+second cleared them with three buffers and was clean.
+
+.. list-table:: Steps of run r14, flow timing at the slow and fast corners
+   :header-rows: 1
+
+   * - Step
+     - Setup, slow
+     - Hold, slow
+     - Hold, fast
+     - Slew, capacitance, fanout
+   * - frozen database, new capacitance
+     - -0.009 ns
+     - +0.123 ns
+     - +0.039 ns
+     - none
+   * - replaced, before repair
+     - +0.015 ns
+     - +0.123 ns
+     - +0.032 ns
+     - none
+   * - round 1, routed
+     - +0.051 ns
+     - +0.123 ns
+     - +0.042 ns
+     - 2 fanout pins
+   * - round 2, routed
+     - +0.181 ns
+     - +0.123 ns
+     - +0.042 ns
+     - none
+
+.. list-table:: Changes of run r14 against the frozen database
+   :header-rows: 1
+
+   * - Figure
+     - Count
+   * - cells added
+     - 229 (164 inverters, 46 ties, 16 antenna diodes, 3 buffers); sign-off
+       counts 213, without the diodes
+   * - cells removed
+     - 1 (a buffer that the second round's repair took out)
+   * - cells resized
+     - 591 (268 sg13g2_a221oi_1, 248 sg13g2_xor2_1, 73 twins, 2 by repair)
+   * - changed instances (sign-off goal)
+     - 805 of 26,202, 3.07% (limit 15%)
+   * - clock cells
+     - none of the 2,570 added, removed, resized or moved (make
+       eco_clock_cells); the three clones clock_clone_793 to 795 take their
+       test enable from a buffer that the second round added on that net,
+       which the check reports as rewired
+   * - banned instances left
+     - 0
+   * - macros and ports moved
+     - none (9 macros, 431 ports)
+
+The repair added no macro input buffer and no copy of a leaf clock buffer,
+because no register lies farther than 400 um from its leaf buffer in the
+new tree.
+
+.. list-table:: Sign-off of run r14 before and after the update, mode func
+   :header-rows: 1
+
+   * - Corner
+     - Setup, frozen
+     - Setup, ECO
+     - Hold, frozen
+     - Hold, ECO
+   * - slow_1p08V_125C
+     - +0.288 ns
+     - +0.181 ns
+     - +0.128 ns
+     - +0.126 ns
+   * - typ_1p20V_25C
+     - +2.439 ns
+     - +2.247 ns
+     - +0.103 ns
+     - +0.102 ns
+   * - fast_1p32V_m40C
+     - +3.485 ns
+     - +3.367 ns
+     - +0.022 ns
+     - +0.042 ns
+
+The wire capacitance that sign-off extracted at the slow corner rose from
+520.5 pF to 575.5 pF (10.6%), and the power of the workload run from 52.27
+to 53.20 mW.

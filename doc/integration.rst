@@ -196,18 +196,18 @@ ideal supplies at the feed points, at the power of the bench's workload.
 
    * - Rail
      - Limit
-     - Block, frozen database (run r12, 54.0 mW)
-     - Block, ECO database (run r12, 54.9 mW)
+     - Block, frozen database (run r14, 52.3 mW)
+     - Block, ECO database (run r14, 53.2 mW)
      - Left to the chip grid
    * - VDD
      - 3% (36 mV)
-     - 0.247% (2.96 mV)
-     - 0.251% (3.01 mV)
-     - 2.74% (32.9 mV)
+     - 0.166% (1.99 mV)
+     - 0.170% (2.04 mV)
+     - 2.83% (34.0 mV)
    * - VSS
      - 3% (36 mV)
-     - 0.120% (1.44 mV)
-     - 0.123% (1.48 mV)
+     - 0.122% (1.46 mV)
+     - 0.126% (1.51 mV)
      - 2.87% (34.5 mV)
 
 The chip grid must keep its drop from the supply to every feed point over

@@ -564,7 +564,7 @@ Sink clustering is off: with it, the builder drove some leaf gates one
 buffer nearer the tap than their neighbours (0.13 ns at the slow corner).
 With one tap for each whole column the two middle columns, which hold
 about 250 leaf gates each, spread their leaves over 0.4 ns, and half-column
-taps brought every tap's leaves within about 0.1 ns. The SRAM clock pins
+taps brought every tap's leaf gates within 0.12 ns. The SRAM clock pins
 are taken off the tree before it is built. Each one is then driven from the
 tap tree by a buffer of the leaf net's own driver kind, beside the leaf
 gate of the register that takes its A_DOUT[0], so a macro sees the clock

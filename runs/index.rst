@@ -256,6 +256,17 @@ standard-cell area of the stage's database.
      - 0
      - 656,802 um2 cells
      - r13_r15_clock_tree.rst
+   * - r14 amr_eco
+     - 59a8a48, same run
+     - ECO in two rounds; SIGNOFF FAIL on record only before the figures
+       were recorded; clock report and eco_clock_cells fail
+     - +0.181
+     - 0
+     - +0.042
+     - 0
+     - 0
+     - 659,280 um2 cells
+     - r13_r15_clock_tree.rst, doc/eco.rst
    * - r15
      - 1e03587, clean checkout (tap trees of sg13g2_buf_8, reverted)
      - routed, stopped in the frozen sign-off; clock report fails (skew

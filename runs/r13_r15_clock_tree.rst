@@ -155,6 +155,9 @@ taps came out as in r13.
    PASS clocks func slow_1p08V_125C clk_cfg: 97 register pins, insertion 2.527 ns (2.489 to 2.557), skew 0.069 ns (at most 0.150)
    cells_as_placed 26202 (flops 5696, buffers and delay cells 8224, ties 2257), 85% of the estimate of 31000
 
+The tree-stage report of r14 is runs/r14_clock_groups.txt, and its roles
+of buffers and delay cells runs/r14_buffer_roles.txt.
+
 The record check failed because runs/signoff.csv still held r12's figures
 (cell area, power and timed endpoints moved by more than 2%). The figures
 were then recorded from r14's databases by runs of their own with
@@ -207,6 +210,9 @@ clock_report), slack is sign-off's.
    * - clk_acq insertion, slow (range)
      - 3.093 ns (2.889 to 3.311)
      - 2.263 ns (2.183 to 2.410)
+   * - clk_acq insertion, typical and fast
+     - 1.967 and 1.341 ns
+     - 1.438 and 0.983 ns
    * - clk_cfg skew, slow
      - 0.111 ns
      - 0.069 ns
@@ -232,6 +238,21 @@ clock_report), slack is sign-off's.
    * - balancing chains, trims
      - 964, 0
      - 0, 20
+   * - gate trees, plain register trees
+     - 2,413, 160
+     - 0, 0
+   * - trunk, tap trees, SRAM drivers, dummy loads
+     - 9, 59, 9, 177 (15 buffers, 162 inverters)
+     - 18, 349, 9, 67 inverters
+   * - clock gates (RTL, clones, always enabled), leaf buffers
+     - 151, 0, 0; 0
+     - 151, 811, 61; 1,023
+   * - placement's buffers (fanout, setup, slew or capacitance, long wire)
+     - 3,687, 1,281, 233, 70
+     - 3,690, 1,279, 231, 70
+   * - resizer's design repair, port buffers
+     - 318, 396
+     - 782, 396
    * - power_mw, clock_power_mw
      - 54.00, 16.97 mW
      - 52.27, 15.20 mW
@@ -244,6 +265,61 @@ clock_report), slack is sign-off's.
    * - port skew
      - 0.186 ns
      - 0.058 ns
+   * - ECO: changed instances of the frozen count, clock cells changed
+     - 861 of 27,558, 3.12%; 10 leaf copies added
+     - 805 of 26,202, 3.07%; none added, resized or moved, 3 clones'
+       test enable rewired
+   * - ECO database: setup, hold fast, clk_acq skew slow
+     - +0.233, +0.023, 0.468 ns
+     - +0.181, +0.042, 0.244 ns
    * - flow run time, 4 threads
      - 76 min
      - 65 min
+   * - ECO run time, 4 threads
+     - 23 min
+     - 20 min
+
+The design repair of the resizer after the tree doubled (318 to 782
+buffers): the enable and test enable nets of the RTL gates now reach up
+to about 10 clones each and pass the fanout limit of 8. The hold buffers
+fell from 802 to 354, since the 654 that release 1.0 needed on scan data
+inputs came from the skew between neighbouring registers.
+
+ECO of r14
+----------
+
+The ECO of the late kit update ran with the same scripts on r14's frozen
+database, in two rounds (doc/eco.rst). Its sign-off passed every check but
+record before r14's figures were recorded. Its own checks passed except
+the clock report (0.244 ns of skew at the slow corner, 0.165 ns at the
+typical corner, 0.166 ns of slew at clock_sram_u_segment_table/A) and
+eco_clock_cells:
+
+.. code-block:: text
+
+   PASS banned: 0 instances
+   PASS macros: 9 macros at their frozen place and orientation
+   scan_shift: PASS build/amr_eco/results/6_final.odb
+   cells_as_placed 26414 (flops 5696, buffers and delay cells 8239, ties 2303), 85% of the estimate of 31000
+     rewired clock_clone_793 (sg13g2_slgcp_1) SCE moved from net21645 to net21646
+   FAIL eco clock cells: 3 of 2570 changed (0 added, 0 removed, 0 resized, 0 moved, 3 rewired)
+
+Release
+-------
+
+The ECO sign-off inside ``make signoff`` still counted the changes against
+release 1.0's 27,558 cells (2.92%). Commit eade43e set the count to r14's
+26,202, and the recorded goal is 3.07%. runs/signoff.csv was recorded from
+r14's two databases by runs with ``--record`` (commits eade43e and
+fa5e442), and the release bars
+(``signoff run --release``) ran on the same databases from a second
+checkout:
+
+.. code-block:: text
+
+   SIGNOFF PASS amr: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS amr_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+Not run: the kit's density rules (the block carries no fill), and a second
+``make signoff`` of the release commit itself, whose build inputs are
+those of 59a8a48. The ECO sign-off of r13 was stopped before it ran.

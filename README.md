@@ -14,85 +14,116 @@ database, amr_eco.
 
 ![routed layout](runs/amr_routed.png)
 
-The picture is the routed frozen database of run r12: banks in two rows
+The picture is the routed frozen database of run r14: banks in two rows
 with the central gap for the north and south pins, logic in the channel,
 the clk_cfg region at the west end (hatched) and the segment table at the
 east end.
 
 ## Status
 
-Release 1.0 is built from run r12, which is one `make signoff` over both
-levels from a clean checkout of commit ad6d2da, with an empty build folder
-and 4 threads for the flow and the ECO.
+Release 1.1 is built from run r14, which is one `make signoff` over both
+levels from a clean checkout of commit 59a8a48, with an empty build folder
+and 4 threads for the flow and the ECO. It rebuilds the clock tree so that
+every register sees the same stages: trunk, a tap tree, a clock gate (an
+RTL gate or a clone of it) and one leaf buffer over at most 8 registers.
+Release 1.0 (run r12, commit 3728318) stays buildable from its own commit.
 
-| Level | Sign-off of run r12 | Release bars (`signoff run --release`) on r12's databases |
+| Level | Sign-off of run r14 | Release bars (`signoff run --release`) on r14's databases |
 |---|---|---|
-| amr (frozen) | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed |
-| amr_eco (late kit update) | SIGNOFF PASS, 31 passed | SIGNOFF PASS, 31 passed |
+| amr (frozen) | every check passed but record, which compared with release 1.0's figures until r14's were recorded | SIGNOFF PASS, 29 passed |
+| amr_eco (late kit update) | every check passed but record, as for amr | SIGNOFF PASS, 30 passed |
 
 The project's own checks pass on both databases: floorplan and scan
 targets, scan shift through all eight chains, four-state check, reset
 paths, banned instances, and macro and pin positions.
 
-**The design is not signed off as a whole.** One of the project's own
-checks fails, and it stands in signoff/pending:
+**The design is not signed off as a whole.** The clock report and the
+check of the ECO's clock cells fail, and their rows stand in
+signoff/pending:
 
-- clock_report: the clk_acq register skew at the slow corner is 0.422 ns on
-  the frozen database and 0.468 ns on the ECO database, against the
-  plan's 150 ps. Three attempts are recorded in runs/r10_r11_closure.rst.
-  The step of one delay stage, the spread inside each clock gate's tree and
-  the routed clock wires limit it. Setup, hold, port skew and clock slew
-  pass at every corner with this skew.
+- clock_report: the clk_acq register skew is 0.227 ns at the slow corner
+  and 0.153 ns at the typical corner on the frozen database (0.100 ns fast
+  passes), and 0.244 ns and 0.165 ns on the ECO database, against the
+  plan's 150 ps. Release 1.0 read 0.422 ns. Three attempts with the new tree are recorded
+  in runs/r13_r15_clock_tree.rst, after the three of release 1.0. The leaf
+  stage's spread (0.133 ns at the slow corner), which follows each
+  cluster's placed wire, and the tree builder's last level limit it.
+- clock_report: one pin of the clock network, the input of the segment
+  table's SRAM clock driver, reads 0.154 ns of slew at the slow corner
+  against 150 ps. Sign-off's clock slew (typical corner, clock pins)
+  passes at 70 ps. The driver is placed beside the macro's pin instead of
+  next to the driver of its input net.
+- clock_report_eco_rc: with the late kit update's capacitance the frozen
+  tree reads 0.244 ns of skew at the slow corner, and that pin 0.165 ns of
+  slew.
+- eco_clock_cells: the ECO added, removed, resized and moved no clock
+  cell, but its second repair round, which cleared two fanout violations
+  that the first round had left, put a new buffer on the test enable net
+  of three clones (clock_clone_793 to 795). The check counts that as a
+  change to a clock cell.
 
-Because the clock report fails, `make signoff` in r12 ended with an error
-after every step had run. The frozen database of r12 is the same as that
-of run r11 (the same final netlist and layout picture, and the same
-sign-off figures), so r11's records hold for it. The record of r12 is
-runs/r12_release.rst, runs/signoff.csv was recorded from its databases, and
-`make handoff` built every hand-off view of both databases from it.
+Because the clock report fails, `make signoff` in r14 ended with an error
+after every step had run. The record of the release is
+runs/r13_r15_clock_tree.rst, runs/signoff.csv was recorded from r14's
+databases, and `make handoff` built every hand-off view of both databases
+from them. The release commit differs from 59a8a48 only in documents,
+runs/, signoff/pending and the frozen count in the ECO's changed-instance
+goal (signoff/amr_eco.toml), which only the ECO's sign-off reads. `make
+signoff` was not run again on the release commit itself.
 
 ## Targets
 
-Every figure below is from run r12 at commit ad6d2da, except the Murphi
+Every figure below is from run r14 at commit 59a8a48, except the Murphi
 row, which `make model` gave on the same model files (doc/model.rst).
 "Sign-off" is the whole `signoff run` of the level in that run, and the
-named make targets are the project's own checks in the same run. Timing is at the slow corner
-(1.08 V, 125 C) with 5% OCV, and hold at every corner.
+named make targets are the project's own checks in the same run. Timing is
+at the slow corner (1.08 V, 125 C) with 5% OCV, and hold at every corner.
+Release 1.0's figures are in runs/r12_release.rst.
 
 | Target | Required | Frozen (amr) | ECO (amr_eco) | Source |
 |---|---|---|---|---|
-| clk_acq setup, mode func | slack 0 at 8.5106 ns (117.5 MHz), 0.25 ns uncertainty | +0.419 ns | +0.233 ns | sign-off |
+| clk_acq setup, mode func | slack 0 at 8.5106 ns (117.5 MHz), 0.25 ns uncertainty | +0.288 ns | +0.181 ns | sign-off |
 | clk_cfg, divided and synchronous | 17.0212 ns (58.75 MHz), no asynchronous crossing | met within the setup figure, 0 crossings | same | sign-off |
-| Hold, every corner and mode, 50 ps uncertainty | slack 0 | +0.008 ns slow, +0.030 ns typical, +0.013 ns fast | +0.095 ns slow, +0.058 ns typical, +0.023 ns fast | sign-off |
-| Scan shift mode at 25 MHz | slack 0 | setup +24.735 ns, hold +0.008 ns | setup +24.399 ns, hold +0.023 ns | sign-off |
+| Hold, every corner and mode, 50 ps uncertainty | slack 0 | +0.128 ns slow, +0.103 ns typical, +0.022 ns fast | +0.126 ns slow, +0.102 ns typical, +0.042 ns fast | sign-off |
+| Scan shift mode at 25 MHz | slack 0 | setup +24.678 ns, hold +0.022 ns | setup +24.455 ns, hold +0.042 ns | sign-off |
 | Port delays (samples and trigger 3.4 ns, requests 3.0 ns, read data 3.0 ns, AXI4-Lite 7.7 ns) | constrained and met | every port constrained, 0 unconstrained endpoints | same | sign-off (sdc, constrained) |
 | Slew, capacitance, fanout | Liberty's limits | 0 pins over | 0 pins over | sign-off |
-| Clock slew at every clock pin, typical | at most 150 ps | 137.8 ps | 87.5 ps | sign-off |
-| Port skew at port registers | 0.5 ns (clk_acq), 0.51 ns (clk_cfg) | worst 0.186 ns | worst 0.170 ns | sign-off |
-| Register skew, slow corner (plan figure) | within 150 ps | **clk_acq 0.422 ns (miss)**, clk_cfg 0.111 ns | **clk_acq 0.468 ns (miss)**, clk_cfg 0.106 ns | `make clock_report` |
+| Clock slew at every clock pin, typical | at most 150 ps | 70.2 ps | 75.1 ps | sign-off |
+| Clock slew at every pin of the clock network, every corner and mode | at most 150 ps | **0.154 ns at one pin, slow (miss)**, 0.121 ns typical, 0.101 ns fast | **0.166 ns at one pin, slow (miss)**, 0.131 ns typical, 0.109 ns fast | `make clock_report` |
+| Port skew at port registers | 0.5 ns (clk_acq), 0.51 ns (clk_cfg) | worst 0.058 ns | worst 0.057 ns | sign-off |
+| Register skew, every corner (plan figure) | within 150 ps | **clk_acq 0.227 ns slow, 0.153 ns typical (miss)**, 0.100 ns fast; clk_cfg 0.069 ns | **clk_acq 0.244 ns slow, 0.165 ns typical (miss)**, 0.112 ns fast; clk_cfg 0.074 ns | `make clock_report` |
+| Leaf delay spread (clock gate to register) | reported | 0.133 ns slow, 0.080 ns typical, 0.047 ns fast | 0.144 ns slow, 0.087 ns typical, 0.051 ns fast | `make clock_report` |
+| Clock insertion, slow corner | about 2.5 ns | 2.263 ns (2.183 to 2.410), clk_cfg 2.527 ns | 2.309 ns (2.222 to 2.466), clk_cfg 2.556 ns | `make clock_report` |
+| Frozen tree with 10% more wire capacitance, slow | skew and slew as above | **skew 0.244 ns, slew 0.165 ns at one pin (miss)** | | `make clock_report_eco_rc` |
 | Readout rate, both clients, with capture running | one granule per cycle (1000 per mille) | 1000 | same RTL | sign-off (bench) |
 | Single-bank request | 7 in 8 (875 per mille) | 875 | same RTL | sign-off (bench) |
 | First sample latency | at most 12 cycles | 10, and 11 at most | same RTL | sign-off (bench) |
-| Static IR drop | 3% per rail | 0.247% VDD (2.96 mV), 0.120% VSS, at 54.0 mW | 0.251% VDD (3.01 mV), 0.123% VSS, at 54.9 mW | sign-off |
+| Power, workload run | below release 1.0's 54.0 mW | 52.27 mW | 53.20 mW | sign-off |
+| Clock power | below release 1.0's 16.97 mW, aiming at a quarter less | 15.20 mW (10% less) | 15.44 mW | sign-off |
+| Static IR drop | 3% per rail | 0.166% VDD (1.99 mV), 0.122% VSS, at 52.3 mW | 0.170% VDD (2.04 mV), 0.126% VSS, at 53.2 mW | sign-off |
 | DRC (main and extra rules), LVS, antennas, routing | clean, no waiver | clean | clean | sign-off |
 | Gate simulation, equivalence, rtl check, crossings | pass | pass | pass | sign-off |
 | Coverage, lines and branches | 90% | 99.6% and 98.8% | same RTL | sign-off |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | same RTL | sign-off |
-| Full scan with clock gating | every flip-flop on a chain | 5,696 flip-flops on 8 chains, shifted through | the same | `make scan_shift`, `make check_floorplan` |
+| Full scan with clock gating | every flip-flop on a chain | 5,696 flip-flops on 8 chains, shifted through | the same, shifted through | `make scan_shift`, `make check_floorplan` |
 | Four-state check | no control output unknown after reset | 13 outputs known for 598 cycles | same RTL | `make xcheck` |
-| Cells as placed | about 31,000, corrected to about 26,000 | 27,558 on the final database | 27,827 | `make cells` |
+| Cells as placed | about 31,000, corrected to about 26,000; below release 1.0's 27,558 | 26,202 on the final database | 26,414 | `make cells` |
+| Buffers and delay cells | below release 1.0's 10,418 | 8,224 (354 hold, 20 trim cells, 1,023 leaf buffers) | | `make buffer_roles` |
+| Clock cells, hold buffers | below release 1.0's 3,944 and 802 | 2,570 and 354 | none added, removed, resized or moved; **3 clones rewired at their test enable by the ECO's fanout repair (miss)** | `make eco_clock_cells`, `make buffer_roles` |
 | Outline, fixed at RTL freeze | 3.5:1, die at most 3,425,250 um2, 52% starting utilization | 3,445.44 x 994.14 um die, 3,425,250 um2 | unchanged | sign-off, `make check_floorplan` |
 | Edges and layers | samples and trigger north, readout south, AXI4-Lite west; signals on Metal1 to Metal5 | met | pins and pin order frozen | `make check_floorplan`, sign-off |
 | Banned instances (late kit update) | none | 516 (before the update) | 0 | `eco_check_banned` |
-| Changed instances | under 15% of the frozen count | | 861 of 27,558, 3.12% (269 added, 0 removed, 592 resized) | sign-off goal |
+| Changed instances | under 15% of the frozen count | | 805 of 26,202, 3.07% (213 added, 1 removed, 591 resized) | sign-off goal |
 | Macros and pins | do not move | | none moved (9 macros, 431 ports) | `eco_check_macros`, sign-off (frozen) |
 | Murphi models | pass in 5 minutes | 153 s, 144 s and 5 s | same RTL | `make model` (doc/model.rst) |
 
 The planned size was corrected to about 26,000 cells as placed with
 REORDER_DEPTH at its maximum of 24, against the estimate of 31,000. Nothing
-was added to reach the estimate. The routed count is higher because the
-clock balancing adds about 940 delay buffers and the repairs add hold
-buffers.
+was added to reach the estimate. Of the 8,224 buffers and delay cells of
+r14, 5,270 were added by the timing-driven global placement, mostly to keep
+nets within the Liberty's fanout limit of 8 (`make buffer_roles` gives each
+role). The clock tree has no balancing chain, only 20 trim cells ahead of
+the taps and clk_cfg.
 
 The DRC rows name the checks that the command ran: the kit's KLayout main
 rules and its extra rules, on the GDS that the flow streamed. The kit's
@@ -102,7 +133,7 @@ cells only), so they would fail by construction. Fill is left to chip
 integration, where the density windows also cover the neighbours' edges.
 The release bars leave out the extra rules, as the command does for a
 release of over 10,000 cells, so the extra rules passed in the whole
-sign-off of r12 only.
+sign-off of r14 only.
 
 The corners are the kit's slow_1p08V_125C, typ_1p20V_25C and
 fast_1p32V_m40C cell views. The kit ships its SRAM views at -55 C for the
@@ -144,7 +175,11 @@ several hours), `make eco` and `make eco_signoff` (the late kit update
 alone), `make handoff` (GDS, LEF, Liberty for each corner, netlist, SPEF,
 SDC and pin orders of both databases in build/handoff), `make model` and
 `make model_fault` (the Murphi models), `make picture`, `make cells`,
-`make reset_paths`, `make clock_report` and `make pin_tables`.
+`make reset_paths`, `make clock_report` (skew, leaf delay spread and
+clock-network slew at every corner and mode), `make clock_report_eco_rc`
+(the same at the slow corner with the late kit update's capacitance),
+`make eco_clock_cells` (no clock cell changed by the ECO), `make
+buffer_roles`, `make leaf_sizing` and `make pin_tables`.
 Build results go to build/, which may be a link to a cache folder.
 
 ## Documents
