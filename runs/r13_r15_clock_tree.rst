@@ -313,7 +313,8 @@ release 1.0's 27,558 cells (2.92%). Commit eade43e set the count to r14's
 r14's two databases by runs with ``--record`` (commits eade43e and
 fa5e442), and the release bars
 (``signoff run --release``) ran on the same databases from a second
-checkout:
+checkout, at eade43e for amr and at fa5e442 for amr_eco. ``make handoff``
+then built every hand-off view of both databases.
 
 .. code-block:: text
 
