@@ -105,8 +105,9 @@ ci:
 	$(MAKE) scan_shift scan_shift_fault SCAN_ODB=$(RESULTS)/3_3_place_gp.odb
 	$(MAKE) pin_tables_check pin_tables_fault
 	$(MAKE) eco_derive eco_derive_fault
+	$(MAKE) eco_fanout_fault ECO_FANOUT_ODB=$(RESULTS)/3_3_place_gp.odb
 	$(MAKE) model_fault
-	@echo "ci: 13 passed, 0 failed"
+	@echo "ci: 14 passed, 0 failed"
 
 model:
 	$(MAKE) -C model
@@ -271,15 +272,16 @@ include handoff.mk
 CLOCK_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 CLOCK_SPEF_DIR ?= build/signoff/amr/parasitics
 CLOCK_ODB ?= $(RESULTS)/6_final.odb
+CLOCK_SLEW_LIMIT ?= 0.150
 
 clock_report:
 	status=0; \
 	for mode in func shift; do \
 	  for corner in $(CLOCK_CORNERS); do \
 	    out=$$(AMR_ODB=$(CLOCK_ODB) AMR_SPEF=$(CLOCK_SPEF_DIR)/$$corner.spef AMR_MODE=$$mode AMR_CORNER=$$corner \
-	      openroad -no_splash -exit scripts/clock_report.tcl 2>&1); \
+	      AMR_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) openroad -no_splash -exit scripts/clock_report.tcl 2>&1); \
 	    code=$$?; \
-	    echo "$$out" | grep -E '^(PASS|FAIL|leaf) |^  '; \
+	    echo "$$out" | grep -E '^(PASS|FAIL|leaf|near|sram) |^  '; \
 	    test $$code -eq 0 || status=1; \
 	    echo "$$out" | grep -q '^PASS clocks' || status=1; \
 	    echo "$$out" | grep -q '^PASS slew' || status=1; \
@@ -287,6 +289,21 @@ clock_report:
 	  done; \
 	done; \
 	exit $$status
+
+# each SRAM's clock against the registers that take its data, with its paths' slack, at each corner
+.PHONY: sram_clock_report
+SRAM_CLOCK_OUT ?= build/clockcheck/sram_clocks.txt
+
+sram_clock_report:
+	mkdir -p $(dir $(SRAM_CLOCK_OUT))
+	rm -f $(SRAM_CLOCK_OUT)
+	for corner in $(CLOCK_CORNERS); do \
+	  AMR_ODB=$(CLOCK_ODB) AMR_SPEF=$(CLOCK_SPEF_DIR)/$$corner.spef AMR_CORNER=$$corner \
+	    openroad -no_splash -exit scripts/sram_clock_report.tcl > build/clockcheck/sram_clocks_$$corner.log 2>&1 || exit 1; \
+	  grep -E '^(sram|FAIL) ' build/clockcheck/sram_clocks_$$corner.log >> $(SRAM_CLOCK_OUT); \
+	  test $$(grep -c '^sram ' build/clockcheck/sram_clocks_$$corner.log) -eq 9 || exit 1; \
+	done
+	cat $(SRAM_CLOCK_OUT)
 
 # Without parasitics the report must fail rather than time an unloaded tree. With the widest clk_cfg
 # buffer cut down to sg13g2_buf_1, it must fail the clock slew at the typical corner and name that buffer.
@@ -306,7 +323,7 @@ include eco/eco.mk
 
 # The frozen tree under the late kit update's wire capacitance, at the slow corner. The derived slow
 # rules already carry the 1.12 by which sign-off scales the kit's rules there, so the SPEF is read as
-# written.
+# written. Every clock pin keeps 10 ps of margin to the 150 ps here.
 .PHONY: clock_report_eco_rc
 CLOCK_ECO_RC = build/clockcheck/eco_rc
 
@@ -318,4 +335,4 @@ clock_report_eco_rc: $(ECO_BUILD)/rcx_eco_slow.rules
 	  status=$$?; tail -3 $(CLOCK_ECO_RC)/extract.log; test $$status -eq 0
 	grep -q 'RCX-0045' $(CLOCK_ECO_RC)/extract.log
 	test -s $(CLOCK_ECO_RC)/slow_1p08V_125C.spef
-	$(MAKE) --no-print-directory clock_report CLOCK_SPEF_DIR=$(CLOCK_ECO_RC) CLOCK_CORNERS=slow_1p08V_125C
+	$(MAKE) --no-print-directory clock_report CLOCK_SPEF_DIR=$(CLOCK_ECO_RC) CLOCK_CORNERS=slow_1p08V_125C CLOCK_SLEW_LIMIT=0.140

@@ -19,12 +19,12 @@ ECO_BANNED_LIST = $(ECO_BANNED)
 ECO_STEP = AMR_ECO_FROZEN=$(RESULTS)/6_final.odb AMR_ECO_BANNED=$(abspath $(ECO_BANNED_LIST)) \
 	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl
 
-.PHONY: eco eco_signoff eco_fault
+.PHONY: eco eco_signoff eco_fault eco_fanout_fault
 
 eco: $(ECO_RESULTS)/eco_frozen.spef $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds
 
 ECO_INPUTS = $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(ECO_BANNED) $(ECO_RULES) $(ECO_SET_RC) $(MACRO_LIBS) \
-	eco/eco.tcl eco/cell_functions.tcl
+	eco/eco.tcl eco/cell_functions.tcl eco/fanout.tcl
 
 # Each step is a session of its own and writes its database, from which the next one starts. The
 # extraction steps write parasitics and timing reports only.
@@ -85,3 +85,19 @@ eco_fault:
 	grep -q '^eco recipe sg13g2_a22oi_1: tied, sg13g2_a221oi_1' $(ECO_FAULT_WORK)/logs/eco_1_replace.log
 	grep -q 'eco: no legal cell or pair replaces sg13g2_mux4_1' $(ECO_FAULT_WORK)/logs/eco_1_replace.log
 	test ! -e $(ECO_FAULT_WORK)/results/eco_1_replace.odb
+
+# The fanout count leaves antenna diodes aside, as sign-off does, and still counts a real load over
+# the limit: two diodes planted on a net of 8 loads must not count, and a ninth gate input must.
+ECO_FANOUT_ODB ?= $(RESULTS)/3_3_place_gp.odb
+ECO_FANOUT_LOG = build/checks/eco_fanout_fault.log
+
+eco_fanout_fault:
+	mkdir -p build/checks
+	AMR_ODB=$(ECO_FANOUT_ODB) openroad -no_splash -exit tests/cases/eco_fanout_fault.tcl > $(ECO_FANOUT_LOG) 2>&1
+	before=$$(sed -n 's/^eco fanout fault: \([0-9]*\) nets over 8 loads before the faults$$/\1/p' $(ECO_FANOUT_LOG)); \
+	  test -n "$$before" && \
+	  grep -q "^eco fanout fault: .* with 8 loads and 2 antenna diodes, $$before nets over 8$$" $(ECO_FANOUT_LOG) && \
+	  grep -q "^eco fanout fault: $$((before + 1)) nets over 8 with a ninth gate input$$" $(ECO_FANOUT_LOG)
+	net=$$(sed -n 's/^eco fanout fault: \([^ ]*\) with 8 loads and 2 antenna diodes.*/\1/p' $(ECO_FANOUT_LOG)); \
+	  test -n "$$net" && grep -qxF "eco fanout fault: counted $$net with 9 loads" $(ECO_FANOUT_LOG)
+	test $$(grep -c '^eco fanout fault: counted' $(ECO_FANOUT_LOG)) -eq 1

@@ -1,5 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(AMR_ROOT)/eco/cell_functions.tcl
+source $::env(AMR_ROOT)/eco/fanout.tcl
 
 set started [clock seconds]
 set step $::env(AMR_ECO_STEP)
@@ -79,10 +80,16 @@ proc report_state {tag} {
       set clean 0
     }
   }
-  # the violation counts crash in the fanout check unless a check report has run first
+  # The timer's fanout count takes antenna diodes for loads, so the fanout violations are counted as
+  # sign-off counts them; the timer's figure is printed beside it.
   report_check_types -max_slew -max_capacitance -max_fanout -violators
-  set violations [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
-  puts [format "eco %s: %d slew, %d capacitance and %d fanout violations" $tag {*}$violations]
+  set fanout [fanout_violations 8]
+  foreach entry $fanout {
+    puts "eco $tag: [lindex $entry 0] has [lindex $entry 1] loads, antenna diodes aside"
+  }
+  set violations [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [llength $fanout]]
+  puts [format "eco %s: %d slew, %d capacitance and %d fanout violations (the timer counts %d with antenna diodes)" \
+    $tag {*}$violations [sta::max_fanout_violation_count]]
   if {$violations ne {0 0 0}} {
     set clean 0
   }
@@ -489,10 +496,72 @@ if {$step eq "replace"} {
   write_step eco_1_replace
 }
 
+# The repair may not touch a clock cell: a buffer, inverter, delay cell or clock gate on the clock
+# network from either port, and the tie cells that hold a gate's enables. Each such cell and every
+# net on one of its signal pins is marked dont-touch for the repair, so that the resizer neither
+# resizes nor removes the cell nor buffers any of its nets (in r14 the second round's repair_timing
+# removed a buffer ahead of the test enable of clock_clone_793 to 795). The marks are taken off
+# before the database is written.
+proc clock_cells {} {
+  set block [ord::get_db_block]
+  set cells [dict create]
+  set traced [dict create]
+  set nets [lmap port {clk_acq clk_cfg} {[$block findBTerm $port] getNet}]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL" || [dict exists $traced [$net getName]]} continue
+    dict set traced [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set cell [$master getName]
+      if {[string match sg13g2_antenna* $cell] || [$master isBlock]} continue
+      if {[regexp {^sg13g2_(s?lgcp|buf|inv|dlygate)} $cell]} {
+        dict set cells [$inst getName] $inst
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend nets [$output getNet]
+          }
+        }
+        if {[regexp {^sg13g2_s?lgcp} $cell]} {
+          foreach pin {GATE SCE} {
+            set source [[[$inst findITerm $pin] getNet] getFirstOutput]
+            if {$source ne "NULL" && [[[$source getInst] getMaster] getName] eq "sg13g2_tiehi"} {
+              dict set cells [[$source getInst] getName] [$source getInst]
+            }
+          }
+        }
+      } elseif {![$master isSequential]} {
+        error "eco: [$inst getName] ($cell) takes the clock but is no register, buffer, inverter, delay cell, gate or SRAM"
+      }
+    }
+  }
+  return $cells
+}
+
+proc guard_clock_cells {state} {
+  set nets [dict create]
+  dict for {name inst} [clock_cells] {
+    $inst setDoNotTouch $state
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL"} {
+        dict set nets [[$iterm getNet] getName] [$iterm getNet]
+      }
+    }
+  }
+  dict for {name net} $nets {
+    $net setDoNotTouch $state
+  }
+  return [list [dict size [clock_cells]] [dict size $nets]]
+}
+
 if {$step eq "repair"} {
   remove_fillers
   estimate_parasitics -placement
   read_corners $round_parasitics
+  lassign [guard_clock_cells 1] guarded_cells guarded_nets
+  puts "eco guard: $guarded_cells clock cells and $guarded_nets nets on their pins are dont-touch for the repair"
 
   # slew and capacitance first, then setup and hold, each with the flow's margins
   set masters_before [instance_masters]
@@ -518,47 +587,10 @@ if {$step eq "repair"} {
     incr slew_fixes
   }
 
-  # A leaf of the tree builder held a register 560 um from its buffer, whose clock slew then passed
-  # 150 ps at the typical corner under the raised capacitance. A register farther than 400 um from
-  # its leaf buffer gets a copy of that buffer beside it, on the same input net.
-  set clock_fixes 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set source [$net getFirstOutput]
-    if {$source eq "NULL"} continue
-    set driver [$source getInst]
-    if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
-    set input [[$driver findITerm A] getNet]
-    lassign [$driver getLocation] driver_x driver_y
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set load [$iterm getInst]
-      if {![[$load getMaster] isSequential] || [[$load getMaster] isBlock]} continue
-      lassign [$load getLocation] x y
-      if {abs($x - $driver_x) + abs($y - $driver_y) <= 400000} continue
-      if {[llength [$net getITerms]] <= 2} {
-        puts "eco clock: [$load getName] is the last load of [$driver getName] and stays"
-        continue
-      }
-      if {[llength [$input getITerms]] > 8} {
-        puts "eco clock: no room on [$input getName] for a copy beside [$load getName]"
-        continue
-      }
-      set name eco_clock_$clock_fixes
-      set copy [odb::dbInst_create $block [$driver getMaster] $name]
-      $copy setLocation $x $y
-      $copy setPlacementStatus PLACED
-      set copy_net [odb::dbNet_create $block ${name}_net]
-      $copy_net setSigType CLOCK
-      [$copy findITerm A] connect $input
-      [$copy findITerm X] connect $copy_net
-      $iterm disconnect
-      $iterm connect $copy_net
-      puts "eco clock: [$load getName] [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / 1000}] um from [$driver getName] gets $name"
-      incr clock_fixes
-    }
-  }
-  puts "eco repair: $slew_fixes macro input buffers, $clock_fixes clock buffer copies"
+  # Release 1.0's ECO also copied a leaf buffer beside any register more than 400 um from it. The
+  # leaf-gate tree keeps each register within its cluster's 300 um, the step copied none in r14, and a
+  # copy would be a new clock cell, so it is gone.
+  puts "eco repair: $slew_fixes macro input buffers"
 
   set added {}
   set resized {}
@@ -573,6 +605,7 @@ if {$step eq "repair"} {
   puts "eco repair added [llength $added]: [count_by_master $added]"
   puts "eco repair resized [llength $resized]: [count_by_master $resized]"
   legalize $masters_before
+  guard_clock_cells 0
   report_state repaired_$round
   write_step eco_2_repair_$round
 }

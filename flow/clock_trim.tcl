@@ -41,10 +41,22 @@ proc mean_arrival {pins} {
 }
 
 # A trim buffer goes in ahead of the tap, where it drives only the tap's input, so that its delay does
-# not depend on the tap's tree. Each step takes the cell of the list that brings the mean nearest the
-# target, and the trim stops when no cell brings it nearer.
-proc trim_buffer {inst master} {
+# not depend on the tap's tree. Each new cell goes in at the head of the chain, so the first one stays
+# the tap's driver: that one is a buffer, since a delay cell driving the tap's sg13g2_buf_16 input
+# gave 0.142 ns of slew there at the slow corner (clock_trim_87 ahead of clock_tap_7 in release 1.1).
+proc chain_head {inst} {
   set input [$inst findITerm A]
+  while 1 {
+    set source [[$input getNet] getFirstOutput]
+    if {$source eq "NULL" || ![string match clock_trim_* [[$source getInst] getName]]} {
+      return $input
+    }
+    set input [[$source getInst] findITerm A]
+  }
+}
+
+proc trim_buffer {inst master} {
+  set input [chain_head $inst]
   set net [$input getNet]
   set name clock_trim_$::amr_trim_count
   incr ::amr_trim_count
@@ -61,22 +73,27 @@ proc trim_buffer {inst master} {
 }
 
 proc remove_trim {buffer inst} {
-  set input [$inst findITerm A]
   set net [[$buffer findITerm A] getNet]
   set output [[$buffer findITerm X] getNet]
-  $input disconnect
+  set load [lindex [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+  $load disconnect
   odb::dbInst_destroy $buffer
   odb::dbNet_destroy $output
-  $input connect $net
+  $load connect $net
 }
 
 proc trim_to {inst pins target label} {
   set start [mean_arrival $pins]
   set added {}
+  set cells {}
   for {set stage 0} {$stage < 24} {incr stage} {
     set error [expr {abs($target - [mean_arrival $pins])}]
     set best {}
-    foreach master $::amr_trim_masters {
+    set masters $::amr_trim_masters
+    if {[llength $added] == 0} {
+      set masters [lmap master $masters {expr {[string match sg13g2_buf_* $master] ? $master : [continue]}}]
+    }
+    foreach master $masters {
       set buffer [trim_buffer $inst $master]
       estimate_parasitics -placement
       set trial [expr {abs($target - [mean_arrival $pins])}]
@@ -89,9 +106,39 @@ proc trim_to {inst pins target label} {
     if {$best eq {}} {
       break
     }
-    trim_buffer $inst $best
+    lappend cells [trim_buffer $inst $best]
     lappend added $best
   }
+
+  # The greedy steps come in coarse amounts once the tap's driver must be a buffer (two sg13g2_buf_1
+  # left clock_tap_2 63 ps late), so each cell of the chain then tries every other master in turn,
+  # and keeps the one that brings the mean nearest, until no change helps.
+  for {set pass 0} {$pass < 4 && [llength $cells] > 0} {incr pass} {
+    set changed 0
+    set position -1
+    foreach cell $cells {
+      incr position
+      set error [expr {abs($target - [mean_arrival $pins])}]
+      set current [[$cell getMaster] getName]
+      set best $current
+      foreach master $::amr_trim_masters {
+        if {$master eq $current || ($position == 0 && ![string match sg13g2_buf_* $master])} continue
+        $cell swapMaster [[ord::get_db] findMaster $master]
+        estimate_parasitics -placement
+        set trial [expr {abs($target - [mean_arrival $pins])}]
+        if {$trial < $error} {
+          set error $trial
+          set best $master
+        }
+      }
+      $cell swapMaster [[ord::get_db] findMaster $best]
+      if {$best ne $current} {
+        set changed 1
+      }
+    }
+    if {!$changed} break
+  }
+  set added [lmap cell $cells {[$cell getMaster] getName}]
   estimate_parasitics -placement
   puts [format "clock trim: %s, %d registers from %.3f to %.3f ns against %.3f ns, %s" \
     $label [llength $pins] $start [mean_arrival $pins] $target [expr {[llength $added] ? [join $added ", "] : "no cells"}]]

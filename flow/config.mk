@@ -82,6 +82,10 @@ export AMR_SYNC_FIRST_STAGE = *stage_1*
 # A leaf cluster holds at most 8 registers (the fanout limit) within 300 um of half perimeter. At
 # 200 um the clock report gained 30 ps and the design 1,250 cells, mostly clones and enable buffers.
 export AMR_LEAF_SPAN = 300
+# farthest that a clock gate may stand from its leaf buffer (flow/clock_pairs.tcl)
+export AMR_PAIR_DISTANCE = 10
+# longest run of wire from an SRAM clock driver or repeater to the next (flow/sram_clocks.tcl)
+export AMR_SRAM_CLOCK_REACH = 600
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export PRE_CTS_TCL = $(AMR_FLOW)/clock_trunk.tcl

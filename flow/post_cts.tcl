@@ -13,6 +13,7 @@ estimate_parasitics -placement
 repair_design_helper
 repair_timing_helper
 detailed_placement
+source $::env(AMR_ROOT)/flow/clock_pairs.tcl
 check_placement -verbose
 global_connect
 estimate_parasitics -placement

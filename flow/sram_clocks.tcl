@@ -1,6 +1,6 @@
 # Each SRAM clock pin hangs on the register tree beside the register that takes its data, so the macro
 # and that register's clock gate see the same clock. A buffer of the leaf's own kind drives the pin
-# from the leaf's parent net.
+# from the leaf's parent net, placed beside that net's driver.
 set block [ord::get_db_block]
 foreach {inst_name pin_name} $::amr_sram_clocks {
   set macro [$block findInst $inst_name]
@@ -64,15 +64,39 @@ foreach {inst_name pin_name} $::amr_sram_clocks {
   }
   set name "clock_sram_[string map {. _} [lindex [split $inst_name .] 0]]"
   set buffer [odb::dbInst_create $block [$driver getMaster] $name]
-  set pin_box [[$macro findITerm $pin_name] getBBox]
-  $buffer setLocation [$pin_box xMin] [expr {[$pin_box yMin] < [[$driver getBBox] yMin] ? [$pin_box yMax] + 2000 : [$pin_box yMin] - 6000}]
+  # The driver stands beside the tree buffer that drives its input net, so that its input is short and
+  # it drives the long wire to the macro pin itself. Beside the macro pin (release 1.1), the tree
+  # buffer drove that wire, and the driver's input reached 0.154 ns of slew at the slow corner.
+  set source [[$parent_net getFirstOutput] getInst]
+  $buffer setLocation {*}[$source getLocation]
   $buffer setPlacementStatus PLACED
   $buffer setSourceType TIMING
   [$buffer findITerm A] connect $parent_net
   set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   [$buffer findITerm X] connect $output
+
+  # The wire to the pin is split by repeaters of the same kind into runs of at most
+  # AMR_SRAM_CLOCK_REACH um. The segment table's register sits about 930 um from its macro, and
+  # one run of that length read 0.154 ns of slew at its far end at the slow corner in release 1.1.
+  set pin_box [[$macro findITerm $pin_name] getBBox]
+  lassign [$buffer getLocation] x0 y0
+  set x1 [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set y1 [expr {[$pin_box yMin] < [[$source getBBox] yMin] ? [$pin_box yMax] + 2000 : [$pin_box yMin] - 6000}]
+  set reach [expr {$::env(AMR_SRAM_CLOCK_REACH) * [$block getDbUnitsPerMicron]}]
+  set runs [expr {int(ceil(double(abs($x1 - $x0) + abs($y1 - $y0)) / $reach))}]
+  for {set index 1} {$index < $runs} {incr index} {
+    set repeater [odb::dbInst_create $block [$driver getMaster] ${name}_repeater_$index]
+    $repeater setLocation [expr {$x0 + ($x1 - $x0) * $index / $runs}] [expr {$y0 + ($y1 - $y0) * $index / $runs}]
+    $repeater setPlacementStatus PLACED
+    $repeater setSourceType TIMING
+    [$repeater findITerm A] connect $output
+    set output [odb::dbNet_create $block ${name}_repeater_${index}_net]
+    $output setSigType CLOCK
+    [$repeater findITerm X] connect $output
+  }
   [$macro findITerm $pin_name] connect $output
-  puts "sram clocks: $inst_name on [$parent_net getName] beside [$register getName]"
+  puts [format "sram clocks: %s on %s beside %s, %.0f um from the pin in %d runs" $inst_name [$parent_net getName] \
+    [$register getName] [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / 1000.0}] $runs]
 }
 detailed_placement

@@ -29,6 +29,11 @@ read_spef $spef
 # clock network to it at each corner.
 set skew_limit 0.150
 set slew_limit 0.150
+if {[info exists ::env(AMR_SLEW_LIMIT)]} {
+  set slew_limit $::env(AMR_SLEW_LIMIT)
+}
+# pins within this much of the limit are listed with their net, so that each can be traced to its cause
+set slew_near 0.010
 set gate_cell sg13g2_slgcp_1
 set block [ord::get_db_block]
 set status 0
@@ -175,6 +180,21 @@ foreach clock [get_clocks *] {
   foreach entry $slews {
     if {[lindex $entry 1] <= $slew_limit} break
     lappend over $entry
+  }
+  foreach entry $slews {
+    if {[lindex $entry 1] <= $slew_limit - $slew_near} break
+    set pin [get_pins [lindex $entry 0]]
+    set net [$pin net]
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    set driver_text "a port"
+    if {[llength $driver] > 0} {
+      set driver_text "[get_full_name $driver] ([get_name [get_lib_cells -of_objects [$driver instance]]])"
+    }
+    set db_net [$block findNet [get_full_name $net]]
+    set box [$db_net getTermBBox]
+    puts [format "near slew %s %s %s: %.3f ns at %s, net %s of %d pins, %.0f x %.0f um, driven by %s" \
+      $mode $corner $name [lindex $entry 1] [lindex $entry 0] [get_full_name $net] [llength [get_pins -of_objects $net]] \
+      [expr {[$box dx] / 1000.0}] [expr {[$box dy] / 1000.0}] $driver_text]
   }
   if {[llength $over] == 0} {
     puts [format "PASS slew %s %s %s: %d pins, worst %.3f ns at %s (at most %.3f)" \
