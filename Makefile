@@ -61,7 +61,7 @@ $(RESULTS)/5_4_repair.odb: $(RESULTS)/5_3_fillcell.odb flow/repair_routed.tcl fl
 	$(RUN)/flow/repair_routed.tcl RUN_LOG_NAME_STEM=5_4_repair
 
 # rounds of repair on the extracted, routed design until it is clean, each rerouting only what it changed
-$(RESULTS)/5_5_eco.odb: $(RESULTS)/5_4_repair.odb flow/eco_routed.tcl flow/extract_corners.tcl
+$(RESULTS)/5_5_eco.odb: $(RESULTS)/5_4_repair.odb flow/eco_routed.tcl flow/extract_corners.tcl flow/fanout.tcl
 	cp $(RESULTS)/5_4_repair.odb $(RESULTS)/5_5_eco.tmp.odb
 	mv $(RESULTS)/5_5_eco.tmp.odb $(RESULTS)/5_5_eco.odb
 	for round in 0 1 2 3; do \

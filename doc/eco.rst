@@ -122,18 +122,30 @@ so only new and changed cells move.
 Repair uses the frozen flow's settings: SLEW_MARGIN 20, CAP_MARGIN 20, a
 fanout limit of 8, SETUP_SLACK_MARGIN 0.1 ns and HOLD_SLACK_MARGIN 0.05 ns.
 After the resizer, a macro input whose slew is still above 0.55 ns gets a
-sg13g2_buf_4 beside the pin, and a register farther than 400 um from its
-leaf clock buffer gets a copy of that buffer beside it, on the same input
-net. Both were added after the first ECO of r11, where the resizer left
-two segment table inputs over their slew limit for three rounds and one
-register 562 um from its leaf buffer reached 150.72 ps of clock slew at the
-typical corner. Routing is incremental. Every net whose pins or cells changed in the round
+sg13g2_buf_4 beside the pin. It was added after the first ECO of r11,
+where the resizer left two segment table inputs over their slew limit for
+three rounds. Release 1.0's ECO also copied a leaf clock buffer beside any
+register farther than 400 um from it; the leaf-gate tree of release 1.1
+keeps every register within its cluster's 300 um, r14 copied none, and a
+copy would be a new clock cell, so that step was taken out for release
+1.2.
+
+During repair every clock cell is dont-touch, and so is every net on one
+of its signal pins: the buffers, inverters, delay cells and clock gates
+reached from clk_acq and clk_cfg, and the tie cells that hold a gate's
+enables. The resizer then neither resizes nor removes such a cell, nor
+buffers or unbuffers its clock input, enable, test enable or output. The
+marks are taken off before the database is written. Routing is incremental. Every net whose pins or cells changed in the round
 loses its wire, the global router routes those nets alone, and the detailed
 router routes them among the wires that are kept. Antenna violations get
 diodes and are routed again, for up to four passes. Fill is placed last.
 
 A round is clean when setup and hold slack are not negative at the slow
-and fast corners and no slew, capacitance or fanout limit is exceeded. Up to
+and fast corners and no slew, capacitance or fanout limit is exceeded.
+Fanout is counted with antenna diodes aside, as sign-off counts it
+(eco/fanout.tcl); the timer's own count, which takes each diode for a load,
+is printed beside it. ``make eco_fanout_fault`` plants two diodes on a net
+of 8 loads, which must not count, and a ninth gate input, which must. Up to
 three rounds run, and ``make eco ECO_FIRST_ROUND=N`` starts again at round N
 from the saved databases. The first round repairs with the changed nets
 estimated from placement, which can miss the routed load on some of them,

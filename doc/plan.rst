@@ -566,12 +566,39 @@ With one tap for each whole column the two middle columns, which hold
 about 250 leaf gates each, spread their leaves over 0.4 ns, and half-column
 taps brought every tap's leaf gates within 0.12 ns. The SRAM clock pins
 are taken off the tree before it is built. Each one is then driven from the
-tap tree by a buffer of the leaf net's own driver kind, beside the leaf
-gate of the register that takes its A_DOUT[0], so a macro sees the clock
-one leaf stage (a gate and its buffer, about 0.3 ns at the slow corner)
-ahead of its output register. That lead adds to the read path, where
-A_DOUT settles up to 6.7 ns after the edge, and is much smaller than the
-1.8 ns of release 1.0, which the read path had to spare.
+tap tree by a buffer of the leaf net's own driver kind (sg13g2_buf_16),
+hung on the net above the leaf gate of the register that takes its
+A_DOUT[0], so a macro sees the clock about one leaf stage (a gate and its
+buffer, about 0.3 ns at the slow corner) ahead of its output register.
+That lead adds to the read path, where A_DOUT settles up to 6.7 ns after
+the edge, and is much smaller than the 1.8 ns of release 1.0, which the
+read path had to spare.
+
+SRAM clock drivers (release 1.2). The output registers are placed where
+their data goes, 300 to 930 um from their macro. Release 1.1 put each SRAM
+clock driver beside its macro's pin, so the tree buffer drove the long
+wire to the driver's input, and the segment table's driver input read
+0.154 ns of slew at the slow corner (0.165 ns with 10% more capacitance).
+Each driver now stands beside the tree buffer that drives its input net
+(flow/sram_clocks.tcl), so its input is a few um long and the driver drives
+the wire to the macro pin, whose clock input is 3.8 fF. A run longer than
+600 um (AMR_SRAM_CLOCK_REACH) is split by repeaters of the same kind at
+even steps: of the nine, only the segment table's, about 930 um, has one.
+make sram_clock_report gives, for each SRAM and corner, its clock arrival
+and slew, the slew at its driver's input, the clock arrival at the 64
+registers that take its data, and the worst setup and hold slack of the
+paths from and into the macro.
+
+Gate beside its leaf (release 1.2). A gate and its leaf buffer are put at
+the middle of the cluster, and legalization of clusters whose middles lie
+close together had left gates up to 44 um from their buffer in release 1.1.
+The gate has drive 1, and its output reached 0.150 ns of slew at the slow
+corner with 10% more capacitance at 41 um (clock_clone_380). After the
+trunk is legalized, and again after the repair that follows the tree, each
+gate farther than 10 um (AMR_PAIR_DISTANCE) from its leaf buffer is put on
+the buffer and legalized with every other cell held, which takes it to the
+nearest free site (flow/clock_pairs.tcl). The flow prints how many gates
+moved and the farthest gate left.
 
 Trims. The taps' trees differ in depth and load, so each tap's mean
 register arrival at the slow corner is brought to the latest tap's by cells
@@ -579,7 +606,13 @@ ahead of the tap (flow/clock_trim.tcl). Each step inserts the cell of
 sg13g2_buf_1, sg13g2_buf_2, sg13g2_buf_4 and sg13g2_dlygate4sd1_1 that
 brings the mean nearest the target, and the trim stops when no cell brings
 it nearer. A trim cell drives only the tap's input, so its delay does not
-depend on the tap's tree. The clk_cfg tree is trimmed the same way at its
+depend on the tap's tree. Since release 1.2 each new cell goes in at the
+head of the chain, and the first, which drives the tap, is a buffer: in
+release 1.1 an sg13g2_dlygate4sd1_1 drove clock_tap_7's sg13g2_buf_16
+input at 0.142 ns of slew (slow corner, 10% more capacitance). With the
+driver a buffer, the greedy steps are coarser, so each cell of the chain
+then tries every other master in turn until no change brings the mean
+nearer. The clk_cfg tree is trimmed the same way at its
 root to the mean arrival of clk_acq. These trims are the only delay cells
 in the tree, and the trim step prints them. make cts reports each tap, each
 clock gate with its clones, the plain registers, the leaf spread and the

@@ -24,7 +24,7 @@ ECO_STEP = AMR_ECO_FROZEN=$(RESULTS)/6_final.odb AMR_ECO_BANNED=$(abspath $(ECO_
 eco: $(ECO_RESULTS)/eco_frozen.spef $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds
 
 ECO_INPUTS = $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(ECO_BANNED) $(ECO_RULES) $(ECO_SET_RC) $(MACRO_LIBS) \
-	eco/eco.tcl eco/cell_functions.tcl eco/fanout.tcl
+	eco/eco.tcl eco/cell_functions.tcl flow/fanout.tcl
 
 # Each step is a session of its own and writes its database, from which the next one starts. The
 # extraction steps write parasitics and timing reports only.

@@ -1,6 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(AMR_ROOT)/eco/cell_functions.tcl
-source $::env(AMR_ROOT)/eco/fanout.tcl
+source $::env(AMR_ROOT)/flow/fanout.tcl
 
 set started [clock seconds]
 set step $::env(AMR_ECO_STEP)

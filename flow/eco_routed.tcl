@@ -1,5 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(AMR_ROOT)/flow/extract_corners.tcl
+source $::env(AMR_ROOT)/flow/fanout.tcl
 
 # The repair stage judges the design before its final route, so the wires that the route then lays
 # can break what it repaired (one net at 329 fF against 300 in run r09). Each round extracts the
@@ -19,9 +20,16 @@ if {$step eq "check"} {
   estimate_parasitics -placement
   extract_corners 5_5_round$round
   report_state "eco round $round"
+  # fanout as sign-off counts it, antenna diodes aside; the timer's count takes them for loads
+  set fanout [fanout_violations 8]
+  foreach entry $fanout {
+    puts "eco round $round: [lindex $entry 0] has [lindex $entry 1] loads, antenna diodes aside"
+  }
+  puts "eco round $round: the timer counts [sta::max_fanout_violation_count] fanout violations with antenna diodes,\
+ [llength $fanout] without"
   set found [list setup [expr {[sta::worst_slack -max] < 0}] hold [expr {[sta::worst_slack -min] < 0}] \
     slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
-    fanout [sta::max_fanout_violation_count]]
+    fanout [llength $fanout]]
   if {[tcl::mathop::+ {*}[dict values $found]] == 0} {
     puts "eco: clean in round $round"
   } else {
@@ -45,7 +53,16 @@ if {$step eq "repair"} {
     read_spef -corner $corner $::env(RESULTS_DIR)/5_5_round${round}_$corner.spef
   }
 
-  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin [expr {2 * $::env(CAP_MARGIN)}]
+  # The resizer takes antenna diodes for loads and would buffer nets that only they put over the
+  # fanout limit, so slew, capacitance and fanout are repaired only where the check finds a violation.
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  set design_violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+    + [llength [fanout_violations 8]]}]
+  if {$design_violations > 0} {
+    repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin [expr {2 * $::env(CAP_MARGIN)}]
+  } else {
+    puts "eco round $round: no slew, capacitance or fanout violation, no repair_design"
+  }
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 

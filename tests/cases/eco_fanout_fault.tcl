@@ -1,6 +1,6 @@
 # The ECO's fanout count on a database with planted faults: two antenna diodes on a net of 8 loads
 # must not count, and one more gate input on that net must be counted and named.
-source eco/fanout.tcl
+source flow/fanout.tcl
 read_db $::env(AMR_ODB)
 set block [ord::get_db_block]
 set before [fanout_violations 8]

@@ -1,6 +1,7 @@
 # Nets over the fanout limit, antenna diodes aside as sign-off counts them. The timer counts each
 # diode as a load: r14's ECO saw two nets over 8 (place19634 with 7 loads and 9 diodes, place18312
-# with 6 and 4) after its first round's antenna repair, and ran a second round that rebuffered them.
+# with 6 and 4) after its first round's antenna repair, and ran a second round that rebuffered them,
+# and r14's routed rounds in the flow ran three repairs for 11 such nets, where this count finds none.
 proc fanout_violations {limit} {
   set over {}
   foreach net [[ord::get_db_block] getNets] {
