@@ -1,5 +1,5 @@
 FLOW_HOME ?= /opt/orfs/flow
-override NUM_CORES := 4
+override NUM_CORES := 8
 PYTHON_EXE ?= /opt/eda/bin/python3
 
 WORK := $(CURDIR)/build/amr

@@ -7,7 +7,7 @@ endif
 
 ECO_WORK := $(CURDIR)/build/amr_eco
 ECO_RESULTS := $(ECO_WORK)/results
-ECO_THREADS := 4
+ECO_THREADS := 8
 
 # The frozen configuration with the updated router RC and extraction rules, so that the finishing
 # steps report on the new capacitance too. The SRAM views are the frozen build's copies.

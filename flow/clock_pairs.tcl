@@ -2,7 +2,9 @@
 # had left some gates up to 44 um from their leaf, and the gate's output then reached 0.150 ns of slew
 # at the slow corner with 10% more wire (clock_clone_380 in release 1.1). Each gate farther than
 # AMR_PAIR_DISTANCE um from its leaf goes to the nearest free site beside it, with every other cell
-# held in place.
+# held in place. This runs after the tree is built, and again after the repair that follows it: run
+# r16 moved the gates before the tree builder, which then built a deeper branch in one tap's tree
+# (0.256 ns of register skew against r14's 0.227 ns at the slow corner).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set limit [expr {$::env(AMR_PAIR_DISTANCE) * $dbu}]

@@ -4,6 +4,10 @@
 # the only delay cells in the tree.
 set block [ord::get_db_block]
 set ::amr_trim_masters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd1_1}
+# The cell that drives a tap's sg13g2_buf_16 input: sg13g2_buf_1 there read 0.139 ns of slew at the
+# slow corner in run r16 (clock_tap_1), and sg13g2_dlygate4sd1_1 0.142 ns with 10% more capacitance
+# in release 1.1 (clock_tap_7).
+set ::amr_tap_drivers {sg13g2_buf_2 sg13g2_buf_4}
 set ::amr_trim_count 0
 
 proc register_pins {net} {
@@ -42,8 +46,7 @@ proc mean_arrival {pins} {
 
 # A trim buffer goes in ahead of the tap, where it drives only the tap's input, so that its delay does
 # not depend on the tap's tree. Each new cell goes in at the head of the chain, so the first one stays
-# the tap's driver: that one is a buffer, since a delay cell driving the tap's sg13g2_buf_16 input
-# gave 0.142 ns of slew there at the slow corner (clock_trim_87 ahead of clock_tap_7 in release 1.1).
+# the tap's driver, and that one is one of amr_tap_drivers.
 proc chain_head {inst} {
   set input [$inst findITerm A]
   while 1 {
@@ -91,7 +94,7 @@ proc trim_to {inst pins target label} {
     set best {}
     set masters $::amr_trim_masters
     if {[llength $added] == 0} {
-      set masters [lmap master $masters {expr {[string match sg13g2_buf_* $master] ? $master : [continue]}}]
+      set masters $::amr_tap_drivers
     }
     foreach master $masters {
       set buffer [trim_buffer $inst $master]
@@ -122,7 +125,7 @@ proc trim_to {inst pins target label} {
       set current [[$cell getMaster] getName]
       set best $current
       foreach master $::amr_trim_masters {
-        if {$master eq $current || ($position == 0 && ![string match sg13g2_buf_* $master])} continue
+        if {$master eq $current || ($position == 0 && $master ni $::amr_tap_drivers)} continue
         $cell swapMaster [[ord::get_db] findMaster $master]
         estimate_parasitics -placement
         set trial [expr {abs($target - [mean_arrival $pins])}]

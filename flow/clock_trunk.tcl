@@ -78,7 +78,6 @@ foreach west [lrange $taps 0 end-1] east [lrange $taps 1 end] {
 }
 
 detailed_placement
-source $::env(AMR_ROOT)/flow/clock_pairs.tcl
 
 # Each leaf gate goes to the tap of its half column. SRAM clock pins leave the tree here and join the tap
 # tree after it is built, beside the leaf gate of their output register.

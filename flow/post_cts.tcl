@@ -1,6 +1,7 @@
 source $::env(AMR_ROOT)/flow/clock_fanout.tcl
 split_clock_buffers 8
 source $::env(AMR_ROOT)/flow/sram_clocks.tcl
+source $::env(AMR_ROOT)/flow/clock_pairs.tcl
 source $::env(AMR_ROOT)/flow/clock_trim.tcl
 
 # Port budgets count from the built tree's mean arrival, so the constraints are read again before timing repair.
