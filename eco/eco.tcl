@@ -569,6 +569,31 @@ if {$step eq "repair"} {
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
+  # repair_timing estimates the nets from placement once it has started, so a hold miss of a few ps
+  # on the extracted wires can read as met to it (the flow's routed rounds of run r17). The
+  # extraction is read again, and each endpoint still within the flow's hold margin gets a delay
+  # cell ahead of it, if its setup slack can carry one and its net is not a clock cell's.
+  read_corners $round_parasitics
+  set delays 0
+  set endpoints [dict create]
+  foreach path [find_timing_paths -path_delay min -slack_max $::env(HOLD_SLACK_MARGIN) -group_path_count 100 -endpoint_path_count 1 -sort_by_slack] {
+    dict set endpoints [get_full_name [get_property $path endpoint]] [get_property $path slack]
+  }
+  dict for {name slack} $endpoints {
+    set pin [get_pins $name]
+    set setup_path [lindex [find_timing_paths -to $pin -path_delay max -group_path_count 1] 0]
+    set setup [expr {$setup_path eq "" ? "none" : [get_property $setup_path slack]}]
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$setup eq "none" || $setup < 1.0 || [$net isDoNotTouch]} {
+      puts "eco hold: [format %.3f $slack] ns at $name stays, setup slack $setup ns, dont-touch [$net isDoNotTouch]"
+      continue
+    }
+    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $pin -buffer_name hold_delay_eco_${round}_$delays \
+      -net_name hold_delay_eco_${round}_${delays}_net
+    puts "eco hold: [format %.3f $slack] ns at $name gets hold_delay_eco_${round}_$delays (setup [format %.3f $setup] ns)"
+    incr delays
+  }
+
   # The resizer left two inputs of the segment table 240 um from their drivers over their slew limit
   # under the raised capacitance (0.635 ns against 0.595 ns in r11). A macro input above 0.55 ns
   # gets a buffer of its own beside the pin.

@@ -66,6 +66,33 @@ if {$step eq "repair"} {
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
+  # repair_timing estimates the nets from placement once it has started, so a hold miss of a few ps
+  # on the extracted wires can read as met to it: in run r17 it found u_bank_1's A_DIN[41] at
+  # -0.003 ns, reported 0.051 ns without a change, and three rounds left it. The extraction is read
+  # again, and each endpoint still within the flow's hold margin at either corner gets a delay cell
+  # ahead of it, if its setup slack can carry one.
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_5_round${round}_$corner.spef
+  }
+  set delays 0
+  set endpoints [dict create]
+  foreach path [find_timing_paths -path_delay min -slack_max $::env(HOLD_SLACK_MARGIN) -group_path_count 100 -endpoint_path_count 1 -sort_by_slack] {
+    dict set endpoints [get_full_name [get_property $path endpoint]] [get_property $path slack]
+  }
+  dict for {name slack} $endpoints {
+    set pin [get_pins $name]
+    set setup_path [lindex [find_timing_paths -to $pin -path_delay max -group_path_count 1] 0]
+    set setup [expr {$setup_path eq "" ? "none" : [get_property $setup_path slack]}]
+    if {$setup eq "none" || $setup < 1.0} {
+      puts "eco round $round: hold [format %.3f $slack] ns at $name stays, setup slack $setup ns"
+      continue
+    }
+    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $pin -buffer_name hold_delay_${round}_$delays \
+      -net_name hold_delay_${round}_${delays}_net
+    puts "eco round $round: hold [format %.3f $slack] ns at $name gets hold_delay_${round}_$delays (setup [format %.3f $setup] ns)"
+    incr delays
+  }
+
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
