@@ -1,6 +1,10 @@
 # Each SRAM clock pin hangs on the register tree beside the register that takes its data, so the macro
-# and that register's clock gate see the same clock. A buffer of the leaf's own kind drives the pin
-# from the leaf's parent net, placed beside that net's driver.
+# and that register's clock gate see the same clock. An sg13g2_buf_8 drives the pin from the leaf's
+# parent net, placed beside that net's driver. Run r17 drove the wires with sg13g2_buf_16, the leaf
+# net's own kind: with only the clocks toggling, at the typical corner, the SRAM clock drivers took
+# 0.28 mW against 0.16 mW in release 1.1, and sign-off's clock power rose by 0.10 mW, while the slew
+# at the SRAM clock pins was 0.051 to 0.085 ns at the slow corner.
+set ::amr_sram_clock_master [[ord::get_db] findMaster sg13g2_buf_8]
 set block [ord::get_db_block]
 foreach {inst_name pin_name} $::amr_sram_clocks {
   set macro [$block findInst $inst_name]
@@ -63,7 +67,7 @@ foreach {inst_name pin_name} $::amr_sram_clocks {
     error "sram clocks: no net above [$leaf_net getName] of $inst_name has room for another load"
   }
   set name "clock_sram_[string map {. _} [lindex [split $inst_name .] 0]]"
-  set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+  set buffer [odb::dbInst_create $block $::amr_sram_clock_master $name]
   # The driver stands beside the tree buffer that drives its input net, so that its input is short and
   # it drives the long wire to the macro pin itself. Beside the macro pin (release 1.1), the tree
   # buffer drove that wire, and the driver's input reached 0.154 ns of slew at the slow corner.
@@ -76,7 +80,7 @@ foreach {inst_name pin_name} $::amr_sram_clocks {
   $output setSigType CLOCK
   [$buffer findITerm X] connect $output
 
-  # The wire to the pin is split by repeaters of the same kind into runs of at most
+  # The wire to the pin is split by repeaters of the same cell into runs of at most
   # AMR_SRAM_CLOCK_REACH um. The segment table's register sits about 930 um from its macro, and
   # one run of that length read 0.154 ns of slew at its far end at the slow corner in release 1.1.
   set pin_box [[$macro findITerm $pin_name] getBBox]
@@ -86,7 +90,7 @@ foreach {inst_name pin_name} $::amr_sram_clocks {
   set reach [expr {$::env(AMR_SRAM_CLOCK_REACH) * [$block getDbUnitsPerMicron]}]
   set runs [expr {int(ceil(double(abs($x1 - $x0) + abs($y1 - $y0)) / $reach))}]
   for {set index 1} {$index < $runs} {incr index} {
-    set repeater [odb::dbInst_create $block [$driver getMaster] ${name}_repeater_$index]
+    set repeater [odb::dbInst_create $block $::amr_sram_clock_master ${name}_repeater_$index]
     $repeater setLocation [expr {$x0 + ($x1 - $x0) * $index / $runs}] [expr {$y0 + ($y1 - $y0) * $index / $runs}]
     $repeater setPlacementStatus PLACED
     $repeater setSourceType TIMING
