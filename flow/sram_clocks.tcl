@@ -1,6 +1,6 @@
 # Each SRAM clock pin hangs on the register tree beside the register that takes its data, so the macro
 # and that register's clock gate see the same clock. An sg13g2_buf_8 drives the pin from the leaf's
-# parent net, placed beside that net's driver. Run r17 drove the wires with sg13g2_buf_16, the leaf
+# parent net, placed beside that net's cell nearest the pin. Run r17 drove the wires with sg13g2_buf_16, the leaf
 # net's own kind: with only the clocks toggling, at the typical corner, the SRAM clock drivers took
 # 0.28 mW against 0.16 mW in release 1.1, and sign-off's clock power rose by 0.10 mW, while the slew
 # at the SRAM clock pins was 0.051 to 0.085 ns at the slow corner.
@@ -68,11 +68,27 @@ foreach {inst_name pin_name} $::amr_sram_clocks {
   }
   set name "clock_sram_[string map {. _} [lindex [split $inst_name .] 0]]"
   set buffer [odb::dbInst_create $block $::amr_sram_clock_master $name]
-  # The driver stands beside the tree buffer that drives its input net, so that its input is short and
-  # it drives the long wire to the macro pin itself. Beside the macro pin (release 1.1), the tree
-  # buffer drove that wire, and the driver's input reached 0.154 ns of slew at the slow corner.
+  # The driver stands beside the cell on its input net (the tree buffer that drives it, or one of its
+  # leaf gates) nearest the macro pin, so that its input adds only a short stub to a net that is
+  # routed there anyway, and it drives the rest of the way to the pin itself. Beside the macro pin
+  # (release 1.1), the tree buffer drove that wire, and the driver's input reached 0.154 ns of slew at
+  # the slow corner; beside the tree buffer (run r19), an sg13g2_buf_8 drove up to 526 um and its pin
+  # read 0.144 ns.
   set source [[$parent_net getFirstOutput] getInst]
-  $buffer setLocation {*}[$source getLocation]
+  set pin_box [[$macro findITerm $pin_name] getBBox]
+  set target_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set target_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set nearest $source
+  set nearest_distance {}
+  foreach iterm [$parent_net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    set distance [expr {abs($x - $target_x) + abs($y - $target_y)}]
+    if {$nearest_distance eq {} || $distance < $nearest_distance} {
+      set nearest [$iterm getInst]
+      set nearest_distance $distance
+    }
+  }
+  $buffer setLocation {*}[$nearest getLocation]
   $buffer setPlacementStatus PLACED
   $buffer setSourceType TIMING
   [$buffer findITerm A] connect $parent_net
@@ -83,7 +99,6 @@ foreach {inst_name pin_name} $::amr_sram_clocks {
   # The wire to the pin is split by repeaters of the same cell into runs of at most
   # AMR_SRAM_CLOCK_REACH um. The segment table's register sits about 930 um from its macro, and
   # one run of that length read 0.154 ns of slew at its far end at the slow corner in release 1.1.
-  set pin_box [[$macro findITerm $pin_name] getBBox]
   lassign [$buffer getLocation] x0 y0
   set x1 [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set y1 [expr {[$pin_box yMin] < [[$source getBBox] yMin] ? [$pin_box yMax] + 2000 : [$pin_box yMin] - 6000}]
