@@ -320,4 +320,18 @@ table's SRAM clock driver, 0.154 ns, 0.165 ns with the late kit update's
 capacitance (R18, R20). The ECO changed no clock cell (R20). The insertion
 came to 2.263 ns at the slow corner, and every port budget and crossing
 passed at it (R21). The register skew of 0.227 ns stays open, with its
-causes in runs/r13_r15_clock_tree.rst.
+causes in runs/r13_r15_clock_tree.rst. "The ECO changed no clock cell"
+above holds for masters, places and clock pins only: make eco_clock_cells
+reports three clones of r14 whose test enable the ECO's second round
+rewired.
+
+On run r19 (commit 6d1d4c1, not a release), with the gates moved beside
+their leaf buffers, the leaf stage spread 0.112 ns at the slow corner
+(R19). Every pin of the clock network stayed within 150 ps at every corner,
+the worst 0.144 ns at u_bank_2's SRAM clock pin at the slow corner, but
+that pin read 0.156 ns with the late kit update's capacitance, above the
+0.140 ns that keeps 10 ps of margin (R18, R20). The ECO changed no clock
+cell, the test enables included (R20, make eco_clock_cells). The insertion
+came to 2.290 ns at the slow corner (R21), and the SRAM clock pins led
+their output registers by 0.08 to 0.38 ns (R22, make sram_clock_report).
+The record is runs/r16_r19_clock_slew.rst.

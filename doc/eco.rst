@@ -689,3 +689,54 @@ new tree.
 The wire capacitance that sign-off extracted at the slow corner rose from
 520.5 pF to 575.5 pF (10.6%), and the power of the workload run from 52.27
 to 53.20 mW.
+
+
+Release 1.2: the ECO and the clock cells
+----------------------------------------
+
+r14's first round ended "not clean" for two fanout violations that were
+not there by sign-off's count. The round's route had put antenna diodes on
+two nets (9 on place19634's net of 7 loads, 4 on place18312's net of 6),
+and the timer counts each diode as a load, while sign-off leaves diodes out
+of the fanout count. The second round then ran on a clean design: its
+repair_design rebuffered the two nets, and its repair_timing removed a
+buffer ahead of the test enable of clock_clone_793 to 795, which make
+eco_clock_cells reports as rewired. Three changes take out that cause and
+keep any later round off the clock cells:
+
+- The round's state counts fanout with antenna diodes aside
+  (flow/fanout.tcl) and prints the timer's count beside it. On r14's round
+  1 database it counts none where the timer counts 2. make
+  eco_fanout_fault shows that two diodes on a net of 8 loads do not count
+  and that a ninth gate input does.
+- During repair every clock cell and every net on one of its signal pins is
+  dont-touch (the section on repair above). Run again on r14's round 1
+  database, the second round's repair added the same three buffers
+  and resized one buffer in place of removing the one ahead of the test
+  enable, and make eco_clock_cells passed on the repaired database against
+  r14's frozen one (2,570 clock cells, none changed).
+- The copy of a leaf buffer beside a far register is gone, since it would
+  add a clock cell.
+
+repair_timing estimates the nets from placement once it starts, so a hold
+miss of a few ps on the extracted wires can read as met to it (the flow's
+routed rounds in run r17). After it, the round reads the extraction again
+and puts an sg13g2_dlygate4sd1_1 ahead of each endpoint below
+HOLD_SLACK_MARGIN whose setup slack is at least 1 ns and whose net is not
+a clock cell's.
+
+Run r16 took the update on its frozen database (26,191 cells) with the
+fanout count and the guard: one round, clean after its route, 211 cells
+added without the diodes (164 inverters, 46 ties and 1 buffer) and 590
+resized, 801 changed instances, and make eco_clock_cells passed (2,588
+clock cells, none changed).
+
+Run r19 took the update on its frozen database (26,152 cells, make cells)
+in one round, clean after its route (setup +0.168 ns at the slow corner,
+hold +0.050 ns at the fast corner, by the ECO's own extraction): 215 cells
+added without the 12 antenna diodes (164 inverters, 46 ties, 3 delay cells
+from the hold step, 1 hold buffer of repair_timing and 1 buffer) and 590 resized, 805 changed instances,
+3.08% of the frozen count, and make eco_clock_cells passed (2,577 clock
+cells, none changed). The hold step put delay cells ahead of
+u_ring_control.taken_pre_depth[3] and [8] and u_bank_1's A_DIN[44], which
+stood at 0.034 to 0.049 ns.

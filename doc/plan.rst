@@ -566,9 +566,9 @@ With one tap for each whole column the two middle columns, which hold
 about 250 leaf gates each, spread their leaves over 0.4 ns, and half-column
 taps brought every tap's leaf gates within 0.12 ns. The SRAM clock pins
 are taken off the tree before it is built. Each one is then driven from the
-tap tree by a buffer of the leaf net's own driver kind (sg13g2_buf_16),
-hung on the net above the leaf gate of the register that takes its
-A_DOUT[0], so a macro sees the clock about one leaf stage (a gate and its
+tap tree by a buffer (sg13g2_buf_16 in release 1.1, sg13g2_buf_8 since
+release 1.2), hung on the net above the leaf gate of the register that
+takes its A_DOUT[0], so a macro sees the clock about one leaf stage (a gate and its
 buffer, about 0.3 ns at the slow corner) ahead of its output register.
 That lead adds to the read path, where A_DOUT settles up to 6.7 ns after
 the edge, and is much smaller than the 1.8 ns of release 1.0, which the
@@ -582,8 +582,13 @@ wire to the driver's input, and the segment table's driver input read
 Each driver now stands beside the tree buffer that drives its input net
 (flow/sram_clocks.tcl), so its input is a few um long and the driver drives
 the wire to the macro pin, whose clock input is 3.8 fF. A run longer than
-600 um (AMR_SRAM_CLOCK_REACH) is split by repeaters of the same kind at
-even steps: of the nine, only the segment table's, about 930 um, has one.
+600 um (AMR_SRAM_CLOCK_REACH) is split by repeaters of the same cell at
+even steps: of the nine, only the segment table's, about 960 um, has one.
+The drivers and the repeater are sg13g2_buf_8: as sg13g2_buf_16 (run r17)
+they took 0.28 mW against release 1.1's 0.16 mW with only the clocks
+toggling at the typical corner, and sign-off's clock power rose by
+0.10 mW, while their pins read at most 0.085 ns of slew at the slow
+corner.
 make sram_clock_report gives, for each SRAM and corner, its clock arrival
 and slew, the slew at its driver's input, the clock arrival at the 64
 registers that take its data, and the worst setup and hold slack of the
@@ -593,12 +598,15 @@ Gate beside its leaf (release 1.2). A gate and its leaf buffer are put at
 the middle of the cluster, and legalization of clusters whose middles lie
 close together had left gates up to 44 um from their buffer in release 1.1.
 The gate has drive 1, and its output reached 0.150 ns of slew at the slow
-corner with 10% more capacitance at 41 um (clock_clone_380). After the
-trunk is legalized, and again after the repair that follows the tree, each
+corner with 10% more capacitance at 41 um (clock_clone_380). Once the tree is
+built (before the trims), and again after the repair that follows it, each
 gate farther than 10 um (AMR_PAIR_DISTANCE) from its leaf buffer is put on
 the buffer and legalized with every other cell held, which takes it to the
 nearest free site (flow/clock_pairs.tcl). The flow prints how many gates
-moved and the farthest gate left.
+moved and the farthest gate left. Moved before the tree builder (run r16),
+the gates gave it a different placement, and it built one branch of a tap
+tree a level deeper: 0.256 ns of register skew at the slow corner against
+0.227 ns.
 
 Trims. The taps' trees differ in depth and load, so each tap's mean
 register arrival at the slow corner is brought to the latest tap's by cells
@@ -607,9 +615,11 @@ sg13g2_buf_1, sg13g2_buf_2, sg13g2_buf_4 and sg13g2_dlygate4sd1_1 that
 brings the mean nearest the target, and the trim stops when no cell brings
 it nearer. A trim cell drives only the tap's input, so its delay does not
 depend on the tap's tree. Since release 1.2 each new cell goes in at the
-head of the chain, and the first, which drives the tap, is a buffer: in
-release 1.1 an sg13g2_dlygate4sd1_1 drove clock_tap_7's sg13g2_buf_16
-input at 0.142 ns of slew (slow corner, 10% more capacitance). With the
+head of the chain, and the first, which drives the tap, is sg13g2_buf_2 or
+sg13g2_buf_4: in release 1.1 an sg13g2_dlygate4sd1_1 drove clock_tap_7's
+sg13g2_buf_16 input (17 fF) at 0.142 ns of slew (slow corner, 10% more
+capacitance), and in run r16 an sg13g2_buf_1 drove clock_tap_1's at
+0.139 ns. With the
 driver a buffer, the greedy steps are coarser, so each cell of the chain
 then tries every other master in turn until no change brings the mean
 nearer. The clk_cfg tree is trimmed the same way at its
@@ -645,7 +655,11 @@ placed beside the macro's clock pin, far from the driver of its input net,
 and that net's slew reads 0.154 ns at the slow corner (0.165 ns with the
 late kit update's capacitance). Placing that driver next to the driver of
 its input net, so that it drives the wire to the pin, is the fix that
-follows.
+follows (the SRAM clock drivers above). On run r19, which has it with
+sg13g2_buf_8 drivers, the registers spread 0.193 ns at the slow corner
+(0.128 ns typical, 0.092 ns fast) and the insertion is 2.290 ns; the worst
+clock pin is u_bank_2's SRAM clock at 0.144 ns, 0.156 ns with 10% more
+capacitance (runs/r16_r19_clock_slew.rst).
 
 Every clk_cfg register and clock gate is placed in a region from 30 to
 280 um east of the core's west edge, across the height of the channel.

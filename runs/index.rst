@@ -278,6 +278,75 @@ standard-cell area of the stage's database.
      -
      -
      - r13_r15_clock_tree.rst
+   * - r14b
+     - 59a8a48 on 8 threads in place of 4, clean checkout
+     - ``make final``; DEF and netlist identical to r14's, 26,202 cells
+     -
+     -
+     -
+     -
+     -
+     -
+     - r16_r19_clock_slew.rst
+   * - r16
+     - 645777f, clean checkout (SRAM clock drivers beside their input's
+       driver, gates paired before the tree, ECO guard)
+     - ``make signoff``; SIGNOFF PASS on both levels (record within 2%);
+       clock report fails (skew 0.256 ns), and with 10% more capacitance
+       0.145 ns of slew at clock_trunk_east_repeater/A; ECO in one round
+       (setup +0.329, hold +0.019), eco_clock_cells passed
+     - +0.437
+     - 0
+     - +0.005
+     - 0
+     - 0
+     - 656,446 um2 cells
+     - r16_r19_clock_slew.rst
+   * - r17
+     - cf488c1, clean checkout (gates paired after the tree, tap drivers
+       sg13g2_buf_2 or sg13g2_buf_4, 8 threads)
+     - ``make signoff``, stopped after the frozen sign-off, which failed
+       hold (-0.003 ns, fast) and record; skew 0.217 ns; clock power
+       15.30 mW
+     - +0.275
+     - 0
+     - -0.003
+     - 0
+     - 0
+     - 655,909 um2 cells
+     - r16_r19_clock_slew.rst
+   * - r18
+     - c831667, clean checkout (delay cells within the hold margin)
+     - stopped in routing
+     -
+     -
+     -
+     -
+     -
+     -
+     - r16_r19_clock_slew.rst
+   * - r19
+     - 6d1d4c1, clean checkout (SRAM clock drivers of sg13g2_buf_8)
+     - ``make signoff``; SIGNOFF PASS amr (29 passed, record within 2%);
+       skew 0.193 ns, worst clock slew 0.144 ns (0.156 ns with 10% more
+       capacitance); worse than r14 on setup, hold and insertion
+     - +0.209
+     - 0
+     - +0.008
+     - 0
+     - 0
+     - 655,655 um2 cells
+     - r16_r19_clock_slew.rst
+   * - r19 amr_eco
+     - 6d1d4c1, same run
+     - ECO in one round, 805 of 26,152 changed; eco_clock_cells passed
+     - R19E_SETUP
+     - 0
+     - R19E_HOLD
+     - 0
+     - 0
+     -
+     - r16_r19_clock_slew.rst, doc/eco.rst
 
 rtl_freeze.rst records the RTL freeze and the outline. synthesis.rst records the first synthesis: the banned-cell counts, the ECO
 estimate and the choice of REORDER_DEPTH.

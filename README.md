@@ -26,7 +26,9 @@ levels from a clean checkout of commit 59a8a48, with an empty build folder
 and 4 threads for the flow and the ECO. It rebuilds the clock tree so that
 every register sees the same stages: trunk, a tap tree, a clock gate (an
 RTL gate or a clone of it) and one leaf buffer over at most 8 registers.
-Release 1.0 (run r12, commit 3728318) stays buildable from its own commit.
+Release 1.0 (run r12, commit 3728318) and release 1.1 (build inputs of
+commit 59a8a48, release commit 00baee5) are rebuilt from their own commits;
+the head of main no longer builds release 1.1 (see "Towards release 1.2").
 
 | Level | Sign-off of run r14 | Release bars (`signoff run --release`) on r14's databases |
 |---|---|---|
@@ -37,9 +39,9 @@ The project's own checks pass on both databases: floorplan and scan
 targets, scan shift through all eight chains, four-state check, reset
 paths, banned instances, and macro and pin positions.
 
-**The design is not signed off as a whole.** The clock report and the
-check of the ECO's clock cells fail, and their rows stand in
-signoff/pending:
+**The design is not signed off as a whole.** On release 1.1 the clock
+report and the check of the ECO's clock cells fail (signoff/pending now
+holds the rows of the head of main, below):
 
 - clock_report: the clk_acq register skew is 0.227 ns at the slow corner
   and 0.153 ns at the typical corner on the frozen database (0.100 ns fast
@@ -70,6 +72,46 @@ from them. The release commit differs from 59a8a48 only in documents,
 runs/, signoff/pending and the frozen count in the ECO's changed-instance
 goal (signoff/amr_eco.toml), which only the ECO's sign-off reads. `make
 signoff` was not run again on the release commit itself.
+
+### Towards release 1.2 (not released)
+
+The head of main no longer builds release 1.1: it carries the clock-slew
+and ECO changes of the plan's section "Release 1.2: clock slew and the
+ECO's clock cells" (SRAM clock drivers beside their input net, gates
+beside their leaf buffers, buffers driving the taps, the ECO's fanout
+count with antenna diodes aside and its dont-touch guard on clock cells,
+and a delay cell at each endpoint that repair leaves within the hold
+margin), and runs the flow and the ECO on 8 threads, which give the same
+results as 4 (runs/r16_r19_clock_slew.rst). Release 1.2 is not made:
+its last full run, r19 (commit 6d1d4c1, one `make signoff` from a clean
+checkout), closes the ECO's clock-cell row and improves the register skew,
+but is worse than release 1.1 on other figures, and the rule for the
+release is that the rebuild is not worse on any of them by more than the
+run-to-run change, which is zero here (the flow repeats exactly).
+
+| Figure, frozen database | Release 1.1 (r14, 59a8a48) | r19 (6d1d4c1) | Source |
+|---|---|---|---|
+| clk_acq register skew, slow / typical / fast | 0.227 / 0.153 / 0.100 ns | **0.193 / 0.128 / 0.092 ns** | `make clock_report` |
+| Insertion, slow / typical / fast | 2.263 / 1.438 / 0.983 ns | 2.290 / 1.458 / 0.997 ns (worse) | `make clock_report` |
+| Leaf spread, slow | 0.133 ns | 0.112 ns | `make clock_report` |
+| Worst clock-network slew, slow | 0.154 ns at clock_sram_u_segment_table/A (miss) | 0.144 ns at u_bank_2's A_CLK (met) | `make clock_report` |
+| The same with 10% more capacitance, against 0.140 ns | 0.165 ns | **0.156 ns at u_bank_2's A_CLK (miss)** | `make clock_report_eco_rc` |
+| Setup, slow, func | +0.288 ns | +0.209 ns (worse) | sign-off |
+| Hold, slow / typical / fast | +0.128 / +0.103 / +0.022 ns | +0.095 / +0.042 / +0.008 ns (worse) | sign-off |
+| Power / clock power | 52.27 / 15.20 mW | 52.28 / 15.20 mW (52.279 against 52.270, 15.198 against 15.202) | sign-off |
+| Static IR drop, VDD | 0.166% | 0.185% | sign-off |
+| Frozen sign-off | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 29 passed (record within 2% of release 1.1's figures) | `signoff run signoff/amr.toml` |
+| Cells as placed / buffers and delay cells / hold buffers | 26,202 / 8,224 / 354 | 26,152 / 8,174 / 330 | `make cells`, `make buffer_roles` |
+| ECO: changed instances, clock cells | 805 of 26,202; 3 clones rewired (miss) | 805 of 26,152 (3.08%), one round; **2,577 clock cells, none changed** | ECO logs, `make eco_clock_cells` |
+
+The r19 column is from the files that r19's `make signoff` wrote; its
+whole sign-off of both levels ran in the session that landed this commit
+and is recorded in runs/r16_r19_clock_slew.rst as far as it ran. The
+u_bank_2 miss comes from the sg13g2_buf_8 that drives that SRAM's clock
+over a run of 453 um: sg13g2_buf_16 there (run r17) read at most 0.085 ns,
+but raised clock power by 0.10 mW. runs/signoff.csv and the figures of
+this README's target table stay release 1.1's (r14); sign-off's record
+check allows 2%, and r16's whole sign-off passed it against them.
 
 ## Targets
 
@@ -179,7 +221,10 @@ SDC and pin orders of both databases in build/handoff), `make model` and
 clock-network slew at every corner and mode), `make clock_report_eco_rc`
 (the same at the slow corner with the late kit update's capacitance),
 `make eco_clock_cells` (no clock cell changed by the ECO), `make
-buffer_roles`, `make leaf_sizing` and `make pin_tables`.
+sram_clock_report` (each SRAM's clock against the registers that take its
+data, with its paths' slack, at every corner), `make eco_fanout_fault` (the
+ECO's fanout count on planted faults), `make buffer_roles`, `make
+leaf_sizing` and `make pin_tables`.
 Build results go to build/, which may be a link to a cache folder.
 
 ## Documents
