@@ -339,14 +339,28 @@ standard-cell area of the stage's database.
      - r16_r19_clock_slew.rst
    * - r19 amr_eco
      - 6d1d4c1, same run
-     - ECO in one round, 805 of 26,152 changed; eco_clock_cells passed
-     - R19E_SETUP
+     - ECO in one round, 805 of 26,152 changed; SIGNOFF PASS amr_eco (30
+       passed); eco_clock_cells passed
+     - +0.246
      - 0
-     - R19E_HOLD
+     - +0.050
      - 0
      - 0
      -
      - r16_r19_clock_slew.rst, doc/eco.rst
+   * - r20
+     - 859f0d0, clean checkout (SRAM clock drivers beside the cell of their
+       input net nearest the macro)
+     - ``make final``, then sign-off's parasitics, slack and power only;
+       skew 0.227 ns, worst clock slew 0.130 ns (0.140 ns with 10% more
+       capacitance); worse than r14 on insertion, fast skew and typical hold
+     - +0.442
+     - 0
+     - +0.043
+     -
+     -
+     -
+     - r16_r19_clock_slew.rst
 
 rtl_freeze.rst records the RTL freeze and the outline. synthesis.rst records the first synthesis: the banned-cell counts, the ECO
 estimate and the choice of REORDER_DEPTH.

@@ -221,6 +221,10 @@ for the paths), and the ECO's logs with make eco_clock_cells.
    * - ECO: clock cells
      - 3 clones rewired at their test enable
      - 2,577, none changed (make eco_clock_cells passed)
+   * - ECO database: whole sign-off
+     - SIGNOFF PASS, 30 passed; setup +0.181 ns, hold +0.042 ns
+     - SIGNOFF PASS, 30 passed; setup +0.246 ns, hold +0.050 ns, power
+       53.20 mW
    * - flow time
      - 65 minutes, 4 threads
      - 51 minutes, 8 threads
@@ -325,6 +329,56 @@ margin were not placed; they are placed only in a round that repairs.
      - 6.844 / 6.892 ns
      - 0.022 / 0.008 ns
 
+
+Run r20
+-------
+
+r20 is ``make final`` from a clean checkout of 859f0d0 (8 threads), which
+places each SRAM clock driver beside the cell of its input net nearest the
+macro (runs 305 to 511 um, the segment table's 894 um in two). Only
+sign-off's parasitics, slack and power checks (``signoff run --only
+parasitics,slack,power``, SIGNOFF PARTIAL), make cells and the clock
+reports ran on it; its ECO and the rest of its sign-off did not run before
+the session ended its work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - r14 (release 1.1)
+     - r20
+   * - clk_acq register skew, slow / typical / fast
+     - 0.227 / 0.153 / 0.100 ns
+     - 0.227 / 0.151 / 0.107 ns
+   * - insertion, slow / typical / fast
+     - 2.263 / 1.438 / 0.983 ns
+     - 2.280 / 1.451 / 0.992 ns
+   * - leaf spread, slow
+     - 0.133 ns
+     - 0.108 ns
+   * - worst clock-network pin, slow / typical / fast
+     - 0.154 / 0.121 / 0.101 ns
+     - 0.130 / 0.098 / 0.079 ns, clock_plain_gate_54/CLK at each corner
+   * - worst clock-network pin, slow, +10% capacitance
+     - 0.165 ns
+     - 0.140 ns, clock_plain_gate_54/CLK (passes the 0.140 ns bar)
+   * - cells as placed, buffers and delay cells
+     - 26,202, 8,224
+     - 26,158, 8,180
+   * - setup, slow; hold, slow / typical / fast
+     - +0.288; +0.128 / +0.103 / +0.022 ns
+     - +0.442; +0.143 / +0.090 / +0.043 ns
+   * - power, clock power
+     - 52.270, 15.202 mW
+     - 52.259, 15.198 mW
+
+clock_plain_gate_54/CLK sits on clknet_2_2_0_clock_tap_7_net, a tap-tree
+net of 7 pins over 114 x 325 um that the tree builder built; it read
+0.133 ns at the slow corner in r14 too, and its cause is not yet worked on.
+r20 is worse than r14 on insertion (17 ps at the slow corner), on register
+skew at the fast corner (7 ps) and on hold at the typical corner (13 ps),
+so it is not a release under the rule of the plan's section either.
 
 Run to run
 ----------

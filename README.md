@@ -89,24 +89,30 @@ but is worse than release 1.1 on other figures, and the rule for the
 release is that the rebuild is not worse on any of them by more than the
 run-to-run change, which is zero here (the flow repeats exactly).
 
-| Figure, frozen database | Release 1.1 (r14, 59a8a48) | r19 (6d1d4c1) | Source |
-|---|---|---|---|
-| clk_acq register skew, slow / typical / fast | 0.227 / 0.153 / 0.100 ns | **0.193 / 0.128 / 0.092 ns** | `make clock_report` |
-| Insertion, slow / typical / fast | 2.263 / 1.438 / 0.983 ns | 2.290 / 1.458 / 0.997 ns (worse) | `make clock_report` |
-| Leaf spread, slow | 0.133 ns | 0.112 ns | `make clock_report` |
-| Worst clock-network slew, slow | 0.154 ns at clock_sram_u_segment_table/A (miss) | 0.144 ns at u_bank_2's A_CLK (met) | `make clock_report` |
-| The same with 10% more capacitance, against 0.140 ns | 0.165 ns | **0.156 ns at u_bank_2's A_CLK (miss)** | `make clock_report_eco_rc` |
-| Setup, slow, func | +0.288 ns | +0.209 ns (worse) | sign-off |
-| Hold, slow / typical / fast | +0.128 / +0.103 / +0.022 ns | +0.095 / +0.042 / +0.008 ns (worse) | sign-off |
-| Power / clock power | 52.27 / 15.20 mW | 52.28 / 15.20 mW (52.279 against 52.270, 15.198 against 15.202) | sign-off |
-| Static IR drop, VDD | 0.166% | 0.185% | sign-off |
-| Frozen sign-off | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 29 passed (record within 2% of release 1.1's figures) | `signoff run signoff/amr.toml` |
-| Cells as placed / buffers and delay cells / hold buffers | 26,202 / 8,224 / 354 | 26,152 / 8,174 / 330 | `make cells`, `make buffer_roles` |
-| ECO: changed instances, clock cells | 805 of 26,202; 3 clones rewired (miss) | 805 of 26,152 (3.08%), one round; **2,577 clock cells, none changed** | ECO logs, `make eco_clock_cells` |
+| Figure, frozen database | Release 1.1 (r14, 59a8a48) | r19 (6d1d4c1) | r20 (859f0d0, head of main) | Source |
+|---|---|---|---|---|
+| clk_acq register skew, slow / typical / fast | 0.227 / 0.153 / 0.100 ns | **0.193 / 0.128 / 0.092 ns** | 0.227 / 0.151 / 0.107 ns (fast worse) | `make clock_report`  |
+| Insertion, slow / typical / fast | 2.263 / 1.438 / 0.983 ns | 2.290 / 1.458 / 0.997 ns (worse) | 2.280 / 1.451 / 0.992 ns (worse) | `make clock_report`  |
+| Leaf spread, slow | 0.133 ns | 0.112 ns | 0.108 ns | `make clock_report`  |
+| Worst clock-network slew, slow | 0.154 ns at clock_sram_u_segment_table/A (miss) | 0.144 ns at u_bank_2's A_CLK (met) | 0.130 ns at clock_plain_gate_54/CLK (met) | `make clock_report`  |
+| The same with 10% more capacitance, against 0.140 ns | 0.165 ns | **0.156 ns at u_bank_2's A_CLK (miss)** | **0.140 ns at clock_plain_gate_54/CLK (met)** | `make clock_report_eco_rc`  |
+| Setup, slow, func | +0.288 ns | +0.209 ns (worse) | +0.442 ns | sign-off  |
+| Hold, slow / typical / fast | +0.128 / +0.103 / +0.022 ns | +0.095 / +0.042 / +0.008 ns (worse) | +0.143 / +0.090 / +0.043 ns (typical worse) | sign-off  |
+| Power / clock power | 52.27 / 15.20 mW | 52.28 / 15.20 mW (52.279 against 52.270, 15.198 against 15.202) | 52.26 / 15.20 mW (52.259, 15.198) | sign-off  |
+| Static IR drop, VDD | 0.166% | 0.185% | not run | sign-off  |
+| Frozen sign-off | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 29 passed (record within 2% of release 1.1's figures) | only parasitics, slack and power run (SIGNOFF PARTIAL, 3 passed) | `signoff run signoff/amr.toml`  |
+| Cells as placed / buffers and delay cells / hold buffers | 26,202 / 8,224 / 354 | 26,152 / 8,174 / 330 | 26,158 / 8,180 / not counted | `make cells`, `make buffer_roles`  |
+| ECO: changed instances, clock cells | 805 of 26,202; 3 clones rewired (miss) | 805 of 26,152 (3.08%), one round, SIGNOFF PASS amr_eco (30 passed, setup +0.246 ns, hold +0.050 ns); **2,577 clock cells, none changed** | not run | ECO logs, `make eco_clock_cells`  |
 
-The r19 column is from the files that r19's `make signoff` wrote; its
-whole sign-off of both levels ran in the session that landed this commit
-and is recorded in runs/r16_r19_clock_slew.rst as far as it ran. The
+The r19 column is from the files that r19's `make signoff` wrote
+(runs/r16_r19_clock_slew.rst). Run r20 is the flow (`make final`) of the
+head of main, which places each SRAM clock driver beside the cell of its
+input net nearest the macro; only sign-off's parasitics, slack and power
+checks, make cells and the clock reports ran on it, and its ECO did not
+run. It meets the clock slew targets and is better than release 1.1 on
+setup, power and clock power, but worse on insertion (up to 17 ps), on the
+fast corner's register skew (7 ps) and on hold at the typical corner
+(13 ps), so it is not a release either. The
 u_bank_2 miss comes from the sg13g2_buf_8 that drives that SRAM's clock
 over a run of 453 um: sg13g2_buf_16 there (run r17) read at most 0.085 ns,
 but raised clock power by 0.10 mW. runs/signoff.csv and the figures of
