@@ -363,9 +363,10 @@ the session ended its work.
    * - worst clock-network pin, slow, +10% capacitance
      - 0.165 ns
      - 0.140 ns, clock_plain_gate_54/CLK (passes the 0.140 ns bar)
-   * - cells as placed, buffers and delay cells
-     - 26,202, 8,224
-     - 26,158, 8,180
+   * - cells as placed, buffers and delay cells, hold buffers
+     - 26,202, 8,224, 354
+     - 26,158, 8,180, 323 (6 of them delay cells of the routed rounds'
+       hold step)
    * - setup, slow; hold, slow / typical / fast
      - +0.288; +0.128 / +0.103 / +0.022 ns
      - +0.442; +0.143 / +0.090 / +0.043 ns

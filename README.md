@@ -101,7 +101,7 @@ run-to-run change, which is zero here (the flow repeats exactly).
 | Power / clock power | 52.27 / 15.20 mW | 52.28 / 15.20 mW (52.279 against 52.270, 15.198 against 15.202) | 52.26 / 15.20 mW (52.259, 15.198) | sign-off  |
 | Static IR drop, VDD | 0.166% | 0.185% | not run | sign-off  |
 | Frozen sign-off | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 29 passed (record within 2% of release 1.1's figures) | only parasitics, slack and power run (SIGNOFF PARTIAL, 3 passed) | `signoff run signoff/amr.toml`  |
-| Cells as placed / buffers and delay cells / hold buffers | 26,202 / 8,224 / 354 | 26,152 / 8,174 / 330 | 26,158 / 8,180 / not counted | `make cells`, `make buffer_roles`  |
+| Cells as placed / buffers and delay cells / hold buffers | 26,202 / 8,224 / 354 | 26,152 / 8,174 / 330 | 26,158 / 8,180 / 323 | `make cells`, `make buffer_roles`  |
 | ECO: changed instances, clock cells | 805 of 26,202; 3 clones rewired (miss) | 805 of 26,152 (3.08%), one round, SIGNOFF PASS amr_eco (30 passed, setup +0.246 ns, hold +0.050 ns); **2,577 clock cells, none changed** | not run | ECO logs, `make eco_clock_cells`  |
 
 The r19 column is from the files that r19's `make signoff` wrote
