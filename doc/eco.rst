@@ -740,3 +740,9 @@ from the hold step, 1 hold buffer of repair_timing and 1 buffer) and 590 resized
 cells, none changed). The hold step put delay cells ahead of
 u_ring_control.taken_pre_depth[3] and [8] and u_bank_1's A_DIN[44], which
 stood at 0.034 to 0.049 ns.
+
+Run r20 (the flow of commit 859f0d0) took the update in one round as well,
+clean after its route by the ECO's own extraction (setup +0.281 ns, hold
++0.059 ns): 214 cells added without the 3 diodes and 590 resized, 804
+changed instances of 26,158 (3.07%), and make eco_clock_cells passed (2,577
+clock cells, none changed). Its sign-off did not run.

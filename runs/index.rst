@@ -351,9 +351,11 @@ standard-cell area of the stage's database.
    * - r20
      - 859f0d0, clean checkout (SRAM clock drivers beside the cell of their
        input net nearest the macro)
-     - ``make final``, then sign-off's parasitics, slack and power only;
-       skew 0.227 ns, worst clock slew 0.130 ns (0.140 ns with 10% more
-       capacitance); worse than r14 on insertion, fast skew and typical hold
+     - ``make final``, then sign-off's parasitics, slack and power only,
+       and make eco (one round, 804 of 26,158 changed, eco_clock_cells
+       passed); skew 0.227 ns, worst clock slew 0.130 ns (0.140 ns with 10%
+       more capacitance); worse than r14 on insertion, fast skew and
+       typical hold
      - +0.442
      - 0
      - +0.043

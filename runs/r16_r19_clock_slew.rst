@@ -338,8 +338,12 @@ places each SRAM clock driver beside the cell of its input net nearest the
 macro (runs 305 to 511 um, the segment table's 894 um in two). Only
 sign-off's parasitics, slack and power checks (``signoff run --only
 parasitics,slack,power``, SIGNOFF PARTIAL), make cells and the clock
-reports ran on it; its ECO and the rest of its sign-off did not run before
-the session ended its work.
+reports ran on it, and then its ECO (make eco): one round, clean by the
+ECO's own extraction (setup +0.281 ns slow, hold +0.059 ns fast), 214
+cells added without the 3 antenna diodes and 590 resized, 804 changed
+instances of 26,158 (3.07%), and make eco_clock_cells passed (2,577 clock
+cells, none changed). The rest of its sign-off, on either level, did not
+run.
 
 .. list-table::
    :header-rows: 1

@@ -102,14 +102,15 @@ run-to-run change, which is zero here (the flow repeats exactly).
 | Static IR drop, VDD | 0.166% | 0.185% | not run | sign-off  |
 | Frozen sign-off | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 29 passed (record within 2% of release 1.1's figures) | only parasitics, slack and power run (SIGNOFF PARTIAL, 3 passed) | `signoff run signoff/amr.toml`  |
 | Cells as placed / buffers and delay cells / hold buffers | 26,202 / 8,224 / 354 | 26,152 / 8,174 / 330 | 26,158 / 8,180 / 323 | `make cells`, `make buffer_roles`  |
-| ECO: changed instances, clock cells | 805 of 26,202; 3 clones rewired (miss) | 805 of 26,152 (3.08%), one round, SIGNOFF PASS amr_eco (30 passed, setup +0.246 ns, hold +0.050 ns); **2,577 clock cells, none changed** | not run | ECO logs, `make eco_clock_cells`  |
+| ECO: changed instances, clock cells | 805 of 26,202; 3 clones rewired (miss) | 805 of 26,152 (3.08%), one round, SIGNOFF PASS amr_eco (30 passed, setup +0.246 ns, hold +0.050 ns); **2,577 clock cells, none changed** | 804 of 26,158 (3.07%), one round, clean by its own extraction (setup +0.281 ns, hold +0.059 ns); its sign-off not run; **2,577 clock cells, none changed** | ECO logs, `make eco_clock_cells`  |
 
 The r19 column is from the files that r19's `make signoff` wrote
 (runs/r16_r19_clock_slew.rst). Run r20 is the flow (`make final`) of the
 head of main, which places each SRAM clock driver beside the cell of its
 input net nearest the macro; only sign-off's parasitics, slack and power
-checks, make cells and the clock reports ran on it, and its ECO did not
-run. It meets the clock slew targets and is better than release 1.1 on
+checks, make cells, make buffer_roles and the clock reports ran on it,
+and its ECO ran (one round, make eco_clock_cells passed) without its
+sign-off. It meets the clock slew targets and is better than release 1.1 on
 setup, power and clock power, but worse on insertion (up to 17 ps), on the
 fast corner's register skew (7 ps) and on hold at the typical corner
 (13 ps), so it is not a release either. The
