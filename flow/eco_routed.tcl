@@ -27,7 +27,19 @@ if {$step eq "check"} {
   }
   puts "eco round $round: the timer counts [sta::max_fanout_violation_count] fanout violations with antenna diodes,\
  [llength $fanout] without"
-  set found [list setup [expr {[sta::worst_slack -max] < 0}] hold [expr {[sta::worst_slack -min] < 0}] \
+  # A hold miss starts a round, and so does an endpoint within the flow's hold margin that the repair
+  # step's delay cell can serve (setup slack of 1 ns or more): in run r20 the check passed at
+  # +0.043 ns of hold at the fast corner, under the margin of 0.05 ns that the flow repairs to.
+  set within_margin 0
+  foreach path [find_timing_paths -path_delay min -slack_max $::env(HOLD_SLACK_MARGIN) -group_path_count 100 -endpoint_path_count 1 -sort_by_slack] {
+    set pin [get_property $path endpoint]
+    set setup_path [lindex [find_timing_paths -to $pin -path_delay max -group_path_count 1] 0]
+    if {$setup_path ne "" && [get_property $setup_path slack] >= 1.0} {
+      puts "eco round $round: hold [format %.3f [get_property $path slack]] ns at [get_full_name $pin], within the margin"
+      incr within_margin
+    }
+  }
+  set found [list setup [expr {[sta::worst_slack -max] < 0}] hold [expr {[sta::worst_slack -min] < 0 || $within_margin > 0}] \
     slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
     fanout [llength $fanout]]
   if {[tcl::mathop::+ {*}[dict values $found]] == 0} {

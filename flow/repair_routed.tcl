@@ -19,6 +19,10 @@ estimate_parasitics -placement
 extract_corners 5_4_before
 report_state before
 
+# the trims set again on the routed clock tree, ahead of the repair, which then times the new clock
+source $::env(AMR_ROOT)/flow/clock_retrim.tcl
+report_state "after the trims"
+
 remove_fillers
 
 # slew and capacitance first, then setup and hold, each with the flow's margins
