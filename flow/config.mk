@@ -98,7 +98,7 @@ export TNS_END_PERCENT = 100
 # routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
-export PRE_GLOBAL_ROUTE_TCL = $(AMR_FLOW)/layers.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(AMR_FLOW)/pre_global_route.tcl
 
 # finishing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
