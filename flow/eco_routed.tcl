@@ -30,12 +30,19 @@ if {$step eq "check"} {
   # A hold miss starts a round, and so does an endpoint within the flow's hold margin that the repair
   # step's delay cell can serve (setup slack of 1 ns or more): in run r20 the check passed at
   # +0.043 ns of hold at the fast corner, under the margin of 0.05 ns that the flow repairs to.
+  # The paths that find_timing_paths returns are freed by its next call (a segmentation fault in
+  # r21 and r22), so the endpoints and their hold slack are taken first and the setup slack then
+  # read from each pin.
   set within_margin 0
+  set ends {}
   foreach path [find_timing_paths -path_delay min -slack_max $::env(HOLD_SLACK_MARGIN) -group_path_count 100 -endpoint_path_count 1 -sort_by_slack] {
-    set pin [get_property $path endpoint]
-    set setup_path [lindex [find_timing_paths -to $pin -path_delay max -group_path_count 1] 0]
-    if {$setup_path ne "" && [get_property $setup_path slack] >= 1.0} {
-      puts "eco round $round: hold [format %.3f [get_property $path slack]] ns at [get_full_name $pin], within the margin"
+    lappend ends [list [get_property $path endpoint] [get_property $path slack]]
+  }
+  foreach end $ends {
+    lassign $end pin hold
+    set setup [get_property $pin slack_max]
+    if {[string is double -strict $setup] && $setup >= 1.0} {
+      puts "eco round $round: hold [format %.3f $hold] ns at [get_full_name $pin], setup [format %.3f $setup] ns, within the margin"
       incr within_margin
     }
   }
