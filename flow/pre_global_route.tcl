@@ -1,2 +1,2 @@
 source $::env(AMR_ROOT)/flow/layers.tcl
-source $::env(AMR_ROOT)/flow/clock_trunk_ndr.tcl
+source $::env(AMR_ROOT)/flow/clock_ndr.tcl
