@@ -5,7 +5,8 @@
 # Here each chain keeps its cells and places, and each cell may take another of the trim masters
 # (the chain's first cell, which drives the tap's sg13g2_buf_16, one of the tap drivers), whichever
 # brings the tap's mean register arrival at the slow corner nearest to that of the taps without
-# trims. The masters are those of flow/clock_trim.tcl. The caller has read the extraction of every
+# trims, and then, in a second pass, to the mean of all registers. The masters are those of
+# flow/clock_trim.tcl. The caller has read the extraction of every
 # corner; a swapped cell keeps its nets' parasitics, and legalization then moves only it.
 set ::amr_retrim_masters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd1_1}
 set ::amr_retrim_tap_drivers {sg13g2_buf_2 sg13g2_buf_4}
@@ -154,6 +155,19 @@ proc retrim_taps {} {
   set target [retrim_mean $reference]
   foreach inst $trimmed {
     retrim_tap $inst [dict get $tap_pins [$inst getName]] $target
+  }
+  # Taps whose chains cannot come as early as the reference stay later, and a small tap set to the
+  # reference is then the earliest at the fast corner: in run r21 clock_tap_0 (34 registers) read
+  # 0.884 to 0.900 ns there against 0.908 ns for the reference's first register, and set the fast
+  # corner's skew. A second pass sets each chain against the mean of all registers.
+  set all {}
+  dict for {name pins} $tap_pins {
+    lappend all {*}$pins
+  }
+  set centre [retrim_mean $all]
+  puts [format "clock retrim: mean of all %d registers %.3f ns after the first pass" [llength $all] $centre]
+  foreach inst $trimmed {
+    retrim_tap $inst [dict get $tap_pins [$inst getName]] $centre
   }
 }
 
