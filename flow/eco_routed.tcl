@@ -82,7 +82,11 @@ if {$step eq "repair"} {
   } else {
     puts "eco round $round: no slew, capacitance or fanout violation, no repair_design"
   }
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+  # On the routed design setup is repaired to 0.4 ns, not to the flow's 0.1 ns: in run r23 the worst
+  # path (g_client[1].u_merger.read_index[1] to out_data[24], +0.273 ns) ran through six sg13g2_buf_1
+  # of the placement's repair, five of them driving 57 to 87 fF at up to 0.55 ns of slew, and no step
+  # looked at it because it was above the margin. About two endpoints lie below 0.4 ns.
+  repair_timing -setup -setup_margin 0.4
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
   # repair_timing estimates the nets from placement once it has started, so a hold miss of a few ps

@@ -33,7 +33,11 @@ remove_fillers
 # slew and capacitance first, then setup and hold, each with the flow's margins
 # Twice the flow's capacitance margin, because the route that follows lengthened one net by 37% (r09).
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin [expr {2 * $::env(CAP_MARGIN)}]
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+# On the routed design setup is repaired to 0.4 ns, not to the flow's 0.1 ns: in run r23 the worst
+# path (g_client[1].u_merger.read_index[1] to out_data[24], +0.273 ns) ran through six sg13g2_buf_1
+# of the placement's repair, five of them driving 57 to 87 fF at up to 0.55 ns of slew, and no step
+# looked at it because it was above the margin. About two endpoints lie below 0.4 ns.
+repair_timing -setup -setup_margin 0.4
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
 # only new and resized cells move, so the repaired placement stays as it was timed
