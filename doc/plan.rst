@@ -579,9 +579,13 @@ their data goes, 300 to 930 um from their macro. Release 1.1 put each SRAM
 clock driver beside its macro's pin, so the tree buffer drove the long
 wire to the driver's input, and the segment table's driver input read
 0.154 ns of slew at the slow corner (0.165 ns with 10% more capacitance).
-Each driver now stands beside the tree buffer that drives its input net
-(flow/sram_clocks.tcl), so its input is a few um long and the driver drives
-the wire to the macro pin, whose clock input is 3.8 fF. A run longer than
+Each driver now stands beside the cell on its input net (the leaf's parent
+net) that lies nearest the macro pin (flow/sram_clocks.tcl), so its input
+is a few um long and the driver drives the wire to the macro pin, whose
+clock input is 3.8 fF. In run r19 the driver stood beside the net's tree
+buffer instead, and u_bank_2's pin, 453 um away, read 0.156 ns of slew
+with 10% more capacitance; from the nearest cell the runs are 305 to
+511 um (run r20). A run longer than
 600 um (AMR_SRAM_CLOCK_REACH) is split by repeaters of the same cell at
 even steps: of the nine, only the segment table's, about 960 um, has one.
 The drivers and the repeater are sg13g2_buf_8: as sg13g2_buf_16 (run r17)
@@ -627,6 +631,48 @@ root to the mean arrival of clk_acq. These trims are the only delay cells
 in the tree, and the trim step prints them. make cts reports each tap, each
 clock gate with its clones, the plain registers, the leaf spread and the
 SRAM clock pins at the slow corner (flow/clock_groups.tcl).
+
+Trims on the routed tree (release 1.2). The placement estimates that the
+trims are set from are not what the router lays: in run r20 every trimmed
+tap came out 0.010 to 0.057 ns later than clock_tap_4 (sign-off's
+extraction, slow corner), and the mean insertion rose by 0.017 ns. The
+repair stage on the routed database therefore sets the trims again
+(flow/clock_retrim.tcl) against the flow's own extraction: each chain keeps
+its cells and places, and each cell may take another of the trim masters
+(the cell that drives the tap sg13g2_buf_2 or sg13g2_buf_4), whichever
+brings the tap's mean register arrival at the slow corner nearest
+clock_tap_4's, chains of up to four cells by trying every combination. The
+design is then extracted again, repaired and routed again as before, so
+the wires that the new masters need are laid by the same route. A chain
+can only be as fast as its cells allow, so a tap that routing made later
+than the reference by more than its chain can take back stays later, and
+a small tap set to the reference is then the earliest at the fast corner
+(clock_tap_0 in run r21). A second pass therefore sets every chain
+against the mean arrival of all registers. On run r26 the registers
+spread 0.150 ns at the slow corner, 0.094 ns typical and 0.066 ns fast,
+with a mean insertion of 2.142 ns.
+
+Setup on the routed design. The routed repair steps repair setup to
+0.4 ns, not to the flow's 0.1 ns: in run r23 the worst path ran at
++0.273 ns through sg13g2_buf_1 repeaters at up to 0.55 ns of slew, which
+no step looked at because the path was above the flow's margin.
+
+Spacing of the long clock wires (release 1.2). The trunk and column nets
+and the SRAM clock driver nets run 300 to 900 um, and the router may lay a
+signal on the next track for all of that length. In run r20 the trunk's
+west nets had two to three times the coupling capacitance of release 1.1's
+(0.071 pF against 0.029 pF on clock_trunk_west_repeater_net), and in run
+r21 the segment table's SRAM clock ran 412 um on Metal5 one track from a
+signal net, which gave 57 of its 99 fF and 0.148 ns of slew at the macro's
+pin with the late kit update's capacitance. Ahead of global routing
+(flow/clock_ndr.tcl) these nets get twice the default spacing, the rule
+that the tree builder gives the upper levels of each tap's tree: the 10
+trunk and column nets, the 10 nets that the SRAM clock drivers and the
+segment table's repeater drive, and every other clock net whose pins span
+a macro, whose route then runs along or round it (18 nets on the release
+1.2 tree, among them the tap-6 net that goes round the segment table to
+clock_clone_370). With the trunk's rule alone (run r21) the mean insertion
+fell from 2.281 ns (run r22, without it) to 2.149 ns at the slow corner.
 
 The register arrivals are judged against a skew of 150 ps at every corner
 and mode on the routed, extracted database (make clock_report), with the

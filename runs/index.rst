@@ -363,6 +363,57 @@ standard-cell area of the stage's database.
      -
      -
      - r16_r19_clock_slew.rst
+   * - r22
+     - 6374267 with the fixes of ec17d97 and 163bf4d, clean checkout
+       (trims set again on the routed tree, hold round within the margin)
+     - ``make final``, then sign-off's parasitics, slack and power only;
+       insertion 2.281 ns (worse than r14); make clock_report failed on an
+       antenna diode on clock_column_3_net
+     - +0.475
+     - 0
+     - +0.051
+     - 0
+     -
+     -
+     - r21_r26_routed_trims.rst
+   * - r21
+     - 163bf4d, clean checkout (r22 with twice the spacing on the trunk)
+     - ``make final``, then sign-off's parasitics, slack and power only;
+       skew 0.186 / 0.137 / 0.103 ns (fast worse than r14), 0.148 ns of
+       clock slew with 10% more capacitance
+     - +0.419
+     - 0
+     - +0.048
+     - 0
+     -
+     -
+     - r21_r26_routed_trims.rst
+   * - r23
+     - fd3d8da, r21's build from the route on (twice the spacing on the
+       SRAM clock nets and the clock nets that span a macro)
+     - ``make final``, then sign-off's parasitics, slack and power only;
+       skew 0.167 / 0.110 / 0.079 ns, every clock slew target met; setup
+       worse than r14
+     - +0.273
+     - 0
+     - +0.052
+     - 0
+     -
+     -
+     - r21_r26_routed_trims.rst
+   * - r24
+     - e7ba7be, r21's build from the route on (r23 with a second pass of
+       the trims)
+     - ``make final``, then sign-off's parasitics, slack and power only;
+       skew 0.150 / 0.094 / 0.066 ns; setup worse than r14, 0.141 ns of
+       clock slew with 10% more capacitance
+     - +0.222
+     - 0
+     - +0.051
+     - 0
+     -
+     -
+     - r21_r26_routed_trims.rst
 
 rtl_freeze.rst records the RTL freeze and the outline. synthesis.rst records the first synthesis: the banned-cell counts, the ECO
 estimate and the choice of REORDER_DEPTH.

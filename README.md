@@ -77,48 +77,53 @@ signoff` was not run again on the release commit itself.
 
 The head of main no longer builds release 1.1: it carries the clock-slew
 and ECO changes of the plan's section "Release 1.2: clock slew and the
-ECO's clock cells" (SRAM clock drivers beside their input net, gates
-beside their leaf buffers, buffers driving the taps, the ECO's fanout
-count with antenna diodes aside and its dont-touch guard on clock cells,
-and a delay cell at each endpoint that repair leaves within the hold
-margin), and runs the flow and the ECO on 8 threads, which give the same
-results as 4 (runs/r16_r19_clock_slew.rst). Release 1.2 is not made:
-its last full run, r19 (commit 6d1d4c1, one `make signoff` from a clean
-checkout), closes the ECO's clock-cell row and improves the register skew,
-but is worse than release 1.1 on other figures, and the rule for the
-release is that the rebuild is not worse on any of them by more than the
-run-to-run change, which is zero here (the flow repeats exactly).
+ECO's clock cells" (SRAM clock drivers beside the cell of their input net
+nearest the macro, gates beside their leaf buffers, buffers driving the
+taps, the ECO's fanout count with antenna diodes aside and its dont-touch
+guard on clock cells, a delay cell at each endpoint that repair leaves
+within the hold margin), and since runs r21 to r26 the trims set again on
+the routed tree in two passes, twice the spacing on the trunk, the SRAM
+clock nets and the clock nets that span a macro, and setup repaired to
+0.4 ns on the routed design (runs/r16_r19_clock_slew.rst, runs/r21_r26_routed_trims.rst).
+The flow and the ECO run on 8 threads, which give the same results as 4.
 
-| Figure, frozen database | Release 1.1 (r14, 59a8a48) | r19 (6d1d4c1) | r20 (859f0d0, head of main) | Source |
+Release 1.2 is not made yet. Its rule is that the rebuild is not worse
+than release 1.1 on any figure below by more than the run-to-run change,
+which is zero here (the flow repeats exactly). Run r26 (commit 22ed18d,
+the head of main's build inputs, with the ECO goal's frozen count taken
+from it) is the first run that meets that rule on the frozen database and
+meets every clock slew target. Its ECO, the ECO's clock-cell check and
+the whole sign-off of either level had not run on it when this was
+written, and the release run (one `make signoff` from a clean checkout)
+is still to come.
+
+| Figure, frozen database | Release 1.1 (r14, 59a8a48) | r23 (fd3d8da) | r26 (22ed18d) | Source |
 |---|---|---|---|---|
-| clk_acq register skew, slow / typical / fast | 0.227 / 0.153 / 0.100 ns | **0.193 / 0.128 / 0.092 ns** | 0.227 / 0.151 / 0.107 ns (fast worse) | `make clock_report`  |
-| Insertion, slow / typical / fast | 2.263 / 1.438 / 0.983 ns | 2.290 / 1.458 / 0.997 ns (worse) | 2.280 / 1.451 / 0.992 ns (worse) | `make clock_report`  |
-| Leaf spread, slow | 0.133 ns | 0.112 ns | 0.108 ns | `make clock_report`  |
-| Worst clock-network slew, slow | 0.154 ns at clock_sram_u_segment_table/A (miss) | 0.144 ns at u_bank_2's A_CLK (met) | 0.130 ns at clock_plain_gate_54/CLK (met) | `make clock_report`  |
-| The same with 10% more capacitance, against 0.140 ns | 0.165 ns | **0.156 ns at u_bank_2's A_CLK (miss)** | **0.140 ns at clock_plain_gate_54/CLK (met)** | `make clock_report_eco_rc`  |
-| Setup, slow, func | +0.288 ns | +0.209 ns (worse) | +0.442 ns | sign-off  |
-| Hold, slow / typical / fast | +0.128 / +0.103 / +0.022 ns | +0.095 / +0.042 / +0.008 ns (worse) | +0.143 / +0.090 / +0.043 ns (typical worse) | sign-off  |
-| Power / clock power | 52.27 / 15.20 mW | 52.28 / 15.20 mW (52.279 against 52.270, 15.198 against 15.202) | 52.26 / 15.20 mW (52.259, 15.198) | sign-off  |
-| Static IR drop, VDD | 0.166% | 0.185% | not run | sign-off  |
-| Frozen sign-off | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 29 passed (record within 2% of release 1.1's figures) | only parasitics, slack and power run (SIGNOFF PARTIAL, 3 passed) | `signoff run signoff/amr.toml`  |
-| Cells as placed / buffers and delay cells / hold buffers | 26,202 / 8,224 / 354 | 26,152 / 8,174 / 330 | 26,158 / 8,180 / 323 | `make cells`, `make buffer_roles`  |
-| ECO: changed instances, clock cells | 805 of 26,202; 3 clones rewired (miss) | 805 of 26,152 (3.08%), one round, SIGNOFF PASS amr_eco (30 passed, setup +0.246 ns, hold +0.050 ns); **2,577 clock cells, none changed** | 804 of 26,158 (3.07%), one round, clean by its own extraction (setup +0.281 ns, hold +0.059 ns); its sign-off not run; **2,577 clock cells, none changed** | ECO logs, `make eco_clock_cells`  |
+| clk_acq register skew, slow / typical / fast | 0.227 / 0.153 / 0.100 ns | 0.167 / 0.110 / 0.079 ns | 0.150 (fails by a hair) / 0.094 / 0.066 ns | `make clock_report` |
+| Insertion, slow / typical / fast | 2.263 / 1.438 / 0.983 ns | 2.143 / 1.361 / 0.931 ns | 2.142 / 1.360 / 0.930 ns | `make clock_report` |
+| Leaf spread, slow | 0.133 ns | 0.115 ns | 0.116 ns | `make clock_report` |
+| Worst clock-network slew, slow / typical / fast | 0.154 ns at clock_sram_u_segment_table/A (miss) / 0.121 / 0.101 ns | 0.132 ns at clock_leaf_712/A / 0.083 / 0.060 ns | 0.133 ns at clock_leaf_712/A / 0.083 / 0.060 ns | `make clock_report` |
+| The same with 10% more capacitance, slow, against 0.140 ns | 0.165 ns (miss) | 0.138 ns at clock_leaf_712/A | 0.139 ns at clock_leaf_712/A | `make clock_report_eco_rc` |
+| SRAM clock pins, slow | up to 0.154 ns at the segment table's driver input | 0.064 to 0.098 ns at the pins, at most 0.072 ns at the drivers' inputs | (make sram_clock_report ran; runs/r21_r26_clock_reports.txt) | `make sram_clock_report` |
+| Setup, slow, func | +0.288 ns | **+0.273 ns (worse)** | +0.487 ns | sign-off |
+| Hold, slow / typical / fast | +0.128 / +0.103 / +0.022 ns | +0.144 / +0.112 / +0.052 ns | +0.144 / +0.112 / +0.051 ns | sign-off |
+| Power / clock power | 52.270 / 15.202 mW | 52.157 / 15.073 mW | 52.158 / 15.075 mW | sign-off |
+| Cells as placed / buffers and delay cells / hold buffers | 26,202 / 8,224 / 354 | 26,167 / 8,189 / 334 | 26,170 / 8,192 / 334 | `make cells`, `make buffer_roles` |
+| Frozen sign-off | SIGNOFF PASS, 29 passed | only parasitics, slack and power run (SIGNOFF PARTIAL, 3 passed) | the same | `signoff run signoff/amr.toml` |
+| ECO: changed instances, clock cells | 805 of 26,202; 3 clones rewired (miss) | not run | not finished | ECO logs, `make eco_clock_cells` |
 
-The r19 column is from the files that r19's `make signoff` wrote
-(runs/r16_r19_clock_slew.rst). Run r20 is the flow (`make final`) of the
-head of main, which places each SRAM clock driver beside the cell of its
-input net nearest the macro; only sign-off's parasitics, slack and power
-checks, make cells, make buffer_roles and the clock reports ran on it,
-and its ECO ran (one round, make eco_clock_cells passed) without its
-sign-off. It meets the clock slew targets and is better than release 1.1 on
-setup, power and clock power, but worse on insertion (up to 17 ps), on the
-fast corner's register skew (7 ps) and on hold at the typical corner
-(13 ps), so it is not a release either. The
-u_bank_2 miss comes from the sg13g2_buf_8 that drives that SRAM's clock
-over a run of 453 um: sg13g2_buf_16 there (run r17) read at most 0.085 ns,
-but raised clock power by 0.10 mW. runs/signoff.csv and the figures of
-this README's target table stay release 1.1's (r14); sign-off's record
-check allows 2%, and r16's whole sign-off passed it against them.
+r23 and r26 are `make final` on r21's build from the route on (its stages
+up to the tree are r21's clean-checkout run, with the same inputs),
+followed by sign-off's parasitics, slack and power checks and the
+project's clock, cell and buffer reports. r23's worst setup path, from
+g_client[1].u_merger.read_index[1] to out_data[24], is the one of release
+1.1; it ran through sg13g2_buf_1 repeaters of the placement's repair at
+up to 0.55 ns of slew, above the 0.1 ns to which the routed steps repaired
+setup, and r26 repairs to 0.4 ns there. The earlier runs of this work are
+in runs/r16_r19_clock_slew.rst (r16 to r20, among them r19, one `make
+signoff` that closed the ECO's clock-cell row) and
+runs/r21_r26_routed_trims.rst. runs/signoff.csv and the target table below
+stay release 1.1's (r14).
 
 ## Targets
 
