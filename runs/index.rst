@@ -414,6 +414,31 @@ standard-cell area of the stage's database.
      -
      -
      - r21_r26_routed_trims.rst
+   * - r25
+     - f650e6f (fd3d8da with 22ed18d), r23's build from the repair on
+     - ``make final``, then sign-off's parasitics, slack and power only;
+       skew 0.167 / 0.110 / 0.079 ns; 0.141 ns of clock slew with 10%
+       more capacitance
+     - +0.480
+     - 0
+     - +0.055
+     - 0
+     -
+     -
+     - r21_r26_routed_trims.rst
+   * - r26
+     - 22ed18d, r24's build from the repair on (setup repaired to 0.4 ns
+       on the routed design)
+     - ``make final``, then sign-off's parasitics, slack and power only;
+       skew 0.150 / 0.094 / 0.066 ns, every clock slew target met, not
+       worse than r14 on any figure of the release rule
+     - +0.487
+     - 0
+     - +0.051
+     - 0
+     -
+     -
+     - r21_r26_routed_trims.rst
 
 rtl_freeze.rst records the RTL freeze and the outline. synthesis.rst records the first synthesis: the banned-cell counts, the ECO
 estimate and the choice of REORDER_DEPTH.

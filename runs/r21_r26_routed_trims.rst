@@ -124,7 +124,11 @@ Attempts
    * - r25
      - f650e6f (side branch: fd3d8da with 22ed18d picked onto it)
      - r23 with setup repaired to 0.4 ns on the routed design
-     - see "r25" below
+     - setup +0.480 ns, register skew 0.167 / 0.110 / 0.079 ns, hold
+       +0.144 / +0.105 / +0.055 ns, power 52.159 mW, clock power
+       15.075 mW, 26,168 cells, 8,190 buffers and delay cells, 334 hold
+       buffers; but 0.141 ns at clock_leaf_712/A and at its gate's output
+       with 10% more capacitance, against 0.140 ns. Not a release.
    * - r26
      - 22ed18d
      - r24 with setup repaired to 0.4 ns on the routed design
@@ -255,3 +259,19 @@ tree stage's pairing could not bring within 10 um. Setup is +0.487 ns,
 on u_bank_0's read path; the merger path of r23 is no longer the worst.
 make cells gives 26,170 cells, which is the ECO goal's frozen count from
 this run on (signoff/amr_eco.toml).
+
+clock_leaf_712/A read 0.138, 0.141, 0.141 and 0.139 ns with 10% more
+capacitance in r23, r24, r25 and r26, which share the tree stage and
+differ only in the repair and route that follow it. Its margin to the
+0.140 ns bar is therefore within what the route moves, and it stays a
+weakness of the tree stage: the gate pairing left clock_clone_608 23.5 um
+from its leaf buffer, and 119 gates farther than 10 um.
+
+On r26's frozen database ``signoff run signoff/amr.toml --record --only
+design,size,placement,bench,slack,routing,power,exceptions,constrained,goals``
+passed all ten checks (SIGNOFF PARTIAL, the others not run) and wrote 15
+figures for the level; runs/signoff.csv was not updated from it, because
+the ECO level's figures of the same run were not yet recorded, and it
+stays release 1.1's. r26's ECO (make eco) was started and had not ended
+its first routed round when this was written; make eco_clock_cells and
+the ECO level's sign-off did not run on it.
