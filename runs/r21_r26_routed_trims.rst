@@ -272,6 +272,9 @@ design,size,placement,bench,slack,routing,power,exceptions,constrained,goals``
 passed all ten checks (SIGNOFF PARTIAL, the others not run) and wrote 15
 figures for the level; runs/signoff.csv was not updated from it, because
 the ECO level's figures of the same run were not yet recorded, and it
-stays release 1.1's. r26's ECO (make eco) was started and had not ended
-its first routed round when this was written; make eco_clock_cells and
-the ECO level's sign-off did not run on it.
+stays release 1.1's. r26's ECO (make eco) then ran: clean after one
+routed round by the ECO's own extraction (setup +0.260 ns slow, hold
++0.069 ns fast), 216 cells added (5 of them antenna diodes), none
+removed, 590 resized, so 801 changed instances of 26,170 (3.06%) without
+the diodes, and make eco_clock_cells printed "PASS eco clock cells: 2577
+clock cells, none changed". The ECO level's sign-off did not run on it.

@@ -92,10 +92,10 @@ than release 1.1 on any figure below by more than the run-to-run change,
 which is zero here (the flow repeats exactly). Run r26 (commit 22ed18d,
 the head of main's build inputs, with the ECO goal's frozen count taken
 from it) is the first run that meets that rule on the frozen database and
-meets every clock slew target. Its ECO, the ECO's clock-cell check and
-the whole sign-off of either level had not run on it when this was
-written, and the release run (one `make signoff` from a clean checkout)
-is still to come.
+meets every clock slew target. Its ECO changed no clock cell (make
+eco_clock_cells). The whole sign-off of either level has not run on it,
+and the release run (one `make signoff` from a clean checkout) is still
+to come.
 
 | Figure, frozen database | Release 1.1 (r14, 59a8a48) | r23 (fd3d8da) | r26 (22ed18d) | Source |
 |---|---|---|---|---|
@@ -110,7 +110,7 @@ is still to come.
 | Power / clock power | 52.270 / 15.202 mW | 52.157 / 15.073 mW | 52.158 / 15.075 mW | sign-off |
 | Cells as placed / buffers and delay cells / hold buffers | 26,202 / 8,224 / 354 | 26,167 / 8,189 / 334 | 26,170 / 8,192 / 334 | `make cells`, `make buffer_roles` |
 | Frozen sign-off | SIGNOFF PASS, 29 passed | only parasitics, slack and power run (SIGNOFF PARTIAL, 3 passed) | the same | `signoff run signoff/amr.toml` |
-| ECO: changed instances, clock cells | 805 of 26,202; 3 clones rewired (miss) | not run | not finished | ECO logs, `make eco_clock_cells` |
+| ECO: changed instances, clock cells | 805 of 26,202; 3 clones rewired (miss) | not run | 801 of 26,170 (3.06%), one round; **2,577 clock cells, none changed**; its sign-off not run | ECO logs, `make eco_clock_cells` |
 
 r23 and r26 are `make final` on r21's build from the route on (its stages
 up to the tree are r21's clean-checkout run, with the same inputs),
