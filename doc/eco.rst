@@ -746,3 +746,17 @@ clean after its route by the ECO's own extraction (setup +0.281 ns, hold
 +0.059 ns): 214 cells added without the 3 diodes and 590 resized, 804
 changed instances of 26,158 (3.07%), and make eco_clock_cells passed (2,577
 clock cells, none changed). Its sign-off did not run.
+
+Run r26 (commit 22ed18d) and run r27, the release run of release 1.2
+(a clean checkout of the same build inputs, runs/r27_release.rst), took
+the update on one and the same frozen database (26,170 cells, make cells)
+with the same result: one round, clean after its route by the ECO's own
+extraction (setup +0.260 ns, hold +0.069 ns), 216 cells added (164
+inverters, 46 ties, 1 sg13g2_buf_8 of the repair and 5 antenna diodes),
+none removed and 590 resized, 801 changed instances of 26,170 (3.06%), and
+make eco_clock_cells passed (2,577 clock cells, none changed). The repair
+guard held 2,577 clock cells and 3,027 nets dont-touch, and the round's
+fanout count read no violation where the timer, counting the diodes, reads
+one. On r27's ECO database ``signoff run signoff/amr_eco.toml --release``
+gave SIGNOFF PASS (31 passed; setup +0.290 ns, hold +0.069 ns, 53.06 mW).
+This closes the check of the ECO's clock cells for release 1.2.

@@ -705,7 +705,13 @@ follows (the SRAM clock drivers above). On run r19, which has it with
 sg13g2_buf_8 drivers, the registers spread 0.193 ns at the slow corner
 (0.128 ns typical, 0.092 ns fast) and the insertion is 2.290 ns; the worst
 clock pin is u_bank_2's SRAM clock at 0.144 ns, 0.156 ns with 10% more
-capacitance (runs/r16_r19_clock_slew.rst).
+capacitance (runs/r16_r19_clock_slew.rst). Release 1.2 (run r27, with the
+trims set again on the routed tree and the spacing of the long clock wires)
+meets the slew target at every pin: 0.133 ns at the slow corner on the
+frozen database and 0.139 ns on the ECO database, both at clock_leaf_712/A,
+and 0.139 ns on the frozen database with 10% more capacitance. Its
+registers spread 0.150 ns at the slow corner (0.094 ns typical, 0.066 ns
+fast), with a mean insertion of 2.142 ns (runs/r27_release.rst).
 
 Every clk_cfg register and clock gate is placed in a region from 30 to
 280 um east of the core's west edge, across the height of the channel.

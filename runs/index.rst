@@ -439,6 +439,30 @@ standard-cell area of the stage's database.
      -
      -
      - r21_r26_routed_trims.rst
+   * - r27
+     - 6f3b3de (build inputs of 22ed18d), clean checkout, release 1.2
+     - ``make signoff``: SIGNOFF PASS, 30 passed, the record check among
+       them; ``signoff run --release`` SIGNOFF PASS, 30 passed; clock
+       slew 0.133 ns at most, register skew 0.150 ns slow (clock report
+       fails on it); repeats r26 exactly
+     - +0.487
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 655,991 um2 cells
+     - r27_release.rst
+   * - r27 amr_eco
+     - 6f3b3de, same run
+     - ECO in one round, 801 of 26,170 changed, no clock cell changed;
+       ``signoff run --release`` SIGNOFF PASS, 31 passed
+     - +0.290
+     - 0
+     - +0.069
+     - 0
+     - 0
+     - 658,393 um2 cells
+     - r27_release.rst, doc/eco.rst
 
 rtl_freeze.rst records the RTL freeze and the outline. synthesis.rst records the first synthesis: the banned-cell counts, the ECO
 estimate and the choice of REORDER_DEPTH.

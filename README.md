@@ -14,170 +14,159 @@ database, amr_eco.
 
 ![routed layout](runs/amr_routed.png)
 
-The picture is the routed frozen database of run r14: banks in two rows
-with the central gap for the north and south pins, logic in the channel,
-the clk_cfg region at the west end (hatched) and the segment table at the
-east end.
+The picture is the routed frozen database of run r27 (release 1.2): banks
+in two rows with the central gap for the north and south pins, logic in the
+channel, the clk_cfg region at the west end (hatched) and the segment table
+at the east end.
 
 ## Status
 
-Release 1.1 is built from run r14, which is one `make signoff` over both
-levels from a clean checkout of commit 59a8a48, with an empty build folder
-and 4 threads for the flow and the ECO. It rebuilds the clock tree so that
-every register sees the same stages: trunk, a tap tree, a clock gate (an
-RTL gate or a clone of it) and one leaf buffer over at most 8 registers.
-Release 1.0 (run r12, commit 3728318) and release 1.1 (build inputs of
-commit 59a8a48, release commit 00baee5) are rebuilt from their own commits;
-the head of main no longer builds release 1.1 (see "Towards release 1.2").
+Release 1.2 is built from run r27, which is one `make signoff` over both
+levels from a clean checkout of commit 6f3b3de, with an empty build folder
+and 8 threads for the flow and the ECO. The release commit differs from
+6f3b3de only in README.md, doc/, runs/ and signoff/pending, so its build
+inputs are the run's. The figures of runs/signoff.csv were recorded from
+run r26 (commit 22ed18d, the same build inputs) and committed as 0af8bca,
+to which the checkout was brought (runs/ only) while the flow was routing,
+before r27's sign-off read them. The run record is runs/r27_release.rst, with the tool's lines in
+runs/r27_reports.txt. Release 1.0 (run r12, commit 3728318), release 1.1
+(run r14, build inputs of commit 59a8a48, release commit 00baee5) and
+release 1.2 are each rebuilt from their own commits.
 
-| Level | Sign-off of run r14 | Release bars (`signoff run --release`) on r14's databases |
+| Level | Whole sign-off in run r27 (`make signoff`) | Release bars (`signoff run --release`) on r27's databases |
 |---|---|---|
-| amr (frozen) | every check passed but record, which compared with release 1.0's figures until r14's were recorded | SIGNOFF PASS, 29 passed |
-| amr_eco (late kit update) | every check passed but record, as for amr | SIGNOFF PASS, 30 passed |
+| amr (frozen) | SIGNOFF PASS, 30 passed, the record check among them | SIGNOFF PASS, 30 passed |
+| amr_eco (late kit update) | SIGNOFF PASS, 31 passed, the record check among them; eco_check_banned and eco_check_macros pass | SIGNOFF PASS, 31 passed |
 
-The project's own checks pass on both databases: floorplan and scan
-targets, scan shift through all eight chains, four-state check, reset
-paths, banned instances, and macro and pin positions.
+The project's own checks pass on both databases in that run, except
+the clock report's register skew below: floorplan and scan targets, scan
+shift through all eight chains, four-state check, reset paths, banned
+instances, macro and pin positions, and the check that the ECO changed no
+clock cell. Because make clock_report fails on the register skew and make
+clock_report_eco_rc on the same cause, `make signoff` in r27 ended with an
+error (exit status 2) after every step had run. make eco was started beside
+it once the frozen GDS existed and make signoff found the ECO database
+built; the whole ECO sign-off also ran once more beside it with its own
+output folder, with the same result (runs/r27_release.rst).
 
-**The design is not signed off as a whole.** On release 1.1 the clock
-report and the check of the ECO's clock cells fail (signoff/pending now
-holds the rows of the head of main, below):
+**The design is not signed off as a whole** for one figure of the plan,
+the clk_acq register skew (signoff/pending):
 
-- clock_report: the clk_acq register skew is 0.227 ns at the slow corner
-  and 0.153 ns at the typical corner on the frozen database (0.100 ns fast
-  passes), and 0.244 ns and 0.165 ns on the ECO database, against the
-  plan's 150 ps. Release 1.0 read 0.422 ns. Three attempts with the new tree are recorded
-  in runs/r13_r15_clock_tree.rst, after the three of release 1.0. The leaf
-  stage's spread (0.133 ns at the slow corner), which follows each
-  cluster's placed wire, and the tree builder's last level limit it.
-- clock_report: one pin of the clock network, the input of the segment
-  table's SRAM clock driver, reads 0.154 ns of slew at the slow corner
-  against 150 ps. Sign-off's clock slew (typical corner, clock pins)
-  passes at 70 ps. The driver is placed beside the macro's pin instead of
-  next to the driver of its input net.
+- clock_report: the clk_acq registers spread 0.150 ns at the slow corner
+  on the frozen database, which the report prints as 0.150 ns and fails
+  against the plan's 150 ps (0.094 ns typical and 0.066 ns fast pass),
+  and 0.155 ns on the ECO database (0.099 and 0.070 ns pass). Release 1.1
+  read 0.227 ns, release 1.0 0.422 ns. The attempts are recorded in
+  runs/r13_r15_clock_tree.rst, runs/r16_r19_clock_slew.rst and
+  runs/r21_r26_routed_trims.rst. The leaf stage spreads 0.116 ns, as each
+  cluster's placed wire varies, and taps whose trim chains cannot come as
+  early as clock_tap_4 stay up to 0.05 ns later.
 - clock_report_eco_rc: with the late kit update's capacitance the frozen
-  tree reads 0.244 ns of skew at the slow corner, and that pin 0.165 ns of
-  slew.
-- eco_clock_cells: the ECO added, removed, resized and moved no clock
-  cell, but its second repair round, which cleared two fanout violations
-  that the first round had left, put a new buffer on the test enable net
-  of three clones (clock_clone_793 to 795). The check counts that as a
-  change to a clock cell.
+  tree spreads 0.159 ns at the slow corner, for the same causes.
 
-Because the clock report fails, `make signoff` in r14 ended with an error
-after every step had run. The record of the release is
-runs/r13_r15_clock_tree.rst, runs/signoff.csv was recorded from r14's
-databases, and `make handoff` built every hand-off view of both databases
-from them. The release commit differs from 59a8a48 only in documents,
-runs/, signoff/pending and the frozen count in the ECO's changed-instance
-goal (signoff/amr_eco.toml), which only the ECO's sign-off reads. `make
-signoff` was not run again on the release commit itself.
+Release 1.2 closed two rows of release 1.1:
 
-### Towards release 1.2 (not released)
+- Clock slew at every pin of the clock network is within 150 ps at every
+  corner and mode on both databases: worst 0.133 ns at the slow corner on
+  the frozen database and 0.139 ns on the ECO database, both at
+  clock_leaf_712/A, against release 1.1's 0.154 and 0.166 ns at the input
+  of the segment table's SRAM clock driver. With 10% more capacitance the
+  worst is 0.139 ns at clock_leaf_712/A, within the 0.140 ns that keeps
+  10 ps of margin (release 1.1: 0.165 ns). Each SRAM clock driver now
+  stands beside the cell of its input net nearest its macro and drives the
+  long wire, the trims are set again on the routed tree, and the long
+  clock wires have twice the spacing (doc/plan.rst, Clocking).
+- The ECO changed no clock cell: one round, 801 changed instances of
+  26,170 (3.06%), and make eco_clock_cells passed (2,577 clock cells, none
+  changed), where release 1.1's second round rewired three clones. The
+  ECO counts fanout with antenna diodes aside and holds every clock cell
+  dont-touch (doc/eco.rst).
 
-The head of main no longer builds release 1.1: it carries the clock-slew
-and ECO changes of the plan's section "Release 1.2: clock slew and the
-ECO's clock cells" (SRAM clock drivers beside the cell of their input net
-nearest the macro, gates beside their leaf buffers, buffers driving the
-taps, the ECO's fanout count with antenna diodes aside and its dont-touch
-guard on clock cells, a delay cell at each endpoint that repair leaves
-within the hold margin), and since runs r21 to r26 the trims set again on
-the routed tree in two passes, twice the spacing on the trunk, the SRAM
-clock nets and the clock nets that span a macro, and setup repaired to
-0.4 ns on the routed design (runs/r16_r19_clock_slew.rst, runs/r21_r26_routed_trims.rst).
-The flow and the ECO run on 8 threads, which give the same results as 4.
+A weakness stays listed: clock_leaf_712/A read 0.138 to 0.141 ns with 10%
+more capacitance in runs r23 to r26, which share the tree and differ in
+the route, so its 1 ps of margin to 0.140 ns is within what a different
+route moves. Its gate was left 23.5 um from its leaf buffer by the gate
+pairing. The static IR drop rose from 0.166% to 0.182% of VDD (3% is
+allowed).
 
-Release 1.2 is not made yet. Its rule is that the rebuild is not worse
-than release 1.1 on any figure below by more than the run-to-run change,
-which is zero here (the flow repeats exactly). Run r26 (commit 22ed18d,
-the head of main's build inputs, with the ECO goal's frozen count taken
-from it) is the first run that meets that rule on the frozen database and
-meets every clock slew target. Its ECO changed no clock cell (make
-eco_clock_cells). The whole sign-off of either level has not run on it,
-and the release run (one `make signoff` from a clean checkout) is still
-to come.
+Release 1.2 against release 1.1 (the rule of the release: no figure worse
+by more than the run-to-run change, which is zero here, since the flow
+repeats exactly; r27 repeats r26 figure for figure):
 
-| Figure, frozen database | Release 1.1 (r14, 59a8a48) | r23 (fd3d8da) | r26 (22ed18d) | Source |
-|---|---|---|---|---|
-| clk_acq register skew, slow / typical / fast | 0.227 / 0.153 / 0.100 ns | 0.167 / 0.110 / 0.079 ns | 0.150 (fails by a hair) / 0.094 / 0.066 ns | `make clock_report` |
-| Insertion, slow / typical / fast | 2.263 / 1.438 / 0.983 ns | 2.143 / 1.361 / 0.931 ns | 2.142 / 1.360 / 0.930 ns | `make clock_report` |
-| Leaf spread, slow | 0.133 ns | 0.115 ns | 0.116 ns | `make clock_report` |
-| Worst clock-network slew, slow / typical / fast | 0.154 ns at clock_sram_u_segment_table/A (miss) / 0.121 / 0.101 ns | 0.132 ns at clock_leaf_712/A / 0.083 / 0.060 ns | 0.133 ns at clock_leaf_712/A / 0.083 / 0.060 ns | `make clock_report` |
-| The same with 10% more capacitance, slow, against 0.140 ns | 0.165 ns (miss) | 0.138 ns at clock_leaf_712/A | 0.139 ns at clock_leaf_712/A | `make clock_report_eco_rc` |
-| SRAM clock pins, slow | up to 0.154 ns at the segment table's driver input | 0.064 to 0.098 ns at the pins, at most 0.072 ns at the drivers' inputs | (make sram_clock_report ran; runs/r21_r26_clock_reports.txt) | `make sram_clock_report` |
-| Setup, slow, func | +0.288 ns | **+0.273 ns (worse)** | +0.487 ns | sign-off |
-| Hold, slow / typical / fast | +0.128 / +0.103 / +0.022 ns | +0.144 / +0.112 / +0.052 ns | +0.144 / +0.112 / +0.051 ns | sign-off |
-| Power / clock power | 52.270 / 15.202 mW | 52.157 / 15.073 mW | 52.158 / 15.075 mW | sign-off |
-| Cells as placed / buffers and delay cells / hold buffers | 26,202 / 8,224 / 354 | 26,167 / 8,189 / 334 | 26,170 / 8,192 / 334 | `make cells`, `make buffer_roles` |
-| Frozen sign-off | SIGNOFF PASS, 29 passed | only parasitics, slack and power run (SIGNOFF PARTIAL, 3 passed) | the same | `signoff run signoff/amr.toml` |
-| ECO: changed instances, clock cells | 805 of 26,202; 3 clones rewired (miss) | not run | 801 of 26,170 (3.06%), one round; **2,577 clock cells, none changed**; its sign-off not run | ECO logs, `make eco_clock_cells` |
+| Figure, frozen database unless named | Release 1.1 (r14, 59a8a48) | Release 1.2 (r27, 6f3b3de) | Source |
+|---|---|---|---|
+| clk_acq register skew, slow / typical / fast | 0.227 / 0.153 / 0.100 ns | 0.150 (miss, by a hair) / 0.094 / 0.066 ns | `make clock_report` |
+| Insertion, slow / typical / fast | 2.263 / 1.438 / 0.983 ns | 2.142 / 1.360 / 0.930 ns | `make clock_report` |
+| Leaf spread, slow | 0.133 ns | 0.116 ns | `make clock_report` |
+| Worst clock-network slew, slow / typical / fast | 0.154 ns (miss) / 0.121 / 0.101 ns | 0.133 ns at clock_leaf_712/A / 0.083 / 0.060 ns | `make clock_report` |
+| The same on the ECO database | 0.166 ns (miss) / 0.131 / 0.109 ns | 0.139 ns at clock_leaf_712/A / 0.087 / 0.065 ns | `make clock_report` on the ECO database |
+| The same with 10% more capacitance, slow, against 0.140 ns | 0.165 ns (miss) | 0.139 ns at clock_leaf_712/A | `make clock_report_eco_rc` |
+| SRAM clock pins and their drivers' inputs, slow | pins 0.036 to 0.040 ns, driver inputs up to 0.154 ns | pins 0.065 to 0.098 ns, driver inputs 0.040 to 0.072 ns | `make sram_clock_report` |
+| Setup, slow, func (frozen / ECO) | +0.288 / +0.181 ns | +0.487 / +0.290 ns | sign-off |
+| Hold, slow / typical / fast | +0.128 / +0.103 / +0.022 ns | +0.144 / +0.112 / +0.051 ns | sign-off |
+| Power / clock power | 52.270 / 15.202 mW | 52.158 / 15.075 mW | sign-off |
+| Cells as placed / buffers and delay cells / hold buffers | 26,202 / 8,224 / 354 | 26,170 / 8,192 / 334 | `make cells`, `make buffer_roles` |
+| ECO: changed instances, clock cells | 805 of 26,202, 3.07%; 3 clones rewired (miss) | 801 of 26,170, 3.06%; 2,577 clock cells, none changed | sign-off goal, `make eco_clock_cells` |
+| Flow time | 65 min, 4 threads | 119 min, 8 threads, on a machine about twice as slow | run logs |
 
-r23 and r26 are `make final` on r21's build from the route on (its stages
-up to the tree are r21's clean-checkout run, with the same inputs),
-followed by sign-off's parasitics, slack and power checks and the
-project's clock, cell and buffer reports. r23's worst setup path, from
-g_client[1].u_merger.read_index[1] to out_data[24], is the one of release
-1.1; it ran through sg13g2_buf_1 repeaters of the placement's repair at
-up to 0.55 ns of slew, above the 0.1 ns to which the routed steps repaired
-setup, and r26 repairs to 0.4 ns there. The earlier runs of this work are
-in runs/r16_r19_clock_slew.rst (r16 to r20, among them r19, one `make
-signoff` that closed the ECO's clock-cell row) and
-runs/r21_r26_routed_trims.rst. runs/signoff.csv and the target table below
-stay release 1.1's (r14).
+Run r26 (commit 22ed18d) and the runs before it are in runs/index.rst,
+runs/r16_r19_clock_slew.rst and runs/r21_r26_routed_trims.rst.
 
 ## Targets
 
-Every figure below is from run r14 at commit 59a8a48, except the Murphi
-row, which `make model` gave on the same model files (doc/model.rst).
-"Sign-off" is the whole `signoff run` of the level in that run, and the
-named make targets are the project's own checks in the same run. Timing is
-at the slow corner (1.08 V, 125 C) with 5% OCV, and hold at every corner.
-Release 1.0's figures are in runs/r12_release.rst.
+Every figure below is from run r27, the release run of release 1.2
+(commit 6f3b3de's build inputs), except the Murphi row, which `make model`
+gave on the same model files (doc/model.rst). "Sign-off" is the whole
+`signoff run` of the level in that run, and the named make targets are the
+project's own checks in the same run, or on its databases beside it where
+runs/r27_release.rst says so. Timing is at the slow corner (1.08 V, 125 C)
+with 5% OCV, and hold at every corner. Release 1.0's figures are in
+runs/r12_release.rst, release 1.1's in runs/r13_r15_clock_tree.rst.
 
 | Target | Required | Frozen (amr) | ECO (amr_eco) | Source |
 |---|---|---|---|---|
-| clk_acq setup, mode func | slack 0 at 8.5106 ns (117.5 MHz), 0.25 ns uncertainty | +0.288 ns | +0.181 ns | sign-off |
+| clk_acq setup, mode func | slack 0 at 8.5106 ns (117.5 MHz), 0.25 ns uncertainty | +0.487 ns | +0.290 ns | sign-off |
 | clk_cfg, divided and synchronous | 17.0212 ns (58.75 MHz), no asynchronous crossing | met within the setup figure, 0 crossings | same | sign-off |
-| Hold, every corner and mode, 50 ps uncertainty | slack 0 | +0.128 ns slow, +0.103 ns typical, +0.022 ns fast | +0.126 ns slow, +0.102 ns typical, +0.042 ns fast | sign-off |
-| Scan shift mode at 25 MHz | slack 0 | setup +24.678 ns, hold +0.022 ns | setup +24.455 ns, hold +0.042 ns | sign-off |
+| Hold, every corner and mode, 50 ps uncertainty | slack 0 | +0.144 ns slow, +0.112 ns typical, +0.051 ns fast | +0.143 ns slow, +0.111 ns typical, +0.069 ns fast | sign-off |
+| Scan shift mode at 25 MHz | slack 0 | setup +24.689 ns, hold +0.051 ns | setup +24.405 ns, hold +0.069 ns | sign-off |
 | Port delays (samples and trigger 3.4 ns, requests 3.0 ns, read data 3.0 ns, AXI4-Lite 7.7 ns) | constrained and met | every port constrained, 0 unconstrained endpoints | same | sign-off (sdc, constrained) |
 | Slew, capacitance, fanout | Liberty's limits | 0 pins over | 0 pins over | sign-off |
-| Clock slew at every clock pin, typical | at most 150 ps | 70.2 ps | 75.1 ps | sign-off |
-| Clock slew at every pin of the clock network, every corner and mode | at most 150 ps | **0.154 ns at one pin, slow (miss)**, 0.121 ns typical, 0.101 ns fast | **0.166 ns at one pin, slow (miss)**, 0.131 ns typical, 0.109 ns fast | `make clock_report` |
-| Port skew at port registers | 0.5 ns (clk_acq), 0.51 ns (clk_cfg) | worst 0.058 ns | worst 0.057 ns | sign-off |
-| Register skew, every corner (plan figure) | within 150 ps | **clk_acq 0.227 ns slow, 0.153 ns typical (miss)**, 0.100 ns fast; clk_cfg 0.069 ns | **clk_acq 0.244 ns slow, 0.165 ns typical (miss)**, 0.112 ns fast; clk_cfg 0.074 ns | `make clock_report` |
-| Leaf delay spread (clock gate to register) | reported | 0.133 ns slow, 0.080 ns typical, 0.047 ns fast | 0.144 ns slow, 0.087 ns typical, 0.051 ns fast | `make clock_report` |
-| Clock insertion, slow corner | about 2.5 ns | 2.263 ns (2.183 to 2.410), clk_cfg 2.527 ns | 2.309 ns (2.222 to 2.466), clk_cfg 2.556 ns | `make clock_report` |
-| Frozen tree with 10% more wire capacitance, slow | skew and slew as above | **skew 0.244 ns, slew 0.165 ns at one pin (miss)** | | `make clock_report_eco_rc` |
+| Clock slew at every clock pin, typical | at most 150 ps | 71.4 ps | 76.2 ps | sign-off |
+| Clock slew at every pin of the clock network, every corner and mode | at most 150 ps | 0.133 ns slow (clock_leaf_712/A), 0.083 ns typical, 0.060 ns fast | 0.139 ns slow (clock_leaf_712/A), 0.087 ns typical, 0.065 ns fast | `make clock_report` |
+| Port skew at port registers | 0.5 ns (clk_acq), 0.51 ns (clk_cfg) | worst 0.046 ns | worst 0.050 ns | sign-off |
+| Register skew, every corner (plan figure) | within 150 ps | **clk_acq 0.150 ns slow (miss, printed 0.150)**, 0.094 ns typical, 0.066 ns fast; clk_cfg 0.065 ns | **clk_acq 0.155 ns slow (miss)**, 0.099 ns typical, 0.070 ns fast; clk_cfg 0.070 ns | `make clock_report` |
+| Leaf delay spread (clock gate to register) | reported | 0.116 ns slow, 0.069 ns typical, 0.041 ns fast | 0.127 ns slow, 0.075 ns typical, 0.044 ns fast | `make clock_report` |
+| Clock insertion, slow corner | about 2.5 ns | 2.142 ns (2.067 to 2.217), clk_cfg 2.552 ns | 2.187 ns (2.111 to 2.266), clk_cfg 2.584 ns | `make clock_report` |
+| Frozen tree with 10% more wire capacitance, slow | skew and slew as above, slew within 140 ps | **skew 0.159 ns (miss)**, slew 0.139 ns at clock_leaf_712/A | | `make clock_report_eco_rc` |
 | Readout rate, both clients, with capture running | one granule per cycle (1000 per mille) | 1000 | same RTL | sign-off (bench) |
 | Single-bank request | 7 in 8 (875 per mille) | 875 | same RTL | sign-off (bench) |
 | First sample latency | at most 12 cycles | 10, and 11 at most | same RTL | sign-off (bench) |
-| Power, workload run | below release 1.0's 54.0 mW | 52.27 mW | 53.20 mW | sign-off |
-| Clock power | below release 1.0's 16.97 mW, aiming at a quarter less | 15.20 mW (10% less) | 15.44 mW | sign-off |
-| Static IR drop | 3% per rail | 0.166% VDD (1.99 mV), 0.122% VSS, at 52.3 mW | 0.170% VDD (2.04 mV), 0.126% VSS, at 53.2 mW | sign-off |
+| Power, workload run | below release 1.0's 54.0 mW | 52.16 mW | 53.06 mW | sign-off |
+| Clock power | below release 1.0's 16.97 mW, aiming at a quarter less | 15.07 mW (11% less) | 15.30 mW | sign-off |
+| Static IR drop | 3% per rail | 0.182% VDD (2.18 mV), 0.113% VSS, at 52.2 mW | 0.185% VDD (2.22 mV), 0.116% VSS, at 53.1 mW | sign-off |
 | DRC (main and extra rules), LVS, antennas, routing | clean, no waiver | clean | clean | sign-off |
 | Gate simulation, equivalence, rtl check, crossings | pass | pass | pass | sign-off |
 | Coverage, lines and branches | 90% | 99.6% and 98.8% | same RTL | sign-off |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | same RTL | sign-off |
 | Full scan with clock gating | every flip-flop on a chain | 5,696 flip-flops on 8 chains, shifted through | the same, shifted through | `make scan_shift`, `make check_floorplan` |
 | Four-state check | no control output unknown after reset | 13 outputs known for 598 cycles | same RTL | `make xcheck` |
-| Cells as placed | about 31,000, corrected to about 26,000; below release 1.0's 27,558 | 26,202 on the final database | 26,414 | `make cells` |
-| Buffers and delay cells | below release 1.0's 10,418 | 8,224 (354 hold, 20 trim cells, 1,023 leaf buffers) | | `make buffer_roles` |
-| Clock cells, hold buffers | below release 1.0's 3,944 and 802 | 2,570 and 354 | none added, removed, resized or moved; **3 clones rewired at their test enable by the ECO's fanout repair (miss)** | `make eco_clock_cells`, `make buffer_roles` |
+| Cells as placed | about 31,000, corrected to about 26,000; below release 1.0's 27,558 | 26,170 on the final database | 26,381 | `make cells` |
+| Buffers and delay cells | below release 1.0's 10,418 | 8,192 (334 hold, 26 trim cells, 1,023 leaf buffers) | | `make buffer_roles` |
+| Clock cells, hold buffers | below release 1.0's 3,944 and 802 | 2,577 and 334 | no clock cell added, removed, resized, moved or rewired | `make eco_clock_cells`, `make buffer_roles` |
 | Outline, fixed at RTL freeze | 3.5:1, die at most 3,425,250 um2, 52% starting utilization | 3,445.44 x 994.14 um die, 3,425,250 um2 | unchanged | sign-off, `make check_floorplan` |
 | Edges and layers | samples and trigger north, readout south, AXI4-Lite west; signals on Metal1 to Metal5 | met | pins and pin order frozen | `make check_floorplan`, sign-off |
 | Banned instances (late kit update) | none | 516 (before the update) | 0 | `eco_check_banned` |
-| Changed instances | under 15% of the frozen count | | 805 of 26,202, 3.07% (213 added, 1 removed, 591 resized) | sign-off goal |
+| Changed instances | under 15% of the frozen count | | 801 of 26,170, 3.06% (211 added without 5 antenna diodes, 0 removed, 590 resized) | sign-off goal |
 | Macros and pins | do not move | | none moved (9 macros, 431 ports) | `eco_check_macros`, sign-off (frozen) |
 | Murphi models | pass in 5 minutes | 153 s, 144 s and 5 s | same RTL | `make model` (doc/model.rst) |
 
 The planned size was corrected to about 26,000 cells as placed with
 REORDER_DEPTH at its maximum of 24, against the estimate of 31,000. Nothing
-was added to reach the estimate. Of the 8,224 buffers and delay cells of
-r14, 5,270 were added by the timing-driven global placement, mostly to keep
-nets within the Liberty's fanout limit of 8 (`make buffer_roles` gives each
-role). The clock tree has no balancing chain, only 20 trim cells ahead of
-the taps and clk_cfg.
+was added to reach the estimate. Of the 8,192 buffers and delay cells of
+r27, 5,270 were added by the timing-driven global placement, mostly
+to keep nets within the Liberty's fanout limit of 8 (`make buffer_roles`
+gives each role). The clock tree has no balancing chain, only 26 trim cells
+ahead of the taps and clk_cfg.
 
 The DRC rows name the checks that the command ran: the kit's KLayout main
 rules and its extra rules, on the GDS that the flow streamed. The kit's
@@ -187,7 +176,7 @@ cells only), so they would fail by construction. Fill is left to chip
 integration, where the density windows also cover the neighbours' edges.
 The release bars leave out the extra rules, as the command does for a
 release of over 10,000 cells, so the extra rules passed in the whole
-sign-off of r14 only.
+sign-off of r27 only.
 
 The corners are the kit's slow_1p08V_125C, typ_1p20V_25C and
 fast_1p32V_m40C cell views. The kit ships its SRAM views at -55 C for the
