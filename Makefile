@@ -290,6 +290,23 @@ clock_report:
 	done; \
 	exit $$status
 
+# The clk_acq register skew in three parts (taps with their trim chains, clock gate arrivals inside each
+# tap, the leaf stage of each cluster), with the earliest and latest registers and the part that puts
+# each there, from the same database and parasitics as the clock report
+.PHONY: skew_parts
+SKEW_PARTS_OUT ?= build/clockcheck/skew_parts
+SKEW_PARTS_CORNERS ?= slow_1p08V_125C
+
+skew_parts:
+	mkdir -p $(SKEW_PARTS_OUT)
+	for corner in $(SKEW_PARTS_CORNERS); do \
+	  AMR_ODB=$(CLOCK_ODB) AMR_SPEF=$(CLOCK_SPEF_DIR)/$$corner.spef AMR_CORNER=$$corner \
+	    AMR_CLUSTERS=$(SKEW_PARTS_OUT)/clusters_$$corner.txt \
+	    openroad -no_splash -exit scripts/skew_parts.tcl > $(SKEW_PARTS_OUT)/$$corner.log 2>&1 || { tail -3 $(SKEW_PARTS_OUT)/$$corner.log; exit 1; }; \
+	  grep -q '^skew parts' $(SKEW_PARTS_OUT)/$$corner.log && grep -q '^latest register' $(SKEW_PARTS_OUT)/$$corner.log || exit 1; \
+	  grep -v '^\[\|^$$' $(SKEW_PARTS_OUT)/$$corner.log | grep -v '^every cluster'; \
+	done
+
 # each SRAM's clock against the registers that take its data, with its paths' slack, at each corner
 .PHONY: sram_clock_report
 SRAM_CLOCK_OUT ?= build/clockcheck/sram_clocks.txt
