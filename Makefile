@@ -57,7 +57,7 @@ route: cts
 repair: route
 	$(MAKE) $(RESULTS)/5_5_eco.odb
 
-$(RESULTS)/5_4_repair.odb: $(RESULTS)/5_3_fillcell.odb flow/repair_routed.tcl flow/extract_corners.tcl flow/clock_retrim.tcl
+$(RESULTS)/5_4_repair.odb: $(RESULTS)/5_3_fillcell.odb flow/repair_routed.tcl flow/extract_corners.tcl flow/clock_retrim.tcl flow/clock_leaf_choice.tcl
 	$(RUN)/flow/repair_routed.tcl RUN_LOG_NAME_STEM=5_4_repair
 
 # rounds of repair on the extracted, routed design until it is clean, each rerouting only what it changed
@@ -273,13 +273,16 @@ CLOCK_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 CLOCK_SPEF_DIR ?= build/signoff/amr/parasitics
 CLOCK_ODB ?= $(RESULTS)/6_final.odb
 CLOCK_SLEW_LIMIT ?= 0.150
+# the clk_acq register skew at the slow corner (release 1.3); every other corner keeps 0.150 ns
+CLOCK_SKEW_LIMIT_SLOW ?= 0.145
 
 clock_report:
 	status=0; \
 	for mode in func shift; do \
 	  for corner in $(CLOCK_CORNERS); do \
+	    skew=0.150; test $$corner = slow_1p08V_125C && skew=$(CLOCK_SKEW_LIMIT_SLOW); \
 	    out=$$(AMR_ODB=$(CLOCK_ODB) AMR_SPEF=$(CLOCK_SPEF_DIR)/$$corner.spef AMR_MODE=$$mode AMR_CORNER=$$corner \
-	      AMR_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) openroad -no_splash -exit scripts/clock_report.tcl 2>&1); \
+	      AMR_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) AMR_SKEW_LIMIT=$$skew openroad -no_splash -exit scripts/clock_report.tcl 2>&1); \
 	    code=$$?; \
 	    echo "$$out" | grep -E '^(PASS|FAIL|leaf|near|sram) |^  '; \
 	    test $$code -eq 0 || status=1; \
@@ -340,7 +343,7 @@ include eco/eco.mk
 
 # The frozen tree under the late kit update's wire capacitance, at the slow corner. The derived slow
 # rules already carry the 1.12 by which sign-off scales the kit's rules there, so the SPEF is read as
-# written. Every clock pin keeps 10 ps of margin to the 150 ps here.
+# written. Every clock pin keeps 15 ps of margin to the 150 ps here (10 ps before release 1.3).
 .PHONY: clock_report_eco_rc
 CLOCK_ECO_RC = build/clockcheck/eco_rc
 
@@ -352,4 +355,4 @@ clock_report_eco_rc: $(ECO_BUILD)/rcx_eco_slow.rules
 	  status=$$?; tail -3 $(CLOCK_ECO_RC)/extract.log; test $$status -eq 0
 	grep -q 'RCX-0045' $(CLOCK_ECO_RC)/extract.log
 	test -s $(CLOCK_ECO_RC)/slow_1p08V_125C.spef
-	$(MAKE) --no-print-directory clock_report CLOCK_SPEF_DIR=$(CLOCK_ECO_RC) CLOCK_CORNERS=slow_1p08V_125C CLOCK_SLEW_LIMIT=0.140
+	$(MAKE) --no-print-directory clock_report CLOCK_SPEF_DIR=$(CLOCK_ECO_RC) CLOCK_CORNERS=slow_1p08V_125C CLOCK_SLEW_LIMIT=0.135

@@ -1,17 +1,14 @@
 # Trims again on the routed, extracted design. flow/clock_trim.tcl sets each tap's chain of trim
-# cells from placement estimates, and routing then moved the taps' mean register arrivals apart: in
-# run r20 the taps came out from 0.010 to 0.057 ns later than clock_tap_4, the tap without trims
-# that the chains were set against, which put the mean insertion 0.017 ns above release 1.1's.
-# Here each chain keeps its cells and places, and each cell may take another of the trim masters
-# (the chain's first cell, which drives the tap's sg13g2_buf_16, one of the tap drivers), whichever
-# brings the tap's mean register arrival at the slow corner nearest to that of the taps without
-# trims, and then, in a second pass, to the mean of all registers. The masters are those of
-# flow/clock_trim.tcl. The caller has read the extraction of every
+# cells from placement estimates, and routing then moves the taps' mean register arrivals apart: in
+# run r20 the taps came out from 0.010 to 0.057 ns later than clock_tap_4, and in run r27 (release
+# 1.2), where clock_tap_4 had no chain and the others were set against it, the taps' means still
+# spread 0.057 ns at the slow corner, since a chain can only add delay. Since release 1.3 every tap
+# has a chain of the same depth, and here each chain keeps its cells and places while each cell may
+# take another master (the chain's last cell, which drives the tap's sg13g2_buf_16, one of the tap
+# drivers): every combination is timed, and each tap takes the one that brings its mean register
+# arrival at the slow corner nearest one common target. The caller has read the extraction of every
 # corner; a swapped cell keeps its nets' parasitics, and legalization then moves only it.
-set ::amr_retrim_masters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd1_1}
-set ::amr_retrim_tap_drivers {sg13g2_buf_2 sg13g2_buf_4}
-# chains up to this long are searched in full, longer ones cell by cell
-set ::amr_retrim_full 4
+source $::env(AMR_ROOT)/flow/clock_chain.tcl
 
 proc retrim_register_pins {net} {
   set pins {}
@@ -65,67 +62,10 @@ proc retrim_chain {inst} {
   }
 }
 
-proc retrim_set {cells masters} {
-  foreach cell $cells master $masters {
-    if {[[$cell getMaster] getName] ne $master} {
-      $cell swapMaster [[ord::get_db] findMaster $master]
-    }
-  }
-}
-
-proc retrim_choices {position length} {
-  return [expr {$position == $length - 1 ? $::amr_retrim_tap_drivers : $::amr_retrim_masters}]
-}
-
-proc retrim_tap {inst pins target} {
-  set cells [retrim_chain $inst]
-  set start_masters [lmap cell $cells {[$cell getMaster] getName}]
-  set start [retrim_mean $pins]
-  set best_masters $start_masters
-  set best_error [expr {abs($start - $target)}]
-  set length [llength $cells]
-  if {$length <= $::amr_retrim_full} {
-    set combos {{}}
-    for {set position 0} {$position < $length} {incr position} {
-      set next {}
-      foreach combo $combos {
-        foreach master [retrim_choices $position $length] {
-          lappend next [concat $combo [list $master]]
-        }
-      }
-      set combos $next
-    }
-    foreach combo $combos {
-      retrim_set $cells $combo
-      set error [expr {abs([retrim_mean $pins] - $target)}]
-      if {$error < $best_error - 1e-6} {
-        set best_error $error
-        set best_masters $combo
-      }
-    }
-  } else {
-    for {set pass 0} {$pass < 4} {incr pass} {
-      set changed 0
-      for {set position 0} {$position < $length} {incr position} {
-        foreach master [retrim_choices $position $length] {
-          set trial [lreplace $best_masters $position $position $master]
-          retrim_set $cells $trial
-          set error [expr {abs([retrim_mean $pins] - $target)}]
-          if {$error < $best_error - 1e-6} {
-            set best_error $error
-            set best_masters $trial
-            set changed 1
-          }
-        }
-      }
-      if {!$changed} break
-    }
-  }
-  retrim_set $cells $best_masters
-  puts [format "clock retrim: %s, %d registers from %.3f to %.3f ns against %.3f ns, %s -> %s" \
-    [$inst getName] [llength $pins] $start [retrim_mean $pins] $target [join $start_masters ", "] [join $best_masters ", "]]
-}
-
+# Every tap has a chain of the same depth. Each chain's combinations are timed once, since a chain
+# moves only its own tap's registers; the target is the mean of all registers, or the earliest mean
+# that the slowest tap can reach if that is later, and a second pass sets the target again from the
+# means that the first pass left.
 proc retrim_taps {} {
   set block [ord::get_db_block]
   set taps {}
@@ -135,39 +75,52 @@ proc retrim_taps {} {
     }
   }
   set taps [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $taps]
-  set reference {}
-  set trimmed {}
   set tap_pins [dict create]
+  set tables [dict create]
+  set start [dict create]
+  set floors {}
   foreach inst $taps {
+    set name [$inst getName]
+    set cells [chain_cells $inst]
+    if {[llength $cells] != $::env(AMR_TRIM_DEPTH)} {
+      error "clock retrim: $name has [llength $cells] trim cells, not $::env(AMR_TRIM_DEPTH)"
+    }
     set pins [retrim_register_pins [[$inst findITerm X] getNet]]
-    dict set tap_pins [$inst getName] $pins
-    puts [format "clock retrim: %s, %d registers, mean %.3f ns, %d trim cells" [$inst getName] [llength $pins] \
-      [retrim_mean $pins] [llength [retrim_chain $inst]]]
-    if {[llength [retrim_chain $inst]] == 0} {
-      lappend reference {*}$pins
-    } else {
-      lappend trimmed $inst
+    dict set tap_pins $name $pins
+    dict set start $name [list [retrim_mean $pins] [lmap cell $cells {[$cell getMaster] getName}]]
+    set table [chain_table $inst $pins]
+    dict set tables $name $table
+    lappend floors [chain_floor $inst $pins $table]
+    puts [format "clock retrim: %s, %d registers, mean %.3f ns, %s; %d chains within the slew limit, %.3f to %.3f ns" \
+      $name [llength $pins] [lindex [dict get $start $name] 0] [join [lindex [dict get $start $name] 1] ", "] \
+      [llength $table] [lindex $floors end] [lindex $table end 0]]
+  }
+  set floor [tcl::mathfunc::max {*}$floors]
+  set picks [dict create]
+  dict for {name entry} $start {
+    dict set picks $name [lindex $entry 0]
+  }
+  foreach pass {1 2} {
+    set sum 0.0
+    set count 0
+    dict for {name pins} $tap_pins {
+      set sum [expr {$sum + [dict get $picks $name] * [llength $pins]}]
+      incr count [llength $pins]
+    }
+    set centre [expr {$sum / $count}]
+    set target [expr {max($centre, $floor)}]
+    puts [format "clock retrim: pass %d, mean of all %d registers %.3f ns, the slowest tap's earliest %.3f ns, target %.3f ns" \
+      $pass $count $centre $floor $target]
+    foreach inst $taps {
+      set name [$inst getName]
+      dict set picks $name [lindex [chain_pick $inst [dict get $tap_pins $name] [dict get $tables $name] $target] 0]
     }
   }
-  if {[llength $reference] == 0} {
-    error "clock retrim: every tap has trim cells, so there is no reference"
-  }
-  set target [retrim_mean $reference]
-  foreach inst $trimmed {
-    retrim_tap $inst [dict get $tap_pins [$inst getName]] $target
-  }
-  # Taps whose chains cannot come as early as the reference stay later, and a small tap set to the
-  # reference is then the earliest at the fast corner: in run r21 clock_tap_0 (34 registers) read
-  # 0.884 to 0.900 ns there against 0.908 ns for the reference's first register, and set the fast
-  # corner's skew. A second pass sets each chain against the mean of all registers.
-  set all {}
-  dict for {name pins} $tap_pins {
-    lappend all {*}$pins
-  }
-  set centre [retrim_mean $all]
-  puts [format "clock retrim: mean of all %d registers %.3f ns after the first pass" [llength $all] $centre]
-  foreach inst $trimmed {
-    retrim_tap $inst [dict get $tap_pins [$inst getName]] $centre
+  foreach inst $taps {
+    set name [$inst getName]
+    puts [format "clock retrim: %s, %d registers from %.3f to %.3f ns against %.3f ns, %s -> %s" $name \
+      [llength [dict get $tap_pins $name]] [lindex [dict get $start $name] 0] [dict get $picks $name] $target \
+      [join [lindex [dict get $start $name] 1] ", "] [join [lmap cell [chain_cells $inst] {[$cell getMaster] getName}] ", "]]
   }
 }
 

@@ -1,14 +1,26 @@
 # The tree builder balances each tap's tree on its own, and a tap with more leaves is a level deeper.
-# Cells ahead of the earlier taps bring every tap's mean register arrival at the slow corner to the
-# latest one's, and cells ahead of the clk_cfg tree bring clk_cfg to the mean of clk_acq. These are
-# the only delay cells in the tree.
+# Every tap gets a chain of trim cells of the same depth (AMR_TRIM_DEPTH) ahead of it
+# (flow/clock_chain.tcl), and each chain's masters are chosen so that every tap's mean register
+# arrival at the slow corner comes nearest one common target, which lies a little later
+# (AMR_TRIM_ROOM) than the earliest mean that the slowest tap can reach, so that the trims set again
+# on the routed tree can move each tap in either direction. In release 1.2 only the earlier taps had
+# chains and clock_tap_4 none, so routing left every trimmed tap that came out later than clock_tap_4
+# late, and the taps' means spread 0.057 ns in run r27. Cells ahead of the clk_cfg tree bring clk_cfg
+# to the mean of clk_acq, added one at a time from the masters below.
 set block [ord::get_db_block]
 set ::amr_trim_masters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd1_1}
-# The cell that drives a tap's sg13g2_buf_16 input: sg13g2_buf_1 there read 0.139 ns of slew at the
-# slow corner in run r16 (clock_tap_1), and sg13g2_dlygate4sd1_1 0.142 ns with 10% more capacitance
-# in release 1.1 (clock_tap_7).
+# The cell that drives the clk_cfg tree: sg13g2_buf_1 driving an sg13g2_buf_16 input read 0.139 ns of
+# slew at the slow corner in run r16 (clock_tap_1), and sg13g2_dlygate4sd1_1 0.142 ns with 10% more
+# capacitance in release 1.1 (clock_tap_7).
 set ::amr_tap_drivers {sg13g2_buf_2 sg13g2_buf_4}
 set ::amr_trim_count 0
+foreach inst [$block getInsts] {
+  if {[regexp {^clock_trim_(\d+)$} [$inst getName] -> index]} {
+    set ::amr_trim_count [expr {max($::amr_trim_count, $index + 1)}]
+  }
+}
+set ::amr_trim_depth $::env(AMR_TRIM_DEPTH)
+set ::amr_trim_room $::env(AMR_TRIM_ROOM)
 
 proc register_pins {net} {
   set pins {}
@@ -170,11 +182,38 @@ foreach tap $taps {
   lappend means [mean_arrival $pins]
   puts [format "clock trim: %s, %d registers, mean %.3f ns" [$inst getName] [llength $pins] [lindex $means end]]
 }
-set target [tcl::mathfunc::max {*}$means]
+# each tap gets its chain (flow/clock_chain.tcl), set to the combination of masters that brings its
+# mean register arrival nearest the common target
+source $::env(AMR_ROOT)/flow/clock_chain.tcl
 foreach tap $taps {
   lassign $tap inst net
-  trim_to $inst [dict get $tap_pins [$inst getName]] $target [$inst getName]
+  for {set position 0} {$position < $::amr_trim_depth} {incr position} {
+    trim_buffer $inst [expr {$position == 0 ? "sg13g2_buf_4" : "sg13g2_buf_2"}]
+  }
 }
+estimate_parasitics -placement
+set tables [dict create]
+set floors {}
+foreach tap $taps {
+  lassign $tap inst net
+  set pins [dict get $tap_pins [$inst getName]]
+  set table [chain_table $inst $pins]
+  dict set tables [$inst getName] $table
+  lappend floors [chain_floor $inst $pins $table]
+  puts [format "clock trim: %s, %d registers, %d chains of %d cells within the slew limit, %.3f to %.3f ns" [$inst getName] \
+    [llength $pins] [llength $table] $::amr_trim_depth [lindex $floors end] [lindex $table end 0]]
+}
+set floor [tcl::mathfunc::max {*}$floors]
+set target [expr {$floor + $::amr_trim_room}]
+puts [format "clock trim: the slowest tap reaches %.3f ns at the earliest, common target %.3f ns" $floor $target]
+foreach tap $taps mean $means {
+  lassign $tap inst net
+  set best [chain_pick $inst [dict get $tap_pins [$inst getName]] \
+    [dict get $tables [$inst getName]] $target]
+  puts [format "clock trim: %s, %d registers from %.3f to %.3f ns against %.3f ns, %s" [$inst getName] \
+    [llength [dict get $tap_pins [$inst getName]]] $mean [lindex $best 0] $target [join [lindex $best 1] ", "]]
+}
+estimate_parasitics -placement
 
 set acq_pins [register_pins [[$block findBTerm clk_acq] getNet]]
 set cfg_net [[$block findBTerm clk_cfg] getNet]

@@ -84,6 +84,18 @@ export AMR_SYNC_FIRST_STAGE = *stage_1*
 export AMR_LEAF_SPAN = 300
 # farthest that a clock gate may stand from its leaf buffer (flow/clock_pairs.tcl)
 export AMR_PAIR_DISTANCE = 10
+# Leaf choice (flow/clock_leaf_choice.tcl): the largest slew, estimated at the slow corner, at a gate's
+# output or a register that a leaf master may give (95% of r27's leaves read within 9% of it with 10%
+# more capacitance once routed, against the 0.135 ns kept there), and the largest share of a tap's
+# clusters that may be split.
+export AMR_LEAF_SLEW = 0.115
+# the same on the routed tree, from the extraction at the slow corner
+export AMR_RELEAF_SLEW = 0.125
+export AMR_SPLIT_SHARE = 0.05
+# Trim chains (flow/clock_trim.tcl): cells ahead of every tap, and how much later than the slowest
+# tap's earliest mean the common target lies, so that the routed trims can move each tap both ways.
+export AMR_TRIM_DEPTH = 4
+export AMR_TRIM_ROOM = 0.02
 # longest run of wire from an SRAM clock driver or repeater to the next (flow/sram_clocks.tcl)
 export AMR_SRAM_CLOCK_REACH = 600
 export CTS_CLUSTER_SIZE = 8
@@ -99,6 +111,7 @@ export TNS_END_PERCENT = 100
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(AMR_FLOW)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(AMR_FLOW)/post_global_route.tcl
 
 # finishing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

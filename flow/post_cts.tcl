@@ -2,6 +2,14 @@ source $::env(AMR_ROOT)/flow/clock_fanout.tcl
 split_clock_buffers 8
 source $::env(AMR_ROOT)/flow/sram_clocks.tcl
 source $::env(AMR_ROOT)/flow/clock_pairs.tcl
+pair_gates "after the tree"
+# leaf masters from the computed gate-to-register delay, and splits of the clusters that no master
+# brings early enough; the new and resized leaves are legalized, and the gates put beside them again
+source $::env(AMR_ROOT)/flow/clock_leaf_choice.tcl
+set_propagated_clock [all_clocks]
+choose_leaves
+detailed_placement
+pair_gates "after the leaf choice"
 source $::env(AMR_ROOT)/flow/clock_trim.tcl
 
 # Port budgets count from the built tree's mean arrival, so the constraints are read again before timing repair.
@@ -14,7 +22,7 @@ estimate_parasitics -placement
 repair_design_helper
 repair_timing_helper
 detailed_placement
-source $::env(AMR_ROOT)/flow/clock_pairs.tcl
+pair_gates "after the repair"
 check_placement -verbose
 global_connect
 estimate_parasitics -placement

@@ -19,7 +19,10 @@ estimate_parasitics -placement
 extract_corners 5_4_before
 report_state before
 
-# the trims set again on the routed clock tree, ahead of the repair, which then times the new clock
+# the leaf masters and then the trims set again on the routed clock tree, ahead of the repair, which
+# then times the new clock
+source $::env(AMR_ROOT)/flow/clock_leaf_choice.tcl
+rechoose_leaves
 source $::env(AMR_ROOT)/flow/clock_retrim.tcl
 # A master swapped in the database leaves the estimator's state behind the timer's, and repair_design
 # then stops (EST-0104, run r22), so the wires are estimated and extracted again, as above.

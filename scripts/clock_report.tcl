@@ -26,8 +26,14 @@ read_spef $spef
 
 # The plan's skew figure for the registers of the clk_acq tree, used as the bar for every clock. Sign-off
 # holds clock pins to 150 ps of slew at the typical corner only, and this report holds every pin of the
-# clock network to it at each corner.
+# clock network to it at each corner. Since release 1.3 the clk_acq registers are held to 0.145 ns at
+# the slow corner (AMR_SKEW_LIMIT, given by the Makefile), which keeps 5 ps from the plan's figure
+# there; clk_cfg keeps the plan's figure.
 set skew_limit 0.150
+set acq_skew_limit $skew_limit
+if {[info exists ::env(AMR_SKEW_LIMIT)]} {
+  set acq_skew_limit $::env(AMR_SKEW_LIMIT)
+}
 set slew_limit 0.150
 if {[info exists ::env(AMR_SLEW_LIMIT)]} {
   set slew_limit $::env(AMR_SLEW_LIMIT)
@@ -141,8 +147,9 @@ foreach clock [get_clocks *] {
   set high [lindex $sorted end]
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   set skew [expr {$high - $low}]
+  set limit [expr {$name eq "clk_acq" ? $acq_skew_limit : $skew_limit}]
   set verdict PASS
-  if {$skew > $skew_limit} {
+  if {$skew > $limit} {
     set verdict FAIL
     set status 1
   }
@@ -152,7 +159,7 @@ foreach clock [get_clocks *] {
     set macros [format ", %d SRAM clock pins %.3f to %.3f ns" [llength $macro_arrivals] [lindex $macro_sorted 0] [lindex $macro_sorted end]]
   }
   puts [format "%s clocks %s %s %s: %d register pins, insertion %.3f ns (%.3f to %.3f), skew %.3f ns (at most %.3f)%s" \
-    $verdict $mode $corner $name [llength $arrivals] $mean $low $high $skew $skew_limit $macros]
+    $verdict $mode $corner $name [llength $arrivals] $mean $low $high $skew $limit $macros]
 
   # leaf delay from the clock gate's CLK pin to each register below it
   set plain_text ""

@@ -6,24 +6,51 @@
 # of its tap's mean less that mean, its gate's arrival less the tap's mean gate arrival, and its leaf
 # delay less the tap's mean leaf delay (means over the tap's registers).
 # AMR_ODB, AMR_SPEF, AMR_CORNER; AMR_CLUSTERS names a file for the full cluster table.
+# AMR_SPEF=estimate reads a placed database (the tree stage) with the flow's placement estimates at the
+# slow corner instead.
 set corner $::env(AMR_CORNER)
 set spef $::env(AMR_SPEF)
-foreach file [list $::env(AMR_ODB) $spef] {
+set estimate [expr {$spef eq "estimate"}]
+foreach file [expr {$estimate ? [list $::env(AMR_ODB)] : [list $::env(AMR_ODB) $spef]}] {
   if {![file exists $file]} {
     puts "FAIL skew parts $corner: $file is missing"
     exit 1
   }
 }
-read_db $::env(AMR_ODB)
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
-read_liberty $platform/sg13g2_stdcell_$corner.lib
-foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist} {
-  read_liberty $platform/${macro}_[string map {m40C m55C} $corner].lib
+if {$estimate && $corner ne "slow_1p08V_125C"} {
+  puts "FAIL skew parts $corner: placement estimates are read at the slow corner only"
+  exit 1
 }
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+set macros {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
+if {$estimate} {
+  # the flow's two corners, which its wire settings name
+  define_corners slow fast
+  foreach {name lib_corner macro_corner} {slow slow_1p08V_125C slow_1p08V_125C fast fast_1p32V_m40C fast_1p32V_m55C} {
+    read_liberty -corner $name $platform/sg13g2_stdcell_$lib_corner.lib
+    foreach macro $macros {
+      read_liberty -corner $name $platform/${macro}_$macro_corner.lib
+    }
+  }
+} else {
+  read_liberty $platform/sg13g2_stdcell_$corner.lib
+  foreach macro $macros {
+    read_liberty $platform/${macro}_[string map {m40C m55C} $corner].lib
+  }
+}
+read_db $::env(AMR_ODB)
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
-read_spef $spef
+if {$estimate} {
+  # the flow's wire settings, which name their own corner variable
+  set saved_corner $corner
+  source flow/set_rc.tcl
+  set corner $saved_corner
+  estimate_parasitics -placement
+} else {
+  read_spef $spef
+}
 
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -123,7 +150,7 @@ foreach pin $acq_pins {
 set rows {}
 set tap_registers [dict create]
 set register_parts {}
-set sta_corner [sta::cmd_scene]
+set sta_corner [expr {$estimate ? [sta::find_scene slow] : [sta::cmd_scene]}]
 dict for {gate_name pins} $clusters {
   set gate [$block findInst $gate_name]
   set tap [tap_above $gate]
@@ -230,12 +257,12 @@ puts ""
 puts [format "part 3, leaf stage: %d clusters, gate to register %.3f to %.3f ns, spread %.3f ns; %d gates more than 10 um from their leaf, farthest %.1f um; leaf masters %s" \
   [llength $rows] $leaf_low $leaf_high [expr {$leaf_high - $leaf_low}] $far_count $far_worst \
   [join [lmap {master count} [dict get $masters] {format "%s %d" $master $count}] ", "]]
-set header [format "%-34s %-12s %8s %-13s %4s %7s %7s %7s %7s %7s %7s" gate tap gate_um leaf regs pin_fF wire_fF span_um \
-  first_ns last_ns slew_ns]
+set header [format "%-34s %-12s %8s %-20s %4s %7s %7s %7s %7s %7s %7s %7s" gate tap gate_um leaf regs pin_fF wire_fF span_um \
+  first_ns last_ns slew_ns gate_at]
 proc cluster_line {row} {
-  lassign $row gate tap distance master count pin_cap wire_cap span low high last_slew
-  return [format "%-34s %-12s %8.1f %-13s %4d %7.1f %7.1f %7.0f %7.3f %7.3f %7.3f" $gate $tap $distance $master $count \
-    $pin_cap $wire_cap $span $low $high $last_slew]
+  lassign $row gate tap distance master count pin_cap wire_cap span low high last_slew gate_arrival
+  return [format "%-34s %-12s %8.1f %-20s %4d %7.1f %7.1f %7.0f %7.3f %7.3f %7.3f %7.3f" $gate $tap $distance $master $count \
+    $pin_cap $wire_cap $span $low $high $last_slew $gate_arrival]
 }
 set by_high [lsort -real -index 9 $rows]
 puts "earliest 12 clusters by their latest register:"
