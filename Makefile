@@ -95,9 +95,14 @@ early: global_place
 	signoff run signoff/amr.toml --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/early
 
 # CI: function and mutants, the flow through global placement with its checks, and the early sign-off
+# The function sign-off (4 threads) runs beside the flow's global placement (8 threads), which do not
+# share files; both must pass, and the function sign-off's output is printed once both have ended.
 ci:
-	signoff run signoff/amr.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function -j 4
-	$(MAKE) global_place
+	mkdir -p build/signoff
+	( signoff run signoff/amr.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function -j 4 \
+	  > build/signoff/ci_function.log 2>&1; echo $$? > build/signoff/ci_function.status ) & \
+	status=0; $(MAKE) global_place || status=1; wait; \
+	cat build/signoff/ci_function.log; test "$$(cat build/signoff/ci_function.status)" = 0 && test $$status -eq 0
 	$(MAKE) reset_paths reset_paths_fault
 	$(MAKE) check_floorplan check_floorplan_fault
 	$(MAKE) early
