@@ -57,16 +57,19 @@ route: cts
 repair: route
 	$(MAKE) $(RESULTS)/5_5_eco.odb
 
-$(RESULTS)/5_4_repair.odb: $(RESULTS)/5_3_fillcell.odb flow/repair_routed.tcl flow/extract_corners.tcl flow/clock_retrim.tcl flow/clock_leaf_choice.tcl
+$(RESULTS)/5_4_repair.odb: $(RESULTS)/5_3_fillcell.odb flow/repair_routed.tcl flow/extract_corners.tcl flow/clock_retrim.tcl \
+	flow/clock_leaf_choice.tcl flow/clock_chain.tcl
 	$(RUN)/flow/repair_routed.tcl RUN_LOG_NAME_STEM=5_4_repair
 
-# rounds of repair on the extracted, routed design until it is clean, each rerouting only what it changed
-$(RESULTS)/5_5_eco.odb: $(RESULTS)/5_4_repair.odb flow/eco_routed.tcl flow/extract_corners.tcl flow/fanout.tcl
+# rounds of repair on the extracted, routed design until it is clean, each rerouting only what it changed;
+# the first round always runs, since it also sets the leaf masters and the trims on the final route
+$(RESULTS)/5_5_eco.odb: $(RESULTS)/5_4_repair.odb flow/eco_routed.tcl flow/extract_corners.tcl flow/fanout.tcl \
+	flow/clock_leaf_choice.tcl flow/clock_retrim.tcl flow/clock_chain.tcl flow/clock_pairs.tcl
 	cp $(RESULTS)/5_4_repair.odb $(RESULTS)/5_5_eco.tmp.odb
 	mv $(RESULTS)/5_5_eco.tmp.odb $(RESULTS)/5_5_eco.odb
 	for round in 0 1 2 3; do \
 	  AMR_ECO_ROUND=$$round AMR_ECO_STEP=check $(RUN)/flow/eco_routed.tcl RUN_LOG_NAME_STEM=5_5_check_$$round || exit 1; \
-	  grep -q '^eco: clean' $(WORK)/logs/5_5_check_$$round.log && break; \
+	  test $$round -gt 0 && grep -q '^eco: clean' $(WORK)/logs/5_5_check_$$round.log && break; \
 	  test $$round -lt 3 || { echo "eco: not clean after round $$round"; break; }; \
 	  AMR_ECO_ROUND=$$round AMR_ECO_STEP=repair $(RUN)/flow/eco_routed.tcl RUN_LOG_NAME_STEM=5_5_repair_$$round || exit 1; \
 	  AMR_ECO_ROUND=$$round AMR_ECO_STEP=route $(RUN)/flow/eco_routed.tcl RUN_LOG_NAME_STEM=5_5_route_$$round || exit 1; \

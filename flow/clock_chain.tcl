@@ -1,7 +1,7 @@
 # The trim chain ahead of each clock tap (release 1.3): every tap has one of the same depth
-# (AMR_TRIM_DEPTH cells), and the masters of its cells are chosen so that the tap's mean register
-# arrival at the slow corner comes nearest a common target. flow/clock_trim.tcl sets the chains on the
-# tree stage's estimates, and flow/clock_retrim.tcl again on the routed tree's extraction.
+# (AMR_TRIM_DEPTH cells), and the masters of its cells are chosen so that the tap's register level
+# (chain_register_level) at the slow corner comes nearest a common target. flow/clock_trim.tcl sets
+# the chains on the tree stage's estimates, and flow/clock_retrim.tcl again on the routed tree's extraction.
 #
 # A chain of buffers costs about 0.13 ns a cell at the slow corner, so three buffers ahead of the
 # latest tap put the mean insertion of run r28 at about 2.54 ns, above the plan's 2.5 ns; an inverter
@@ -44,6 +44,38 @@ proc chain_combos {length} {
   return [lmap combo $combos {
     expr {[llength [lsearch -all $combo sg13g2_inv_*]] % 2 == 0 ? $combo : [continue]}
   }]
+}
+
+# The combinations that keep each cell's kind (inverter, or buffer and delay cell) as in the masters
+# given, so that every change is a swap of master. A cell made again (chain_set) loses the parasitics
+# of its nets, the shared column net at the head among them, and the timer then reads its tap and
+# the tap beside it early until the next extraction: in run r31 the routed trims read clock_tap_7 at
+# 2.325 ns with its chain unchanged, and 2.346 ns once extracted again. A swapped cell keeps them.
+proc chain_output_name {master} {
+  foreach mterm [[[ord::get_db] findMaster $master] getMTerms] {
+    if {[$mterm getIoType] eq "OUTPUT"} {
+      return [$mterm getName]
+    }
+  }
+  error "clock chain: $master has no output"
+}
+
+proc chain_combos_kept {masters} {
+  set combos {{}}
+  set length [llength $masters]
+  for {set position 0} {$position < $length} {incr position} {
+    set kind [chain_output_name [lindex $masters $position]]
+    set next {}
+    foreach combo $combos {
+      foreach master [chain_choices $position $length] {
+        if {[chain_output_name $master] eq $kind} {
+          lappend next [concat $combo [list $master]]
+        }
+      }
+    }
+    set combos $next
+  }
+  return $combos
 }
 
 # the trim cells ahead of a tap, the head first and the tap's driver last
@@ -106,12 +138,26 @@ proc chain_pin_value {pin key} {
   return $value
 }
 
-proc chain_register_mean {pins} {
+# The level of a tap's register arrivals that the chains bring to one target. The skew is the spread
+# of all registers, so the union of the taps' windows: with the windows' middles aligned it is the
+# widest tap's window, with their means aligned the largest rise above a mean plus the largest fall
+# below one, which r27's taps (runs/r27_skew_parts.txt) put 6 ps higher. AMR_TRIM_ALIGN is mid (the
+# middle of the earliest and the latest register) or mean.
+proc chain_register_level {pins} {
   set sum 0.0
+  set low 1e9
+  set high -1e9
   foreach pin $pins {
-    set sum [expr {$sum + [chain_pin_value $pin arrival_max_rise]}]
+    set arrival [chain_pin_value $pin arrival_max_rise]
+    set sum [expr {$sum + $arrival}]
+    set low [expr {min($low, $arrival)}]
+    set high [expr {max($high, $arrival)}]
   }
-  return [expr {$sum / [llength $pins]}]
+  switch -- $::env(AMR_TRIM_ALIGN) {
+    mean {return [expr {$sum / [llength $pins]}]}
+    mid {return [expr {($low + $high) / 2.0}]}
+    default {error "clock chain: AMR_TRIM_ALIGN is $::env(AMR_TRIM_ALIGN), not mean or mid"}
+  }
 }
 
 # {arrival slew} at the tap's input, the slew the worst over the chain's inputs and the tap's
@@ -124,15 +170,18 @@ proc chain_probe {tap} {
   return [list [chain_pin_value [get_pins [$tap getName]/A] arrival_max_rise] $slew]
 }
 
-# Every combination is timed at the tap's input alone, and its mean register arrival predicted from
-# the present chain's; the result is {predicted combo} sorted by the prediction. The chain is left as
+# Every combination is timed at the tap's input alone, and its register level predicted from the
+# present chain's; the result is {predicted combo} sorted by the prediction. The chain is left as
 # it was.
-proc chain_table {tap pins} {
+proc chain_table {tap pins {combos {}}} {
   set start [lmap cell [chain_cells $tap] {[$cell getMaster] getName}]
-  set reference_mean [chain_register_mean $pins]
+  set reference_mean [chain_register_level $pins]
   set reference_input [lindex [chain_probe $tap] 0]
   set table {}
-  foreach combo [chain_combos [llength $start]] {
+  if {[llength $combos] == 0} {
+    set combos [chain_combos [llength $start]]
+  }
+  foreach combo $combos {
     chain_set $tap $combo
     lassign [chain_probe $tap] input slew
     if {$slew <= $::amr_chain_slew} {
@@ -146,13 +195,13 @@ proc chain_table {tap pins} {
   return [lsort -real -index 0 $table]
 }
 
-# the combination whose mean register arrival, timed in full, is nearest the target: {mean combo}
+# the combination whose register level, timed in full, is nearest the target: {level combo}
 proc chain_pick {tap pins table target} {
   set ranked [lsort -real -index 0 [lmap row $table {list [expr {abs([lindex $row 0] - $target)}] [lindex $row 1]}]]
   set best {}
   foreach row [lrange $ranked 0 [expr {$::amr_chain_checked - 1}]] {
     chain_set $tap [lindex $row 1]
-    set mean [chain_register_mean $pins]
+    set mean [chain_register_level $pins]
     if {$best eq {} || abs($mean - $target) < abs([lindex $best 0] - $target) - 1e-6} {
       set best [list $mean [lindex $row 1]]
     }
@@ -161,13 +210,13 @@ proc chain_pick {tap pins table target} {
   return $best
 }
 
-# the earliest mean that a chain reaches, timed in full
+# the earliest level that a chain reaches, timed in full
 proc chain_floor {tap pins table} {
   set start [lmap cell [chain_cells $tap] {[$cell getMaster] getName}]
   set floor {}
   foreach row [lrange $table 0 [expr {$::amr_chain_checked - 1}]] {
     chain_set $tap [lindex $row 1]
-    set mean [chain_register_mean $pins]
+    set mean [chain_register_level $pins]
     if {$floor eq {} || $mean < $floor} {
       set floor $mean
     }

@@ -15,8 +15,15 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 # A cluster of one or two registers reaches its registers about 0.3 ns after its gate's clock pin with
 # any buffer, up to 0.09 ns before the latest clusters of its tap (run r28); sg13g2_dlygate4sd1_1, whose
-# slew passes the limit beyond a few registers, brings it about 0.07 ns later.
-set ::amr_leaf_masters {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_dlygate4sd1_1}
+# slew passes the limit beyond a few registers, brings it about 0.07 ns later. sg13g2_buf_16, whose
+# input (15.9 fF in the slow Liberty against sg13g2_buf_8's 8.0 fF) slows the drive-1 gate, brings a
+# cluster of several registers later at a slew that sg13g2_buf_8 would give: on run r31's routed tree,
+# where routing had made one branch of clock_tap_6's and of clock_tap_7's tap tree up to 0.09 ns later
+# than the others, the early clusters of those taps had no later master within the slew limit, and
+# their windows stayed at 0.111 and 0.116 ns. AMR_LEAF_MASTERS serve the tree stage and
+# AMR_RELEAF_MASTERS the routed tree.
+set ::amr_leaf_masters $::env(AMR_LEAF_MASTERS)
+set ::amr_releaf_masters $::env(AMR_RELEAF_MASTERS)
 set ::amr_leaf_slew $::env(AMR_LEAF_SLEW)
 # the same limit on the routed tree, from the extraction at the slow corner (r27's leaves read 4% more
 # there with 10% more capacitance, against the 0.135 ns kept then)
@@ -134,7 +141,30 @@ proc choice_window {names options share} {
       set best [list $width $top $low $splits $choices]
     }
   }
-  return $best
+  if {$best eq {}} {
+    return {}
+  }
+  # Within the narrowest window each cluster then takes the master that puts its registers' middle
+  # nearest the window's middle: the clusters that set the window's edges keep their one master, and
+  # the others leave the edges, where the +10% rules and a different route move a cluster in
+  # proportion to its wire, and take a larger cell only where they need one.
+  lassign $best width top low splits choices
+  set middle [expr {($top + $low) / 2.0}]
+  dict for {name master} $choices {
+    set pick $master
+    lassign [dict get $options $name $master] first last
+    set distance [expr {abs(($first + $last) / 2.0 - $middle)}]
+    dict for {other value} [dict get $options $name] {
+      lassign $value first last slew
+      if {$slew <= $::amr_leaf_slew && $first >= $low - 1e-9 && $last <= $top + 1e-9
+          && abs(($first + $last) / 2.0 - $middle) < $distance - 1e-6} {
+        set pick $other
+        set distance [expr {abs(($first + $last) / 2.0 - $middle)}]
+      }
+    }
+    dict set choices $name $pick
+  }
+  return [list $width $top $low $splits $choices]
 }
 
 set ::amr_split_count 0
@@ -349,9 +379,17 @@ proc rechoose_leaves {} {
   foreach entry $entries {
     dict set start [[lindex $entry 0] getName] [[[lindex $entry 0] getMaster] getName]
   }
+  dict for {name master} $start {
+    if {$master ni $::amr_releaf_masters} {
+      error "leaf choice, routed: $name is $master, which AMR_RELEAF_MASTERS lacks"
+    }
+  }
   set saved $::amr_leaf_slew
   set ::amr_leaf_slew $::amr_releaf_slew
+  set saved_masters $::amr_leaf_masters
+  set ::amr_leaf_masters $::amr_releaf_masters
   set options [choice_options $entries 0]
+  set ::amr_leaf_masters $saved_masters
   foreach entry $entries {
     [lindex $entry 0] swapMaster [[ord::get_db] findMaster [dict get $start [[lindex $entry 0] getName]]]
   }

@@ -5,9 +5,9 @@
 # spread 0.057 ns at the slow corner, since a chain can only add delay. Since release 1.3 every tap
 # has a chain of the same depth, and here each chain keeps its cells and places while each cell may
 # take another master (the chain's last cell, which drives the tap's sg13g2_buf_16, one of the tap
-# drivers): every combination is timed, and each tap takes the one that brings its mean register
-# arrival at the slow corner nearest one common target. The caller has read the extraction of every
-# corner; a swapped cell keeps its nets' parasitics, and legalization then moves only it.
+# drivers): every combination is timed, and each tap takes the one that brings its
+# register level (flow/clock_chain.tcl) at the slow corner nearest one common target. The caller has
+# read the extraction of every corner; a swapped cell keeps its nets' parasitics, and legalization then moves only it.
 source $::env(AMR_ROOT)/flow/clock_chain.tcl
 
 proc retrim_register_pins {net} {
@@ -63,10 +63,12 @@ proc retrim_chain {inst} {
 }
 
 # Every tap has a chain of the same depth. Each chain's combinations are timed once, since a chain
-# moves only its own tap's registers; the target is the mean of all registers, or the earliest mean
-# that the slowest tap can reach if that is later, and a second pass sets the target again from the
-# means that the first pass left.
-proc retrim_taps {} {
+# moves only its own tap's registers; the target is the taps' levels weighted by their registers, or
+# the earliest level that the slowest tap can reach if that is later, and a second pass sets the
+# target again from the levels that the first pass left. With kind "kept" only the combinations that
+# keep each cell's kind are timed (chain_combos_kept), so that the timer keeps every net's extracted
+# parasitics, and the target is the weighted level alone.
+proc retrim_taps {{kind all}} {
   set block [ord::get_db_block]
   set taps {}
   foreach inst [$block getInsts] {
@@ -87,12 +89,16 @@ proc retrim_taps {} {
     }
     set pins [retrim_register_pins [[$inst findITerm X] getNet]]
     dict set tap_pins $name $pins
-    dict set start $name [list [retrim_mean $pins] [lmap cell $cells {[$cell getMaster] getName}]]
-    set table [chain_table $inst $pins]
+    dict set start $name [list [chain_register_level $pins] [lmap cell $cells {[$cell getMaster] getName}]]
+    if {$kind eq "kept"} {
+      set table [chain_table $inst $pins [chain_combos_kept [lindex [dict get $start $name] 1]]]
+    } else {
+      set table [chain_table $inst $pins]
+    }
     dict set tables $name $table
     lappend floors [chain_floor $inst $pins $table]
-    puts [format "clock retrim: %s, %d registers, mean %.3f ns, %s; %d chains within the slew limit, %.3f to %.3f ns" \
-      $name [llength $pins] [lindex [dict get $start $name] 0] [join [lindex [dict get $start $name] 1] ", "] \
+    puts [format "clock retrim (%s): %s, %d registers, level %.3f ns, %s; %d chains within the slew limit, %.3f to %.3f ns" \
+      $kind $name [llength $pins] [lindex [dict get $start $name] 0] [join [lindex [dict get $start $name] 1] ", "] \
       [llength $table] [lindex $floors end] [lindex $table end 0]]
   }
   set floor [tcl::mathfunc::max {*}$floors]
@@ -108,9 +114,9 @@ proc retrim_taps {} {
       incr count [llength $pins]
     }
     set centre [expr {$sum / $count}]
-    set target [expr {max($centre, $floor)}]
-    puts [format "clock retrim: pass %d, mean of all %d registers %.3f ns, the slowest tap's earliest %.3f ns, target %.3f ns" \
-      $pass $count $centre $floor $target]
+    set target [expr {$kind eq "kept" ? $centre : max($centre, $floor)}]
+    puts [format "clock retrim (%s): pass %d, the taps' levels weighted by their %d registers %.3f ns, the slowest tap's earliest %.3f ns, target %.3f ns" \
+      $kind $pass $count $centre $floor $target]
     foreach inst $taps {
       set name [$inst getName]
       dict set picks $name [lindex [chain_pick $inst [dict get $tap_pins $name] [dict get $tables $name] $target] 0]
@@ -118,7 +124,7 @@ proc retrim_taps {} {
   }
   foreach inst $taps {
     set name [$inst getName]
-    puts [format "clock retrim: %s, %d registers from %.3f to %.3f ns against %.3f ns, %s -> %s" $name \
+    puts [format "clock retrim (%s): %s, %d registers from %.3f to %.3f ns against %.3f ns, %s -> %s" $kind $name \
       [llength [dict get $tap_pins $name]] [lindex [dict get $start $name] 0] [dict get $picks $name] $target \
       [join [lindex [dict get $start $name] 1] ", "] [join [lmap cell [chain_cells $inst] {[$cell getMaster] getName}] ", "]]
   }
@@ -134,9 +140,7 @@ proc retrim_report {} {
   }
   foreach name [lsort [dict keys $taps]] {
     set pins [retrim_register_pins [[[dict get $taps $name] findITerm X] getNet]]
-    puts [format "clock retrim: %s, mean %.3f ns over %d registers, extracted again" $name \
-      [retrim_mean $pins] [llength $pins]]
+    puts [format "clock retrim: %s, mean %.3f ns, level %.3f ns over %d registers, extracted again" $name \
+      [retrim_mean $pins] [chain_register_level $pins] [llength $pins]]
   }
 }
-
-retrim_taps

@@ -91,11 +91,21 @@ export AMR_PAIR_DISTANCE = 10
 export AMR_LEAF_SLEW = 0.115
 # the same on the routed tree, from the extraction at the slow corner
 export AMR_RELEAF_SLEW = 0.125
+# the capacitance factor at which the leaf masters and the trims are set on the final route
+# (flow/eco_routed.tcl), halfway to the late kit update's 10% more
+export AMR_CLOCK_CHOICE_CAP = 1.05
 export AMR_SPLIT_SHARE = 0.05
-# Trim chains (flow/clock_trim.tcl): cells ahead of every tap, and how much later than the slowest
-# tap's earliest mean the common target lies, so that the routed trims can move each tap both ways.
+# the leaf masters that the choice may take at the tree stage and on the routed tree; sg13g2_buf_16
+# delays an early cluster at a good slew (flow/clock_leaf_choice.tcl)
+export AMR_LEAF_MASTERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_dlygate4sd1_1
+export AMR_RELEAF_MASTERS = $(AMR_LEAF_MASTERS)
+# Trim chains (flow/clock_trim.tcl): cells ahead of every tap, how much later than the slowest tap's
+# earliest level the common target lies, so that the routed trims can move each tap both ways, and
+# the level that the chains align (flow/clock_chain.tcl): mid, the middle of a tap's earliest and
+# latest register, or mean.
 export AMR_TRIM_DEPTH = 4
 export AMR_TRIM_ROOM = 0.02
+export AMR_TRIM_ALIGN = mid
 # longest run of wire from an SRAM clock driver or repeater to the next (flow/sram_clocks.tcl)
 export AMR_SRAM_CLOCK_REACH = 600
 export CTS_CLUSTER_SIZE = 8

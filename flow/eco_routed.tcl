@@ -72,6 +72,34 @@ if {$step eq "repair"} {
     read_spef -corner $corner $::env(RESULTS_DIR)/5_5_round${round}_$corner.spef
   }
 
+  # The repair stage sets the leaf masters and the trims on the routed tree and then routes every
+  # net again, the clock nets among them, which moved them: in run r31 the taps' windows, which the
+  # leaf choice had brought to 0.071 to 0.116 ns, read 0.076 to 0.119 ns in sign-off's extraction and
+  # the register skew 0.149 ns. The first round therefore sets them once more on the final route, by
+  # swaps of master only, which keep every net's parasitics, and reroutes only the nets of the cells
+  # that it changed.
+  # The choice reads the slow corner's wires with AMR_CLOCK_CHOICE_CAP times their capacitance, between
+  # the kit's and the late kit update's 10% more: run r31's smaller leaves moved the register skew from
+  # 0.149 ns on the frozen database to 0.163 ns with 10% more capacitance, and one leaf's registers
+  # from 0.138 to 0.147 ns of slew, so the choice is made where both readings lie near it.
+  if {$round == 0} {
+    set scale [expr {1.12 * $::env(AMR_CLOCK_CHOICE_CAP)}]
+    exec sed "s/^\\*C_UNIT .*/*C_UNIT $scale PF/" $::env(RESULTS_DIR)/5_5_round${round}.spef \
+      > $::env(RESULTS_DIR)/5_5_round${round}_choice_slow.spef
+    read_spef -corner slow $::env(RESULTS_DIR)/5_5_round${round}_choice_slow.spef
+    puts "eco round $round: the clock choice reads the slow corner's wires at [format %.3f $scale] of the extraction"
+    source $::env(AMR_ROOT)/flow/clock_leaf_choice.tcl
+    rechoose_leaves
+    source $::env(AMR_ROOT)/flow/clock_retrim.tcl
+    retrim_taps kept
+    # a master swapped in the database leaves the estimator's state behind the timer's, and the
+    # repair then stops (EST-0104, run r34), so the wires are estimated and read again as above
+    estimate_parasitics -placement
+    foreach corner {slow fast} {
+      read_spef -corner $corner $::env(RESULTS_DIR)/5_5_round${round}_$corner.spef
+    }
+  }
+
   # The resizer takes antenna diodes for loads and would buffer nets that only they put over the
   # fanout limit, so slew, capacitance and fanout are repaired only where the check finds a violation.
   report_check_types -max_slew -max_capacitance -max_fanout -violators
@@ -128,6 +156,12 @@ if {$step eq "repair"} {
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
+  }
+  # a leaf that took a wider master may have been moved off its gate, which goes beside it again
+  # (run r31 left two gates 14.3 um at most from their leaves)
+  if {$round == 0} {
+    source $::env(AMR_ROOT)/flow/clock_pairs.tcl
+    pair_gates "after the routed leaf choice"
   }
   check_placement -verbose
 

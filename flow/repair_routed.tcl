@@ -24,12 +24,20 @@ report_state before
 source $::env(AMR_ROOT)/flow/clock_leaf_choice.tcl
 rechoose_leaves
 source $::env(AMR_ROOT)/flow/clock_retrim.tcl
+retrim_taps
 # A master swapped in the database leaves the estimator's state behind the timer's, and repair_design
 # then stops (EST-0104, run r22), so the wires are estimated and extracted again, as above.
 estimate_parasitics -placement
 extract_corners 5_4_retrim
 retrim_report
 report_state "after the trims"
+# The trims once more on the extraction of the chains just set, each cell keeping its kind, so that
+# every change is a swap and the timer keeps every net's parasitics (flow/clock_chain.tcl).
+retrim_taps kept
+estimate_parasitics -placement
+extract_corners 5_4_kept
+retrim_report
+report_state "after the kept trims"
 
 remove_fillers
 

@@ -93,6 +93,11 @@ foreach clock [get_clocks *] {
       }
       set inst [$pin instance]
       set cell [get_lib_cells -of_objects $inst]
+      if {[string match sg13g2_antenna* [get_name $cell]]} {
+        # an antenna diode that the router's repair put on a clock net: a load without an output, whose
+        # slew is read with the network's (run r31 has one, ANTENNA_375)
+        continue
+      }
       if {[get_name $cell] eq $gate_cell && [get_property $pin lib_pin_name] eq "CLK"} {
         set below $pin
       } elseif {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
