@@ -455,4 +455,61 @@ proc rechoose_leaves {} {
   }
   set ::amr_leaf_slew $saved
   puts "leaf choice, routed: $changed leaves take another master"
+  repair_leaf_slew "leaf choice, routed"
+}
+
+# Leaves whose registers or gate output break the routed slew limit as the timer stands: a tap whose
+# window no choice narrows keeps its masters, and a leaf that a choice swapped is moved by
+# legalization and its net routed again. In run r37 clock_leaf_605 (sg13g2_buf_2, four registers)
+# was chosen on 19.5 fF of wire, which the route that followed made 24.2 fF, and with the +10% rules
+# its registers read 0.143 ns against 0.135; clock_leaf_15 in a tap whose window was kept read
+# 0.136 ns, and the gate ahead of clock_leaf_107 (sg13g2_buf_16) 0.136 ns.
+proc leaf_slew_misses {} {
+  set misses {}
+  foreach entry [choice_entries] {
+    set leaf [lindex $entry 0]
+    set slew [lindex [choice_measure $leaf] 2]
+    if {$slew > $::amr_releaf_slew} {
+      lappend misses [list $leaf $slew]
+    }
+  }
+  return $misses
+}
+
+# Each such leaf takes, of the masters within the limit, the one that keeps its registers' middle
+# nearest where it was; a leaf that no master brings within the limit keeps its master and is named.
+proc repair_leaf_slew {tag} {
+  set repaired 0
+  set left 0
+  foreach miss [leaf_slew_misses] {
+    lassign $miss leaf slew
+    set start [[$leaf getMaster] getName]
+    lassign [choice_measure $leaf] first last
+    set middle [expr {($first + $last) / 2.0}]
+    set pick ""
+    set pick_slew 0
+    set distance 1e9
+    foreach master $::amr_releaf_masters {
+      $leaf swapMaster [[ord::get_db] findMaster $master]
+      lassign [choice_measure $leaf] first last option_slew
+      set gap [expr {abs(($first + $last) / 2.0 - $middle)}]
+      if {$option_slew <= $::amr_releaf_slew && $gap < $distance} {
+        set pick $master
+        set pick_slew $option_slew
+        set distance $gap
+      }
+    }
+    if {$pick eq ""} {
+      $leaf swapMaster [[ord::get_db] findMaster $start]
+      puts [format "%s: %s (%s) at %.3f ns of slew, no master within %.3f ns" $tag [$leaf getName] $start $slew $::amr_releaf_slew]
+      incr left
+      continue
+    }
+    $leaf swapMaster [[ord::get_db] findMaster $pick]
+    puts [format "%s: %s at %.3f ns of slew, %s to %s at %.3f ns, its registers' middle moved %.3f ns" \
+      $tag [$leaf getName] $slew $start $pick $pick_slew $distance]
+    incr repaired
+  }
+  puts "$tag: $repaired leaves over [format %.3f $::amr_releaf_slew] ns of slew take another master, $left cannot"
+  return $repaired
 }

@@ -12,6 +12,15 @@ set step $::env(AMR_ECO_STEP)
 set round $::env(AMR_ECO_ROUND)
 set changed_file $::env(RESULTS_DIR)/5_5_changed.txt
 
+# The clock choice reads the slow corner's wires with AMR_CLOCK_CHOICE_CAP times their capacitance
+proc read_choice_spef {round} {
+  set scale [expr {1.12 * $::env(AMR_CLOCK_CHOICE_CAP)}]
+  exec sed "s/^\\*C_UNIT .*/*C_UNIT $scale PF/" $::env(RESULTS_DIR)/5_5_round${round}.spef \
+    > $::env(RESULTS_DIR)/5_5_round${round}_choice_slow.spef
+  read_spef -corner slow $::env(RESULTS_DIR)/5_5_round${round}_choice_slow.spef
+  puts "eco round $round: the clock choice reads the slow corner's wires at [format %.3f $scale] of the extraction"
+}
+
 # extraction and check
 if {$step eq "check"} {
   load_design 5_5_eco.odb 5_route.sdc
@@ -49,6 +58,15 @@ if {$step eq "check"} {
   set found [list setup [expr {[sta::worst_slack -max] < 0}] hold [expr {[sta::worst_slack -min] < 0 || $within_margin > 0}] \
     slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
     fanout [llength $fanout]]
+  # the leaves' slew as the clock choice reads it (flow/clock_leaf_choice.tcl), on this round's route
+  read_choice_spef $round
+  source $::env(AMR_ROOT)/flow/clock_leaf_choice.tcl
+  set misses [leaf_slew_misses]
+  foreach miss $misses {
+    puts [format "eco round %d: %s (%s) at %.3f ns of slew against %.3f ns" $round [[lindex $miss 0] getName] \
+      [[[lindex $miss 0] getMaster] getName] [lindex $miss 1] $::amr_releaf_slew]
+  }
+  dict set found leaf_slew [llength $misses]
   if {[tcl::mathop::+ {*}[dict values $found]] == 0} {
     puts "eco: clean in round $round"
   } else {
@@ -82,22 +100,21 @@ if {$step eq "repair"} {
   # the kit's and the late kit update's 10% more: run r31's smaller leaves moved the register skew from
   # 0.149 ns on the frozen database to 0.163 ns with 10% more capacitance, and one leaf's registers
   # from 0.138 to 0.147 ns of slew, so the choice is made where both readings lie near it.
+  read_choice_spef $round
+  source $::env(AMR_ROOT)/flow/clock_leaf_choice.tcl
   if {$round == 0} {
-    set scale [expr {1.12 * $::env(AMR_CLOCK_CHOICE_CAP)}]
-    exec sed "s/^\\*C_UNIT .*/*C_UNIT $scale PF/" $::env(RESULTS_DIR)/5_5_round${round}.spef \
-      > $::env(RESULTS_DIR)/5_5_round${round}_choice_slow.spef
-    read_spef -corner slow $::env(RESULTS_DIR)/5_5_round${round}_choice_slow.spef
-    puts "eco round $round: the clock choice reads the slow corner's wires at [format %.3f $scale] of the extraction"
-    source $::env(AMR_ROOT)/flow/clock_leaf_choice.tcl
     rechoose_leaves
     source $::env(AMR_ROOT)/flow/clock_retrim.tcl
     retrim_taps kept
-    # a master swapped in the database leaves the estimator's state behind the timer's, and the
-    # repair then stops (EST-0104, run r34), so the wires are estimated and read again as above
-    estimate_parasitics -placement
-    foreach corner {slow fast} {
-      read_spef -corner $corner $::env(RESULTS_DIR)/5_5_round${round}_$corner.spef
-    }
+  } else {
+    # the route of the round before moved a leaf's wire past the slew limit (run r37)
+    repair_leaf_slew "eco round $round"
+  }
+  # a master swapped in the database leaves the estimator's state behind the timer's, and the
+  # repair then stops (EST-0104, run r34), so the wires are estimated and read again as above
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_5_round${round}_$corner.spef
   }
 
   # The resizer takes antenna diodes for loads and would buffer nets that only they put over the
@@ -159,10 +176,9 @@ if {$step eq "repair"} {
   }
   # a leaf that took a wider master may have been moved off its gate, which goes beside it again
   # (run r31 left two gates 14.3 um at most from their leaves)
-  if {$round == 0} {
-    source $::env(AMR_ROOT)/flow/clock_pairs.tcl
-    pair_gates "after the routed leaf choice"
-  }
+  source $::env(AMR_ROOT)/flow/clock_pairs.tcl
+  pair_gates "after the routed leaf choice, round $round"
+
   check_placement -verbose
 
   set changed {}
