@@ -433,8 +433,17 @@ proc rechoose_leaves {} {
         dict set tap_options $name [dict get $options $name]
       }
     }
+    # a leaf whose master breaks the limit where another master keeps it takes the narrowest window
+    # within the limit even if that is no narrower than the tap's window now (run r39: leaves of
+    # kept windows mended one by one afterwards moved up to 0.047 ns)
+    set over 0
+    foreach name $names {
+      if {![dict exists $kept $name] && [lindex [dict get $options $name [dict get $start $name]] 2] > $::amr_leaf_slew} {
+        incr over
+      }
+    }
     set window [choice_window $names $tap_options 0.0]
-    if {$window eq {} || [lindex $window 0] >= $before - 0.002} {
+    if {$window eq {} || ($over == 0 && [lindex $window 0] >= $before - 0.002)} {
       puts [format "leaf choice, routed: %s, %d clusters, window %.3f ns kept" $tap [llength $names] $before]
       continue
     }
@@ -450,8 +459,8 @@ proc rechoose_leaves {} {
       }
     }
     incr changed $moved
-    puts [format "leaf choice, routed: %s, %d clusters, window %.3f ns to %.3f ns (%.3f to %.3f), %d leaves take another master" \
-      $tap [llength $names] $before $width $low $top $moved]
+    puts [format "leaf choice, routed: %s, %d clusters, window %.3f ns to %.3f ns (%.3f to %.3f), %d leaves take another master, %d of them over the slew limit before" \
+      $tap [llength $names] $before $width $low $top $moved $over]
   }
   set ::amr_leaf_slew $saved
   puts "leaf choice, routed: $changed leaves take another master"
