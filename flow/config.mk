@@ -94,7 +94,9 @@ export AMR_RELEAF_SLEW = 0.125
 # the capacitance factor at which the leaf masters and the trims are set on the final route
 # (flow/eco_routed.tcl), halfway to the late kit update's 10% more
 export AMR_CLOCK_CHOICE_CAP = 1.05
-export AMR_SPLIT_SHARE = 0.05
+# the share of a tap's clusters that the leaf choice may split: 5% (run r37, 48 splits) and 4% (r39,
+# 36) put the buffers and delay cells over 1% above release 1.2's; 3% (r40, 27 splits) did not
+export AMR_SPLIT_SHARE = 0.03
 # the leaf masters that the choice may take at the tree stage and on the routed tree; sg13g2_buf_16
 # delays an early cluster at a good slew (flow/clock_leaf_choice.tcl)
 export AMR_LEAF_MASTERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_dlygate4sd1_1

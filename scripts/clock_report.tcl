@@ -202,7 +202,9 @@ foreach clock [get_clocks *] {
     if {[llength $driver] > 0} {
       set driver_text "[get_full_name $driver] ([get_name [get_lib_cells -of_objects [$driver instance]]])"
     }
-    set db_net [$block findNet [get_full_name $net]]
+    # the timer's name drops the escapes of a bus-indexed net (g_client[0].u_merger.skid_clock), which
+    # findNet then misses (run r40), so the database net is taken from the timer's net itself
+    set db_net [sta::sta_to_db_net $net]
     set box [$db_net getTermBBox]
     puts [format "near slew %s %s %s: %.3f ns at %s, net %s of %d pins, %.0f x %.0f um, driven by %s" \
       $mode $corner $name [lindex $entry 1] [lindex $entry 0] [get_full_name $net] [llength [get_pins -of_objects $net]] \
