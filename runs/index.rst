@@ -463,6 +463,97 @@ standard-cell area of the stage's database.
      - 0
      - 658,393 um2 cells
      - r27_release.rst, doc/eco.rst
+   * - r28
+     - the release 1.3 clock flow's first form, from r27's placement
+     - stopped in the repair stage; routed skew 0.156 ns, insertion about 2.54 ns (three-buffer trim chains); build folder lost with the machine
+     -
+     -
+     -
+     -
+     -
+     -
+     - r28_r42_register_skew.rst
+   * - r30, r31
+     - 367d6ad; r31 whole flow from a clean checkout
+     - ``make final``; skew 0.149 / 0.095 / 0.066 ns, 0.163 ns with the +10% rules; 8,298 buffers (over budget); figures read during the run, build folders lost with the machine
+     - +0.458
+     - 0
+     - +0.058
+     - 0
+     -
+     -
+     - r28_r42_register_skew.rst
+   * - r32 to r36
+     - r31's stages with the leaf choice, retrim and final-route touch-up of 7bde08c
+     - development restarts; r33 skew 0.158 ns; r35, r36 lost unfinished with the machine
+     -
+     -
+     -
+     -
+     -
+     -
+     - r28_r42_register_skew.rst
+   * - r37
+     - 7bde08c, clean checkout
+     - ``make final`` and ``make eco``; skew 0.124 ns, 0.136 ns with the +10% rules, 17 clock pins over 0.135 ns with them; 8,280 buffers (over budget); ECO setup +0.212 ns
+     - +0.477
+     - 0
+     - +0.052
+     - 0
+     -
+     -
+     - r28_r42_register_skew.rst
+   * - r38
+     - 7bde08c, AMR_SPLIT_SHARE 0.02, clean checkout
+     - ``make final``; skew 0.146 ns (miss), 0.156 ns with the +10% rules
+     - +0.449
+     - 0
+     - +0.053
+     - 0
+     -
+     -
+     - r28_r42_register_skew.rst
+   * - r39
+     - 49ab8fb, AMR_SPLIT_SHARE 0.04, from r37's placement
+     - ``make final``; skew 0.129 / 0.139 ns (+10%), slew within 0.135 ns; 8,303 buffers (over budget)
+     - +0.447
+     - 0
+     - +0.051
+     - 0
+     -
+     -
+     - r28_r42_register_skew.rst
+   * - r40
+     - 49ab8fb, AMR_SPLIT_SHARE 0.03 (the build inputs of 2136e20), from r37's placement
+     - ``make final``; every skew and clock slew target met on the frozen database, with the +10% rules and on the ECO database; every frozen budget met
+     - +0.441
+     - 0
+     - +0.050
+     - 0
+     -
+     -
+     - r28_r42_register_skew.rst
+   * - r40 amr_eco
+     - same run, ``make eco``
+     - 801 changed (3.06%), no clock cell changed; skew 0.135 ns; setup +0.118 ns, under the +0.20 ns budget
+     - +0.118
+     - 0
+     - +0.070
+     - 0
+     -
+     -
+     - r28_r42_register_skew.rst
+   * - r41, r42
+     - daefc69 from r40's (AMR_SPLIT_SHARE 0.03) and r39's (0.04) routed databases
+     - ``make final``; r41's final DEF byte-identical to r40's; r42 skew
+       0.130 / 0.141 ns (+10%), 8,304 buffers (over budget)
+     - +0.441, +0.445
+     - 0
+     - +0.050, +0.055
+     - 0
+     -
+     -
+     - r28_r42_register_skew.rst
 
 rtl_freeze.rst records the RTL freeze and the outline. synthesis.rst records the first synthesis: the banned-cell counts, the ECO
 estimate and the choice of REORDER_DEPTH.
