@@ -10,7 +10,10 @@ Rows S1 to S3 are cases that the first whole sign-off (run r09) showed,
 and the changes to the floorplan, the clock tree and the flow that answer
 them. Rows R18 to R22 are cases from a review of the release 1.1 clock
 tree, worked from the Liberty tables at about 0.1 to 0.15 ns of input slew
-and 2 fF of wire a register, before the tree was built.
+and 2 fF of wire a register, before the tree was built. Rows R23 to R27
+are cases from a review of the release 1.3 plan for the clk_acq register
+skew, worked from the kit's slow Liberty at about 0.1 ns of clock slew at
+the gate and 0.145 fF/um of clock wire.
 
 .. list-table::
    :header-rows: 1
@@ -310,6 +313,76 @@ Release 1.1 clock tree
      - No change. make clock_report judges the register clock pins and
        reports the SRAM clock pins apart.
      - make clock_report
+   * - R23
+     - The smallest trim stage is larger than the tap spread: clock_tap_4
+       needs at most 0.05 ns, but one stage at a tap's 16 fF input adds
+       0.076 ns (an inverter pair) to 0.29 ns (a delay cell), so a chain
+       on clock_tap_4 alone either leaves it early or passes the latest
+       tap.
+     - high
+     - Every tap has a trim chain of four cells, and the chains move the
+       taps by master choice among inverter pairs, buffers and delay
+       cells, toward one common target, at the tree stage and again on
+       the routed tree (doc/plan.rst, Clocking).
+     - make skew_parts (the taps' means and chains), make clock_report
+       (insertion), sign-off's crossings and port budgets. Run r40: the
+       taps' means within 0.029 ns at the slow corner (r27: 0.057 ns),
+       insertion 2.366 ns; sign-off's crossings and port budgets did not
+       run on it (no whole sign-off yet)
+   * - R24
+     - Choosing the leaf from its load moves the early clusters earlier:
+       the leaf's input loads the drive-1 gate, so a light cluster on a
+       smaller leaf comes about 32 ps earlier.
+     - high
+     - Each leaf master is chosen from the computed gate-to-register
+       delay with every master in place, so that each tap's clusters fall
+       into the narrowest window; an early cluster takes the master that
+       makes it latest below the window's top.
+     - flow/clock_leaf_choice.tcl's lines in the tree stage and repair
+       logs, make skew_parts (the leaf part), the leaf spread of make
+       clock_report at every corner. Run r40: leaf spread 0.099 / 0.058 /
+       0.036 ns (r27: 0.116 / 0.069 / 0.041 ns)
+   * - R25
+     - A smaller leaf is later only where it breaks the slew limit, and
+       the ECO cannot resize a leaf later.
+     - high
+     - The slew at the gate's output and at every register of the
+       cluster is a hard limit of the choice (0.115 ns estimated at the
+       tree stage, 0.125 ns extracted on the routed tree), and make
+       clock_report_eco_rc holds every clock pin to 0.135 ns with the
+       +10% rules.
+     - make clock_report_eco_rc, the slew lines of make clock_report on
+       both databases. Run r37 failed it (0.143 ns, a leaf whose net the
+       route lengthened after the choice), which the leaf slew repair on
+       the final route answers; run r40: 0.130 ns with the +10% rules,
+       0.129 ns frozen and 0.131 ns on the ECO database
+   * - R26
+     - The skew target was not derived from its parts: 0.05 and 0.116 ns
+       add to 0.166 ns, but r27 reads 0.150 ns, and the +9 ps of the +10%
+       rules was measured on sg13g2_buf_8 leaves only.
+     - medium
+     - The skew is read in three parts, the clock gate arrivals inside
+       each tap the third (make skew_parts, runs/r27_skew_parts.txt), and
+       the target of 0.145 ns at the slow corner holds on the frozen
+       database, the ECO database and with the +10% rules, each measured
+       on the new tree.
+     - make skew_parts, make clock_report on both databases, make
+       clock_report_eco_rc. Run r40: 0.125 ns frozen, 0.135 ns on the ECO
+       database, 0.135 ns with the +10% rules (parts 0.029, 0.095 and
+       0.099 ns at the slow corner)
+   * - R27
+     - A split cluster needs a sink on a full tap tree: a bottom buffer
+       of a tap tree takes at most 8 loads, and a split adds a gate.
+     - medium
+     - Where a split's gate hangs on a full net, a bottom buffer of the
+       tree's own master is added beside that net's driver and takes the
+       gate and its clone; splits and bottom buffers are printed per tap
+       and the trims are set after them.
+     - the leaf choice lines of the tree stage log, sign-off's fanout
+       check, make buffer_roles and the clock cell count of make
+       eco_clock_cells. Run r40: 27 splits and 2 bottom buffers under
+       clock_tap_4, make eco_clock_cells passed (2,650 clock cells, none
+       changed); sign-off's fanout check (electrical) did not run on it
 
 On run r14, the release 1.1 database, the leaf stage spread 0.133 ns at
 the slow corner (0.080 ns typical, 0.047 ns fast) against the review's

@@ -652,6 +652,157 @@ against the mean arrival of all registers. On run r26 the registers
 spread 0.150 ns at the slow corner, 0.094 ns typical and 0.066 ns fast,
 with a mean insertion of 2.142 ns.
 
+Register skew in three parts (release 1.3). make skew_parts reads the
+clk_acq register skew at the slow corner in three parts: the spread of
+the taps' mean register arrivals, the spread of the clock gate (clone)
+arrivals inside each tap, and the leaf stage from a gate's clock pin to
+its registers (scripts/skew_parts.tcl). In release 1.2 (run r27) they
+were 0.057 ns, up to 0.085 ns (clock_tap_7) and 0.116 ns, for 0.150 ns in
+all: clock_tap_4 had no trim chain and was the earliest tap, the gates of
+clock_tap_6 and clock_tap_7 hang on tree branches of unequal load, 139
+gates stood more than 10 um from their leaf buffer (35.8 um at most), and
+every leaf was sg13g2_buf_8 whatever its cluster's delay
+(runs/r27_skew_parts.txt). Release 1.3 changes the three parts that
+answer these and keeps the rest of the tree.
+
+Trim chains of one depth (release 1.3). Every tap, clock_tap_4 included,
+has a chain of four trim cells (AMR_TRIM_DEPTH), and the chains move the
+taps by master choice, not by adding cells (flow/clock_chain.tcl). A
+buffer stage costs about 0.13 ns at a tap's input at the slow corner, so
+chains of three buffers ahead of the slowest tap put the mean insertion at
+about 2.54 ns in run r28, above the 2.5 ns budget. An inverter pair costs
+about 0.076 ns, so the chain's cells may be inverters in even numbers as
+well as buffers and delay cells: the head one of sg13g2_inv_1,
+sg13g2_inv_2, sg13g2_buf_1, sg13g2_buf_2, sg13g2_buf_4 and
+sg13g2_dlygate4sd1_1 to sg13g2_dlygate4sd3_1 (no large input on the column
+net that a neighbouring tap shares), the middle cells these and
+sg13g2_inv_4 and sg13g2_buf_8, and the cell that drives the tap's
+sg13g2_buf_16 one of sg13g2_inv_4, sg13g2_inv_8, sg13g2_buf_4,
+sg13g2_buf_8 and sg13g2_buf_16 (no delay cell or small cell there, since
+sg13g2_buf_1 read 0.139 ns of slew there in run r16). Of the 1,808
+combinations within 0.120 ns of slew, each is timed at the tap's input,
+the mean register arrival is predicted from that, and the 12 nearest the
+target are timed in full. At the tree stage every chain is set to one
+target, the earliest mean that the slowest tap's chain reaches plus
+0.02 ns (AMR_TRIM_ROOM), so that the chains set again on the routed tree
+can move every tap either way.
+
+The chains align each tap's register level, the middle of its earliest
+and latest register arrival (AMR_TRIM_ALIGN mid), not its mean. The skew
+is the spread of the union of the taps' windows: with the middles aligned
+it is the widest tap's window, with the means aligned the largest rise
+above a tap's mean plus the largest fall below one, which on r27's taps
+is 6 ps more (0.140 against 0.134 ns). A buffer and an inverter have
+different output pins, so a chain cell that changes between them is made
+again under its name, and the timer then loses the parasitics of its
+nets, the column net that two taps share at their heads among them, until
+the next extraction. In run r31 the routed trims read clock_tap_7 at
+2.325 ns with its chain unchanged and 2.346 ns once extracted again, and
+the taps' means spread 0.034 ns after a trim that had aimed them within
+0.011 ns. The routed trims therefore run twice: once over all
+combinations, and, after the extraction of those chains, once more over
+the combinations that keep each cell's kind, which are swaps of master
+that keep every net's parasitics (flow/clock_retrim.tcl). On run r33's
+routed tree the taps' levels then read 2.319 to 2.323 ns in the
+extraction that followed, against 2.314 to 2.329 ns after the first pass.
+The tree stage's trims are set the first way only: in run r31 they read
+the taps at 2.611 to 2.618 ns, and the tree stage's report after the
+repair at 2.660 to 2.704 ns, the same loss of parasitics among the
+causes. The routed trims take that back.
+
+Gate pairing (release 1.3). Every gate more than 10 um from its leaf
+buffer is put on the site beside the leaf, held before legalization, and
+legalized with every other clock cell locked: after the tree (403 gates
+in run r31, the farthest 45.9 um before), after the leaf choice (35) and
+after the repair that follows it (flow/clock_pairs.tcl). The clock cells
+are then held in place through global routing (flow/pre_global_route.tcl,
+released in flow/post_global_route.tcl), so that the global router's
+cell moves do not part them again.
+
+Leaf choice (release 1.3). The leaf buffer's input loads the drive-1 gate,
+so a smaller leaf makes the gate faster and is itself slower, and which
+wins depends on the cluster. Each cluster's register arrivals at the slow
+corner are therefore computed with each of sg13g2_buf_2, sg13g2_buf_4,
+sg13g2_buf_8 and sg13g2_dlygate4sd1_1 in place (placement estimates), and
+each tap's clusters are brought into the narrowest window that each can
+reach with one master: an early cluster takes the master that makes it
+latest below the window's top, and a cluster that no master brings below
+the top is split in two across its longer side, with a clone of its gate
+(same enable and test enable) and a new leaf for one half. At most 3% of a
+tap's clusters are split (AMR_SPLIT_SHARE), which allows 27 splits: at 5%,
+run r37's 48 split leaves and 5 bottom buffers put the buffers and delay
+cells 6 cells over the 1% budget against release 1.2, and at 4% run r39's
+36 and 4 did so by 29. A clone whose tap tree net is
+full at 8 loads gets a bottom buffer of the tree's own master beside the
+net's driver, which takes the gate and its clone. The slew at the gate's
+output and at every register is a hard limit of the choice: 0.115 ns
+estimated at the tree stage (AMR_LEAF_SLEW); on 95% of r27's leaves the
+slew with the +10% rules was within 9% of that estimate, so that the ECO,
+which may not resize a leaf, never has to. On the routed tree the masters are chosen
+again from the extraction, without splits, at 0.125 ns (AMR_RELEAF_SLEW).
+In run r31 the tree stage split 48 clusters, added 5 bottom buffers (4
+under clock_tap_4, 1 under clock_tap_5) and chose sg13g2_buf_2 for 9
+leaves, sg13g2_buf_4 for 602, sg13g2_buf_8 for 452 and
+sg13g2_dlygate4sd1_1 for 8; the taps' windows narrowed from 0.039 to
+0.098 ns with sg13g2_buf_8 only to 0.029 to 0.078 ns.
+
+Two findings of run r31 changed the choice. Small leaves move more with
+the wire's capacitance: with the +10% rules r31's skew rose by 0.014 ns
+(r27's all-sg13g2_buf_8 leaves: 0.009 ns) and one cluster of four
+registers on sg13g2_buf_2 over 28 fF of wire read 0.147 ns of slew.
+So the choice now also takes sg13g2_buf_16 (AMR_LEAF_MASTERS), which
+delays an early cluster by loading its gate while its own output stays
+steep, and once the narrowest window is found each cluster takes, of the
+masters that bring it inside the window, the one nearest the window's
+middle rather than the latest, which keeps a margin both ways for the
+later changes of wire. In runs r32 and r37 the tree stage took no sg13g2_buf_16:
+at the tree stage its input breaks the slew limit at the gate's output
+wherever it would delay a cluster. Second, the repair stage set the
+leaves and the trims on the routed tree and then routed every net again,
+clock nets among them, which widened r31's tap windows again
+(clock_tap_4 from 0.088 to 0.101 ns). The leaves and the trims are
+therefore set once more on the final route: the first round of the
+routed repair (flow/eco_routed.tcl), which always runs, reads the slow
+corner's extraction with every wire capacitance scaled by 1.05
+(AMR_CLOCK_CHOICE_CAP), halfway between the frozen rules and the late
+kit update's +10%, chooses the leaf masters from it and sets the trims
+by swaps that keep each cell's kind; the round's legalization and
+incremental route then take in only the cells it changed. The gates are
+paired with their leaves once more after that legalization.
+
+Leaf slew on the final route (release 1.3). In run r37 the choice above
+met the skew targets (0.124 ns on the frozen database, 0.136 ns with the
++10% rules) but left 17 clock pins over 0.135 ns with the +10% rules:
+the registers of clock_leaf_605 (sg13g2_buf_2, four registers) at
+0.143 ns, whose net the choice had read at 19.5 fF and the route after
+the swap laid at 24.2 fF, of clock_leaf_1026 (sg13g2_buf_2) at
+0.138 ns, of clock_leaf_15 (sg13g2_buf_4) in a tap whose window the
+choice had kept, and the gate output ahead of clock_leaf_107
+(sg13g2_buf_16) at 0.136 ns. The slew limit of the routed choice was
+applied only to the leaves that a narrower window moved. Now every leaf
+over the routed limit (0.125 ns at the choice's capacitance) takes the
+master within it that keeps its registers' middle nearest where it was,
+after the choice and in every later round of the routed repair, which
+counts such leaves on its own route as a violation and pairs the gates
+with their leaves again after each round (flow/clock_leaf_choice.tcl,
+flow/eco_routed.tcl).
+
+In run r40 (the leaf slew repair, 3% splits, from r37's placement) the
+first round of the routed repair found 26 leaves over the limit, which
+its choice brought within it, the second 11 more that the first round's
+route had moved past it, mended one by one, and the third found none. The registers spread 0.125 ns at
+the slow corner on the frozen database (the taps' means 0.029 ns, the
+clock gates inside clock_tap_6 0.095 ns, the leaf stage 0.099 ns) and
+0.135 ns with the +10% rules, with every clock pin within 0.130 ns there
+(runs/r28_r42_register_skew.rst).
+
+A tap with a leaf over the routed limit that another master keeps within
+it takes the narrowest window within the limit, even one no narrower
+than its window before, rather than its old window with that leaf mended
+alone (run r39 moved such leaves by up to 0.047 ns). With this and the
+3% of splits above, the flow of commit 2136e20 gives run r41, whose
+final database is r40's.
+
 Setup on the routed design. The routed repair steps repair setup to
 0.4 ns, not to the flow's 0.1 ns: in run r23 the worst path ran at
 +0.273 ns through sg13g2_buf_1 repeaters at up to 0.55 ns of slew, which

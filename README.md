@@ -21,6 +21,15 @@ at the east end.
 
 ## Status
 
+Release 1.2 (commit e5fd84a) is the release. The head of main carries
+the release 1.3 work on the clk_acq register skew, which is not released
+(see "Release 1.3 work, not released" below): its best run, r40, meets
+every skew and clock slew target on the frozen database, on the ECO
+database and with the +10% rules, but its ECO database's setup slack is
++0.118 ns against the +0.20 ns budget, so release 1.2 stays the release.
+The figures in this section and in Targets are release 1.2's unless a
+row names another run.
+
 Release 1.2 is built from run r27, which is one `make signoff` over both
 levels from a clean checkout of commit 6f3b3de, with an empty build folder
 and 8 threads for the flow and the ECO. The release commit differs from
@@ -111,6 +120,60 @@ repeats exactly; r27 repeats r26 figure for figure):
 
 Run r26 (commit 22ed18d) and the runs before it are in runs/index.rst,
 runs/r16_r19_clock_slew.rst and runs/r21_r26_routed_trims.rst.
+
+### Release 1.3 work, not released
+
+The head's flow builds the clock tree of release 1.3 (doc/plan.rst,
+Clocking): trim chains of four cells on every tap, set again on the
+routed tree by swaps of master; each clock gate on the site beside its
+leaf buffer; leaf masters chosen from the computed gate-to-register
+delay, with at most 3% of a tap's clusters split; the leaves and trims
+set once more on the final route, at 1.05 times the extracted
+capacitance, with every leaf held to 0.125 ns of slew there. The head's
+make clock_report holds clk_acq to 0.145 ns at the slow corner and make
+clock_report_eco_rc the clock network to 0.135 ns. Run r40 (commit
+49ab8fb with AMR_SPLIT_SHARE = 0.03 on make's command line, restarted
+from the placed database of run r37, a clean-checkout run of the same
+placement inputs; 8 threads; run r41, with the build inputs of commit
+2136e20, gave a final database whose DEF is byte-identical) against
+release 1.2 (r27), from make clock_report, make clock_report_eco_rc,
+make skew_parts, make sram_clock_report, make cells, make buffer_roles,
+make eco_clock_cells and sign-off's parasitics, slack, power and ir
+checks, and on the ECO database its frozen, size, structure, bench,
+parasitics, slack, power and goals checks (`signoff run --only`, so not
+a whole sign-off; the goals check failed there only for want of the die
+area figure, which a check that did not run measures); the run
+record is runs/r28_r42_register_skew.rst, the tool's lines
+runs/r37_r42_reports.txt, and runs/r40_routed.png is the layout picture
+of r40's frozen database:
+
+| Figure, slow corner unless named | Release 1.2 (r27) | r40 | Target or budget |
+|---|---|---|---|
+| clk_acq register skew, frozen: slow / typical / fast | 0.150 / 0.094 / 0.066 ns | 0.125 / 0.087 / 0.066 ns | 0.145 slow, 0.150 elsewhere: met |
+| The same on the ECO database | 0.155 / 0.099 / 0.070 ns | 0.135 / 0.092 / 0.070 ns | met |
+| The same with the +10% rules, slow | 0.159 ns | 0.135 ns | 0.145 ns: met |
+| Worst clock-network pin, frozen / ECO / +10% rules | 0.133 / 0.139 / 0.139 ns | 0.129 / 0.131 / 0.130 ns | 0.150 / 0.150 / 0.135 ns: met |
+| Insertion (mean), frozen / ECO | 2.142 / 2.187 ns | 2.366 / 2.407 ns | 2.5 ns: met |
+| Setup, frozen / ECO | +0.487 / +0.290 ns | +0.441 / **+0.118 ns** | +0.30 / +0.20 ns: **ECO missed** |
+| Hold, worst over corners and modes, frozen / ECO | +0.051 / +0.069 ns | +0.050 / +0.070 ns | +0.04 ns: met |
+| SRAM macro paths, every corner | positive | positive (worst +0.053 ns frozen, +0.070 ns ECO, hold at the fast corner) | positive: met |
+| Power / clock power, frozen | 52.158 / 15.075 mW | 52.106 / 15.007 mW | +2%: met |
+| Power / clock power, ECO | 53.058 / 15.303 mW | 53.022 / 15.245 mW | +2%: met |
+| Cells as placed / buffers and delay cells / hold buffers | 26,170 / 8,192 / 334 | 26,287 (+0.45%) / 8,266 (+0.90%) / 356 (+6.6%) | +1% / +1% / +10%: met |
+| Static IR drop, VDD | 0.182% | 0.164% | stated |
+| ECO: changed instances; clock cells | 801 (3.06%); none changed | 801 (3.06% of r27's count); 2,650 clock cells, none changed | under 15%; none |
+
+The ECO's setup miss is on one path: the late kit update replaces the
+banned sg13g2_a22oi_1 _14636_ by sg13g2_a221oi_1; the ECO read its worst
+setup at +0.368 ns before its route, and its route then laid 69 fF on
+that cell's output (1.40 ns of slew), which put the path from
+u_bank_7.read_valid[0] through it at +0.118 ns. The ECO's repair and route are not
+among the parts that release 1.3 may change. The ECO of r37, a run of
+the same clock flow without the leaf slew repair, read +0.212 ns of
+setup, and release 1.2's +0.290 ns.
+Further open rows of the release 1.3 work: make signoff has not run
+on the head (no whole sign-off, no release run); the frozen count of the
+ECO goal and runs/signoff.csv stay release 1.2's.
 
 ## Targets
 
@@ -222,6 +285,8 @@ SDC and pin orders of both databases in build/handoff), `make model` and
 clock-network slew at every corner and mode), `make clock_report_eco_rc`
 (the same at the slow corner with the late kit update's capacitance),
 `make eco_clock_cells` (no clock cell changed by the ECO), `make
+skew_parts` (the clk_acq register skew in three parts: taps, clock gates
+inside each tap, leaf stage), `make
 sram_clock_report` (each SRAM's clock against the registers that take its
 data, with its paths' slack, at every corner), `make eco_fanout_fault` (the
 ECO's fanout count on planted faults), `make buffer_roles`, `make
