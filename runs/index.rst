@@ -525,7 +525,7 @@ standard-cell area of the stage's database.
      - r28_r42_register_skew.rst
    * - r40
      - 49ab8fb, AMR_SPLIT_SHARE 0.03 (the build inputs of 2136e20), from r37's placement
-     - ``make final``; every skew and clock slew target met on the frozen database, with the +10% rules and on the ECO database; every frozen budget met
+     - ``make final``; every skew and clock slew target met on the frozen database, with the +10% rules and on the ECO database; every frozen budget met; whole ``signoff run``: SIGNOFF PASS, 29 passed
      - +0.441
      - 0
      - +0.050
@@ -535,7 +535,7 @@ standard-cell area of the stage's database.
      - r28_r42_register_skew.rst
    * - r40 amr_eco
      - same run, ``make eco``
-     - 801 changed (3.06%), no clock cell changed; skew 0.135 ns; setup +0.118 ns, under the +0.20 ns budget
+     - 801 changed (3.06%), no clock cell changed; skew 0.135 ns; setup +0.118 ns, under the +0.20 ns budget; whole ``signoff run``: SIGNOFF FAIL, 29 passed, the record check failed on the setup slack
      - +0.118
      - 0
      - +0.070

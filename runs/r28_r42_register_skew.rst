@@ -305,6 +305,21 @@ routes that followed had moved past it: register skew 0.130 ns, 0.141 ns
 with the +10% rules, slew 0.127 ns with them, but 8,304 buffers and
 delay cells, over the budget as r39's.
 
+Whole sign-off on r40's databases: ``signoff run signoff/amr.toml`` and
+``signoff run signoff/amr_eco.toml`` ran in full on r40's frozen and ECO
+databases, each with its own output folder (8 and 6 threads, side by
+side, 36 min each, the DRC with the extra rules the longest step at
+2,160 and 2,156 s). The frozen level: SIGNOFF PASS, 29 passed, the
+record check among them against runs/signoff.csv of release 1.2. The ECO
+level: SIGNOFF FAIL, 29 passed and the record check failed on one figure,
+"setup_slack_ns: 0.11802, recorded as 0.28974 (within 0.17)", the ECO
+setup miss below. The lock check did not apply in these runs, whose
+folder lay outside the checkout where the command looks for the lock.
+make check_floorplan and make scan_shift (all eight chains) pass on both
+databases, and make eco_check_banned (0 instances) and make
+eco_check_macros (9 macros, 431 ports) on the ECO database. These are
+checks of one run from a restart, not a release run.
+
 What attempt 3 shows:
 
 - Setting the leaves and the trims once more on the final route, at

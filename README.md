@@ -171,9 +171,16 @@ u_bank_7.read_valid[0] through it at +0.118 ns. The ECO's repair and route are n
 among the parts that release 1.3 may change. The ECO of r37, a run of
 the same clock flow without the leaf slew repair, read +0.212 ns of
 setup, and release 1.2's +0.290 ns.
-Further open rows of the release 1.3 work: make signoff has not run
-on the head (no whole sign-off, no release run); the frozen count of the
-ECO goal and runs/signoff.csv stay release 1.2's.
+A whole `signoff run` of each level on r40's databases (not a release
+run, and not `make signoff`) gave SIGNOFF PASS on the frozen level (29
+passed, the record check against release 1.2's runs/signoff.csv among
+them, DRC with the extra rules clean) and SIGNOFF FAIL on the ECO level
+(29 passed; the record check failed on the ECO setup slack alone,
+0.118 ns against the recorded 0.290 ns within 0.17); make
+check_floorplan, make scan_shift, make eco_check_banned and make
+eco_check_macros pass on its databases. No release run was made of the
+head; the frozen count of the ECO goal and runs/signoff.csv stay
+release 1.2's.
 
 ## Targets
 
