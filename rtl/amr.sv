@@ -272,14 +272,17 @@ module amr #(
   logic [1:0]                zero_done;
   logic [1:0][1:0]           offer_valid;
   logic [1:0][1:0][11:0]     offer_address;
-  logic [1:0]                offer_urgent;
-  logic [1:0]                grant;
-  logic [1:0]                grant_slot;
-  logic [1:0]                return_valid;
-  logic [1:0][TAG_WIDTH-1:0] return_tag;
-  logic [1:0]                return_bypass;
-  logic [1:0][63:0]          bypass_data;
-  logic [1:0][63:0]          return_data;
+  logic [1:0][1:0]                offer_lane;
+  logic [1:0]                     offer_urgent;
+  logic [1:0]                     offer_dual;
+  logic [1:0]                     offer_lead;
+  logic [1:0]                     stream_room;
+  logic [1:0][1:0]                grant;
+  logic [1:0][1:0]                return_valid;
+  logic [1:0][1:0][TAG_WIDTH-1:0] return_tag;
+  logic [1:0][1:0]                return_bypass;
+  logic [1:0][63:0]               bypass_data;
+  logic [1:0][1:0][63:0]          return_data;
 
   for (genvar client = 0; client < 2; client++) begin : g_client
     request_splitter #(
@@ -305,6 +308,7 @@ module amr #(
       .result_phase      (result_entry[14:12]),
       .entry_available   (entry_available[client]),
       .pair_available    (pair_available[client]),
+      .stream_room       (stream_room[client]),
       .backlog_low       (backlog_low[client]),
       .request_taken     (request_taken[client]),
       .request_words     (request_words[client]),
@@ -321,9 +325,11 @@ module amr #(
       .zero_done         (zero_done[client]),
       .offer_valid       (offer_valid[client]),
       .offer_address     (offer_address[client]),
+      .offer_lane        (offer_lane[client]),
       .offer_urgent      (offer_urgent[client]),
+      .offer_dual        (offer_dual[client]),
+      .offer_lead        (offer_lead[client]),
       .grant             (grant[client]),
-      .grant_slot        (grant_slot[client]),
       .in_write          (in_write),
       .in_address        (in_address),
       .write_data        (write_data),
@@ -350,6 +356,7 @@ module amr #(
       .pair_tag        (pair_tag[client]),
       .entry_available (entry_available[client]),
       .pair_available  (pair_available[client]),
+      .stream_room     (stream_room[client]),
       .backlog_low     (backlog_low[client]),
       .request_taken   (request_taken[client]),
       .request_words   (request_words[client]),
@@ -371,9 +378,10 @@ module amr #(
   logic [7:0]       bank_write;
   logic [7:0]       bank_read;
   logic [7:0][8:0]  bank_address;
-  logic [7:0]       bank_client;
-  logic [7:0][63:0] bank_data;
-  logic [7:0][1:0]  bank_valid;
+  logic [7:0]            bank_client;
+  logic [7:0]            bank_lane;
+  logic [7:0][63:0]      bank_data;
+  logic [7:0][1:0][1:0]  bank_valid;
 
   bank_arbiter u_bank_arbiter (
     .clk           (clk_acq),
@@ -383,14 +391,18 @@ module amr #(
     .in_address    (in_address),
     .offer_valid   (offer_valid),
     .offer_address (offer_address),
+    .offer_lane    (offer_lane),
     .offer_urgent  (offer_urgent),
+    .offer_dual    (offer_dual),
+    .offer_lead    (offer_lead),
+    .request_start (request_taken),
     .grant         (grant),
-    .grant_slot    (grant_slot),
     .bank_enable   (bank_enable),
     .bank_write    (bank_write),
     .bank_read     (bank_read),
     .bank_address  (bank_address),
-    .bank_client   (bank_client)
+    .bank_client   (bank_client),
+    .bank_lane     (bank_lane)
   );
 
   sample_bank u_bank_0 (
@@ -402,6 +414,7 @@ module amr #(
     .bank_read    (bank_read[0]),
     .bank_address (bank_address[0]),
     .bank_client  (bank_client[0]),
+    .bank_lane    (bank_lane[0]),
     .write_data   (write_data),
     .read_data    (bank_data[0]),
     .read_valid   (bank_valid[0])
@@ -416,6 +429,7 @@ module amr #(
     .bank_read    (bank_read[1]),
     .bank_address (bank_address[1]),
     .bank_client  (bank_client[1]),
+    .bank_lane    (bank_lane[1]),
     .write_data   (write_data),
     .read_data    (bank_data[1]),
     .read_valid   (bank_valid[1])
@@ -430,6 +444,7 @@ module amr #(
     .bank_read    (bank_read[2]),
     .bank_address (bank_address[2]),
     .bank_client  (bank_client[2]),
+    .bank_lane    (bank_lane[2]),
     .write_data   (write_data),
     .read_data    (bank_data[2]),
     .read_valid   (bank_valid[2])
@@ -444,6 +459,7 @@ module amr #(
     .bank_read    (bank_read[3]),
     .bank_address (bank_address[3]),
     .bank_client  (bank_client[3]),
+    .bank_lane    (bank_lane[3]),
     .write_data   (write_data),
     .read_data    (bank_data[3]),
     .read_valid   (bank_valid[3])
@@ -458,6 +474,7 @@ module amr #(
     .bank_read    (bank_read[4]),
     .bank_address (bank_address[4]),
     .bank_client  (bank_client[4]),
+    .bank_lane    (bank_lane[4]),
     .write_data   (write_data),
     .read_data    (bank_data[4]),
     .read_valid   (bank_valid[4])
@@ -472,6 +489,7 @@ module amr #(
     .bank_read    (bank_read[5]),
     .bank_address (bank_address[5]),
     .bank_client  (bank_client[5]),
+    .bank_lane    (bank_lane[5]),
     .write_data   (write_data),
     .read_data    (bank_data[5]),
     .read_valid   (bank_valid[5])
@@ -486,6 +504,7 @@ module amr #(
     .bank_read    (bank_read[6]),
     .bank_address (bank_address[6]),
     .bank_client  (bank_client[6]),
+    .bank_lane    (bank_lane[6]),
     .write_data   (write_data),
     .read_data    (bank_data[6]),
     .read_valid   (bank_valid[6])
@@ -500,6 +519,7 @@ module amr #(
     .bank_read    (bank_read[7]),
     .bank_address (bank_address[7]),
     .bank_client  (bank_client[7]),
+    .bank_lane    (bank_lane[7]),
     .write_data   (write_data),
     .read_data    (bank_data[7]),
     .read_valid   (bank_valid[7])

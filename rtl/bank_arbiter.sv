@@ -10,15 +10,19 @@ module bank_arbiter (
 
   input  logic [1:0][1:0]       offer_valid,
   input  logic [1:0][1:0][11:0] offer_address,
+  input  logic [1:0][1:0]       offer_lane,
   input  logic [1:0]            offer_urgent,
-  output logic [1:0]            grant,
-  output logic [1:0]            grant_slot,
+  input  logic [1:0]            offer_dual,
+  input  logic [1:0]            offer_lead,
+  input  logic [1:0]            request_start,
+  output logic [1:0][1:0]       grant,
 
   output logic [7:0]            bank_enable,
   output logic [7:0]            bank_write,
   output logic [7:0]            bank_read,
   output logic [7:0][8:0]       bank_address,
-  output logic [7:0]            bank_client
+  output logic [7:0]            bank_client,
+  output logic [7:0]            bank_lane
 );
 
   // writer first
@@ -32,74 +36,108 @@ module bank_arbiter (
 
   logic [1:0][1:0][2:0] offer_bank;
   logic [1:0][1:0]      offer_free;
+  logic [1:0]           pair_open;
 
   for (genvar client = 0; client < 2; client++) begin : g_offer
     for (genvar slot = 0; slot < 2; slot++) begin : g_slot
       assign offer_bank[client][slot] = offer_address[client][slot][2:0];
       assign offer_free[client][slot] = offer_valid[client][slot] & ~(in_write & (in_address[2:0] == offer_bank[client][slot]));
     end
+
+    // both reads of a client in one cycle only while it owes cycles, and only on two lanes
+    assign pair_open[client] = offer_dual[client] & (offer_lane[client][0] != offer_lane[client][1]);
   end
 
-  // slot 0 offers go before slot 1 offers, so a read ahead never displaces the other client's oldest
-  // read. a displaced oldest read of a contiguous stream sits on the writer's next bank and would lose
-  // two cycles. between two slot 0 offers on one bank an overdue one wins, else the priority client.
+  // order of the four offers
+  // a leading client (a request across banks whose merger is short of words) goes first with both its
+  // reads, so it never loses a cycle: when the writer holds the bank of its oldest read, the next read
+  // is on another bank and no later offer can take it. of two leading clients the older request goes
+  // first. an idle client may lead, which leaves the other's order as it would be without a leader.
+  // without a leader the oldest reads go before the reads ahead, an overdue one first on a shared bank,
+  // then by rotating priority.
   logic       priority_client;
-  logic       first_clash;
+  logic       older_client;
+  logic [1:0] leading;
+  logic       lead_client;
   logic       first_winner;
-  logic [1:0] first_grant;
-  logic [1:0] second_open;
-  logic       second_clash;
-  logic [1:0] second_grant;
+  logic [3:0] order_client;
+  logic [3:0] order_slot;
 
-  assign first_clash  = offer_free[0][0] & offer_free[1][0] & (offer_bank[0][0] == offer_bank[1][0]);
+  assign leading      = offer_lead;
+  assign lead_client  = (leading[0] & leading[1]) ? older_client : leading[1];
   assign first_winner = (offer_urgent[0] != offer_urgent[1]) ? offer_urgent[1] : priority_client;
 
-  assign first_grant[0] = offer_free[0][0] & ~(first_clash & first_winner);
-  assign first_grant[1] = offer_free[1][0] & ~(first_clash & ~first_winner);
+  always_comb begin
+    if (|leading) begin
+      order_client = {~lead_client, ~lead_client, lead_client, lead_client};
+      order_slot   = 4'b1010;
+    end else begin
+      order_client = {~priority_client, priority_client, ~first_winner, first_winner};
+      order_slot   = 4'b1100;
+    end
+  end
 
-  assign second_open[0] = ~first_grant[0] & offer_free[0][1] & ~(first_grant[1] & (offer_bank[0][1] == offer_bank[1][0]));
-  assign second_open[1] = ~first_grant[1] & offer_free[1][1] & ~(first_grant[0] & (offer_bank[1][1] == offer_bank[0][0]));
-  assign second_clash   = second_open[0] & second_open[1] & (offer_bank[0][1] == offer_bank[1][1]);
+  // grants in that order, each on a bank that neither the writer nor an earlier grant holds
+  logic [7:0] bank_taken;
 
-  assign second_grant[0] = second_open[0] & ~(second_clash & priority_client);
-  assign second_grant[1] = second_open[1] & ~(second_clash & ~priority_client);
-
-  assign grant      = first_grant | second_grant;
-  assign grant_slot = second_grant;
+  always_comb begin
+    logic       client;
+    logic       slot;
+    logic [2:0] bank;
+    bank_taken = writer_bank;
+    grant      = '0;
+    for (int position = 0; position < 4; position++) begin
+      client = order_client[position];
+      slot   = order_slot[position];
+      bank   = offer_bank[client][slot];
+      if (offer_free[client][slot] && !bank_taken[bank] && (!slot || !grant[client][0] || pair_open[client])) begin
+        grant[client][slot] = 1'b1;
+        bank_taken[bank]    = 1'b1;
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       priority_client <= 1'b0;
-    end else if (grant[priority_client]) begin
-      priority_client <= ~priority_client;
+      older_client    <= 1'b0;
+    end else begin
+      if (|grant[priority_client]) begin
+        priority_client <= ~priority_client;
+      end
+      if (request_start[0] != request_start[1]) begin
+        older_client <= request_start[0];
+      end
     end
   end
 
   // bank commands
-  // the rows are chosen by binary selects, first per client by the granted slot and then per bank by
-  // client. an and-or select over the four offers maps to sg13g2_a22oi_1, which the kit update bans.
-  logic [1:0][2:0] granted_bank;
-  logic [1:0][8:0] granted_row;
+  // the rows are chosen by binary selects, per bank first by client and then by the granted slot. an
+  // and-or select over the four offers maps to sg13g2_a22oi_1, which the kit update bans.
   logic [7:0]      read_bank;
   logic [7:0]      next_client;
+  logic [7:0]      next_lane;
   logic [7:0][8:0] next_address;
 
-  for (genvar client = 0; client < 2; client++) begin : g_granted
-    assign granted_bank[client] = grant_slot[client] ? offer_bank[client][1] : offer_bank[client][0];
-    assign granted_row[client]  = grant_slot[client] ? offer_address[client][1][11:3] : offer_address[client][0][11:3];
-  end
-
   for (genvar bank = 0; bank < 8; bank++) begin : g_select
-    logic       client_0_hit;
-    logic       client_1_hit;
-    logic [8:0] read_row;
+    logic [1:0][1:0] hit;
+    logic            read_client;
+    logic            read_slot;
+    logic [8:0]      read_row;
 
-    assign client_0_hit = grant[0] & (granted_bank[0] == 3'(bank));
-    assign client_1_hit = grant[1] & (granted_bank[1] == 3'(bank));
-    assign read_row     = client_1_hit ? granted_row[1] : granted_row[0];
+    for (genvar client = 0; client < 2; client++) begin : g_hit
+      for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+        assign hit[client][slot] = grant[client][slot] & (offer_bank[client][slot] == 3'(bank));
+      end
+    end
 
-    assign read_bank[bank]    = client_0_hit | client_1_hit;
-    assign next_client[bank]  = client_1_hit;
+    assign read_client = hit[1][0] | hit[1][1];
+    assign read_slot   = read_client ? hit[1][1] : hit[0][1];
+    assign read_row    = offer_address[read_client][read_slot][11:3];
+
+    assign read_bank[bank]    = |hit;
+    assign next_client[bank]  = read_client;
+    assign next_lane[bank]    = offer_lane[read_client][read_slot];
     assign next_address[bank] = writer_bank[bank] ? in_address[11:3] : read_row;
   end
 
@@ -109,11 +147,13 @@ module bank_arbiter (
       bank_write  <= 8'd0;
       bank_read   <= 8'd0;
       bank_client <= 8'd0;
+      bank_lane   <= 8'd0;
     end else begin
       bank_enable <= writer_bank | read_bank;
       bank_write  <= writer_bank;
       bank_read   <= read_bank;
       bank_client <= next_client;
+      bank_lane   <= next_lane;
     end
   end
 

@@ -18,6 +18,7 @@ module reorder_merger #(
   output logic [TAG_WIDTH-1:0] pair_tag,
   output logic                 entry_available,
   output logic                 pair_available,
+  output logic                 stream_room,
   output logic                 backlog_low,
   input  logic                 request_taken,
   input  logic [12:0]          request_words,
@@ -26,9 +27,9 @@ module reorder_merger #(
   output logic                 zero_take,
   output logic                 zero_done,
 
-  input  logic                 return_valid,
-  input  logic [TAG_WIDTH-1:0] return_tag,
-  input  logic [63:0]          return_data,
+  input  logic [1:0]                return_valid,
+  input  logic [1:0][TAG_WIDTH-1:0] return_tag,
+  input  logic [1:0][63:0]          return_data,
 
   output logic                 out_valid,
   input  logic                 out_ready,
@@ -38,6 +39,7 @@ module reorder_merger #(
 
   localparam int COUNT_WIDTH   = $clog2(DEPTH + 1);
   localparam int BACKLOG_LIMIT = 10;
+  localparam int ROOM_LIMIT    = (DEPTH > 14) ? 12 : DEPTH - 2;
 
   // buffer entries
   logic [DEPTH-1:0][63:0] entry_data;
@@ -79,15 +81,16 @@ module reorder_merger #(
       phase <= alloc_phase;
     end
 
+    // an entry is written only from the lane of its tag's bit 0
     clock_gate u_data_gate (
       .clk         (clk),
-      .enable      (return_valid & (return_tag == TAG_WIDTH'(entry))),
+      .enable      (return_valid[entry % 2] & (return_tag[entry % 2] == TAG_WIDTH'(entry))),
       .test_enable (scan_en),
       .gated_clk   (data_clock)
     );
 
     always_ff @(posedge data_clock) begin
-      data <= return_data;
+      data <= return_data[entry % 2];
     end
 
     assign entry_first[entry] = first;
@@ -164,13 +167,14 @@ module reorder_merger #(
 
   always_comb begin
     for (int entry = 0; entry < DEPTH; entry++) begin
-      filled_set[entry]   = return_valid & (return_tag == TAG_WIDTH'(entry));
+      filled_set[entry]   = return_valid[entry % 2] & (return_tag[entry % 2] == TAG_WIDTH'(entry));
       filled_clear[entry] = consume & (read_index == TAG_WIDTH'(entry));
     end
   end
 
   assign entry_available = entry_count != COUNT_WIDTH'(DEPTH);
   assign pair_available  = entry_count < COUNT_WIDTH'(DEPTH - 1);
+  assign stream_room     = entry_count < COUNT_WIDTH'(ROOM_LIMIT);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -26,6 +26,7 @@ module request_splitter #(
 
   input  logic                 entry_available,
   input  logic                 pair_available,
+  input  logic                 stream_room,
   input  logic                 backlog_low,
   output logic                 request_taken,
   output logic [12:0]          request_words,
@@ -43,18 +44,20 @@ module request_splitter #(
 
   output logic [1:0]           offer_valid,
   output logic [1:0][11:0]     offer_address,
+  output logic [1:0]           offer_lane,
   output logic                 offer_urgent,
-  input  logic                 grant,
-  input  logic                 grant_slot,
+  output logic                 offer_dual,
+  output logic                 offer_lead,
+  input  logic [1:0]           grant,
 
   input  logic                 in_write,
   input  logic [11:0]          in_address,
   input  logic [63:0]          write_data,
 
-  output logic                 return_valid,
-  output logic [TAG_WIDTH-1:0] return_tag,
-  output logic                 return_bypass,
-  output logic [63:0]          bypass_data
+  output logic [1:0]                return_valid,
+  output logic [1:0][TAG_WIDTH-1:0] return_tag,
+  output logic [1:0]                return_bypass,
+  output logic [63:0]               bypass_data
 );
 
   localparam logic [2:0] IDLE    = 3'd0;
@@ -151,6 +154,9 @@ module request_splitter #(
   logic [2:0]  candidate_phase;
   logic        candidate_last;
   logic [11:0] following_index;
+  logic [11:0] generator_second;
+  logic [11:0] generator_third;
+  logic [11:0] second_candidate;
   logic [1:0]  slot_valid;
   logic        stay_0;
   logic        stay_1;
@@ -165,21 +171,25 @@ module request_splitter #(
   assign candidate_phase     = starting ? start_phase : generator_phase;
   assign candidate_last      = candidate_remaining == 13'd1;
 
-  assign stay_0 = slot_valid[0] & ~(grant & ~grant_slot);
-  assign stay_1 = slot_valid[1] & ~(grant & grant_slot);
+  assign stay_0 = slot_valid[0] & ~grant[0];
+  assign stay_1 = slot_valid[1] & ~grant[1];
 
-  // the first two granules are formed together when the queue is empty, then one per cycle
+  // two granules are formed together whenever both slots are free, else one
   assign form      = (starting | (state == ACTIVE)) & entry_available & ~(stay_0 & stay_1);
-  assign form_pair = starting & (start_count != 13'd1) & pair_available & ~stay_0 & ~stay_1;
-  assign form_end  = form & (form_pair ? (start_count == 13'd2) : candidate_last);
+  assign form_pair = form & ~stay_0 & ~stay_1 & ~candidate_last & pair_available;
+  assign form_end  = form & (form_pair ? (candidate_remaining == 13'd2) : candidate_last);
+
+  assign generator_second = (generator_index + held_increment) & {generator_mask, 5'h1f};
+  assign generator_third  = (generator_index + {held_increment[10:0], 1'b0}) & {generator_mask, 5'h1f};
+  assign second_candidate = starting ? second_index : generator_second;
 
   always_comb begin
     if (form_pair) begin
-      following_index = third_index;
-    end else if (starting) begin
-      following_index = form ? second_index : first_index;
+      following_index = starting ? third_index : generator_third;
+    end else if (form) begin
+      following_index = second_candidate;
     end else begin
-      following_index = (generator_index + held_increment) & {generator_mask, 5'h1f};
+      following_index = first_index;
     end
   end
 
@@ -187,7 +197,7 @@ module request_splitter #(
   assign alloc_pair  = form_pair;
   assign alloc_first = candidate_first;
   assign alloc_last  = candidate_last;
-  assign pair_last   = start_count == 13'd2;
+  assign pair_last   = candidate_remaining == 13'd2;
   assign alloc_phase = candidate_phase;
 
   logic shape_clock;
@@ -306,7 +316,7 @@ module request_splitter #(
 
   assign move         = ~stay_0 & stay_1;
   assign new_address  = candidate_base | candidate_index;
-  assign pair_address = start_base | second_index;
+  assign pair_address = candidate_base | second_candidate;
   assign slot_load    = {(form & (stay_0 | stay_1)) | form_pair, move | (form & ~stay_0 & ~stay_1)};
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -315,7 +325,7 @@ module request_splitter #(
       skipped    <= 1'b0;
     end else begin
       slot_valid <= {(stay_0 & stay_1) | (form & (stay_0 | stay_1)) | form_pair, stay_0 | stay_1 | form};
-      skipped    <= stay_0 & (skipped | (grant & grant_slot));
+      skipped    <= stay_0 & (skipped | grant[1]);
     end
   end
 
@@ -355,59 +365,108 @@ module request_splitter #(
   assign offer_valid[1]   = slot_valid[1] & ~skipped & (slot_address[1][2:0] != slot_address[0][2:0]);
   assign offer_address[0] = slot_address[0];
   assign offer_address[1] = slot_address[1];
+  assign offer_lane[0]    = slot_tag[0][0];
+  assign offer_lane[1]    = slot_tag[1][0];
   assign offer_urgent     = skipped;
 
-  // issued read
-  logic                 issue_clock;
-  logic                 issue_valid;
-  logic [11:0]          issue_address;
-  logic [TAG_WIDTH-1:0] issue_tag;
+  // lost issue cycles of the request
+  // a cycle in which the oldest read waits and nothing is granted is owed. while any is owed both slots
+  // may be granted together, so the stream catches up instead of running late for the rest of the request.
+  logic [2:0] deficit;
+  logic       lost;
+  logic       caught_up;
 
-  clock_gate u_issue_gate (
-    .clk         (clk),
-    .enable      (grant),
-    .test_enable (scan_en),
-    .gated_clk   (issue_clock)
-  );
-
-  always_ff @(posedge issue_clock) begin
-    issue_address <= grant_slot ? slot_address[1] : slot_address[0];
-    issue_tag     <= grant_slot ? slot_tag[1] : slot_tag[0];
-  end
-
-  // bypass compare at the bank-access edge. only the input register is compared, because the arbiter
-  // gave the bank of the write register's granule to the writer at the grant edge.
-  logic                 access_valid;
-  logic                 access_hit;
-  logic [TAG_WIDTH-1:0] access_tag;
+  assign lost      = slot_valid[0] & ~grant[0] & ~grant[1];
+  assign caught_up = grant[0] & grant[1];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      issue_valid   <= 1'b0;
-      access_valid  <= 1'b0;
-      access_hit    <= 1'b0;
-      return_valid  <= 1'b0;
-      return_bypass <= 1'b0;
-    end else begin
-      issue_valid   <= grant;
-      access_valid  <= issue_valid;
-      access_hit    <= issue_valid & in_write & (in_address == issue_address);
-      return_valid  <= access_valid;
-      return_bypass <= access_hit;
+      deficit <= 3'd0;
+    end else if (starting) begin
+      deficit <= 3'd0;
+    end else if (lost && deficit != 3'd7) begin
+      deficit <= deficit + 3'd1;
+    end else if (caught_up) begin
+      deficit <= deficit - 3'd1;
     end
   end
 
-  always_ff @(posedge clk) begin
-    access_tag <= issue_tag;
-    return_tag <= access_tag;
+  assign offer_dual = deficit != 3'd0;
+
+  // a request across banks leads the arbitration while its merger holds few entries. a merger that has
+  // filled up behind a low rdN_ready has words to spare and gives way.
+  assign offer_lead = (held_increment[2:0] != 3'd0) & stream_room;
+
+  // issued reads, one lane per tag parity
+  // a granted read goes down the lane of its tag's bit 0, so each reorder entry is written from one lane.
+  // two reads granted together are consecutive granules and take different lanes.
+  logic [1:0] bypass_hit;
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+    logic                 lane_grant;
+    logic                 lane_slot;
+    logic                 issue_clock;
+    logic                 issue_valid;
+    logic [11:0]          issue_address;
+    logic [TAG_WIDTH-1:0] issue_tag;
+    logic                 access_valid;
+    logic                 access_hit;
+    logic [TAG_WIDTH-1:0] access_tag;
+    logic                 lane_valid;
+    logic                 lane_bypass;
+    logic [TAG_WIDTH-1:0] lane_tag;
+
+    assign lane_grant = (grant[0] & (offer_lane[0] == 1'(lane))) | (grant[1] & (offer_lane[1] == 1'(lane)));
+    assign lane_slot  = grant[1] & (offer_lane[1] == 1'(lane));
+
+    clock_gate u_issue_gate (
+      .clk         (clk),
+      .enable      (lane_grant),
+      .test_enable (scan_en),
+      .gated_clk   (issue_clock)
+    );
+
+    always_ff @(posedge issue_clock) begin
+      issue_address <= lane_slot ? slot_address[1] : slot_address[0];
+      issue_tag     <= lane_slot ? slot_tag[1] : slot_tag[0];
+    end
+
+    // bypass compare at the bank-access edge. only the input register is compared, because the arbiter
+    // gave the bank of the write register's granule to the writer at the grant edge.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        issue_valid  <= 1'b0;
+        access_valid <= 1'b0;
+        access_hit   <= 1'b0;
+        lane_valid   <= 1'b0;
+        lane_bypass  <= 1'b0;
+      end else begin
+        issue_valid  <= lane_grant;
+        access_valid <= issue_valid;
+        access_hit   <= issue_valid & in_write & (in_address == issue_address);
+        lane_valid   <= access_valid;
+        lane_bypass  <= access_hit;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      access_tag <= issue_tag;
+      lane_tag   <= access_tag;
+    end
+
+    assign bypass_hit[lane]    = access_hit;
+    assign return_valid[lane]  = lane_valid;
+    assign return_bypass[lane] = lane_bypass;
+    assign return_tag[lane]    = lane_tag;
   end
 
-  // the matching granule is in the write register for one cycle after the access edge
+  // the matching granule is in the write register for one cycle after the access edge. the two lanes
+  // read different granules, so at most one of them matches.
   logic bypass_clock;
 
   clock_gate u_bypass_gate (
     .clk         (clk),
-    .enable      (access_hit),
+    .enable      (|bypass_hit),
     .test_enable (scan_en),
     .gated_clk   (bypass_clock)
   );

@@ -10,10 +10,11 @@ module sample_bank (
   input  logic        bank_read,
   input  logic [8:0]  bank_address,
   input  logic        bank_client,
+  input  logic        bank_lane,
   input  logic [63:0] write_data,
 
-  output logic [63:0] read_data,
-  output logic [1:0]  read_valid
+  output logic [63:0]     read_data,
+  output logic [1:0][1:0] read_valid
 );
 
   logic [63:0] macro_data;
@@ -31,16 +32,23 @@ module sample_bank (
   // read in progress
   logic read_pending;
   logic read_client;
+  logic read_lane;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pending <= 1'b0;
       read_client  <= 1'b0;
-      read_valid   <= 2'b00;
+      read_lane    <= 1'b0;
+      read_valid   <= '0;
     end else begin
       read_pending <= bank_enable & bank_read;
       read_client  <= bank_client;
-      read_valid   <= {read_pending & read_client, read_pending & ~read_client};
+      read_lane    <= bank_lane;
+      for (int client = 0; client < 2; client++) begin
+        for (int lane = 0; lane < 2; lane++) begin
+          read_valid[client][lane] <= read_pending & (read_client == 1'(client)) & (read_lane == 1'(lane));
+        end
+      end
     end
   end
 
