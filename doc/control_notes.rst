@@ -125,8 +125,8 @@ edge also writes the last granule of a record, that granule is written but
 its record gets no table entry and no valid flag. A stop at the edge that
 writes the last granule of a record lets that record complete with its entry
 and valid flag, and the acquisition stops after it. In single operation the
-end of the record of segment ``C - 1`` clears RUNNING and sets DONE at the
-same edge as its table write. segment_index then reads 0.
+end of the record of segment ``C - 1`` clears RUNNING and sets DONE at edge
+W, where table_write is raised. segment_index then reads 0.
 
 Configuration registers
 -----------------------

@@ -163,10 +163,11 @@ The first bound keeps every record at least eight granules long, so the
 ring control writes the segment table at most once in eight cycles. A
 refused start leaves a running acquisition as it was.
 
-A start clears the 64 segment valid flags, sets DONE to 0 and begins
-segment 0. While the acquisition runs, every granule with cap_valid high is
-written to the memory. Granules are never written while it is stopped or
-while the clk_acq side is in reset.
+A start clears the 64 segment valid flags, including the flag of a record
+whose table write at edge ``t + 3`` is still to come, sets DONE to 0 and
+begins segment 0. While the acquisition runs, every granule with cap_valid
+high is written to the memory. Granules are never written while it is
+stopped or while the clk_acq side is in reset.
 
 Each segment is a ring of ``S`` granules. A segment begins at its base plus
 a start offset equal to the bank that follows the last granule written, so
@@ -185,9 +186,10 @@ table, sets the segment's valid flag and starts the next segment with the
 next granule. The table write takes place at edge ``t + 3``, where ``t`` is
 the edge that accepts the record's last granule, and lookups see the valid
 flag set from that edge on. After segment ``C - 1`` the acquisition continues with
-segment 0, unless CTRL.SINGLE was set at the start, in which case it stops
-and STATUS.DONE is set. A write of 1 to CTRL.STOP stops the acquisition at
-once, and the segment being written gets no table entry.
+segment 0, unless CTRL.SINGLE was set at the start, in which case RUNNING is
+cleared and DONE set at edge ``t + 1``, and no later granule is written. A
+write of 1 to CTRL.STOP stops the acquisition at once, and the segment being
+written gets no table entry.
 
 A segment's valid flag is cleared only by rst_acq_n and by a start. In
 continuous operation a segment is therefore rewritten while it is valid, and
@@ -301,11 +303,11 @@ and the splitter then stops issuing reads when the reorder buffer is full.
 Timing
 ~~~~~~
 
-With the other client idle and rdN_ready high, the first word of a request
-is presented (rdN_valid high after the edge) no later than edge A + 12. The
-nominal figure is A + 8, and a non-zero phase, a first granule in the bank
-that the writer uses, and a table write at the lookup edge each add at most
-one cycle.
+With the other client idle, the first word of a request is presented
+(rdN_valid high after the edge) no later than 12 edges after the later of A
+and the edge from which rdN_ready stays high. The nominal figure is A + 8,
+and a non-zero phase, a first granule in the bank that the writer uses, and
+a table write at the lookup edge each add at most one cycle.
 
 A contiguous request (increment 1) sustains one word per cycle while
 capture runs and the other client reads contiguously at the same time, as
@@ -313,8 +315,10 @@ long as rdN_ready is high. With the other client idle the same holds for any
 increment that is not a multiple of 8. A request whose granules all lie in
 one bank (an increment that is a multiple of 8) sustains at least seven
 words in every eight cycles while capture runs and the other client is
-idle. When both clients read the same bank at once, each gets a share of it
-under the rotating priority and no rate is promised.
+idle. These rates hold for REORDER_DEPTH 16 or more (default 24, legal 8 to
+24). Below 16 a contiguous request sustains at least seven words in every
+eight cycles. When both clients read the same bank at once, each gets a
+share of it under the rotating priority and no rate is promised.
 
 "Sustains" means over any window of 800 cycles in which the request is
 past its first 64 words. Each of words 1 to 3 of a request can follow the
@@ -371,7 +375,9 @@ that meets a table write waits for it and returns the new entry, so a
 request sees a segment as valid when the segment's table write takes place
 at or before edge A + 1, and as it was before the write when the write
 takes place at edge A + 3 or later. With a write at edge A + 2 either
-outcome can occur.
+outcome can occur. A request sees a start at edge A - 1 or earlier (valid
+flags cleared, the new segment count) and does not see one at edge A + 2 or
+later. With a start at edge A or A + 1 either outcome can occur.
 
 A start while requests are in flight does not disturb them: each completes
 with the entry and segment count it looked up. Its granules are read from
@@ -420,7 +426,8 @@ A write to a listed read-only register has no effect and returns OKAY.
      - 0
      - bit 0 RUNNING, bit 1 DONE, bit 2 CONFIG_ERROR (the last start was
        refused), bit 3 ACQ_RESET (the clk_acq side is in reset), bits 13:8 the
-       segment being written
+       segment being written, and after a stop the segment that was being
+       written
    * - 0x018
      - VALID_LO
      - RO
@@ -442,11 +449,16 @@ A write to a listed read-only register has no effect and returns OKAY.
      - 
      - bits 63:32 of the entry of segment ``s``
 
-A table read of a segment whose valid flag is clear returns 0. A table read
-takes its place at the segment table's port behind the ring control and the
-splitters, and completes (axi_rvalid high) within 12 clk_cfg cycles of its
-acceptance. STATUS bits 1:0 and 13:8 read 0 while the clk_acq side is in
-reset.
+A table read of a segment whose valid flag is clear returns 0. TABLE_LO and
+TABLE_HI are read separately, so in continuous operation the two halves can
+come from two records when the entry is replaced between the reads. A table
+read takes its place at the segment table's port behind the ring control
+and the splitters, and completes (axi_rvalid high) within 12 clk_cfg cycles
+of its acceptance. STATUS bits 1:0 and 13:8 read 0 while the clk_acq side is
+in reset. A read of STATUS, VALID_LO or VALID_HI accepted at clk_cfg edge K
+(clk_acq edge 2K) shows RUNNING, DONE, the segment and the valid flags as
+they stand after clk_acq edge 2K - 1. A record's valid flag reads as set
+from edge ``t + 1``.
 
 axi_rdata and axi_rresp come from registers that rst_cfg_n sets to 0 and
 OKAY. They hold the last read response until the next one, including while
@@ -465,8 +477,10 @@ Each reset pin is sampled by a two-stage synchronizer on its own clock, for
 assertion as well as release. The domain enters reset at the second or
 third rising edge of its clock at which the pin is low, and outputs that
 the reset clears are at their reset values after that edge. A transfer
-accepted before that edge is treated like a transfer in flight when the
-reset asserts. In test_mode the synchronizers are bypassed and the reset
+accepted at or before that edge is treated like a transfer in flight when
+the reset asserts. A write accepted then takes effect, a START or STOP
+included, and its response is dropped. In test_mode the synchronizers are
+bypassed and the reset
 pins act directly. Each reset must be held low for at least 12 clk_acq
 cycles (6 clk_cfg cycles), with both clocks running. This lets the clk_cfg
 side see a clk_acq reset and end a transfer that was in flight. The clk_cfg
@@ -486,7 +500,9 @@ it ends with SLVERR.
        (the next granule goes to bank 0), the timestamp counter, the valid
        flags and the taken configuration (which returns to its reset
        values). Requests in flight are dropped, rdN_valid and rdN_req_ready
-       are low during the reset, and cap_* is ignored. The configuration
+       are low during the reset, and cap_* is ignored. Granules accepted at
+       the two edges before the clk_acq side enters reset may or may not be
+       written. The configuration
        registers keep their values. While the reset is seen on the clk_cfg
        side, axi_arready is low for TABLE and VALID addresses and
        axi_awready is low for CTRL. A table read in flight when the reset

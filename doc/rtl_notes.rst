@@ -360,11 +360,11 @@ The limit of 10 is set by the first-sample limit and by the back-to-back
 case:
 
 * The words ahead of a new request weigh at most 10. From the later of
-  its acceptance edge and the first edge at which rdN_ready is high again,
-  the merger needs at most 10 cycles for them and two for the new
-  request's first word, which is therefore presented no more than 11
-  edges after that point. The words in the output and skid registers
-  count in the weight but cost the merger nothing.
+  its acceptance edge A and the edge from which rdN_ready stays high, the
+  merger needs at most 10 cycles for them and two for the new request's
+  first word, which is therefore presented no more than 11 edges after
+  that point. The words in the output and skid registers count in the
+  weight but cost the merger nothing.
 * When the last read of a long request is granted with rdN_ready high, 8
   words remain, one for each edge until the last word is transferred
   (four edges to the output register, three of stream slack and the

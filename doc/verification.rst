@@ -73,9 +73,9 @@ A request accepted at edge ``A`` is judged against the table state at edge
 it is accepted as well, and the scoreboard keeps both readings until the
 words decide between them. An AXI table read is judged against any state
 between its acceptance and the edge before axi_rvalid. VALID_LO, VALID_HI and
-STATUS are read through a clock transfer whose delay is not specified, so
-each bit is compared with the states of the last 12 clk_acq edges before the
-read was accepted up to its response.
+STATUS are judged more loosely than the edge that the specification gives
+for them. Each bit is compared with the states of the last 12 clk_acq edges
+before the read was accepted up to its response.
 
 The timestamp counter reads 0 at the edge at which the clk_acq side leaves
 reset, which is also the edge at which rdN_req_ready rises. The first client
@@ -195,8 +195,8 @@ request was accepted.
        still outstanding has seen rdN_ready low since its acceptance
    * - first word after a stall
      - in the stall_accept run, every request is presented by 12 edges after
-       the later of ``A`` and the last rise of rdN_ready, with the other
-       client idle
+       the later of ``A`` and the edge from which rdN_ready stays high, with
+       the other client idle
    * - early words
      - in a qualifying request with the other client idle, each of words 1 to
        63 follows the previous one by at most two edges
@@ -252,7 +252,8 @@ granules of the earlier request when the next one is accepted, and the new
 request's first word follows them. The finer bound is therefore not applied to
 such a request, and the limit of ``A + 12`` is. The stall_accept run also
 holds a request accepted while rdN_ready is still low to 12 edges, counted
-from the rise of rdN_ready, because its words cannot leave earlier.
+from the edge from which rdN_ready stays high, because its words cannot
+leave earlier.
 
 Runs
 ----
