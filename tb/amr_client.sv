@@ -129,6 +129,7 @@ module amr_client #(
   longint open_granules;
   longint windows_checked;
   int rate_lowest = -1;
+  int rate_latest = -1;
   longint accepted_behind;
   longint first_word_edge = -1;
   longint releases_exact;
@@ -138,9 +139,11 @@ module amr_client #(
     return (tail - head + SLOTS) % SLOTS;
   endfunction
 
-  function automatic void push(int segment, int offset, int length, int increment, longint not_before = -1);
+  function automatic void push(int segment, int offset, int length, int increment, longint not_before = -1,
+                                int pause = 0);
     request_t request;
     request.not_before = not_before;
+    request.pause = pause;
     request.segment = segment;
     request.offset = offset;
     request.length = length;
@@ -412,6 +415,7 @@ module amr_client #(
       lowest = window_minimum(slot_words[slot], where);
       if (lowest >= 0) begin
         windows_checked++;
+        rate_latest = lowest;
         if (rate_lowest < 0 || lowest < rate_lowest)
           rate_lowest = lowest;
         if (lowest < WINDOW)
@@ -778,7 +782,7 @@ module amr_client #(
 
     // drive the next request
     if (accepted_now || !req_valid) begin
-      if (pending.size() > 0 && pending[0].not_before <= e) begin
+      if (pending.size() > 0 && pending[0].not_before <= e && e - accept_edge >= pending[0].pause) begin
         request = pending.pop_front();
         req_valid <= 1'b1;
         req_segment <= 6'(request.segment);

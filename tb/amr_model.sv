@@ -21,6 +21,8 @@ package amr_model_pkg;
     int length;
     int increment;
     longint not_before;
+    // edges with rdN_req_valid low after the previous acceptance
+    int pause;
   } request_t;
 
   int errors;

@@ -954,11 +954,11 @@ module amr_tb;
   endtask
 
   task automatic push_client(input int who, input int segment_number, input int offset, input int length,
-                             input int increment, input longint not_before = -1);
+                             input int increment, input longint not_before = -1, input int pause = 0);
     if (who == 0)
-      client0.push(segment_number, offset, length, increment, not_before);
+      client0.push(segment_number, offset, length, increment, not_before, pause);
     else
-      client1.push(segment_number, offset, length, increment, not_before);
+      client1.push(segment_number, offset, length, increment, not_before, pause);
   endtask
 
   function automatic longint accepted_at(input int who);
