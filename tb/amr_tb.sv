@@ -397,6 +397,7 @@ module amr_tb;
   // figures still due if a run ends early, where the latency also counts requests still waiting for a first word
   bit figure_latency_due;
   bit figure_rate_due;
+  int rate_measured = -1;
 
   function automatic int window_lowest();
     if (client0.rate_lowest < 0 || client1.rate_lowest >= 0 && client1.rate_lowest < client0.rate_lowest)
@@ -411,6 +412,7 @@ module amr_tb;
 
   task automatic print_due_figures();
     int waiting;
+    int lowest;
     if (figure_latency_due) begin
       waiting = client0.waiting_latency(cycle) > client1.waiting_latency(cycle) ? client0.waiting_latency(cycle)
                                                                                   : client1.waiting_latency(cycle);
@@ -420,7 +422,10 @@ module amr_tb;
     if (figure_rate_due) begin
       if (window_lowest() < 0)
         error("no 800-cycle window of contiguous readout on both clients was measured");
-      print_figure("readout_rate_permille", window_lowest() < 0 ? 0 : permille(window_lowest()));
+      lowest = window_lowest();
+      if (rate_measured >= 0 && (lowest < 0 || rate_measured < lowest))
+        lowest = rate_measured;
+      print_figure("readout_rate_permille", lowest < 0 ? 0 : permille(lowest));
       figure_rate_due = 1'b0;
     end
   endtask
@@ -1058,6 +1063,111 @@ module amr_tb;
     end
   endtask
 
+  function automatic bit client_idle(input int who);
+    return who == 0 ? client0.idle() : client1.idle();
+  endfunction
+
+  function automatic int client_waiting(input int who);
+    return who == 0 ? client0.pending.size() : client1.pending.size();
+  endfunction
+
+  function automatic void set_ready(input int who, input int mode, input int share);
+    if (who == 0) begin
+      client0.ready_mode = mode;
+      client0.ready_permille = share;
+    end else begin
+      client1.ready_mode = mode;
+      client1.ready_permille = share;
+    end
+  endfunction
+
+  localparam int CONTENTION_WORDS = 2400;
+  localparam int PATTERN_SHORT = 0;
+  localparam int PATTERN_MEDIUM = 1;
+  localparam int PATTERN_STALLING = 2;
+
+  // One client reads a long contiguous request with rdN_ready high while the other client starts
+  // requests of its own or stalls its stream. The long request starts the given number of granules
+  // behind the granule that the writer accepts at A + 3. With after_trigger set it starts 48 samples
+  // after the trigger of the last record instead, and only the bank distance (modulo 8) is kept.
+  // Every record restarts the writer at the segment base, so the bank distance is what stays fixed.
+  task automatic contention_case(input int long_client, input int pattern, input bit after_trigger,
+                                 input int distance, input int phase, input int lead, input int share,
+                                 output int lowest);
+    int other;
+    int front;
+    int first;
+    int offset;
+    longint accept_at;
+    longint checked;
+    string where;
+    string traffic;
+    other = 1 - long_client;
+    lowest = -1;
+
+    // plan the acceptance between two table writes
+    wait_idle();
+    wait_records(1);
+    wait_acq(TABLE_WRITE_DELAY + 2);
+    @(negedge clk_acq);
+    accept_at = cycle + 8;
+    front = (pointer + int'(accept_at + 3 - cycle)) % GRANULES;
+    if (after_trigger) begin
+      offset = 48;
+      first = (int'(current_entry(0)[11:0]) + (int'(current_entry(0)[14:12]) + offset) / 8) % GRANULES;
+      while ((front - first + GRANULES) % 8 != distance % 8) begin
+        accept_at++;
+        front = (front + 1) % GRANULES;
+      end
+      distance = (front - first + GRANULES) % GRANULES;
+      phase = (int'(current_entry(0)[14:12]) + offset) % 8;
+    end else begin
+      offset = offset_to(0, (front - distance + GRANULES) % GRANULES, phase);
+    end
+    checked = long_client == 0 ? client0.windows_checked : client1.windows_checked;
+    push_client(long_client, 0, offset, CONTENTION_WORDS, 1, accept_at - 1);
+
+    // traffic of the other client until the long request ends
+    if (pattern == PATTERN_STALLING) begin
+      set_ready(other, 1, share);
+      push_client(other, 0, random_offset(0), CONTENTION_WORDS * share / 1000 + 200, 1, accept_at - 1 + lead);
+    end else if (pattern == PATTERN_SHORT) begin
+      push_client(other, 0, random_offset(0), 1 + $urandom % 20, 1, accept_at - 1 + lead);
+    end else begin
+      push_client(other, 0, random_offset(0), 100 + $urandom % 201, 1, accept_at - 1 + lead);
+    end
+    @(posedge clk_acq);
+    while (!client_idle(long_client)) begin
+      if (pattern == PATTERN_SHORT && client_waiting(other) < 2)
+        push_client(other, 0, random_offset(0), 1 + $urandom % 20, 1, -1, $urandom % 4);
+      if (pattern == PATTERN_MEDIUM && client_waiting(other) < 2)
+        push_client(other, 0, random_offset(0), 100 + $urandom % 201, 1);
+      @(posedge clk_acq);
+    end
+    wait_idle();
+    set_ready(other, 0, 700);
+
+    if (accepted_at(long_client) != accept_at)
+      error($sformatf("long request of rd%0d planned at %0d accepted at %0d", long_client, accept_at,
+                      accepted_at(long_client)));
+    if ((long_client == 0 ? client0.windows_checked : client1.windows_checked) == checked)
+      error($sformatf("no 800-cycle window was checked on the long request of rd%0d", long_client));
+    else
+      lowest = long_client == 0 ? client0.rate_latest : client1.rate_latest;
+
+    where = $sformatf("granule %0d phase %0d", (front - distance + GRANULES) % GRANULES, phase);
+    if (after_trigger)
+      where = {where, " (48 samples after the trigger)"};
+    where = {where, $sformatf(" at bank distance %0d from the writer", distance % 8)};
+    case (pattern)
+      PATTERN_SHORT: traffic = "requests of 1 to 20 words";
+      PATTERN_MEDIUM: traffic = "requests of 100 to 300 words";
+      default: traffic = $sformatf("one request with rd%0d_ready high in %0d of 1000 cycles", other, share);
+    endcase
+    $display("rd%0d from %s, rd%0d %s from %0d: %0d words in the lowest 800-cycle window", long_client, where,
+             other, traffic, accept_at + lead, lowest);
+  endtask
+
   // sustained readout, single-bank rate and first-sample latency
   task automatic run_workload();
     int count0;
@@ -1065,7 +1175,12 @@ module amr_tb;
     int lowest;
     int single_segmented;
     int single_ring;
-    cycle_limit = 40000;
+    int contention;
+    int spans [10];
+    int residues [10];
+    cycle_limit = 250000;
+    spans = '{12, 1, 4, 25, 128, 300, 2, 190, 3, 60};
+    residues = '{7, 2, 5, 0, 3, 6, 1, 4, 7, 0};
 
     // both clients on the banks of one segment, a record every 65 granules, a gap every 200 cycles
     configure(6, 31, 32, 1'b0);
@@ -1096,7 +1211,7 @@ module amr_tb;
       lowest = count0;
     if (count1 < lowest)
       lowest = count1;
-    print_figure("readout_rate_permille", permille(lowest));
+    rate_measured = lowest;
     settle(3000);
 
     // one bank, 32 segments of 128 granules, records of 29 granules
@@ -1166,6 +1281,30 @@ module amr_tb;
     for (int i = 0; i < 30; i++)
       client1.push($urandom % 64, int'(16'($urandom)), 1 + $urandom % 12, $urandom % 4096);
     settle(2000);
+
+    // long readout against the other client's traffic, in the ring with a record every 201 granules
+    configure(0, 100, 100, 1'b0);
+    set_capture(TRIGGER_EVERY, 0, 0, 3, 0, 0);
+    start_acquisition();
+    wait_records(1);
+    contention = -1;
+    for (int long_client = 0; long_client < 2; long_client++) begin
+      for (int pattern = 0; pattern < 3; pattern++) begin
+        for (int i = 0; i < 10; i++) begin
+          int lowest_case;
+
+          // each case draws from its own seed, so that earlier parts of the run do not move it
+          void'($urandom(seed * 100 + 30 * long_client + 10 * pattern + i));
+          contention_case(long_client, pattern, i == 0, 8 * (spans[i] + 2 * pattern + long_client) + residues[i],
+                          (3 * i + pattern + long_client) % 8, (7 * i + 5 * pattern + 3 * long_client) % 32 - 8,
+                          600 + 30 * i, lowest_case);
+          if (lowest_case >= 0 && (contention < 0 || lowest_case < contention))
+            contention = lowest_case;
+        end
+      end
+    end
+    $display("long readout against the other client's traffic: %0d words in the lowest 800-cycle window",
+             contention);
     print_due_figures();
   endtask
 
@@ -2518,7 +2657,7 @@ module amr_tb;
     axi_rdata_last = '0;
     axi_rresp_last = OKAY;
     figure_latency_due = test_name == "workload" || test_name == "latency" || test_name == "stall_accept";
-    figure_rate_due = test_name == "dual_stream";
+    figure_rate_due = test_name == "workload" || test_name == "dual_stream";
     initial_reset();
 
     case (test_name)
