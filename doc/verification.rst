@@ -284,7 +284,15 @@ that their figures are always printed.
        in the ring; both clients on one bank with increments 8, 16 and 24
        and several phases, back to back, without and with gaps in
        cap_valid, with the longest wait between words printed; 60 short
-       back-to-back requests with capture running
+       back-to-back requests with capture running; then, in the ring with
+       pre and post 100 and a trigger on every granule at phase 3, a
+       2,400-word contiguous request on one client while the other client
+       reads back-to-back requests of 1 to 20 words with 0 to 3 idle cycles
+       between them, back-to-back requests of 100 to 300 words, or one long
+       request with its rdN_ready random, each client in the long role, ten
+       starts for each (every distance from the writer's bank, 7 and 0
+       twice, the first 48 samples after the trigger), with the lowest
+       window of each case printed
      - R1, R7, R12
    * - ``+test=latency``
      - a request to a segment without a record accepted directly behind a
@@ -413,9 +421,12 @@ Figures
      - Measured as
    * - ``FIGURE readout_rate_permille``
      - workload
-     - lower of the two clients and of the two pairs of contiguous requests:
-       words transferred in an 800-cycle window starting on a multiple of 8,
-       200 cycles after the requests were made, times 1000 / 800
+     - lowest of the following, times 1000 / 800: the words that each
+       client transferred in an 800-cycle window starting on a multiple of
+       8, 200 cycles after each of the two pairs of contiguous requests was
+       made, and the fewest words in any 800-cycle window after the 64th
+       word of a checked request of the run, which includes the long
+       requests read against the other client's traffic
    * -
      - dual_stream
      - fewest words in any 800-cycle window of either client after the
@@ -430,12 +441,14 @@ Figures
 
 The limits take readout_rate_permille from the workload run, and the
 dual_stream figure shows as the lowest over the runs
-(bench_min_readout_rate_permille). A window of fewer than 800 words also fails
-the dual_stream run. The workload's rate figures are printed as soon as their
-windows close. If a request never ends, the run reports it, clears the design
-with rst_acq_n and goes on to the next measurement. If the watchdog ends a
-run, the first-sample figure is printed with the age of any qualifying request
-still waiting for its first word.
+(bench_min_readout_rate_permille). A checked window of fewer than 800 words
+also fails the run that contains it. The single-bank figure is printed as soon
+as its windows close, and the workload's readout_rate_permille at the end of
+the run. If a request never ends, the run reports it, clears the design with
+rst_acq_n and goes on to the next measurement. If the watchdog ends a run, the
+rate figure is printed from the windows measured so far, and the first-sample
+figure with the age of any qualifying request still waiting for its first
+word.
 
 Model counterexamples
 ---------------------
