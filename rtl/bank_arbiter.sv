@@ -60,49 +60,69 @@ module bank_arbiter (
   logic [1:0] leading;
   logic       lead_client;
   logic       first_winner;
-  logic [3:0] order_client;
-  logic [3:0] order_slot;
 
   assign leading      = offer_lead;
   assign lead_client  = (leading[0] & leading[1]) ? older_client : leading[1];
   assign first_winner = (offer_urgent[0] != offer_urgent[1]) ? offer_urgent[1] : priority_client;
 
-  always_comb begin
-    if (|leading) begin
-      order_client = {~lead_client, ~lead_client, lead_client, lead_client};
-      order_slot   = 4'b1010;
-    end else begin
-      order_client = {~priority_client, priority_client, ~first_winner, first_winner};
-      order_slot   = 4'b1100;
-    end
-  end
+  // offers on one bank, numbered client * 2 + slot
+  logic [3:0]  offer_open;
+  logic [15:0] offer_clash;
 
-  // grants in that order, each on a bank that neither the writer nor an earlier grant holds
-  logic [7:0] bank_taken;
+  assign offer_open = offer_free;
 
-  always_comb begin
-    logic       client;
-    logic       slot;
-    logic [2:0] bank;
-    bank_taken = writer_bank;
-    grant      = '0;
-    for (int position = 0; position < 4; position++) begin
-      client = order_client[position];
-      slot   = order_slot[position];
-      bank   = offer_bank[client][slot];
-      if (offer_free[client][slot] && !bank_taken[bank] && (!slot || !grant[client][0] || pair_open[client])) begin
-        grant[client][slot] = 1'b1;
-        bank_taken[bank]    = 1'b1;
+  for (genvar number = 0; number < 4; number++) begin : g_clash
+    for (genvar other = 0; other < 4; other++) begin : g_other
+      if (number / 2 == other / 2) begin : g_own
+        assign offer_clash[4 * number + other] = 1'b0;
+      end else begin : g_cross
+        assign offer_clash[4 * number + other] = offer_bank[number / 2][number % 2] == offer_bank[other / 2][other % 2];
       end
     end
   end
+
+  // grants in one order, each on a bank that neither the writer nor an earlier grant holds. a client's
+  // two slots are always on different banks, so only the other client's grants can clash.
+  function automatic logic [3:0] grants_in_order(input logic [7:0] order, input logic [3:0] open,
+                                                 input logic [15:0] clash, input logic [1:0] pair);
+    logic [3:0] granted;
+    logic [1:0] number;
+    granted = '0;
+    for (int position = 0; position < 4; position++) begin
+      number = order[2 * position +: 2];
+      granted[number] = open[number] & ~|(granted & clash[4 * number +: 4])
+                        & (~number[0] | ~granted[{number[1], 1'b0}] | pair[number[1]]);
+    end
+    return granted;
+  endfunction
+
+  // every order is evaluated, and the mode selects one, to keep the offers' banks off the select path
+  logic [3:0] lead_0_grants;
+  logic [3:0] lead_1_grants;
+  logic [3:0] rotating_00_grants;
+  logic [3:0] rotating_01_grants;
+  logic [3:0] rotating_10_grants;
+  logic [3:0] rotating_11_grants;
+  logic [3:0] rotating_grants;
+
+  assign lead_0_grants      = grants_in_order({2'd3, 2'd2, 2'd1, 2'd0}, offer_open, offer_clash, pair_open);
+  assign lead_1_grants      = grants_in_order({2'd1, 2'd0, 2'd3, 2'd2}, offer_open, offer_clash, pair_open);
+  assign rotating_00_grants = grants_in_order({2'd3, 2'd1, 2'd2, 2'd0}, offer_open, offer_clash, pair_open);
+  assign rotating_01_grants = grants_in_order({2'd1, 2'd3, 2'd2, 2'd0}, offer_open, offer_clash, pair_open);
+  assign rotating_10_grants = grants_in_order({2'd3, 2'd1, 2'd0, 2'd2}, offer_open, offer_clash, pair_open);
+  assign rotating_11_grants = grants_in_order({2'd1, 2'd3, 2'd0, 2'd2}, offer_open, offer_clash, pair_open);
+
+  // rotating orders are named by the slot 0 winner and the priority client
+  assign rotating_grants = first_winner ? (priority_client ? rotating_11_grants : rotating_10_grants)
+                                        : (priority_client ? rotating_01_grants : rotating_00_grants);
+  assign grant           = (|leading) ? (lead_client ? lead_1_grants : lead_0_grants) : rotating_grants;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       priority_client <= 1'b0;
       older_client    <= 1'b0;
     end else begin
-      if (|grant[priority_client]) begin
+      if (priority_client ? |grant[1] : |grant[0]) begin
         priority_client <= ~priority_client;
       end
       if (request_start[0] != request_start[1]) begin
@@ -133,11 +153,13 @@ module bank_arbiter (
 
     assign read_client = hit[1][0] | hit[1][1];
     assign read_slot   = read_client ? hit[1][1] : hit[0][1];
-    assign read_row    = offer_address[read_client][read_slot][11:3];
+    assign read_row    = read_client ? (read_slot ? offer_address[1][1][11:3] : offer_address[1][0][11:3])
+                                     : (read_slot ? offer_address[0][1][11:3] : offer_address[0][0][11:3]);
 
     assign read_bank[bank]    = |hit;
     assign next_client[bank]  = read_client;
-    assign next_lane[bank]    = offer_lane[read_client][read_slot];
+    assign next_lane[bank]    = read_client ? (read_slot ? offer_lane[1][1] : offer_lane[1][0])
+                                            : (read_slot ? offer_lane[0][1] : offer_lane[0][0]);
     assign next_address[bank] = writer_bank[bank] ? in_address[11:3] : read_row;
   end
 

@@ -174,7 +174,6 @@ module reorder_merger #(
 
   assign entry_available = entry_count != COUNT_WIDTH'(DEPTH);
   assign pair_available  = entry_count < COUNT_WIDTH'(DEPTH - 1);
-  assign stream_room     = entry_count < COUNT_WIDTH'(ROOM_LIMIT);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -193,6 +192,16 @@ module reorder_merger #(
         alloc_tag <= pair_tag;
       end
       entry_count <= entry_count + COUNT_WIDTH'(alloc_valid) + COUNT_WIDTH'(alloc_pair) - COUNT_WIDTH'(consume);
+    end
+  end
+
+  // registered, so that the count stays off the arbiter's paths. the limit is not exact, one edge late is
+  // as good.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stream_room <= 1'b1;
+    end else begin
+      stream_room <= entry_count < COUNT_WIDTH'(ROOM_LIMIT);
     end
   end
 

@@ -88,12 +88,26 @@ module request_splitter #(
   );
 
   // offset bit 15 is not needed, a segment spans at most 2**15 samples
+  logic [11:3] held_row_step;
+  logic [2:0]  held_bank_step;
+
   always_ff @(posedge request_clock) begin
-    held_segment   <= request_segment;
-    held_offset    <= request_offset[14:0];
-    held_length    <= request_length;
-    held_increment <= request_increment;
+    held_segment  <= request_segment;
+    held_offset   <= request_offset[14:0];
+    held_length   <= request_length;
+    held_row_step <= request_increment[11:3];
   end
+
+  // the bank step is reset, so that a client without a request yet never leads
+  always_ff @(posedge request_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      held_bank_step <= 3'd0;
+    end else begin
+      held_bank_step <= request_increment[2:0];
+    end
+  end
+
+  assign held_increment = {held_row_step, held_bank_step};
 
   // the table address register loads from the port at the accepting edge
   assign lookup_request = accept | (state == PENDING);

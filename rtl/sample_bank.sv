@@ -44,11 +44,10 @@ module sample_bank (
       read_pending <= bank_enable & bank_read;
       read_client  <= bank_client;
       read_lane    <= bank_lane;
-      for (int client = 0; client < 2; client++) begin
-        for (int lane = 0; lane < 2; lane++) begin
-          read_valid[client][lane] <= read_pending & (read_client == 1'(client)) & (read_lane == 1'(lane));
-        end
-      end
+      read_valid[0][0] <= read_pending & ~read_client & ~read_lane;
+      read_valid[0][1] <= read_pending & ~read_client & read_lane;
+      read_valid[1][0] <= read_pending & read_client & ~read_lane;
+      read_valid[1][1] <= read_pending & read_client & read_lane;
     end
   end
 
