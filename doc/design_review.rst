@@ -5,7 +5,9 @@ The plan was reviewed before design work by reviewers who had no part in
 writing it. Each finding below comes with a case that fails under the plan
 as it then stood. The fixes are part of :doc:`plan` and :doc:`interface`.
 Rows R14 to R17 are cases from a second review of the plan, each run as a
-test on the design as it then stood. R15 passed there and changed nothing.
+test on the design as it then stood. The review's case for R15, two
+unbroken contiguous streams, passed, and the row gives the wider case that
+failed in the workload run.
 Rows S1 to S3 are cases that the first whole sign-off (run r09) showed,
 and the changes to the floorplan, the clock tree and the flow that answer
 them. Rows R18 to R22 are cases from a review of the release 1.1 clock
@@ -138,8 +140,8 @@ the gate and 0.145 fF/um of clock wire.
        cycles, at depth 16 and 24 alike.
      - high
      - Each splitter offers its two oldest eligible reads on different
-       banks. The arbiter grants at most one per client, the writer first
-       and then the clients by rotating priority.
+       banks. The arbiter grants them after the writer, in the order given
+       in R15.
      - bench run workload (rate in segmented capture and with
        cap_valid gaps), Murphi pipeline model
    * - R13
@@ -168,18 +170,31 @@ the gate and 0.145 fF/um of clock wire.
      - bench run stall_accept (requests accepted in each cycle around the
        end of a stall, and short requests queued behind it)
    * - R15
-     - Both clients read contiguously with their two oldest reads on the
-       same two banks while the writer takes one of them. One client
-       issues nothing in that cycle, and a splitter issues at most one
-       read per cycle.
-     - medium
-     - No change. The clients are one bank apart afterwards, and the
-       splitter runs up to three granules ahead of the output, so the
-       lost cycle does not reach the output. The bench found at most two
-       lost issue cycles in one request, a margin of one cycle.
-     - bench run dual_stream (every start alignment of both clients
-       against the writer, cap_valid gaps, 800-cycle windows at 1000 per
-       mille)
+     - One client reads contiguously while capture runs and the other
+       client restarts short requests back to back, or stalls and resumes
+       a long one. Each issue cycle that a bank conflict cost the readout
+       delayed the rest of its request, because a splitter issued at most
+       one read per cycle. Once the merger's three cycles of slack were
+       spent, the readout lost one word in 800 cycles.
+     - high
+     - A splitter counts the cycles in which its oldest read waited and
+       nothing of the client was granted, and while any is owed both its
+       reads may be granted in one cycle, down the two lanes given by
+       bit 0 of their tags. A request across banks whose merger holds
+       fewer than 12 entries leads, with its oldest read first and its
+       next read second, so only the writer can hold it and it loses no
+       cycle. Of two such requests the older leads, and without one the
+       oldest reads go first under the rotating priority. With nothing
+       owed a client issues one read per cycle, so the bank-access
+       window, the latency and the release of rdN_req_ready stay those
+       of one read per cycle. Synthesis at depth 24 gives 16,322 cells
+       and an ECO estimate of 9.2% (391 sg13g2_a22oi_1, 211
+       sg13g2_xnor2_1).
+     - bench run workload (readout-rate runs, a contiguous readout while
+       the other client reads back-to-back requests of 1 to 20 words,
+       back-to-back requests of 100 to 300 words, or one long request with
+       a toggling rdN_ready, at several alignments against the writer),
+       bench run dual_stream (two unbroken streams)
    * - R16
      - rst_cfg_n falls just before a clk_cfg edge during an AXI write.
        The asynchronously cleared state and address registers feed the

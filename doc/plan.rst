@@ -72,8 +72,8 @@ Units
    * - bank arbiter
      - bank_arbiter
      - clk_acq
-     - grant per bank and cycle, writer first, then the clients by rotating
-       priority
+     - grant per bank and cycle, writer first, then the clients' reads in
+       the order of Arbitration
    * - sample bank (8)
      - sample_bank
      - clk_acq
@@ -81,7 +81,7 @@ Units
    * - return crossbar
      - return_crossbar
      - clk_acq
-     - bank outputs and bypass data to the two reorder buffers
+     - bank outputs and bypass data to the two lanes of each reorder buffer
    * - reorder merger (2)
      - reorder_merger
      - clk_acq
@@ -163,9 +163,10 @@ Edges are counted from the edge A that accepts the request.
      - first output word in the output register, rdN_valid high after this
        edge
 
-The splitter issues at most one granule read per cycle and looks ahead only
-as far as it has free reorder entries. rdN_req_ready comes from a register
-and has no skid entry behind it. It falls at the accepting edge and rises at
+The splitter issues at most one granule read per cycle, or two in a cycle
+that makes up a lost one (see Arbitration), and looks ahead only as far as
+it has free reorder entries. rdN_req_ready comes from a register and has no
+skid entry behind it. It falls at the accepting edge and rises at
 the edge at which the splitter issues the last granule read of the request,
 so an accepted request never waits behind another one and back-to-back
 requests see the same latency. After rdN_ready has been held low, earlier
@@ -236,18 +237,64 @@ Arbitration
 ~~~~~~~~~~~
 
 The writer has its bank in every cycle in which it writes. Each splitter
-offers its two oldest eligible granule reads, on different banks, and the
-arbiter grants at most one read per client, the writer first and then the
-clients by rotating priority. With three requesters and eight banks a client
-that offers two banks finds one of them free in almost every cycle. The
-exception is two contiguous readouts whose two oldest reads fall on the same
-two banks while the writer takes one of them. One client then issues
-nothing in that cycle, and the two clients are one bank apart afterwards.
-The splitter issues up to three granules ahead of the output, so such a
-lost cycle does not reach the output stream. The dual_stream bench run
-found at most two lost issue cycles in one request, so the margin is one
-cycle. A request whose granules all fall in one bank loses that bank to the
-writer once in eight cycles and delivers seven granules in eight cycles.
+offers its two oldest eligible granule reads, on different banks. The
+arbiter puts the four offers in an order for the cycle and grants each one
+in turn whose bank neither the writer nor an earlier grant holds.
+
+A client leads while its request crosses banks (an increment that is not a
+multiple of 8) and its merger holds fewer than 12 entries (REORDER_DEPTH - 2
+at a depth of 14 or less). The leader's oldest read comes first and its
+next read second, then the other client's oldest and next reads. When both
+clients would lead, the one with the older request leads, so a long readout
+keeps the lead beside a client that restarts short requests. Without a
+leader the two oldest reads go first, an overdue one first when both are on
+one bank and otherwise the client that holds the rotating priority, and the
+two next reads follow by rotating priority. A request that lies in one
+bank never leads, so two such requests share their bank under the rotating
+priority.
+
+A leader does not lose an issue cycle. Its oldest read comes first, so only
+the writer can hold its bank. The next read is then on another bank, and
+nothing ahead of it in the order can take it. The writer moves to another
+bank at its next write, so the oldest read is granted in the following
+cycle. The exceptions are the first cycle of a lead that follows a read
+ahead, when only the oldest read may be offered, and the last read of a
+request, which has no next read. Such a cycle is made up like any other.
+
+A client that does not lead loses a cycle when the writer and the leader's
+grants hold the banks of both its reads. Each such cycle would otherwise
+delay the rest of its request, and the merger's slack covers only three of
+them (each of words 1 to 3 of a request is held back a cycle, so the stream
+runs three cycles behind its reads). The splitter therefore counts the
+cycles in which its oldest read waited and nothing of the client was
+granted. While any is owed, the arbiter may grant both of its reads in one
+cycle, on two banks that the writer and the leader leave free, and each
+such pair pays one cycle back.
+
+Every read goes to its bank and back to the merger on one of two lanes,
+chosen by bit 0 of its tag. The arbiter grants a pair only on two
+different lanes, which consecutive tags are except at the wrap of an odd
+REORDER_DEPTH, so each reorder entry is written from one lane and needs no
+select between two returns.
+
+The 12-entry limit hands the lead to the client that needs it. A merger that
+has filled up behind a low rdN_ready holds 12 or more entries. Its client
+has that many words in hand, so a lost cycle does not reach its output,
+and it gives way to the other client.
+
+A pair is granted only while at least one cycle is owed, and each owed cycle
+granted nothing. Up to any edge a client has therefore been granted no more
+reads than one read per cycle would give, and with nothing owed it issues
+at most one read per cycle. The bank-access window of :doc:`interface`
+(Data returned), the first-sample latency and the release of rdN_req_ready
+are those of one read per cycle.
+
+The workload run measures XXX per mille as the lowest 800-cycle window of a
+contiguous readout beside another client that restarts short or medium
+requests or stalls a long one.
+
+A request whose granules all fall in one bank loses that bank to the writer
+once in eight cycles and delivers seven granules in eight cycles.
 
 The granules that a request selects (start, start + increment, and so on)
 form one sample stream, and the merger shifts that stream by the sample
