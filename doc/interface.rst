@@ -309,22 +309,26 @@ and the edge from which rdN_ready stays high. The nominal figure is A + 8,
 and a non-zero phase, a first granule in the bank that the writer uses, and
 a table write at the lookup edge each add at most one cycle.
 
-A contiguous request (increment 1) sustains one word per cycle while
-capture runs and the other client reads contiguously at the same time, as
-long as rdN_ready is high. With the other client idle the same holds for any
-increment that is not a multiple of 8. A request whose granules all lie in
-one bank (an increment that is a multiple of 8) sustains at least seven
-words in every eight cycles while capture runs and the other client is
-idle. These rates hold for REORDER_DEPTH 16 or more (default 24, legal 8 to
-24). Below 16 a contiguous request sustains at least seven words in every
-eight cycles. When both clients read the same bank at once, each gets a
-share of it under the rotating priority and no rate is promised.
+As long as its own rdN_ready is high, a contiguous request (increment 1)
+sustains one word per cycle while capture runs and whatever contiguous
+requests the other client makes, of any length, back to back or with gaps,
+with its rdN_ready in any pattern. With the other client idle the same
+holds for any increment that is not a multiple of 8. A request whose
+granules all lie in one bank (an increment that is a multiple of 8)
+sustains at least seven words in every eight cycles while capture runs and
+the other client is idle. These rates hold for REORDER_DEPTH 16 or more
+(default 24, legal 8 to 24). Below 16 a contiguous request sustains at
+least seven words in every eight cycles. When two requests that each lie in
+one bank read the same bank at once, each gets a share of it under the
+rotating priority and no rate is promised.
 
 "Sustains" means over any window of 800 cycles in which the request is
 past its first 64 words. Each of words 1 to 3 of a request can follow the
 previous word a cycle late. The merger builds up that slack on purpose, so
 that a read pushed back later by the writer or the other client costs no
-cycle at the output.
+cycle at the output. The router later makes up such a cycle by reading two
+granules of the request in one cycle, so the delays do not add up over a
+long request.
 
 Data returned
 ~~~~~~~~~~~~~
@@ -340,8 +344,11 @@ The bank-access edge ``E(k)`` of stream granule ``k`` of a request accepted
 at edge A lies in this window:
 
 * ``E(0) >= A + 5`` and ``E(k) >= A + 4 + k`` for ``k >= 1``, because the
-  splitter forms the first two granule addresses at edge A + 3 and at most
-  one more per cycle after that.
+  splitter forms the first two granule addresses at edge A + 3 and issues at
+  most one read per cycle after that, except that it reads two granules in
+  one cycle to make up a cycle in which its oldest read waited and nothing
+  was issued. That lost cycle comes first, so neither read of the pair is
+  earlier than this bound.
 * ``E(k) = A + 4 + k`` only when granule ``k`` is read in place of granule
   ``k - 1`` because the bank of granule ``k - 1`` is taken at that edge,
   by the writer (its write at edge E is the granule accepted at edge
@@ -364,8 +371,11 @@ Sharing
 ~~~~~~~
 
 The capture writer has the first claim on its bank in every cycle. The two
-clients share the remaining banks under a rotating priority, and the order
-in which their reads reach a shared bank is free. Neither client's data or
+clients share the remaining banks. A request across banks (an increment
+that is not a multiple of 8) goes first while its client is short of words
+in its reorder buffer, and of two such requests the older one. Otherwise
+the clients take turns under a rotating priority. The order in which their
+reads reach a shared bank is free. Neither client's data or
 word order depends on the other client.
 
 The segment table has one port. Its users, in order of priority, are the
