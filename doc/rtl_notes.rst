@@ -15,14 +15,15 @@ port mapping and no other logic. Everything in the read path runs on
 clk_acq and is reset by the synchronized rst_acq_n.
 
 The splitter registers the request, looks the segment up, computes the
-first granule and the sample phase, and forms the first two granule
-addresses together. After that it forms one granule address per cycle.
-Each formed granule is given a reorder entry, whose index is its tag, and
-waits in a two-slot offer queue until the arbiter grants it. The tag goes
-with the read to the bank and comes back with the data, which is written
-into that entry. The merger reads the entries in tag order, joins each
-granule with the previous one to apply the sample phase, and drives the
-output stream.
+first granule and the sample phase, and forms granule addresses into a
+two-slot offer queue, two at once whenever both slots are free and one
+otherwise. Each formed granule is given a reorder entry, whose index is
+its tag, and waits in the queue until the arbiter grants it. A granted
+read goes down one of two lanes, chosen by bit 0 of its tag. The tag goes
+with the read to the bank and comes back with the data on the same lane,
+and the data is written into that entry. The merger reads the entries in
+tag order, joins each granule with the previous one to apply the sample
+phase, and drives the output stream.
 
 Instance names
 --------------
@@ -71,24 +72,30 @@ the table or at the first bank.
        allocated
    * - A + 4
      - arbiter grant, bank command register at the center, address and tag
-       of the issued read in the splitter
+       of the issued read in the issue register of its lane
    * - A + 5
      - the bank samples the command (bank-access edge), bypass compare
    * - A + 6
      - bank output register beside the macro, with a valid flag per client
+       and lane
    * - A + 7
-     - data written into the reorder entry of its tag
+     - data written into the reorder entry of its tag, from the lane of
+       the tag's bit 0
    * - A + 8
      - first word in the output register, rdN_valid high
 
-Granule k (k >= 1) is formed no earlier than edge A + 2 + k, so its
+Up to any grant edge G a client is granted at most G - A - 3 reads of the
+request, as with one read per cycle. Both slots are granted together only
+while deficit is non-zero, and every cycle that raised deficit granted
+nothing. The queue holds at most two reads that are not yet granted, so
+granule k (k >= 1) is formed no earlier than edge A + 2 + k and its
 bank-access edge E(k) is no earlier than A + 4 + k. Slot 1 is granted
-only when the bank of slot 0 is taken at that edge, and only while slot 1
-holds the direct successor of slot 0. Granule k is therefore read at
-A + 4 + k only in place of granule k - 1, and otherwise at A + 5 + k or
-later. Granule 0 is read at A + 5 or later. A word leaves the merger no
-earlier than three edges after the bank-access edge of the newest granule
-it uses.
+without slot 0 only when the bank of slot 0 is taken at that edge, and
+only while slot 1 holds the direct successor of slot 0. Granule k is
+therefore read at A + 4 + k only in place of granule k - 1, and otherwise
+at A + 5 + k or later. Granule 0 is read at A + 5 or later. A word leaves
+the merger no earlier than three edges after the bank-access edge of the
+newest granule it uses.
 
 Each of the following adds at most one cycle to the first word: a
 non-zero phase (the first word needs two granules), a first granule in
@@ -177,6 +184,10 @@ Splitter and merger
    * - entry_available, pair_available
      - merger
      - at least one or at least two entries are free
+   * - stream_room
+     - merger
+     - fewer than ROOM_LIMIT entries are in use (12 for a REORDER_DEPTH
+       above 14, else REORDER_DEPTH - 2)
    * - alloc_valid, alloc_tag
      - splitter, merger
      - a granule is formed at the coming edge and takes entry alloc_tag
@@ -206,9 +217,10 @@ Splitter and merger
    * - zero_done
      - merger
      - the last zero word enters the output register at the coming edge
-   * - return_valid, return_tag
+   * - return_valid[1:0], return_tag[1:0]
      - splitter
-     - the crossbar carries the data of entry return_tag in this cycle
+     - per lane, the crossbar carries the data of entry return_tag on that
+       lane (return_data) in this cycle
 
 Splitter, arbiter and banks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -223,24 +235,41 @@ Splitter, arbiter and banks
      - splitter
      - slot 0 holds the oldest waiting read, slot 1 the next one, offered
        only when it is on another bank and directly follows slot 0
+   * - offer_lane[1:0]
+     - splitter
+     - bit 0 of each slot's tag, the lane that the read takes
    * - offer_urgent
      - splitter
      - slot 1 has already been read ahead of slot 0
-   * - grant, grant_slot
+   * - offer_dual
+     - splitter
+     - the request owes at least one issue cycle (deficit is non-zero), so
+       both slots may be granted together
+   * - offer_lead
+     - splitter
+     - the request crosses banks (held_increment not a multiple of 8) and
+       stream_room is high
+   * - request_taken
+     - splitter
+     - a request was accepted at the last edge (request_start at the
+       arbiter, which keeps older_client from it)
+   * - grant[1:0]
      - arbiter
-     - one read of the client is granted, and from which slot
+     - per slot, the read of that slot is granted
    * - bank_enable, bank_write, bank_read, bank_address[8:0]
      - arbiter
      - command registers, wired straight to A_MEN, A_WEN, A_REN and A_ADDR
-   * - bank_client
+   * - bank_client, bank_lane
      - arbiter
-     - client of the read, kept beside the macro
-   * - read_data[63:0], read_valid[1:0]
+     - client and lane of the read, kept beside the macro
+   * - read_data[63:0], read_valid[1:0][1:0]
      - bank
-     - output register and the client whose read it holds
-   * - return_bypass, bypass_data[63:0]
+     - output register, and a flag per client and lane for the read that
+       it holds
+   * - return_bypass[1:0], bypass_data[63:0]
      - splitter
-     - the granule comes from the write pipeline, and its data
+     - per lane, the granule comes from the write pipeline, and the
+       bypass data (one register per client)
 
 A_DIN of all banks is the capture writer's write register. A_BM is tied
 high, A_DLY high, and the BIST inputs low.
@@ -251,24 +280,68 @@ Bank arbitration
 In each cycle the writer takes the bank of the granule in the input
 register (in_address modulo 8, when in_write is 1), because that granule
 is in the write register after the grant edge and in its bank one edge
-later. Each client offers up to two reads on different banks, and each
-client is granted at most one read. The slot 0 offers are served first. If
-both are on one free bank, a client whose slot 0 is overdue (offer_urgent)
-wins, and otherwise the priority client. A client without a slot 0 grant
-then takes its slot 1 offer if that bank is free of the writer and of the
-other client's slot 0 grant. If both clients reach this step on one bank,
-the priority client wins. Priority passes to the other client after each
-cycle in which the priority client is granted.
+later. Each client offers up to two reads on different banks. The arbiter
+puts the four offers in an order for the cycle and takes them in turn,
+granting each one whose bank neither the writer nor an earlier grant
+holds. A slot 1 offer is granted together with the same client's slot 0
+only while that client raises offer_dual and the two reads are on
+different lanes.
 
-Slot 0 goes first because a contiguous read that is pushed out of its
-bank by the other client's read ahead sits on the bank that the writer
-takes next, and would then lose a second cycle. Serving the oldest reads
-first also separates two clients that read the same banks in step, after
-which neither delays the other again.
+.. list-table::
+   :header-rows: 1
 
-A request whose granules all lie in one bank offers only slot 0 and loses
-the cycle in which the writer has that bank, which gives seven granules in
-eight cycles.
+   * - Case
+     - Order of the offers
+   * - a client leads
+     - slot 0 of the leader, slot 1 of the leader, slot 0 of the other
+       client, slot 1 of the other client
+   * - no client leads
+     - slot 0 of first_winner, slot 0 of the other client, slot 1 of
+       priority_client, slot 1 of the other client
+
+A client leads while it raises offer_lead. When both do, the leader is
+older_client, the client whose request was accepted earlier. When exactly
+one client has accepted a request at the last edge (request_taken), the
+other becomes older_client. It keeps its value when both accept at one
+edge, and it is client 0 after reset. first_winner is the client whose
+slot 0 is overdue (offer_urgent) when only one is, else priority_client.
+priority_client passes to the other client after each cycle in which it is
+granted a read.
+
+offer_lead does not look at whether the client has a request running, so
+an idle client can lead. It offers nothing, and the other client's offers
+then come in the same order as without a leader.
+
+A leader loses no issue cycle. Its slot 0 comes first, so only the writer
+can hold its bank. Slot 1 is then on another bank, because the request
+crosses banks, and it comes second. The writer writes another bank at its
+next write, so slot 0 is granted in the following cycle. Two cycles are
+exceptions. In the first cycle of a lead, slot 1 is not offered while slot
+0 is overdue (offer_urgent) from a read ahead in the cycle before, and the
+last read of a request has no slot 1 behind it. deficit counts such a
+cycle like any other.
+
+A client that does not lead loses a cycle when the writer and the leader's
+grants hold the banks of both its offers. The splitter counts in deficit
+the cycles in which slot 0 was valid and neither slot was granted, up to 7,
+and clears it at the start edge of each request. deficit falls by one in
+each cycle in which both slots are granted, and offer_dual is high while it
+is non-zero. The client then catches up on the banks that the writer and
+the leader leave free, while the stream slack covers the delay.
+
+stream_room falls once the merger holds ROOM_LIMIT entries. A merger that
+has filled up behind a low rdN_ready has that many words in hand, so its
+client gives the lead to the other. ROOM_LIMIT is at most
+REORDER_DEPTH - 2, so pair_available is high whenever a client leads.
+
+Without a leader, slot 0 offers go first because a contiguous read that is
+pushed out of its bank by the other client's read ahead sits on the bank
+that the writer takes next, and would then lose a second cycle.
+
+A request whose granules all lie in one bank offers only slot 0, never
+leads, and loses the cycle in which the writer has that bank, which gives
+seven granules in eight cycles. Two such requests on one bank share it
+under the rotating priority.
 
 Bypass
 ------
@@ -276,12 +349,17 @@ Bypass
 A read sees the write pipeline as it stands just before its bank-access
 edge. The granule in the input register at that moment is not in its bank
 until two edges later, so a read of its address gets its data from the
-pipeline. The splitter compares the issued read address with in_address
-(with in_write) in the cycle before the bank-access edge and registers the
-result. At the next edge that granule is in the write register, and the
-splitter copies write_data into its bypass register, which lines up with
-the bank output register. The crossbar then passes the bypass register
-instead of the bank data. The read still uses its granted bank cycle.
+pipeline. Each lane of the splitter compares its issued read address with
+in_address (with in_write) in the cycle before the bank-access edge and
+registers the result. At the next edge that granule is in the write
+register, and the splitter copies write_data into its bypass register,
+which lines up with the bank output register. The crossbar then passes the
+bypass register on that lane instead of the bank data. The read still uses
+its granted bank cycle.
+
+A client has one bypass register for its two lanes. Two reads that are
+compared in the same cycle were granted together, so they are different
+granules and at most one of them matches in_address.
 
 The write register itself is not compared. The granule it holds before the
 bank-access edge was in the input register before the grant edge, and the
@@ -291,13 +369,19 @@ that edge can have its address.
 Tags and reordering
 -------------------
 
-Entries are allocated in order when a granule is formed, two at once for
-the first two granules of a request, so the tags of one client run round
-the buffer in request order. An entry keeps the first
+Entries are allocated in order when a granule is formed, two at once when
+both offer slots are free, so the tags of one client run round the buffer
+in request order. An entry keeps the first
 and last flags and the sample phase of its granule. A return sets the
 entry's filled flag, and the merger reads the entry at its binary read
 index when the flag is set and the skid register is free. The index counts
 from 0 to REORDER_DEPTH - 1 and wraps to 0.
+
+Entry e is written only from lane e mod 2 (return_valid, return_tag and
+return_data of that lane), so no entry needs a select between the lanes.
+Two consecutive tags are on different lanes, except REORDER_DEPTH - 1 and
+0 at an odd depth, which are both even. The arbiter never grants those two
+reads in one cycle, because a pair needs two different lanes.
 
 For each entry the merger forms the word from the 16 bytes of the new
 granule and the previous one (the held register). Phase p takes bytes p to
@@ -324,12 +408,12 @@ adds no further delay. Words 4 onward leave as soon as they are in.
 The slack is needed because a read can be pushed back after the stream
 has started. When the writer's bank matches the bank of a contiguous
 stream, the stream reads slot 1 first and slot 0 one cycle later, and the
-delayed granule must not delay its word. When both clients read the same
-banks in step and the writer meets them, one client can go up to two
-cycles without a grant before the two streams separate. With three words
-in hand none of this reaches the output, so a contiguous stream past its
-first words keeps one word per cycle. A request whose granules all lie in
-one bank is not helped, because its reads wait for the bank itself.
+delayed granule must not delay its word. A client that does not lead can
+go several cycles without a grant, and it makes them up with pairs while
+deficit is non-zero (see Bank arbitration). The slack carries the output
+until then, so a contiguous stream past its first words keeps one word per
+cycle. A request whose granules all lie in one bank is not helped, because
+its reads wait for the bank itself.
 
 Request port
 ------------
@@ -401,26 +485,28 @@ changed instances in the ECO.
 
    * - Select
      - Structure
-   * - Bank row and client
-     - per client the row of the granted slot, then per bank that of the
-       client granted there, then the writer's row when the writer has the
-       bank
+   * - Bank row, client and lane
+     - per bank the client granted there, then that client's granted slot,
+       which give the row and the lane, then the writer's row when the
+       writer has the bank
    * - Merger head read
      - entry fields indexed by the binary read index
    * - Phase shifter
      - right shift of the 128-bit pair by 8p bits (p = 8 for phase 0)
    * - Crossbar column stage
-     - per column and client, bank c + 4 when its flag for the client is
-       set, else bank c
+     - per column, client and lane, bank c + 4 when its flag for the client
+       and lane is set, else bank c
    * - Crossbar center stage
-     - per client, the column whose bank flag is set, encoded to two bits,
-       with the bypass register taking precedence
+     - per client and lane, the column whose bank flag is set, encoded to
+       two bits, with the client's bypass register taking precedence when
+       return_bypass of the lane is set
    * - AXI register read
      - words 0 to 7 indexed by the low three word bits, 0 for higher words
 
-In a cycle without a return the crossbar output carries the data of some
-bank instead of zero. The merger loads an entry only with return_valid,
-when exactly one bank or the bypass holds the client's granule.
+In a cycle without a return a lane of the crossbar output carries the data
+of some bank instead of zero. The merger loads an entry only with
+return_valid of its lane, when exactly one bank or the bypass holds the
+lane's granule.
 
 The structure survives only if synthesis covers the multiplexer trees
 before generic gate mapping. The synthesis script must therefore run
