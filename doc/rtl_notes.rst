@@ -186,8 +186,8 @@ Splitter and merger
      - at least one or at least two entries are free
    * - stream_room
      - merger
-     - fewer than ROOM_LIMIT entries are in use (12 for a REORDER_DEPTH
-       above 14, else REORDER_DEPTH - 2)
+     - fewer than ROOM_LIMIT entries were in use at the last edge (12 for
+       a REORDER_DEPTH above 14, else REORDER_DEPTH - 2), registered
    * - alloc_valid, alloc_tag
      - splitter, merger
      - a granule is formed at the coming edge and takes entry alloc_tag
@@ -283,7 +283,9 @@ is in the write register after the grant edge and in its bank one edge
 later. Each client offers up to two reads on different banks. The arbiter
 puts the four offers in an order for the cycle and takes them in turn,
 granting each one whose bank neither the writer nor an earlier grant
-holds. A slot 1 offer is granted together with the same client's slot 0
+holds. The grants of all six orders are formed at once from the pairwise
+bank compares, and the case below selects one, so that the offers' banks
+are not on the select path. A slot 1 offer is granted together with the same client's slot 0
 only while that client raises offer_dual and the two reads are on
 different lanes.
 
@@ -309,8 +311,10 @@ priority_client passes to the other client after each cycle in which it is
 granted a read.
 
 offer_lead does not look at whether the client has a request running, so
-an idle client can lead. It offers nothing, and the other client's offers
-then come in the same order as without a leader.
+a client that has finished a request can lead. It offers nothing, and the
+other client's offers then come in the same order as without a leader.
+The bank step of held_increment (bits 2:0) is reset to 0, so that a
+client never leads before its first request.
 
 A leader loses no issue cycle. Its slot 0 comes first, so only the writer
 can hold its bank. Slot 1 is then on another bank, because the request
@@ -329,10 +333,10 @@ each cycle in which both slots are granted, and offer_dual is high while it
 is non-zero. The client then catches up on the banks that the writer and
 the leader leave free, while the stream slack covers the delay.
 
-stream_room falls once the merger holds ROOM_LIMIT entries. A merger that
-has filled up behind a low rdN_ready has that many words in hand, so its
-client gives the lead to the other. ROOM_LIMIT is at most
-REORDER_DEPTH - 2, so pair_available is high whenever a client leads.
+stream_room falls one edge after the merger holds ROOM_LIMIT entries. It
+is registered to keep the entry count off the arbiter's paths. A merger
+that has filled up behind a low rdN_ready has that many words in hand, so
+its client gives the lead to the other.
 
 Without a leader, slot 0 offers go first because a contiguous read that is
 pushed out of its bank by the other client's read ahead sits on the bank
