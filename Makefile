@@ -115,7 +115,8 @@ ci:
 	$(MAKE) eco_derive eco_derive_fault
 	$(MAKE) eco_fanout_fault ECO_FANOUT_ODB=$(RESULTS)/3_3_place_gp.odb
 	$(MAKE) model_fault
-	@echo "ci: 14 passed, 0 failed"
+	$(MAKE) bench_depth
+	@echo "ci: 15 passed, 0 failed"
 
 model:
 	$(MAKE) -C model
@@ -175,6 +176,14 @@ reset_paths_fault: liberty
 	grep -qF 'FAIL rst_cfg_n data pin u_ring_control.start_seen$$_DFF_P_/D, through the clear of u_cfg_reset.stage_2$$_DFF_PN0_' build/checks/reset_paths_fault/reset_paths.log
 	grep -qF 'FAIL rst_cfg_n output axi_awready, through the clear of u_cfg_reset.stage_2$$_DFF_PN0_' build/checks/reset_paths_fault/reset_paths.log
 	AMR_LIB_DIR=$(WORK)/lib scripts/reset_paths tests/cases/reset_paths_good.v tests/cases/reset_paths.sdc build/checks/reset_paths_good
+
+# the bench's workload run on copies of the RTL with other reorder depths; the readout rate is promised
+# from 16 entries up, and 17 puts two consecutive tags on one lane at the wrap
+.PHONY: bench_depth
+BENCH_DEPTHS ?= 16 17 20
+
+bench_depth:
+	for depth in $(BENCH_DEPTHS); do scripts/bench_depth $$depth build/checks/bench_depth/$$depth || exit 1; done
 
 # layout picture and cell count of a stage's database
 .PHONY: picture cells

@@ -187,14 +187,15 @@ the gate and 0.145 fF/um of clock wire.
        oldest reads go first under the rotating priority. With nothing
        owed a client issues one read per cycle, so the bank-access
        window, the latency and the release of rdN_req_ready stay those
-       of one read per cycle. Synthesis at depth 24 gives 16,322 cells
-       and an ECO estimate of 9.2% (391 sg13g2_a22oi_1, 211
+       of one read per cycle. Synthesis at depth 24 gives 16,657 cells
+       and an ECO estimate of 9.0% (379 sg13g2_a22oi_1, 222
        sg13g2_xnor2_1).
      - bench run workload (readout-rate runs, a contiguous readout while
        the other client reads back-to-back requests of 1 to 20 words,
        back-to-back requests of 100 to 300 words, or one long request with
        a toggling rdN_ready, at several alignments against the writer),
-       bench run dual_stream (two unbroken streams)
+       bench run dual_stream (two unbroken streams), make bench_depth
+       (the workload run at REORDER_DEPTH 16, 17 and 20)
    * - R16
      - rst_cfg_n falls just before a clk_cfg edge during an AXI write.
        The asynchronously cleared state and address registers feed the

@@ -289,7 +289,7 @@ at most one read per cycle. The bank-access window of :doc:`interface`
 (Data returned), the first-sample latency and the release of rdN_req_ready
 are those of one read per cycle.
 
-The workload run measures XXX per mille as the lowest 800-cycle window of a
+The workload run measures 1000 per mille as the lowest 800-cycle window of a
 contiguous readout beside another client that restarts short or medium
 requests or stalls a long one.
 
