@@ -497,8 +497,10 @@ side see a clk_acq reset and end a transfer that was in flight. The clk_cfg
 side samples the rst_acq_n pin through a synchronizer of its own and sees a
 clk_acq reset begin and end up to four clk_acq edges after the clk_acq side
 does, never earlier. A CTRL write accepted in that interval after the
-clk_acq side has entered reset has no effect, and a table read accepted in
-it ends with SLVERR.
+clk_acq side has entered reset is answered OKAY and sets SINGLE, and a
+START in it sets CONFIG_ERROR as any start does, but neither a START nor a
+STOP reaches the clk_acq side. A table read accepted in it ends with
+SLVERR.
 
 .. list-table::
    :header-rows: 1
