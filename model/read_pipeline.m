@@ -4,11 +4,11 @@
 -- ahead of its predecessor.
 
 -- Client 0 is modelled in full. Client 1 is reduced to its offers at the
--- bank arbiter, which are free on every edge except that an overdue slot 0
--- stays on its bank, and to its table lookups, which may go first at most
--- once while client 0 waits, as the rotating priority allows. This covers
--- every behaviour of a real splitter, and the clients are identical, so
--- what holds for client 0 holds for both.
+-- bank arbiter and to its table lookups, which may go first at most once
+-- while client 0 waits, as the rotating priority allows. Its offers are free
+-- on every edge, except that an overdue slot 0 stays on its bank without a
+-- slot 1, and on every edge it may lead and may owe cycles. The clients are
+-- identical, so what holds for client 0 holds for both.
 
 -- Granule addresses are counted from the write pointer, so the granule in the
 -- input register is at 0 and the one in the write register at GRANULES - 1,
@@ -23,6 +23,11 @@ const
   MAX_WORDS: 2;
   MAX_GRANULES: 3;
   NONE: 3;
+  LANES: 2;
+  -- The design saturates its count of owed cycles at 7. A request of at
+  -- most three granules can be granted one pair at most, so only whether
+  -- the count is zero changes a grant, and it saturates at 1 here.
+  DEFICIT_MAX: 1;
   AGE_LIMIT: 5;
   WAIT_LIMIT: 3;
   LATENCY_LIMIT: 12;
@@ -36,6 +41,8 @@ type
   offer_t: 0..BANKS;
   granule_t: 0..GRANULES - 1;
   tag_t: 0..DEPTH - 1;
+  lane_t: 0..LANES - 1;
+  deficit_t: 0..DEFICIT_MAX;
   words_t: 1..MAX_WORDS;
   index_t: 0..MAX_GRANULES - 1;
   count_t: 0..MAX_GRANULES;
@@ -67,6 +74,7 @@ type
     base: tag_t;
     wait: 0..WAIT_LIMIT;
     yielded: boolean;
+    deficit: deficit_t;
   end;
 
   read_t: record
@@ -105,12 +113,10 @@ type
   end;
 
   arbitration_t: record
-    grant: count_t;
     take_0: boolean;
     take_1: boolean;
     other_take_0: boolean;
     other_take_1: boolean;
-    tie: boolean;
   end;
 
   latency_t: record
@@ -123,9 +129,9 @@ type
     port: port_t;
     ready: boolean;
     splitter: splitter_t;
-    command: read_t;
-    access: read_t;
-    returned: read_t;
+    command: array [lane_t] of read_t;
+    access: array [lane_t] of read_t;
+    returned: array [lane_t] of read_t;
     entries: array [tag_t] of entry_t;
     head: tag_t;
     held: label_t;
@@ -177,7 +183,7 @@ begin
   return g;
 end;
 
-function allocated_entries(x: state_t): 0..DEPTH;
+function allocated_entries(var x: state_t): 0..DEPTH;
 var
   n: 0..DEPTH;
 begin
@@ -190,13 +196,33 @@ begin
   return n;
 end;
 
-function drained(x: state_t): boolean;
+function tag(var x: state_t; i: index_t): tag_t;
 begin
-  return !x.port.valid & x.splitter.stage = idle & !x.command.valid & !x.access.valid & !x.returned.valid
+  return (x.splitter.base + i) % DEPTH;
+end;
+
+function lane(t: tag_t): lane_t;
+begin
+  return t % LANES;
+end;
+
+function reads_empty(var x: state_t): boolean;
+begin
+  for l: lane_t do
+    if x.command[l].valid | x.access[l].valid | x.returned[l].valid then
+      return false;
+    end;
+  end;
+  return true;
+end;
+
+function drained(var x: state_t): boolean;
+begin
+  return !x.port.valid & x.splitter.stage = idle & reads_empty(x)
     & allocated_entries(x) = 0 & !x.zero.active & !x.output.valid & !x.skid.valid;
 end;
 
-function holds_serial(x: state_t; serial: boolean): boolean;
+function holds_serial(var x: state_t; serial: boolean): boolean;
 begin
   if x.output.valid then
     if x.output.label.serial = serial then
@@ -220,7 +246,7 @@ end;
 
 -- offer queue: slot 0 holds the oldest ungranted granule, slot 1 the next
 -- formed one, and granule first + 1 has been read when skipped is set
-function slot_0(x: state_t): count_t;
+function slot_0(var x: state_t): count_t;
 begin
   if (x.splitter.stage = active | x.splitter.stage = flush) & x.splitter.first < x.splitter.formed then
     return x.splitter.first;
@@ -228,7 +254,7 @@ begin
   return NONE;
 end;
 
-function slot_1(x: state_t): count_t;
+function slot_1(var x: state_t): count_t;
 var
   i: count_t;
 begin
@@ -246,7 +272,7 @@ begin
 end;
 
 -- slot 1 is offered on another bank while it follows slot 0 directly
-function offer_1(x: state_t): count_t;
+function offer_1(var x: state_t): count_t;
 begin
   if slot_1(x) = NONE | x.splitter.skipped then
     return NONE;
@@ -257,84 +283,129 @@ begin
   return slot_1(x);
 end;
 
--- The writer takes its bank, then slot 0 offers are served, then slot 1
--- offers. Between two slot 0 offers on one bank an overdue one wins. Other
--- meetings go by the rotating priority, which the model reduces to this:
--- client 1 may win such a tie unless it has been granted a read while
--- client 0 waited, because client 0 then holds the priority until its own
--- next grant.
-function arbitrate(x: state_t; other_0: offer_t; other_1: offer_t; other_wins: boolean): arbitration_t;
+-- The writer takes its bank, then the four offers are served in order,
+-- each on a bank that neither the writer nor an earlier grant holds. With
+-- a leader the order is leader slot 0, leader slot 1, other slot 0, other
+-- slot 1, and of two leaders the one with the older request goes first.
+-- Without one it is slot 0 of the overdue client or else of the priority
+-- client, the other slot 0, then the slot 1 offers by priority. A slot 1
+-- offer goes with the same client's slot 0 only while that client owes
+-- cycles and the two reads are on different lanes. The rotating priority
+-- is reduced to this: client 1 may hold it unless it has been granted a
+-- read while client 0 waited, because client 0 then holds the priority
+-- until its own next grant.
+function arbitrate(var x: state_t; other_0: offer_t; other_1: offer_t; other_wins: boolean;
+                   lead_0: boolean; lead_1: boolean; other_older: boolean; other_owes: boolean): arbitration_t;
 var
   r: arbitration_t;
   busy: array [bank_t] of boolean;
-  offer_0: count_t;
-  offer_1_index: count_t;
-  bank_0: bank_t;
-  bank_1: bank_t;
-  client_wins: boolean;
+  index_0: count_t;
+  index_1: count_t;
+  offered: array [0..1] of array [0..1] of offer_t;
+  pair_open: array [0..1] of boolean;
+  granted: array [0..1] of array [0..1] of boolean;
+  order_client: array [0..3] of 0..1;
+  order_slot: array [0..3] of 0..1;
+  priority: 0..1;
+  first_winner: 0..1;
+  leader: 0..1;
+  client: 0..1;
+  slot: 0..1;
+  b: offer_t;
 begin
-  r.tie := false;
-  for b: bank_t do
-    busy[b] := false;
+  r.take_0 := false;
+  r.take_1 := false;
+  r.other_take_0 := false;
+  r.other_take_1 := false;
+  if x.splitter.stage != active & x.splitter.stage != flush then
+    return r;
+  end;
+
+  for c: 0..1 do
+    for k: 0..1 do
+      offered[c][k] := BANKS;
+      granted[c][k] := false;
+    end;
+  end;
+  for k: bank_t do
+    busy[k] := false;
   end;
   if x.input then
     busy[bank(0)] := true;
   end;
 
-  offer_0 := slot_0(x);
-  offer_1_index := offer_1(x);
-  r.take_0 := false;
-  if offer_0 != NONE then
-    bank_0 := bank(granule(x.splitter.request, offer_0));
-    r.take_0 := !busy[bank_0];
+  -- offers
+  index_0 := slot_0(x);
+  index_1 := offer_1(x);
+  pair_open[0] := false;
+  if index_0 != NONE then
+    offered[0][0] := bank(granule(x.splitter.request, index_0));
   end;
-  r.other_take_0 := other_0 != BANKS;
-  if r.other_take_0 then
-    r.other_take_0 := !busy[other_0];
+  if index_1 != NONE then
+    offered[0][1] := bank(granule(x.splitter.request, index_1));
+    pair_open[0] := x.splitter.deficit != 0 & lane(tag(x, index_0)) != lane(tag(x, index_1));
   end;
-  if r.take_0 & r.other_take_0 then
-    if bank_0 = other_0 then
-      if x.splitter.skipped != (x.other_overdue != BANKS) then
-        client_wins := x.splitter.skipped;
-      else
-        r.tie := true;
-        client_wins := x.splitter.yielded | !other_wins;
+  offered[1][0] := other_0;
+  offered[1][1] := other_1;
+  pair_open[1] := other_owes;
+
+  -- order of the offers
+  if x.splitter.yielded | !other_wins then
+    priority := 0;
+  else
+    priority := 1;
+  end;
+  if x.splitter.skipped != (x.other_overdue != BANKS) then
+    if x.splitter.skipped then
+      first_winner := 0;
+    else
+      first_winner := 1;
+    end;
+  else
+    first_winner := priority;
+  end;
+  if lead_0 | lead_1 then
+    if lead_0 & !(lead_1 & other_older) then
+      leader := 0;
+    else
+      leader := 1;
+    end;
+    order_client[0] := leader;
+    order_client[1] := leader;
+    order_client[2] := 1 - leader;
+    order_client[3] := 1 - leader;
+    order_slot[0] := 0;
+    order_slot[1] := 1;
+    order_slot[2] := 0;
+    order_slot[3] := 1;
+  else
+    order_client[0] := first_winner;
+    order_client[1] := 1 - first_winner;
+    order_client[2] := priority;
+    order_client[3] := 1 - priority;
+    order_slot[0] := 0;
+    order_slot[1] := 0;
+    order_slot[2] := 1;
+    order_slot[3] := 1;
+  end;
+
+  -- grants in that order
+  for p: 0..3 do
+    client := order_client[p];
+    slot := order_slot[p];
+    b := offered[client][slot];
+    if b != BANKS then
+      if !busy[b] & (slot = 0 | !granted[client][0] | pair_open[client]) then
+        granted[client][slot] := true;
+        busy[b] := true;
       end;
-      r.take_0 := client_wins;
-      r.other_take_0 := !client_wins;
-    end;
-  end;
-  if r.take_0 then
-    busy[bank_0] := true;
-  end;
-  if r.other_take_0 then
-    busy[other_0] := true;
-  end;
-
-  r.take_1 := false;
-  if !r.take_0 & offer_1_index != NONE then
-    bank_1 := bank(granule(x.splitter.request, offer_1_index));
-    r.take_1 := !busy[bank_1];
-  end;
-  r.other_take_1 := !r.other_take_0 & other_1 != BANKS;
-  if r.other_take_1 then
-    r.other_take_1 := !busy[other_1];
-  end;
-  if r.take_1 & r.other_take_1 then
-    if bank_1 = other_1 then
-      r.tie := true;
-      client_wins := x.splitter.yielded | !other_wins;
-      r.take_1 := client_wins;
-      r.other_take_1 := !client_wins;
     end;
   end;
 
-  r.grant := NONE;
-  if r.take_0 then
-    r.grant := offer_0;
-  elsif r.take_1 then
-    r.grant := offer_1_index;
-  end;
+  r.take_0 := granted[0][0];
+  r.take_1 := granted[0][1];
+  r.other_take_0 := granted[1][0];
+  r.other_take_1 := granted[1][1];
   return r;
 end;
 
@@ -385,18 +456,26 @@ begin
   s.entries[t].label.words := s.splitter.request.words;
 end;
 
-procedure clock(capture: boolean; ring: boolean; ready: boolean; other_0: offer_t; other_1: offer_t; other_lookup: boolean; other_first: boolean);
+procedure clock(capture: boolean; ring: boolean; ready: boolean; other_0: offer_t; other_1: offer_t;
+                other_lookup: boolean; other_first: boolean; lead_0: boolean; lead_1: boolean; other_older: boolean;
+                other_owes: boolean);
 var
   now: state_t;
   looked_up: boolean;
   result: arbitration_t;
   offer_0: count_t;
+  offer_1_index: count_t;
   take_0: boolean;
   take_1: boolean;
-  grant: count_t;
+  granted: boolean;
+  index: count_t;
+  used: array [bank_t] of 0..4;
+  b: bank_t;
+  l: lane_t;
   stay_0: boolean;
   stay_1: boolean;
   form: boolean;
+  form_pair: boolean;
   free_entries: 0..DEPTH;
   t: tag_t;
   consume: boolean;
@@ -421,30 +500,67 @@ begin
   s.ring_wrote := ring;
 
   -- bank arbiter
-  result := arbitrate(now, other_0, other_1, other_first);
+  result := arbitrate(now, other_0, other_1, other_first, lead_0, lead_1, other_older, other_owes);
   offer_0 := slot_0(now);
+  offer_1_index := offer_1(now);
   take_0 := result.take_0;
   take_1 := result.take_1;
-  grant := result.grant;
+  granted := take_0 | take_1;
   if now.splitter.stage = active | now.splitter.stage = flush then
-    if grant != NONE then
+    if granted then
       s.splitter.yielded := false;
     elsif result.other_take_0 | result.other_take_1 then
       s.splitter.yielded := true;
     end;
-    if result.other_take_1 then
+    if result.other_take_1 & !result.other_take_0 then
       s.other_overdue := other_0;
     elsif result.other_take_0 then
       s.other_overdue := BANKS;
     end;
   end;
-  if grant != NONE & (result.other_take_0 | result.other_take_1) then
-    assert result.other_take_0 & bank(granule(now.splitter.request, grant)) != other_0 | result.other_take_1 & bank(granule(now.splitter.request, grant)) != other_1 "two reads on one bank";
+
+  -- every bank carries at most one read
+  for k: bank_t do
+    used[k] := 0;
+  end;
+  if take_0 then
+    b := bank(granule(now.splitter.request, offer_0));
+    used[b] := used[b] + 1;
+  end;
+  if take_1 then
+    b := bank(granule(now.splitter.request, offer_1_index));
+    used[b] := used[b] + 1;
+  end;
+  if result.other_take_0 then
+    used[other_0] := used[other_0] + 1;
+  end;
+  if result.other_take_1 then
+    used[other_1] := used[other_1] + 1;
+  end;
+  for k: bank_t do
+    assert used[k] <= 1 "two reads on one bank";
+  end;
+
+  -- a pair only while cycles are owed, on two banks and two lanes
+  if take_0 & take_1 then
+    assert now.splitter.deficit != 0 "pair granted with nothing owed";
+    assert offer_1_index = offer_0 + 1 "pair of granules that do not follow";
+    assert bank(granule(now.splitter.request, offer_0)) != bank(granule(now.splitter.request, offer_1_index)) "pair on one bank";
+    assert lane(tag(now, offer_0)) != lane(tag(now, offer_1_index)) "pair on one lane";
+  end;
+
+  -- A leading client's oldest read waits only for the writer, and then the
+  -- read ahead goes instead, or has gone, or is not yet formed.
+  if lead_0 & !(lead_1 & other_older) & offer_0 != NONE & !take_0 then
+    assert now.input & bank(granule(now.splitter.request, offer_0)) = bank(0)
+      & (take_1 | now.splitter.skipped | slot_1(now) = NONE) "leading read waits";
   end;
 
   -- the writer's bank at the access edge was predicted at the grant
-  if now.command.valid & now.write then
-    assert bank(now.command.address) != bank(GRANULES - 1) "read and write on one bank";
+  for k: lane_t do
+    if now.command[k].valid & now.write then
+      assert bank(now.command[k].address) != bank(GRANULES - 1) "read and write on one bank";
+    end;
   end;
 
   -- request port
@@ -515,6 +631,7 @@ begin
       s.splitter.skipped := false;
       s.splitter.wait := 0;
       s.splitter.yielded := false;
+      s.splitter.deficit := 0;
 
       -- the first two granules are formed together
       if free_entries >= 1 then
@@ -532,16 +649,29 @@ begin
       end;
     end;
   case active, flush:
-    if grant != NONE then
+    -- The wait is counted from the last edge in which client 1 led ahead of
+    -- client 0. With two banks a leading stream meets the bank of client 0
+    -- every other cycle and the writer can take it in between, while with
+    -- eight banks a stream meets each bank once in eight cycles.
+    if granted | lead_1 & !(lead_0 & !other_older) then
       s.splitter.wait := 0;
     elsif offer_0 != NONE then
       assert now.splitter.wait < WAIT_LIMIT "read waits too long for a bank";
       s.splitter.wait := now.splitter.wait + 1;
     end;
 
+    -- cycles owed by the request
+    if offer_0 != NONE & !granted then
+      if now.splitter.deficit != DEFICIT_MAX then
+        s.splitter.deficit := now.splitter.deficit + 1;
+      end;
+    elsif take_0 & take_1 then
+      s.splitter.deficit := now.splitter.deficit - 1;
+    end;
+
     -- granted reads leave the queue
     if take_0 then
-      if now.splitter.skipped then
+      if now.splitter.skipped | take_1 then
         s.splitter.first := now.splitter.first + 2;
       else
         s.splitter.first := now.splitter.first + 1;
@@ -549,11 +679,16 @@ begin
     end;
     s.splitter.skipped := stay_0 & (now.splitter.skipped | take_1);
 
-    -- then one more granule per cycle
+    -- then one more granule, or two when both slots are free
     form := now.splitter.stage = active & free_entries >= 1 & !(stay_0 & stay_1);
+    form_pair := form & !stay_0 & !stay_1 & free_entries >= 2 & now.splitter.formed + 2 <= total(now.splitter.request);
     if form then
       allocate(now.splitter.formed);
       s.splitter.formed := now.splitter.formed + 1;
+      if form_pair then
+        allocate(now.splitter.formed + 1);
+        s.splitter.formed := now.splitter.formed + 2;
+      end;
       if s.splitter.formed = total(now.splitter.request) then
         s.splitter.stage := flush;
       end;
@@ -569,6 +704,7 @@ begin
       undefine s.splitter.skipped;
       undefine s.splitter.wait;
       undefine s.splitter.yielded;
+      undefine s.splitter.deficit;
       s.other_overdue := BANKS;
       assert backlog_low | s.stalled "request held by the backlog without a stall";
       if backlog_low then
@@ -586,36 +722,54 @@ begin
   else
   end;
 
-  -- granted read
-  empty_read(s.command);
-  if grant != NONE then
-    assert now.splitter.age >= grant + 2 "granule read before its window";
-    assert now.splitter.age >= grant + 3 | take_1 "granule read early without cause";
-    s.command.valid := true;
-    s.command.tag := (now.splitter.base + grant) % DEPTH;
-    s.command.address := moved(granule(now.splitter.request, grant), now.input);
+  -- granted reads, each down the lane of its tag
+  for k: lane_t do
+    empty_read(s.command[k]);
+  end;
+  for slot: 0..1 do
+    index := NONE;
+    if slot = 0 & take_0 then
+      index := offer_0;
+    elsif slot = 1 & take_1 then
+      index := offer_1_index;
+    end;
+    if index != NONE then
+      assert now.splitter.age >= index + 2 "granule read before its window";
+      assert now.splitter.age >= index + 3 | slot = 1 & !take_0 "granule read early without cause";
+      l := lane(tag(now, index));
+      assert !s.command[l].valid "two reads on one lane";
+      s.command[l].valid := true;
+      s.command[l].tag := tag(now, index);
+      s.command[l].address := moved(granule(now.splitter.request, index), now.input);
+    end;
   end;
 
   -- bank access, with the input register compared in the cycle before it
-  empty_read(s.access);
-  if now.command.valid then
-    s.access.valid := true;
-    s.access.tag := now.command.tag;
-    s.access.hit := now.input & now.command.address = 0;
-    s.access.fresh := !(now.input & now.command.address = 0) & !(now.write & now.command.address = GRANULES - 1);
+  for k: lane_t do
+    empty_read(s.access[k]);
+    if now.command[k].valid then
+      s.access[k].valid := true;
+      s.access[k].tag := now.command[k].tag;
+      s.access[k].hit := now.input & now.command[k].address = 0;
+      s.access[k].fresh := !(now.input & now.command[k].address = 0) & !(now.write & now.command[k].address = GRANULES - 1);
+    end;
   end;
+  assert !(s.access[0].valid & s.access[0].hit & s.access[1].valid & s.access[1].hit) "two bypass hits for one data register";
 
   -- bank output register or bypass register, then the reorder entry
-  empty_read(s.returned);
-  if now.access.valid then
-    assert now.access.hit | now.access.fresh "stale granule returned";
-    s.returned.valid := true;
-    s.returned.tag := now.access.tag;
-  end;
-  if now.returned.valid then
-    t := now.returned.tag;
-    assert now.entries[t].state = allocated "return to an entry that waits for none";
-    s.entries[t].state := filled;
+  for k: lane_t do
+    empty_read(s.returned[k]);
+    if now.access[k].valid then
+      assert now.access[k].hit | now.access[k].fresh "stale granule returned";
+      s.returned[k].valid := true;
+      s.returned[k].tag := now.access[k].tag;
+    end;
+    if now.returned[k].valid then
+      t := now.returned[k].tag;
+      assert lane(t) = k "entry written from another lane";
+      assert now.entries[t].state = allocated "return to an entry that waits for none";
+      s.entries[t].state := filled;
+    end;
   end;
 
   -- merger: words 1 to 3 of a request each wait for one more empty cycle,
@@ -764,9 +918,11 @@ begin
   s.splitter.stage := idle;
   s.splitter.serial := false;
   s.splitter.base := 0;
-  empty_read(s.command);
-  empty_read(s.access);
-  empty_read(s.returned);
+  for k: lane_t do
+    empty_read(s.command[k]);
+    empty_read(s.access[k]);
+    empty_read(s.returned[k]);
+  end;
   for t: tag_t do
     free_entry(s.entries[t]);
   end;
@@ -816,12 +972,16 @@ ruleset words: words_t do
   end;
 end;
 
-function tie(x: state_t; other_0: offer_t; other_1: offer_t): boolean;
+-- the priority is chosen only where it changes a grant
+function tie(var x: state_t; other_0: offer_t; other_1: offer_t; lead_0: boolean; lead_1: boolean; other_older: boolean;
+             other_owes: boolean): boolean;
 var
   r: arbitration_t;
+  q: arbitration_t;
 begin
-  r := arbitrate(x, other_0, other_1, false);
-  return r.tie;
+  r := arbitrate(x, other_0, other_1, false, lead_0, lead_1, other_older, other_owes);
+  q := arbitrate(x, other_0, other_1, true, lead_0, lead_1, other_older, other_owes);
+  return r.take_0 != q.take_0 | r.take_1 != q.take_1 | r.other_take_0 != q.other_take_0 | r.other_take_1 != q.other_take_1;
 end;
 
 -- Capture is never high on three edges in a row, so the writer leaves a bank
@@ -853,23 +1013,50 @@ ruleset capture: boolean; ready: boolean; ring: boolean; other_lookup: boolean; 
     & (other_first -> other_lookup & !ring & !s.splitter.yielded)
   ==>
   begin
-    clock(capture, ring, ready, BANKS, BANKS, other_lookup, other_first);
+    clock(capture, ring, ready, BANKS, BANKS, other_lookup, other_first, false, false, false, false);
   end;
 end;
 
 -- While client 0 issues, client 1 offers any banks, except that an overdue
--- slot 0 stays on its bank without a slot 1.
-ruleset capture: boolean; ready: boolean; other_0: offer_t; other_1: offer_t; other_first: boolean do
+-- slot 0 stays on its bank without a slot 1, and it may lead at any edge.
+-- Client 0 leads while its request crosses banks, because the design leads
+-- while the merger holds fewer than 12 entries and the model's merger never
+-- holds that many. Which of two leaders is older is free, because client 1
+-- may have started its request at any edge.
+function other_slot_0(choice: 0..4): offer_t;
+begin
+  switch choice
+  case 0: return BANKS;
+  case 1, 3: return 0;
+  else return 1;
+  end;
+end;
+
+function other_slot_1(choice: 0..4): offer_t;
+begin
+  switch choice
+  case 3: return 1;
+  case 4: return 0;
+  else return BANKS;
+  end;
+end;
+
+-- lead: none, client 0, client 1, both with client 0 older, both with client 1 older
+ruleset capture: boolean; ready: boolean; choice: 0..4; lead: 0..4; other_owes: boolean; other_first: boolean do
   rule "edge, issue"
-    (s.splitter.stage = active | s.splitter.stage = flush)
+    (other_owes -> choice >= 3)
+    & (lead >= 2 -> choice != 0)
+    & (s.splitter.stage = active | s.splitter.stage = flush)
     & capture_allowed(capture)
-    & (other_1 != BANKS -> other_0 != BANKS & other_1 != other_0)
-    & (other_0 != BANKS -> slot_0(s) != NONE)
-    & (s.other_overdue != BANKS & other_0 != BANKS -> other_0 = s.other_overdue & other_1 = BANKS)
-    & (other_first -> !s.splitter.yielded & tie(s, other_0, other_1))
+    & ((lead = 1 | lead >= 3) = (s.splitter.request.increment % BANKS != 0))
+    & (choice != 0 -> s.splitter.first < s.splitter.formed)
+    & (s.other_overdue != BANKS & choice != 0 -> other_slot_0(choice) = s.other_overdue & choice <= 2)
+    & (other_first -> lead = 0 & !s.splitter.yielded
+       & tie(s, other_slot_0(choice), other_slot_1(choice), lead = 1 | lead >= 3, lead >= 2, lead = 4, other_owes))
   ==>
   begin
-    clock(capture, false, ready, other_0, other_1, false, other_first);
+    clock(capture, false, ready, other_slot_0(choice), other_slot_1(choice), false, other_first,
+          lead = 1 | lead >= 3, lead >= 2, lead = 4, other_owes);
   end;
 end;
 
@@ -879,7 +1066,7 @@ ruleset capture: boolean; ready: boolean do
     & capture_allowed(capture)
   ==>
   begin
-    clock(capture, false, ready, BANKS, BANKS, false, false);
+    clock(capture, false, ready, BANKS, BANKS, false, false, false, false, false, false);
   end;
 end;
 
