@@ -10,12 +10,18 @@ const
   WRITER_HOLD: 2;
   WRITER_GAP: 2;
   WAIT_LIMIT: 4;
+  LANES: 2;
+  -- The design saturates its count of owed cycles at 7. A request of at
+  -- most three granules can be granted one pair at most, so only whether
+  -- the count is zero changes a grant, and it saturates at 1 here.
+  DEFICIT_MAX: 1;
 
 type
   client_t: 0..CLIENTS - 1;
   bank_t: 0..BANKS - 1;
   writer_t: 0..BANKS;
   tag_t: 0..DEPTH - 1;
+  lane_t: 0..LANES - 1;
   count_t: 0..DEPTH;
   words_t: 1..MAX_WORDS;
   index_t: 0..MAX_GRANULES - 1;
@@ -50,6 +56,7 @@ type
     formed: formed_t;
     slots: array [0..1] of slot_t;
     skipped: boolean;
+    deficit: 0..DEFICIT_MAX;
   end;
 
   entry_state_t: enum { free, pending, filled };
@@ -119,6 +126,7 @@ var
   ring_wrote: boolean;
   table_priority: client_t;
   arbiter_priority: client_t;
+  older_client: client_t;
   writer_bank: writer_t;
   writer_cycles: 0..WRITER_HOLD;
   writer_gap: array [bank_t] of 0..WRITER_GAP;
@@ -151,6 +159,11 @@ end;
 function next_tag(t: tag_t): tag_t;
 begin
   return (t + 1) % DEPTH;
+end;
+
+function lane(t: tag_t): lane_t;
+begin
+  return t % LANES;
 end;
 
 procedure clear_slot(var slot: slot_t);
@@ -188,6 +201,7 @@ begin
      & clients[c].backlog <= BACKLOG_LIMIT then
     clear_splitter(clients[c].splitter);
     clients[c].ready := true;
+    undefine older_client;
   end;
 end;
 
@@ -334,6 +348,7 @@ begin
   ring_wrote := false;
   table_priority := 0;
   arbiter_priority := 0;
+  undefine older_client;
   writer_rests();
 end;
 
@@ -361,6 +376,13 @@ ruleset c: client_t; words: words_t; shifted: boolean; start: bank_t do
 
     assert !clients[c].lookup_asked "second lookup from one splitter";
     clients[c].lookup_asked := true;
+
+    -- the older request leads first, which matters only while both are open
+    if clients[1 - c].ready then
+      undefine older_client;
+    else
+      older_client := 1 - c;
+    end;
   end;
 end;
 
@@ -411,6 +433,7 @@ ruleset c: client_t do
       clear_slot(clients[c].splitter.slots[0]);
       clear_slot(clients[c].splitter.slots[1]);
       clients[c].splitter.skipped := false;
+      clients[c].splitter.deficit := 0;
     else
       clients[c].splitter.stage := zero;
     end;
@@ -457,22 +480,35 @@ ruleset c: client_t do
   end;
 end;
 
+-- A client leads while its request crosses banks and its merger holds
+-- fewer than 12 entries. The model's merger never holds that many, so every
+-- request across banks leads.
+function leads(c: client_t): boolean;
+begin
+  return (clients[c].splitter.stage = active | clients[c].splitter.stage = flush)
+    & clients[c].splitter.request.shifted;
+end;
+
 -- bank arbiter, one cycle
 ruleset writer: writer_t do
   rule "bank arbiter cycle"
     any_offer() & writer_may_take(writer)
   ==>
   var
-    first_clash: boolean;
-    urgent_differs: boolean;
+    lead_0: boolean;
+    lead_1: boolean;
+    leading: array [client_t] of boolean;
+    leader: client_t;
     first_winner: client_t;
-    first_grant: array [client_t] of boolean;
-    second_open: array [client_t] of boolean;
-    second_clash: boolean;
-    second_grant: array [client_t] of boolean;
+    order_client: array [0..3] of client_t;
+    order_slot: array [0..3] of 0..1;
+    pair_open: array [client_t] of boolean;
+    granted: array [client_t] of array [0..1] of boolean;
+    taken: array [bank_t] of boolean;
+    client: client_t;
     slot: 0..1;
     tag: tag_t;
-    taken: array [bank_t] of boolean;
+    first_lost: array [client_t] of boolean;
   begin
     for b: bank_t do
       if b = writer then
@@ -490,82 +526,151 @@ ruleset writer: writer_t do
     end;
     writer_bank := writer;
 
-    first_clash := offer_free(0, 0) & offer_free(1, 0);
-    if first_clash then
-      first_clash := offer_bank(0, 0) = offer_bank(1, 0);
+    -- order of the four offers
+    lead_0 := leads(0);
+    lead_1 := leads(1);
+    leading[0] := lead_0;
+    leading[1] := lead_1;
+    first_winner := arbiter_priority;
+    if offer_free(0, 0) & offer_free(1, 0) then
+      if clients[0].splitter.skipped != clients[1].splitter.skipped then
+        if clients[1].splitter.skipped then
+          first_winner := 1;
+        else
+          first_winner := 0;
+        end;
+      end;
     end;
-    urgent_differs := false;
-    if first_clash then
-      urgent_differs := clients[0].splitter.skipped != clients[1].splitter.skipped;
-    end;
-    if urgent_differs then
-      if clients[1].splitter.skipped then
-        first_winner := 1;
+    if lead_0 | lead_1 then
+      if lead_0 & lead_1 then
+        leader := older_client;
+      elsif lead_1 then
+        leader := 1;
       else
-        first_winner := 0;
+        leader := 0;
       end;
+      order_client[0] := leader;
+      order_client[1] := leader;
+      order_client[2] := 1 - leader;
+      order_client[3] := 1 - leader;
+      order_slot[0] := 0;
+      order_slot[1] := 1;
+      order_slot[2] := 0;
+      order_slot[3] := 1;
     else
-      first_winner := arbiter_priority;
-    end;
-    for c: client_t do
-      first_grant[c] := offer_free(c, 0) & !(first_clash & first_winner != c);
+      order_client[0] := first_winner;
+      order_client[1] := 1 - first_winner;
+      order_client[2] := arbiter_priority;
+      order_client[3] := 1 - arbiter_priority;
+      order_slot[0] := 0;
+      order_slot[1] := 0;
+      order_slot[2] := 1;
+      order_slot[3] := 1;
     end;
 
+    -- a pair only while the client owes cycles and its reads are on two lanes
     for c: client_t do
-      second_open[c] := !first_grant[c] & offer_free(c, 1);
-      if second_open[c] & first_grant[1 - c] then
-        second_open[c] := offer_bank(c, 1) != offer_bank(1 - c, 0);
+      pair_open[c] := false;
+      if offers(c, 0) & offers(c, 1) then
+        pair_open[c] := clients[c].splitter.deficit != 0
+          & lane(clients[c].splitter.slots[0].tag) != lane(clients[c].splitter.slots[1].tag);
+      end;
+      granted[c][0] := false;
+      granted[c][1] := false;
+    end;
+
+    -- grants in that order, each on a bank that the writer and earlier grants leave free
+    for b: bank_t do
+      taken[b] := writer = b;
+    end;
+    for p: 0..3 do
+      client := order_client[p];
+      slot := order_slot[p];
+      if offers(client, slot) then
+        if !taken[offer_bank(client, slot)] & (slot = 0 | !granted[client][0] | pair_open[client]) then
+          granted[client][slot] := true;
+          taken[offer_bank(client, slot)] := true;
+        end;
       end;
     end;
-    second_clash := second_open[0] & second_open[1];
-    if second_clash then
-      second_clash := offer_bank(0, 1) = offer_bank(1, 1);
-    end;
-    for c: client_t do
-      second_grant[c] := second_open[c] & !(second_clash & arbiter_priority != c);
-    end;
 
-    if first_grant[arbiter_priority] | second_grant[arbiter_priority] then
-      arbiter_priority := 1 - arbiter_priority;
-    end;
-
+    -- no bank carries two accesses
     for b: bank_t do
       taken[b] := writer = b;
     end;
     for c: client_t do
-      if first_grant[c] | second_grant[c] then
-        assert !(first_grant[c] & second_grant[c]) "two grants to one client";
-        if second_grant[c] then
-          slot := 1;
-        else
-          slot := 0;
-        end;
-        assert !taken[offer_bank(c, slot)] "grant on a bank that is taken";
-        taken[offer_bank(c, slot)] := true;
-
-        tag := clients[c].splitter.slots[slot].tag;
-        assert network[c][tag].path = none "tag already has a read in flight";
-        network[c][tag].path := to_bank;
-        network[c][tag].client := c;
-        network[c][tag].tag := tag;
-        network[c][tag].bank := offer_bank(c, slot);
-        network[c][tag].data.serial := clients[c].splitter.serial;
-        network[c][tag].data.index := clients[c].splitter.slots[slot].index;
-
-        if slot = 0 then
-          clients[c].splitter.slots[0] := clients[c].splitter.slots[1];
-          clear_slot(clients[c].splitter.slots[1]);
-          clients[c].splitter.skipped := false;
-        else
-          clear_slot(clients[c].splitter.slots[1]);
-          clients[c].splitter.skipped := true;
+      for k: 0..1 do
+        if granted[c][k] then
+          assert !taken[offer_bank(c, k)] "grant on a bank that is taken";
+          taken[offer_bank(c, k)] := true;
         end;
       end;
     end;
 
-    -- an oldest read that keeps its offer goes at most WAIT_LIMIT cycles without a grant
+    -- A leading client's oldest read waits only for the writer, and then the
+    -- read ahead goes instead, or has gone, or is not yet formed.
     for c: client_t do
-      if first_grant[c] | second_grant[c] | !clients[c].splitter.slots[0].valid then
+      if leading[c] & (c = leader) & offers(c, 0) & !granted[c][0] then
+        assert writer = offer_bank(c, 0)
+          & (granted[c][1] | clients[c].splitter.skipped | !clients[c].splitter.slots[1].valid) "leading read waits";
+      end;
+    end;
+
+    if granted[arbiter_priority][0] | granted[arbiter_priority][1] then
+      arbiter_priority := 1 - arbiter_priority;
+    end;
+
+    for c: client_t do
+      first_lost[c] := clients[c].splitter.slots[0].valid & !granted[c][0] & !granted[c][1];
+
+      -- cycles owed by the request
+      if first_lost[c] then
+        if clients[c].splitter.deficit != DEFICIT_MAX then
+          clients[c].splitter.deficit := clients[c].splitter.deficit + 1;
+        end;
+      elsif granted[c][0] & granted[c][1] then
+        assert clients[c].splitter.deficit != 0 "pair granted with nothing owed";
+        assert offer_bank(c, 0) != offer_bank(c, 1) "pair on one bank";
+        assert lane(clients[c].splitter.slots[0].tag) != lane(clients[c].splitter.slots[1].tag) "pair on one lane";
+        clients[c].splitter.deficit := clients[c].splitter.deficit - 1;
+      end;
+
+      -- granted reads go to their banks
+      for k: 0..1 do
+        if granted[c][k] then
+          tag := clients[c].splitter.slots[k].tag;
+          assert network[c][tag].path = none "tag already has a read in flight";
+          network[c][tag].path := to_bank;
+          network[c][tag].client := c;
+          network[c][tag].tag := tag;
+          network[c][tag].bank := offer_bank(c, k);
+          network[c][tag].data.serial := clients[c].splitter.serial;
+          network[c][tag].data.index := clients[c].splitter.slots[k].index;
+        end;
+      end;
+
+      -- and leave the queue
+      if granted[c][0] & granted[c][1] then
+        clear_slot(clients[c].splitter.slots[0]);
+        clear_slot(clients[c].splitter.slots[1]);
+        clients[c].splitter.skipped := false;
+      elsif granted[c][0] then
+        clients[c].splitter.slots[0] := clients[c].splitter.slots[1];
+        clear_slot(clients[c].splitter.slots[1]);
+        clients[c].splitter.skipped := false;
+      elsif granted[c][1] then
+        clear_slot(clients[c].splitter.slots[1]);
+        clients[c].splitter.skipped := true;
+      end;
+    end;
+
+    -- An oldest read that keeps its offer goes at most WAIT_LIMIT cycles
+    -- without a grant, counted from the last cycle in which the other client
+    -- led ahead of it. With two banks a leading stream meets every bank each
+    -- other cycle and the writer can take a bank in between, while with
+    -- eight banks a stream meets each bank once in eight cycles.
+    for c: client_t do
+      if granted[c][0] | granted[c][1] | !clients[c].splitter.slots[0].valid | (lead_0 | lead_1) & leader != c then
         clients[c].waited := 0;
       else
         assert clients[c].waited < WAIT_LIMIT "read starved at the bank arbiter";
@@ -706,6 +811,7 @@ ruleset c: client_t do
     clients[c].zero_done := false;
     clear_splitter(clients[c].splitter);
     clients[c].ready := true;
+    undefine older_client;
   end;
 end;
 
