@@ -12,7 +12,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)
 
 .PHONY: liberty synth floorplan global_place place cts route repair final check_floorplan check_floorplan_fault \
-	early ci model model_fault clean
+	early ci model model_fault model_pair_fault clean
 
 # The kit's SRAM views give A_DOUT a max_capacitance of 6.4e-14 under a picofarad unit, which stops
 # repair_design (RSZ-0169). The flow reads copies that carry the table's own limit, 0.064 pF.
@@ -114,8 +114,8 @@ ci:
 	$(MAKE) pin_tables_check pin_tables_fault
 	$(MAKE) eco_derive eco_derive_fault
 	$(MAKE) eco_fanout_fault ECO_FANOUT_ODB=$(RESULTS)/3_3_place_gp.odb
-	$(MAKE) model_fault
-	@echo "ci: 14 passed, 0 failed"
+	$(MAKE) model_fault model_pair_fault
+	@echo "ci: 15 passed, 0 failed"
 
 model:
 	$(MAKE) -C model
@@ -128,6 +128,15 @@ model_fault:
 	patch -s -p1 -d build/model_fault < tests/cases/model_backlog_fault.patch
 	! $(MAKE) -C build/model_fault/model BUILD=$(CURDIR)/build/model_fault/build
 	grep -q 'request held by the backlog without a stall' build/model_fault/build/read_pipeline.log
+
+# The pipeline model that grants a pair with no cycle owed must stop on that rule.
+model_pair_fault:
+	rm -rf build/model_pair_fault
+	mkdir -p build/model_pair_fault/model
+	cp model/Makefile model/read_pipeline.m build/model_pair_fault/model/
+	patch -s -p1 -d build/model_pair_fault < tests/cases/model_pair_fault.patch
+	! $(MAKE) -C build/model_pair_fault/model BUILD=$(CURDIR)/build/model_pair_fault/build
+	grep -q 'pair granted with nothing owed' build/model_pair_fault/build/read_pipeline.log
 
 clean:
 	rm -rf $(WORK)
