@@ -18,7 +18,8 @@ which calls ``make -C model``. Each ``*.m`` file is compiled with
 in ``build/model/``, next to its log. A model fails when its verifier reports
 an error, when the log holds no verdict, or when it runs for more than 600 s.
 Every model is run, one result line is printed per model, and the make fails
-if any line reads FAIL. The models are not part of CI.
+if any line reads FAIL. The models are not part of CI, but two runs on
+planted faults are (see Pipeline model).
 
 Message model
 -------------
@@ -51,7 +52,8 @@ present state is an error.
    * - offer and grant
      - splitter, arbiter, splitter
      - slot 0 holds the oldest waiting read, slot 1 the next one on another
-       bank, and slot 1 is not offered once it has been read ahead
+       bank, and slot 1 is not offered once it has been read ahead. Both
+       slots are granted in one cycle only while the client owes cycles.
    * - granule read
      - arbiter, bank
      - no read with the same client and tag is in flight
@@ -69,11 +71,19 @@ present state is an error.
        word
 
 The arbiter cycle is one rule. In it the writer takes a bank or none, and the
-two clients are granted by the rules of the bank arbiter: writer first, slot
-0 offers before slot 1 offers, an overdue slot 0 before the priority client,
-at most one grant per client, and the priority passing on after the priority
-client is granted. Every other message is delivered on its own, in any
-order, so returns reach the reorder buffer in any order and at any delay.
+four offers are granted in the order of the bank arbiter, each on a bank
+that neither the writer nor an earlier grant holds. A client whose request
+crosses banks leads, and its slot 0 and slot 1 offers go first. Of two
+leaders the client whose request was accepted first goes first. Without a
+leader the slot 0 offers go first, an overdue one before the priority
+client's, and then the slot 1 offers by priority. A slot 1 offer is granted
+together with the same client's slot 0 only while that client owes cycles
+and the two reads are on different lanes (tag bit 0). The priority passes on
+after the priority client is granted. Each splitter counts the cycles owed
+by its request: a cycle in which slot 0 is offered and nothing of the client
+is granted adds one, and a pair takes one away. Every other message is
+delivered on its own, in any order, so returns reach the reorder buffer in
+any order and at any delay.
 
 Size
 ~~~~
@@ -102,6 +112,12 @@ Size
    * - open requests per client
      - client 0: 2, client 1: 1
      - not limited
+   * - owed cycles, saturating at
+     - 1
+     - 7
+   * - lead (stream_room)
+     - every request across banks
+     - a request across banks while its merger holds fewer than 12 entries
    * - writer
      - keeps a bank for up to 2 arbiter cycles, then leaves it free for at
        least 2
@@ -113,6 +129,15 @@ phase reads one more granule than it has words, on alternating banks. Client
 1 sends requests of at most two granules. The table answer is valid or
 invalid at each lookup, and the ring control may take the table port in any
 cycle, but not twice in a row while a lookup waits.
+
+A request of at most three granules can be granted one pair at most, so
+only whether its count of owed cycles is zero changes a grant, and a count
+that saturates at 1 gives the grants of one that saturates at 7. The model's
+merger never holds 12 entries, so every request across banks leads and a
+request across banks behind a stalled output, which gives way in the
+design, is not modelled. A run in which each arbiter cycle chose freely
+whether each client leads passed with 26,703,020 states in 816 s, over the
+time limit.
 
 Checks
 ~~~~~~
@@ -128,7 +153,15 @@ Checks
      - invariant "tag owned by one read": an entry waits for data exactly
        when one offer slot or one read in flight holds its tag, and no tag is
        held twice. Invariant "entries in use lie between head and
-       allocation".
+       allocation". Assertion "grant on a bank that is taken".
+   * - pairs
+     - a client is granted two reads in one cycle only while it owes cycles,
+       on two banks and two lanes ("pair granted with nothing owed", "pair
+       on one bank", "pair on one lane")
+   * - lead
+     - the oldest read of the first leader waits only while the writer
+       holds its bank, and then its slot 1 is granted in the same cycle, has
+       been granted before or is not yet formed ("leading read waits")
    * - data
      - a return carries the request and granule of the entry it fills, a
        word with a non-zero phase joins two consecutive granules of one
@@ -145,13 +178,18 @@ Checks
      - rumur's deadlock detection: every reachable state has a move to
        another state
    * - starvation at the banks
-     - an offered oldest read goes at most 4 arbiter cycles without a grant
+     - an offered oldest read goes at most 4 arbiter cycles without a grant,
+       counted from the last cycle in which the other client led ahead of it
 
 Every unit other than the arbiter moves a message or a word forward in each
 of its rules. Together with the bound on the arbiter and the rule that the
 ring control cannot take the table port twice while a lookup waits, the
 deadlock check means that every accepted request completes once the client
-takes its words and every pending message is eventually delivered. A rumur
+takes its words and every pending message is eventually delivered, provided
+that the other client does not lead ahead of it without end. At two banks a
+client that keeps sending requests across banks can do that together with
+the writer (see Findings), so the model does not show completion for a
+read that stays behind a leader. A rumur
 ``liveness`` property would state this directly, but its proof step does not
 finish within the time limit at this size, so it is not used.
 
@@ -164,8 +202,8 @@ What the model leaves out
 * Data values and the bypass window. A return from the write pipeline differs
   from a bank return only in its route. Whether a read sees the newest write
   is checked by the pipeline model.
-* Pairs. The splitter forms one granule per step, while the RTL forms the
-  first two granules of a request at one edge.
+* Pair formation. The splitter forms one granule per step, while the RTL
+  forms two at one edge whenever both slots are free.
 * Segment arithmetic (offset, increment, base and segment count), the AXI
   readback at the table port, resets and a start during a request.
 * Requests of more than two words, a third open request on client 0 and a
@@ -255,6 +293,18 @@ Findings
      - The bound is 4 cycles without a grant. The verifier fails when the
        limit is set to 3 and passes at 4.
      - as above
+   * - Client 1 reads bank 1 with phase zero. Client 0 sends one request
+       after another across both banks, which lead, and takes bank 1 in
+       every cycle that the writer leaves free. With the limit raised to 7
+       the verifier still found client 1's oldest read at 7 cycles without
+       a grant.
+     - No change to the design. With two banks a leading stream meets every
+       bank each other cycle, while with eight it meets each bank once in
+       eight cycles and the writer once more. The bound of 4 is counted from
+       the last cycle in which the other client led ahead.
+     - one client reading one bank beside a contiguous readout on the other
+       client while capture runs, with the grant wait of the single-bank
+       client recorded
 
 Pipeline model
 --------------
@@ -264,16 +314,20 @@ edge in each rule, from the request register through the table lookup, the
 offer slots, the grant, the bank access, the bank output register with the
 write-pipeline bypass and the reorder entries to the output and skid
 registers. Client 0 follows the splitter, the bank arbiter and the merger as
-built: the two-slot offer queue with its overdue flag, allocation when a
-granule is formed, the input-register bypass, the held register and the
-slack on word 1, the skid register, the zero-word handshake and the backlog
-register behind rdN_req_ready.
+built: the two-slot offer queue with its overdue flag, the count of owed
+cycles, allocation when a granule is formed (two at one edge whenever both
+slots are free), pair grants, the two lanes with their own issue, access and
+bypass-compare registers, the input-register bypass, the held register and
+the slack on word 1, the skid register, the zero-word handshake and the
+backlog register behind rdN_req_ready. Each lane is the one of its tag's
+bit 0, and a reorder entry is written only from its own lane.
 
-Client 1 is reduced to what client 0 can see of it: a bank claim on any
-edge, an overdue slot 0 that stays on its bank, a priority that passes to
-client 0 once client 1 has been granted while client 0 waits, and at most
-one table win while client 0 waits. The two clients are identical, so this
-covers every behaviour of a real client 1. Granule addresses are counted
+Client 1 is reduced to what client 0 can see of it: one or two offers on any
+edge, an overdue slot 0 that stays on its bank, a lead, an older request and
+owed cycles that it may have on any edge, a priority that passes to client 0
+once client 1 has been granted while client 0 waits, and at most one table
+win while client 0 waits. The two clients are identical, so this covers
+every behaviour of a real client 1. Granule addresses are counted
 from the write pointer, and sample data is reduced to whether a read
 returns the newest granule accepted before its bank-access edge. That
 reduction is exact because the read path never computes on sample data.
@@ -295,19 +349,67 @@ reduction is exact because the read path never computes on sample data.
      - never captures on three edges in a row
    * - backlog limit for rdN_req_ready
      - 4, against 10 in the design
+   * - owed cycles
+     - saturate at 1, against 7 in the design
+   * - lead of client 0
+     - every request across banks (odd increment)
 
-It checks that no read meets another read or the writer on one bank, that a
-read never returns a stale granule, that granule ``k`` is read no earlier
-than ``A + 4 + k`` and at ``A + 4 + k`` only in place of granule ``k - 1``
-(granule 0 no earlier than ``A + 5``), that entries are not reused and
-returns reach only entries that wait for them, that words leave in order
-with rdN_last on the final word, that the first word is presented by
-``A + 12`` with client 1 idle, that an offered slot 0 goes at most 3 edges
-without a grant, and that, with rdN_ready high and client 1 idle, at most
-12 edges pass without a word while client 0 has work. Each bound fails one
-step lower. Progress is checked as these bounded safety properties, because
-rumur's liveness proof ran at about 2,000 states per second against 11
-million states.
+The owed cycles and the lead are reduced as in the message model. A
+request of at most three granules gets one pair at most, so a count that
+saturates at 1 gives the same grants, and the model's merger never holds
+the 12 entries at which a request across banks gives way. With client 0
+free to lead or not on any edge, the model passed with 7,275,608 states in
+652 s when the count saturated at 7, and with 6,134,416 states in 430 s when
+it saturated at 1. Both runs ran beside other verifiers, and
+the first is over the time limit.
+
+The model checks these properties. Each bound fails one step lower.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - Check in the model
+   * - banks
+     - no two reads share a bank ("two reads on one bank"), and no read
+       meets the writer at its access edge ("read and write on one bank")
+   * - pairs
+     - both slots are granted at one edge only while cycles are owed, for
+       two granules that follow each other, on two banks and two lanes
+       ("pair granted with nothing owed", "pair of granules that do not
+       follow", "pair on one bank", "pair on one lane", "two reads on one
+       lane")
+   * - lanes
+     - a reorder entry is written only from the lane of its tag ("entry
+       written from another lane"), and at most one of the two lanes matches
+       the bypass at one edge, since there is one bypass data register per
+       client ("two bypass hits for one data register")
+   * - lead
+     - the oldest read of client 0, when it leads first, waits only while the
+       writer holds its bank, and then its slot 1 is granted at that edge,
+       has been granted before or is not yet formed ("leading read waits")
+   * - data
+     - a read never returns a stale granule
+   * - read window
+     - granule ``k`` is read no earlier than ``A + 4 + k`` and at
+       ``A + 4 + k`` only in place of granule ``k - 1``, so never as the
+       second read of a pair (granule 0 no earlier than ``A + 5``)
+   * - entries and order
+     - entries are not reused, returns reach only entries that wait for
+       them, and words leave in order with rdN_last on the final word
+   * - latency
+     - the first word is presented by ``A + 12`` with client 1 idle
+   * - waits
+     - an offered slot 0 goes at most 3 edges without a grant, counted from
+       the last edge in which client 1 led ahead of it (see the finding of
+       the message model)
+   * - progress
+     - with rdN_ready high and client 1 idle, at most 12 edges pass without
+       a word while client 0 has work
+
+Progress is checked as these bounded safety properties, because rumur's
+liveness proof ran at about 2,000 states per second against 11 million
+states.
 
 The model reaches ``A + 12`` rather than the 11 of the plan because of its
 size: with 2 banks a single-bank request can lose its first two granules to
@@ -346,15 +448,56 @@ the valid flag, the AXI readback at the table port, resets, clk_cfg and a
 start during a request, words past the fourth of a request, whose transfer
 lowers the backlog by 1, the slack on words 2 and 3, and rates.
 
-Each check was seen to fail on a planted fault in a scratch copy: the
-bypass compare removed or moved to the write register ("stale granule
-returned"), the early-read window of ``A + 5 + k``, ready raised before the
-offer queue is empty, a write into a full skid register, the zero request
-taken before the entries are free, writer-first dropped, a wrong tag, a
-backlog limit of 2 ("request held by the backlog without a stall"), and a
-limit of 10 or a plain word count (the cover is not hit). In the message
-model a release that ignores the backlog leaves the cover unhit, and a
-transfer that lowers the backlog by 1 drives it out of its range.
+Each check was seen to fail on a planted fault in a scratch copy. On the
+model before pair grants: the bypass compare removed or moved to the write
+register ("stale granule returned"), the early-read window of
+``A + 5 + k``, ready raised before the offer queue is empty, a write into a
+full skid register, the zero request taken before the entries are free,
+writer-first dropped, a wrong tag, a backlog limit of 2 ("request held by
+the backlog without a stall"), and a limit of 10 or a plain word count (the
+cover is not hit). In the message model a release that ignores the backlog
+leaves the cover unhit, and a transfer that lowers the backlog by 1 drives
+it out of its range.
+
+On the present files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Planted fault
+     - Model
+     - Failure
+   * - a pair granted with nothing owed
+     - pipeline, message
+     - "pair granted with nothing owed"
+   * - a count of owed cycles that starts at 1
+     - pipeline
+     - "granule read early without cause"
+   * - the other client's slot 0 ordered before the leader's slot 1
+     - pipeline, message
+     - "leading read waits"
+   * - a read sent down the lane of its slot instead of its tag
+     - pipeline
+     - "entry written from another lane"
+   * - a slot 1 offer granted on a bank that is already taken
+     - pipeline
+     - "two reads on one bank"
+   * - the same, in the message model
+     - message
+     - "grant on a bank that is taken"
+
+``make model_pair_fault``, which CI runs beside ``make model_fault``,
+applies the first of these to a copy of ``model/read_pipeline.m``
+(``tests/cases/model_pair_fault.patch``) and requires the run to stop on
+"pair granted with nothing owed".
+
+The assertions "pair on one bank", "pair on one lane", "pair of granules
+that do not follow", "two reads on one lane" and "two bypass hits for one
+data register" were not seen to fail. At this size a slot 1 is offered only
+on the other bank and only while it directly follows slot 0, and with two
+entries consecutive tags are always on different lanes, so each of them
+can only fail after another check has already stopped the run.
+
 Two planted faults survive as expected, the urgency rule and the "other
 bank" condition on slot 1, because they cost only rate, which a safety
 model of this size does not measure. A third survives as well: with the
@@ -370,6 +513,11 @@ banks and three reorder entries. With two banks granule ``k + 2`` always
 shares the bank of granule ``k``, so the rule that slot 1 is not offered
 once it has been read ahead cannot be exercised there. At three banks a
 planted fault in that rule fails.
+
+It grants one read per step. A pair is two grants of slot 0 and the slot 1
+behind it, which this model already reaches as two steps in a row, and a
+pair needs a slot 1 that has not been read ahead, so the rule that it checks
+is the same as before. The lead order is left to the other two models.
 
 This model leaves out the other client and the writer, which appear only
 as other users of a bank, and the ring control at the table port. It also
@@ -390,7 +538,10 @@ the previous request are in flight; both clients reading one bank while
 capture runs, with the wait of each oldest read recorded; and the latency
 corner of a single-bank request with a non-zero phase, a table write at
 ``A + 1`` and the writer on the first granule's bank (first word by
-``A + 11``).
+``A + 11``); a contiguous readout that loses cycles to the other client and
+then makes them up with pairs, with the bank-access edge of each granule
+checked against the window; and the writer on a leading client's oldest
+read, with the read ahead granted at that edge.
 
 Results
 -------
@@ -406,19 +557,29 @@ The results below come from ``make model`` with 4 threads per verifier.
      - Time
      - Result
    * - messages
-     - 11,471,542
-     - 77,859,977
-     - 153 s
+     - 18,950,980
+     - 128,446,597
+     - 359 s
      - PASS
    * - read_pipeline
-     - 5,429,488
-     - 40,349,840
-     - 144 s
+     - 6,112,992
+     - 57,221,160
+     - 339 s
      - PASS
    * - read_messages
      - 1,539,469
      - 5,363,736
-     - 5 s
+     - 7 s
      - PASS
 
-The figures come from the files as committed.
+The figures come from the files as committed. The message model and the
+pipeline model now run past five minutes, although within the limit of
+600 s. Both are kept at this size rather than cut down further, because the
+smaller sizes lose the meeting of the writer and both clients on one bank,
+and the reductions already made (owed cycles saturating at 1, every request
+across banks leading) are stated above with the runs that they replaced.
+
+``make model_fault`` stops the pipeline model with a backlog limit of 2 on
+"request held by the backlog without a stall" after 57,028 states, and
+``make model_pair_fault`` stops it on "pair granted with nothing owed" after
+23,646 states. Both fault runs pass.
