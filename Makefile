@@ -186,13 +186,17 @@ reset_paths_fault: liberty
 	grep -qF 'FAIL rst_cfg_n output axi_awready, through the clear of u_cfg_reset.stage_2$$_DFF_PN0_' build/checks/reset_paths_fault/reset_paths.log
 	AMR_LIB_DIR=$(WORK)/lib scripts/reset_paths tests/cases/reset_paths_good.v tests/cases/reset_paths.sdc build/checks/reset_paths_good
 
-# the bench's workload run on copies of the RTL with other reorder depths; the readout rate is promised
-# from 16 entries up, and 17 puts two consecutive tags on one lane at the wrap
+# the bench's workload and dual_stream runs on copies of the RTL with other reorder depths; the readout
+# rate is promised from 16 entries up, and 17 puts two consecutive tags on one lane at the wrap
 .PHONY: bench_depth
 BENCH_DEPTHS ?= 16 17 20
 
 bench_depth:
-	for depth in $(BENCH_DEPTHS); do scripts/bench_run . build/checks/bench_depth/$$depth workload $$depth || exit 1; done
+	for depth in $(BENCH_DEPTHS); do \
+	  for test in workload dual_stream; do \
+	    scripts/bench_run . build/checks/bench_depth/$$depth/$$test $$test $$depth || exit 1; \
+	  done; \
+	done
 
 # An open defect: the AXI port still accepts a CTRL write or a TABLE or VALID read one or two clk_acq
 # edges after the clk_acq side has entered reset. The reset_acq run with the test of it must fail,

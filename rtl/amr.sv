@@ -286,7 +286,8 @@ module amr #(
 
   for (genvar client = 0; client < 2; client++) begin : g_client
     request_splitter #(
-      .TAG_WIDTH (TAG_WIDTH)
+      .TAG_WIDTH (TAG_WIDTH),
+      .TAG_LANES (REORDER_DEPTH % 2 == 0)
     ) u_splitter (
       .clk               (clk_acq),
       .rst_n             (acq_rst_n),

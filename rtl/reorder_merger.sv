@@ -40,6 +40,7 @@ module reorder_merger #(
   localparam int COUNT_WIDTH   = $clog2(DEPTH + 1);
   localparam int BACKLOG_LIMIT = 10;
   localparam int ROOM_LIMIT    = (DEPTH > 14) ? 12 : DEPTH - 2;
+  localparam bit ONE_LANE      = DEPTH % 2 == 0;
 
   // buffer entries
   logic [DEPTH-1:0][63:0] entry_data;
@@ -81,16 +82,21 @@ module reorder_merger #(
       phase <= alloc_phase;
     end
 
-    // an entry is written only from the lane of its tag's bit 0
+    // with an even depth an entry is written only from the lane of its tag's bit 0. an odd depth puts
+    // the two tags at the wrap on one lane, so the splitter then picks lanes by slot and every entry
+    // takes either lane.
     clock_gate u_data_gate (
       .clk         (clk),
-      .enable      (return_valid[entry % 2] & (return_tag[entry % 2] == TAG_WIDTH'(entry))),
+      .enable      (ONE_LANE ? return_valid[entry % 2] & (return_tag[entry % 2] == TAG_WIDTH'(entry))
+                             : (return_valid[0] & (return_tag[0] == TAG_WIDTH'(entry)))
+                               | (return_valid[1] & (return_tag[1] == TAG_WIDTH'(entry)))),
       .test_enable (scan_en),
       .gated_clk   (data_clock)
     );
 
     always_ff @(posedge data_clock) begin
-      data <= return_data[entry % 2];
+      data <= (ONE_LANE ? entry % 2 == 1 : return_valid[1] & (return_tag[1] == TAG_WIDTH'(entry))) ? return_data[1]
+                                                                                                  : return_data[0];
     end
 
     assign entry_first[entry] = first;
@@ -167,7 +173,9 @@ module reorder_merger #(
 
   always_comb begin
     for (int entry = 0; entry < DEPTH; entry++) begin
-      filled_set[entry]   = return_valid[entry % 2] & (return_tag[entry % 2] == TAG_WIDTH'(entry));
+      filled_set[entry]   = ONE_LANE ? return_valid[entry % 2] & (return_tag[entry % 2] == TAG_WIDTH'(entry))
+                                     : (return_valid[0] & (return_tag[0] == TAG_WIDTH'(entry)))
+                                       | (return_valid[1] & (return_tag[1] == TAG_WIDTH'(entry)));
       filled_clear[entry] = consume & (read_index == TAG_WIDTH'(entry));
     end
   end

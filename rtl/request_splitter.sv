@@ -1,7 +1,8 @@
 `default_nettype none
 
 module request_splitter #(
-  parameter int TAG_WIDTH = 4
+  parameter int TAG_WIDTH = 4,
+  parameter bit TAG_LANES = 1'b1
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -379,8 +380,8 @@ module request_splitter #(
   assign offer_valid[1]   = slot_valid[1] & ~skipped & (slot_address[1][2:0] != slot_address[0][2:0]);
   assign offer_address[0] = slot_address[0];
   assign offer_address[1] = slot_address[1];
-  assign offer_lane[0]    = slot_tag[0][0];
-  assign offer_lane[1]    = slot_tag[1][0];
+  assign offer_lane[0]    = TAG_LANES ? slot_tag[0][0] : 1'b0;
+  assign offer_lane[1]    = TAG_LANES ? slot_tag[1][0] : 1'b1;
   assign offer_urgent     = skipped;
 
   // lost issue cycles of the request
@@ -413,7 +414,8 @@ module request_splitter #(
 
   // issued reads, one lane per tag parity
   // a granted read goes down the lane of its tag's bit 0, so each reorder entry is written from one lane.
-  // two reads granted together are consecutive granules and take different lanes.
+  // two reads granted together are consecutive granules and take different lanes. with an odd reorder
+  // depth the lane is the slot's instead.
   logic [1:0] bypass_hit;
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane

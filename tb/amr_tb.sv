@@ -20,6 +20,8 @@ module amr_tb;
   localparam int RESET_MIN = 12;
   localparam int TRANSFER_SWEEP = 20;
   localparam int DUAL_WORDS = 900;
+  localparam int DUAL_LATE_TRIALS = 150;
+  localparam int DUAL_LATE_WORDS = 1100;
 
   // The writer takes a bank at most once in eight cycles and the clients alternate on the rest, so
   // a client waiting on a shared bank is granted within three cycles. No rate is promised there,
@@ -2577,7 +2579,7 @@ module amr_tb;
   task automatic run_dual_stream();
     int gap_periods [8];
     int gap_lengths [8];
-    cycle_limit = 90000;
+    cycle_limit = 300000;
     gap_periods = '{37, 53, 29, 71, 45, 61, 83, 100};
     gap_lengths = '{1, 2, 1, 3, 1, 5, 1, 7};
     fill_memory();
@@ -2610,6 +2612,25 @@ module amr_tb;
           error($sformatf("contiguous pair planned at %0d accepted at %0d and %0d", accept_at, client0.accept_edge,
                           client1.accept_edge));
       end
+    end
+
+    // The younger request starts nine edges behind the older one, with gaps in cap_valid. The younger
+    // client then keeps two or three cycles owed beside a leader that follows the writer, and at an odd
+    // reorder depth the pair that it is refused at the tag wrap cost a word in 800 cycles.
+    for (int trial = 0; trial < DUAL_LATE_TRIALS; trial++) begin
+      longint accept_at;
+      int first;
+      wait_idle();
+      gap_period = 0;
+      gap_length = 1;
+      gap_permille = 10 + 10 * (trial % 4);
+      @(negedge clk_acq);
+      accept_at = cycle + 8;
+      first = (pointer + GRANULES / 4 + $urandom % (GRANULES / 2)) % GRANULES;
+      client1.push(0, offset_to(0, first, 0), DUAL_LATE_WORDS, 1, accept_at - 1);
+      client0.push(0, offset_to(0, (first + 300 + $urandom % 1500) % GRANULES, 0), DUAL_LATE_WORDS, 1,
+                   accept_at + 8);
+      wait_idle();
     end
     gap_period = 0;
     gap_permille = 0;
