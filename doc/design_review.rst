@@ -15,7 +15,9 @@ tree, worked from the Liberty tables at about 0.1 to 0.15 ns of input slew
 and 2 fF of wire a register, before the tree was built. Rows R23 to R27
 are cases from a review of the release 1.3 plan for the clk_acq register
 skew, worked from the kit's slow Liberty at about 0.1 ns of clock slew at
-the gate and 0.145 fF/um of clock wire.
+the gate and 0.145 fF/um of clock wire. Rows R28 and R29 are cases from a
+review of the read path that makes up lost issue cycles (R15), worked
+cycle by cycle through the arbitration rules of :doc:`plan`.
 
 .. list-table::
    :header-rows: 1
@@ -399,6 +401,36 @@ Release 1.1 clock tree
        eco_clock_cells. Run r40: 27 splits and 2 bottom buffers under
        clock_tap_4, make eco_clock_cells passed (2,650 clock cells, none
        changed); sign-off's fanout check (electrical) did not run on it
+   * - R28
+     - The other client is idle. A request of length 1 loses its only
+       read to the writer, and so does the next one. If the owed count
+       carried over, a contiguous request accepted next at edge A would
+       be granted two pairs at once and read granule k at A + 3 + k from
+       k = 3 on, below the bank-access window, and rdN_req_ready would
+       rise two cycles early.
+     - high
+     - The count belongs to the request: it is cleared at the start edge
+       of each request, which the plan now states. A cycle lost at a
+       request's last read is not made up, and it needs no make-up,
+       since the last word is due three cycles after the nominal read.
+     - the bank-access window check of every bench run (every granule's
+       read edge against A + 4 + k), the rdN_req_ready release check,
+       bench runs latency and stall_accept (back-to-back short requests)
+   * - R29
+     - REORDER_DEPTH 17. Client 1 leads and follows the writer, so the
+       younger contiguous client 0 loses every other cycle and pays back
+       with pairs, holding two or three cycles owed. Its pair of tags 16
+       and 0 lies on lane 0 twice and is refused, a fourth cycle is owed,
+       and word 68 comes a cycle late: 799 words in an 800-cycle window.
+     - high
+     - With an odd depth the lane is the slot's (slot 0 on lane 0, slot
+       1 on lane 1), and every reorder entry takes either lane. An even
+       depth keeps lanes by tag and no select per entry.
+     - bench run dual_stream (150 pairs of 1,100-word readouts, the
+       younger nine edges behind, gaps in cap_valid), and make
+       bench_depth (workload and dual_stream at depths 16, 17 and 20).
+       At depth 17 the trials fail on the RTL without the fix (799
+       words) and pass with it
 
 On run r14, the release 1.1 database, the leaf stage spread 0.133 ns at
 the slow corner (0.080 ns typical, 0.047 ns fast) against the review's

@@ -266,32 +266,39 @@ grants hold the banks of both its reads. Each such cycle would otherwise
 delay the rest of its request, and the merger's slack covers only three of
 them (each of words 1 to 3 of a request is held back a cycle, so the stream
 runs three cycles behind its reads). The splitter therefore counts the
-cycles in which its oldest read waited and nothing of the client was
-granted. While any is owed, the arbiter may grant both of its reads in one
+cycles of the request in which its oldest read waited and nothing of the
+client was granted, from zero at the request's start edge. While any is
+owed, the arbiter may grant both of its reads in one
 cycle, on two banks that the writer and the leader leave free, and each
 such pair pays one cycle back.
 
 Every read goes to its bank and back to the merger on one of two lanes,
-chosen by bit 0 of its tag. The arbiter grants a pair only on two
-different lanes, which consecutive tags are except at the wrap of an odd
-REORDER_DEPTH, so each reorder entry is written from one lane and needs no
-select between two returns.
+chosen by bit 0 of its tag, and the arbiter grants a pair only on two
+different lanes. Consecutive tags always are with an even REORDER_DEPTH,
+so each reorder entry is written from one lane and needs no select between
+two returns. At the wrap of an odd depth two consecutive tags share bit 0,
+and a refused pair there costs the rate, so with an odd depth the lane is
+the slot's and every entry takes either lane.
 
 The 12-entry limit hands the lead to the client that needs it. A merger that
 has filled up behind a low rdN_ready holds 12 or more entries. Its client
 has that many words in hand, so a lost cycle does not reach its output,
 and it gives way to the other client.
 
-A pair is granted only while at least one cycle is owed, and each owed cycle
-granted nothing. Up to any edge a client has therefore been granted no more
-reads than one read per cycle would give, and with nothing owed it issues
+A pair is granted only while at least one cycle of the request is owed, and
+each owed cycle granted nothing. Up to any edge a request has therefore
+been granted no more reads than one read per cycle would give, and with nothing owed it issues
 at most one read per cycle. The bank-access window of :doc:`interface`
 (Data returned), the first-sample latency and the release of rdN_req_ready
 are those of one read per cycle.
 
 The workload run measures 1000 per mille as the lowest 800-cycle window of a
 contiguous readout beside another client that restarts short or medium
-requests or stalls a long one.
+requests or stalls a long one. The margin is small in one case: beside a leader that
+follows the writer, the younger of two contiguous readouts loses a cycle
+and pays it back in turn, and holds two or three cycles owed for long
+stretches against the merger's slack of three. The dual_stream run and
+make bench_depth measure that case at depths 16, 17, 20 and 24.
 
 A request whose granules all fall in one bank loses that bank to the writer
 once in eight cycles and delivers seven granules in eight cycles.

@@ -19,7 +19,8 @@ first granule and the sample phase, and forms granule addresses into a
 two-slot offer queue, two at once whenever both slots are free and one
 otherwise. Each formed granule is given a reorder entry, whose index is
 its tag, and waits in the queue until the arbiter grants it. A granted
-read goes down one of two lanes, chosen by bit 0 of its tag. The tag goes
+read goes down one of two lanes, chosen by bit 0 of its tag (by its slot
+with an odd REORDER_DEPTH). The tag goes
 with the read to the bank and comes back with the data on the same lane,
 and the data is written into that entry. The merger reads the entries in
 tag order, joins each granule with the previous one to apply the sample
@@ -237,7 +238,8 @@ Splitter, arbiter and banks
        only when it is on another bank and directly follows slot 0
    * - offer_lane[1:0]
      - splitter
-     - bit 0 of each slot's tag, the lane that the read takes
+     - bit 0 of each slot's tag, the lane that the read takes (the slot
+       number with an odd REORDER_DEPTH, TAG_LANES low)
    * - offer_urgent
      - splitter
      - slot 1 has already been read ahead of slot 0
@@ -381,11 +383,14 @@ entry's filled flag, and the merger reads the entry at its binary read
 index when the flag is set and the skid register is free. The index counts
 from 0 to REORDER_DEPTH - 1 and wraps to 0.
 
-Entry e is written only from lane e mod 2 (return_valid, return_tag and
-return_data of that lane), so no entry needs a select between the lanes.
-Two consecutive tags are on different lanes, except REORDER_DEPTH - 1 and
-0 at an odd depth, which are both even. The arbiter never grants those two
-reads in one cycle, because a pair needs two different lanes.
+With an even REORDER_DEPTH, entry e is written only from lane e mod 2
+(return_valid, return_tag and return_data of that lane), so no entry needs
+a select between the lanes, and two consecutive tags are always on
+different lanes. At an odd depth REORDER_DEPTH - 1 and 0 are both even,
+and a pair refused there costs the younger of two contiguous readouts a
+word (review row R29). The splitter's TAG_LANES parameter is then low:
+slot 0 goes down lane 0 and slot 1 down lane 1, and every entry takes
+either lane through a select (ONE_LANE low in the merger).
 
 For each entry the merger forms the word from the 16 bytes of the new
 granule and the previous one (the held register). Phase p takes bytes p to
