@@ -346,8 +346,8 @@ at edge A lies in this window:
 * ``E(0) >= A + 5`` and ``E(k) >= A + 4 + k`` for ``k >= 1``, because the
   splitter forms the first two granule addresses at edge A + 3 and issues at
   most one read per cycle after that, except that it reads two granules in
-  one cycle to make up a cycle in which its oldest read waited and nothing
-  was issued. That lost cycle comes first, so neither read of the pair is
+  one cycle to make up an earlier cycle of the same request in which its
+  oldest read waited and nothing was issued. That lost cycle comes first, so neither read of the pair is
   earlier than this bound.
 * ``E(k) = A + 4 + k`` only when granule ``k`` is read in place of granule
   ``k - 1`` because the bank of granule ``k - 1`` is taken at that edge,
