@@ -408,8 +408,10 @@ that their figures are always printed.
        between the clients (the same banks included) and every distance of
        client 0 from the writer's bank; cap_valid has gaps of 1, 2, 3, 5 or
        7 cycles every 29 to 100 cycles, and random single-cycle gaps in half
-       of the pairs
-     - R12
+       of the pairs; then 150 pairs of 1,100-word contiguous requests with
+       the younger accepted nine edges after the older, at random
+       distances, with random gaps in cap_valid of 1 to 4%
+     - R12, R29
 
 Figures
 -------
@@ -514,6 +516,17 @@ Not checked
   above). The count of unchecked granules is printed at the end of each run.
 * Two clients reading one granule are not compared with each other, only
   each with the model.
+* The bench runs at REORDER_DEPTH 24 only, since it may not override
+  parameters. make bench_depth runs the workload and dual_stream runs on
+  copies of the RTL whose default depth is 16, 17 and 20 (scripts/bench_run,
+  Verilator with the kit's SRAM models and a model of the clock gate cell),
+  and CI runs it. Depths 18, 19 and 21 to 23 are not run.
+* The bench holds no test of AXI transfers that meet the clk_acq reset's
+  entry edge, because the design fails it (the AXI port accepts a CTRL
+  write or a TABLE or VALID read one or two clk_acq edges after the clk_acq
+  side has entered reset). The test is tests/cases/axi_acq_reset_test.patch
+  on the reset_acq run, and make axi_acq_reset_miss shows it failing at both
+  parities of the first low edge.
 * Which of the two allowed edges a domain enters reset at. A zero-delay
   simulation cannot show a metastable synchronizer stage or a register that
   takes a partial reset, so the bench checks only the outcome on both sides
