@@ -41,6 +41,57 @@ report_state "after the kept trims"
 
 remove_fillers
 
+# Chains of rebuffer cells, each driving only the next, go before the repair, which buffers the net
+# again. In run r46 the tree step's setup repair strung 40 sg13g2_buf_1 in series on the path from
+# rd1_req_valid to g_client[0].u_splitter.state[4] (4.8 ns, -1.202 ns of slack after the tree).
+set chain_next [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match rebuffer* [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] == 1 && [string match rebuffer* [[lindex $loads 0] getName]]
+      && [string match sg13g2_buf_* [[[lindex $loads 0] getMaster] getName]]} {
+    dict set chain_next [$inst getName] [[lindex $loads 0] getName]
+  }
+}
+set chain_members [dict values $chain_next]
+set chain_buffers {}
+foreach head [dict keys $chain_next] {
+  if {$head in $chain_members} {
+    continue
+  }
+  set chain [list $head]
+  while {[dict exists $chain_next [lindex $chain end]]} {
+    lappend chain [dict get $chain_next [lindex $chain end]]
+  }
+  if {[llength $chain] >= 4} {
+    puts "rebuffer chain: [llength $chain] cells from $head"
+    lappend chain_buffers {*}$chain
+  }
+}
+puts "rebuffer chains: [llength $chain_buffers] cells removed"
+# remove_buffers strips every buffer of the design when its argument matches nothing, so the count
+# is checked
+if {[llength $chain_buffers] > 0} {
+  set count_before [llength [[ord::get_db_block] getInsts]]
+  remove_buffers {*}$chain_buffers
+  set removed [expr {$count_before - [llength [[ord::get_db_block] getInsts]]}]
+  if {$removed != [llength $chain_buffers]} {
+    error "rebuffer chains: $removed cells removed, [llength $chain_buffers] expected"
+  }
+  estimate_parasitics -placement
+}
+
 # slew and capacitance first, then setup and hold, each with the flow's margins
 # Twice the flow's capacitance margin, because the route that follows lengthened one net by 37% (r09).
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin [expr {2 * $::env(CAP_MARGIN)}]
