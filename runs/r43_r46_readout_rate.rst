@@ -1,0 +1,72 @@
+r43 to r46: readout rate beside a restarting or stalling client
+===============================================================
+
+A contiguous readout with capture running lost one word in 800 cycles
+when the other client restarted short contiguous requests back to back,
+read back-to-back requests of 100 to 300 words, or stalled and resumed a
+long request. Every issue cycle that a bank conflict cost the readout
+delayed the rest of its request, because a splitter issued at most one
+read per cycle, and the merger's three cycles of stream slack ran out.
+The workload run now holds 60 such cases (a 2,400-word readout on either
+client, ten alignments against the writer for each of the three kinds of
+traffic on the other client). On the RTL of 2bb87bc nine of them fail:
+
+.. code-block:: text
+
+   ERROR rd0 cycle 15552: request at 13139 (segment 0 offset 48 length 2400 increment 1): 799 words in the 800 edges from 13215
+   ERROR rd1 cycle 102786: request at 100373 (segment 0 offset 48 length 2400 increment 1): 799 words in the 800 edges from 100449
+   FIGURE readout_rate_permille 998
+
+The fix (doc/plan.rst, Arbitration) lets a splitter that owes cycles have
+both its oldest reads granted in one cycle, down two lanes chosen by the
+tag's bit 0, and lets a request across banks whose merger holds fewer
+than 12 entries lead the arbitration, so that the writer alone can hold
+its oldest read. With nothing owed a request still issues one read per
+cycle, so the bank-access window, the first-sample latency and the
+release of rdN_req_ready are unchanged. A review of the changed plan
+(doc/design_review.rst, R28 and R29) found that an odd REORDER_DEPTH puts
+the two tags at the wrap on one lane; at depth 17 the younger of two
+contiguous readouts then lost a word (dual_stream trials, 799 words), and
+an odd depth now takes lanes by slot.
+
+Runs
+----
+
+Every run uses 8 threads and a clean checkout of the commit it names.
+
+- r43 (f68ec21, the first RTL of the fix): stopped at global placement,
+  where the worst setup path read -3.710 ns, from
+  g_client[1].u_merger.entry_count[2] through chains of sg13g2_mux4_1 to
+  u_bank_arbiter.g_row[3].row[6]. The arbiter's grant loop indexed the
+  offers by a variable number, and the order depended on the merger's
+  entry count. ac66e63 evaluates every order in parallel from pairwise
+  bank compares and registers the merger's room flag.
+- r44 (ac66e63): ``make global_place`` only, worst setup +0.421 ns
+  (rd1_req_valid to u_segment_table.command_flag), reg_to_reg +0.886 ns.
+- r45 (9378a48): stopped in detailed routing, after the tree (setup
+  +0.486 ns, hold +0.049 ns), when the odd-depth fix changed the RTL.
+- r46 (a41ec07's RTL, with the routed repair of 753fe94, which reaches
+  only stages that r46 ran after that commit): the run of record.
+
+r46's tree step left two chains of sg13g2_buf_1 rebuffer cells, each
+driving only the next, 40 of them on the path from rd1_req_valid to
+g_client[0].u_splitter.state[4]:
+
+.. code-block:: text
+
+   1    0.006    0.060    0.192    6.462 ^ rebuffer23203/X (sg13g2_buf_1)
+   ...
+   1    0.006    0.053    0.114   11.145 ^ rebuffer23164/X (sg13g2_buf_1)
+                                   -1.202   slack (VIOLATED)
+
+The routed repair now removes every such chain of four or more cells
+before it repairs, and checks that remove_buffers took exactly those
+cells (given get_cells' list as one argument, it removed 9,185 instances
+in a trial on r46's tree database):
+
+.. code-block:: text
+
+   worst slack max -0.497
+   rebuffer chain: 16 cells from rebuffer23233
+   rebuffer chain: 35 cells from rebuffer23203
+   rebuffer chains: 51 cells removed
