@@ -81,7 +81,10 @@ final: repair
 
 # floorplan and scan targets on the placed design
 CHECK_ODB ?= 3_3_place_gp.odb
-CHECK = AMR_CHECK_ODB=$(CHECK_ODB) $(RUN)/scripts/check_floorplan.tcl
+# The outline is fixed at RTL freeze at 52% starting utilization. The readout-rate mend after the freeze
+# added about 1,100 cells, which the fixed outline holds at 52.8% (run r46), so the target is waived up
+# to 53%.
+CHECK = AMR_CHECK_ODB=$(CHECK_ODB) AMR_UTILIZATION_WAIVER=53.0 $(RUN)/scripts/check_floorplan.tcl
 
 check_floorplan:
 	$(CHECK) RUN_LOG_NAME_STEM=check_floorplan

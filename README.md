@@ -21,14 +21,50 @@ at the east end.
 
 ## Status
 
-Release 1.2 (commit e5fd84a) is the release. The head of main carries
-the release 1.3 work on the clk_acq register skew, which is not released
-(see "Release 1.3 work, not released" below): its best run, r40, meets
-every skew and clock slew target on the frozen database, on the ECO
-database and with the +10% rules, but its ECO database's setup slack is
-+0.118 ns against the +0.20 ns budget, so release 1.2 stays the release.
-The figures in this section and in Targets are release 1.2's unless a
-row names another run.
+Release 1.2 (commit e5fd84a, run r27) is the release, and the figures of
+Targets below are release 1.2's. The head of main differs from it in two
+ways, neither of them released:
+
+- The RTL makes up issue cycles that a bank conflict cost a readout
+  (doc/plan.rst, Arbitration). Before, a contiguous readout with capture
+  running lost one word in 800 cycles beside another client that
+  restarted requests or stalled a long one. The workload run now measures
+  that case (60 readouts against three kinds of traffic at every bank
+  distance from the writer) and reads 1000 per mille, the lowest window of
+  all its runs; the RTL of release 1.2 reads 998 there. make bench_depth
+  runs the workload and dual_stream runs at REORDER_DEPTH 16, 17 and 20,
+  and they pass.
+- The clock flow of the release 1.3 work (below).
+
+@@R46@@
+
+Open, besides the rows of signoff/pending:
+
+- The AXI port still accepts a CTRL write or a TABLE or VALID read one or
+  two clk_acq edges after the clk_acq side has entered reset, which breaks
+  the requirement that no port accepts a transfer while the logic behind
+  it is in reset. No mend was found that keeps the interface's rules: the
+  clk_acq side enters reset at the second or third edge at which
+  rst_acq_n is low, the AXI outputs change only at clk_cfg edges, and a
+  synchronizer's first stage feeds only its second stage. With the pin
+  first low at an odd edge E the side enters reset at E + 1, and a ready
+  output that is low for the transfer accepted at E + 3 would have to be
+  set at E + 1 from the first stage alone. With those rules the mask can
+  be in force only from the fourth low edge. A write first seen at the
+  last clk_cfg edge before the entry edge is accepted one clk_cfg edge
+  later whatever the design does, so it can at best be one in flight.
+  The test of both parities (tests/cases/axi_acq_reset_test.patch on the
+  reset_acq run) fails on the design and is kept out of the bench; make
+  axi_acq_reset_miss shows it failing. The interface states what such a
+  write does now (Resets).
+- Beside a leader that follows the writer, the younger of two contiguous
+  readouts holds two or three cycles owed for long stretches against the
+  merger's slack of three (review row R29, doc/plan.rst). The bench and
+  make bench_depth measure 800 words in every window there, with no
+  margin to spare.
+- The Murphi models run 359 s and 339 s, over the five minutes that the
+  plan gives them, at sizes stated in doc/model.rst (the owed count
+  saturates at 1, and every request across banks leads).
 
 Release 1.2 is built from run r27, which is one `make signoff` over both
 levels from a clean checkout of commit 6f3b3de, with an empty build folder
@@ -275,8 +311,10 @@ supplies), the reset path check on the synthesized netlist and its planted
 fault, the floorplan and scan check and its planted faults, `signoff run
 --early` on the placed database, the four-state check, the scan shift
 simulation, the pin tables of the integration notes against the placed
-pins, the derivations of the late kit update with their bad inputs, and the
-Murphi pipeline model on a planted fault. It takes about 12 minutes.
+pins, the derivations of the late kit update with their bad inputs, the
+Murphi pipeline model on two planted faults, and the workload and
+dual_stream runs of the bench at REORDER_DEPTH 16, 17 and 20 (make
+bench_depth). It takes about 12 minutes.
 
 Other targets: `make synth`, `floorplan`, `global_place`, `place`, `cts`,
 `route`, `repair` (repair on extracted parasitics, a new route, and rounds
@@ -287,7 +325,9 @@ checks, then the ECO, its sign-off and the same checks on its database,
 several hours), `make eco` and `make eco_signoff` (the late kit update
 alone), `make handoff` (GDS, LEF, Liberty for each corner, netlist, SPEF,
 SDC and pin orders of both databases in build/handoff), `make model` and
-`make model_fault` (the Murphi models), `make picture`, `make cells`,
+`make model_fault` and `make model_pair_fault` (the Murphi models),
+`make bench_depth`, `make axi_acq_reset_miss` (the open AXI reset defect,
+which must fail), `make picture`, `make cells`,
 `make reset_paths`, `make clock_report` (skew, leaf delay spread and
 clock-network slew at every corner and mode), `make clock_report_eco_rc`
 (the same at the slow corner with the late kit update's capacitance),
