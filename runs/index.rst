@@ -554,6 +554,38 @@ standard-cell area of the stage's database.
      -
      -
      - r28_r42_register_skew.rst
+   * - r43
+     - f68ec21 (readout-rate mend, first RTL)
+     - stopped at global placement: the arbiter's grant loop built as
+       sg13g2_mux4_1 chains
+     - -3.710
+     - -1439.8
+     - before tree
+     -
+     -
+     -
+     - r43_r46_readout_rate.rst
+   * - r44
+     - ac66e63 (every offer order in parallel)
+     - ``make global_place``
+     - +0.421
+     - 0
+     - before tree
+     -
+     -
+     -
+     - r43_r46_readout_rate.rst
+   * - r45
+     - 9378a48
+     - stopped in detailed routing when the odd-depth fix changed the RTL
+     - +0.486
+     - 0
+     - +0.049
+     -
+     -
+     -
+     - r43_r46_readout_rate.rst
+@@R46ROW@@
 
 rtl_freeze.rst records the RTL freeze and the outline. synthesis.rst records the first synthesis: the banned-cell counts, the ECO
 estimate and the choice of REORDER_DEPTH.

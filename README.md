@@ -244,7 +244,7 @@ runs/r12_release.rst, release 1.1's in runs/r13_r15_clock_tree.rst.
 | Leaf delay spread (clock gate to register) | reported | 0.116 ns slow, 0.069 ns typical, 0.041 ns fast | 0.127 ns slow, 0.075 ns typical, 0.044 ns fast | `make clock_report` |
 | Clock insertion, slow corner | about 2.5 ns | 2.142 ns (2.067 to 2.217), clk_cfg 2.552 ns | 2.187 ns (2.111 to 2.266), clk_cfg 2.584 ns | `make clock_report` |
 | Frozen tree with 10% more wire capacitance, slow | skew and slew as above, slew within 140 ps | **skew 0.159 ns (miss)**, slew 0.139 ns at clock_leaf_712/A | | `make clock_report_eco_rc` |
-| Readout rate, both clients, with capture running | one granule per cycle (1000 per mille) | 1000 | same RTL | sign-off (bench) |
+| Readout rate, both clients, with capture running | one granule per cycle (1000 per mille) in every 800-cycle window | 1000 in release 1.2's bench; **998** on release 1.2's RTL with the workload's readouts beside a restarting or stalling client (the head's RTL reads 1000) | same RTL | sign-off (bench), `make bench_depth` |
 | Single-bank request | 7 in 8 (875 per mille) | 875 | same RTL | sign-off (bench) |
 | First sample latency | at most 12 cycles | 10, and 11 at most | same RTL | sign-off (bench) |
 | Power, workload run | below release 1.0's 54.0 mW | 52.16 mW | 53.06 mW | sign-off |
