@@ -585,7 +585,19 @@ standard-cell area of the stage's database.
      -
      -
      - r43_r46_readout_rate.rst
-@@R46ROW@@
+   * - r46
+     - a41ec07's RTL, routed repair of 753fe94
+     - routed repair round 2 crashed (repair_timing, Signal 11); final
+       made by hand from round 1's database; ``--only`` parasitics,
+       slack, power, electrical, clocks: SIGNOFF FAIL (two SRAM input
+       slews, clock slew 155.95 ps typical); 28,825 cells as placed
+     - +0.096
+     - 0
+     - +0.074
+     - not read
+     - not run
+     - not measured
+     - r43_r46_readout_rate.rst
 
 rtl_freeze.rst records the RTL freeze and the outline. synthesis.rst records the first synthesis: the banned-cell counts, the ECO
 estimate and the choice of REORDER_DEPTH.

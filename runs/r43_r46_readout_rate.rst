@@ -70,3 +70,59 @@ in a trial on r46's tree database):
    rebuffer chain: 16 cells from rebuffer23233
    rebuffer chain: 35 cells from rebuffer23203
    rebuffer chains: 51 cells removed
+
+The routed repair rounds then stopped. Round 2 found 12 clock leaves over
+the flow's 0.125 ns of routed slew that no master brings within it, and
+OpenROAD crashed in its repair_timing:
+
+.. code-block:: text
+
+   eco round 2: 0 leaves over 0.125 ns of slew take another master, 12 cannot
+   u_segment_table.u_sram.u_macro/A_ADDR[2]    0.60    0.84   -0.24 (VIOLATED)
+   clock_leaf_1113/X                         8     11     -3 (VIOLATED)
+          0* | ... |    0.095 |     -287.3 |        0.0 |      1 | u_segment_table.command_flag$_DFF_P_/D
+   Signal 11 received
+
+The final database was made by hand from round 1's routed database
+(copied to 5_route.odb, then ``make final``), which ``make`` does not
+repeat. Only sign-off's parasitics, slack, power, electrical and clocks
+checks ran on it (``signoff run --only``, SIGNOFF FAIL):
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 19 items passed, 101 s
+           fail slew/func/slow_1p08V_125C: 2 pins over; worst u_segment_table.u_sram.u_macro/A_ADDR[2] 0.835 ns (at most 0.5952), u_segment_table.u_sram.u_macro/A_DIN[9] 0.6996 ns (at most 0.5952)
+   PASS  slack        36 of 36 items passed, 102 s
+   FAIL  clocks       14 of 16 items passed, 220 s
+           fail slew/func/typ_1p20V_25C: 155.95 ps (at most 150), u_ring_control.timestamp[14]$_DFF_PN0_/CLK; 2 of 5797 pins over
+   PASS  power        4 of 4 items passed, 246 s
+   figures: power_mw=61.221 period_ns=8.5106 setup_slack_ns=0.096249 hold_slack_ns=0.074148
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (r27)
+     - r46
+   * - Setup, slow, func
+     - +0.487 ns
+     - +0.096 ns
+   * - Hold, worst
+     - +0.051 ns
+     - +0.074 ns
+   * - Power, workload run
+     - 52.158 mW
+     - 61.221 mW (the workload run holds the 60 new readout cases)
+   * - Cells as placed, buffers and delay cells (make cells)
+     - 26,170, 8,192
+     - 28,825, 9,546
+   * - Starting utilization (make check_floorplan)
+     - 52.0%
+     - 52.8%, waived up to 53% (the outline is fixed at RTL freeze)
+
+Not run on r46: the rest of sign-off (DRC, LVS, antennas, gate
+simulation, equivalence and the rest), make clock_report, make
+clock_report_eco_rc, make scan_shift, make buffer_roles, the ECO of the
+late kit update and its sign-off. The clock leaves that miss their slew
+on the routed tree and the crash in the round that should mend them are
+open, and a new layout of the head's RTL must start from them.

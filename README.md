@@ -36,7 +36,30 @@ ways, neither of them released:
   and they pass.
 - The clock flow of the release 1.3 work (below).
 
-@@R46@@
+The head's RTL is laid out in run r46 (a clean checkout of a41ec07's
+build inputs with the routed repair of 753fe94, 8 threads), which is
+**not signed off**. Its routed repair rounds stopped in round 2, where
+OpenROAD's repair_timing crashed (Signal 11) with 12 clock leaves over
+the flow's 0.125 ns of routed slew that no master mends and two SRAM
+input pins over their slew limit. The final database was then made by
+hand from round 1's routed database (`make final` after copying it to
+5_route.odb), which `make` does not repeat, and only sign-off's
+parasitics, slack, power, electrical and clocks checks ran on it
+(`signoff run --only`, SIGNOFF FAIL):
+
+| Figure, frozen database of r46 | r46 | Release 1.2 (r27) |
+|---|---|---|
+| Setup, slow corner, func | +0.096 ns (slack: pass) | +0.487 ns |
+| Hold, worst over corners and modes | +0.074 ns (slack: pass) | +0.051 ns |
+| Power, workload run | 61.221 mW (power: pass); the workload run now holds the 60 readout cases | 52.158 mW |
+| Slew | **fail**: u_segment_table.u_sram.u_macro/A_ADDR[2] 0.835 ns and A_DIN[9] 0.700 ns against 0.595 ns at the slow corner (electrical) | pass |
+| Clock slew, typical | **fail**: 155.95 ps at u_ring_control.timestamp[14] against 150 ps, 2 of 5,797 pins (clocks) | 71.4 ps |
+| Cells as placed / buffers and delay cells (`make cells`) | 28,825 / 9,546 | 26,170 / 8,192 |
+| Starting utilization (`make check_floorplan` in CI) | 52.8%, waived up to 53% | 52% |
+
+The ECO of the late kit update, its sign-off and the project's own checks
+were not run on r46. The run record is runs/r43_r46_readout_rate.rst,
+and runs/r46_routed.png is its final database.
 
 Open, besides the rows of signoff/pending:
 
