@@ -120,9 +120,18 @@ checks ran on it (``signoff run --only``, SIGNOFF FAIL):
      - 52.0%
      - 52.8%, waived up to 53% (the outline is fixed at RTL freeze)
 
-Not run on r46: the rest of sign-off (DRC, LVS, antennas, gate
-simulation, equivalence and the rest), make clock_report, make
-clock_report_eco_rc, make scan_shift, make buffer_roles, the ECO of the
+make clock_report on r46's final database, with the parasitics of that
+partial run, fails at the slow and typical corners:
+
+.. code-block:: text
+
+   FAIL clocks func slow_1p08V_125C clk_acq: 5700 register pins, insertion 2.369 ns (2.237 to 2.490), skew 0.254 ns (at most 0.145), 9 SRAM clock pins 2.008 to 2.229 ns
+   leaf func slow_1p08V_125C clk_acq: 5700 registers, clock gate to register 0.302 to 0.458 ns, spread 0.156 ns
+   FAIL slew func slow_1p08V_125C clk_acq: 30 of 11363 pins over 0.150 ns, worst 0.201 ns at u_ring_control.timestamp[14]$_DFF_PN0_/CLK
+   FAIL clocks func typ_1p20V_25C clk_acq: 5700 register pins, insertion 1.504 ns (1.426 to 1.608), skew 0.182 ns (at most 0.150), 9 SRAM clock pins 1.288 to 1.415 ns
+
+Not run on r46 by the time of this record: the rest of sign-off,
+make clock_report_eco_rc, make scan_shift, make buffer_roles, the ECO of the
 late kit update and its sign-off. The clock leaves that miss their slew
 on the routed tree and the crash in the round that should mend them are
 open, and a new layout of the head's RTL must start from them.

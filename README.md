@@ -54,6 +54,8 @@ parasitics, slack, power, electrical and clocks checks ran on it
 | Power, workload run | 61.221 mW (power: pass); the workload run now holds the 60 readout cases | 52.158 mW |
 | Slew | **fail**: u_segment_table.u_sram.u_macro/A_ADDR[2] 0.835 ns and A_DIN[9] 0.700 ns against 0.595 ns at the slow corner (electrical) | pass |
 | Clock slew, typical | **fail**: 155.95 ps at u_ring_control.timestamp[14] against 150 ps, 2 of 5,797 pins (clocks) | 71.4 ps |
+| clk_acq register skew, slow / typical (`make clock_report`, on the partial run's parasitics) | **0.254 / 0.182 ns** (miss against 0.145 / 0.150 ns) | 0.150 / 0.094 ns |
+| Clock-network slew, slow (`make clock_report`) | **0.201 ns** at u_ring_control.timestamp[14], 30 of 11,363 pins over 0.150 ns | 0.133 ns |
 | Cells as placed / buffers and delay cells (`make cells`) | 28,825 / 9,546 | 26,170 / 8,192 |
 | Starting utilization (`make check_floorplan` in CI) | 52.8%, waived up to 53% | 52% |
 
