@@ -339,7 +339,7 @@ simulation, the pin tables of the integration notes against the placed
 pins, the derivations of the late kit update with their bad inputs, the
 Murphi pipeline model on two planted faults, and the workload and
 dual_stream runs of the bench at REORDER_DEPTH 16, 17 and 20 (make
-bench_depth). It takes about 12 minutes.
+bench_depth). It took 33 minutes on a clean clone with an empty HOME, beside a sign-off run on the same machine.
 
 Other targets: `make synth`, `floorplan`, `global_place`, `place`, `cts`,
 `route`, `repair` (repair on extracted parasitics, a new route, and rounds
