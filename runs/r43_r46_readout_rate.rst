@@ -130,7 +130,14 @@ partial run, fails at the slow and typical corners:
    FAIL slew func slow_1p08V_125C clk_acq: 30 of 11363 pins over 0.150 ns, worst 0.201 ns at u_ring_control.timestamp[14]$_DFF_PN0_/CLK
    FAIL clocks func typ_1p20V_25C clk_acq: 5700 register pins, insertion 1.504 ns (1.426 to 1.608), skew 0.182 ns (at most 0.150), 9 SRAM clock pins 1.288 to 1.415 ns
 
-Not run on r46 by the time of this record: the rest of sign-off,
+A whole ``signoff run signoff/amr.toml`` on r46's final database was
+still running DRC when this record was written. Of the checks that had
+ended, electrical and clocks failed as above and lock, design, size,
+structure, antenna, crossings, equiv, placement, grid, parasitics,
+corners, slack, bench, exceptions, constrained, sdc, coverage, macros,
+routing, power, lvs, ir, rtl, gatesim and mutants passed.
+
+Not run on r46 by the time of this record: DRC and the checks after it,
 make clock_report_eco_rc, make scan_shift, make buffer_roles, the ECO of the
 late kit update and its sign-off. The clock leaves that miss their slew
 on the routed tree and the crash in the round that should mend them are

@@ -59,8 +59,15 @@ parasitics, slack, power, electrical and clocks checks ran on it
 | Cells as placed / buffers and delay cells (`make cells`) | 28,825 / 9,546 | 26,170 / 8,192 |
 | Starting utilization (`make check_floorplan` in CI) | 52.8%, waived up to 53% | 52% |
 
-The ECO of the late kit update, its sign-off and the project's own checks
-were not run on r46. The run record is runs/r43_r46_readout_rate.rst,
+A whole `signoff run signoff/amr.toml` on r46's final database had not
+ended when this was written (DRC and the checks that wait for it were
+still running). Of the checks that had ended, electrical and clocks
+failed as above, and lock, design, size, structure, antenna, crossings,
+equiv, placement, grid, parasitics, corners, slack, bench, exceptions,
+constrained, sdc, coverage, macros, routing, power, lvs, ir, rtl, gatesim
+and mutants passed. The ECO of the late kit update, its sign-off and the
+project's own checks other than make cells and make clock_report were
+not run on r46. The run record is runs/r43_r46_readout_rate.rst,
 and runs/r46_routed.png is its final database.
 
 Open, besides the rows of signoff/pending:
