@@ -69,7 +69,9 @@ module amr #(
   logic acq_rst_n;
   logic cfg_rst_n;
 
-  reset_sync u_acq_reset (
+  reset_sync #(
+    .LATE_ENTRY  (1'b1)
+  ) u_acq_reset (
     .clk         (clk_acq),
     .reset_n_in  (rst_acq_n),
     .test_mode   (test_mode),
