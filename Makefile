@@ -58,7 +58,7 @@ repair: route
 	$(MAKE) $(RESULTS)/5_5_eco.odb
 
 $(RESULTS)/5_4_repair.odb: $(RESULTS)/5_3_fillcell.odb flow/repair_routed.tcl flow/extract_corners.tcl flow/clock_retrim.tcl \
-	flow/clock_leaf_choice.tcl flow/clock_chain.tcl
+	flow/clock_leaf_choice.tcl flow/clock_chain.tcl flow/clock_pairs.tcl
 	$(RUN)/flow/repair_routed.tcl RUN_LOG_NAME_STEM=5_4_repair
 
 # rounds of repair on the extracted, routed design until it is clean, each rerouting only what it changed;

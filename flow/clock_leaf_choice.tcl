@@ -522,3 +522,33 @@ proc repair_leaf_slew {tag} {
   puts "$tag: $repaired leaves over [format %.3f $::amr_releaf_slew] ns of slew take another master, $left cannot"
   return $repaired
 }
+
+# A leaf that no master brings within the routed slew limit is split in two, and both halves then take
+# a master on the next route. In run r47 three leaves of the segment table's read data registers, eight
+# registers over up to 174 um each, read 0.128 to 0.167 ns on the routed tree with sg13g2_buf_8, and
+# the late registers behind them widened clock_tap_6's window from 0.064 ns to 0.247 ns. The halves'
+# new nets have no wire yet, so they are timed on placement estimates until the next route, and
+# every other net on the parasitics that the caller's command reads again, the kept halves on their
+# old wire among them.
+proc split_slow_leaves {tag reread} {
+  set split 0
+  foreach miss [leaf_slew_misses] {
+    lassign $miss leaf slew
+    set gate [[[[$leaf findITerm A] getNet] getFirstOutput] getInst]
+    set made [choice_split $leaf $gate]
+    if {$made eq ""} {
+      puts [format "%s: %s at %.3f ns of slew not split" $tag [$leaf getName] $slew]
+      continue
+    }
+    puts [format "%s: %s at %.3f ns of slew split, %d registers stay and %s under %s takes %d" $tag \
+      [$leaf getName] $slew [llength [choice_loads [[$leaf findITerm X] getNet]]] [[lindex $made 0] getName] \
+      [[lindex $made 1] getName] [llength [choice_loads [[[lindex $made 0] findITerm X] getNet]]]]
+    incr split
+  }
+  if {$split > 0} {
+    estimate_parasitics -placement
+    uplevel #0 $reread
+  }
+  puts "$tag: $split leaves split"
+  return $split
+}

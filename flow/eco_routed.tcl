@@ -110,6 +110,10 @@ if {$step eq "repair"} {
     # the route of the round before moved a leaf's wire past the slew limit (run r37)
     repair_leaf_slew "eco round $round"
   }
+  split_slow_leaves "eco round $round" [list apply {{round} {
+    read_spef -corner slow $::env(RESULTS_DIR)/5_5_round${round}_choice_slow.spef
+    read_spef -corner fast $::env(RESULTS_DIR)/5_5_round${round}_fast.spef
+  }} $round]
   # a master swapped in the database leaves the estimator's state behind the timer's, and the
   # repair then stops (EST-0104, run r34), so the wires are estimated and read again as above
   estimate_parasitics -placement

@@ -23,6 +23,11 @@ report_state before
 # then times the new clock
 source $::env(AMR_ROOT)/flow/clock_leaf_choice.tcl
 rechoose_leaves
+split_slow_leaves "leaf choice, routed" {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_before_$corner.spef
+  }
+}
 source $::env(AMR_ROOT)/flow/clock_retrim.tcl
 retrim_taps
 # A master swapped in the database leaves the estimator's state behind the timer's, and repair_design
@@ -116,6 +121,9 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+# split halves and leaves that took a wider master may have been moved off their gates
+source $::env(AMR_ROOT)/flow/clock_pairs.tcl
+pair_gates "after the routed repair"
 check_placement -verbose
 
 # The router takes every net with a guide as new and cannot read back wires that end on macro pins
