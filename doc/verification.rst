@@ -61,12 +61,12 @@ the record's last granule. The valid flags and entries are kept as a log of
 changes with the edge of each change, and the status (running, done, segment)
 is logged the same way.
 
-When rst_acq_n falls, the model follows the acquisition for three more edges,
-because the clk_acq side enters reset at the second or third edge at which
-the pin is low. Granules accepted in that time are stored as writes that may
-or may not reach their bank. At the third edge the model resets the
-acquisition, clears the valid flags and drops any table write that is still
-due.
+When rst_acq_n falls, the model follows the acquisition for five more edges,
+because the clk_acq side enters reset at the fourth or fifth edge at which
+the pin is low. Granules accepted in the last three of those edges are stored
+as writes that may or may not reach their bank. At the fifth edge the model
+resets the acquisition, clears the valid flags and drops any table write
+that is still due.
 
 A request accepted at edge ``A`` is judged against the table state at edge
 ``A + 1``. When the segment's table write falls at ``A + 2`` the state after
@@ -145,9 +145,9 @@ increment is a multiple of 8 stays on the bank of its first granule.
 With the other client idle the answer is therefore exact, and a read at the
 write front is judged with one outcome wherever the specification gives one.
 A granule with no certain write in its history (never written, or accepted
-between the fall of rst_acq_n and the entry into reset) accepts any value and
-is counted as unchecked. A granule used by two words (non-zero phase) must
-show the same value in both.
+in the last three edges before the model's entry into reset) accepts any
+value and is counted as unchecked. A granule used by two words (non-zero
+phase) must show the same value in both.
 
 Checks
 ------
@@ -180,12 +180,14 @@ request was accepted.
        edge at or after ``C`` that leaves the backlog at 10 or less, unless it
        rose earlier
    * - reset entry
-     - the outputs of a domain follow normal operation after the first edge
-       of its clock at which its reset pin is low, may show the reset after
-       the second and show it after the third: rdN_req_ready and rdN_valid
-       low, every AXI ready and valid low, axi_rdata 0 and axi_rresp OKAY
+     - the AXI outputs follow normal operation after the first clk_cfg edge
+       at which rst_cfg_n is low, may show the reset after the second and
+       show it after the third (every ready and valid low, axi_rdata 0 and
+       axi_rresp OKAY), and rdN_req_ready and rdN_valid follow normal
+       operation after the first three clk_acq edges at which rst_acq_n is
+       low, may be low after the fourth and are low after the fifth
    * - rdN_req_ready, reset
-     - rises on the third or fourth edge after the release of rst_acq_n, on
+     - rises on the fourth or fifth edge after the release of rst_acq_n, on
        the same edge for both clients
    * - first word
      - presented by ``A + 12`` when the other client is idle until then and
@@ -353,7 +355,7 @@ that their figures are always printed.
        rst_acq_n with STATUS, a table read, a VALID read and a CTRL write
        offered during it; a table read issued at each of 36 consecutive edges
        around the fall of rst_acq_n; on each client a request accepted at
-       each edge from three before the fall to three after it, which must be
+       each edge from three before the fall to five after it, which must be
        dropped, and the next request accepted as the side leaves reset; both
        resets at 12 cycles with a read offered through them
      - R3, R4, R5

@@ -672,10 +672,10 @@ module amr_client #(
     if (!running || in_reset)
       stopped_edge = e;
 
-    // The clk_acq side enters reset at the second or third edge at which rst_acq_n is low, so the
-    // outputs seen at the first three such edges may still be those of normal operation.
+    // The clk_acq side enters reset at the fourth or fifth edge at which rst_acq_n is low, so the
+    // outputs seen at the first five such edges may still be those of normal operation.
     low_edges = rst_n !== 1'b1 ? low_edges + 1 : 0;
-    entering = low_edges > 0 && low_edges <= 3 && release_edge >= 0;
+    entering = low_edges > 0 && low_edges <= 5 && release_edge >= 0;
 
     if (rst_n !== 1'b1 && !entering) begin
       if (!was_reset)
@@ -703,10 +703,10 @@ module amr_client #(
         error($sformatf("unknown control output: req_ready %b valid %b last %b", req_ready, valid, last));
 
       // request port after reset
-      if (e - release_edge <= 3 && req_ready === 1'b1)
+      if (e - release_edge <= 4 && req_ready === 1'b1)
         error($sformatf("rd%0d_req_ready high %0d edges after reset release", ID, e - 1 - release_edge));
-      if (e - release_edge == 5 && req_ready !== 1'b1 && accept_edge != e - 1)
-        error($sformatf("rd%0d_req_ready still low four edges after reset release", ID));
+      if (e - release_edge == 6 && req_ready !== 1'b1 && accept_edge != e - 1)
+        error($sformatf("rd%0d_req_ready still low five edges after reset release", ID));
 
       // request port after acceptance
       if (outstanding() > 0) begin
@@ -740,13 +740,13 @@ module amr_client #(
       backlog += backlog_due;
       backlog_due = 0;
 
-      if (previous_req_ready === 1'b1 && req_ready !== 1'b1 && accept_edge != e - 1 && low_edges != 3)
+      if (previous_req_ready === 1'b1 && req_ready !== 1'b1 && accept_edge != e - 1 && low_edges != 5)
         error($sformatf("rd%0d_req_ready fell with no request accepted", ID));
-      if (req_ready === 1'b1 && previous_req_ready !== 1'b1 && e - release_edge <= 6 && !note_awake(e - 1))
+      if (req_ready === 1'b1 && previous_req_ready !== 1'b1 && e - release_edge <= 7 && !note_awake(e - 1))
         error($sformatf("rd%0d_req_ready rose at %0d after reset, apart from the other client", ID, e - 1));
 
       // output stream
-      if (held && !(low_edges == 3 && valid === 1'b0)) begin
+      if (held && !(low_edges == 5 && valid === 1'b0)) begin
         if (valid !== 1'b1 || data !== held_data || last !== held_last)
           error($sformatf("word not held while rd%0d_ready low: valid %b data %h last %b, held %h %b",
                           ID, valid, data, last, held_data, held_last));

@@ -57,7 +57,7 @@ package amr_model_pkg;
   int next_bank;
   int records;
 
-  // timestamp zero is the third or the fourth edge after release
+  // timestamp zero is the fourth or the fifth edge after release
   longint zero_edge;
   bit zero_known;
   bit zero_late;
@@ -178,17 +178,10 @@ package amr_model_pkg;
   endfunction
 
   // rst_acq_n falls after this edge. The clk_acq side runs on until it enters reset at the
-  // second or third edge at which the pin is low, and a granule accepted from this edge until
-  // then is still in the write pipeline at that point, so it may or may not reach its bank.
+  // fourth or fifth edge at which the pin is low, and a granule accepted at the two edges before
+  // the entry is still in the write pipeline then, so it may or may not reach its bank.
   function automatic void acq_reset(longint clock_edge);
-    int index;
-    for (int g = 0; g < GRANULES; g++)
-      for (int age = 0; age < write_count[g]; age++) begin
-        index = (write_head[g] - age + HISTORY) % HISTORY;
-        if (write_edge[g][index] >= clock_edge)
-          write_maybe[g][index] = 1'b1;
-      end
-    entry_due = clock_edge + 3;
+    entry_due = clock_edge + 5;
   endfunction
 
   // the clk_acq side is in reset from this edge on
@@ -209,7 +202,7 @@ package amr_model_pkg;
     if (entry_due >= 0)
       acq_enter(clock_edge);
     in_reset = 1'b0;
-    zero_edge = clock_edge + 3;
+    zero_edge = clock_edge + 4;
     zero_known = 1'b0;
     zero_late = 1'b0;
     awake_edge = -1;
@@ -344,7 +337,7 @@ package amr_model_pkg;
     if (in_reset || !running || !valid)
       return;
     address = pointer;
-    store(address, clock_edge, data, entry_due >= 0);
+    store(address, clock_edge, data, entry_due >= 0 && clock_edge >= entry_due - 3);
     writer_edge[clock_edge % WRITER_LOG] = clock_edge;
     writer_address[clock_edge % WRITER_LOG] = address;
     next_bank = (address + 1) % 8;
