@@ -201,21 +201,6 @@ bench_depth:
 	  done; \
 	done
 
-# An open defect: the AXI port still accepts a CTRL write or a TABLE or VALID read one or two clk_acq
-# edges after the clk_acq side has entered reset. The reset_acq run with the test of it must fail,
-# on both parities of the first low edge.
-.PHONY: axi_acq_reset_miss
-AXI_MISS = build/checks/axi_acq_reset
-
-axi_acq_reset_miss:
-	rm -rf $(AXI_MISS)
-	mkdir -p $(AXI_MISS)/source
-	cp -r design.json rtl tb $(AXI_MISS)/source/
-	patch -s -p1 -d $(AXI_MISS)/source < tests/cases/axi_acq_reset_test.patch
-	! scripts/bench_run $(AXI_MISS)/source $(AXI_MISS)/run reset_acq
-	grep -q 'CTRL write with START, rst_acq_n first low at an odd edge accepted at .* after the clk_acq side entered reset' $(AXI_MISS)/run/reset_acq.log
-	grep -q 'CTRL write with START, rst_acq_n first low at an even edge accepted at .* after the clk_acq side entered reset' $(AXI_MISS)/run/reset_acq.log
-
 # layout picture and cell count of a stage's database
 .PHONY: picture cells
 PICTURE_ODB ?= $(RESULTS)/3_place.odb

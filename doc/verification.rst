@@ -350,7 +350,17 @@ that their figures are always printed.
        splitters look up
      - R4
    * - ``+test=reset_acq``
-     - rst_acq_n for 12, 13 and 25 cycles in mid-traffic with requests
+     - a CTRL write with START and SINGLE, a TABLE_LO read, a VALID_LO read
+       and a VALID_HI read first seen at the first or second clk_cfg edge
+       after rst_acq_n falls, with the pin first low at an odd and at an even
+       clk_acq edge, each accepted at the last clk_cfg edge before the
+       clk_cfg side holds ready low and judged as in flight (OKAY, SINGLE
+       set, CONFIG_ERROR cleared and the acquisition stopped after the
+       release, SLVERR with data 0, or the valid flags from before the
+       reset), then the same access offered once the clk_acq side is in
+       reset, which must wait until it has left reset and is then served (a
+       START starts the acquisition); rst_acq_n for 12, 13 and 25 cycles in
+       mid-traffic with requests
        waiting at both ports; the first record after reset; an 80-cycle
        rst_acq_n with STATUS, a table read, a VALID read and a CTRL write
        offered during it; a table read issued at each of 36 consecutive edges
@@ -523,12 +533,6 @@ Not checked
   copies of the RTL whose default depth is 16, 17 and 20 (scripts/bench_run,
   Verilator with the kit's SRAM models and a model of the clock gate cell),
   and CI runs it. Depths 18, 19 and 21 to 23 are not run.
-* The bench holds no test of AXI transfers that meet the clk_acq reset's
-  entry edge, because the design fails it (the AXI port accepts a CTRL
-  write or a TABLE or VALID read one or two clk_acq edges after the clk_acq
-  side has entered reset). The test is tests/cases/axi_acq_reset_test.patch
-  on the reset_acq run, and make axi_acq_reset_miss shows it failing at both
-  parities of the first low edge.
 * Which of the two allowed edges a domain enters reset at. A zero-delay
   simulation cannot show a metastable synchronizer stage or a register that
   takes a partial reset, so the bench checks only the outcome on both sides

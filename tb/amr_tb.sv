@@ -298,6 +298,22 @@ module amr_tb;
     end
   end
 
+  // clk_acq side's reset as rd0_req_ready shows it while the client is idle
+  longint acq_entry_edge = -1;
+  longint acq_leave_edge = -1;
+
+  always @(posedge clk_acq) begin
+    if (cycle == acq_assert_edge) begin
+      acq_entry_edge = -1;
+      acq_leave_edge = -1;
+    end else if (first_reset_done && acq_assert_edge >= 0 && cycle > acq_assert_edge) begin
+      if (acq_entry_edge < 0 && rd0_req_ready !== 1'b1)
+        acq_entry_edge = cycle - 1;
+      else if (acq_entry_edge >= 0 && acq_leave_edge < 0 && rd0_req_ready === 1'b1)
+        acq_leave_edge = cycle - 1;
+    end
+  end
+
   // AXI observation
   logic axi_bvalid_held;
   logic [1:0] axi_bresp_held;
@@ -2061,6 +2077,219 @@ module amr_tb;
     wait_acq(4);
   endtask
 
+  // One access to a clk_acq address, offered just after the given edge and held until accepted.
+  task automatic offer_acq_access(input int kind, input logic [11:0] address, input logic [31:0] data,
+                                  input longint offer_edge, input string what, output bit taken,
+                                  output longint accept, output longint answer, output logic [31:0] value,
+                                  output logic [1:0] response);
+    int waited;
+    taken = 1'b0;
+    do @(negedge clk_acq); while (cycle <= offer_edge);
+    if (kind == 0) begin
+      axi_awvalid = 1'b1;
+      axi_awaddr = address;
+      axi_wvalid = 1'b1;
+      axi_wdata = data;
+      axi_wstrb = 4'hF;
+    end else begin
+      axi_arvalid = 1'b1;
+      axi_araddr = address;
+    end
+    waited = 0;
+    forever begin
+      @(posedge clk_cfg);
+      if (kind == 0 ? axi_awready === 1'b1 && axi_wready === 1'b1 : axi_arready === 1'b1) begin
+        taken = 1'b1;
+        break;
+      end
+      waited++;
+      if (waited > AXI_WAIT) begin
+        error($sformatf("%s never accepted", what));
+        break;
+      end
+    end
+    accept = cycle;
+    drive_point();
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+    axi_arvalid = 1'b0;
+    if (!taken)
+      return;
+
+    // response
+    if (kind == 0) begin
+      axi_bready = 1'b1;
+      do @(posedge clk_cfg); while (axi_bvalid !== 1'b1);
+      value = '0;
+      response = axi_bresp;
+    end else begin
+      axi_rready = 1'b1;
+      do @(posedge clk_cfg); while (axi_rvalid !== 1'b1);
+      value = axi_rdata;
+      response = axi_rresp;
+    end
+    answer = cycle;
+    drive_point();
+    axi_bready = 1'b0;
+    axi_rready = 1'b0;
+  endtask
+
+  // A CTRL write with START and SINGLE or a TABLE_LO, VALID_LO or VALID_HI read, first seen at
+  // clk_cfg edge c + 2 with rst_acq_n first low at edge c + 1 or c + 2, is accepted at one of the
+  // last two clk_cfg edges at or before the clk_acq side's entry into reset and is then one in
+  // flight. In a second reset the same access, first seen at c + 4, must wait until the side has
+  // left reset and is then served. A CTRL write with START alone there starts the acquisition.
+  task automatic access_across_acq_reset(input int kind, input bit even_fall);
+    longint reference;
+    longint accept;
+    longint answer;
+    longint taken_edge;
+    longint entry;
+    longint leave;
+    logic [31:0] value;
+    logic [1:0] response;
+    logic [11:0] address;
+    bit taken;
+    bit flag;
+    bit match;
+    int s;
+    int count;
+    int edges;
+    bit valid_list [LOOKUP_MAX];
+    logic [63:0] entry_list [LOOKUP_MAX];
+    string what;
+    string summary;
+
+    // every segment recorded, capture paused
+    start_acquisition();
+    wait_records(72);
+    capture_on = 1'b0;
+    wait_acq(TABLE_WRITE_DELAY + 4);
+    wait_idle();
+
+    // a refused start, so that the start in flight must clear CONFIG_ERROR
+    if (kind == 0) begin
+      write_register(SEGMENTS, 32'd7);
+      start_acquisition();
+      write_register(SEGMENTS, 32'd6);
+    end
+
+    s = (segment + 62) % 64;
+    case (kind)
+      0: address = CTRL;
+      1: address = TABLE + 12'(8 * s);
+      2: address = VALID_LO;
+      default: address = VALID_HI;
+    endcase
+    what = kind == 0 ? "CTRL write with START" : (kind == 1 ? "TABLE_LO read" : (kind == 2 ? "VALID_LO read" : "VALID_HI read"));
+    what = {what, even_fall ? ", rst_acq_n first low at an even edge" : ", rst_acq_n first low at an odd edge"};
+
+    // in flight
+    @(posedge clk_cfg);
+    reference = cycle + 2;
+    if (reference % 2 != 0)
+      error($sformatf("clk_cfg edge at odd clk_acq edge %0d", reference - 2));
+    acq_assert_edge = even_fall ? reference + 1 : reference;
+    acq_release_edge = acq_assert_edge + RESET_MIN;
+    offer_acq_access(kind, address, kind == 0 ? 32'h0000_0005 : 32'h0, reference + 1, what, taken, accept, answer,
+                     value, response);
+    while (cycle <= acq_release_edge + 8)
+      @(posedge clk_acq);
+    entry = acq_entry_edge;
+    leave = acq_leave_edge;
+    if (!taken)
+      return;
+    if (entry < 0 || leave < 0) begin
+      error($sformatf("%s: rd0_req_ready shows no reset of the clk_acq side", what));
+      return;
+    end
+    if (accept > entry && accept <= leave) begin
+      error($sformatf("%s accepted at %0d, after the clk_acq side entered reset at %0d and before it left at %0d",
+                      what, accept, entry, leave));
+    end else if (accept > entry || accept < entry - 3) begin
+      error($sformatf("%s accepted at %0d, not in the last two clk_cfg edges up to the clk_acq side's entry into reset at %0d",
+                      what, accept, entry));
+    end else if (kind == 0) begin
+      if (response !== OKAY)
+        error($sformatf("%s in flight: response %b", what, response));
+      read_register(CTRL, value);
+      if (value !== 32'h0000_0004)
+        error($sformatf("%s in flight: CTRL reads %h, SINGLE not taken", what, value));
+      read_register(STATUS, value);
+      if (value[0] !== 1'b0)
+        error($sformatf("%s in flight: STATUS %h after the release, the START survived the reset", what, value));
+      if (value[2] !== 1'b0)
+        error($sformatf("%s in flight: STATUS %h after the release, CONFIG_ERROR not cleared by the start", what, value));
+      shadow_single = 1'b1;
+      shadow_config_error = 1'b0;
+      config_error_known = 1'b1;
+    end else if (kind == 1) begin
+      if (response !== SLVERR || value !== 32'd0)
+        error($sformatf("%s in flight: response %b data %h, expected SLVERR and 0", what, response, value));
+    end else begin
+      if (response !== OKAY)
+        error($sformatf("%s in flight: response %b", what, response));
+      for (int b = 0; b < 32; b++)
+        if (valid_stable(32 * (kind - 2) + b, accept - 1, accept - 1, flag) && value[b] !== flag)
+          error($sformatf("%s in flight: valid flag of segment %0d reads %b, expected %b", what, 32 * (kind - 2) + b,
+                          value[b], flag));
+    end
+    check_valid_flags({what, ", after the release"});
+    summary = $sformatf("%s in flight at %0d, reset from %0d to %0d", what, accept, entry, leave);
+
+    // held through the reset
+    @(posedge clk_cfg);
+    reference = cycle + 2;
+    acq_assert_edge = even_fall ? reference + 1 : reference;
+    acq_release_edge = acq_assert_edge + RESET_MIN;
+    offer_acq_access(kind, address, 32'h0000_0001, reference + 3, what, taken, accept, answer, value, response);
+    while (cycle <= acq_release_edge + 8)
+      @(posedge clk_acq);
+    entry = acq_entry_edge;
+    leave = acq_leave_edge;
+    if (!taken)
+      return;
+    if (entry < 0 || leave < 0) begin
+      error($sformatf("%s: rd0_req_ready shows no reset of the clk_acq side", what));
+      return;
+    end
+    if (accept > entry && accept <= leave)
+      error($sformatf("%s accepted at %0d, after the clk_acq side entered reset at %0d and before it left at %0d",
+                      what, accept, entry, leave));
+    edges = int'(accept / 2 - acq_release_edge / 2);
+    if (edges < 3 || edges > 4)
+      error($sformatf("%s held through rst_acq_n accepted at clk_cfg edge %0d after the release", what, edges));
+    if (response !== OKAY)
+      error($sformatf("%s after rst_acq_n: response %b", what, response));
+    if (kind == 0) begin
+      wait_cfg(2);
+      taken_edge = cycle;
+      read_register(STATUS, value);
+      shadow_single = 1'b0;
+      if (value[0] !== 1'b1)
+        error($sformatf("%s after rst_acq_n: STATUS %h, the start was lost", what, value));
+      else
+        void'(start(taken_edge, int'(shadow_segments), int'(shadow_pre), int'(shadow_post), 1'b0));
+    end else if (kind == 1) begin
+      count = table_candidates(s, accept, answer - 1, valid_list, entry_list);
+      match = 1'b0;
+      for (int i = 0; i < count && !match; i++)
+        match = table_half_matches(value, valid_list[i], entry_list[i], 0);
+      if (!match)
+        error($sformatf("%s after rst_acq_n: TABLE_LO(%0d) reads %h, model entry %h valid %b", what, s, value,
+                        entry_list[count - 1], valid_list[count - 1]));
+    end else begin
+      for (int b = 0; b < 32; b++)
+        if (valid_stable(32 * (kind - 2) + b, accept - 1, accept - 1, flag) && value[b] !== flag)
+          error($sformatf("%s after rst_acq_n: valid flag of segment %0d reads %b, expected %b", what,
+                          32 * (kind - 2) + b, value[b], flag));
+    end
+    $display("%s, held access accepted at %0d after a reset from %0d to %0d", summary, accept, entry, leave);
+    check_configuration({what, ", after the held access"});
+    check_status({what, ", after the held access"});
+    capture_on = 1'b1;
+  endtask
+
   // rst_acq_n alone, AXI around it, requests in the first cycle after it
   task automatic run_reset_acq();
     logic [31:0] value;
@@ -2068,6 +2297,15 @@ module amr_tb;
     bit dropped;
     int outcome [3];
     cycle_limit = 60000;
+
+    // accesses to clk_acq addresses as the clk_acq side enters reset, at both parities of the first low edge
+    configure(6, 0, 7, 1'b0);
+    set_capture(TRIGGER_EVERY, 0, 0, -1, 0, 0);
+    capture_on = 1'b1;
+    for (int kind = 0; kind < 4; kind++)
+      for (int parity = 0; parity < 2; parity++)
+        access_across_acq_reset(kind, parity[0]);
+
     fill_memory();
     configure(3, 20, 20, 1'b0);
     set_capture(TRIGGER_RANDOM, 0, 40, -1, 0, 30);
