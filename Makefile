@@ -119,7 +119,8 @@ ci:
 	$(MAKE) eco_fanout_fault ECO_FANOUT_ODB=$(RESULTS)/3_3_place_gp.odb
 	$(MAKE) model_fault model_pair_fault
 	$(MAKE) bench_depth
-	@echo "ci: 16 passed, 0 failed"
+	$(MAKE) axi_acq_reset_fault
+	@echo "ci: 17 passed, 0 failed"
 
 model:
 	$(MAKE) -C model
@@ -200,6 +201,21 @@ bench_depth:
 	    scripts/bench_run . build/checks/bench_depth/$$depth/$$test $$test $$depth || exit 1; \
 	  done; \
 	done
+
+# The reset_acq run on a copy whose clk_acq reset synchronizer has no LATE_ENTRY must fail, and name a
+# CTRL write accepted while the clk_acq side is in reset at both parities of the first low edge. The
+# error limit stops the run after the CTRL cases, so the reads are not looked for.
+.PHONY: axi_acq_reset_fault
+AXI_RESET_FAULT = build/checks/axi_acq_reset_fault
+
+axi_acq_reset_fault:
+	rm -rf $(AXI_RESET_FAULT)
+	mkdir -p $(AXI_RESET_FAULT)/source
+	cp -r design.json rtl tb $(AXI_RESET_FAULT)/source/
+	patch -s -p1 -d $(AXI_RESET_FAULT)/source < tests/cases/axi_acq_reset_fault.patch
+	! scripts/bench_run $(AXI_RESET_FAULT)/source $(AXI_RESET_FAULT)/run reset_acq
+	grep -q 'CTRL write with START, rst_acq_n first low at an odd edge accepted at .* after the clk_acq side entered reset' $(AXI_RESET_FAULT)/run/reset_acq.log
+	grep -q 'CTRL write with START, rst_acq_n first low at an even edge accepted at .* after the clk_acq side entered reset' $(AXI_RESET_FAULT)/run/reset_acq.log
 
 # layout picture and cell count of a stage's database
 .PHONY: picture cells

@@ -425,6 +425,12 @@ that their figures are always printed.
        distances, with random gaps in cap_valid of 1 to 4%
      - R12, R29
 
+make axi_acq_reset_fault runs reset_acq on a copy of the RTL whose clk_acq
+reset synchronizer has LATE_ENTRY off, so that the clk_acq side enters reset
+at the second or third low edge, ahead of the clk_cfg side's view of the
+reset. The run must fail and name a CTRL write accepted after the clk_acq
+side has entered reset, at both parities of the first low edge. CI runs it.
+
 Figures
 -------
 
