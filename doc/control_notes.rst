@@ -200,21 +200,27 @@ Resets
      - clk_acq side
      - clk_cfg side
    * - rst_acq_n asserts
-     - Input register, write register valid, write pointer, record state,
-       taken configuration, table_write and timestamp clear at once.
-       RUNNING, DONE, segment_index and the valid flags clear at the next
-       clk_acq edge.
-     - Seen through a two-stage synchronizer after two or three clk_cfg
-       edges. From
-       then on arready is low for TABLE and VALID addresses and awready is
-       low for CTRL, STATUS shows ACQ_RESET, and a table read in flight ends
-       with SLVERR, read data 0 and table_request low.
+     - The output register of u_acq_reset falls at the fourth or fifth edge
+       at which the pin is low. Input register, write register valid, write
+       pointer, record state, taken configuration, table_write and
+       timestamp clear at once. RUNNING, DONE, segment_index and the valid
+       flags clear at the next clk_acq edge.
+     - Seen through a two-stage synchronizer after the second clk_cfg edge
+       at which the pin is low, which is the clk_acq edge before the one at
+       which the clk_acq side enters reset, or that edge itself. A first
+       stage that misses the fall moves this one clk_cfg edge later (see
+       :doc:`interface`). From then on arready is low for TABLE and VALID
+       addresses and awready is low for CTRL, STATUS shows ACQ_RESET, and a
+       table read in flight ends with SLVERR, read data 0 and table_request
+       low.
    * - rst_acq_n releases
-     - The first edge that can take a granule is the third or fourth edge
+     - The first edge that can take a granule is the fourth or fifth edge
        after release, and the timestamp reads 0 there. The acquisition
        stays stopped until the next start.
      - The reset is no longer seen after the second or third clk_cfg edge
-       after release, and the blocked addresses are accepted again.
+       after release, and the blocked addresses are accepted again from the
+       next clk_cfg edge, which is not before the clk_acq side has left
+       reset.
    * - rst_cfg_n asserts
      - not affected, and no start or stop is generated
      - bvalid, rvalid, CONFIG_ERROR and the table read state clear at once,
@@ -240,9 +246,9 @@ which the port starts to accept transfers. The AXI ready registers sample
 the valids during a clk_cfg reset for the same reason, and the ready outputs
 are masked with the reset.
 
-A table read whose table_ack arrives before the clk_acq reset is seen on the
-clk_cfg side completes normally with the data that the segment table
-returned. The window is at most two clk_cfg edges after the reset asserts.
+A table read whose table_ack arrives before the clk_cfg side sees the
+clk_acq reset completes normally with the data that the segment table
+returned, which the clk_acq side read before it entered reset.
 
 Clock gating
 ------------

@@ -67,9 +67,14 @@ cycle by cycle through the arbitration rules of :doc:`plan`.
      - medium
      - The clk_acq reset state is synchronized into clk_cfg, ready stays
        low for clk_acq addresses during it, and a read in flight ends with
-       SLVERR. A table read has a stated bound of 12 clk_cfg cycles.
+       SLVERR. A table read has a stated bound of 12 clk_cfg cycles. The
+       clk_acq side enters reset two edges later than its own two stages
+       would take it there (LATE_ENTRY), so that ready is low by its entry
+       edge.
      - bench runs axi and reset_acq (AXI read during rst_acq_n alone and in each cycle
-       around its assertion)
+       around its assertion, CTRL, TABLE and VALID accesses at the clk_acq
+       side's entry edge at both parities of the first low edge), make
+       axi_acq_reset_fault
    * - R5
      - A request for segment 0 in the first cycle after reset, or for a
        segment above the configured count, reads an unwritten table entry.
@@ -207,9 +212,9 @@ cycle by cycle through the arbitration rules of :doc:`plan`.
        pass. Status and handshake registers behave the same when
        rst_acq_n falls.
      - high
-     - Both edges of each reset pass the two-stage synchronizer on the
-       domain's own clock, and every register of the domain is reset from
-       its second stage. The minimum reset length is 12 clk_acq cycles.
+     - Both edges of each reset pass the synchronizer on the domain's own
+       clock, and every register of the domain is reset from its last
+       register. The minimum reset length is 12 clk_acq cycles.
      - make reset_paths (in functional mode a reset pin reaches only the
        data pins of first synchronizer stages; it named 4,979 and 165
        endpoints on the earlier netlist) and bench runs reset_acq,

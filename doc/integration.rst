@@ -119,8 +119,9 @@ Resets
 
 rst_acq_n resets the clk_acq domain and rst_cfg_n the clk_cfg domain. Both
 are active low and may change at any time. Both edges pass through a
-two-stage synchronizer inside the block, so the domain enters reset two or
-three clock edges after the pin falls.
+synchronizer inside the block. The clk_cfg domain enters reset two or three
+clk_cfg edges after rst_cfg_n falls, and the clk_acq domain four or five
+clk_acq edges after rst_acq_n falls.
 
 .. list-table::
    :header-rows: 1
@@ -140,8 +141,12 @@ clk_acq reset and end an AXI transfer that was in flight. In functional
 operation the reset pins reach only the data inputs of the synchronizers, so
 they are timed as inputs of their own clock (3.4 ns max, 0.1 ns min) and
 have no recovery or removal check. A reset of one domain alone is allowed,
-and its effect is given in :doc:`interface`. After release the domain
-accepts its first transfer at the third or fourth edge of its clock.
+and its effect is given in :doc:`interface`. After release the clk_cfg
+domain accepts its first transfer at the third or fourth clk_cfg edge, and
+the clk_acq domain at the fourth or fifth clk_acq edge. When rst_acq_n is
+driven with that input timing, the AXI port accepts no transfer to a
+clk_acq address after the edge at which the clk_acq domain enters reset. An
+asynchronous fall can miss this by one clk_acq edge (see :doc:`interface`).
 
 Scan
 ----

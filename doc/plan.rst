@@ -960,9 +960,9 @@ Resets
 ------
 
 Each domain has a reset of its own (rst_acq_n for clk_acq, rst_cfg_n for
-clk_cfg). Both edges of a reset pass through a two-stage synchronizer
-(reset_sync) on the clock of its domain, and every register of the domain
-is reset from the synchronizer's second stage. The reset net of a domain is
+clk_cfg). Both edges of a reset pass through a synchronizer (reset_sync) on
+the clock of its domain, and every register of the domain is reset from the
+synchronizer's last register. The reset net of a domain is
 therefore launched by a clock edge, and its arrival at clear pins and at the
 data pins of registers with a synchronous reset is timed like any other
 path. An asynchronous assertion would clear the address and state
@@ -979,31 +979,59 @@ The reset state of clk_acq is brought into clk_cfg through a two-stage
 synchronizer (bit_sync) from the rst_acq_n pin. While it is set, config_regs
 holds axi_arready low for the TABLE and VALID addresses and axi_awready low
 for CTRL, and a table read in flight when the reset asserts ends with
-SLVERR.
+SLVERR. An AXI output may change only at a clk_cfg edge, and a first
+synchronizer stage feeds only its second stage, so this view cannot be set
+before the second clk_cfg edge at which the pin is low. The clk_acq side
+therefore enters reset two edges later than a two-stage synchronizer would
+take it there. Its reset_sync has LATE_ENTRY set, which adds a third stage
+and an output register that falls once the second and third stages are low
+and rises with the second stage. The clk_acq side enters reset at the
+fourth or fifth clk_acq edge at which the pin is low. The view is set after
+the clk_acq edge before that entry edge or after the entry edge itself, so
+a transfer to a clk_acq address is accepted at the entry edge at the latest
+and is one in flight. The clk_acq side leaves reset one edge later than
+with two stages, and the view is cleared at or after that edge. Both hold
+when the two synchronizers take the pin at the first edge of their clock
+after it changes, which the input timing of rst_acq_n on clk_acq ensures. An
+asynchronous fall can set the view one clk_acq edge after the entry edge
+(see :doc:`interface`).
 
 Each reset must be held low for at least 12 clk_acq cycles, which is 6
 clk_cfg cycles. The length is set by the clk_cfg side seeing a reset of
-clk_acq, with one edge of margin for each synchronizer.
+clk_acq, with one edge of margin for each synchronizer. The later entry and
+release of the clk_acq side leave it unchanged. At 12 cycles the clk_acq
+side is in reset for at least 10 edges, and the clk_cfg side sees the reset
+at five clk_cfg edges or more.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 20 40 40
 
    * - Domain edge after the pin falls
-     - Event
+     - clk_cfg (reset_sync and bit_sync)
+     - clk_acq (reset_sync with LATE_ENTRY)
    * - 1
-     - first synchronizer stage takes the low pin, or misses it
+     - first stage takes the low pin, or misses it
+     - first stage takes the low pin, or misses it
    * - 2
-     - second stage low, the domain is in reset after this edge
+     - second stage low, the domain is in reset after this edge, or
+       config_regs sees a clk_acq reset
+     - second stage low
    * - 3
+     - latest edge after which the domain is in reset, or config_regs sees
+       a clk_acq reset
+     - third stage low
+   * - 4
+     -
+     - output register low, the domain is in reset after this edge
+   * - 5
+     -
      - latest edge after which the domain is in reset
-   * - 4 to 5 (clk_cfg)
-     - the clk_acq reset is seen by config_regs, and a table read in
-       flight ends with SLVERR
 
 rst_cfg_n has the same minimum so that one rule serves both pins. After
-release, the first access is possible at the third or fourth edge of the
-domain clock.
+release, the first access to the clk_cfg side is possible at the third or
+fourth clk_cfg edge, and the clk_acq side leaves reset at the fourth or
+fifth clk_acq edge.
 
 Scan
 ----

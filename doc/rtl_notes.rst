@@ -528,14 +528,19 @@ Resets
 ------
 
 reset_sync samples its pin with two plain flip-flops on the domain clock,
-for assertion as well as release. The second stage drives the clear pins
-and the synchronous resets of the domain, so the reset net is launched by
-a clock edge and static timing checks it at the clear pins as recovery and
-removal. The domain is in reset from the second edge at which the pin is
-low (the third if the first stage misses it) until the second or third
-edge after the pin rises. In test_mode the pin drives the domain directly.
-The first stage keeps the instance name stage_1, which the scan stitcher
-and the crossing check look for.
+for assertion as well as release. On clk_cfg the second stage drives the
+clear pins and the synchronous resets of the domain, which is in reset from
+the second edge at which the pin is low (the third if the first stage
+misses it) until the second or third edge after the pin rises. On clk_acq
+the parameter LATE_ENTRY is set. It adds a third stage and an output
+register that takes the OR of the second and third stages, and the output
+register drives the domain. The clk_acq side is then in reset from the
+fourth edge at which the pin is low (the fifth if the first stage misses
+it) until the third or fourth edge after the pin rises. Either way the
+reset net is launched by a clock edge, so static timing checks it at the
+clear pins as recovery and removal. In test_mode the pin drives the domain
+directly. The first stage keeps the instance name stage_1, which the scan
+stitcher and the crossing check look for.
 
 The config_regs registers that launch into clk_acq (the start and stop
 pulses, the configuration and the table request) take the reset as data,
@@ -543,12 +548,17 @@ and the AXI ready signals are gated by it. Both see a registered net, so
 their paths are timed like any other.
 
 config_regs samples the rst_acq_n pin through its own bit_sync rather than
-taking the clk_acq side's reset. It sees the clk_acq reset begin and end
-zero to four clk_acq edges after the clk_acq side does and never earlier,
-so a start written after the release always reaches a running clk_acq
-side. A CTRL write accepted in the few edges after the clk_acq side has
-entered reset is lost, which has the same outcome as a write just before
-the reset, and a table read accepted then ends with SLVERR.
+taking the clk_acq side's reset. When both synchronizers take a change of
+the pin at the first edge of their clock after it, the view of config_regs
+is set zero or one clk_acq edge before the output register of u_acq_reset
+falls, and cleared zero or one edge after that register rises. No CTRL,
+TABLE or VALID transfer is then accepted while the clk_acq side is in
+reset, and a start written after the release always reaches a running
+clk_acq side. A CTRL write accepted at or before the entry edge is
+answered, and its start or stop does not outlast the clk_acq reset. A table
+read accepted then ends with SLVERR unless it has completed. A fall that
+the clk_acq synchronizer takes at a clk_cfg edge and bit_sync misses there
+sets the view one clk_acq edge after the entry edge.
 
 Decisions
 ---------

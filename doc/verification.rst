@@ -351,15 +351,16 @@ that their figures are always printed.
      - R4
    * - ``+test=reset_acq``
      - a CTRL write with START and SINGLE, a TABLE_LO read, a VALID_LO read
-       and a VALID_HI read first seen at the first or second clk_cfg edge
-       after rst_acq_n falls, with the pin first low at an odd and at an even
+       and a VALID_HI read first seen at the first clk_cfg edge after
+       rst_acq_n falls, with the pin first low at an odd and at an even
        clk_acq edge, each accepted at the last clk_cfg edge before the
        clk_cfg side holds ready low and judged as in flight (OKAY, SINGLE
        set, CONFIG_ERROR cleared and the acquisition stopped after the
        release, SLVERR with data 0, or the valid flags from before the
-       reset), then the same access offered once the clk_acq side is in
-       reset, which must wait until it has left reset and is then served (a
-       START starts the acquisition); rst_acq_n for 12, 13 and 25 cycles in
+       reset), then in a second reset the same access first seen at the
+       second clk_cfg edge after the fall, which must wait until the clk_acq
+       side has left reset and is then served (a START starts the
+       acquisition); rst_acq_n for 12, 13 and 25 cycles in
        mid-traffic with requests
        waiting at both ports; the first record after reset; an 80-cycle
        rst_acq_n with STATUS, a table read, a VALID read and a CTRL write
@@ -542,7 +543,11 @@ Not checked
 * Which of the two allowed edges a domain enters reset at. A zero-delay
   simulation cannot show a metastable synchronizer stage or a register that
   takes a partial reset, so the bench checks only the outcome on both sides
-  of each clock transfer.
+  of each clock transfer. For the same reason the bench never shows a fall
+  of rst_acq_n that the clk_acq synchronizer takes at a clk_cfg edge and
+  the clk_cfg synchronizer misses there, after which the AXI port can
+  accept a transfer to a clk_acq address one edge after the clk_acq side
+  has entered reset.
 * Whether a granule was in fact read early, and the edge of a request's last
   grant. Both are hidden inside the design, so the early-read and the
   delayed-slot cases are judged by the rules above only.
