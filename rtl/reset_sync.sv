@@ -1,9 +1,10 @@
 `default_nettype none
 
 module reset_sync #(
-  // LATE_ENTRY holds the domain out of reset for two more edges on assertion. The clk_acq side takes
-  // it, so that the clk_cfg side's view of that reset, two clk_cfg stages on the same pin, is in force
-  // no later than the edge at which the clk_acq side enters reset.
+  // LATE_ENTRY holds the domain out of reset for three more edges on assertion. The clk_acq side
+  // takes it, so that the clk_cfg side's view of that reset, two clk_cfg stages on the same pin, is in
+  // force no later than the edge at which the clk_acq side enters reset, even where the two first
+  // stages resolve a fall at a shared edge differently.
   parameter bit LATE_ENTRY = 1'b0
 ) (
   input  logic clk,
@@ -24,14 +25,16 @@ module reset_sync #(
   end
 
   if (LATE_ENTRY) begin : g_late_entry
-    // stage_3 follows stage_2, and the output register asserts only once both are low, so the
-    // reset enters two edges after stage_2 does and leaves one edge after it
+    // the output register asserts only once stage_2 to stage_4 are low, so the reset enters three
+    // edges after stage_2 does and leaves one edge after it
     logic stage_3;
+    logic stage_4;
     logic stage_out;
 
     always_ff @(posedge clk) begin
       stage_3   <= stage_2;
-      stage_out <= stage_2 | stage_3;
+      stage_4   <= stage_3;
+      stage_out <= stage_2 | stage_3 | stage_4;
     end
 
     assign reset_n_synced = stage_out;
