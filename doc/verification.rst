@@ -61,12 +61,12 @@ the record's last granule. The valid flags and entries are kept as a log of
 changes with the edge of each change, and the status (running, done, segment)
 is logged the same way.
 
-When rst_acq_n falls, the model follows the acquisition for three more edges,
-because the clk_acq side enters reset at the second or third edge at which
-the pin is low. Granules accepted in that time are stored as writes that may
-or may not reach their bank. At the third edge the model resets the
-acquisition, clears the valid flags and drops any table write that is still
-due.
+When rst_acq_n falls, the model follows the acquisition for five more edges,
+because the clk_acq side enters reset at the fourth or fifth edge at which
+the pin is low. Granules accepted in the last three of those edges are stored
+as writes that may or may not reach their bank. At the fifth edge the model
+resets the acquisition, clears the valid flags and drops any table write
+that is still due.
 
 A request accepted at edge ``A`` is judged against the table state at edge
 ``A + 1``. When the segment's table write falls at ``A + 2`` the state after
@@ -145,9 +145,9 @@ increment is a multiple of 8 stays on the bank of its first granule.
 With the other client idle the answer is therefore exact, and a read at the
 write front is judged with one outcome wherever the specification gives one.
 A granule with no certain write in its history (never written, or accepted
-between the fall of rst_acq_n and the entry into reset) accepts any value and
-is counted as unchecked. A granule used by two words (non-zero phase) must
-show the same value in both.
+in the last three edges before the model's entry into reset) accepts any
+value and is counted as unchecked. A granule used by two words (non-zero
+phase) must show the same value in both.
 
 Checks
 ------
@@ -180,12 +180,14 @@ request was accepted.
        edge at or after ``C`` that leaves the backlog at 10 or less, unless it
        rose earlier
    * - reset entry
-     - the outputs of a domain follow normal operation after the first edge
-       of its clock at which its reset pin is low, may show the reset after
-       the second and show it after the third: rdN_req_ready and rdN_valid
-       low, every AXI ready and valid low, axi_rdata 0 and axi_rresp OKAY
+     - the AXI outputs follow normal operation after the first clk_cfg edge
+       at which rst_cfg_n is low, may show the reset after the second and
+       show it after the third (every ready and valid low, axi_rdata 0 and
+       axi_rresp OKAY), and rdN_req_ready and rdN_valid follow normal
+       operation after the first three clk_acq edges at which rst_acq_n is
+       low, may be low after the fourth and are low after the fifth
    * - rdN_req_ready, reset
-     - rises on the third or fourth edge after the release of rst_acq_n, on
+     - rises on the fourth or fifth edge after the release of rst_acq_n, on
        the same edge for both clients
    * - first word
      - presented by ``A + 12`` when the other client is idle until then and
@@ -348,12 +350,23 @@ that their figures are always printed.
        splitters look up
      - R4
    * - ``+test=reset_acq``
-     - rst_acq_n for 12, 13 and 25 cycles in mid-traffic with requests
+     - a CTRL write with START and SINGLE, a TABLE_LO read, a VALID_LO read
+       and a VALID_HI read first seen at the first clk_cfg edge after
+       rst_acq_n falls, with the pin first low at an odd and at an even
+       clk_acq edge, each accepted at the last clk_cfg edge before the
+       clk_cfg side holds ready low and judged as in flight (OKAY, SINGLE
+       set, CONFIG_ERROR cleared and the acquisition stopped after the
+       release, SLVERR with data 0, or the valid flags from before the
+       reset), then in a second reset the same access first seen at the
+       second clk_cfg edge after the fall, which must wait until the clk_acq
+       side has left reset and is then served (a START starts the
+       acquisition); rst_acq_n for 12, 13 and 25 cycles in
+       mid-traffic with requests
        waiting at both ports; the first record after reset; an 80-cycle
        rst_acq_n with STATUS, a table read, a VALID read and a CTRL write
        offered during it; a table read issued at each of 36 consecutive edges
        around the fall of rst_acq_n; on each client a request accepted at
-       each edge from three before the fall to three after it, which must be
+       each edge from three before the fall to five after it, which must be
        dropped, and the next request accepted as the side leaves reset; both
        resets at 12 cycles with a read offered through them
      - R3, R4, R5
@@ -412,6 +425,12 @@ that their figures are always printed.
        the younger accepted nine edges after the older, at random
        distances, with random gaps in cap_valid of 1 to 4%
      - R12, R29
+
+make axi_acq_reset_fault runs reset_acq on a copy of the RTL whose clk_acq
+reset synchronizer has LATE_ENTRY off, so that the clk_acq side enters reset
+at the second or third low edge, ahead of the clk_cfg side's view of the
+reset. The run must fail and name a CTRL write accepted after the clk_acq
+side has entered reset, at both parities of the first low edge. CI runs it.
 
 Figures
 -------
@@ -521,16 +540,14 @@ Not checked
   copies of the RTL whose default depth is 16, 17 and 20 (scripts/bench_run,
   Verilator with the kit's SRAM models and a model of the clock gate cell),
   and CI runs it. Depths 18, 19 and 21 to 23 are not run.
-* The bench holds no test of AXI transfers that meet the clk_acq reset's
-  entry edge, because the design fails it (the AXI port accepts a CTRL
-  write or a TABLE or VALID read one or two clk_acq edges after the clk_acq
-  side has entered reset). The test is tests/cases/axi_acq_reset_test.patch
-  on the reset_acq run, and make axi_acq_reset_miss shows it failing at both
-  parities of the first low edge.
 * Which of the two allowed edges a domain enters reset at. A zero-delay
   simulation cannot show a metastable synchronizer stage or a register that
   takes a partial reset, so the bench checks only the outcome on both sides
-  of each clock transfer.
+  of each clock transfer. For the same reason the bench never shows a fall
+  of rst_acq_n that the clk_acq synchronizer takes at a clk_cfg edge and
+  the clk_cfg synchronizer misses there, after which the AXI port can
+  accept a transfer to a clk_acq address one edge after the clk_acq side
+  has entered reset.
 * Whether a granule was in fact read early, and the edge of a request's last
   grant. Both are hidden inside the design, so the early-read and the
   delayed-slot cases are judged by the rules above only.
