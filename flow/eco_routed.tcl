@@ -165,6 +165,63 @@ if {$step eq "repair"} {
     incr delays
   }
 
+  # Nets whose route runs far longer than their placement estimate keep their slew, since
+  # repair_design reads the estimate: in run r48 the sg13g2_a22oi_1 ahead of
+  # u_config_regs.register_data[27] drove 230 fF of routed wire round the segment table to a load
+  # 190 um away, at 3.34 ns of slew against 2.51, through three rounds. On the extraction read above,
+  # a net that breaks a slew or capacitance limit at a macro input gets an sg13g2_buf_4 beside that
+  # pin, and any other an sg13g2_buf_8 beside its driver, which then drives the net alone. The
+  # extraction still gives the driver its old wire until the route that follows.
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set report [sta::redirect_string_end]
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set long_nets [dict create]
+  foreach line [split $report "\n"] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      puts "eco round $round: $name over its limit is no instance pin, left"
+      continue
+    }
+    set net [$iterm getNet]
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+      puts "eco round $round: $name over its limit is on [$net getName], which the repair may not touch"
+      continue
+    }
+    if {[[[$iterm getInst] getMaster] isBlock] && [$iterm isInputSignal]} {
+      dict set long_nets [$net getName] [list macro $iterm]
+    } elseif {![dict exists $long_nets [$net getName]]} {
+      dict set long_nets [$net getName] [list driver $iterm]
+    }
+  }
+  set long_count 0
+  dict for {name entry} $long_nets {
+    lassign $entry kind iterm
+    set net [$block findNet $name]
+    set label long_net_${round}_$long_count
+    if {$kind eq "macro"} {
+      lassign [$iterm getAvgXY] found x y
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name $label -net_name ${label}_net
+      puts "eco round $round: $name over its limit at [get_full_name $pin] gets $label beside the macro"
+    } else {
+      set source [$net getFirstOutput]
+      if {$source eq "NULL"} {
+        puts "eco round $round: $name over its limit has no driver, left"
+        continue
+      }
+      lassign [$source getAvgXY] found x y
+      set loads [lmap load [$net getITerms] {expr {[$load isInputSignal] ? [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] : [continue]}}]
+      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name $label -net_name ${label}_net
+      puts "eco round $round: $name over its limit gets $label beside its driver [[$source getInst] getName]"
+    }
+    incr long_count
+  }
+
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]

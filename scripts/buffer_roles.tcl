@@ -119,7 +119,7 @@ set roles {
   "SRAM clock drivers" "leaf buffers" "trim cells" "clock dummy loads" "tree builder delay buffers"
   "hold" "setup repair, global placement" "fanout repair, global placement"
   "slew or capacitance repair, global placement" "long wire repair, global placement"
-  "setup repair, resizer" "design repair, resizer" "port buffers"
+  "setup repair, resizer" "design repair, resizer" "long route repair, routed rounds" "port buffers"
 }
 set other_roles {
   "inverters, clock dummy loads" "inverters, clock tree" "inverters, logic" "clock gates, RTL"
@@ -177,6 +177,7 @@ foreach inst [$block getInsts] {
           set role "design repair, resizer"
           lappend named $inst
         }
+        long_net_* { set role "long route repair, routed rounds" }
         input* - output* - scan_in_buffer_* - scan_out_buffer_* { set role "port buffers" }
         default {
           fail "$name ($master) cannot be placed in a role"
