@@ -793,7 +793,11 @@ output and at every register is a hard limit of the choice: 0.115 ns
 estimated at the tree stage (AMR_LEAF_SLEW); on 95% of r27's leaves the
 slew with the +10% rules was within 9% of that estimate, so that the ECO,
 which may not resize a leaf, never has to. On the routed tree the masters are chosen
-again from the extraction, without splits, at 0.125 ns (AMR_RELEAF_SLEW).
+again from the extraction at 0.125 ns (AMR_RELEAF_SLEW), and a cluster
+that no master brings within that limit is split in two as at the tree
+stage, in the routed repair and in every round after it (run r47: three
+clusters of the segment table's read data registers, each spread over up
+to 174 um, at 0.128 to 0.167 ns with every master).
 In run r31 the tree stage split 48 clusters, added 5 bottom buffers (4
 under clock_tap_4, 1 under clock_tap_5) and chose sg13g2_buf_2 for 9
 leaves, sg13g2_buf_4 for 602, sg13g2_buf_8 for 452 and
@@ -1099,7 +1103,15 @@ and routes again. The final route can still lengthen a net that the
 repair judged within its limit (one net went from within 240 fF to
 329 fF in run r09), so rounds follow, each extracting the routed design
 and stopping when it is clean, or repairing what fails and routing
-again, at most four times. Neither stage touches the clock tree.
+again, at most four times. The clock tree changes there only by the leaf
+masters, splits and trims of Clocking. repair_design reads placement
+estimates, so a net that the route laid far longer than its estimate
+keeps its slew through it (run r48: 230 fF round the segment table to a
+load 190 um from its sg13g2_a22oi_1 driver, 3.34 ns of slew). Each round
+therefore gives a net that its extraction finds over a slew or
+capacitance limit a buffer of its own, sg13g2_buf_4 beside the macro
+input that it breaks, or sg13g2_buf_8 beside its driver, which then
+drives the net alone.
 
 Each of these routes is a whole detailed route of every signal net. The
 detailed router of the installed OpenROAD reads back no wire of a routed
