@@ -1,10 +1,10 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 
-# cells as loaded, so that only new and resized ones move in legalization
+# cells as loaded, so that only new, resized and split ones move in legalization
 set masters_before [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
-  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+  dict set masters_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
 # repair_design keeps to the Liberty's fanout limit of 8 only when it is set
@@ -107,12 +107,12 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin [expr {2 * $::env(CAP
 repair_timing -setup -setup_margin 0.4
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
-# only new and resized cells move, so the repaired placement stays as it was timed
+# only new, resized and split cells move, so the repaired placement stays as it was timed
 set locked {}
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name]
-      && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+      && [dict get $masters_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
