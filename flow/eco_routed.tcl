@@ -180,9 +180,14 @@ if {$step eq "repair"} {
   set long_nets [dict create]
   foreach line [split $report "\n"] {
     if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
-    set iterm [$block findITerm $name]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {[llength $pin] != 1} {
       puts "eco round $round: $name over its limit is no instance pin, left"
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      puts "eco round $round: $name over its limit is on no net, left"
       continue
     }
     set net [$iterm getNet]
