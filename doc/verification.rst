@@ -61,12 +61,14 @@ the record's last granule. The valid flags and entries are kept as a log of
 changes with the edge of each change, and the status (running, done, segment)
 is logged the same way.
 
-When rst_acq_n falls, the model follows the acquisition for five more edges,
-because the clk_acq side enters reset at the fourth or fifth edge at which
-the pin is low. Granules accepted in the last three of those edges are stored
-as writes that may or may not reach their bank. At the fifth edge the model
-resets the acquisition, clears the valid flags and drops any table write
-that is still due.
+When rst_acq_n falls, the model follows the acquisition up to the fifth edge
+at which the pin is low, because the clk_acq side enters reset at the fifth
+or sixth such edge. A granule reaches its bank two edges after it is
+accepted. Granules accepted at the first three low edges are therefore
+stored as written, one accepted at the fourth as a write that may or may not
+reach its bank, and one accepted at the fifth not at all. At the sixth edge
+the model resets the acquisition, clears the valid flags and drops any table
+write that is still due.
 
 A request accepted at edge ``A`` is judged against the table state at edge
 ``A + 1``. When the segment's table write falls at ``A + 2`` the state after
@@ -184,8 +186,8 @@ request was accepted.
        at which rst_cfg_n is low, may show the reset after the second and
        show it after the third (every ready and valid low, axi_rdata 0 and
        axi_rresp OKAY), and rdN_req_ready and rdN_valid follow normal
-       operation after the first three clk_acq edges at which rst_acq_n is
-       low, may be low after the fourth and are low after the fifth
+       operation after the first four clk_acq edges at which rst_acq_n is
+       low, may be low after the fifth and are low after the sixth
    * - rdN_req_ready, reset
      - rises on the fourth or fifth edge after the release of rst_acq_n, on
        the same edge for both clients
@@ -365,8 +367,9 @@ that their figures are always printed.
        waiting at both ports; the first record after reset; an 80-cycle
        rst_acq_n with STATUS, a table read, a VALID read and a CTRL write
        offered during it; a table read issued at each of 36 consecutive edges
-       around the fall of rst_acq_n; on each client a request accepted at
-       each edge from three before the fall to five after it, which must be
+       around the fall of rst_acq_n; on each client a request offered at
+       each edge from three before the fall to six after it, which must be
+       accepted at that edge up to the fifth edge at which the pin is low and
        dropped, and the next request accepted as the side leaves reset; both
        resets at 12 cycles with a read offered through them
      - R3, R4, R5

@@ -672,10 +672,10 @@ module amr_client #(
     if (!running || in_reset)
       stopped_edge = e;
 
-    // The clk_acq side enters reset at the fourth or fifth edge at which rst_acq_n is low, so the
-    // outputs seen at the first five such edges may still be those of normal operation.
+    // The clk_acq side enters reset at the fifth or sixth edge at which rst_acq_n is low, so the
+    // outputs seen at the first six such edges may still be those of normal operation.
     low_edges = rst_n !== 1'b1 ? low_edges + 1 : 0;
-    entering = low_edges > 0 && low_edges <= 5 && release_edge >= 0;
+    entering = low_edges > 0 && low_edges <= 6 && release_edge >= 0;
 
     if (rst_n !== 1'b1 && !entering) begin
       if (!was_reset)
@@ -740,13 +740,13 @@ module amr_client #(
       backlog += backlog_due;
       backlog_due = 0;
 
-      if (previous_req_ready === 1'b1 && req_ready !== 1'b1 && accept_edge != e - 1 && low_edges != 5)
+      if (previous_req_ready === 1'b1 && req_ready !== 1'b1 && accept_edge != e - 1 && low_edges != 6)
         error($sformatf("rd%0d_req_ready fell with no request accepted", ID));
       if (req_ready === 1'b1 && previous_req_ready !== 1'b1 && e - release_edge <= 7 && !note_awake(e - 1))
         error($sformatf("rd%0d_req_ready rose at %0d after reset, apart from the other client", ID, e - 1));
 
       // output stream
-      if (held && !(low_edges == 5 && valid === 1'b0)) begin
+      if (held && !(low_edges == 6 && valid === 1'b0)) begin
         if (valid !== 1'b1 || data !== held_data || last !== held_last)
           error($sformatf("word not held while rd%0d_ready low: valid %b data %h last %b, held %h %b",
                           ID, valid, data, last, held_data, held_last));

@@ -177,11 +177,12 @@ package amr_model_pkg;
     log_status(0);
   endfunction
 
-  // rst_acq_n falls after this edge. The clk_acq side runs on until it enters reset at the
-  // fourth or fifth edge at which the pin is low, and a granule accepted at the two edges before
-  // the entry is still in the write pipeline then, so it may or may not reach its bank.
+  // rst_acq_n falls after this edge, and the clk_acq side enters reset at the fifth or sixth edge
+  // at which the pin is low. A granule reaches its bank two edges after it is accepted, so one
+  // accepted at the third low edge is written, one at the fourth only with the later entry, and
+  // one at the fifth never.
   function automatic void acq_reset(longint clock_edge);
-    entry_due = clock_edge + 5;
+    entry_due = clock_edge + 6;
   endfunction
 
   // the clk_acq side is in reset from this edge on
@@ -337,7 +338,8 @@ package amr_model_pkg;
     if (in_reset || !running || !valid)
       return;
     address = pointer;
-    store(address, clock_edge, data, entry_due >= 0 && clock_edge >= entry_due - 3);
+    if (entry_due < 0 || clock_edge < entry_due - 1)
+      store(address, clock_edge, data, entry_due >= 0 && clock_edge == entry_due - 2);
     writer_edge[clock_edge % WRITER_LOG] = clock_edge;
     writer_address[clock_edge % WRITER_LOG] = address;
     next_bank = (address + 1) % 8;

@@ -2418,7 +2418,7 @@ module amr_tb;
     // leaves reset.
     configure(3, 20, 20, 1'b0);
     set_capture(TRIGGER_RANDOM, 0, 40, -1, 0, 30);
-    for (int lead = -3; lead <= 5; lead++) begin
+    for (int lead = -3; lead <= 6; lead++) begin
       for (int who = 0; who < 2; who++) begin
         longint fall;
         int s;
@@ -2433,13 +2433,13 @@ module amr_tb;
         s = valid_segment();
         push_client(who, s, random_offset(s), 8, 1, fall + lead - 1);
         push_client(who, 1, 0, 3, 1);
-        while (cycle <= fall + 6)
+        while (cycle <= fall + 7)
           @(posedge clk_acq);
-        if (lead < 5 && accepted_at(who) != fall + lead)
+        if (lead < 6 && accepted_at(who) != fall + lead)
           error($sformatf("rd%0d request planned at %0d around rst_acq_n falling after %0d accepted at %0d", who,
                           fall + lead, fall, accepted_at(who)));
         wait_idle();
-        if (accepted_at(who) <= acq_release_edge + 3)
+        if (accepted_at(who) <= acq_release_edge + 4)
           error($sformatf("rd%0d request behind a dropped one accepted at %0d, rst_acq_n released after %0d", who,
                           accepted_at(who), acq_release_edge));
       end
