@@ -364,7 +364,9 @@ that their figures are always printed.
        side has left reset and is then served (a START starts the
        acquisition); rst_acq_n for 12, 13 and 25 cycles in
        mid-traffic with requests
-       waiting at both ports; the first record after reset; an 80-cycle
+       waiting at both ports; granules accepted at the first five edges at
+       which rst_acq_n is low, read back after the reset from a single
+       record; the first record after reset; an 80-cycle
        rst_acq_n with STATUS, a table read, a VALID read and a CTRL write
        offered during it; a table read issued at each of 36 consecutive edges
        around the fall of rst_acq_n; on each client a request offered at

@@ -2296,6 +2296,8 @@ module amr_tb;
     logic [1:0] response;
     bit dropped;
     int outcome [3];
+    longint fall;
+    int around_fall [5];
     cycle_limit = 60000;
 
     // accesses to clk_acq addresses as the clk_acq side enters reset, at both parities of the first low edge
@@ -2332,6 +2334,32 @@ module amr_tb;
       wait_idle();
       client0.ready_mode = 0;
       client1.ready_mode = 0;
+    end
+
+    // Granules accepted at the first five edges at which rst_acq_n is low are read back after the
+    // reset from a single record that leaves them in place. The model expects the first three
+    // written, the fourth either way and the fifth not.
+    configure(0, 2048, 2047, 1'b0);
+    set_capture(TRIGGER_NONE, 0, 0, -1, 0, 0);
+    start_acquisition();
+    while (pointer < 64 || pointer > GRANULES - 64)
+      @(posedge clk_acq);
+    fall = cycle + 1;
+    pulse_reset(1'b1, 1'b0, RESET_MIN);
+    for (int low = 1; low <= 5; low++) begin
+      if (writer_edge[(fall + low) % WRITER_LOG] != fall + low)
+        error($sformatf("no granule accepted at %0d, the low edge %0d after rst_acq_n fell", fall + low, low));
+      around_fall[low - 1] = writer_address[(fall + low) % WRITER_LOG];
+    end
+    configure(0, 4, 3, 1'b1);
+    set_capture(TRIGGER_EVERY, 0, 0, -1, 0, 0);
+    start_acquisition();
+    while (!done)
+      @(posedge clk_acq);
+    wait_acq(TABLE_WRITE_DELAY + 2);
+    for (int low = 1; low <= 5; low++) begin
+      push_client(low % 2, 0, offset_to(0, around_fall[low - 1], 0), 1, 1);
+      wait_idle();
     end
 
     // the first granule after reset goes to bank 0 and the timestamp restarts
@@ -2420,7 +2448,6 @@ module amr_tb;
     set_capture(TRIGGER_RANDOM, 0, 40, -1, 0, 30);
     for (int lead = -3; lead <= 6; lead++) begin
       for (int who = 0; who < 2; who++) begin
-        longint fall;
         int s;
         start_acquisition();
         wait_records(2);
