@@ -200,19 +200,20 @@ Resets
      - clk_acq side
      - clk_cfg side
    * - rst_acq_n asserts
-     - The output register of u_acq_reset falls at the fourth or fifth edge
+     - The output register of u_acq_reset falls at the fifth or sixth edge
        at which the pin is low. Input register, write register valid, write
        pointer, record state, taken configuration, table_write and
        timestamp clear at once. RUNNING, DONE, segment_index and the valid
        flags clear at the next clk_acq edge.
      - Seen through a two-stage synchronizer after the second clk_cfg edge
-       at which the pin is low, which is the clk_acq edge before the one at
-       which the clk_acq side enters reset, or that edge itself. A first
-       stage that misses the fall moves this one clk_cfg edge later (see
-       :doc:`interface`). From then on arready is low for TABLE and VALID
-       addresses and awready is low for CTRL, STATUS shows ACQ_RESET, and a
-       table read in flight ends with SLVERR, read data 0 and table_request
-       low.
+       at which the pin is low, which is one or two clk_acq edges before the
+       one at which the clk_acq side enters reset. A fall that the clk_acq
+       first stage takes at a clk_cfg edge and this first stage misses
+       moves it one clk_cfg edge later, which is still no later than the
+       entry edge (see :doc:`interface`). From then on arready is low for
+       TABLE and VALID addresses and awready is low for CTRL, STATUS shows
+       ACQ_RESET, and a table read in flight ends with SLVERR, read data 0
+       and table_request low.
    * - rst_acq_n releases
      - The first edge that can take a granule is the fourth or fifth edge
        after release, and the timestamp reads 0 there. The acquisition

@@ -68,13 +68,14 @@ cycle by cycle through the arbitration rules of :doc:`plan`.
      - The clk_acq reset state is synchronized into clk_cfg, ready stays
        low for clk_acq addresses during it, and a read in flight ends with
        SLVERR. A table read has a stated bound of 12 clk_cfg cycles. The
-       clk_acq side enters reset two edges later than its own two stages
+       clk_acq side enters reset three edges later than its own two stages
        would take it there (LATE_ENTRY), so that ready is low by its entry
-       edge.
+       edge, also when the clk_cfg synchronizer takes a fall one clk_cfg
+       edge after the clk_acq synchronizer does.
      - bench runs axi and reset_acq (AXI read during rst_acq_n alone and in each cycle
-       around its assertion, CTRL, TABLE and VALID accesses at the clk_acq
-       side's entry edge at both parities of the first low edge), make
-       axi_acq_reset_fault
+       around its assertion, CTRL, TABLE and VALID accesses accepted at the
+       last clk_cfg edge before ready falls, at both parities of the first
+       low edge), make axi_acq_reset_fault
    * - R5
      - A request for segment 0 in the first cycle after reset, or for a
        segment above the configured count, reads an unwritten table entry.

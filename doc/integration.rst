@@ -120,7 +120,7 @@ Resets
 rst_acq_n resets the clk_acq domain and rst_cfg_n the clk_cfg domain. Both
 are active low and may change at any time. Both edges pass through a
 synchronizer inside the block. The clk_cfg domain enters reset two or three
-clk_cfg edges after rst_cfg_n falls, and the clk_acq domain four or five
+clk_cfg edges after rst_cfg_n falls, and the clk_acq domain five or six
 clk_acq edges after rst_acq_n falls.
 
 .. list-table::
@@ -143,10 +143,10 @@ they are timed as inputs of their own clock (3.4 ns max, 0.1 ns min) and
 have no recovery or removal check. A reset of one domain alone is allowed,
 and its effect is given in :doc:`interface`. After release the clk_cfg
 domain accepts its first transfer at the third or fourth clk_cfg edge, and
-the clk_acq domain at the fourth or fifth clk_acq edge. When rst_acq_n is
-driven with that input timing, the AXI port accepts no transfer to a
-clk_acq address after the edge at which the clk_acq domain enters reset. An
-asynchronous fall can miss this by one clk_acq edge (see :doc:`interface`).
+the clk_acq domain at the fourth or fifth clk_acq edge. The AXI port
+accepts no transfer to a clk_acq address after the edge at which the
+clk_acq domain enters reset, also when rst_acq_n falls asynchronously (see
+:doc:`interface`).
 
 Scan
 ----

@@ -486,7 +486,7 @@ Resets
 Each reset pin is sampled by a synchronizer on its own clock, for assertion
 as well as release. The clk_cfg side enters reset at the second or third
 rising edge of clk_cfg at which rst_cfg_n is low, and the clk_acq side at
-the fourth or fifth rising edge of clk_acq at which rst_acq_n is low.
+the fifth or sixth rising edge of clk_acq at which rst_acq_n is low.
 Outputs that the reset clears are at their reset values after that entry
 edge. A transfer accepted at or before the entry edge is treated like a
 transfer in flight when the reset asserts. In test_mode the synchronizers
@@ -505,9 +505,9 @@ in flight.
        (the next granule goes to bank 0), the timestamp counter, the valid
        flags and the taken configuration (which returns to its reset
        values). Requests in flight are dropped, rdN_valid and rdN_req_ready
-       are low during the reset, and cap_* is ignored. Granules accepted at
-       the two edges before the clk_acq side enters reset may or may not be
-       written. The configuration registers keep their values. While the
+       are low during the reset, and cap_* is ignored. A granule accepted
+       two or more edges before the entry edge is written, and one accepted
+       later is not. The configuration registers keep their values. While the
        clk_cfg side sees the reset, axi_arready is low for TABLE and VALID
        addresses and axi_awready is low for CTRL.
    * - rst_cfg_n alone
@@ -532,10 +532,13 @@ The clk_cfg side samples the rst_acq_n pin through a two-stage synchronizer
 of its own. It holds axi_awready low for CTRL and axi_arready low for the
 TABLE and VALID addresses after the second clk_cfg edge at which the pin is
 low. That edge is the third clk_acq edge at which the pin is low when the
-first one is also a clk_cfg edge, and the fourth otherwise. The clk_acq side
-enters reset at the fourth or fifth, so a transfer to these addresses is
-accepted at the entry edge at the latest, and it is then in flight with
-these outcomes:
+first one is also a clk_cfg edge, and the fourth otherwise. It is the fifth
+when the clk_acq synchronizer takes the fall at a clk_cfg edge and the
+clk_cfg synchronizer takes it only at the next clk_cfg edge. A fall between
+the arrivals of the two clocks, or a metastable first stage, can cause
+this. The clk_acq side enters reset at the fifth or sixth, so a transfer to
+these addresses is accepted at the entry edge at the latest, and it is then
+in flight with these outcomes:
 
 * A CTRL write is answered OKAY and takes SINGLE from its data, and a START
   in it sets or clears CONFIG_ERROR as any start does. The clk_acq reset
@@ -552,16 +555,6 @@ second clk_cfg edge at which the pin is high. A transfer to them that is
 held through the reset is accepted no earlier than the third and no later
 than the fourth clk_cfg edge after the release, which is never before the
 clk_acq side has left reset.
-
-The timing of the clk_cfg side above assumes that its synchronizer takes the
-fall of rst_acq_n at the first clk_cfg edge after it, as it does when the
-pin meets its input timing on clk_acq (see :doc:`integration`). A fall that
-the clk_acq synchronizer takes at a clk_cfg edge and the clk_cfg
-synchronizer misses there holds ready low one clk_cfg edge later. A fall
-between the arrivals of the two clocks at their synchronizers, or a
-metastable first stage, can cause this. A transfer to these addresses can
-then be accepted one clk_acq edge after the entry edge, and it has the
-outcomes of one in flight.
 
 Test
 ----

@@ -981,27 +981,34 @@ holds axi_arready low for the TABLE and VALID addresses and axi_awready low
 for CTRL, and a table read in flight when the reset asserts ends with
 SLVERR. An AXI output may change only at a clk_cfg edge, and a first
 synchronizer stage feeds only its second stage, so this view cannot be set
-before the second clk_cfg edge at which the pin is low. The clk_acq side
-therefore enters reset two edges later than a two-stage synchronizer would
-take it there. Its reset_sync has LATE_ENTRY set, which adds a third stage
-and an output register that falls once the second and third stages are low
-and rises with the second stage. The clk_acq side enters reset at the
-fourth or fifth clk_acq edge at which the pin is low. The view is set after
-the clk_acq edge before that entry edge or after the entry edge itself, so
-a transfer to a clk_acq address is accepted at the entry edge at the latest
-and is one in flight. The clk_acq side leaves reset one edge later than
-with two stages, and the view is cleared at or after that edge. Both hold
-when the two synchronizers take the pin at the first edge of their clock
-after it changes, which the input timing of rst_acq_n on clk_acq ensures. An
-asynchronous fall can set the view one clk_acq edge after the entry edge
-(see :doc:`interface`).
+before the second clk_cfg edge at which the pin is low. With E the first
+clk_acq edge at which the pin is low, the view is set after E + 2 when E
+is a clk_cfg edge and after E + 3 otherwise. A fall that reaches the two
+first stages at a clk_cfg edge can be taken by the clk_acq stage and
+missed by the clk_cfg stage, when it lies between the arrivals of the two
+clocks or when the clk_cfg stage goes metastable. The view is then set
+after E + 4.
+
+The clk_acq side therefore enters reset three edges later than a two-stage
+synchronizer would take it there. Its reset_sync has LATE_ENTRY set, which
+adds a third and a fourth stage and an output register that falls once the
+second to fourth stages are low and rises with the second stage. The
+clk_acq side enters reset at E + 4, or at E + 5 when its own first stage
+misses the fall, so the view is set no later than the entry edge in every
+case above. A transfer to a clk_acq address is accepted at the entry edge
+at the latest and is one in flight. The clk_acq side leaves reset one edge
+later than with two stages. The view is cleared at most one clk_acq edge
+before that, and ready needs one more clk_cfg edge to accept, so a transfer
+held through the reset is accepted after the clk_acq side has left reset.
 
 Each reset must be held low for at least 12 clk_acq cycles, which is 6
 clk_cfg cycles. The length is set by the clk_cfg side seeing a reset of
-clk_acq, with one edge of margin for each synchronizer. The later entry and
-release of the clk_acq side leave it unchanged. At 12 cycles the clk_acq
-side is in reset for at least 10 edges, and the clk_cfg side sees the reset
-at five clk_cfg edges or more.
+clk_acq, with one edge of margin for each synchronizer. At 12 cycles the
+clk_acq side is in reset for at least 9 edges, and the clk_cfg side sees
+the reset at five clk_cfg edges or more. On clk_acq one edge in reset is
+enough, because the registers that take the reset as data do so at the
+first edge, and on clk_cfg one edge of the view ends a table read in
+flight.
 
 .. list-table::
    :header-rows: 1
@@ -1023,8 +1030,11 @@ at five clk_cfg edges or more.
      - third stage low
    * - 4
      -
-     - output register low, the domain is in reset after this edge
+     - fourth stage low
    * - 5
+     -
+     - output register low, the domain is in reset after this edge
+   * - 6
      -
      - latest edge after which the domain is in reset
 

@@ -532,10 +532,10 @@ for assertion as well as release. On clk_cfg the second stage drives the
 clear pins and the synchronous resets of the domain, which is in reset from
 the second edge at which the pin is low (the third if the first stage
 misses it) until the second or third edge after the pin rises. On clk_acq
-the parameter LATE_ENTRY is set. It adds a third stage and an output
-register that takes the OR of the second and third stages, and the output
-register drives the domain. The clk_acq side is then in reset from the
-fourth edge at which the pin is low (the fifth if the first stage misses
+the parameter LATE_ENTRY is set. It adds a third and a fourth stage and an
+output register that takes the OR of the second to fourth stages, and the
+output register drives the domain. The clk_acq side is then in reset from
+the fifth edge at which the pin is low (the sixth if the first stage misses
 it) until the third or fourth edge after the pin rises. Either way the
 reset net is launched by a clock edge, so static timing checks it at the
 clear pins as recovery and removal. In test_mode the pin drives the domain
@@ -550,15 +550,15 @@ their paths are timed like any other.
 config_regs samples the rst_acq_n pin through its own bit_sync rather than
 taking the clk_acq side's reset. When both synchronizers take a change of
 the pin at the first edge of their clock after it, the view of config_regs
-is set zero or one clk_acq edge before the output register of u_acq_reset
-falls, and cleared zero or one edge after that register rises. No CTRL,
-TABLE or VALID transfer is then accepted while the clk_acq side is in
+is set one or two clk_acq edges before the output register of u_acq_reset
+falls, and cleared zero or one edge after that register rises. A fall that
+the clk_acq synchronizer takes at a clk_cfg edge and bit_sync only at the
+next clk_cfg edge sets the view at the edge at which that register falls.
+No CTRL, TABLE or VALID transfer is accepted while the clk_acq side is in
 reset, and a start written after the release always reaches a running
 clk_acq side. A CTRL write accepted at or before the entry edge is
 answered, and its start or stop does not outlast the clk_acq reset. A table
-read accepted then ends with SLVERR unless it has completed. A fall that
-the clk_acq synchronizer takes at a clk_cfg edge and bit_sync misses there
-sets the view one clk_acq edge after the entry edge.
+read accepted then ends with SLVERR unless it has completed.
 
 Decisions
 ---------

@@ -548,11 +548,12 @@ Not checked
 * Which of the two allowed edges a domain enters reset at. A zero-delay
   simulation cannot show a metastable synchronizer stage or a register that
   takes a partial reset, so the bench checks only the outcome on both sides
-  of each clock transfer. For the same reason the bench never shows a fall
-  of rst_acq_n that the clk_acq synchronizer takes at a clk_cfg edge and
-  the clk_cfg synchronizer misses there, after which the AXI port can
-  accept a transfer to a clk_acq address one edge after the clk_acq side
-  has entered reset.
+  of each clock transfer. For the same reason it cannot show a fall of
+  rst_acq_n that the clk_acq synchronizer takes at a clk_cfg edge and the
+  clk_cfg synchronizer only at the next one. That the AXI port still
+  accepts no transfer to a clk_acq address after the clk_acq side has
+  entered reset then rests on the edge count in the Resets section of
+  :doc:`plan`, not on a run.
 * Whether a granule was in fact read early, and the edge of a request's last
   grant. Both are hidden inside the design, so the early-read and the
   delayed-slot cases are judged by the rules above only.
