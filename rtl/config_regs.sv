@@ -67,11 +67,11 @@ module config_regs (
   logic acq_in_reset;
 
   // no reset on the synchronizer, so it follows the pin through a clk_cfg reset as well. the clk_acq
-  // side takes the same pin through its late-entry synchronizer, so this copy is set zero or one
-  // clk_acq edge before that side enters reset and cleared zero or one edge after it leaves. no
+  // side takes the same pin through its late-entry synchronizer, so this copy is set one or two
+  // clk_acq edges before that side enters reset, or at the entry edge where this copy resolves a fall
+  // at a shared edge one clk_cfg edge late, and cleared zero or one edge after that side leaves. no
   // transfer to a clk_acq address is accepted while that side is in reset, and a start written after
-  // the release always reaches a running clk_acq side. a fall that the clk_acq side takes at a clk_cfg
-  // edge and this copy misses there sets it one edge after that side enters reset.
+  // the release always reaches a running clk_acq side.
   bit_sync u_acq_reset_sync (
     .clk      (clk),
     .rst_n    (1'b1),
