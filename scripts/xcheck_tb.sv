@@ -3,7 +3,7 @@
 module xcheck_tb;
 
   localparam real AcqPeriod = 8.5106;
-  localparam int ResetCycles = 8;
+  localparam int ResetCycles = 12;
   localparam int Timeout = 200;
 
   logic clk_acq;
