@@ -211,7 +211,7 @@ proc choice_split {leaf gate} {
       puts "leaf choice: [$gate getName] not split, its tree buffer [$driver getName] and that one's parent net are full"
       return ""
     }
-    set name clkbuf_split_$::amr_bottom_count
+    set name clkbuf_split_[choice_next_index clkbuf_split_]
     incr ::amr_bottom_count
     set bottom [odb::dbInst_create $block [$driver getMaster] $name]
     $bottom setLocation {*}[$driver getLocation]
