@@ -159,10 +159,16 @@ proc pair_gates {label} {
     pair_add_box bins {*}[pair_box [$gate getBBox]]
   }
 
-  # the clock cells hold their places and the ordinary cells make room
+  # The clock cells hold their places and the ordinary cells make room. A far gate without a free
+  # site was left out of the occupancy, so another gate may have been given its place, and it is
+  # legalized with the ordinary cells (run r50: clock_clone_320 on clock_clone_582).
+  set loose [dict create]
+  foreach name $unplaced {
+    dict set loose $name 1
+  }
   set locked {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [pair_is_clock_cell $inst]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && [pair_is_clock_cell $inst] && ![dict exists $loose [$inst getName]]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
