@@ -160,11 +160,19 @@ proc pair_gates {label} {
   }
 
   # The clock cells hold their places and the ordinary cells make room. A far gate without a free
-  # site was left out of the occupancy, so another gate may have been given its place, and it is
-  # legalized with the ordinary cells (run r50: clock_clone_320 on clock_clone_582).
+  # site was left out of the occupancy, so another gate may have been given its place, and then it
+  # is legalized with the ordinary cells (run r50: clock_clone_320 on clock_clone_582).
   set loose [dict create]
   foreach name $unplaced {
-    dict set loose $name 1
+    set box [[$block findInst $name] getBBox]
+    foreach pair $far {
+      set other [[lindex $pair 0] getBBox]
+      if {[[lindex $pair 0] getName] ne $name && [$box xMin] < [$other xMax] && [$other xMin] < [$box xMax]
+          && [$box yMin] < [$other yMax] && [$other yMin] < [$box yMax]} {
+        dict set loose $name 1
+        puts "clock pairs $label: $name lies under [[lindex $pair 0] getName] and is legalized"
+      }
+    }
   }
   set locked {}
   foreach inst [$block getInsts] {
