@@ -67,9 +67,9 @@ what = "unread_input"
 names = ["rd0_req_offset[15]", "rd1_req_offset[15]"]
 reason = "sample positions are taken modulo 8 x S, which divides 2**15, so the offset's sign bit cannot change a position"
 
-# Added, removed and resized instances against the frozen count: 26,170 standard cells without fill,
-# decap, tap or antenna cells in the frozen routed database of run r26 (make cells).
+# Added, removed and resized instances against the frozen count: 27,381 standard cells without fill,
+# decap, tap or antenna cells in the frozen routed database of run r50 (make cells).
 [[goal]]
 figure = "changed_instances_pct"
-value = "100.0 * (cells_added + cells_removed + cells_resized) / 26170"
+value = "100.0 * (cells_added + cells_removed + cells_resized) / 27381"
 max = 15
