@@ -760,3 +760,16 @@ fanout count read no violation where the timer, counting the diodes, reads
 one. On r27's ECO database ``signoff run signoff/amr_eco.toml --release``
 gave SIGNOFF PASS (31 passed; setup +0.290 ns, hold +0.069 ns, 53.06 mW).
 This closes the check of the ECO's clock cells for release 1.2.
+
+Run r50 (the build inputs of commit 89821d5, runs/r47_r50_reset_entry.rst)
+took the update on its frozen database of 27,381 cells (make cells) in one
+round, clean after its route by the ECO's own extraction (setup +0.298 ns,
+hold +0.063 ns). It replaced 368 sg13g2_a22oi_1 and 233 sg13g2_xnor2_1,
+and its repair added a delay cell ahead of
+u_ring_control.taken_pre_depth[8] and a buffer ahead of u_bank_7's
+A_DIN[11], which the new capacitance had put at 0.609 ns of slew. The
+sign-off counts 221 cells added, none removed and 657 resized, 878 changed
+instances of 27,381 (3.21%), and make eco_clock_cells passed (2,658 clock
+cells, none changed); the repair guard held those clock cells and 3,140
+nets dont-touch. ``signoff run signoff/amr_eco.toml`` gave SIGNOFF PASS
+(30 passed; setup +0.357 ns, hold +0.063 ns, 59.83 mW).

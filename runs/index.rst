@@ -598,6 +598,53 @@ standard-cell area of the stage's database.
      - not run
      - not measured
      - r43_r46_readout_rate.rst
+   * - r47
+     - 0f80b30
+     - first round of the routed repair (stopped for the RTL's fourth
+       reset stage); three leaves over the routed slew limit with every
+       master
+     - +0.007 (tree)
+     - 0
+     - +0.051 (tree)
+     - 0
+     - not run
+     - not measured
+     - r47_r50_reset_entry.rst
+   * - r48
+     - release 1.2's flow (e5fd84a) with 0f80b30's RTL
+     - final; ``--only`` parasitics, electrical, clocks, slack: SIGNOFF
+       FAIL (electrical: a 230 fF detour at 3.34 ns of slew, SRAM
+       outputs at 80 fF)
+     - +0.574
+     - 0
+     - +0.053
+     - 0
+     - not run
+     - not measured
+     - r47_r50_reset_entry.rst
+   * - r49
+     - r47's routed database, scripts of df27bd9 to 845de99
+     - routed repair round 1 (stopped on a duplicate bottom buffer name)
+     - -0.290 (round 1)
+     - -1.339
+     - +0.048
+     - 0
+     - not run
+     - not measured
+     - r47_r50_reset_entry.rst
+   * - r50
+     - ff7887a to the route, 89821d5's routed repair scripts (the build
+       inputs of 89821d5)
+     - final; whole sign-off of both levels with ``--record``: amr
+       SIGNOFF PASS (29 passed), amr_eco SIGNOFF PASS (30 passed); 27,381 cells as
+       placed; register skew 0.174 ns slow (miss)
+     - +0.688
+     - 0
+     - +0.056
+     - 0
+     - clean
+     - 677,555 um2
+     - r47_r50_reset_entry.rst
 
 rtl_freeze.rst records the RTL freeze and the outline. synthesis.rst records the first synthesis: the banned-cell counts, the ECO
 estimate and the choice of REORDER_DEPTH.
