@@ -861,6 +861,15 @@ alone (run r39 moved such leaves by up to 0.047 ns). With this and the
 3% of splits above, the flow of commit 2136e20 gives run r41, whose
 final database is r40's.
 
+On the RTL of the readout-rate and clk_acq reset mends the same flow
+misses the skew target (run r50, runs/r47_r50_reset_entry.rst): the
+registers spread 0.174 ns at the slow corner on the frozen database,
+0.189 ns on its ECO database and 0.188 ns with the +10% rules, where six
+clock pins read over 0.135 ns (worst 0.142 ns at clock_clone_820/CLK).
+clock_tap_6's clusters spread 0.079 ns at the tree stage and 0.172 ns on
+the routed tree after the routed leaf choice, so the late registers lie
+behind that tap's routed tree, not in its leaves.
+
 Setup on the routed design. The routed repair steps repair setup to
 0.4 ns, not to the flow's 0.1 ns: in run r23 the worst path ran at
 +0.273 ns through sg13g2_buf_1 repeaters at up to 0.55 ns of slew, which
