@@ -867,8 +867,9 @@ registers spread 0.174 ns at the slow corner on the frozen database,
 0.189 ns on its ECO database and 0.188 ns with the +10% rules, where six
 clock pins read over 0.135 ns (worst 0.142 ns at clock_clone_820/CLK).
 clock_tap_6's clusters spread 0.079 ns at the tree stage and 0.172 ns on
-the routed tree after the routed leaf choice, so the late registers lie
-behind that tap's routed tree, not in its leaves.
+the routed tree, a window that the routed leaf choice could narrow only
+from 0.187 ns. make skew_parts, which would tell the tap tree's part from
+the leaves', was not run on r50.
 
 Setup on the routed design. The routed repair steps repair setup to
 0.4 ns, not to the flow's 0.1 ns: in run r23 the worst path ran at
