@@ -868,8 +868,12 @@ registers spread 0.174 ns at the slow corner on the frozen database,
 clock pins read over 0.135 ns (worst 0.142 ns at clock_clone_820/CLK).
 clock_tap_6's clusters spread 0.079 ns at the tree stage and 0.172 ns on
 the routed tree, a window that the routed leaf choice could narrow only
-from 0.187 ns. make skew_parts, which would tell the tap tree's part from
-the leaves', was not run on r50.
+from 0.187 ns. make skew_parts on r50 puts both ends under clock_tap_6:
+the taps' means spread 0.014 ns, but the clock gates inside clock_tap_6
+spread 0.088 ns (1.993 to 2.081 ns, against 0.028 to 0.062 ns in the other
+taps), and its leaf stage adds the rest (the latest registers, under
+clock_clone_554, sit 0.042 ns late at the gate and 0.054 ns in the leaf;
+the earliest, under clock_clone_781, 0.043 ns and 0.036 ns early).
 
 Setup on the routed design. The routed repair steps repair setup to
 0.4 ns, not to the flow's 0.1 ns: in run r23 the worst path ran at
