@@ -137,6 +137,16 @@ changed). make clock_report fails on the clk_acq register skew at the slow
 corner (0.174 ns frozen, 0.189 ns ECO, against 0.145 ns) and make
 clock_report_eco_rc on skew (0.188 ns) and on the clock slew of six pins
 (0.142 ns at clock_clone_820/CLK against 0.135 ns); both rows stay in
-signoff/pending. Not run on r50: ``make signoff`` as one target (its
-steps ran one by one as above), make skew_parts, make handoff, make model
-and the release bars (``signoff run --release``).
+signoff/pending. make skew_parts puts both ends of the frozen skew
+under clock_tap_6, whose clock gates spread 0.088 ns (the other taps 0.010
+to 0.062 ns, the taps' means 0.014 ns):
+
+.. code-block:: text
+
+   skew parts slow_1p08V_125C: 5703 clk_acq registers in 1039 clusters, mean 2.391 ns, 2.309 to 2.483 ns, skew 0.174 ns
+   clock_tap_6     155   2.038   1.993   2.081   0.088  g_client\[1\].u_merger.g_entry\[1\].u_control_gate.u_cell clock_clone_820
+   latest register g_client[1].u_merger.g_entry[5].data[2]$_DFF_P_/CLK: 2.483 ns (+0.092 against the mean) under clock_tap_6 and clock_clone_554; tap -0.004, gate +0.042, leaf +0.054 ns; mostly the leaf part
+
+Not run on r50: ``make signoff`` as one target (its steps ran one by one
+as above), make handoff, make model and the release bars (``signoff run
+--release``).

@@ -67,9 +67,9 @@ Open, besides the rows of signoff/pending:
   it to (0.122 ns typical and 0.088 ns fast pass), 0.189 ns on its ECO
   database, and 0.188 ns with the late kit update's capacitance, where the
   worst clock pin, clock_clone_820/CLK, reads 0.142 ns against 0.135 ns
-  (make clock_report, make clock_report_eco_rc). clock_tap_6's clusters
-  spread 0.079 ns at the tree stage and 0.172 ns on the routed tree,
-  after the routed leaf choice. Release 1.2 read 0.150 ns.
+  (make clock_report, make clock_report_eco_rc). Both ends lie under
+  clock_tap_6, whose clock gates spread 0.088 ns on the routed tree and
+  whose leaves add the rest (make skew_parts). Release 1.2 read 0.150 ns.
 - Beside a leader that follows the writer, the younger of two contiguous
   readouts holds two or three cycles owed for long stretches against the
   merger's slack of three (review row R29, doc/plan.rst). The bench and
