@@ -190,8 +190,8 @@ Murphi pipeline model on two planted faults, the workload and
 dual_stream runs of the bench at REORDER_DEPTH 16, 17 and 20 (make
 bench_depth), and the AXI reset test on the RTL without the late clk_acq
 reset entry, which must fail (make axi_acq_reset_fault). It took 19
-minutes on a clean clone of 89821d5 with an empty HOME, beside a layout
-run on the same machine ("ci: 17 passed, 0 failed").
+minutes on a clean clone of 06750c0 with an empty HOME ("ci: 17 passed,
+0 failed").
 
 Other targets: `make synth`, `floorplan`, `global_place`, `place`, `cts`,
 `route`, `repair` (repair on extracted parasitics, a new route, and rounds
