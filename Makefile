@@ -12,6 +12,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)
 
 .PHONY: liberty synth floorplan global_place place cts route repair final check_floorplan check_floorplan_fault \
+	check_floorplan_listed \
 	early ci model model_fault model_pair_fault clean
 
 # The kit's SRAM views give A_DOUT a max_capacitance of 6.4e-14 under a picofarad unit, which stops
@@ -58,13 +59,13 @@ repair: route
 	$(MAKE) $(RESULTS)/5_5_eco.odb
 
 $(RESULTS)/5_4_repair.odb: $(RESULTS)/5_3_fillcell.odb flow/repair_routed.tcl flow/extract_corners.tcl flow/clock_retrim.tcl \
-	flow/clock_leaf_choice.tcl flow/clock_chain.tcl flow/clock_pairs.tcl
+	flow/clock_leaf_choice.tcl flow/clock_chain.tcl flow/clock_pairs.tcl flow/clock_branches.tcl
 	$(RUN)/flow/repair_routed.tcl RUN_LOG_NAME_STEM=5_4_repair
 
 # rounds of repair on the extracted, routed design until it is clean, each rerouting only what it changed;
 # the first round always runs, since it also sets the leaf masters and the trims on the final route
 $(RESULTS)/5_5_eco.odb: $(RESULTS)/5_4_repair.odb flow/eco_routed.tcl flow/extract_corners.tcl flow/fanout.tcl \
-	flow/clock_leaf_choice.tcl flow/clock_retrim.tcl flow/clock_chain.tcl flow/clock_pairs.tcl
+	flow/clock_leaf_choice.tcl flow/clock_retrim.tcl flow/clock_chain.tcl flow/clock_pairs.tcl flow/clock_branches.tcl
 	cp $(RESULTS)/5_4_repair.odb $(RESULTS)/5_5_eco.tmp.odb
 	mv $(RESULTS)/5_5_eco.tmp.odb $(RESULTS)/5_5_eco.odb
 	for round in 0 1 2 3; do \
@@ -81,13 +82,20 @@ final: repair
 
 # floorplan and scan targets on the placed design
 CHECK_ODB ?= 3_3_place_gp.odb
-# The outline is fixed at RTL freeze at 52% starting utilization. The readout-rate mend after the freeze
-# added about 1,100 cells, which the fixed outline holds at 52.8% (run r46), so the target is waived up
-# to 53%.
-CHECK = AMR_CHECK_ODB=$(CHECK_ODB) AMR_UTILIZATION_WAIVER=53.0 $(RUN)/scripts/check_floorplan.tcl
+CHECK = AMR_CHECK_ODB=$(CHECK_ODB) $(RUN)/scripts/check_floorplan.tcl
 
 check_floorplan:
 	$(CHECK) RUN_LOG_NAME_STEM=check_floorplan
+
+# The starting utilization misses its target in the outline fixed at RTL freeze, a miss listed in
+# signoff/pending, so CI takes the check's failure when it is the only one and carries the listed
+# figure, and fails on any other.
+check_floorplan_listed:
+	! $(MAKE) check_floorplan
+	test "$$(grep -c '^FAIL' $(WORK)/logs/check_floorplan.log)" = 1
+	figure=$$(sed -n 's/^FAIL utilization: \([0-9.]*%\) at placement.*/\1/p' $(WORK)/logs/check_floorplan.log); \
+	  test -n "$$figure" && grep -q "^check_floorplan .*utilization $$figure" signoff/pending
+	@echo "check_floorplan: fails on the listed utilization miss only"
 
 # The same check on a copy with planted faults must fail, and name each fault.
 check_floorplan_fault:
@@ -110,7 +118,7 @@ ci:
 	status=0; $(MAKE) global_place || status=1; wait; \
 	cat build/signoff/ci_function.log; test "$$(cat build/signoff/ci_function.status)" = 0 && test $$status -eq 0
 	$(MAKE) reset_paths reset_paths_fault
-	$(MAKE) check_floorplan check_floorplan_fault
+	$(MAKE) check_floorplan_listed check_floorplan_fault
 	$(MAKE) early
 	$(MAKE) xcheck xcheck_fault
 	$(MAKE) scan_shift scan_shift_fault SCAN_ODB=$(RESULTS)/3_3_place_gp.odb
@@ -120,7 +128,7 @@ ci:
 	$(MAKE) model_fault model_pair_fault
 	$(MAKE) bench_depth
 	$(MAKE) axi_acq_reset_fault
-	@echo "ci: 17 passed, 0 failed"
+	@echo "ci: 17 passed, 0 failed, 1 listed miss (check_floorplan, utilization)"
 
 model:
 	$(MAKE) -C model

@@ -101,6 +101,10 @@ export AMR_SPLIT_SHARE = 0.03
 # delays an early cluster at a good slew (flow/clock_leaf_choice.tcl)
 export AMR_LEAF_MASTERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_dlygate4sd1_1
 export AMR_RELEAF_MASTERS = $(AMR_LEAF_MASTERS)
+# Branch balance on the routed tree (flow/clock_branches.tcl): taps whose clock gates spread more than
+# this are balanced, and the largest slew at the slow corner that a smaller tree buffer may give
+export AMR_BRANCH_SPREAD = 0.030
+export AMR_BRANCH_SLEW = 0.110
 # Trim chains (flow/clock_trim.tcl): cells ahead of every tap, how much later than the slowest tap's
 # earliest level the common target lies, so that the routed trims can move each tap both ways, and
 # the level that the chains align (flow/clock_chain.tcl): mid, the middle of a tap's earliest and

@@ -103,6 +103,8 @@ if {$step eq "repair"} {
   read_choice_spef $round
   source $::env(AMR_ROOT)/flow/clock_leaf_choice.tcl
   if {$round == 0} {
+    source $::env(AMR_ROOT)/flow/clock_branches.tcl
+    balance_branches "eco round 0"
     rechoose_leaves
     source $::env(AMR_ROOT)/flow/clock_retrim.tcl
     retrim_taps kept

@@ -1,3 +1,7 @@
+# tree buffers whose loads all lie across a macro go over to them
+source $::env(AMR_ROOT)/flow/clock_branches.tcl
+move_across_macros
+detailed_placement
 source $::env(AMR_ROOT)/flow/clock_fanout.tcl
 split_clock_buffers 8
 source $::env(AMR_ROOT)/flow/sram_clocks.tcl

@@ -19,8 +19,10 @@ estimate_parasitics -placement
 extract_corners 5_4_before
 report_state before
 
-# the leaf masters and then the trims set again on the routed clock tree, ahead of the repair, which
-# then times the new clock
+# the tap trees' branches, the leaf masters and then the trims set again on the routed clock tree,
+# ahead of the repair, which then times the new clock
+source $::env(AMR_ROOT)/flow/clock_branches.tcl
+balance_branches routed
 source $::env(AMR_ROOT)/flow/clock_leaf_choice.tcl
 rechoose_leaves
 split_slow_leaves "leaf choice, routed" {

@@ -50,15 +50,9 @@ dict for {name pins} $tie_pins {
 }
 set utilization [expr {100.0 * $area / ($width * $height)}]
 set narrowest [row_width {*}[lindex $::bank_gaps end]]
-# A waiver names the highest utilization that a netlist after RTL freeze may reach in the fixed outline,
-# and the check prints it as waived, never as passed.
-set waived_up_to [expr {[info exists ::env(AMR_UTILIZATION_WAIVER)] ? $::env(AMR_UTILIZATION_WAIVER) : 0}]
 set target_miss [expr {$width > $narrowest + 0.48 && abs($utilization - $::env(AMR_UTILIZATION)) > 0.5}]
 set narrow_miss [expr {!($width > $narrowest + 0.48) && $utilization > $::env(AMR_UTILIZATION) + 0.5}]
-if {($target_miss || $narrow_miss) && $utilization > $::env(AMR_UTILIZATION) && $utilization <= $waived_up_to} {
-  puts "WAIVED utilization: [format %.1f $utilization]% at placement, target $::env(AMR_UTILIZATION)%,\
-    waived up to $waived_up_to%"
-} elseif {$target_miss} {
+if {$target_miss} {
   fail "utilization: [format %.1f $utilization]% at placement, target $::env(AMR_UTILIZATION)%"
 } elseif {$narrow_miss} {
   fail "utilization: [format %.1f $utilization]% at placement, above $::env(AMR_UTILIZATION)% in the narrowest core"
