@@ -143,7 +143,8 @@ they are timed as inputs of their own clock (3.4 ns max, 0.1 ns min) and
 have no recovery or removal check. A reset of one domain alone is allowed,
 and its effect is given in :doc:`interface`. After release the clk_cfg
 domain accepts its first transfer at the third or fourth clk_cfg edge, and
-the clk_acq domain at the fourth or fifth clk_acq edge. The AXI port
+the clk_acq domain takes its first granule at the fourth or fifth clk_acq
+edge and accepts its first request at the fifth or sixth. The AXI port
 accepts no transfer to a clk_acq address after the edge at which the
 clk_acq domain enters reset, also when rst_acq_n falls asynchronously (see
 :doc:`interface`).

@@ -1290,10 +1290,12 @@ The testbench prints three figures, which the limits hold.
      - Measurement
      - Limit
    * - readout_rate_permille
-     - the lower of the two clients, granules transferred in an 800-cycle
-       steady-state window with rdN_ready high, long contiguous requests on
-       both clients while capture runs, in segmented capture and with gaps
-       in cap_valid, times 1000 / 800
+     - the fewest granules that either client transferred in an 800-cycle
+       window after a request's 64th word with rdN_ready high while capture
+       runs, over the workload's readouts (both clients contiguous in
+       segmented capture with gaps in cap_valid, and long readouts beside
+       the other client's restarting or stalling contiguous requests),
+       times 1000 / 800
      - at least 1000
    * - first_sample_cycles
      - largest latency of a request made while the other client is idle,
