@@ -16,7 +16,7 @@ Both are run by::
 which calls ``make -C model``. Each ``*.m`` file is compiled with
 ``rumur --threads 4`` and ``cc -O2 -mcx16 -lpthread`` into its own verifier
 in ``build/model/``, next to its log. A model fails when its verifier reports
-an error, when the log holds no verdict, or when it runs for more than 600 s.
+an error, when the log holds no verdict, or when it runs for more than 300 s.
 Every model is run, one result line is printed per model, and the make fails
 if any line reads FAIL. The models are not part of CI, but two runs on
 planted faults are (see Pipeline model).

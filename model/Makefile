@@ -1,7 +1,7 @@
 BUILD := ../build/model
 MODELS := $(basename $(wildcard *.m))
 THREADS := 4
-TIME_LIMIT := 600
+TIME_LIMIT := 300
 
 SOURCES := $(MODELS:%=$(BUILD)/%.c)
 VERIFIERS := $(MODELS:%=$(BUILD)/%)
