@@ -252,9 +252,13 @@ Decisions
        after each hold.
    * - Idle fields
      - Fields without meaning in the present state are undefined, among
-       them the splitter's request once it is idle, the serial number once
-       its last read is granted, free entries, empty slots and empty
-       registers.
+       them the splitter's request once it is idle, free entries, empty
+       slots and empty registers. After the last grant of a request the
+       splitter keeps only its phase, on which the lead depends. The count
+       of owed cycles is kept only while two reads of the request can
+       still be granted together, so a request with phase zero never has
+       one. A request to an invalid segment keeps only its length, and
+       which of two requests is older is kept only while both may lead.
 
 Findings
 ~~~~~~~~

@@ -96,7 +96,6 @@ type
     path: path_t;
     client: client_t;
     tag: tag_t;
-    bank: bank_t;
     data: label_t;
   end;
 
@@ -259,6 +258,31 @@ begin
   return false;
 end;
 
+-- The count of owed cycles is kept only while two reads of the request can
+-- still be granted together. A request with phase zero stays on one bank, so
+-- it never keeps one, and a read ahead must wait for the read before it.
+function pair_ahead(c: client_t): boolean;
+var
+  left: 0..MAX_GRANULES;
+begin
+  if !clients[c].splitter.request.shifted then
+    return false;
+  end;
+  left := 0;
+  if clients[c].splitter.stage = active then
+    left := granules(clients[c].splitter.request) - clients[c].splitter.formed;
+  end;
+  for k: 0..1 do
+    if clients[c].splitter.slots[k].valid then
+      left := left + 1;
+    end;
+  end;
+  if clients[c].splitter.slots[0].valid & clients[c].splitter.skipped then
+    left := left - 1;
+  end;
+  return left >= 2;
+end;
+
 -- serial numbers count from the oldest open request, so they move down when it completes
 procedure retire(c: client_t);
 begin
@@ -270,9 +294,7 @@ begin
   clients[c].outstanding := clients[c].outstanding - 1;
   undefine clients[c].ledger[clients[c].outstanding];
 
-  if clients[c].splitter.stage = flush & !clients[c].splitter.slots[0].valid then
-    undefine clients[c].splitter.serial;
-  elsif clients[c].splitter.stage != idle & clients[c].splitter.stage != sending then
+  if !isundefined(clients[c].splitter.serial) then
     clients[c].splitter.serial := clients[c].splitter.serial - 1;
   end;
   for t: tag_t do
@@ -352,6 +374,13 @@ begin
   writer_rests();
 end;
 
+-- a request across banks may lead from its acceptance until its release
+function may_lead(c: client_t): boolean;
+begin
+  return (clients[c].splitter.stage = lookup | clients[c].splitter.stage = active | clients[c].splitter.stage = flush)
+    & clients[c].splitter.request.shifted;
+end;
+
 -- request port
 ruleset c: client_t; words: words_t; shifted: boolean; start: bank_t do
   rule "splitter accepts a request"
@@ -377,11 +406,11 @@ ruleset c: client_t; words: words_t; shifted: boolean; start: bank_t do
     assert !clients[c].lookup_asked "second lookup from one splitter";
     clients[c].lookup_asked := true;
 
-    -- the older request leads first, which matters only while both are open
-    if clients[1 - c].ready then
-      undefine older_client;
-    else
+    -- the older request leads first, which matters only while both may lead
+    if shifted & may_lead(1 - c) then
       older_client := 1 - c;
+    else
+      undefine older_client;
     end;
   end;
 end;
@@ -433,9 +462,14 @@ ruleset c: client_t do
       clear_slot(clients[c].splitter.slots[0]);
       clear_slot(clients[c].splitter.slots[1]);
       clients[c].splitter.skipped := false;
-      clients[c].splitter.deficit := 0;
+      if pair_ahead(c) then
+        clients[c].splitter.deficit := 0;
+      end;
     else
       clients[c].splitter.stage := zero;
+      undefine clients[c].splitter.request.start;
+      undefine clients[c].splitter.request.shifted;
+      undefine older_client;
     end;
   end;
 end;
@@ -625,11 +659,13 @@ ruleset writer: writer_t do
 
       -- cycles owed by the request
       if first_lost[c] then
-        if clients[c].splitter.deficit != DEFICIT_MAX then
-          clients[c].splitter.deficit := clients[c].splitter.deficit + 1;
+        if !isundefined(clients[c].splitter.deficit) then
+          if clients[c].splitter.deficit != DEFICIT_MAX then
+            clients[c].splitter.deficit := clients[c].splitter.deficit + 1;
+          end;
         end;
       elsif granted[c][0] & granted[c][1] then
-        assert clients[c].splitter.deficit != 0 "pair granted with nothing owed";
+        assert !isundefined(clients[c].splitter.deficit) & clients[c].splitter.deficit != 0 "pair granted with nothing owed";
         assert offer_bank(c, 0) != offer_bank(c, 1) "pair on one bank";
         assert lane(clients[c].splitter.slots[0].tag) != lane(clients[c].splitter.slots[1].tag) "pair on one lane";
         clients[c].splitter.deficit := clients[c].splitter.deficit - 1;
@@ -643,7 +679,6 @@ ruleset writer: writer_t do
           network[c][tag].path := to_bank;
           network[c][tag].client := c;
           network[c][tag].tag := tag;
-          network[c][tag].bank := offer_bank(c, k);
           network[c][tag].data.serial := clients[c].splitter.serial;
           network[c][tag].data.index := clients[c].splitter.slots[k].index;
         end;
@@ -661,6 +696,21 @@ ruleset writer: writer_t do
       elsif granted[c][1] then
         clear_slot(clients[c].splitter.slots[1]);
         clients[c].splitter.skipped := true;
+      end;
+
+      -- the owed count goes once no pair can follow
+      if clients[c].splitter.stage = active | clients[c].splitter.stage = flush then
+        if !pair_ahead(c) then
+          undefine clients[c].splitter.deficit;
+        end;
+      end;
+
+      -- after the last grant only the lead of the request is kept
+      if clients[c].splitter.stage = flush & !clients[c].splitter.slots[0].valid then
+        undefine clients[c].splitter.serial;
+        undefine clients[c].splitter.request.start;
+        undefine clients[c].splitter.request.words;
+        undefine clients[c].splitter.skipped;
       end;
     end;
 
