@@ -367,6 +367,16 @@ free to lead or not on any edge, the model passed with 7,275,608 states in
 it saturated at 1. Both runs ran beside other verifiers, and
 the first is over the time limit.
 
+Fields without meaning in the present state are undefined, as in the
+message model. The age of a request is dropped once its last granule is
+past the early window, since no later read can then fail the window
+checks. The flag that client 0 has yielded to client 1 is dropped once the
+lookup is done, and the count of owed cycles once no two granules that
+follow each other on two banks are left to grant. A read that hits the
+bypass is marked fresh at its access edge, and the hit itself is not kept.
+With no request open, the serial numbers and tag pointers go back to their
+start values.
+
 The model checks these properties. Each bound fails one step lower.
 
 .. list-table::

@@ -80,7 +80,6 @@ type
   read_t: record
     valid: boolean;
     address: granule_t;
-    hit: boolean;
     fresh: boolean;
     tag: tag_t;
   end;
@@ -409,6 +408,20 @@ begin
   return r;
 end;
 
+-- The count of owed cycles is kept only while two granules that follow each
+-- other on two banks are left to be granted. A read ahead must wait for the
+-- read before it.
+function pair_ahead(var x: state_t): boolean;
+begin
+  if x.splitter.request.increment % BANKS = 0 then
+    return false;
+  end;
+  if x.splitter.skipped then
+    return total(x.splitter.request) >= x.splitter.first + 4;
+  end;
+  return total(x.splitter.request) >= x.splitter.first + 2;
+end;
+
 function weight(words: words_t): 0..2 * MAX_WORDS;
 begin
   if words > DOUBLED_WORDS then
@@ -489,6 +502,8 @@ var
   transferred: 0..2;
   backlog_low: boolean;
   started: boolean;
+  hit: boolean;
+  hits: 0..LANES;
 begin
   now := s;
 
@@ -543,7 +558,7 @@ begin
 
   -- a pair only while cycles are owed, on two banks and two lanes
   if take_0 & take_1 then
-    assert now.splitter.deficit != 0 "pair granted with nothing owed";
+    assert !isundefined(now.splitter.deficit) & now.splitter.deficit != 0 "pair granted with nothing owed";
     assert offer_1_index = offer_0 + 1 "pair of granules that do not follow";
     assert bank(granule(now.splitter.request, offer_0)) != bank(granule(now.splitter.request, offer_1_index)) "pair on one bank";
     assert lane(tag(now, offer_0)) != lane(tag(now, offer_1_index)) "pair on one lane";
@@ -609,8 +624,10 @@ begin
   end;
 
   -- splitter
-  if now.splitter.stage != idle & now.splitter.stage != drain & now.splitter.age < AGE_LIMIT then
-    s.splitter.age := now.splitter.age + 1;
+  if !isundefined(now.splitter.age) then
+    if now.splitter.age < AGE_LIMIT then
+      s.splitter.age := now.splitter.age + 1;
+    end;
   end;
   free_entries := DEPTH - allocated_entries(now);
   stay_0 := offer_0 != NONE & !take_0;
@@ -619,19 +636,23 @@ begin
   case lookup:
     if looked_up then
       s.splitter.stage := table_read;
+      undefine s.splitter.yielded;
     end;
   case table_read:
     s.splitter.stage := table_entry;
   case table_entry:
     if !now.splitter.request.found then
       s.splitter.stage := zero;
+      undefine s.splitter.age;
     else
       s.splitter.formed := 0;
       s.splitter.first := 0;
       s.splitter.skipped := false;
       s.splitter.wait := 0;
       s.splitter.yielded := false;
-      s.splitter.deficit := 0;
+      if pair_ahead(s) then
+        s.splitter.deficit := 0;
+      end;
 
       -- the first two granules are formed together
       if free_entries >= 1 then
@@ -662,8 +683,10 @@ begin
 
     -- cycles owed by the request
     if offer_0 != NONE & !granted then
-      if now.splitter.deficit != DEFICIT_MAX then
-        s.splitter.deficit := now.splitter.deficit + 1;
+      if !isundefined(now.splitter.deficit) then
+        if now.splitter.deficit != DEFICIT_MAX then
+          s.splitter.deficit := now.splitter.deficit + 1;
+        end;
       end;
     elsif take_0 & take_1 then
       s.splitter.deficit := now.splitter.deficit - 1;
@@ -692,6 +715,9 @@ begin
       if s.splitter.formed = total(now.splitter.request) then
         s.splitter.stage := flush;
       end;
+    end;
+    if !pair_ahead(s) then
+      undefine s.splitter.deficit;
     end;
 
     -- the last read is granted, and ready rises once the backlog is low
@@ -734,8 +760,10 @@ begin
       index := offer_1_index;
     end;
     if index != NONE then
-      assert now.splitter.age >= index + 2 "granule read before its window";
-      assert now.splitter.age >= index + 3 | slot = 1 & !take_0 "granule read early without cause";
+      if !isundefined(now.splitter.age) then
+        assert now.splitter.age >= index + 2 "granule read before its window";
+        assert now.splitter.age >= index + 3 | slot = 1 & !take_0 "granule read early without cause";
+      end;
       l := lane(tag(now, index));
       assert !s.command[l].valid "two reads on one lane";
       s.command[l].valid := true;
@@ -744,23 +772,28 @@ begin
     end;
   end;
 
-  -- bank access, with the input register compared in the cycle before it
+  -- Bank access, with the input register compared in the cycle before it.
+  -- A read that hits is served from the bypass register, so it is fresh.
+  hits := 0;
   for k: lane_t do
     empty_read(s.access[k]);
     if now.command[k].valid then
+      hit := now.input & now.command[k].address = 0;
+      if hit then
+        hits := hits + 1;
+      end;
       s.access[k].valid := true;
       s.access[k].tag := now.command[k].tag;
-      s.access[k].hit := now.input & now.command[k].address = 0;
-      s.access[k].fresh := !(now.input & now.command[k].address = 0) & !(now.write & now.command[k].address = GRANULES - 1);
+      s.access[k].fresh := hit | !(now.write & now.command[k].address = GRANULES - 1);
     end;
   end;
-  assert !(s.access[0].valid & s.access[0].hit & s.access[1].valid & s.access[1].hit) "two bypass hits for one data register";
+  assert hits <= 1 "two bypass hits for one data register";
 
   -- bank output register or bypass register, then the reorder entry
   for k: lane_t do
     empty_read(s.returned[k]);
     if now.access[k].valid then
-      assert now.access[k].hit | now.access[k].fresh "stale granule returned";
+      assert now.access[k].fresh "stale granule returned";
       s.returned[k].valid := true;
       s.returned[k].tag := now.access[k].tag;
     end;
@@ -859,8 +892,6 @@ begin
   -- the last zero word is presented, so ready rises
   if now.splitter.stage = sending & zero_done then
     undefine s.splitter.request;
-    undefine s.splitter.age;
-    undefine s.splitter.yielded;
     s.splitter.stage := idle;
     s.ready := true;
   end;
@@ -893,6 +924,25 @@ begin
     s.latency.active := true;
     s.latency.serial := s.splitter.serial;
     s.latency.cycles := 0;
+  end;
+
+  -- The age is dropped once the last granule of the request is past the
+  -- early window, because no later read can then fail either check.
+  if !isundefined(s.splitter.age) then
+    if s.splitter.request.found then
+      if s.splitter.age >= total(s.splitter.request) + 2 then
+        undefine s.splitter.age;
+      end;
+    end;
+  end;
+
+  -- With no request open the serial numbers and tag pointers have no
+  -- meaning, so they go back to their start values.
+  if drained(s) & !s.latency.active then
+    s.splitter.serial := false;
+    s.expect_serial := true;
+    s.splitter.base := 0;
+    s.head := 0;
   end;
 
   -- the request and client 1's overdue read follow the write pointer
