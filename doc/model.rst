@@ -346,7 +346,8 @@ reduction is exact because the read path never computes on sample data.
    * - reorder entries
      - 2
    * - request length
-     - 1 or 2 words, any phase, increment 1 or 2
+     - 1 or 2 words across banks (increment 1), 1 word on one bank
+       (increment 2), any phase, and 1 word to an invalid segment
    * - clients
      - client 0 in full, client 1 reduced
    * - writer
@@ -376,6 +377,15 @@ follow each other on two banks are left to grant. A read that hits the
 bypass is marked fresh at its access edge, and the hit itself is not kept.
 With no request open, the serial numbers and tag pointers go back to their
 start values.
+
+To keep the run well within the time limit, a request on one bank and a
+request to an invalid segment have one word. The model therefore leaves out
+two-word requests on one bank, which read two granules of one bank with
+phase zero and three with a non-zero phase, and the second zero word of a
+request to an invalid segment. A request on one bank still reads two
+granules when its phase is not zero. Requests of two and three words on one
+bank are sent in the message model at three banks, and requests of two
+words or more to an invalid segment in both message models, without time.
 
 The model checks these properties. Each bound fails one step lower.
 
@@ -460,7 +470,8 @@ cover "ready held by the backlog" fails if no state holds it low.
 Left out: segment and offset arithmetic, table contents and the timing of
 the valid flag, the AXI readback at the table port, resets, clk_cfg and a
 start during a request, words past the fourth of a request, whose transfer
-lowers the backlog by 1, the slack on words 2 and 3, and rates.
+lowers the backlog by 1, the slack on words 2 and 3, rates, and the
+two-word requests named above.
 
 Each check was seen to fail on a planted fault in a scratch copy. On the
 model before pair grants: the bypass compare removed or moved to the write

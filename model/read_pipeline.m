@@ -1,7 +1,9 @@
 -- One rule is one clk_acq edge. The model keeps two banks of two rows, two
 -- reorder entries and requests of up to two words, the smallest size at
 -- which the writer and both clients meet on one bank and a granule is read
--- ahead of its predecessor.
+-- ahead of its predecessor. A request on one bank (increment 2) and a
+-- request to an invalid segment have one word, so that the run stays well
+-- within its time limit.
 
 -- Client 0 is modelled in full. Client 1 is reduced to its offers at the
 -- bank arbiter and to its table lookups, which may go first at most once
@@ -1000,6 +1002,7 @@ end;
 ruleset start: granule_t; increment: 1..2; words: words_t; shifted: boolean do
   rule "request"
     s.ready & !s.port.valid
+    & (increment = 1 | words = 1)
   ==>
   begin
     s.port.valid := true;
@@ -1011,15 +1014,13 @@ ruleset start: granule_t; increment: 1..2; words: words_t; shifted: boolean do
   end;
 end;
 
-ruleset words: words_t do
-  rule "request to an invalid segment"
-    s.ready & !s.port.valid
-  ==>
-  begin
-    s.port.valid := true;
-    s.port.request.found := false;
-    s.port.request.words := words;
-  end;
+rule "request to an invalid segment"
+  s.ready & !s.port.valid
+==>
+begin
+  s.port.valid := true;
+  s.port.request.found := false;
+  s.port.request.words := 1;
 end;
 
 -- the priority is chosen only where it changes a grant
