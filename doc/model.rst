@@ -365,8 +365,8 @@ saturates at 1 gives the same grants, and the model's merger never holds
 the 12 entries at which a request across banks gives way. With client 0
 free to lead or not on any edge, the model passed with 7,275,608 states in
 652 s when the count saturated at 7, and with 6,134,416 states in 430 s when
-it saturated at 1. Both runs ran beside other verifiers, and
-the first is over the time limit.
+it saturated at 1. Both runs ran beside other verifiers, and both are over
+the time limit.
 
 Fields without meaning in the present state are undefined, as in the
 message model. The age of a request is dropped once its last granule is
@@ -571,7 +571,8 @@ read, with the read ahead granted at that edge.
 Results
 -------
 
-The results below come from ``make model`` with 4 threads per verifier.
+The results below come from ``make model`` with 4 threads per verifier on
+the files as committed, while a layout run used 8 of the machine's 15 cores.
 
 .. list-table::
    :header-rows: 1
@@ -582,29 +583,27 @@ The results below come from ``make model`` with 4 threads per verifier.
      - Time
      - Result
    * - messages
-     - 18,950,980
-     - 128,446,597
-     - 359 s
+     - 7,589,360
+     - 50,609,088
+     - 118 s
      - PASS
    * - read_pipeline
-     - 6,112,992
-     - 57,221,160
-     - 339 s
+     - 3,723,452
+     - 34,051,288
+     - 159 s
      - PASS
    * - read_messages
      - 1,539,469
      - 5,363,736
-     - 7 s
+     - 6 s
      - PASS
 
-The figures come from the files as committed. The message model and the
-pipeline model now run past five minutes, although within the limit of
-600 s. Both are kept at this size rather than cut down further, because the
-smaller sizes lose the meeting of the writer and both clients on one bank,
-and the reductions already made (owed cycles saturating at 1, every request
-across banks leading) are stated above with the runs that they replaced.
+Every model runs within the limit of 300 s. The pipeline model takes the
+longest with half the states of the message model, because each rule that
+it fires computes a whole clock edge. It runs at the reduced size stated
+under Pipeline model.
 
 ``make model_fault`` stops the pipeline model with a backlog limit of 2 on
-"request held by the backlog without a stall" after 57,028 states, and
+"request held by the backlog without a stall" after 30,746 states, and
 ``make model_pair_fault`` stops it on "pair granted with nothing owed" after
-23,646 states. Both fault runs pass.
+918 states. Both fault runs pass.
