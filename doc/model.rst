@@ -294,8 +294,8 @@ Findings
    * - With that writer, client 0's oldest read on bank 0 loses one cycle to
        client 1 under the priority, two to the writer, and one more to an
        overdue read of client 1.
-     - The bound is 4 cycles without a grant. The verifier fails when the
-       limit is set to 3 and passes at 4.
+     - The bound is 4 cycles without a grant. The present model also
+       passes with the limit set to 3, and fails at 2.
      - as above
    * - Client 1 reads bank 1 with phase zero. Client 0 sends one request
        after another across both banks, which lead, and takes bank 1 in
