@@ -16,7 +16,7 @@ Both are run by::
 which calls ``make -C model``. Each ``*.m`` file is compiled with
 ``rumur --threads 4`` and ``cc -O2 -mcx16 -lpthread`` into its own verifier
 in ``build/model/``, next to its log. A model fails when its verifier reports
-an error, when the log holds no verdict, or when it runs for more than 600 s.
+an error, when the log holds no verdict, or when it runs for more than 300 s.
 Every model is run, one result line is printed per model, and the make fails
 if any line reads FAIL. The models are not part of CI, but two runs on
 planted faults are (see Pipeline model).
@@ -252,9 +252,13 @@ Decisions
        after each hold.
    * - Idle fields
      - Fields without meaning in the present state are undefined, among
-       them the splitter's request once it is idle, the serial number once
-       its last read is granted, free entries, empty slots and empty
-       registers.
+       them the splitter's request once it is idle, free entries, empty
+       slots and empty registers. After the last grant of a request the
+       splitter keeps only its phase, on which the lead depends. The count
+       of owed cycles is kept only while two reads of the request can
+       still be granted together, so a request with phase zero never has
+       one. A request to an invalid segment keeps only its length, and
+       which of two requests is older is kept only while both may lead.
 
 Findings
 ~~~~~~~~
@@ -290,8 +294,8 @@ Findings
    * - With that writer, client 0's oldest read on bank 0 loses one cycle to
        client 1 under the priority, two to the writer, and one more to an
        overdue read of client 1.
-     - The bound is 4 cycles without a grant. The verifier fails when the
-       limit is set to 3 and passes at 4.
+     - The bound is 4 cycles without a grant. The present model also
+       passes with the limit set to 3, and fails at 2.
      - as above
    * - Client 1 reads bank 1 with phase zero. Client 0 sends one request
        after another across both banks, which lead, and takes bank 1 in
@@ -342,7 +346,8 @@ reduction is exact because the read path never computes on sample data.
    * - reorder entries
      - 2
    * - request length
-     - 1 or 2 words, any phase, increment 1 or 2
+     - 1 or 2 words across banks (increment 1), 1 word on one bank
+       (increment 2), any phase, and 1 word to an invalid segment
    * - clients
      - client 0 in full, client 1 reduced
    * - writer
@@ -360,8 +365,27 @@ saturates at 1 gives the same grants, and the model's merger never holds
 the 12 entries at which a request across banks gives way. With client 0
 free to lead or not on any edge, the model passed with 7,275,608 states in
 652 s when the count saturated at 7, and with 6,134,416 states in 430 s when
-it saturated at 1. Both runs ran beside other verifiers, and
-the first is over the time limit.
+it saturated at 1. Both runs ran beside other verifiers, and both are over
+the time limit.
+
+Fields without meaning in the present state are undefined, as in the
+message model. The age of a request is dropped once its last granule is
+past the early window, since no later read can then fail the window
+checks. The flag that client 0 has yielded to client 1 is dropped once the
+lookup is done, and the count of owed cycles once no two granules that
+follow each other on two banks are left to grant. A read that hits the
+bypass is marked fresh at its access edge, and the hit itself is not kept.
+With no request open, the serial numbers and tag pointers go back to their
+start values.
+
+To keep the run well within the time limit, a request on one bank and a
+request to an invalid segment have one word. The model therefore leaves out
+two-word requests on one bank, which read two granules of one bank with
+phase zero and three with a non-zero phase, and the second zero word of a
+request to an invalid segment. A request on one bank still reads two
+granules when its phase is not zero. Requests of two and three words on one
+bank are sent in the message model at three banks, and requests of two
+words or more to an invalid segment in both message models, without time.
 
 The model checks these properties. Each bound fails one step lower.
 
@@ -446,7 +470,8 @@ cover "ready held by the backlog" fails if no state holds it low.
 Left out: segment and offset arithmetic, table contents and the timing of
 the valid flag, the AXI readback at the table port, resets, clk_cfg and a
 start during a request, words past the fourth of a request, whose transfer
-lowers the backlog by 1, the slack on words 2 and 3, and rates.
+lowers the backlog by 1, the slack on words 2 and 3, rates, and the
+two-word requests named above.
 
 Each check was seen to fail on a planted fault in a scratch copy. On the
 model before pair grants: the bypass compare removed or moved to the write
@@ -546,7 +571,8 @@ read, with the read ahead granted at that edge.
 Results
 -------
 
-The results below come from ``make model`` with 4 threads per verifier.
+The results below come from ``make model`` with 4 threads per verifier on
+the files as committed, while a layout run used 8 of the machine's 15 cores.
 
 .. list-table::
    :header-rows: 1
@@ -557,29 +583,27 @@ The results below come from ``make model`` with 4 threads per verifier.
      - Time
      - Result
    * - messages
-     - 18,950,980
-     - 128,446,597
-     - 359 s
+     - 7,589,360
+     - 50,609,088
+     - 118 s
      - PASS
    * - read_pipeline
-     - 6,112,992
-     - 57,221,160
-     - 339 s
+     - 3,723,452
+     - 34,051,288
+     - 159 s
      - PASS
    * - read_messages
      - 1,539,469
      - 5,363,736
-     - 7 s
+     - 6 s
      - PASS
 
-The figures come from the files as committed. The message model and the
-pipeline model now run past five minutes, although within the limit of
-600 s. Both are kept at this size rather than cut down further, because the
-smaller sizes lose the meeting of the writer and both clients on one bank,
-and the reductions already made (owed cycles saturating at 1, every request
-across banks leading) are stated above with the runs that they replaced.
+Every model runs within the limit of 300 s. The pipeline model takes the
+longest with half the states of the message model, because each rule that
+it fires computes a whole clock edge. It runs at the reduced size stated
+under Pipeline model.
 
 ``make model_fault`` stops the pipeline model with a backlog limit of 2 on
-"request held by the backlog without a stall" after 57,028 states, and
+"request held by the backlog without a stall" after 30,746 states, and
 ``make model_pair_fault`` stops it on "pair granted with nothing owed" after
-23,646 states. Both fault runs pass.
+918 states. Both fault runs pass.
