@@ -229,3 +229,35 @@ proc move_across_macros {} {
   }
   puts "tree across a macro: $moved buffers moved"
 }
+
+# Trunk detours. The routed repair routes every net again, and in run r51 its congestion passes took
+# clock_trunk_east_net round the hot spot at the segment table's west end, 160 um south on Metal2:
+# 1,178 um of wire over 812 um of pins, where the stage before had laid it straight (885 um), and
+# clock_column_2/A read 0.149 ns of slew at the slow corner against 0.085 ns in run r50. Routed again
+# alone on the finished route it took 833 um. A trunk or column net routed longer than
+# AMR_TRUNK_DETOUR times the half perimeter of its pins, plus 20 um, is such a detour.
+proc trunk_detours {} {
+  set detours {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^clock_(trunk|column)_} [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    sta::redirect_string_begin
+    report_wire_length -net [$net getName] -detailed_route
+    set report [sta::redirect_string_end]
+    if {![regexp {length: ([0-9.]+)um} $report -> length]} {
+      error "trunk detours: no routed length for [$net getName]"
+    }
+    set box [$net getTermBBox]
+    set pins [expr {([$box dx] + [$box dy]) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    if {$length > $::env(AMR_TRUNK_DETOUR) * $pins + 20.0} {
+      puts [format "trunk detour: %s routed %.0f um over %.0f um of pins" [$net getName] $length $pins]
+      lappend detours $net
+    }
+  }
+  return $detours
+}

@@ -105,6 +105,8 @@ export AMR_RELEAF_MASTERS = $(AMR_LEAF_MASTERS)
 # this are balanced, and the largest slew at the slow corner that a smaller tree buffer may give
 export AMR_BRANCH_SPREAD = 0.030
 export AMR_BRANCH_SLEW = 0.110
+# a trunk or column net routed longer than this times its pins' half perimeter is routed again
+export AMR_TRUNK_DETOUR = 1.15
 # Trim chains (flow/clock_trim.tcl): cells ahead of every tap, how much later than the slowest tap's
 # earliest level the common target lies, so that the routed trims can move each tap both ways, and
 # the level that the chains align (flow/clock_chain.tcl): mid, the middle of a tap's earliest and

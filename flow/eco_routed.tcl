@@ -67,6 +67,8 @@ if {$step eq "check"} {
       [[[lindex $miss 0] getMaster] getName] [lindex $miss 1] $::amr_releaf_slew]
   }
   dict set found leaf_slew [llength $misses]
+  source $::env(AMR_ROOT)/flow/clock_branches.tcl
+  dict set found trunk_detour [llength [trunk_detours]]
   if {[tcl::mathop::+ {*}[dict values $found]] == 0} {
     puts "eco: clean in round $round"
   } else {
@@ -276,6 +278,12 @@ foreach name [split [string trim [read [open $changed_file]]] "\n"] {
       dict set touched [$net getName] $net
     }
   }
+}
+
+# trunk and column nets that a route took round a hot spot go again
+source $::env(AMR_ROOT)/flow/clock_branches.tcl
+foreach net [trunk_detours] {
+  dict set touched [$net getName] $net
 }
 
 # The incremental global router takes up only nets whose pins change within its session, so one

@@ -148,6 +148,30 @@ for {set round 0} {$round < 4 && [check_antennas] > 0} {incr round} {
   repair_antennas -ratio_margin 10
   detailed_route {*}$route_args
 }
+
+# trunk and column nets that the route took round a hot spot go again alone, on the finished route
+set detours [trunk_detours]
+if {[llength $detours] > 0} {
+  set held {}
+  foreach net $detours {
+    odb::dbWire_destroy [$net getWire]
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    lappend held $iterm $net
+  }
+  global_route -start_incremental
+  foreach {iterm net} $held {
+    $iterm connect $net
+  }
+  global_route -end_incremental -verbose
+  detailed_route {*}$route_args
+  for {set round 0} {$round < 4 && [check_antennas] > 0} {incr round} {
+    repair_antennas -ratio_margin 10
+    detailed_route {*}$route_args
+  }
+  set left [trunk_detours]
+  puts "trunk detours: [llength $detours] routed again, [llength $left] left"
+}
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_antennas.log
 
 filler_placement $::env(FILL_CELLS)
