@@ -773,3 +773,17 @@ instances of 27,381 (3.21%), and make eco_clock_cells passed (2,658 clock
 cells, none changed); the repair guard held those clock cells and 3,140
 nets dont-touch. ``signoff run signoff/amr_eco.toml`` gave SIGNOFF PASS
 (30 passed; setup +0.357 ns, hold +0.063 ns, 59.83 mW).
+
+Run r52 (the build inputs of commit 666aa46, runs/r51_r52_tap_branches.rst)
+took the update on its frozen database of 27,386 cells (make cells) in one
+round, clean after its route by the ECO's own extraction (setup
++0.269 ns, hold +0.053 ns). It replaced 368 sg13g2_a22oi_1 and 233
+sg13g2_xnor2_1, and its repair added three buffers (sg13g2_buf_1,
+sg13g2_buf_4 and sg13g2_buf_8) and resized none. The sign-off counts 219
+cells added, none removed and 657 resized, 876 changed instances against
+the goal's count of 27,381 (3.20%), and make eco_clock_cells passed (2,658
+clock cells, none changed); the repair guard held those clock cells and
+3,140 nets dont-touch. ``signoff run signoff/amr_eco.toml`` in r52's
+make signoff gave SIGNOFF PASS (31 passed; setup +0.322 ns, hold
++0.053 ns, 59.57 mW). No ECO script or patch went unused on r52: the
+replacement, the repair round and the finishing steps all ran.

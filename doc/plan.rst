@@ -861,19 +861,55 @@ alone (run r39 moved such leaves by up to 0.047 ns). With this and the
 3% of splits above, the flow of commit 2136e20 gives run r41, whose
 final database is r40's.
 
-On the RTL of the readout-rate and clk_acq reset mends the same flow
-misses the skew target (run r50, runs/r47_r50_reset_entry.rst): the
-registers spread 0.174 ns at the slow corner on the frozen database,
-0.189 ns on its ECO database and 0.188 ns with the +10% rules, where six
-clock pins read over 0.135 ns (worst 0.142 ns at clock_clone_820/CLK).
-clock_tap_6's clusters spread 0.079 ns at the tree stage and 0.172 ns on
-the routed tree, a window that the routed leaf choice could narrow only
-from 0.187 ns. make skew_parts on r50 puts both ends under clock_tap_6:
-the taps' means spread 0.014 ns, but the clock gates inside clock_tap_6
-spread 0.088 ns (1.993 to 2.081 ns, against 0.028 to 0.062 ns in the other
-taps), and its leaf stage adds the rest (the latest registers, under
-clock_clone_554, sit 0.042 ns late at the gate and 0.054 ns in the leaf;
-the earliest, under clock_clone_781, 0.043 ns and 0.036 ns early).
+Tap trees across the segment table. The segment table stands in the
+channel across the middle of clock_tap_6's and clock_tap_7's halves and
+blocks the vertical routing layers, so a tap tree net from a buffer on one
+side of it to loads on the other is routed round the table's end. The tree
+builder's estimate does not see that detour: in run r50 the net from
+clock_tap_6's first buffer to the branch above the table carried 88.6 fF
+of wire against 23.9 fF on its twin below, the gates above the table
+arrived 0.040 ns after those below, and a leaf net of that tap, from a
+buffer below the table to seven gates above it, gave six clock pins over
+0.135 ns of slew with the +10% rules. Once the tree is built, every tree
+buffer whose loads all lie across a macro from it is moved to its loads'
+centre and legalized, from the leaves up (flow/clock_branches.tcl), so
+that only nets with one or two loads, high in the tree, cross the table.
+On r50's tree this moves five buffers, four in clock_tap_6 and one in
+clock_tap_7.
+
+Branch balance (routed tree). A crossing net still makes its branch
+later than the estimate. Before the leaf choice on the routed tree, and
+again in the first round on the final route, each tap whose clock gates
+spread more than 0.030 ns (AMR_BRANCH_SPREAD) at the slow corner is
+balanced: a tree buffer whose whole branch ends at least 10 ps before the
+tap's latest gate may take sg13g2_buf_8 or sg13g2_buf_4, which delays its
+branch, within 0.110 ns of slew at its input and loads (AMR_BRANCH_SLEW).
+Each step takes the swap that narrows the tap's gate window most, and the
+balance stops when no swap narrows it by 2 ps. A swap keeps every net's
+parasitics. On r50's routed tree it brought clock_tap_6's gates from a
+spread of 0.094 ns to 0.045 ns with four swaps, and clock_tap_7's from
+0.065 ns to 0.033 ns with two.
+
+Trunk detours. The routed repair routes every net again, and its
+congestion passes can take a trunk net round a hot spot: in run r51
+clock_trunk_east_net ran 160 um south of the channel on Metal2 near the
+segment table's west end, 1,178 um of wire over 812 um of pins, and
+clock_column_2/A read 0.149 ns of slew at the slow corner (0.160 ns with
+the +10% rules). The route before it had laid the net straight. After its
+antenna rounds the routed repair therefore routes again, alone and
+incrementally, every trunk or column net longer than 1.15 times the half
+perimeter of its pins plus 20 um (AMR_TRUNK_DETOUR), and the routed
+rounds count such a net as a violation and route it again with the nets
+of the cells they changed. On r51's final route the net alone took
+833 um.
+
+With these three steps run r52 (runs/r51_r52_tap_branches.rst) spreads
+the clk_acq registers over 0.134 ns at the slow corner on the frozen
+database, 0.096 ns typical and 0.076 ns fast, and over 0.134 ns with the
++10% rules, where the worst clock pin reads 0.127 ns of slew. clock_tap_6's
+gates spread 0.054 ns on the final route. The routed retrims left
+clock_tap_6 0.023 ns early against the mean of all registers (r51, on the
+same tree with the trunk detour, read 0.103 ns).
 
 Setup on the routed design. The routed repair steps repair setup to
 0.4 ns, not to the flow's 0.1 ns: in run r23 the worst path ran at

@@ -645,6 +645,31 @@ standard-cell area of the stage's database.
      - clean
      - 677,555 um2
      - r47_r50_reset_entry.rst
+   * - r51
+     - 92d6b5f, clean checkout, empty build folder
+     - final; make signoff: amr SIGNOFF PASS (30 passed), amr_eco
+       SIGNOFF PASS (31 passed); 27,388 cells as placed; register skew
+       0.103 ns slow; clock_column_2/A at 0.160 ns of slew with the
+       +10% rules (a trunk detour, miss)
+     - +0.613
+     - 0
+     - +0.050
+     - 0
+     - clean
+     - 677,065 um2
+     - r51_r52_tap_branches.rst
+   * - r52
+     - 666aa46, clean checkout, r51's databases up to 5_3_fillcell.odb
+     - final; make signoff: amr SIGNOFF PASS (30 passed), amr_eco
+       SIGNOFF PASS (31 passed), check_floorplan fails on utilization
+       (listed); 27,386 cells as placed; register skew 0.134 ns slow
+     - +0.581
+     - 0
+     - +0.054
+     - 0
+     - clean
+     - 677,067 um2
+     - r51_r52_tap_branches.rst
 
 rtl_freeze.rst records the RTL freeze and the outline. synthesis.rst records the first synthesis: the banned-cell counts, the ECO
 estimate and the choice of REORDER_DEPTH.

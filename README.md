@@ -12,21 +12,36 @@ the display and measurement engine (south). After the frozen design was
 signed off, a late kit update was taken by ECO, which gives a second
 database, amr_eco.
 
-![routed layout](runs/r50_routed.png)
+![routed layout](runs/r52_routed.png)
 
-The picture is the routed frozen database of run r50: banks in two rows
+The picture is the routed frozen database of run r52: banks in two rows
 with the central gap for the north and south pins, logic in the channel,
 the clk_cfg region at the west end and the segment table at the east end.
 
 ## Status
 
-The head of main is laid out in run r50 and signed off on both levels:
-SIGNOFF PASS for the frozen design (amr, 29 checks passed) and SIGNOFF
-PASS for the late kit update (amr_eco, 30 checks passed), in
-whole `signoff run` passes with `--record` on r50's databases, which wrote
-runs/signoff.csv. The figures of Targets below are r50's. Release 1.2
-(commit e5fd84a, run r27) is still the release: the head has not had a
-release run, and some of its figures miss their bars (below). Release 1.2's figures are in runs/r27_release.rst.
+The head of main is laid out in run r52 and signed off on both levels in
+one `make signoff`: SIGNOFF PASS for the frozen design (amr, 30 checks
+passed) and SIGNOFF PASS for the late kit update (amr_eco, 31
+checks passed). The same run's own checks pass except the starting
+utilization, which `make check_floorplan` fails at 52.8% against the 52%
+target in the outline fixed at RTL freeze (signoff/pending), so `make
+signoff` exits with that failure. The figures of Targets below are
+r52's. Release 1.2 (commit e5fd84a, run r27) is still the release: the
+head has not had a release run. Release 1.2's figures are in
+runs/r27_release.rst.
+
+Run r52 is `make signoff` on a clean checkout of 666aa46, whose build
+inputs the head shares. Its build folder started with the databases of
+run r51 up to the routed stage before the repair (5_3_fillcell.odb),
+whose inputs are the same in 92d6b5f and 666aa46; r51 is one `make
+signoff` from an empty build folder on a clean checkout of 92d6b5f, and
+r52 ran the routed repair onward. 8 threads. `signoff run --record` on
+r52's databases, a second whole run of each level beside the first,
+gave SIGNOFF PASS on both and wrote runs/signoff.csv. `make handoff`
+wrote the views of both databases from r52's sign-off parasitics, each
+corner's Liberty in a session of its own. Record:
+runs/r51_r52_tap_branches.rst.
 
 The head differs from release 1.2 in its RTL and its clock flow:
 
@@ -45,31 +60,15 @@ The head differs from release 1.2 in its RTL and its clock flow:
   side had entered reset. The reset_acq run tests both parities of the
   first low edge, and make axi_acq_reset_fault shows that test failing on
   the RTL without the late entry.
-- The clock tree of the release 1.3 work (doc/plan.rst, Clocking), and a
-  routed repair that splits a leaf no master brings within its slew
+- The clock tree of the release 1.3 work (doc/plan.rst, Clocking), with
+  tree buffers moved over to loads that lie across the segment table,
+  tap tree branches balanced on the routed tree, trunk and column nets
+  routed again where the routed repair took them round a hot spot, and
+  a routed repair that splits a leaf no master brings within its slew
   limit and buffers a net whose route runs far longer than its estimate.
-
-Run r50 is a clean checkout of ff7887a through the route (its RTL differs
-from the head's only in a comment of rtl/config_regs.sv), with the routed
-repair on the scripts of ec2b67d and the routed rounds on those of
-89821d5, restarted from the routed repair's database after a fix to the
-gate pairing; the later scripts change only code paths that the earlier
-stages did not take, so r50's databases are those of the build inputs of
-89821d5, which the head shares. 8 threads. The ECO of the late kit update
-ran on r50's frozen database with `make eco`. Record:
-runs/r47_r50_reset_entry.rst, with runs r47 to r49, which found the flow's
-faults on the way.
 
 Open, besides the rows of signoff/pending:
 
-- The clk_acq register skew at the slow corner is 0.174 ns on r50's
-  frozen database against the 0.145 ns that the release 1.3 work holds
-  it to (0.122 ns typical and 0.088 ns fast pass), 0.189 ns on its ECO
-  database, and 0.188 ns with the late kit update's capacitance, where the
-  worst clock pin, clock_clone_820/CLK, reads 0.142 ns against 0.135 ns
-  (make clock_report, make clock_report_eco_rc). Both ends lie under
-  clock_tap_6, whose clock gates spread 0.088 ns on the routed tree and
-  whose leaves add the rest (make skew_parts). Release 1.2 read 0.150 ns.
 - Beside a leader that follows the writer, the younger of two contiguous
   readouts holds two or three cycles owed for long stretches against the
   merger's slack of three (review row R29, doc/plan.rst). The bench and
@@ -78,12 +77,16 @@ Open, besides the rows of signoff/pending:
 - The reset mend rests on an edge count where the two first synchronizer
   stages resolve a fall at a shared edge differently; a zero-delay
   simulation cannot produce that case (doc/verification.rst).
-- Power in the workload run is 58.72 mW, over release 1.0's 54.0 mW. The
+- The pipeline model is cut down to one word for single-bank and invalid
+  requests to run within five minutes (doc/model.rst says what it leaves
+  out), and one finding of the message model, a wait of four cycles
+  without a grant, is not produced by the model, which passes with the
+  limit at three (doc/model.rst, Findings).
+- Power in the workload run is 58.45 mW, over release 1.0's 54.0 mW. The
   workload run has held 60 more readouts since the readout-rate mend, so
   the figures are not read on the same activity, and the power of release
   1.2's design on the new workload was not measured.
-- The starting utilization is 52.8% in the outline fixed at RTL freeze,
-  over the 52% target; make check_floorplan waives it up to 53%.
+- `signoff run --release` was not run on r52, and no release 1.3 was made.
 
 Release 1.2 is built from run r27, one `make signoff` over both levels
 from a clean checkout of commit 6f3b3de with an empty build folder; its
@@ -96,55 +99,57 @@ register skew of 0.150 ns at the slow corner open for the plan's 150 ps.
 
 ## Targets
 
-Every figure below is from run r50 (the build inputs of 89821d5) unless
+Every figure below is from run r52 (the build inputs of 666aa46) unless
 named, except the Murphi row (doc/model.rst). "Sign-off" is the whole
-`signoff run --record` of the level on r50's databases, and the named make
-targets are the project's own checks on the same databases. Timing is at
+`signoff run` of the level in r52's `make signoff`, and the named make
+targets are the project's own checks on the same databases, in the same
+run where `make signoff` runs them. Timing is at
 the slow corner (1.08 V, 125 C) with 5% OCV, and hold at every corner.
 Release 1.2's figures are in runs/r27_release.rst.
 
 | Target | Required | Frozen (amr) | ECO (amr_eco) | Source |
 |---|---|---|---|---|
-| clk_acq setup, mode func | slack 0 at 8.5106 ns (117.5 MHz), 0.25 ns uncertainty | +0.688 ns | +0.357 ns | sign-off |
+| clk_acq setup, mode func | slack 0 at 8.5106 ns (117.5 MHz), 0.25 ns uncertainty | +0.581 ns | +0.322 ns | sign-off |
 | clk_cfg, divided and synchronous | 17.0212 ns (58.75 MHz), no asynchronous crossing | met within the setup figure, 0 crossings | same | sign-off |
-| Hold, every corner and mode, 50 ps uncertainty | slack 0 | +0.147 ns slow, +0.111 ns typical, +0.056 ns fast | +0.148 ns slow, +0.110 ns typical, +0.063 ns fast | sign-off |
-| Scan shift mode at 25 MHz | slack 0 | setup +25.177 ns, hold +0.056 ns | setup +24.846 ns, hold +0.063 ns | sign-off |
+| Hold, every corner and mode, 50 ps uncertainty | slack 0 | +0.147 ns slow, +0.109 ns typical, +0.054 ns fast | +0.148 ns slow, +0.105 ns typical, +0.053 ns fast | sign-off |
+| Scan shift mode at 25 MHz | slack 0 | setup +25.310 ns, hold +0.054 ns | setup +24.999 ns, hold +0.053 ns | sign-off |
 | Port delays (samples and trigger 3.4 ns, requests 3.0 ns, read data 3.0 ns, AXI4-Lite 7.7 ns) | constrained and met | every port constrained, 0 unconstrained endpoints | same | sign-off (sdc, constrained) |
-| Slew, capacitance, fanout | Liberty's limits | 0 pins over (worst slew u_bank_7's A_DIN[11], 0.556 ns against 0.595 ns) | 0 pins over (worst slew u_bank_7's A_ADDR[8], 0.462 ns) | sign-off |
-| Clock slew at every clock pin, typical | at most 150 ps | 79.5 ps | 81.7 ps | sign-off |
-| Clock slew at every pin of the clock network, every corner and mode | at most 150 ps | 0.133 ns slow (clock_clone_820/CLK), 0.109 ns typical, 0.095 ns fast | 0.142 ns slow (clock_clone_820/CLK), 0.116 ns typical, 0.101 ns fast | `make clock_report` |
-| Port skew at port registers | 0.5 ns (clk_acq), 0.51 ns (clk_cfg) | worst 0.045 ns | worst 0.045 ns | sign-off |
-| Register skew, every corner (plan figure; the release 1.3 work holds clk_acq to 0.145 ns at the slow corner) | within 150 ps | **clk_acq 0.174 ns slow (miss)**, 0.122 ns typical, 0.088 ns fast; clk_cfg 0.044 ns | **clk_acq 0.189 ns slow (miss)**, 0.131 ns typical, 0.095 ns fast; clk_cfg 0.047 ns | `make clock_report` |
-| Leaf delay spread (clock gate to register) | reported | 0.119 ns slow, 0.070 ns typical, 0.046 ns fast | 0.126 ns slow, 0.074 ns typical, 0.049 ns fast | `make clock_report` |
-| Clock insertion, slow corner | about 2.5 ns | 2.391 ns (2.309 to 2.483), clk_cfg 2.711 ns | 2.437 ns (2.352 to 2.541), clk_cfg 2.745 ns | `make clock_report` |
-| Frozen tree with 10% more wire capacitance, slow | skew 0.145 ns, slew within 135 ps (release 1.3 work) | **skew 0.188 ns (miss)**, **slew 0.142 ns at clock_clone_820/CLK (miss)**, 6 of 10,726 pins over 0.135 ns | | `make clock_report_eco_rc` |
-| SRAM clocks, slow | every macro path positive | pins 2.004 to 2.288 ns at 0.055 to 0.104 ns of slew; worst macro path setup +0.693 ns (u_bank_0's read), hold +0.193 ns (into u_bank_2) | | `make sram_clock_report` |
+| Slew, capacitance, fanout | Liberty's limits | 0 pins over (worst slew u_bank_7's A_DIN[12], 0.424 ns against 0.595 ns) | 0 pins over (worst slew u_bank_7's A_DIN[12], 0.464 ns) | sign-off |
+| Clock slew at every clock pin, typical | at most 150 ps | 79.8 ps | 82.0 ps | sign-off |
+| Clock slew at every pin of the clock network, every corner and mode | at most 150 ps | 0.124 ns slow (clock_leaf_840/A), 0.084 ns typical, 0.064 ns fast | 0.127 ns slow (g_client[1].u_merger.g_entry[12].data[46]$_DFF_P_/CLK), 0.084 ns typical, 0.067 ns fast | `make clock_report` |
+| Port skew at port registers | 0.5 ns (clk_acq), 0.51 ns (clk_cfg) | worst 0.036 ns | worst 0.035 ns | sign-off |
+| Register skew, every corner (plan figure; the release 1.3 work holds clk_acq to 0.145 ns at the slow corner) | within 150 ps | clk_acq 0.134 ns slow, 0.096 ns typical, 0.076 ns fast; clk_cfg 0.043 ns | clk_acq 0.134 ns slow, 0.098 ns typical, 0.079 ns fast; clk_cfg 0.047 ns | `make clock_report` |
+| Leaf delay spread (clock gate to register) | reported | 0.103 ns slow, 0.061 ns typical, 0.039 ns fast | 0.107 ns slow, 0.063 ns typical, 0.039 ns fast | `make clock_report` |
+| Clock insertion, slow corner | about 2.5 ns | 2.391 ns (2.311 to 2.445), clk_cfg 2.720 ns | 2.434 ns (2.352 to 2.487), clk_cfg 2.755 ns | `make clock_report` |
+| Frozen tree with 10% more wire capacitance, slow | skew 0.145 ns, slew within 135 ps (release 1.3 work) | skew 0.134 ns, slew 0.127 ns at g_client[1].u_merger.g_entry[12].data[46]$_DFF_P_/CLK, no pin over 0.135 ns | | `make clock_report_eco_rc` |
+| SRAM clocks, slow | every macro path positive | pins 2.042 to 2.291 ns at 0.055 to 0.103 ns of slew; worst macro path setup +0.694 ns (u_bank_0's read), hold +0.189 ns (into u_bank_2) | | `make sram_clock_report` |
 | Readout rate, both clients, with capture running | one granule per cycle (1000 per mille) in every 800-cycle window | 1000, the lowest window of every run, the workload's 60 readouts beside a restarting or stalling client among them | same RTL | sign-off (bench), `make bench_depth` |
 | Single-bank request | 7 in 8 (875 per mille) | 875 | same RTL | sign-off (bench) |
 | First sample latency | at most 12 cycles | 10, and 11 at most | same RTL | sign-off (bench) |
-| Power, workload run | below release 1.0's 54.0 mW | **58.72 mW (over)**; the workload run has held 60 more readouts since the readout-rate mend, and release 1.2's 52.16 mW was read on the shorter workload | 59.83 mW | sign-off |
-| Clock power | below release 1.0's 16.97 mW, aiming at a quarter less | 15.56 mW (8% less) | 15.79 mW | sign-off |
-| Static IR drop | 3% per rail | 0.208% VDD (2.5 mV), 0.117% VSS, at 58.7 mW | 0.216% VDD (2.59 mV), 0.122% VSS, at 59.8 mW | sign-off |
+| Power, workload run | below release 1.0's 54.0 mW | **58.45 mW (over)**; the workload run has held 60 more readouts since the readout-rate mend, and release 1.2's 52.16 mW was read on the shorter workload | 59.57 mW | sign-off |
+| Clock power | below release 1.0's 16.97 mW, aiming at a quarter less | 15.25 mW (10% less) | 15.49 mW | sign-off |
+| Static IR drop | 3% per rail | 0.204% VDD (2.45 mV), 0.116% VSS, at 58.5 mW | 0.212% VDD (2.55 mV), 0.121% VSS, at 59.6 mW | sign-off |
 | DRC (main and extra rules), LVS, antennas, routing | clean, no waiver | clean | clean | sign-off |
 | Gate simulation, equivalence, rtl check, crossings | pass | pass | pass | sign-off |
 | Coverage, lines and branches | 90% | 99.7% and 99.3% | same RTL | sign-off |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | same RTL | sign-off |
 | Full scan with clock gating | every flip-flop on a chain | 5,800 flip-flops on 8 chains, shifted through | the same, shifted through | `make scan_shift`, `make check_floorplan` |
 | Four-state check | no control output unknown after reset | 13 outputs known for 644 cycles after a reset of 12 cycles | same RTL | `make xcheck` |
-| Cells as placed | about 31,000, corrected to about 26,000; below release 1.0's 27,558 | 27,381 on the final database | 27,602 | `make cells` |
-| Buffers and delay cells | below release 1.0's 10,418 | 8,584 (366 hold, 31 trim cells, 1,054 leaf buffers) | 8,593 | `make buffer_roles`, `make cells` |
-| Clock cells, hold buffers | below release 1.0's 3,944 and 802 | 2,658 and 366 | no clock cell added, removed, resized, moved or rewired | `make eco_clock_cells`, `make buffer_roles` |
-| Outline, fixed at RTL freeze | 3.5:1, die at most 3,425,250 um2, 52% starting utilization | 3,445.44 x 994.14 um die, 3,425,250 um2; **52.8% starting utilization, waived up to 53%** | unchanged | sign-off, `make check_floorplan` |
+| Cells as placed | about 31,000, corrected to about 26,000; below release 1.0's 27,558 | 27,386 on the final database | 27,605 | `make cells` |
+| Buffers and delay cells | below release 1.0's 10,418 | 8,583 (374 hold, 25 trim cells, 1,054 leaf buffers) | 8,590 | `make buffer_roles`, `make cells` |
+| Clock cells, hold buffers | below release 1.0's 3,944 and 802 | 2,658 and 374 | no clock cell added, removed, resized, moved or rewired | `make eco_clock_cells`, `make buffer_roles` |
+| Outline, fixed at RTL freeze | 3.5:1, die at most 3,425,250 um2, 52% starting utilization | 3,445.44 x 994.14 um die, 3,425,250 um2; **52.8% starting utilization (miss)** | unchanged | sign-off, `make check_floorplan` |
 | Edges and layers | samples and trigger north, readout south, AXI4-Lite west; signals on Metal1 to Metal5 | met | pins and pin order frozen | `make check_floorplan`, sign-off |
 | Banned instances (late kit update) | none | 601 (368 sg13g2_a22oi_1, 233 sg13g2_xnor2_1, before the update) | 0 | `eco_check_banned` |
-| Changed instances | under 15% of the frozen count | | 878 of 27,381, 3.21% (221 added, 0 removed, 657 resized) | sign-off goal |
+| Changed instances | under 15% of the frozen count | | 876 of 27,381, 3.20% (219 added, 0 removed, 657 resized; the goal divides by run r50's count, and r52 has 27,386) | sign-off goal |
 | Macros and pins | do not move | | none moved (9 macros, 431 ports) | `eco_check_macros`, sign-off (frozen) |
-| Murphi models | pass in 5 minutes | 118 s and 159 s, 6 s | same RTL | `make model` on the model files of e57e915, the pipeline model at a reduced size (doc/model.rst) |
+| Murphi models | pass in 5 minutes | 114 s and 149 s, 6 s | same RTL | `make model` on the model files of 805871c, the pipeline model at a reduced size (doc/model.rst) |
 
-Of the 8,584 buffers and delay cells of r50, 5,619 were added by the
+Of the 8,583 buffers and delay cells of r52, 5,620 were added by the
 timing-driven global placement, mostly to keep nets within the Liberty's
 fanout limit of 8 (`make buffer_roles` gives each role). The clock tree
-has no balancing chain, only 31 trim cells ahead of the taps and clk_cfg.
+has no balancing chain, only 25 trim buffers and delay cells and 18
+inverters ahead of the taps and clk_cfg.
 
 The DRC rows name the checks that the command ran: the kit's KLayout main
 rules and its extra rules, on the GDS that the flow streamed. The kit's
@@ -184,9 +189,12 @@ pins, the derivations of the late kit update with their bad inputs, the
 Murphi pipeline model on two planted faults, the workload and
 dual_stream runs of the bench at REORDER_DEPTH 16, 17 and 20 (make
 bench_depth), and the AXI reset test on the RTL without the late clk_acq
-reset entry, which must fail (make axi_acq_reset_fault). It took 19
-minutes on a clean clone of 06750c0 with an empty HOME ("ci: 17 passed,
-0 failed").
+reset entry, which must fail (make axi_acq_reset_fault). The floorplan
+check fails on the starting utilization, a miss listed in
+signoff/pending, and CI takes that failure only when it is the check's
+only one and carries the listed figure (make check_floorplan_listed). It
+took 18 minutes on a clean clone of 805871c with an empty HOME ("ci: 17
+passed, 0 failed, 1 listed miss (check_floorplan, utilization)").
 
 Other targets: `make synth`, `floorplan`, `global_place`, `place`, `cts`,
 `route`, `repair` (repair on extracted parasitics, a new route, and rounds
