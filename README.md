@@ -40,7 +40,9 @@ r52 ran the routed repair onward. 8 threads. `signoff run --record` on
 r52's databases, a second whole run of each level beside the first,
 gave SIGNOFF PASS on both and wrote runs/signoff.csv. `make handoff`
 wrote the views of both databases from r52's sign-off parasitics, each
-corner's Liberty in a session of its own. Record:
+corner's Liberty in a session of its own. The late kit update ran on
+r52's frozen database with its replacement, one repair round and the
+finishing steps, so no ECO script or patch went unused. Record:
 runs/r51_r52_tap_branches.rst.
 
 The head differs from release 1.2 in its RTL and its clock flow:
