@@ -195,7 +195,7 @@ reset entry, which must fail (make axi_acq_reset_fault). The floorplan
 check fails on the starting utilization, a miss listed in
 signoff/pending, and CI takes that failure only when it is the check's
 only one and carries the listed figure (make check_floorplan_listed). It
-took 18 minutes on a clean clone of 805871c with an empty HOME ("ci: 17
+took 15 minutes on a clean clone of 52db083 with an empty HOME ("ci: 17
 passed, 0 failed, 1 listed miss (check_floorplan, utilization)").
 
 Other targets: `make synth`, `floorplan`, `global_place`, `place`, `cts`,
