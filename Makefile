@@ -128,7 +128,8 @@ ci:
 	$(MAKE) model_fault model_pair_fault
 	$(MAKE) bench_depth
 	$(MAKE) axi_acq_reset_fault
-	@echo "ci: 17 passed, 0 failed, 1 listed miss (check_floorplan, utilization)"
+	$(MAKE) gds_antennas_fault
+	@echo "ci: 18 passed, 0 failed, 1 listed miss (check_floorplan, utilization)"
 
 model:
 	$(MAKE) -C model
@@ -239,6 +240,62 @@ picture:
 cells:
 	AMR_ODB=$(PICTURE_ODB) openroad -no_splash -exit scripts/cells_as_placed.tcl
 
+# Antennas in the final GDS, with the metal and gates inside the SRAMs, which check_antennas does not
+# see. The kit's antenna deck counts a diode or a driver on a net however high the metal that joins
+# it; the copy made here at run time counts one only from the metal that joins it, layer by layer, so
+# a gate whose diode only a higher metal joins is reported on the layers beneath. The copy must differ
+# from the kit's deck in exactly the four lines that the edit makes, or the target fails.
+.PHONY: gds_antennas gds_antennas_fault
+PDK_ROOT ?= /opt/pdk
+KIT_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_DIR := build/antennas
+ANTENNA_DECK := $(ANTENNA_DIR)/strict.drc
+ANTENNA_LEVEL ?= amr
+ANTENNA_THREADS ?= 4
+ANTENNA_RESULTS = build/$(ANTENNA_LEVEL)/results
+
+$(ANTENNA_DECK): $(KIT_DECKS)/antenna.drc
+	mkdir -p $(@D)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(KIT_DECKS)'|" $< > $@.tmp
+	test "$$(diff $< $@.tmp | grep -c '^>')" = 4
+	mv $@.tmp $@
+
+gds_antennas: $(ANTENNA_DECK)
+	test -s $(ANTENNA_RESULTS)/6_final.gds
+	rm -f $(ANTENNA_DIR)/$(ANTENNA_LEVEL).lyrdb $(ANTENNA_DIR)/$(ANTENNA_LEVEL).tsv
+	klayout -b -r $(ANTENNA_DECK) -rd input=$(CURDIR)/$(ANTENNA_RESULTS)/6_final.gds -rd topcell=amr \
+	  -rd report=$(CURDIR)/$(ANTENNA_DIR)/$(ANTENNA_LEVEL).lyrdb -rd threads=$(ANTENNA_THREADS) \
+	  > $(ANTENNA_DIR)/$(ANTENNA_LEVEL).log 2>&1
+	status=0; \
+	python3 scripts/gds_antennas.py $(ANTENNA_DIR)/$(ANTENNA_LEVEL).lyrdb $(ANTENNA_DIR)/$(ANTENNA_LEVEL).log \
+	  $(ANTENNA_DIR)/$(ANTENNA_LEVEL).tsv > $(ANTENNA_DIR)/$(ANTENNA_LEVEL).txt || status=1; \
+	if [ -s $(ANTENNA_DIR)/$(ANTENNA_LEVEL).tsv ]; then \
+	  AMR_ODB=$(ANTENNA_RESULTS)/6_final.odb AMR_MARKERS=$(ANTENNA_DIR)/$(ANTENNA_LEVEL).tsv \
+	    openroad -no_splash -exit scripts/gds_antennas.tcl > $(ANTENNA_DIR)/$(ANTENNA_LEVEL)_names.log 2>&1 || status=1; \
+	  grep '^gds antenna:' $(ANTENNA_DIR)/$(ANTENNA_LEVEL)_names.log >> $(ANTENNA_DIR)/$(ANTENNA_LEVEL).txt; \
+	fi; \
+	sed 's/^/$(ANTENNA_LEVEL): /' $(ANTENNA_DIR)/$(ANTENNA_LEVEL).txt; \
+	exit $$status
+
+# The same check on small layouts (tests/cases/antenna_cases.py): a bare gate and one whose diode only
+# Metal4 joins must be reported, one whose diode Metal1 joins must not, and a deck log cut short fails.
+ANTENNA_FAULT = $(ANTENNA_DIR)/fault
+gds_antennas_fault: $(ANTENNA_DECK)
+	mkdir -p $(ANTENNA_FAULT)
+	$(PYTHON_EXE) tests/cases/antenna_cases.py $(ANTENNA_FAULT)/cases.gds bare,high_join,protected
+	klayout -b -r $(ANTENNA_DECK) -rd input=$(CURDIR)/$(ANTENNA_FAULT)/cases.gds -rd topcell=amr \
+	  -rd report=$(CURDIR)/$(ANTENNA_FAULT)/cases.lyrdb -rd threads=2 > $(ANTENNA_FAULT)/cases.log 2>&1
+	! python3 scripts/gds_antennas.py $(ANTENNA_FAULT)/cases.lyrdb $(ANTENNA_FAULT)/cases.log \
+	  $(ANTENNA_FAULT)/cases.tsv > $(ANTENNA_FAULT)/cases.txt
+	cat $(ANTENNA_FAULT)/cases.txt
+	grep -q '^FAIL antenna: Ant.b_Metal3: gate .* in cell bare: cumulative metal ratio 4[0-9][0-9]\.' $(ANTENNA_FAULT)/cases.txt
+	grep -q '^FAIL antenna: Ant.b_Metal3: gate .* in cell high_join: cumulative metal ratio 4[0-9][0-9]\.' $(ANTENNA_FAULT)/cases.txt
+	test "$$(grep -c '^FAIL antenna' $(ANTENNA_FAULT)/cases.txt)" = 2
+	head -n 20 $(ANTENNA_FAULT)/cases.log > $(ANTENNA_FAULT)/cut.log
+	! python3 scripts/gds_antennas.py $(ANTENNA_FAULT)/cases.lyrdb $(ANTENNA_FAULT)/cut.log $(ANTENNA_FAULT)/cut.tsv
+	@echo "gds_antennas: reports a bare gate and one whose diode only Metal4 joins, passes one joined on Metal1, fails a cut log"
+
 # delay and slew of the leaf stages from the Liberty tables, at each corner
 .PHONY: leaf_sizing
 leaf_sizing:
@@ -275,6 +332,8 @@ feed_points:
 .PHONY: signoff
 signoff: final
 	status=0; \
+	mkdir -p $(ANTENNA_DIR); \
+	$(MAKE) gds_antennas ANTENNA_LEVEL=amr > $(ANTENNA_DIR)/amr_make.log 2>&1 & antennas=$$!; \
 	signoff run signoff/amr.toml --out build/signoff/amr -j 8 || status=1; \
 	$(MAKE) check_floorplan CHECK_ODB=6_final.odb || status=1; \
 	$(MAKE) scan_shift SCAN_ODB=$(RESULTS)/6_final.odb || status=1; \
@@ -284,7 +343,10 @@ signoff: final
 	$(MAKE) clock_report || status=1; \
 	$(MAKE) clock_report_eco_rc || status=1; \
 	$(MAKE) eco_signoff || status=1; \
+	$(MAKE) gds_antennas ANTENNA_LEVEL=amr_eco > $(ANTENNA_DIR)/amr_eco_make.log 2>&1 & eco_antennas=$$!; \
 	$(MAKE) eco_checks || status=1; \
+	wait $$antennas || status=1; cat $(ANTENNA_DIR)/amr_make.log; \
+	wait $$eco_antennas || status=1; cat $(ANTENNA_DIR)/amr_eco_make.log; \
 	exit $$status
 
 # the project's own checks on the ECO database; the four-state check runs on the RTL, which the

@@ -14,3 +14,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "clock cells: [llength $::amr_held_clock_cells] held in place through global routing and its repairs"
+
+# antenna diodes at the SRAM inputs, which check_antennas does not see; placed after the clock cells
+# are held, so that the legalizer leaves those where they are
+source $::env(AMR_ROOT)/flow/sram_diodes.tcl
