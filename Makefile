@@ -245,7 +245,7 @@ cells:
 # it; the copy made here at run time counts one only from the metal that joins it, layer by layer, so
 # a gate whose diode only a higher metal joins is reported on the layers beneath. The copy must differ
 # from the kit's deck in exactly the four lines that the edit makes, or the target fails.
-.PHONY: gds_antennas gds_antennas_fault
+.PHONY: gds_antennas gds_antennas_fault gds_antennas_no_diodes
 PDK_ROOT ?= /opt/pdk
 KIT_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_DIR := build/antennas
@@ -295,6 +295,27 @@ gds_antennas_fault: $(ANTENNA_DECK)
 	head -n 20 $(ANTENNA_FAULT)/cases.log > $(ANTENNA_FAULT)/cut.log
 	! python3 scripts/gds_antennas.py $(ANTENNA_FAULT)/cases.lyrdb $(ANTENNA_FAULT)/cut.log $(ANTENNA_FAULT)/cut.tsv
 	@echo "gds_antennas: reports a bare gate and one whose diode only Metal4 joins, passes one joined on Metal1, fails a cut log"
+
+# The check on a copy of a level's final GDS whose antenna diodes have no diffusion
+# (tests/cases/antenna_strip.py): the nets that the diodes protect must then be reported, those at the
+# SRAM inputs among them, which shows that the check reads the SRAMs' layouts. Outside CI (about ten
+# minutes on the full design).
+gds_antennas_no_diodes: $(ANTENNA_DECK)
+	test -s $(ANTENNA_RESULTS)/6_final.gds
+	mkdir -p $(ANTENNA_DIR)/no_diodes
+	$(PYTHON_EXE) tests/cases/antenna_strip.py $(ANTENNA_RESULTS)/6_final.gds $(ANTENNA_DIR)/no_diodes/$(ANTENNA_LEVEL).gds
+	klayout -b -r $(ANTENNA_DECK) -rd input=$(CURDIR)/$(ANTENNA_DIR)/no_diodes/$(ANTENNA_LEVEL).gds -rd topcell=amr \
+	  -rd report=$(CURDIR)/$(ANTENNA_DIR)/no_diodes/$(ANTENNA_LEVEL).lyrdb -rd threads=$(ANTENNA_THREADS) \
+	  > $(ANTENNA_DIR)/no_diodes/$(ANTENNA_LEVEL).log 2>&1
+	! python3 scripts/gds_antennas.py $(ANTENNA_DIR)/no_diodes/$(ANTENNA_LEVEL).lyrdb \
+	  $(ANTENNA_DIR)/no_diodes/$(ANTENNA_LEVEL).log $(ANTENNA_DIR)/no_diodes/$(ANTENNA_LEVEL).tsv \
+	  > $(ANTENNA_DIR)/no_diodes/$(ANTENNA_LEVEL).txt
+	AMR_ODB=$(ANTENNA_RESULTS)/6_final.odb AMR_MARKERS=$(ANTENNA_DIR)/no_diodes/$(ANTENNA_LEVEL).tsv \
+	  openroad -no_splash -exit scripts/gds_antennas.tcl > $(ANTENNA_DIR)/no_diodes/$(ANTENNA_LEVEL)_names.log 2>&1
+	grep '^gds antenna:' $(ANTENNA_DIR)/no_diodes/$(ANTENNA_LEVEL)_names.log > $(ANTENNA_DIR)/no_diodes/$(ANTENNA_LEVEL)_names.txt
+	tail -n 1 $(ANTENNA_DIR)/no_diodes/$(ANTENNA_LEVEL).txt
+	grep -q 'u_sram.u_macro, nearest input .*/A_DIN' $(ANTENNA_DIR)/no_diodes/$(ANTENNA_LEVEL)_names.txt
+	@echo "gds_antennas: $$(grep -c 'u_sram.u_macro, nearest input' $(ANTENNA_DIR)/no_diodes/$(ANTENNA_LEVEL)_names.txt) gates inside the SRAMs and $$(grep -vc 'u_sram.u_macro, nearest input' $(ANTENNA_DIR)/no_diodes/$(ANTENNA_LEVEL)_names.txt) others reported without the diodes' diffusion"
 
 # delay and slew of the leaf stages from the Liberty tables, at each corner
 .PHONY: leaf_sizing
