@@ -184,7 +184,12 @@ if {$step eq "repair"} {
   set long_nets [dict create]
   foreach line [split $report "\n"] {
     if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
+    # an instance name's brackets need escaping, while a macro's bus pin (A_DIN[12]) is found only
+    # by its plain name
     set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {[llength $pin] != 1} {
+      set pin [get_pins -quiet $name]
+    }
     if {[llength $pin] != 1} {
       puts "eco round $round: $name over its limit is no instance pin, left"
       continue
@@ -213,9 +218,23 @@ if {$step eq "repair"} {
     if {$kind eq "macro"} {
       lassign [$iterm getAvgXY] found x y
       set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      # the pin's antenna diode (flow/sram_diodes.tcl) goes over to the new net with it
+      set diode ""
+      set nearest ""
+      foreach other [$net getITerms] {
+        if {![string match sram_antenna_* [[$other getInst] getName]]} continue
+        lassign [$other getAvgXY] found dx dy
+        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+        if {$nearest eq "" || $distance < $nearest} {
+          set nearest $distance
+          set diode [get_pins [[$other getInst] getName]/A]
+        }
+      }
+      set loads [concat $pin $diode]
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
         -buffer_name $label -net_name ${label}_net
-      puts "eco round $round: $name over its limit at [get_full_name $pin] gets $label beside the macro"
+      puts "eco round $round: $name over its limit at [get_full_name $pin] gets $label beside the macro\
+        ([expr {$diode eq "" ? "no antenna diode" : "with [get_full_name $diode]"}])"
     } else {
       set source [$net getFirstOutput]
       if {$source eq "NULL"} {
