@@ -787,3 +787,39 @@ clock cells, none changed); the repair guard held those clock cells and
 make signoff gave SIGNOFF PASS (31 passed; setup +0.322 ns, hold
 +0.053 ns, 59.57 mW). No ECO script or patch went unused on r52: the
 replacement, the repair round and the finishing steps all ran.
+
+Run r53 (the build inputs of commit 2ccf84b, runs/r53_sram_diodes.rst)
+took the update on its frozen database of 27,379 cells (make cells) in one
+round, clean after its route by the ECO's own extraction (setup
++0.070 ns, hold +0.074 ns). It replaced 368 sg13g2_a22oi_1 and 233
+sg13g2_xnor2_1. The sign-off counts 219 cells added, none removed and 657
+resized, 876 changed instances against the goal's count of 27,381
+(3.20%), and make eco_clock_cells passed (2,658 clock cells, none
+changed). The worst setup path, g_client[1].u_merger's read_index[4] to
+out_last, is the frozen database's worst too (+0.452 ns there); the
+ECO's extraction read it at +0.053 ns on the frozen database under the
+update's rules, +0.146 ns after the replacement and +0.070 ns after the
+route. ``signoff run signoff/amr_eco.toml`` in r53's make signoff passed
+every check but the record, which held r52's setup slack of +0.322 ns
+within 0.17 ns; the ``signoff run --record`` that followed was cut off
+when the machine was shut down, so r53's figures were not recorded.
+make gds_antennas reports no gate on the ECO database's GDS. No ECO
+script or patch went unused on r53.
+
+Run r55 (the build inputs of commit 0f69443, runs/r54_r55_sram_diodes.rst)
+took the update on its frozen database of 27,405 cells (make cells) in
+one round, clean after its route by the ECO's own extraction (setup
++0.285 ns, hold +0.064 ns). It replaced 368 sg13g2_a22oi_1 and 233
+sg13g2_xnor2_1. The sign-off counts 222 cells added, none removed and 661
+resized, 883 changed instances against the goal's count of 27,381
+(3.22%), and make eco_clock_cells passed (2,658 clock cells, none
+changed); make eco_check_banned finds none of the banned cells and make
+eco_check_macros finds the 9 macros unmoved. The worst setup path is
+g_client[1].u_merger's read_index[0] to out_data[21]; the ECO's
+extraction read setup at +0.398 ns on the frozen database under the
+update's rules, +0.402 ns after the replacement and +0.285 ns after the
+route. ``signoff run signoff/amr_eco.toml --record`` gave SIGNOFF PASS
+(30 passed) and wrote the level's figures to runs/signoff.csv.
+make gds_antennas reports on the ECO database's GDS the same four
+gates, on two nets that the update left as they were, as on the frozen
+one (a listed miss, doc/plan.rst, Antennas). No ECO script or patch went unused on r55.

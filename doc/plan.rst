@@ -1181,6 +1181,66 @@ violations between the kept and the new wires (minimum area on Metal2,
 shorts on Metal3). A round therefore costs a full detailed route, about
 25 minutes at four threads.
 
+Antennas
+--------
+
+The kit's antenna rule holds the metal of a net, summed from Metal1 up to
+the layer being etched, to 200 times the gate area that the net joins
+when no diode protects the gate (rule Ant.b of the kit's KLayout antenna
+deck, its table 7.1). The flow's check_antennas and repair_antennas, which
+the global route, the routed repair and every routed round run, judge a
+net from its routed metal and the cells' LEF. In the GDS a net into an
+SRAM also carries the macro's own wire behind the pin, which the SRAM's
+LEF gives as up to 10.95 um2 of Metal2 over a gate of 0.20 um2 on
+A_ADDR, a ratio of 55; on run r52's databases check_antennas passed
+u_bank_5's A_ADDR[6], which the GDS read at 247 on Metal3. A driver
+counts in the GDS only from the metal that joins it, and an SRAM's output
+driver is joined to its pin by the macro's own metal.
+
+Before global routing the flow therefore puts an sg13g2_antennanp beside
+every SRAM input that a signal drives and beside every gate that an SRAM
+output drives (flow/sram_diodes.tcl, from flow/pre_global_route.tcl). An
+input's diode stands in the first row outside the macro's halo, straight
+off the pin, and in the clk_cfg region where the pin faces it, since the
+legalizer keeps every other cell out of a region. A gate's diode stands
+in its cell's row beside the cell, and in the cell's region if it has one.
+There are 685 driven inputs on the nine macros; the 1,865 tied inputs get
+none, since their tie cells stand beside them, within eight neighbouring
+pins, and join them on Metal1. The 576 SRAM outputs drive one cell
+each, so 576 diodes stand beside gates. Since a changed route
+moves antenna faults from net to net, every such input and gate has its
+diode, not only those that a check has reported.
+
+On the placed database of run r54 (the build inputs of r55 up to the
+routed repair) the legalizer left every input diode within 14.8 um of
+its pin and every gate's diode within 7.7 um of its cell. When a routed
+round finds an SRAM input over its slew limit, it puts an sg13g2_buf_4
+beside the macro to drive that pin alone, and the pin's diode goes over
+to the buffer's net with it (flow/eco_routed.tcl).
+
+The routed stages repair antennas with a 10% margin
+(repair_antennas -ratio_margin 10), but only after check_antennas,
+which has no margin, reports a net over the limit once a detailed route
+has ended. A net that a detailed route leaves between 180 and 200
+therefore keeps no diode, and the GDS, which also counts the cells' own
+Metal1 at the pins, can read it just over 200: run r55's frozen GDS has
+two such nets, at 200.0 and 200.1 (check_antennas: 199.05 and 198.92).
+That is an open miss of make gds_antennas.
+
+``make gds_antennas`` reads a level's final GDS, the SRAMs' and the cells'
+layouts included, with a copy of the kit's antenna deck that the target
+makes at run time in build/. The kit's deck counts a diode or a driver on
+a net however high the metal that joins it; the copy counts a layer's
+metal as protected only where a diffusion of more than 0.16 um2 joins the
+gate through that layer or those beneath, and fails any gate at or over
+the ratio. It names each reported gate on the level's database: the
+instance that holds it and, for a macro, the input pin nearest to it.
+``make signoff`` runs it on both levels, and ``make gds_antennas_fault``
+(in CI) runs it on three small layouts (tests/cases/antenna_cases.py): a
+bare gate and a gate whose diode only Metal4 joins must be reported, the
+second of which the kit's own deck passes, and a gate whose diode Metal1
+joins must not.
+
 Budgets
 -------
 

@@ -670,6 +670,50 @@ standard-cell area of the stage's database.
      - clean
      - 677,067 um2
      - r51_r52_tap_branches.rst
+   * - r53
+     - 2ccf84b (to the tree stage: 656b98c, the same inputs), empty
+       build folder
+     - final; make signoff: amr SIGNOFF PASS (30 passed), amr_eco 30
+       passed and the record check failed (setup +0.070 ns against r52's
+       recorded +0.322 ns); signoff run --record on both levels cut
+       off by a machine shutdown, build folder lost; make gds_antennas
+       reports no gate on either level;
+       check_floorplan fails on utilization (listed); 27,379 cells as
+       placed; register skew 0.105 ns slow
+     - +0.452
+     - 0
+     - +0.065
+     - 0
+     - clean
+     - 680,309 um2 (685 SRAM input diodes)
+     - r53_sram_diodes.rst
+   * - r54
+     - 853c385, empty build folder
+     - routed rounds not clean after round 3 (u_bank_7 A_DIN[12] at
+       0.71 ns of slew, a bus pin the rounds could not find by name);
+       stopped at the frozen sign-off; make gds_antennas on a copy of
+       its frozen GDS: 4 gates at 200.0 and 200.1
+     - +0.487 (round 3)
+     - 0
+     - +0.053 (round 3)
+     - 0
+     - not run
+     - not measured
+     - r54_r55_sram_diodes.rst
+   * - r55
+     - 0f69443, r54's databases up to 5_4_repair.odb
+     - final; signoff run --record: amr SIGNOFF PASS (29 passed),
+       amr_eco SIGNOFF PASS (30 passed); check_floorplan fails on
+       utilization (listed); make gds_antennas: 4 gates at 200.0 and
+       200.1 on the frozen level (miss) and the same 4 on the ECO level; 27,405 cells as
+       placed; register skew 0.128 ns slow
+     - +0.622
+     - 0
+     - +0.053
+     - 0
+     - clean
+     - 683,504 um2 (685 SRAM input and 576 SRAM load diodes)
+     - r54_r55_sram_diodes.rst
 
 rtl_freeze.rst records the RTL freeze and the outline. synthesis.rst records the first synthesis: the banned-cell counts, the ECO
 estimate and the choice of REORDER_DEPTH.

@@ -12,38 +12,51 @@ the display and measurement engine (south). After the frozen design was
 signed off, a late kit update was taken by ECO, which gives a second
 database, amr_eco.
 
-![routed layout](runs/r52_routed.png)
+![routed layout](runs/r55_routed.png)
 
-The picture is the routed frozen database of run r52: banks in two rows
+The picture is the routed frozen database of run r55: banks in two rows
 with the central gap for the north and south pins, logic in the channel,
 the clk_cfg region at the west end and the segment table at the east end.
 
 ## Status
 
-The head of main is laid out in run r52 and signed off on both levels in
-one `make signoff`: SIGNOFF PASS for the frozen design (amr, 30 checks
-passed) and SIGNOFF PASS for the late kit update (amr_eco, 31
-checks passed). The same run's own checks pass except the starting
-utilization, which `make check_floorplan` fails at 52.8% against the 52%
-target in the outline fixed at RTL freeze (signoff/pending), so `make
-signoff` exits with that failure. The figures of Targets below are
-r52's. Release 1.2 (commit e5fd84a, run r27) is still the release: the
-head has not had a release run. Release 1.2's figures are in
-runs/r27_release.rst.
+The head of main is laid out in run r55 and signed off on both levels
+with `signoff run --record`: SIGNOFF PASS for the frozen design (amr,
+29 checks passed) and SIGNOFF PASS for the late kit update (amr_eco,
+30 checks passed). runs/signoff.csv is written from r55. The
+same run's own checks pass except two:
 
-Run r52 is `make signoff` on a clean checkout of 666aa46, whose build
-inputs the head shares. Its build folder started with the databases of
-run r51 up to the routed stage before the repair (5_3_fillcell.odb),
-whose inputs are the same in 92d6b5f and 666aa46; r51 is one `make
-signoff` from an empty build folder on a clean checkout of 92d6b5f, and
-r52 ran the routed repair onward. 8 threads. `signoff run --record` on
-r52's databases, a second whole run of each level beside the first,
-gave SIGNOFF PASS on both and wrote runs/signoff.csv. `make handoff`
-wrote the views of both databases from r52's sign-off parasitics, each
-corner's Liberty in a session of its own. The late kit update ran on
-r52's frozen database with its replacement, one repair round and the
-finishing steps, so no ECO script or patch went unused. Record:
-runs/r51_r52_tap_branches.rst.
+- `make check_floorplan` fails the starting utilization at 52.8%
+  against the 52% target in the outline fixed at RTL freeze
+  (signoff/pending).
+- `make gds_antennas`, which reads each level's final GDS with the
+  SRAMs' layouts and the kit's antenna deck made strict (a diode or
+  driver counts only from the metal that joins it), reports four gates of two standard cells on
+  each level, at ratios of 200.0 and 200.1 against the kit's 200 (the
+  same two nets on both).
+  No gate inside an SRAM and none on a net that an SRAM drives is
+  reported. The cause and the figures are in
+  runs/r54_r55_sram_diodes.rst; the flow's routed stages repair
+  antennas with a margin only where check_antennas, without one, finds a
+  net over the limit.
+
+`make signoff` therefore exits with those failures. The figures of
+Targets below are r55's. Release 1.2 (commit e5fd84a, run r27) is
+still the release: the head has not had a release run. Release 1.2's
+figures are in runs/r27_release.rst.
+
+Run r55 is commit 0f69443 on the build folder of run r54, which ran
+`make cts` and `make signoff` of 853c385 from an empty build folder at
+8 threads and was stopped when its routed rounds left an SRAM input
+over its slew limit; the two commits share every build input up to the
+routed repair (5_4_repair.odb), so r55 ran from the routed rounds on,
+at 8 threads. After `make final` the steps of `make signoff` ran side by
+side rather than one after another, each level's sign-off with
+`--record` (runs/r54_r55_sram_diodes.rst lists them). The head shares
+0f69443's build inputs. `make handoff` was not run on r55. The late kit
+update ran on r55's frozen database with its replacement, one repair
+round and the finishing steps, so no ECO script or patch went unused.
+Record: runs/r54_r55_sram_diodes.rst.
 
 The head differs from release 1.2 in its RTL and its clock flow:
 
@@ -62,6 +75,16 @@ The head differs from release 1.2 in its RTL and its clock flow:
   side had entered reset. The reset_acq run tests both parities of the
   first low edge, and make axi_acq_reset_fault shows that test failing on
   the RTL without the late entry.
+- An antenna diode beside every SRAM input that a signal drives (685)
+  and beside every gate that an SRAM output drives (576), placed before
+  global routing (doc/plan.rst, Antennas). On r52's databases
+  check_antennas passed an SRAM address net that the GDS, with the
+  macro's own wire, read at 247 against 200. With every diode's diffusion cleared, the
+  strict deck reports 170 gates inside the SRAMs at ratios up to 679
+  (make gds_antennas_no_diodes on r55's frozen GDS).
+- The routed rounds buffer a macro input over its slew limit beside the
+  macro, taking the pin's antenna diode onto the new net; before
+  0f69443 they could not find a macro's bus pin by name (run r54).
 - The clock tree of the release 1.3 work (doc/plan.rst, Clocking), with
   tree buffers moved over to loads that lie across the segment table,
   tap tree branches balanced on the routed tree, trunk and column nets
@@ -84,11 +107,23 @@ Open, besides the rows of signoff/pending:
   out), and one finding of the message model, a wait of four cycles
   without a grant, is not produced by the model, which passes with the
   limit at three (doc/model.rst, Findings).
-- Power in the workload run is 58.45 mW, over release 1.0's 54.0 mW. The
+- `make gds_antennas` misses on two standard-cell nets of the frozen
+  design, at ratios of 200.0 and 200.1 against 200 on both levels. The
+  routed stages repair antennas with a 10% margin only after
+  check_antennas, which has none, finds a net over the limit; it reads
+  these two nets at 199.05 and 198.92, and the GDS adds the cells' own
+  Metal1. The flow does not yet repair nets inside that margin after a
+  detailed route, nor read the strict check's reports back.
+- The ECO database's setup slack is +0.285 ns (r52: +0.322 ns, r53:
+  +0.070 ns), on g_client[1].u_merger's read_index[0] to out_data[21].
+- The SRAM read path now binds the frozen design: u_bank_0's A_DOUT[3]
+  to read_data[3] at +0.622 ns, with the new antenna diode on its net.
+- Power in the workload run is 58.48 mW, over release 1.0's 54.0 mW. The
   workload run has held 60 more readouts since the readout-rate mend, so
   the figures are not read on the same activity, and the power of release
   1.2's design on the new workload was not measured.
-- `signoff run --release` was not run on r52, and no release 1.3 was made.
+- `signoff run --release` and `make handoff` were not run on r55, and
+  no release 1.3 was made.
 
 Release 1.2 is built from run r27, one `make signoff` over both levels
 from a clean checkout of commit 6f3b3de with an empty build folder; its
@@ -101,56 +136,57 @@ register skew of 0.150 ns at the slow corner open for the plan's 150 ps.
 
 ## Targets
 
-Every figure below is from run r52 (the build inputs of 666aa46) unless
+Every figure below is from run r55 (the build inputs of 0f69443) unless
 named, except the Murphi row (doc/model.rst). "Sign-off" is the whole
-`signoff run` of the level in r52's `make signoff`, and the named make
+`signoff run --record` of the level in r55, and the named make
 targets are the project's own checks on the same databases, in the same
-run where `make signoff` runs them. Timing is at
+run. Timing is at
 the slow corner (1.08 V, 125 C) with 5% OCV, and hold at every corner.
 Release 1.2's figures are in runs/r27_release.rst.
 
 | Target | Required | Frozen (amr) | ECO (amr_eco) | Source |
 |---|---|---|---|---|
-| clk_acq setup, mode func | slack 0 at 8.5106 ns (117.5 MHz), 0.25 ns uncertainty | +0.581 ns | +0.322 ns | sign-off |
+| clk_acq setup, mode func | slack 0 at 8.5106 ns (117.5 MHz), 0.25 ns uncertainty | +0.622 ns | +0.285 ns | sign-off |
 | clk_cfg, divided and synchronous | 17.0212 ns (58.75 MHz), no asynchronous crossing | met within the setup figure, 0 crossings | same | sign-off |
-| Hold, every corner and mode, 50 ps uncertainty | slack 0 | +0.147 ns slow, +0.109 ns typical, +0.054 ns fast | +0.148 ns slow, +0.105 ns typical, +0.053 ns fast | sign-off |
-| Scan shift mode at 25 MHz | slack 0 | setup +25.310 ns, hold +0.054 ns | setup +24.999 ns, hold +0.053 ns | sign-off |
+| Hold, every corner and mode, 50 ps uncertainty | slack 0 | +0.135 ns slow, +0.101 ns typical, +0.053 ns fast | +0.135 ns slow, +0.105 ns typical, +0.064 ns fast | sign-off |
+| Scan shift mode at 25 MHz | slack 0 | setup +25.258 ns, hold +0.053 ns | setup +24.956 ns, hold +0.064 ns | sign-off |
 | Port delays (samples and trigger 3.4 ns, requests 3.0 ns, read data 3.0 ns, AXI4-Lite 7.7 ns) | constrained and met | every port constrained, 0 unconstrained endpoints | same | sign-off (sdc, constrained) |
-| Slew, capacitance, fanout | Liberty's limits | 0 pins over (worst slew u_bank_7's A_DIN[12], 0.424 ns against 0.595 ns) | 0 pins over (worst slew u_bank_7's A_DIN[12], 0.464 ns) | sign-off |
-| Clock slew at every clock pin, typical | at most 150 ps | 79.8 ps | 82.0 ps | sign-off |
-| Clock slew at every pin of the clock network, every corner and mode | at most 150 ps | 0.124 ns slow (clock_leaf_840/A), 0.084 ns typical, 0.064 ns fast | 0.127 ns slow (g_client[1].u_merger.g_entry[12].data[46]$_DFF_P_/CLK), 0.084 ns typical, 0.067 ns fast | `make clock_report` |
-| Port skew at port registers | 0.5 ns (clk_acq), 0.51 ns (clk_cfg) | worst 0.036 ns | worst 0.035 ns | sign-off |
-| Register skew, every corner (plan figure; the release 1.3 work holds clk_acq to 0.145 ns at the slow corner) | within 150 ps | clk_acq 0.134 ns slow, 0.096 ns typical, 0.076 ns fast; clk_cfg 0.043 ns | clk_acq 0.134 ns slow, 0.098 ns typical, 0.079 ns fast; clk_cfg 0.047 ns | `make clock_report` |
-| Leaf delay spread (clock gate to register) | reported | 0.103 ns slow, 0.061 ns typical, 0.039 ns fast | 0.107 ns slow, 0.063 ns typical, 0.039 ns fast | `make clock_report` |
-| Clock insertion, slow corner | about 2.5 ns | 2.391 ns (2.311 to 2.445), clk_cfg 2.720 ns | 2.434 ns (2.352 to 2.487), clk_cfg 2.755 ns | `make clock_report` |
-| Frozen tree with 10% more wire capacitance, slow | skew 0.145 ns, slew within 135 ps (release 1.3 work) | skew 0.134 ns, slew 0.127 ns at g_client[1].u_merger.g_entry[12].data[46]$_DFF_P_/CLK, no pin over 0.135 ns | | `make clock_report_eco_rc` |
-| SRAM clocks, slow | every macro path positive | pins 2.042 to 2.291 ns at 0.055 to 0.103 ns of slew; worst macro path setup +0.694 ns (u_bank_0's read), hold +0.189 ns (into u_bank_2) | | `make sram_clock_report` |
+| Slew, capacitance, fanout | Liberty's limits | 0 pins over (worst slew u_bank_1's A_DIN[48], 0.433 ns against 0.595 ns) | 0 pins over (worst slew u_bank_7's A_ADDR[8], 0.468 ns) | sign-off |
+| Clock slew at every clock pin, typical | at most 150 ps | 79.6 ps | 83.9 ps | sign-off |
+| Clock slew at every pin of the clock network, every corner and mode | at most 150 ps | 0.125 ns slow (clock_leaf_561/A), 0.092 ns typical, 0.082 ns fast | 0.130 ns slow (g_client[1].u_splitter.held_row_step[8]$_DFF_P_/CLK), 0.098 ns typical, 0.087 ns fast | `make clock_report` |
+| Port skew at port registers | 0.5 ns (clk_acq), 0.51 ns (clk_cfg) | worst 0.035 ns | worst 0.044 ns | sign-off |
+| Register skew, every corner (plan figure; the release 1.3 work holds clk_acq to 0.145 ns at the slow corner) | within 150 ps | clk_acq 0.128 ns slow, 0.082 ns typical, 0.071 ns fast; clk_cfg 0.052 ns | clk_acq 0.131 ns slow, 0.086 ns typical, 0.081 ns fast; clk_cfg 0.056 ns | `make clock_report` |
+| Leaf delay spread (clock gate to register) | reported | 0.151 ns slow, 0.092 ns typical, 0.059 ns fast | 0.156 ns slow, 0.095 ns typical, 0.060 ns fast | `make clock_report` |
+| Clock insertion, slow corner | about 2.5 ns | 2.428 ns (2.353 to 2.481), clk_cfg 2.710 ns | 2.472 ns (2.401 to 2.532), clk_cfg 2.744 ns | `make clock_report` |
+| Frozen tree with 10% more wire capacitance, slow | skew 0.145 ns, slew within 135 ps (release 1.3 work) | skew 0.131 ns, slew 0.129 ns at g_client[1].u_merger.g_entry[9].data[30]$_DFF_P_/CLK, no pin over 0.135 ns | | `make clock_report_eco_rc` |
+| SRAM clocks, slow | every macro path positive | pins 2.077 to 2.329 ns at 0.056 to 0.111 ns of slew; worst macro path setup +0.622 ns (u_bank_0's read), hold +0.166 ns (into u_bank_5) | | `make sram_clock_report` |
 | Readout rate, both clients, with capture running | one granule per cycle (1000 per mille) in every 800-cycle window | 1000, the lowest window of every run, the workload's 60 readouts beside a restarting or stalling client among them | same RTL | sign-off (bench), `make bench_depth` |
 | Single-bank request | 7 in 8 (875 per mille) | 875 | same RTL | sign-off (bench) |
 | First sample latency | at most 12 cycles | 10, and 11 at most | same RTL | sign-off (bench) |
-| Power, workload run | below release 1.0's 54.0 mW | **58.45 mW (over)**; the workload run has held 60 more readouts since the readout-rate mend, and release 1.2's 52.16 mW was read on the shorter workload | 59.57 mW | sign-off |
-| Clock power | below release 1.0's 16.97 mW, aiming at a quarter less | 15.25 mW (10% less) | 15.49 mW | sign-off |
-| Static IR drop | 3% per rail | 0.204% VDD (2.45 mV), 0.116% VSS, at 58.5 mW | 0.212% VDD (2.55 mV), 0.121% VSS, at 59.6 mW | sign-off |
+| Power, workload run | below release 1.0's 54.0 mW | **58.48 mW (over)**; the workload run has held 60 more readouts since the readout-rate mend, and release 1.2's 52.16 mW was read on the shorter workload | 59.62 mW | sign-off |
+| Clock power | below release 1.0's 16.97 mW, aiming at a quarter less | 15.26 mW (10% less) | 15.50 mW | sign-off |
+| Static IR drop | 3% per rail | 0.201% VDD (2.41 mV), 0.115% VSS, at 58.5 mW | 0.208% VDD (2.50 mV), 0.119% VSS, at 59.6 mW | sign-off |
 | DRC (main and extra rules), LVS, antennas, routing | clean, no waiver | clean | clean | sign-off |
+| Antennas in the GDS, the SRAMs' own metal and gates included, a diode counted only from the metal that joins it | the kit's antenna ratios (metal 200, Ant.b), no waiver | **4 gates of 2 standard cells at 200.0 and 200.1 (miss)**; none in or at an SRAM | **the same 4 gates (miss)** | `make gds_antennas` |
 | Gate simulation, equivalence, rtl check, crossings | pass | pass | pass | sign-off |
 | Coverage, lines and branches | 90% | 99.7% and 99.3% | same RTL | sign-off |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | same RTL | sign-off |
 | Full scan with clock gating | every flip-flop on a chain | 5,800 flip-flops on 8 chains, shifted through | the same, shifted through | `make scan_shift`, `make check_floorplan` |
 | Four-state check | no control output unknown after reset | 13 outputs known for 644 cycles after a reset of 12 cycles | same RTL | `make xcheck` |
-| Cells as placed | about 31,000, corrected to about 26,000; below release 1.0's 27,558 | 27,386 on the final database | 27,605 | `make cells` |
-| Buffers and delay cells | below release 1.0's 10,418 | 8,583 (374 hold, 25 trim cells, 1,054 leaf buffers) | 8,590 | `make buffer_roles`, `make cells` |
-| Clock cells, hold buffers | below release 1.0's 3,944 and 802 | 2,658 and 374 | no clock cell added, removed, resized, moved or rewired | `make eco_clock_cells`, `make buffer_roles` |
+| Cells as placed | about 31,000, corrected to about 26,000; below release 1.0's 27,558 | 27,405 on the final database | 27,627 | `make cells` |
+| Buffers and delay cells | below release 1.0's 10,418 | 8,606 (382 hold, 29 trim cells, 1,054 leaf buffers) | 8,616 | `make buffer_roles`, `make cells` |
+| Clock cells, hold buffers | below release 1.0's 3,944 and 802 | 2,658 and 382 | no clock cell added, removed, resized, moved or rewired | `make eco_clock_cells`, `make buffer_roles` |
 | Outline, fixed at RTL freeze | 3.5:1, die at most 3,425,250 um2, 52% starting utilization | 3,445.44 x 994.14 um die, 3,425,250 um2; **52.8% starting utilization (miss)** | unchanged | sign-off, `make check_floorplan` |
 | Edges and layers | samples and trigger north, readout south, AXI4-Lite west; signals on Metal1 to Metal5 | met | pins and pin order frozen | `make check_floorplan`, sign-off |
 | Banned instances (late kit update) | none | 601 (368 sg13g2_a22oi_1, 233 sg13g2_xnor2_1, before the update) | 0 | `eco_check_banned` |
-| Changed instances | under 15% of the frozen count | | 876 of 27,381, 3.20% (219 added, 0 removed, 657 resized; the goal divides by run r50's count, and r52 has 27,386) | sign-off goal |
+| Changed instances | under 15% of the frozen count | | 883 of 27,381, 3.22% (222 added, 0 removed, 661 resized; the goal divides by run r50's count, and r55 has 27,405) | sign-off goal |
 | Macros and pins | do not move | | none moved (9 macros, 431 ports) | `eco_check_macros`, sign-off (frozen) |
 | Murphi models | pass in 5 minutes | 114 s and 149 s, 6 s | same RTL | `make model` on the model files of 805871c, the pipeline model at a reduced size (doc/model.rst) |
 
-Of the 8,583 buffers and delay cells of r52, 5,620 were added by the
+Of the 8,606 buffers and delay cells of r55, 5,620 were added by the
 timing-driven global placement, mostly to keep nets within the Liberty's
 fanout limit of 8 (`make buffer_roles` gives each role). The clock tree
-has no balancing chain, only 25 trim buffers and delay cells and 18
+has no balancing chain, only 29 trim buffers and delay cells and 18
 inverters ahead of the taps and clk_cfg.
 
 The DRC rows name the checks that the command ran: the kit's KLayout main
@@ -172,7 +208,8 @@ version 1.6d; only its SIGNOFF PASS counts as signed off), OpenROAD-flow-scripts
 in `$FLOW_HOME` with its platform ihp-sg13g2, Yosys with read_slang,
 OpenROAD with OpenSTA (`sta`), Verilator, Icarus Verilog, KLayout with its Python module
 (`$PYTHON_EXE`), and rumur for `make model`. The IHP SG13G2 PDK is read from
-`$PDK_ROOT`, never copied into the repository.
+`$PDK_ROOT`, never copied into the repository; `make gds_antennas` makes its
+strict copy of the kit's KLayout antenna deck in build/ at run time.
 
 ## Use
 
@@ -190,12 +227,14 @@ simulation, the pin tables of the integration notes against the placed
 pins, the derivations of the late kit update with their bad inputs, the
 Murphi pipeline model on two planted faults, the workload and
 dual_stream runs of the bench at REORDER_DEPTH 16, 17 and 20 (make
-bench_depth), and the AXI reset test on the RTL without the late clk_acq
-reset entry, which must fail (make axi_acq_reset_fault). The floorplan
+bench_depth), the AXI reset test on the RTL without the late clk_acq
+reset entry, which must fail (make axi_acq_reset_fault), and the strict
+GDS antenna check on three small layouts, of which it must report two
+(make gds_antennas_fault). The floorplan
 check fails on the starting utilization, a miss listed in
 signoff/pending, and CI takes that failure only when it is the check's
 only one and carries the listed figure (make check_floorplan_listed). It
-took 15 minutes on a clean clone of 52db083 with an empty HOME ("ci: 17
+took 16 minutes on a clean clone of 2ccf84b with an empty HOME ("ci: 18
 passed, 0 failed, 1 listed miss (check_floorplan, utilization)").
 
 Other targets: `make synth`, `floorplan`, `global_place`, `place`, `cts`,
@@ -213,6 +252,10 @@ SDC and pin orders of both databases in build/handoff), `make model` and
 clock-network slew at every corner and mode), `make clock_report_eco_rc`
 (the same at the slow corner with the late kit update's capacitance),
 `make eco_clock_cells` (no clock cell changed by the ECO), `make
+gds_antennas` (a level's final GDS with the kit's antenna deck made
+strict, ANTENNA_LEVEL=amr or amr_eco; `make signoff` runs it on both),
+`make gds_antennas_no_diodes` (the same on a copy whose antenna diodes
+have no diffusion, which must report gates), `make
 skew_parts` (the clk_acq register skew in three parts: taps, clock gates
 inside each tap, leaf stage), `make
 sram_clock_report` (each SRAM's clock against the registers that take its
