@@ -1218,14 +1218,14 @@ round finds an SRAM input over its slew limit, it puts an sg13g2_buf_4
 beside the macro to drive that pin alone, and the pin's diode goes over
 to the buffer's net with it (flow/eco_routed.tcl).
 
-The routed stages repair antennas with a 10% margin
-(repair_antennas -ratio_margin 10), but only after check_antennas,
-which has no margin, reports a net over the limit once a detailed route
-has ended. A net that a detailed route leaves between 180 and 200
-therefore keeps no diode, and the GDS, which also counts the cells' own
-Metal1 at the pins, can read it just over 200: run r55's frozen GDS has
-two such nets, at 200.0 and 200.1 (check_antennas: 199.05 and 198.92).
-That is an open miss of make gds_antennas.
+A net that check_antennas reads just inside the limit keeps no diode,
+and the GDS, which also counts the cells' own Metal1 at the pins, can
+read it just over: run r55's GDS has two such nets on both levels, at
+200.0 and 200.1, which check_antennas reads at 199.05 and 198.92.
+repair_antennas -ratio_margin 10, run on r55's routed database, finds no
+violation there and adds no diode. That is an open miss of make
+gds_antennas; a stage that reads the strict check's reports back and
+puts a diode beside each reported gate is not yet written.
 
 ``make gds_antennas`` reads a level's final GDS, the SRAMs' and the cells'
 layouts included, with a copy of the kit's antenna deck that the target

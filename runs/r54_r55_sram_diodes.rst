@@ -182,19 +182,20 @@ gates of two standard cells, at the limit:
    amr: gds antenna: Ant.b_Metal4 ratio 200.1: gate at (513.2850000000001, 503.76) in g_client\[0\].u_merger.g_entry\[5\].u_data_gate.u_cell, nearest input g_client\[0\].u_merger.g_entry\[5\].u_data_gate.u_cell/GATE (net net21998, 0.7 um away)
    amr: gds antenna: Ant.b_Metal4 ratio 200.1: gate at (513.2850000000001, 505.46500000000003) in g_client\[0\].u_merger.g_entry\[5\].u_data_gate.u_cell, nearest input g_client\[0\].u_merger.g_entry\[5\].u_data_gate.u_cell/GATE (net net21998, 1.1 um away)
 
-(the naming script gives each gate the nearest input pin; both gates of
-out_data[18] lie on its D net, _02285_). ``check_antennas -net -verbose``
+(the naming script gives each gate the nearest input pin; the two
+markers in out_data[18] carry the same metal figures, which makes them
+gates of one net, read here as its D net _02285_). ``check_antennas -net -verbose``
 on the frozen database reads the same two nets just inside the limit:
 _02285_ at a cumulative ratio of 199.05 on Metal3 and net21998 at the
-clock gate's GATE pin at 198.92 on Metal4, against 200. The flow's
-routed stages call repair_antennas with its 10% margin only when
-check_antennas, which has no margin, reports a net over the limit after
-a detailed route, so nets that a detailed route leaves between 180 and
-200 keep no diode. The GDS reads these two about one unit higher: it
+clock gate's GATE pin at 198.92 on Metal4, against 200, so no stage of
+the flow repairs them. ``repair_antennas -ratio_margin 10``, run on
+r55's routed database (5_route.odb) after read_db, reported no antenna
+violation and added no diode (scripts/antenna_margin_probe.tcl, a probe
+that writes nothing back). The GDS reads these two about one unit higher: it
 counts the cells' own Metal1 at the pins (1.0 and 1.2), where OpenROAD's
 figures hold 0.0 and 0.01, and the other layers agree within 0.1. This is a
-miss of make gds_antennas at the kit's ratio of 200; it is listed in the
-README.
+miss of make gds_antennas at the kit's ratio of 200; it is listed in
+signoff/pending and the README.
 
 The ECO database's GDS reports the same four gates at the same ratios:
 the update left both nets as they were.

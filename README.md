@@ -35,10 +35,8 @@ same run's own checks pass except two:
   each level, at ratios of 200.0 and 200.1 against the kit's 200 (the
   same two nets on both).
   No gate inside an SRAM and none on a net that an SRAM drives is
-  reported. The cause and the figures are in
-  runs/r54_r55_sram_diodes.rst; the flow's routed stages repair
-  antennas with a margin only where check_antennas, without one, finds a
-  net over the limit.
+  reported. check_antennas reads the two nets just inside the limit,
+  so no stage of the flow repairs them (runs/r54_r55_sram_diodes.rst).
 
 `make signoff` therefore exits with those failures. The figures of
 Targets below are r55's. Release 1.2 (commit e5fd84a, run r27) is
@@ -107,13 +105,13 @@ Open, besides the rows of signoff/pending:
   out), and one finding of the message model, a wait of four cycles
   without a grant, is not produced by the model, which passes with the
   limit at three (doc/model.rst, Findings).
-- `make gds_antennas` misses on two standard-cell nets of the frozen
-  design, at ratios of 200.0 and 200.1 against 200 on both levels. The
-  routed stages repair antennas with a 10% margin only after
-  check_antennas, which has none, finds a net over the limit; it reads
-  these two nets at 199.05 and 198.92, and the GDS adds the cells' own
-  Metal1. The flow does not yet repair nets inside that margin after a
-  detailed route, nor read the strict check's reports back.
+- `make gds_antennas` misses on two standard-cell nets, at ratios of
+  200.0 and 200.1 against 200 on both levels. check_antennas reads them
+  at 199.05 and 198.92; the GDS adds the cells' own Metal1 at the pins.
+  repair_antennas with the flow's 10% margin, run on r55's routed
+  database, finds no violation and adds no diode. The flow has no stage
+  yet that reads the strict check's reports back and puts a diode beside
+  each reported gate.
 - The ECO database's setup slack is +0.285 ns (r52: +0.322 ns, r53:
   +0.070 ns), on g_client[1].u_merger's read_index[0] to out_data[21].
 - The SRAM read path now binds the frozen design: u_bank_0's A_DOUT[3]
