@@ -1216,7 +1216,15 @@ routed repair) the legalizer left every input diode within 14.8 um of
 its pin and every gate's diode within 7.7 um of its cell. When a routed
 round finds an SRAM input over its slew limit, it puts an sg13g2_buf_4
 beside the macro to drive that pin alone, and the pin's diode goes over
-to the buffer's net with it (flow/eco_routed.tcl).
+to the buffer's net with it (flow/eco_routed.tcl). Other repairs after
+the diodes are placed keep them on the far side of a buffer they insert:
+in r55's frozen database 684 of the 685 driven SRAM inputs and 557 of
+the 576 SRAM outputs still have a diode on their own net. u_bank_2's
+A_DIN[21] is driven by the hold delay cell of the first routed round,
+and 19 outputs drive an sg13g2_buf_4 (named wire*, a long-wire buffer
+of repair_design) put ahead of the register after the diodes were
+placed, whose diode stayed with the register.
+make gds_antennas reports none of those 20 nets.
 
 A net that check_antennas reads just inside the limit keeps no diode,
 and the GDS, which also counts the cells' own Metal1 at the pins, can

@@ -172,7 +172,14 @@ Antennas in the GDS
 -------------------
 
 No gate inside an SRAM is reported on either level, and no gate on a net
-that an SRAM drives. On the frozen GDS the strict check reports four
+that an SRAM drives. In the frozen database 684 of the 685 driven SRAM
+inputs and 557 of the 576 SRAM outputs have a diode on their own net
+(scripts/sram_diode_count.tcl on 6_final.odb; the same on the ECO
+database):
+u_bank_2's A_DIN[21] is driven by hold_delay_0_0, which round 0 put on
+the pin alone, and 19 outputs drive an sg13g2_buf_4 (named wire*, a
+long-wire buffer of repair_design) inserted ahead of the register after
+the diodes were placed, whose diode stayed with the register. None of those 20 nets is reported. On the frozen GDS the strict check reports four
 gates of two standard cells, at the limit:
 
 .. code-block:: text

@@ -75,7 +75,9 @@ The head differs from release 1.2 in its RTL and its clock flow:
   the RTL without the late entry.
 - An antenna diode beside every SRAM input that a signal drives (685)
   and beside every gate that an SRAM output drives (576), placed before
-  global routing (doc/plan.rst, Antennas). On r52's databases
+  global routing (doc/plan.rst, Antennas); later repairs leave 20 of
+  them on the far side of a buffer, and the strict check reports none of
+  those nets. On r52's databases
   check_antennas passed an SRAM address net that the GDS, with the
   macro's own wire, read at 247 against 200. With every diode's diffusion cleared, the
   strict deck reports 170 gates inside the SRAMs at ratios up to 679
