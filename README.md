@@ -114,6 +114,11 @@ Open, besides the rows of signoff/pending:
   database, finds no violation and adds no diode. The flow has no stage
   yet that reads the strict check's reports back and puts a diode beside
   each reported gate.
+- Weakness: 1 of the 685 driven SRAM inputs and 19 of the 576 SRAM
+  outputs have no diode on their own net in r55, since a hold delay cell
+  and long-wire buffers inserted after the diodes took the pin or the
+  register onto a new net (scripts/sram_diode_count.tcl). The strict
+  check passes them on r55; another route may not.
 - The ECO database's setup slack is +0.285 ns (r52: +0.322 ns, r53:
   +0.070 ns), on g_client[1].u_merger's read_index[0] to out_data[21].
 - The SRAM read path now binds the frozen design: u_bank_0's A_DOUT[3]
