@@ -88,6 +88,12 @@ Results
    amr: gds antennas: 4 gates break the kit's antenna rules
    amr_eco: gds antennas: 4 gates break the kit's antenna rules
 
+check_floorplan fails the utilization alone on both databases. Every
+other own check passed: scan shift through all 8 chains and the
+four-state check on both databases, the reset paths, make cells,
+clock_report on both databases, clock_report_eco_rc, sram_clock_report
+and buffer_roles.
+
 .. list-table::
    :header-rows: 1
 
