@@ -239,8 +239,10 @@ GDS antenna check on three small layouts, of which it must report two
 check fails on the starting utilization, a miss listed in
 signoff/pending, and CI takes that failure only when it is the check's
 only one and carries the listed figure (make check_floorplan_listed). It
-took 16 minutes on a clean clone of 2ccf84b with an empty HOME ("ci: 18
-passed, 0 failed, 1 listed miss (check_floorplan, utilization)").
+took 21 minutes on a clean clone of 11768a2 with an empty HOME ("ci: 18
+passed, 0 failed, 1 listed miss (check_floorplan, utilization)"); the
+later commits change only documents and two report scripts that CI does
+not run.
 
 Other targets: `make synth`, `floorplan`, `global_place`, `place`, `cts`,
 `route`, `repair` (repair on extracted parasitics, a new route, and rounds
